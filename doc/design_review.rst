@@ -1,0 +1,132 @@
+.. ------------------------------------------------------------------
+.. design_review.rst    Neman-KWS specification review findings
+.. ------------------------------------------------------------------
+
+==========================================
+Neman-KWS design review
+==========================================
+
+The specification was reviewed before any design work by reviewers who had
+no part in writing it. They worked concrete cases through it step by step,
+recomputed its budgets and reported only faults that they could show with
+a failing case. A second review of the specification added four cases
+(S1 to S4). Every fault was fixed in the specification. One further point
+was not adopted, for the reason given in the table.
+
+Severity is high where the design would fail in normal use or at sign-off,
+and medium where it would miss a target. The last column names the
+testbench run or the flow run that covers the case. Its result is recorded
+with that run, and a run marked as not yet run has not been made. The
+findings are listed below.
+
+.. table:: Review findings
+
+   ===========  ==========================================  ========  ==========================================  =========================
+   Case         Failing case                                Severity  Fix, or reason for none                     Covered by
+   ===========  ==========================================  ========  ==========================================  =========================
+   R1           A quiet stream gets one step on an L0       High      Activity records of each stream and layer   ``events`` run, ``multi``
+                feature, which then stays. L0 replays it              decide the replays. Only the compare pass   run
+                one and two frames later, so L1 to L3 owe             is skipped, and only when the previous
+                replays for up to about 30 frames.                    layer issued no column. Every frame writes
+                Skipping an idle layer together with the              every ring slot (specification, section
+                layers after it lost those replays, and a             2.3).
+                skipped frame that wrote no ring slot let
+                a later replay rebuild a false delta from
+                an old slot.
+
+   R2           Raising ``spi_cs_n`` reset the whole SCK    High      ``spi_cs_n`` high clears only the bit       ``spi`` run
+                side, one end of each byte handshake                  counter, the shift registers and the MISO
+                included. After an odd-length write the               enable. Held bytes and toggles are reset
+                clk side saw an extra byte of 0x00, a last            by ``rst_n`` alone, and the clk side finds
+                byte not yet taken when ``spi_cs_n`` rose             the end of a transaction through its own
+                early was lost, and after an odd number of            synchronizer on ``spi_cs_n``
+                reads the reply toggle was out of step.               (specification, section 6.1).
+
+   R3           In mode 0 the first bit of a read reply is  High      One dummy byte before the read data gives   ``hostmem`` run, ``spi``
+                due half an SCK period after the last                 8 SCK periods (320 ns). A host memory       run
+                address bit, but the crossing, the memory             access takes the next engine slot and is
+                access and the return take 150 to 170 ns.             answered within 15 clk cycles
+                An engine that holds the memory ports for             (specification, section 4.3).
+                a frame of up to 13,632 cycles would delay
+                the access further.
+
+   R4           ``spi_cs_n`` is valid 18 ns after SCK       High      The interface requires ``spi_cs_n`` to      ``spi`` run (assertion
+                falls, and ``spi_miso`` must be valid 15              lead the first rising edge and to trail     that MISO is driven at
+                ns after the same edge. Through the pad               the last falling edge by one SCK period,    every sampling edge of a
+                and the enable into 10 pF the path arrives            and MISO carries no data during the         read), sign-off timing of
+                at about 23.5 ns and fails by about 9 ns              command byte. The path from ``spi_cs_n``    the first routed run (not
+                in every mode.                                        to the MISO enable has a named timing       yet run)
+                                                                      exception with this reason.
+
+   R5           The wake pins leave 10 - 4 - 0.3 = 5.7 ns   High      The four wake registers take their own      First routed run (not yet
+                from the clk pin. With the 16 mA pad at               early branch, aimed at 1.3 ns or less, and  run), with sign-off
+                about 3.6 ns derated and about 0.6 ns for             the sign-off configuration lists them with  timing in ``func`` and
+                the register and its route, the wake clock            their own clock offset and this reason.     the insertion report of
+                must arrive by about 1.3 to 1.5 ns, while             Hold into them is checked at both corners   the wake branch
+                the sign-off window for port registers is             (specification, section 10).
+                0.5 ns round a mean insertion of about 2
+                ns.
+
+   R6           A 300 um margin left at most 30 um for a    High      A margin of 370 um and a die of about 3200  First placement run (die,
+                core ring of 35 to 50 um after the seal               by 2855 um. The south signal pads stand in  ring and pad positions),
+                ring, the bond pads and the 180 um I/O                front of the west arm, and supply pads      DRC of the first routed
+                cells. On the south side 23 pads (1,840               face the notch (specification, section 9).  run (not yet run)
+                um) did not fit in front of the 1,640 um
+                west arm.
+
+   R7           At 31,000 cells for eight lanes, choosing   Medium    LANES stays at 8 unless the first           First placement run (cell
+                the lane count that comes nearest 30,000              synthesis is far from the planned size. A   count at eight lanes),
+                cells would pick six lanes (about 450                 smaller count is set, with its column       ``workload`` run (column
+                cells a lane), and a column would take 8              rate, in the specification before RTL       rate)
+                cycles against the limit of 6.0.                      freeze (specification, section 4.6).
+
+   R8           The SRAM address and data inputs need 0.85  Medium    The macro clock pins are tapped about 0.8   Hold-buffer script and
+                to 1.05 ns of hold at the slow corner.                ns ahead of the register tree, which also   sign-off hold at both
+                About 1,200 such inputs with about 1 ns of            gives the macro read more time. Skew is     corners on the first
+                delay cells each would come close to the              measured over registers only                routed run (not yet run)
+                8% hold-buffer cap on their own.                      (specification, section 10).
+
+   Not adopted  The sign-off cell limit of 60,000 was       n/a       Kept as a ceiling at twice the estimate,    First placement run
+                questioned as loose enough to pass a                  because synthesis settings alone move the   (instance count)
+                design far larger than planned.                       count by half. The planned size of about
+                                                                      30,000 instances is measured by the
+                                                                      project's own count, and a die-area goal
+                                                                      joins the limits at RTL freeze.
+
+   S1           Channel 3 of L0 moves from 50 to 70, x̂ =    High      After ``rst_n``, after every memory test    ``resets`` run,
+                70 is written to the history and a delta              and on ``CONTROL.CLEAR`` the hardware       ``events`` run
+                of 20 is queued. ``rst_n`` then clears the            writes 0 to every history word and empties
+                queue and the records, which are flops,               the activity records before any frame is
+                while the history macro keeps 70. After               processed, and the host reloads the biases
+                the biases are reloaded, the next feature             (interface, section 7.1, and
+                of 70 equals x̂, no delta is sent, and the             specification, section 6.3).
+                accumulators stay at the bias for good.
+                Random history after power-up, or data
+                left by a memory test, does the same.
+
+   S2           The start of the memory test crosses from   High      Both ends of the request toggle and the     ``tap`` run
+                tck to clk as a toggle. If ``rst_n``                  held mask are reset by ``rst_n`` alone,
+                resets only the clk copy, a reset after               never by the TAP reset (specification,
+                one test leaves the TAP toggle at 1                   section 6.4).
+                against a copy of 0. This starts a new
+                test, which overwrites every macro,
+                weights included.
+
+   S3           A host accumulator write stalls stage 0     High      A host accumulator access is a beat of its  ``hostmem`` run
+                for one slot in cycle 14. Port A is free              own. It reads with forwarding, merges or
+                in cycle 15, but port B only in cycle 19,             returns the byte in stage 4, writes in
+                since the beats in flight still write.                stage 5 and enters the forward window
+                With host priority the engine write due in            (specification, section 4.3).
+                cycle 15 is lost. Waiting until cycle 19
+                still lets a beat that had read the row
+                overwrite the host value, and a host read
+                misses the writes in flight.
+
+   S4           ``rst_n`` pulses during a burst with        High      After ``rst_n`` the SPI target is unarmed   ``resets`` run
+                ``spi_cs_n`` low and is released after bit            and ignores every byte until the clk side
+                3 of a data byte. The cleared bit counter             has seen ``spi_cs_n`` high (interface,
+                frames the next eight bits as a command,              section 3, and specification, section
+                and the rest of the data is taken as                  6.5).
+                commands and addresses. The release is not
+                synchronized to SCK.
+   ===========  ==========================================  ========  ==========================================  =========================

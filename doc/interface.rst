@@ -1,0 +1,342 @@
+.. ------------------------------------------------------------------
+.. interface.rst    Neman-KWS ports, protocols and registers
+.. ------------------------------------------------------------------
+
+==========================================
+Neman-KWS interface
+==========================================
+
+Neman-KWS is seen by the system as an SPI target with four wake outputs,
+an IEEE 1149.1 test access port and a scan interface. This document gives
+everything that can be observed at these pins, to the level needed to
+verify the chip from outside. The processing itself is described in the
+specification, section 2.
+
+1 Pins
+======
+
+The chip has 56 pads. The 33 signal pads are listed below. Inputs use
+``sg13g2_IOPadIn``. All times are at the slow corner.
+
+.. table:: Signal pads
+
+   ==================  ====  =====  =============================  ==========================================
+   Pin                 Dir   Side   Pad cell                       Function
+   ==================  ====  =====  =============================  ==========================================
+   ``spi_sck``         in    N      ``sg13g2_IOPadIn``             SPI clock, 25 MHz at most
+   ``spi_cs_n``        in    N      ``sg13g2_IOPadIn``             SPI chip select, active low
+   ``spi_mosi``        in    N      ``sg13g2_IOPadIn``             SPI data in
+   ``spi_miso``        out   N      ``sg13g2_IOPadTriOut16mA``     SPI data out, high impedance when idle
+   ``wake[3:0]``       out   N      ``sg13g2_IOPadOut16mA``        Wake request of streams 3 to 0
+   ``jtag_tck``        in    W      ``sg13g2_IOPadIn``             Test clock, 10 MHz at most
+   ``jtag_trst_n``     in    W      ``sg13g2_IOPadIn``             Test reset, active low
+   ``jtag_tms``        in    W      ``sg13g2_IOPadIn``             Test mode select
+   ``jtag_tdi``        in    W      ``sg13g2_IOPadIn``             Test data in
+   ``jtag_tdo``        out   W      ``sg13g2_IOPadTriOut4mA``      Test data out, high impedance outside shifts
+   ``rst_n``           in    W      ``sg13g2_IOPadIn``             Chip reset, active low, asynchronous
+   ``clk``             in    S      ``sg13g2_IOPadIn``             Core clock, 100 MHz
+   ``scan_in[7:0]``    in    S      ``sg13g2_IOPadIn``             Scan chain inputs
+   ``scan_en``         in    S      ``sg13g2_IOPadIn``             Scan shift enable
+   ``test_mode``       in    S      ``sg13g2_IOPadIn``             Test mode, 0 in functional use
+   ``scan_out[7:0]``   out   S      ``sg13g2_IOPadOut4mA``         Scan chain outputs, 0 while ``test_mode`` is 0
+   ==================  ====  =====  =============================  ==========================================
+
+The remaining 23 pads are supplies: six ``sg13g2_IOPadVdd``, six
+``sg13g2_IOPadVss`` and eleven I/O supply pads (``sg13g2_IOPadIOVdd`` and
+``sg13g2_IOPadIOVss``), with at least one of each kind on every side.
+
+2 Timing at the pins
+====================
+
+The SPI and JTAG budgets count from the falling edge of their clock, on
+which the host and the tester drive. The others count from the rising edge
+of ``clk``.
+
+.. table:: Pin budgets
+
+   ====================================  ==========================================  ========
+   Pins                                  Budget                                      Load
+   ====================================  ==========================================  ========
+   ``spi_mosi``, ``spi_cs_n``            valid 18 ns after ``spi_sck`` falls
+   ``spi_miso``                          valid 15 ns after ``spi_sck`` falls         10 pF
+   ``jtag_tms``, ``jtag_tdi``            valid 40 ns after ``jtag_tck`` falls
+   ``jtag_tdo``                          valid 50 ns after ``jtag_tck`` falls        5 pF
+   ``wake[3:0]``                         valid 4 ns before the next ``clk`` edge     5 pF
+   ``scan_in[7:0]``, ``scan_en``         valid 16 ns after ``clk`` rises
+   ``scan_out[7:0]``                     valid 20 ns before the next ``clk`` edge    5 pF
+   ====================================  ==========================================  ========
+
+``spi_cs_n`` must fall at least one SCK period before the first rising edge
+of ``spi_sck`` and rise at least one SCK period after the last falling edge.
+Between two transactions it must stay high for at least 100 ns.
+
+3 Resets
+========
+
+The chip has three reset sources. Each is asynchronous at assertion.
+
+.. table:: Resets
+
+   ======================  ===========  ===========================================================================
+   Source                  Min. length  What it resets
+   ======================  ===========  ===========================================================================
+   ``rst_n`` low           50 ns        All logic clocked by ``clk`` and ``spi_sck``, the held SPI bytes and
+                                        their handshake toggles, and the TAP-side start request of the memory
+                                        test. The TAP itself is not reset.
+   ``jtag_trst_n`` low     100 ns       The TAP controller, its instruction register and the SETUP register.
+   ``spi_cs_n`` high       100 ns       The SPI bit counter, shift registers and the MISO enable only.
+   ======================  ===========  ===========================================================================
+
+``rst_n`` is released to the ``clk`` domain through a two-stage
+synchronizer, so the chip leaves reset two ``clk`` edges after ``rst_n``
+rises. The TAP also enters Test-Logic-Reset after five ``jtag_tck`` cycles
+with ``jtag_tms`` high.
+
+After ``rst_n`` the chip clears the history memory and the activity
+records (section 7). While the clear runs, ``STATUS.CLEARING`` is 1, frames
+can be committed but are not processed, and the host can load weights,
+thresholds and biases.
+
+If ``rst_n`` ends while ``spi_cs_n`` is low, the rest of that transaction
+is ignored, ``spi_miso`` stays at high impedance, and the SPI target
+accepts the next transaction that starts after ``spi_cs_n`` has been high
+for at least 100 ns. A transaction that begins while ``rst_n`` is low is
+ignored in the same way.
+
+4 SPI protocol
+==============
+
+The SPI target works in mode 0: ``spi_sck`` idles low, both sides sample
+on the rising edge and change data on the falling edge. Bytes are sent
+most significant bit first. A transaction starts when ``spi_cs_n`` falls.
+
+.. table:: Transaction format
+
+   ==========  ==========================================================
+   Byte        Content
+   ==========  ==========================================================
+   0           Command: ``0x02`` write, ``0x03`` read
+   1 to 3      Byte address A[23:16], A[15:8], A[7:0]
+   4 on        Write: data bytes. Read: one dummy byte, then data bytes
+   ==========  ==========================================================
+
+Each data byte goes to, or comes from, the current address, and the
+address then increases by one. A transaction may stop after any whole
+byte. A byte that is cut short by ``spi_cs_n`` rising is dropped. Any
+other command makes the target ignore the transaction until ``spi_cs_n``
+rises.
+
+In a read, ``spi_miso`` is driven from the first falling edge of
+``spi_sck`` after the command byte until ``spi_cs_n`` rises. It carries 0
+during the address and dummy bytes. At all other times it is at high
+impedance. The first data bit is driven on the falling edge that ends the
+dummy byte, so the chip has 8 SCK periods to fetch it.
+
+5 Address map
+=============
+
+Addresses are byte addresses. Unmapped addresses read as 0 and ignore
+writes.
+
+.. table:: Address map
+
+   =======================  ==========================  =======================================
+   Range                    Content                     Location of one byte
+   =======================  ==========================  =======================================
+   ``0x000000-0x0000FF``    Registers                   section 6
+   ``0x010000-0x0100FF``    Feature staging             ``0x010000 + 64*s + f``, f = 0 to 39
+   ``0x020000-0x027FFF``    Weight memories             ``0x020000 + 0x2000*b + 8*w + j``
+   ``0x030000-0x031FFF``    History memory              ``0x030000 + 8*w + j``
+   ``0x040000-0x041FFF``    Accumulators                ``0x040000 + 32*r + 4*n + k``, k = 0 to 2
+   =======================  ==========================  =======================================
+
+Here s is the stream (0 to 3), f the feature, b the weight bank (0 to 3,
+the macros ``u_wgt0`` to ``u_wgt3``), w a word, j the byte within a 64-bit
+word (byte j holds bits 8j+7 to 8j), r an accumulator row (0 to 255), n a
+lane (0 to 7) and k the byte of a 24-bit accumulator, least significant
+first. Byte 3 of each accumulator reads 0 and ignores writes. The contents
+of each memory are given in the specification, section 3.
+
+Every memory byte is accessed on its own. A write changes only the
+addressed byte, and a read returns the current value of the byte.
+
+6 Registers
+===========
+
+All registers are 8 bits wide. Multi-byte values are little endian.
+Reserved bits read 0.
+
+.. table:: Register map
+
+   ==========  =====================  =====  ========  ================================================================
+   Address     Name                   Type   Reset     Description
+   ==========  =====================  =====  ========  ================================================================
+   ``0x00``    ``CHIP_ID``            RO     ``0x4B``  Identifies the part
+   ``0x01``    ``REVISION``           RO     ``0x01``  Design revision
+   ``0x02``    ``CONTROL``            RW     ``0x00``  Bit 0 ``RUN``: process committed frames. Bit 1 ``CLEAR``:
+                                                       writing 1 starts a clear (section 7), reads 0
+   ``0x03``    ``STATUS``             RO     ``0x01``  Bit 0 ``CLEARING``, bit 1 ``BUSY`` (a frame is being
+                                                       processed), bit 2 ``BIST`` (memory test running)
+   ``0x04``    ``COMMIT``             WO     ``0x00``  Writing 1 to bit s commits the staged frame of stream s
+   ``0x05``    ``PENDING``            RO     ``0x00``  Bit s: stream s has a committed frame whose features are
+                                                       not yet taken
+   ``0x06``    ``OVERRUN``            W1C    ``0x00``  Bit s: a commit or a feature write of stream s was refused
+                                                       because its frame was pending
+   ``0x07``    ``WAKE``               W1C    ``0x00``  Bit s is the state of pin ``wake[s]``
+   ``0x08``    ``THRESHOLD0``         RW     ``0x00``  Delta threshold of layer 0 (and so on to ``0x0C``, layer 4)
+   ``0x10``    ``SCALE0``             RW     ``0x00``  Activation multiplier of layer 0 (to ``0x13``, layer 3)
+   ``0x14``    ``SHIFT0``             RW     ``0x00``  Activation shift of layer 0, bits 4:0 (to ``0x17``, layer 3)
+   ``0x18``    ``WAKE_MASK``          RW     ``0x00``  Two bytes a stream at ``0x18 + 2s``: class enable, class 0
+                                                       in bit 0 of the first byte
+   ``0x20``    ``WAKE_HITS``          RO     ``0x00``  Two bytes a stream at ``0x20 + 2s``: classes over threshold
+                                                       in the last completed frame
+   ``0x40``    ``CLASS_THRESHOLD``    RW     ``0x00``  Three bytes a class at ``0x40 + 4c``, a signed 24-bit score
+                                                       threshold, byte 3 reads 0
+   ``0x80``    ``FRAMES``             RO     0         Frames completed (32 bits)
+   ``0x84``    ``COLUMNS``            RO     0         Columns of layers 0 to 3 issued (32 bits)
+   ``0x88``    ``COLUMN_CYCLES``      RO     0         Cycles with a column of layers 0 to 3 waiting or in issue
+   ``0x8C``    ``BEATS``              RO     0         Accumulator beats of all layers (32 bits)
+   ``0x90``    ``HOST_SLOTS``         RO     0         Engine slots given to the host (32 bits)
+   ``0x94``    ``SKIPS``              RO     0         Layer frames whose compare pass was skipped (32 bits)
+   ==========  =====================  =====  ========  ================================================================
+
+The counters at ``0x80`` to ``0x97`` count up and wrap. A read of address
+``0x80`` copies all six counters into a snapshot, and every counter byte
+reads from the snapshot, so a burst read from ``0x80`` gives one
+consistent set. A write of any value to ``0x80`` clears all counters.
+
+The sustained column rate is ``COLUMN_CYCLES / COLUMNS``. A column of
+layers 0 to 3 takes six beats, so the rate is 6.0 when the engine never
+waits. ``COLUMN_CYCLES`` counts each cycle in which the engine issues a
+beat of such a column, or holds one back for a host access, or has one
+waiting in the queue of the active layer.
+
+7 Operation
+===========
+
+7.1 Set-up
+----------
+
+After reset, the host waits until ``STATUS.CLEARING`` is 0 (about 1,030
+cycles), then writes the weights, the thresholds, the activation scales and
+shifts, the wake masks and class thresholds, and the bias of every
+accumulator (section 5). It then sets ``CONTROL.RUN``.
+
+The clear sets every history word to 0, empties the activity records, sets
+every stream's frame count to 0, and marks every layer for a full compare
+in the next frame of each stream. It runs after ``rst_n``, after each
+memory test and after a write of 1 to ``CONTROL.CLEAR``. A clear that is
+requested while a frame is being processed starts when that frame ends.
+The accumulators are not cleared: the host must write the biases again
+after a clear.
+
+7.2 Frames
+----------
+
+The host writes the 40 features of a stream into its staging area and
+writes 1 to its bit of ``COMMIT``. The bit of ``PENDING`` is then 1 until
+the chip has taken the features, which happens at the start of the frame's
+layer 0 pass. Streams with pending frames are served in turn, starting
+after the stream served last. A frame passes through layers 0 to 4 and then
+the wake decision.
+
+A write to the staging area of a pending stream, and a commit of a stream
+that is already pending, is refused and sets that stream's bit in
+``OVERRUN``. Staging bytes of other streams, and of the same stream once
+its bit in ``PENDING`` is 0, can be written at any time.
+
+7.3 Wake decision
+-----------------
+
+When a frame of stream s ends, class c is a hit if bit c of
+``WAKE_MASK`` of stream s is 1 and its score (the accumulator of layer 4,
+output c, of stream s) is greater than ``CLASS_THRESHOLD`` c, as signed
+24-bit numbers. ``WAKE_HITS`` of stream s is set to the hits. If any class
+is a hit, bit s of ``WAKE`` and pin ``wake[s]`` go to 1 and stay there
+until the host writes 1 to that bit. A write of 1 in the same cycle as a
+new hit leaves the bit at 1.
+
+7.4 Conflicts
+-------------
+
+.. list-table:: Requests that meet on one resource
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Outcome
+   * - Host access to a weight or accumulator memory while the engine runs
+     - The host takes the next engine slot. The engine waits one slot, and no update is lost.
+   * - Host write to an accumulator of a stream whose frame is being processed
+     - The write is applied between two beats of the engine, and later beats add to the written value. Which beats come before the write is not defined.
+   * - Host read of an accumulator while it is updated
+     - Returns the value between two beats. Which beats are included is not defined.
+   * - Host access to the history memory
+     - The host takes the next history cycle and the encoder waits. A write during a clear can be overwritten by the clear.
+   * - Host write to a staging byte, or commit, of a pending stream
+     - Refused, and the stream's ``OVERRUN`` bit is set (7.2).
+   * - Write of a threshold, scale, shift or any accumulator
+     - Every stream's next frame does a full compare in every layer. A change during a frame applies from the next read of it.
+   * - ``CONTROL.CLEAR`` written during a frame
+     - The clear starts after the frame.
+   * - ``RUN`` cleared during a frame
+     - The frame completes. No further frame starts.
+   * - Memory test started during traffic
+     - The frame in progress and all pending frames are dropped, ``PENDING`` is cleared, and the engine is held idle until the test ends. Host memory accesses are ignored and read 0. A clear follows the test, and the host must reload every memory.
+   * - ``rst_n`` during an SPI transaction
+     - The transaction is ignored from then on (section 3).
+   * - ``rst_n`` during a memory test
+     - The test stops. Its result reads as not done.
+   * - ``jtag_trst_n`` during a memory test
+     - The test runs to its end. The result is kept.
+   * - A memory test started through the TAP in the ``jtag_tck`` cycle in which ``rst_n`` ends
+     - The start may be lost. The tester starts the test at least one ``jtag_tck`` period after ``rst_n`` rises.
+
+8 Test access port
+==================
+
+The TAP follows IEEE 1149.1 without a boundary register. It is clocked by
+``jtag_tck`` and reset by ``jtag_trst_n``. ``jtag_tdo`` changes on the
+falling edge of ``jtag_tck`` and is driven only in the Shift-IR and Shift-DR
+states. The instruction register has 4 bits and captures ``0101``.
+
+.. table:: Instructions
+
+   ==========  ========  ========  ===================================================
+   Name        Code      DR bits   Data register
+   ==========  ========  ========  ===================================================
+   IDCODE      ``0001``  32        ``0x14B57001``, selected after reset
+   BIST        ``1000``  123       Memory test control and result
+   SETUP       ``1001``  11        Memory test configuration
+   BYPASS      ``1111``  1         Captures 0
+   ==========  ========  ========  ===================================================
+
+Every other code selects the bypass register. The IDCODE has version 1,
+part number ``0x4B57`` and a manufacturer field of 0, which the
+integrator replaces.
+
+The macros are numbered m = 0 to 10 in the order ``u_wgt0`` to
+``u_wgt3``, ``u_hist``, ``u_acc0`` to ``u_acc5``.
+
+.. table:: BIST data register, bit 0 shifted first
+
+   ============  ========================================================================
+   Bits          Content
+   ============  ========================================================================
+   0             Capture: ``DONE``. Update: 1 starts a test unless one is running
+   1             Capture: ``RUNNING``
+   2 to 12       Capture: ``FAIL`` of macros 0 to 10
+   13 to 122     Capture: first failing address of macro m in bits 13+10m to 22+10m,
+                 0 when it has not failed
+   ============  ========================================================================
+
+The SETUP register selects which macros a test includes (bit m for macro
+m). It resets to all ones. Its value is taken when a test starts. A macro
+that is left out reports no failure.
+
+A test runs March C- on every selected macro at once, at the ``clk``
+rate: write 0 upwards; read 0 and write 1 upwards; read 1 and write 0
+upwards; read 0 and write 1 downwards; read 1 and write 0 downwards; read
+0. The two-port macros write through port B and read through port A. A
+test takes under 12,000 ``clk`` cycles and leaves every tested word at 0.
+``DONE`` stays 1 until the next start or ``rst_n``.

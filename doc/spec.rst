@@ -1,0 +1,743 @@
+.. ------------------------------------------------------------------
+.. spec.rst    Neman-KWS design specification
+.. ------------------------------------------------------------------
+
+==========================================
+Neman-KWS specification
+==========================================
+
+1 Design
+========
+
+Neman-KWS is a four-stream always-on keyword and event detector in IHP
+SG13G2. A host codec writes 40 log-mel features per stream every 10 ms over
+SPI. A delta temporal-convolution network processes only the features that
+changed, and each stream drives a wake pin when a keyword or event class is
+detected. The chip is one flat level, ``kws_chip``, holding the 56-pad
+ring, the core ``kws_core`` and 11 SRAM macros. ``clk`` runs at 100 MHz at
+the slow corner (1.08 V, 125 C).
+
+2 Processing
+============
+
+2.1 Network
+-----------
+
+The network has four causal convolution layers and an output layer. Inputs
+of layer 0 are unsigned 8-bit features. Weights are signed 8-bit, deltas
+signed 9-bit and accumulators signed 24-bit, wrapping modulo 2^24.
+
+.. table:: Layers
+
+   =====  ======  =======  ======  ========  =============  =======  =============
+   Layer  Inputs  Outputs  Kernel  Dilation  Weight words   Groups   Ring slots
+   =====  ======  =======  ======  ========  =============  =======  =============
+   L0     40      48       3       1         720            5        4
+   L1     48      48       3       2         864            6        6
+   L2     48      48       3       4         864            6        10
+   L3     48      48       3       8         864            6        18
+   L4     48      16       1       --        96             6        2
+   =====  ======  =======  ======  ========  =============  =======  =============
+
+A group is eight consecutive input channels, the unit of one history word.
+
+2.2 Delta update
+----------------
+
+Every stream s keeps, for every layer l, the last transmitted value x̂ of
+each input channel, in a ring of history words with one slot per frame.
+The encoder of layer l compares the layer input x with x̂ of the previous
+frame. Channel i is transmitted in frame t when ``|x - x̂| > θl``
+(``THRESHOLD`` l). It then sends ``Δ = x - x̂`` and sets ``x̂ = x``.
+Otherwise x̂ keeps its value. The new x̂ is written to the ring slot of
+frame t.
+
+The accumulator of every output channel always equals the bias plus the
+convolution of x̂, so a transmitted delta is applied once at each tap::
+
+    acc[t] = acc[t-1] + W0·Δ[t] + W1·Δ[t-d] + W2·Δ[t-2d]
+
+Tap 0 is applied in the frame in which the delta is made. Taps 1 and 2 are
+replayed d and 2d frames later, and the replayed delta is rebuilt from the
+ring as ``x̂[t-kd] - x̂[t-kd-1]`` for tap k. Each replayed channel whose
+rebuilt delta is not zero gives one column.
+
+A column is one delta at one tap of one input channel. It adds the
+product of the delta and one weight to every output of the layer, in
+ceil(outputs / 8) beats of eight lanes.
+
+2.3 Activity record and skipped layers
+--------------------------------------
+
+For every stream and each of layers 0 to 3, an activity record holds one
+bit for each of the last 2d frames: 1 when the layer transmitted at least
+one delta at tap 0 in that frame. Tap k of layer l is replayed in frame t
+only if the record bit of frame t-kd is 1. Frames before the first frame
+after a clear count as 0.
+
+Layer 0 always runs its compare pass. A layer l of 1 to 4 runs its compare
+pass in frame t only if layer l-1 issued at least one column in frame t,
+or the layer is marked for a full compare. Otherwise its input cannot have
+changed since its last compare, so no channel can pass the threshold. The
+layer then copies the x̂ row of slot t-1 into slot t, sends no tap-0
+delta, and records 0 for the frame. Its replays still run as their record
+bits say. A clear, and any host write of a threshold, scale, shift or
+accumulator, marks every layer of every stream for a full compare in the
+stream's next frame.
+
+Every frame writes every group of every layer's ring slot, skipped or not,
+so a replay never reads a slot left from an older frame.
+
+2.4 Activation and wake decision
+--------------------------------
+
+The input of layer l+1 is the activation of the accumulators of layer l::
+
+    y = min(127, (max(acc, 0) · SCALE_l) >> SHIFT_l)
+
+with the product taken as an unsigned 31-bit number. Layer 4 has no
+activation. Its 16 accumulators are the class scores of the stream, and
+the wake decision of the interface, section 7.3, follows layer 4 in every
+frame.
+
+2.5 Order of work
+-----------------
+
+The sequencer serves one frame at a time. For a frame of stream s at
+frame count t, each layer in turn does the following.
+
+1. Compare pass, one group at a time in ascending order. For layer 0
+   the groups come from the staging area, for layers 1 to 4 from the
+   activation of the previous layer. Each group reads slot t-1, writes
+   slot t, and queues the tap-0 deltas of its channels in ascending order.
+   A skipped layer copies slot t-1 to slot t instead.
+2. Replay pass for tap 1, then tap 2 (layers 0 to 3), if their record bits
+   are set: each group reads slots t-kd and t-kd-1 and queues the non-zero
+   rebuilt deltas in ascending channel order.
+3. The engine takes every column of the layer's queue. The layer ends when
+   its passes are complete, its queue is empty and its last beat has been
+   written.
+
+After layer 4 the wake decision is made, the frame count of stream s
+increases by one and the next stream is served. The features of layer 0
+are taken at the end of its compare pass, when ``PENDING`` is cleared.
+
+All sums are modulo 2^24, so the result does not depend on the order in
+which columns are applied.
+
+3 Memories
+==========
+
+The 11 macros and their contents are listed below.
+
+.. table:: Macros
+
+   ========================  ====================================  ======================================================
+   Instance                  Macro                                 Content
+   ========================  ====================================  ======================================================
+   ``u_wgt0``                ``RM_IHPSG13_1P_1024x64_c2_bm_bist``  L0 weights, words 0 to 719, and L4 weights, 720 to 815
+   ``u_wgt1`` to ``u_wgt3``  ``RM_IHPSG13_1P_1024x64_c2_bm_bist``  L1 to L3 weights, words 0 to 863
+   ``u_hist``                ``RM_IHPSG13_1P_1024x64_c2_bm_bist``  History rings, 256 words for each stream
+   ``u_acc0`` to ``u_acc5``  ``RM_IHPSG13_2P_256x32_c2_bm_bist``   Accumulators, bits 32m+31 to 32m of each row
+   ========================  ====================================  ======================================================
+
+3.1 Weights
+-----------
+
+A weight word holds the weights of eight consecutive outputs of one input
+channel at one tap. For layer l with Cin inputs and G output groups (6, or
+2 for L4), the weight of input i, tap k and output o is byte ``o mod 8``
+of word::
+
+    base_l + (k · Cin + i) · G + floor(o / 8)
+
+with base 0 for L0 to L3 (each in its own bank) and 720 for L4 in bank 0.
+
+3.2 History
+-----------
+
+A history word holds x̂ of eight consecutive channels of one group for one
+frame, channel 8g+j in byte j. The ring of layer l of stream s starts at
+word ``256·s + H_l`` with H = 0, 20, 56, 116, 224 for L0 to L4, and the
+word of group g for frame t is::
+
+    256·s + H_l + (t mod S_l) · N_l + g
+
+where S_l is the number of ring slots (2d+2, or 2 for L4) and N_l the number
+of groups (5 for L0, 6 otherwise). Each stream uses 236 of its 256 words.
+
+3.3 Accumulators
+----------------
+
+An accumulator row holds the accumulators of eight outputs of one stream
+and layer, output 8g+n in lane n, bits 24n+23 to 24n of the 192-bit row.
+Row ``32·s + R_l + g`` holds group g of layer l, with R = 0, 6, 12, 18, 24
+for L0 to L4. Each stream uses 26 rows. Port A of each accumulator macro
+only reads and port B only writes.
+
+4 Engine pipeline and throughput
+================================
+
+4.1 Pipeline
+------------
+
+The engine owns the functional ports of the four weight macros and both
+ports of the six accumulator macros. It issues one beat a cycle. A beat
+reads one weight word and one accumulator row, adds eight products to the
+row and writes the row back. A column of section 2.2 becomes G beats (6, or
+2 for L4), one for each output group, issued in consecutive slots, and the
+first beat of the next column follows in the next slot without a gap. The
+stages of a beat are listed below.
+
+.. table:: Engine stages
+
+   =====  =====================================================================
+   Stage  Work
+   =====  =====================================================================
+   0      Select the work of the slot. A host access comes first, then a row
+          read for the activation or the wake decision, then the next beat of
+          the current column or a new column from the queue of the active layer
+   1      Weight word address to the weight macro of the layer (bank 0 for L0
+          and L4), row address to port A of the six accumulator macros
+   2      Macro reads, captured in the registers at the macro pins
+   3      Weight transport register, eight signed 8 by 9-bit multipliers with
+          registered 17-bit products
+   4      Each lane adds its product to the newest value of the row (4.2)
+   5      Row written through port B of the six accumulator macros
+   =====  =====================================================================
+
+Every macro output is registered at the macro pins with no logic in
+between, because a read of a 1024x64 macro takes 7.3 ns of the 10 ns
+period at the slow corner in the macro timing model. Between two
+registers the logic is kept to about 25 gate levels. In stage 4 each lane
+has one 24-bit add behind a small select.
+
+A delta leaves its queue in stage 0 and its first row is written in stage
+5, five cycles later. The limit is seven cycles.
+
+4.2 Forwarding
+--------------
+
+A row read in stage 1 does not see the writes made from that cycle until
+the beat's own add in stage 4. Writes of later cycles have not yet reached
+the macro, and a read and a write of the same row in one cycle return
+undefined data from the macro. The engine therefore keeps a forward window
+that holds the row address and the 192-bit sum of each write that the read
+cannot see. These are the write held in the stage-5 register and the three
+writes before it, so the window has four entries. In stage 4 each beat compares
+its row with the window, and the newest match replaces the data read from
+the macro.
+
+A row comes back within the window when the columns of a layer have fewer
+than five beats. This happens in L4, whose two-beat columns alternate
+between two rows, so the same row is hit every second beat. It also
+happens when a host access or a row read meets a row still in flight. At
+six beats a column, the last write of a row has reached the macro before
+the row is read again.
+
+4.3 Host accesses and row reads
+-------------------------------
+
+A host access to a weight or accumulator memory takes the next engine slot,
+and stage 0 issues no column beat in that slot. A weight access uses the
+weight port in that slot. An accumulator access is a beat of its own. It
+reads the row through port A with forwarding like any beat. In stage 4 a
+write merges the host byte into the row and a read returns the addressed
+byte. A write is written in stage 5 with the byte mask of that byte only,
+and it enters the forward window. Later beats therefore add to the value
+that the host wrote, a beat that read the row earlier cannot overwrite
+it, and a host read includes every write in flight. A host access is
+answered within 15 ``clk`` cycles.
+
+The encoder owns the functional port of ``u_hist``. A host access to the
+history takes the next history cycle, and the encoder waits one cycle.
+
+A row read is a beat that reads a row with forwarding and delivers the
+192-bit row in stage 4 without a write. At the start of each layer l of 1
+to 4 whose compare pass runs, the sequencer issues the six row reads of
+layer l-1 before any column of layer l exists. The activation unit turns
+the 48 accumulators into a buffer of 48 7-bit values, which the encoder
+reads one group at a time. Layer 0 takes its input from the feature
+staging registers. After layer 4, two row reads deliver the 16 class
+scores to the wake decision.
+
+4.4 Encoder and queues
+----------------------
+
+The encoder handles one group of eight channels at a time. It reads slot
+t-1 of the history (the data arrives two cycles after the read is issued),
+compares the eight channels with the threshold, writes the new x̂ word to
+slot t and pushes the non-zero tap-0 deltas into the queue of the layer,
+one a cycle in ascending channel order. Replays read slots t-kd and t-kd-1
+and push the non-zero differences in the same way. Each layer has its own
+16-entry queue, and an entry holds the channel (6 bits), the tap (2 bits)
+and the delta (9 bits). The encoder stalls while the queue is full. The
+engine takes entries only from the queue of the active layer. The stream
+and layer of a column are those of the sequencer.
+
+4.5 Throughput
+--------------
+
+The worst frame is the one in which every feature of every stream moves
+past its threshold and every layer then transmits every channel at all
+three taps. Each input channel then gives one column at each tap, and
+each column takes one beat for each output group. The beats of one stream
+are listed below.
+
+.. table:: Beats of one stream in the worst frame
+
+   ========  ================  ==============  =====
+   Layer     Columns           Beats a column  Beats
+   ========  ================  ==============  =====
+   L0        40 x 3 = 120      6               720
+   L1 to L3  3 x 48 x 3 = 432  6               2,592
+   L4        48 x 1 = 48       2               96
+   Total     600                               3,408
+   ========  ================  ==============  =====
+
+The four streams take 4 x 3,408 = 13,632 beats, which is 13,632 cycles
+of the 1,000,000 cycles in 10 ms. Pipeline fill at each layer, row reads
+and host slots add roughly 20 cycles for each layer of each stream, about
+400 cycles a frame (estimate), which leaves the margin unchanged. The sustained rate is
+measured by the testbench as ``COLUMN_CYCLES / COLUMNS`` (the interface,
+section 6) in a dense workload. Its limit is 6.0 cycles a column.
+
+4.6 Lane count
+--------------
+
+The engine has eight lanes (LANES = 8), so a 48-output column takes
+exactly six cycles, one row of eight accumulators a beat. Between six and
+eight lanes are acceptable. A lane costs about 450 cells, so removing two
+saves about 900 cells (3% of the 30,000 planned) while a column then takes
+ceil(48 / LANES) = 8 cycles. LANES therefore stays at 8 unless the first
+synthesis is far from the planned size. A smaller count changes the
+accumulator row of section 3.3, the accumulator addresses of the interface
+and the column rate, and must be set in this specification, in the
+interface and in the throughput limit before RTL freeze. Below eight lanes, a two-word buffer
+feeds LANES weights a beat.
+
+5 Clocks
+========
+
+The chip has three clocks, which are asynchronous to each other. Their
+periods in each mode of section 7 are listed below.
+
+.. table:: Clocks
+
+   =======  ============  =========================  =============================================
+   Clock    Pin           Period                     Domain
+   =======  ============  =========================  =============================================
+   ``clk``  ``clk``       10 ns, 40 ns in shift and  Everything except the SPI shifter and the TAP
+                          capture
+   ``sck``  ``spi_sck``   40 ns                      SPI bit counter, shift registers, received
+                                                     bytes and MISO output. Runs only while
+                                                     ``spi_cs_n`` is low
+   ``tck``  ``jtag_tck``  100 ns                     TAP
+   =======  ============  =========================  =============================================
+
+Timing is checked with an uncertainty of 0.3 ns for setup and 50 ps for
+hold on every clock.
+
+Every signal that crosses between domains passes a two-flop synchronizer
+(``kws_sync``). Data wider than one bit is held stable by the sender and
+taken by the receiver only after a toggle has passed the synchronizer.
+This applies to the SPI bytes in both directions, to the start request and
+macro mask of the memory test, and to its result, which the TAP captures
+only when the synchronized ``DONE`` is 1. Every crossing and every
+asynchronous input is bounded by a maximum delay of at most 10 ns, with
+hold not checked. The held data therefore settles within one period of
+the fastest receiving clock, before the toggle that qualifies it has
+passed the synchronizer.
+
+6 Resets
+========
+
+6.1 Reset sources
+-----------------
+
+Each of the three resets is asserted asynchronously. What each one does
+when it is asserted alone is listed below.
+
+.. table:: Effect of each reset alone
+
+   ===================  ========================================  =======================================
+   Reset                Clears                                    Leaves as they are
+   ===================  ========================================  =======================================
+   ``rst_n`` low        Every flop of the ``clk`` and ``sck``     The TAP controller, its instruction
+                        domains, the held SPI bytes and their     register and ``SETUP``, and every macro
+                        toggles, the TAP-side start request and
+                        mask of the memory test
+   ``jtag_trst_n`` low  The TAP controller, its instruction       The start request, a memory test in
+                        register and ``SETUP``                    progress and its result, and every
+                                                                  ``clk`` and ``sck`` flop
+   ``spi_cs_n`` high    The SPI bit counter, the shift registers  The held bytes and their toggles, and
+                        and the MISO enable                       every ``clk`` flop
+   ===================  ========================================  =======================================
+
+The ``clk`` domain leaves reset two ``clk`` edges after ``rst_n`` rises,
+through ``kws_reset_sync``. The ``sck`` flops and the TAP-side request
+leave reset as soon as ``rst_n`` rises. The request flops change only on
+an Update-DR of the BIST instruction, and the ``sck`` side passes nothing
+on until the target is armed again (6.5).
+
+6.2 Minimum lengths
+-------------------
+
+The minimum lengths are given in the interface, section 3. Because each
+reset is asserted asynchronously, none needs a clock edge while it is low,
+and nothing has to drain. Every stage of every pipeline that a reset
+reaches, and both ends of every handshake, are cleared at the same time.
+The length therefore has to cover the spread of the reset net with margin
+and, where a synchronizer must see the reset, the time that it takes.
+``rst_n`` (50 ns) is five ``clk`` periods in ``func`` and longer than one
+period of ``clk`` and ``sck`` in every mode. It reaches the TAP-side
+request directly, without a synchronizer. ``jtag_trst_n`` (100 ns) is one
+``tck`` period. ``spi_cs_n`` high (100 ns) must also be seen by the
+``clk`` side through its synchronizer, which takes at most three ``clk``
+periods (30 ns), so that the end of the transaction and the arming of
+section 6.5 are registered before the next transaction starts.
+
+6.3 Clear after reset and memory test
+-------------------------------------
+
+The accumulators hold the bias plus the convolution of x̂ (section 2.2),
+and the two are kept in macros that no reset touches, while the queues,
+the ring counters and the activity records are flops that ``rst_n``
+clears. Without a clear, the two would disagree for good after a reset.
+For example, channel 3 of L0 moves from 50 to 70, x̂ = 70 is written to
+the history and a delta of 20 is queued. A reset then drops the queued
+delta, and after the biases are reloaded the next feature of 70 equals the
+stored x̂, so no delta is made and the accumulators stay at the bias.
+Random history after power-up, and history left by a memory test that was
+stopped or left ``u_hist`` out, do the same.
+
+The chip therefore runs a clear in hardware after ``rst_n``, after every
+memory test and when ``CONTROL.CLEAR`` is written. The clear writes 0 to
+all 1024 history words, one word a cycle, empties the activity records,
+sets every frame count to 0 and marks every layer of every stream for a
+full compare. It takes about 1,030 cycles, during which frames can be
+committed but are not processed. With every x̂ at 0, each accumulator must
+hold only its bias, so the host writes the biases again after every clear
+(the interface, section 7.1).
+
+6.4 Memory-test request
+-----------------------
+
+The start request of the memory test crosses from ``tck`` to ``clk`` as a
+held macro mask qualified by a toggle. Both ends (the toggle and mask on
+the TAP side, the synchronizer and the stored copy of the toggle on the
+``clk`` side) are reset by ``rst_n`` alone, never by ``jtag_trst_n`` or
+the TAP state. If ``rst_n`` cleared only the ``clk`` end, the first reset
+after a test would leave the toggle at 1 against a copy of 0. That looks
+like a new request, and the test would overwrite every macro, weights
+included. A TAP reset that cleared only the TAP end would do the same.
+With both ends on ``rst_n``, no reset can start a test, and a start given
+while ``rst_n`` is low is ignored.
+
+6.5 SPI arming
+--------------
+
+After ``rst_n`` the SPI target is unarmed. It accepts no byte, decodes no
+command and keeps ``spi_miso`` at high impedance until the ``clk`` side
+has seen ``spi_cs_n`` high through its synchronizer. The release of
+``rst_n`` is not synchronized to ``spi_sck``, and a reset that ends in the
+middle of a transaction restarts the bit counter inside a byte. Without
+arming, a release after bit 3 of a data byte would frame the next eight
+bits as a command and the rest of the data as commands and addresses. The
+interface, section 3, gives the behaviour seen at the pins.
+
+6.6 Test mode
+-------------
+
+With ``test_mode`` at 1, every asynchronous reset is taken straight from
+``rst_n``. The reset synchronizer is bypassed and ``spi_cs_n`` no longer
+clears the SPI flops, so the tester controls the reset of every scan flop
+from one pin.
+
+7 Modes
+=======
+
+The chip is timed in four modes, which the timing constraints, the
+sign-off configuration and its limits use under the same names. They are
+listed below.
+
+.. table:: Timing modes
+
+   ===========  =============  ===========  =======  =======  =======  ===================================
+   Mode         ``test_mode``  ``scan_en``  ``clk``  ``sck``  ``tck``  Use
+   ===========  =============  ===========  =======  =======  =======  ===================================
+   ``func``     0              0            10 ns    40 ns    100 ns   Normal operation
+   ``bist``     0              0            10 ns    40 ns    100 ns   Memory test, macros driven through
+                                                                       their BIST ports
+   ``shift``    1              1            40 ns    40 ns    100 ns   Scan shift, ``clk`` and ``spi_sck``
+                                                                       in phase
+   ``capture``  1              timed input  40 ns    40 ns    100 ns   Scan capture
+   ===========  =============  ===========  =======  =======  =======  ===================================
+
+8 Test
+======
+
+8.1 Scan
+--------
+
+Every flop outside the TAP is a scan flop on one of eight chains, from
+``scan_in[i]`` to ``scan_out[i]``. Scan is inserted into the synthesized
+netlist by the flow, and the scan ports already stand in the RTL. The
+chains follow these rules:
+
+* The chains are balanced within one flop and stitched in placement order
+  after global placement.
+* Where a chain passes between the ``clk`` and ``sck`` domains, it passes
+  through a lockup latch (``sg13g2_dllrq_1``).
+* Falling-edge flops (the MISO output flop) stand at the head of their
+  chain, so that every flop of a chain holds its own bit after each shift.
+* No chain ends on the first stage of a synchronizer, because the route to
+  the ``scan_out`` pad would load the node that has to resolve
+  metastability.
+* Clock gates are ``sg13g2_slgcp_1`` cells with the test enable driven by
+  ``scan_en``, so every gated register shifts.
+* ``scan_out`` is gated by ``test_mode`` and stays at 0 in functional use.
+
+8.2 Memory test
+---------------
+
+The memory test runs March C- on all 11 macros at once through their BIST
+ports at 100 MHz. The elements and the register that starts the test and
+returns the result are given in the interface, section 8. Each element
+takes one or two operations a word, ten a word in all. The operation
+counts are listed below.
+
+.. table:: Memory test length
+
+   ============  =====  ==========
+   Macros        Words  Operations
+   ============  =====  ==========
+   Five 1024x64  1024   10,240
+   Six 256x32    256    2,560
+   ============  =====  ==========
+
+A test must take fewer than 12,000 ``clk`` cycles, so the run must spend
+less than 1,760 cycles beyond the 10,240 operations of a 1024-word macro. The
+two-port macros are written through port B and read through port A, as in
+functional use. Each macro reports its own failure and its first failing
+address, and a macro left out by ``SETUP`` reports no failure. A test
+leaves every tested word at 0, and the clear of section 6.3 follows it.
+While a test runs, the engine is held idle and host memory accesses are
+ignored.
+
+8.3 Test access port
+--------------------
+
+The TAP is an IEEE 1149.1 controller in the ``tck`` domain with the IDCODE,
+BYPASS, BIST and SETUP instructions of the interface, section 8. It has no
+boundary register. Its flops are not on the scan chains.
+
+9 Floorplan
+===========
+
+9.1 Outline
+-----------
+
+The core is L-shaped. Its south-east corner, a third of the width and of
+the height, stays empty for a variant with a microphone ADC. The sizes
+below are those of the first floorplan, derived from the area estimate of
+section 11 and the macro sizes. They will be set again from the first
+synthesis at 53% utilization.
+
+.. table:: First floorplan
+
+   =================  ===================  =========================================
+   Item               Size                 Derivation
+   =================  ===================  =========================================
+   Core area          4.62 mm2             Placed area of section 11 at 53%
+   Core bounding box  2460 x 2115 um       The L covers 8/9 of the box
+   Notch              820 x 705 um         One third of each side, at the south-east
+   West arm           1640 um wide         Two 1024x64 macros (2 x 784.5 um) and
+                                           19 south signal pads (19 x 80 um)
+   North edge         2460 um              Three 1024x64 macros (3 x 784.5 um)
+   Margin             370 um on each side  Seal ring, bond pads outside the 180 um
+                                           I/O cells and spacing (270 to 320 um),
+                                           and the core ring (35 to 50 um)
+   Die                3200 x 2855 um       Core bounding box plus two margins
+   =================  ===================  =========================================
+
+9.2 Pads
+--------
+
+The pad sides are those of the previous part, and the pads are assigned as
+below.
+
+.. table:: Pad sides
+
+   =====  ============================================  =================================
+   Side   Signal pads                                   Placement
+   =====  ============================================  =================================
+   North  ``spi_sck``, ``spi_cs_n``, ``spi_mosi``,      Above the host interface
+          ``spi_miso``, ``wake[3:0]``
+   West   ``jtag_tck``, ``jtag_trst_n``, ``jtag_tms``,  Beside the TAP
+          ``jtag_tdi``, ``jtag_tdo``, ``rst_n``
+   South  ``clk``, ``scan_in[7:0]``, ``scan_en``,       In front of the west arm, ``clk``
+          ``test_mode``, ``scan_out[7:0]``              at the west end
+   East   None                                          Supply pads only
+   =====  ============================================  =================================
+
+The six VDD, six VSS and eleven I/O supply pads are spread so that every
+side has at least one of each kind. On the south side they face the notch.
+
+9.3 Macros
+----------
+
+The macros stand along the core edges with their pin edges facing inward,
+and the logic fills the interior. The accumulator macros are the
+exception. They form two facing rows of three in the north arm, just above
+the inner corner, and the accumulate datapath fills the channel between
+them. The placement is listed below, with y counted from the south edge of
+the core.
+
+.. table:: Macro placement
+
+   ========================  ==========================  =======================
+   Macros                    Place                       Pins face
+   ========================  ==========================  =======================
+   ``u_hist``, ``u_wgt0``    South edge of the west arm  North
+   ``u_wgt1`` to ``u_wgt3``  North edge                  South
+   ``u_acc3`` to ``u_acc5``  Row at y = 740 um           North, into the channel
+   ``u_acc0`` to ``u_acc2``  Row at y = 1000 um          South, into the channel
+   ========================  ==========================  =======================
+
+The two-port macros are 137 um high, so the channel between the rows is
+1000 - 740 - 137 = 123 um wide in the first floorplan. Signals are routed
+on Metal1 to Metal5, and the macros block Metal1 to Metal4. The macro rows
+are therefore strips that the wide buses cannot cross below Metal5. The
+buses are registered at the macro pins and enter the datapath channel at
+its west and east ends, and those from the west arm pass the inner corner
+of the L on their way. The host interface and the wake logic lie below the
+north macro row, next to their pads. The TAP lies by the west pads, and
+the ``clk`` input at the south-west corner.
+
+9.4 Power grid
+--------------
+
+The power grid is built from the following layers:
+
+* a core ring on TopMetal1 and TopMetal2 that follows the L outline,
+  inner corner included,
+* straps on TopMetal1 and TopMetal2 across the core,
+* Metal1 rails along the cell rows,
+* Metal5 straps across the macros, down to their Metal4 supply pins.
+
+TopMetal2 lines wider than 5 um keep 5 um of spacing where they run side
+by side for more than 50 um (the PDK rule TM2.bR), in the ring and the
+straps as well.
+
+10 Clock tree
+=============
+
+The ``clk`` trunk runs from the south-west pad to a root near the datapath
+channel, and a balanced tree with clusters of at most eight sinks serves
+the rest. The targets of the tree at the slow corner are listed below.
+
+.. table:: Clock tree targets
+
+   =========================================  ===================================
+   Item                                       Target
+   =========================================  ===================================
+   Mean insertion delay from the ``clk`` pad  About 2 ns, limit 3.5 ns
+   Skew between registers                     Under 0.6 ns
+   Macro clock pins                           About 0.8 ns ahead of the registers
+   Wake registers                             1.3 ns or less from the pad
+   =========================================  ===================================
+
+The insertion limit keeps the scan port budgets of the interface, section
+2. The skew limit keeps the hold repair of the shift paths, which run from
+flop to flop without logic, small. Skew is measured over registers only,
+since the macro clock pins are early on purpose.
+
+The SRAM inputs need 0.85 to 1.05 ns of hold at the slow corner. Tapping
+the macro clock pins about 0.8 ns ahead of the register tree covers most
+of it without delay cells and gives the 7.3 ns read 0.8 ns more of the
+cycle. The paths into the macro inputs lose the same time, and they start
+at registers.
+
+The wake outputs set the tightest port budget. They must be valid 4 ns
+before the next ``clk`` edge, which leaves 10 - 4 - 0.3 = 5.7 ns from the
+``clk`` pin. The 16 mA pad takes about 3.4 to 3.6 ns into 5 pF, derated by
+5%, and the register and its route to the pad about 0.6 ns. This leaves
+5.7 - 3.6 - 0.6 = 1.5 ns for the clock, so the wake clock must arrive
+within about 1.3 to 1.5 ns of the pin once the clock path is derated too,
+well before the mean insertion. The four wake registers take their own
+early branch from the trunk, aimed at 1.3 ns or less. The sign-off
+configuration lists them as port registers with their own clock offset and
+this budget as the reason, and hold into them is checked at both corners.
+
+11 Budgets
+==========
+
+The area budget below sets the outline of section 9. The macro areas come
+from their abstracts, and the cell area is an estimate.
+
+.. table:: Area
+
+   ===============================================================  =========
+   Item                                                             Area
+   ===============================================================  =========
+   Five 1024x64 macros (784.5 x 336.5 um)                           1.320 mm2
+   Six 256x32 two-port macros (702.8 x 137.0 um)                    0.578 mm2
+   About 30,000 cells after scan, clock tree and repair (estimate)  0.55 mm2
+   Total placed                                                     2.45 mm2
+   L-shaped core at 53% utilization                                 4.62 mm2
+   ===============================================================  =========
+
+Utilization counts the cells and the macros over the area of the L-shaped
+core.
+
+Hold buffers must stay under 8% of the cell area, about 0.044 mm2. Without
+the early macro clock, the roughly 1,200 functional and BIST address and
+data inputs of the macros would need about 1 ns of delay cells each, which
+alone would come close to that cap.
+
+Static IR drop must stay under 2% on each rail at 1.25 times the current of
+the heaviest workload. Since the drop scales with the current, the sign-off
+limit is 2% / 1.25 = 1.6% at the current of that workload. It is judged on
+the heaviest of three: dense traffic on all four streams, the memory test
+on all 11 macros and the scan shift. The grid is fed from six VDD and six
+VSS pads spread over all sides.
+
+Every figure in this section is an estimate until a run replaces it.
+
+12 Sign-off
+===========
+
+The chip is signed off as one level, ``kws_chip``, by the project's
+sign-off command with the limits in ``signoff/kws_chip.limits.toml``. The
+command runs the testbench, the equivalence, crossing, timing, layout and
+power checks itself, in every mode of section 7 at the slow and fast
+corners, and takes the sustained column rate of section 4.5 from the
+testbench. The targets that it does not measure are measured by the
+project's own scripts, as listed below.
+
+.. table:: Targets measured by the project
+
+   ====================================  =========================  ==============================
+   Target                                Limit or rule              Measured on
+   ====================================  =========================  ==============================
+   Utilization over the L-shaped core    53%                        Placed design
+   Hold-buffer area                      Under 8% of cell area      Routed design
+   Insertion delay from the ``clk`` pad  Under 3.5 ns               Routed design, slow corner
+   Register skew                         Under 0.6 ns               Routed design, slow corner
+   TopMetal2 spacing                     5 um (9.4)                 Final layout
+   Static IR drop                        1.6% per rail              Dense traffic, memory test and
+                                                                    scan shift
+   Scan shift                            Every chain                Final netlist
+   Four-state reset                      No unknown control output  Four-state simulation
+                                         after reset
+   Floorplan and scan                    Sections 8.1 and 9         Placed design, in CI
+   ====================================  =========================  ==============================
+
+The floorplan and scan check holds the placed design and the flow settings
+to the utilization, keep-outs, pin sides, macro orientations, chains and
+routing layers of this specification. The insertion script reports the
+wake branch of section 10 on its own. The design is signed off when one
+complete run gives a pass of the sign-off command at ``kws_chip`` and of
+every script above. Until then each miss is listed in ``signoff/pending``
+with its figure.
