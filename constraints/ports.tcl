@@ -1,0 +1,62 @@
+# ------------------------------------------------------------------
+# ports.tcl    Pin budgets, drivers and loads
+# ------------------------------------------------------------------
+
+# Budgets count from the edge at the clock's own pin, as the board
+# sees it. Every signal port meets a pad, so the pad's delay and the
+# clock insertion fall inside the budget.
+
+# ---- Drivers and loads ----------------------------------------------
+
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+
+set_load 10.0 [get_ports spi_miso]
+set_load  5.0 [get_ports {wake[*] jtag_tdo scan_out[*]}]
+
+# ---- SPI ------------------------------------------------------------
+# The host drives on the falling edge of SCK and samples on the rising
+# edge.
+
+set_input_delay  -clock sck -clock_fall -max 18.0 [get_ports {spi_mosi spi_cs_n}]
+set_input_delay  -clock sck -clock_fall -min  0.0 [get_ports {spi_mosi spi_cs_n}]
+set_output_delay -clock sck -clock_fall -max 25.0 [get_ports spi_miso]
+set_output_delay -clock sck -clock_fall -min  0.0 [get_ports spi_miso]
+
+# Chip select reaches the MISO enable through one gate and the pad's
+# enable, and misses the MISO budget by about 9 ns. The interface has
+# chip select fall a full SCK period before the first rising edge, MISO
+# stays off for the whole command byte, and the host samples nothing
+# once chip select has risen, so no sampled bit depends on this path.
+# The testbench asserts that MISO is driven at every sampling edge of
+# a read.
+set_false_path -setup -from [get_ports spi_cs_n] -through [get_pins u_pad_spi_miso/c2p_en] -to [get_ports spi_miso]
+
+# ---- JTAG -----------------------------------------------------------
+# The tester drives and samples TDO on the falling edge of TCK.
+
+set_input_delay  -clock tck -clock_fall -max 40.0 [get_ports {jtag_tms jtag_tdi}]
+set_input_delay  -clock tck -clock_fall -min  0.0 [get_ports {jtag_tms jtag_tdi}]
+set_output_delay -clock tck -clock_fall -max 50.0 [get_ports jtag_tdo]
+set_output_delay -clock tck -clock_fall -min  0.0 [get_ports jtag_tdo]
+
+# ---- Wake -----------------------------------------------------------
+
+set_output_delay -clock clk -max 4.0 [get_ports {wake[*]}]
+set_output_delay -clock clk -min 0.0 [get_ports {wake[*]}]
+
+# ---- Scan -----------------------------------------------------------
+# The flow times scan at the functional period. The inputs keep their
+# share of the 40 ns tester cycle, and scan_out gets the whole cycle,
+# since its 4 mA pad alone takes over half of it.
+
+if {$::timing_mode in {shift capture}} {
+    set_input_delay  -clock clk -max 16.0 [get_ports {scan_in[*] scan_en}]
+    set_input_delay  -clock clk -min  0.0 [get_ports {scan_in[*] scan_en}]
+    set_output_delay -clock clk -max 20.0 [get_ports {scan_out[*]}]
+    set_output_delay -clock clk -min  0.0 [get_ports {scan_out[*]}]
+} elseif {$::timing_mode eq "flow"} {
+    set_input_delay  -clock clk -max  4.0 [get_ports {scan_in[*] scan_en}]
+    set_input_delay  -clock clk -min  0.0 [get_ports {scan_in[*] scan_en}]
+    set_output_delay -clock clk -max  0.0 [get_ports {scan_out[*]}]
+    set_output_delay -clock clk -min  0.0 [get_ports {scan_out[*]}]
+}

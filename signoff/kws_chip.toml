@@ -1,0 +1,146 @@
+# ------------------------------------------------------------------
+# kws_chip.toml    Neman-KWS chip sign-off configuration
+# ------------------------------------------------------------------
+
+include        = "signoff/kws_chip.limits.toml"
+design         = "design.json"
+related_clocks = [["clk", "sck"]]        # in phase in scan shift and capture
+
+[files]
+synth = "build/synth/kws_chip.v"
+def   = "build/flow/final.def"
+gds   = "build/flow/kws_chip.gds"
+
+# ---- Modes --------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/func.sdc"]
+
+[[mode]]
+name = "bist"
+sdc  = ["constraints/bist.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc  = ["constraints/capture.sdc"]
+
+# ---- Pad views ----------------------------------------------------
+
+[[corner]]
+name      = "slow_1p08V_125C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
+
+[[corner]]
+name      = "typ_1p20V_25C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
+
+[[corner]]
+name      = "fast_1p32V_m40C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
+
+# ---- Port registers and pads --------------------------------------
+
+[[timing.offset]]
+name   = ["u_core*u_wake*wake[*"]
+reason = "The wake budget leaves 5.7 ns from the CLK pin (10 - 4 - 0.3), and the 16 mA pad takes about 3.4 ns at 5 pF, so the wake registers must be clocked within about 1.3 ns of the pin. That is earlier than the window around the mean arrival, so they take their own early branch of the clock tree."
+
+[[timing.macro_pin]]
+name   = ["u_pad_spi_miso/pad", "u_pad_wake_*/pad", "u_pad_jtag_tdo/pad", "u_pad_scan_out_*/pad"]
+reason = "The board loads of 5 and 10 pF lie above the output pads' Liberty limits of 0.66 to 2.2 pF, while their delay tables reach 10 to 30 pF."
+
+# ---- Crossings ----------------------------------------------------
+
+# Resets
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n"]
+modes  = ["capture"]
+reason = "In test mode rst_n drives every reset directly, and the tester changes it only while the clocks are stopped."
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_core*u_reset_sync*"]
+modes  = ["func", "bist"]
+reason = "The chip reset is released to the CLK domain through a two-stage synchronizer."
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n"]
+to     = ["u_core*u_spi*", "u_core*u_tap*"]
+modes  = ["func", "bist"]
+reason = "The chip reset clears the SCK domain and the TAP-side memory test request directly. A release while SCK runs can upset only the transaction in progress, which the CLK side ignores until chip select has been high. The TCK-side registers that rst_n clears take their reset value as the next value unless a memory test is requested in that TCK cycle, and no test is requested while the chip leaves reset."
+
+[[crossing]]
+scheme = "other"
+from   = ["jtag_trst_n"]
+reason = "The tester releases jtag_trst_n with TMS high. The TAP then stays in Test-Logic-Reset, where every register it clears takes its reset value as the next value, so a release near a TCK edge changes nothing."
+
+# SCK to CLK
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_core*u_spi*rx_toggle", "spi_cs_n"]
+to     = ["u_core*u_spi*u_rx_sync*"]
+reason = "Byte toggle and chip select, each through a two-stage synchronizer."
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_core*u_spi*rx_byte"]
+reason = "The received byte is held from its toggle until the next byte ends, and is taken only when the synchronized toggle changes."
+
+# CLK to SCK
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_core*u_spi*reply_toggle", "u_core*u_spi*armed"]
+reason = "Reply toggle and armed flag, each through a two-stage synchronizer."
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_core*u_spi*reply_byte"]
+reason = "The reply byte is held from its toggle until the next reply, and is loaded only when the synchronized toggle differs from the last one taken."
+
+# TCK to CLK
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_core*u_tap*bist_req_toggle"]
+reason = "Memory test request toggle through a two-stage synchronizer."
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_core*u_tap*bist_mask"]
+reason = "The macro mask is held with its request toggle, and is taken only when the synchronized toggle changes."
+
+# CLK to TCK
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_core*u_mbist*running", "u_core*u_mbist*done"]
+to     = ["u_core*u_tap*u_status_sync*"]
+reason = "Memory test status through a two-stage synchronizer."
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_core*u_mbist*fail", "u_core*u_mbist*fail_addr"]
+reason = "The test result is held while DONE is high, and is captured only behind the synchronized DONE."
+
+# ---- Scan ---------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "Scan chains, their lockup latches and the scan output gating are added to the placed netlist."
+
+[[allow]]
+what   = "latch"
+names  = ["*lockup*"]
+reason = "Lockup latches hold the last bit of a chain segment for half a cycle where a chain passes between CLK and SCK."
