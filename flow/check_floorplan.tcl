@@ -1,0 +1,493 @@
+# ------------------------------------------------------------------
+# check_floorplan.tcl    Placed design against the floorplan targets
+# ------------------------------------------------------------------
+
+source [file join [file dirname [info script]] common.tcl]
+
+set stage     [env_or FLOW_STAGE 5_place]
+set edit      [env_or FLOW_CHECK_EDIT ""]
+set interface [env_or FLOW_INTERFACE doc/interface.rst]
+
+read_db $build_dir/$stage.odb
+set block [ord::get_db_block]
+set tech  [ord::get_db_tech]
+
+# A test case edits the design here, to show that the checks fail
+if {$edit ne ""} {
+    source $edit
+}
+
+set outline [core_outline]
+lassign $outline x0 y0 x1 y1 xn yn
+set results {}
+
+proc result {name faults {detail ""}} {
+    if {[llength $faults] == 0} {
+        lappend ::results [list PASS $name $detail]
+    } else {
+        set shown [lrange $faults 0 9]
+        if {[llength $faults] > 10} {
+            lappend shown "... [expr {[llength $faults] - 10}] more"
+        }
+        lappend ::results [list FAIL $name "[llength $faults] faults\n    [join $shown "\n    "]"]
+    }
+}
+
+proc box_um {box} {
+    return [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+}
+
+proc physical_only {master} {
+    return [regexp {^sg13g2_(fill|decap)} [$master getName]]
+}
+
+# ==================================================================
+# Utilization over the L
+# ==================================================================
+
+set cell_area  0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } elseif {[$master isCore] && ![physical_only $master]} {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+set utilization [expr {($cell_area + $macro_area) / [l_area $outline]}]
+
+# The outline is sized for the target, so a placed design far off it
+# means the outline or the netlist has moved.
+set tolerance 0.015
+set faults {}
+if {abs($utilization - $target_utilization) > $tolerance} {
+    lappend faults [format "utilization %.2f %% against %.1f %% +- %.1f" \
+        [expr {100 * $utilization}] [expr {100 * $target_utilization}] [expr {100 * $tolerance}]]
+}
+result utilization $faults [format "%.2f %% of %.0f um2" [expr {100 * $utilization}] [l_area $outline]]
+
+# ==================================================================
+# Notch
+# ==================================================================
+
+proc in_notch {bx0 by0 bx1 by1} {
+    return [expr {$bx1 > $::xn + 1e-6 && $bx0 < $::x1 - 1e-6 && $by0 < $::yn - 1e-6 && $by1 > $::y0 + 1e-6}]
+}
+
+set faults {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {([$master isCore] || [$master isBlock]) && [in_notch {*}[box_um [$inst getBBox]]]} {
+        lappend faults "[$inst getName] ([box_um [$inst getBBox]])"
+    }
+}
+foreach row [$block getRows] {
+    if {[in_notch {*}[box_um [$row getBBox]]]} {
+        lappend faults "row [$row getName]"
+    }
+}
+result notch $faults [format "empty from x %.2f, up to y %.2f" $xn $yn]
+
+# ==================================================================
+# Macros
+# ==================================================================
+
+result macros [macro_faults] "inside the L, on grid, apart, oriented as planned"
+
+# Side of the macro that holds its signal pins
+proc pin_side {inst} {
+    set box [$inst getBBox]
+    set sum_x 0.0
+    set sum_y 0.0
+    set count 0
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} {
+            continue
+        }
+        set pin [$iterm getBBox]
+        set sum_x [expr {$sum_x + ([$pin xMin] + [$pin xMax]) / 2.0 - ([$box xMin] + [$box xMax]) / 2.0}]
+        set sum_y [expr {$sum_y + ([$pin yMin] + [$pin yMax]) / 2.0 - ([$box yMin] + [$box yMax]) / 2.0}]
+        incr count
+    }
+    set mean_x [expr {$sum_x / $count / [$box getDX]}]
+    set mean_y [expr {$sum_y / $count / [$box getDY]}]
+    if {abs($mean_y) >= abs($mean_x)} {
+        return [expr {$mean_y > 0 ? "north" : "south"}]
+    }
+    return [expr {$mean_x > 0 ? "east" : "west"}]
+}
+
+set faults {}
+foreach {name planned orient} $macro_plan {
+    set side [pin_side [find_macro $name]]
+    if {$side ne $planned} {
+        lappend faults "$name has its pins on the $side, planned $planned"
+    }
+}
+result macro_pins $faults "pin edges face the logic"
+
+# The accumulator rows face each other across the channel, each lower
+# macro right under its upper partner, and the gaps between the macros
+# of a row hold no rows and no cells: they carry the wires that cross.
+set row_height [um [[[lindex [$block getRows] 0] getSite] getHeight]]
+set faults {}
+set gaps {}
+foreach upper {u_acc0 u_acc1 u_acc2} lower {u_acc3 u_acc4 u_acc5} {
+    lassign [box_um [[find_macro $upper] getBBox]] ux0 uy0 ux1 uy1
+    lassign [box_um [[find_macro $lower] getBBox]] lx0 ly0 lx1 ly1
+    if {abs($ux0 - $lx0) > 1e-6} {
+        lappend faults "$lower at x $lx0 is not under $upper at x $ux0"
+    }
+    set channel [expr {$uy0 - $ly1}]
+    if {abs($channel - $acc_channel) > $row_height} {
+        lappend faults [format "%s and %s are %.2f um apart, planned %.1f" $upper $lower $channel $acc_channel]
+    }
+}
+foreach macro_row {{u_acc0 u_acc1 u_acc2} {u_acc3 u_acc4 u_acc5}} {
+    foreach west [lrange $macro_row 0 end-1] east [lrange $macro_row 1 end] {
+        lassign [box_um [[find_macro $west] getBBox]] - gy0 gx0 gy1
+        lassign [box_um [[find_macro $east] getBBox]] gx1
+        if {$gx1 > $gx0} {
+            lappend gaps [list "$west-$east" $gx0 $gy0 $gx1 $gy1]
+        }
+    }
+}
+proc in_gap {gap bx0 by0 bx1 by1} {
+    lassign $gap name gx0 gy0 gx1 gy1
+    return [expr {$bx1 > $gx0 + 1e-6 && $bx0 < $gx1 - 1e-6 && $by1 > $gy0 + 1e-6 && $by0 < $gy1 - 1e-6}]
+}
+foreach gap $gaps {
+    foreach row [$block getRows] {
+        if {[in_gap $gap {*}[box_um [$row getBBox]]]} {
+            lappend faults "row [$row getName] in the gap [lindex $gap 0]"
+        }
+    }
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isCore] && [in_gap $gap {*}[box_um [$inst getBBox]]]} {
+            lappend faults "[$inst getName] in the gap [lindex $gap 0]"
+        }
+    }
+}
+result acc_rows $faults [format "facing across %.1f um, gaps free" $acc_channel]
+
+# No standard cell inside a macro's halo
+set halo_boxes {}
+foreach inst [macro_instances] {
+    lassign [box_um [$inst getBBox]] bx0 by0 bx1 by1
+    lappend halo_boxes [list [$inst getName] [expr {$bx0 - $macro_halo + 0.01}] [expr {$by0 - $macro_halo + 0.01}] \
+                                             [expr {$bx1 + $macro_halo - 0.01}] [expr {$by1 + $macro_halo - 0.01}]]
+}
+set faults {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isCore]} {
+        continue
+    }
+    lassign [box_um [$inst getBBox]] cx0 cy0 cx1 cy1
+    foreach halo $halo_boxes {
+        lassign $halo macro hx0 hy0 hx1 hy1
+        if {$cx1 > $hx0 && $cx0 < $hx1 && $cy1 > $hy0 && $cy0 < $hy1} {
+            lappend faults "[$inst getName] in the halo of $macro"
+        }
+    }
+}
+result halos $faults "$macro_halo um around every macro"
+
+# ==================================================================
+# Pads
+# ==================================================================
+
+proc pad_side {inst} {
+    lassign [box_um [$inst getBBox]] px0 py0 px1 py1
+    if {$py0 >= $::y1} {
+        return north
+    } elseif {$py1 <= $::y0} {
+        return south
+    } elseif {$px1 <= $::x0} {
+        return west
+    } elseif {$px0 >= $::x1} {
+        return east
+    }
+    return core
+}
+
+# Sides of the signal pads, from the pin table of the interface
+set side_name(N) north
+set side_name(S) south
+set side_name(W) west
+set side_name(E) east
+set planned_sides {}
+if {![file exists $interface]} {
+    error "no interface document: $interface"
+}
+set channel [open $interface]
+foreach text [split [read $channel] \n] {
+    if {[regexp {^\s*``(\w+)(\[(\d+):(\d+)\])?``\s+(in|out|inout)\s+([NSWE])\s} $text -> port bus high low dir side]} {
+        if {$bus eq ""} {
+            lappend planned_sides $port $side_name($side)
+        } else {
+            for {set i $low} {$i <= $high} {incr i} {
+                lappend planned_sides "$port\[$i\]" $side_name($side)
+            }
+        }
+    }
+}
+close $channel
+
+set faults {}
+if {[llength $planned_sides] != 66} {
+    lappend faults "the interface lists [expr {[llength $planned_sides] / 2}] signal pads, not 33"
+}
+foreach {port side} $planned_sides {
+    if {[catch {find_signal_pad $port} inst]} {
+        lappend faults $inst
+        continue
+    }
+    set placed [pad_side $inst]
+    if {$placed ne $side} {
+        lappend faults "$port is on the $placed side, the interface puts it $side"
+    }
+}
+
+# Supply pads: one of each kind on every side, core supplies on all
+foreach side {north south west east} {
+    foreach kind {VDD VSS IOVDD IOVSS} {
+        set count($side,$kind) 0
+    }
+}
+set pads_by_side {}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    foreach kind {VDD VSS IOVDD IOVSS} {
+        if {$master eq $pad_masters($kind)} {
+            incr count([pad_side $inst],$kind)
+        }
+    }
+    if {[[$inst getMaster] isPad]} {
+        lappend pads_by_side [list [pad_side $inst] [$inst getName] $master {*}[box_um [$inst getBBox]]]
+    }
+}
+foreach side {north south west east} {
+    foreach kind {VDD VSS IOVDD IOVSS} {
+        if {$count($side,$kind) == 0} {
+            lappend faults "no $kind pad on the $side side"
+        }
+    }
+}
+
+# Two supply pads never abut: a filler stands between them
+foreach first $pads_by_side {
+    foreach second $pads_by_side {
+        lassign $first side_a name_a master_a ax0 ay0 ax1 ay1
+        lassign $second side_b name_b master_b bx0 by0 bx1 by1
+        if {$side_a ne $side_b || [string compare $name_a $name_b] >= 0} {
+            continue
+        }
+        if {![regexp {IOPad(IO)?V(dd|ss)$} $master_a] || ![regexp {IOPad(IO)?V(dd|ss)$} $master_b]} {
+            continue
+        }
+        if {abs($ax1 - $bx0) < 0.01 || abs($bx1 - $ax0) < 0.01 || abs($ay1 - $by0) < 0.01 || abs($by1 - $ay0) < 0.01} {
+            if {($ax1 > $bx0 && $ax0 < $bx1) || ($ay1 > $by0 && $ay0 < $by1)} {
+                lappend faults "supply pads $name_a and $name_b abut"
+            }
+        }
+    }
+}
+result pads $faults "[expr {[llength $planned_sides] / 2}] signal pads on their sides, supplies on every side"
+
+# ==================================================================
+# Routing layers
+# ==================================================================
+
+set faults {}
+set top_level [[$tech findLayer Metal5] getRoutingLevel]
+foreach {setting layer_name} [list min_signal_layer $min_signal_layer max_signal_layer $max_signal_layer min_route_layer $min_route_layer] {
+    set layer [$tech findLayer $layer_name]
+    if {$layer eq "NULL" || [$layer getRoutingLevel] < 1 || [$layer getRoutingLevel] > $top_level} {
+        lappend faults "$setting is $layer_name, outside Metal1 to Metal5"
+    }
+}
+foreach bterm [$block getBTerms] {
+    if {[[$bterm getNet] getSigType] ne "SIGNAL"} {
+        continue
+    }
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            if {[[$box getTechLayer] getRoutingLevel] > $top_level} {
+                lappend faults "port [$bterm getName] has a pin on [[$box getTechLayer] getName]"
+            }
+        }
+    }
+}
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$net isSpecial]} {
+        if {$name in {VDD VSS IOVDD IOVSS}} {
+            continue
+        }
+        foreach wire [$net getSWires] {
+            foreach box [$wire getWires] {
+                lappend faults "special wire of signal net $name on [[$box getTechLayer] getName]"
+            }
+        }
+        continue
+    }
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        continue
+    }
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    while {[set opcode [$decoder next]] ne "END_DECODE"} {
+        set layer [$decoder getLayer]
+        if {$layer ne "NULL" && [$layer getRoutingLevel] > $top_level} {
+            lappend faults "$name routed on [$layer getName]"
+            break
+        }
+    }
+}
+result routing_layers $faults "signals on $min_signal_layer to $max_signal_layer, TopMetal1 and TopMetal2 for supplies"
+
+# ==================================================================
+# Scan chains
+# ==================================================================
+
+set chain_count 8
+
+# Next stop of a chain from a net: a scan flop through its SCD pin, or
+# the scan_out pad. Buffers, lockup latches and the output gate are
+# passed through, a few levels deep, since a flop's Q also feeds the
+# functional logic.
+proc next_stop {net k depth} {
+    set found {}
+    set passes {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        set pin [[$iterm getMTerm] getName]
+        if {[[$inst getMaster] isPad]} {
+            set port [[lindex [[[$inst findITerm pad] getNet] getBTerms] 0] getName]
+            if {[string map {\\ ""} $port] eq "scan_out\[$k\]"} {
+                return [list end $inst]
+            }
+        } elseif {$pin eq "SCD"} {
+            lappend found $inst
+        } elseif {[regexp {^sg13g2_(buf|dlygate)} $master] && $pin eq "A"} {
+            lappend passes [[$inst findITerm X] getNet]
+        } elseif {[regexp {^sg13g2_dllrq} $master] && $pin eq "D"} {
+            lappend passes [[$inst findITerm Q] getNet]
+        } elseif {[regexp {^sg13g2_and2} $master]} {
+            lappend passes [[$inst findITerm X] getNet]
+        }
+    }
+    if {[llength $found] > 1} {
+        return [list fork $net]
+    }
+    if {[llength $found] == 1} {
+        return [list flop [lindex $found 0]]
+    }
+    if {$depth > 0} {
+        foreach pass $passes {
+            if {$pass eq "NULL"} {
+                continue
+            }
+            set stop [next_stop $pass $k [expr {$depth - 1}]]
+            if {[llength $stop] > 0} {
+                return $stop
+            }
+        }
+    }
+    return {}
+}
+
+# Follows chain k from the core side of scan_in[k] to the pad of
+# scan_out[k]. Returns its scan flops and a fault, if any.
+proc trace_chain {k} {
+    set net [[[find_signal_pad "scan_in\[$k\]"] findITerm p2c] getNet]
+    set flops {}
+    while {$net ne "NULL" && [llength $flops] < 100000} {
+        lassign [next_stop $net $k 4] kind inst
+        switch -- $kind {
+            end {
+                return [list $flops ""]
+            }
+            flop {
+                lappend flops [$inst getName]
+                set net [[$inst findITerm Q] getNet]
+            }
+            fork {
+                return [list $flops "chain $k forks at [$inst getName]"]
+            }
+            default {
+                break
+            }
+        }
+    }
+    return [list $flops "chain $k ends after [llength $flops] flops, short of scan_out\[$k\]"]
+}
+
+set faults {}
+set stitched [file exists $flow_dir/scan_stitch.tcl]
+set lengths {}
+if {$stitched} {
+    set on_chain {}
+    for {set k 0} {$k < $chain_count} {incr k} {
+        lassign [trace_chain $k] flops fault
+        if {$fault ne ""} {
+            lappend faults $fault
+        }
+        lappend lengths [llength $flops]
+        lappend on_chain {*}$flops
+    }
+    if {[llength $lengths] > 0 && [tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] > 1} {
+        lappend faults "chains of $lengths flops are not balanced within one flop"
+    }
+    foreach name $on_chain {
+        set seen($name) 1
+    }
+    foreach inst [$block getInsts] {
+        if {[regexp {^sg13g2_sdf} [[$inst getMaster] getName]] && ![info exists seen([$inst getName])]} {
+            lappend faults "scan flop [$inst getName] is on no chain"
+        }
+    }
+    if {[llength $on_chain] != [llength [array names seen]]} {
+        lappend faults "a flop sits on two chains"
+    }
+    result scan_chains $faults "$chain_count chains of $lengths flops"
+} else {
+    result scan_chains {} "not stitched in this flow"
+}
+
+# ==================================================================
+# Verdict
+# ==================================================================
+
+set passed 0
+set failed 0
+set report_name check_floorplan
+if {$edit ne ""} {
+    set report_name check_floorplan_[file rootname [file tail $edit]]
+}
+set report [open $report_dir/$report_name.rpt w]
+foreach entry $results {
+    lassign $entry verdict name detail
+    set text [format "%-5s %-15s %s" $verdict $name $detail]
+    puts $text
+    puts $report $text
+    if {$verdict eq "PASS"} {
+        incr passed
+    } else {
+        incr failed
+    }
+}
+puts "$passed passed, $failed failed"
+puts $report "$passed passed, $failed failed"
+close $report
+
+if {$failed > 0} {
+    error "floorplan check failed"
+}

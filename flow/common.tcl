@@ -1,0 +1,384 @@
+# ------------------------------------------------------------------
+# common.tcl    Kit files, run paths and shared procedures
+# ------------------------------------------------------------------
+
+set flow_dir [file dirname [file normalize [info script]]]
+source $flow_dir/settings.tcl
+
+# ==================================================================
+# Run paths
+# ==================================================================
+
+proc env_or {name default} {
+    if {[info exists ::env($name)] && $::env($name) ne ""} {
+        return $::env($name)
+    }
+    return $default
+}
+
+set build_dir    [env_or FLOW_BUILD   build/flow]
+set netlist      [env_or FLOW_NETLIST build/synth/kws_chip.v]
+set sdc_file     [env_or FLOW_SDC     constraints/flow.sdc]
+set report_dir   $build_dir/reports
+set design_top   kws_chip
+
+file mkdir $build_dir $report_dir
+
+# ==================================================================
+# Kit
+# ==================================================================
+
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_dir     $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+
+set lef_files [list \
+    $platform_dir/lef/sg13g2_tech.lef \
+    $platform_dir/lef/sg13g2_stdcell.lef \
+    $platform_dir/lef/sg13g2_io.lef \
+    $platform_dir/lef/bondpad_70x70.lef \
+    $sram_dir/lef/RM_IHPSG13_1P_1024x64_c2_bm_bist.lef \
+    $sram_dir/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef]
+
+set lib_files [list \
+    $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+    $platform_dir/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
+    $sram_dir/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_slow_1p08V_125C.lib \
+    $sram_dir/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib]
+
+proc read_kit_lefs {} {
+    foreach file $::lef_files {
+        read_lef $file
+    }
+}
+
+proc read_kit_libs {} {
+    foreach file $::lib_files {
+        read_liberty $file
+    }
+}
+
+# ==================================================================
+# Stages
+# ==================================================================
+
+proc load_stage {name} {
+    read_kit_libs
+    read_db $::build_dir/$name.odb
+    set_routing_layers -signal $::min_route_layer-$::max_signal_layer \
+                       -clock  $::min_route_layer-$::max_signal_layer
+}
+
+proc save_stage {name} {
+    write_db $::build_dir/$name.odb
+    write_def $::build_dir/$name.def
+}
+
+# Metal1 holds the rails and the cell pins, so global routes start on
+# Metal2; the router still reaches pins on Metal1.
+set min_route_layer Metal2
+
+proc source_hook {name} {
+    set hook $::flow_dir/$name.tcl
+    if {[file exists $hook]} {
+        puts "hook: $hook"
+        uplevel #0 [list source $hook]
+    }
+}
+
+# ==================================================================
+# Geometry
+# ==================================================================
+
+proc um {dbu_value} {
+    return [expr {$dbu_value / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+proc dbu {um_value} {
+    return [expr {round($um_value * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+proc snap_down {value step {origin 0.0}} {
+    return [expr {$origin + floor(($value - $origin) / $step + 1e-6) * $step}]
+}
+
+proc snap_up {value step {origin 0.0}} {
+    return [expr {$origin + ceil(($value - $origin) / $step - 1e-6) * $step}]
+}
+
+# The L-shaped core as {x0 y0 x1 y1 xn yn} in um: the bounding box of
+# the rows, and the west and top edges of the notch at the south-east.
+proc core_outline {} {
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    set x0 [um [$core xMin]]
+    set y0 [um [$core yMin]]
+    set x1 [um [$core xMax]]
+    set y1 [um [$core yMax]]
+    set site [[lindex [$block getRows] 0] getSite]
+    set row_height [um [$site getHeight]]
+    set xn [expr {$x1 - [snap_down [expr {($x1 - $x0) * $::notch_fraction}] $::track_pitch_x]}]
+    set yn [expr {$y0 + [snap_down [expr {($y1 - $y0) * $::notch_fraction}] $row_height]}]
+    return [list $x0 $y0 $x1 $y1 $xn $yn]
+}
+
+proc l_area {outline} {
+    lassign $outline x0 y0 x1 y1 xn yn
+    return [expr {($x1 - $x0) * ($y1 - $y0) - ($x1 - $xn) * ($yn - $y0)}]
+}
+
+# Whether a box in um lies inside the L
+proc inside_l {outline bx0 by0 bx1 by1} {
+    lassign $outline x0 y0 x1 y1 xn yn
+    if {$bx0 < $x0 - 1e-6 || $by0 < $y0 - 1e-6 || $bx1 > $x1 + 1e-6 || $by1 > $y1 + 1e-6} {
+        return 0
+    }
+    return [expr {!($bx1 > $xn + 1e-6 && $by0 < $yn - 1e-6)}]
+}
+
+# ==================================================================
+# Design objects
+# ==================================================================
+
+# Macro instance for a plan name such as u_wgt0. The netlist may write
+# the hierarchy with escaped slashes or dots, and an indexed name such
+# as u_acc3 may stand as a generate block, gen_acc[3].u_acc.
+proc find_macro {name} {
+    set patterns [list "(^|\\W)${name}(\\W|\$)"]
+    if {[regexp {^u_(\w+?)(\d+)$} $name -> base index]} {
+        lappend patterns "\\\[${index}\\\]\\W+u_${base}(\\W|\$)"
+    }
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        set plain [string map {\\ ""} [$inst getName]]
+        foreach pattern $patterns {
+            if {[regexp $pattern $plain]} {
+                lappend found $inst
+                break
+            }
+        }
+    }
+    if {[llength $found] != 1} {
+        error "macro $name matches [llength $found] instances"
+    }
+    return [lindex $found 0]
+}
+
+proc macro_instances {} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            lappend found $inst
+        }
+    }
+    return $found
+}
+
+# Pad instance of a signal port, found through the port's net
+proc find_signal_pad {port} {
+    set block [ord::get_db_block]
+    set bterm [$block findBTerm $port]
+    if {$bterm eq "NULL"} {
+        error "port $port is not in the netlist"
+    }
+    foreach iterm [[$bterm getNet] getITerms] {
+        if {[[[$iterm getInst] getMaster] isPad]} {
+            return [$iterm getInst]
+        }
+    }
+    error "port $port has no pad"
+}
+
+proc supply_pads {master_name} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] eq $master_name} {
+            lappend found [$inst getName]
+        }
+    }
+    return [lsort -dictionary $found]
+}
+
+# ==================================================================
+# Supplies
+# ==================================================================
+
+proc connect_supplies {} {
+    add_global_connection -net VDD   -pin_pattern {^VDD$}       -power
+    add_global_connection -net VSS   -pin_pattern {^VSS$}       -ground
+    add_global_connection -net VDD   -pin_pattern {^VDD!$}
+    add_global_connection -net VDD   -pin_pattern {^VDDARRAY!$}
+    add_global_connection -net VSS   -pin_pattern {^VSS!$}
+    add_global_connection -net VDD   -pin_pattern {^vdd$}
+    add_global_connection -net VSS   -pin_pattern {^vss$}
+    add_global_connection -net IOVDD -pin_pattern {^iovdd$}     -power
+    add_global_connection -net IOVSS -pin_pattern {^iovss$}     -ground
+    global_connect
+}
+
+# Every supply pin of every instance must sit on a net
+proc check_supply_pins {} {
+    set open {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        foreach iterm [$inst getITerms] {
+            set type [[$iterm getMTerm] getSigType]
+            if {($type eq "POWER" || $type eq "GROUND") && [$iterm getNet] eq "NULL"} {
+                lappend open "[$inst getName]/[[$iterm getMTerm] getName]"
+            }
+        }
+    }
+    if {[llength $open] > 0} {
+        error "[llength $open] supply pins without a net: [lrange $open 0 9]"
+    }
+}
+
+# ==================================================================
+# Macro legality
+# ==================================================================
+
+# Returns a list of faults: outside the L, overlap or halo breach with
+# another macro, off the manufacturing or site grid, wrong orientation.
+proc macro_faults {} {
+    set block [ord::get_db_block]
+    set outline [core_outline]
+    lassign $outline x0 y0
+    set grid [[ord::get_db_tech] getManufacturingGrid]
+    set row_height [um [[[lindex [$block getRows] 0] getSite] getHeight]]
+    set faults {}
+    set boxes {}
+    foreach {name pin_side orient} $::macro_plan {
+        set inst [find_macro $name]
+        set box [$inst getBBox]
+        set bx0 [um [$box xMin]]
+        set by0 [um [$box yMin]]
+        set bx1 [um [$box xMax]]
+        set by1 [um [$box yMax]]
+        if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+            lappend faults "$name is not fixed"
+        }
+        if {![inside_l $outline $bx0 $by0 $bx1 $by1]} {
+            lappend faults "$name ($bx0 $by0 $bx1 $by1) is not inside the L-shaped core"
+        }
+        if {[$box xMin] % $grid != 0 || [$box yMin] % $grid != 0} {
+            lappend faults "$name is off the manufacturing grid"
+        }
+        set sites_x [expr {($bx0 - $x0) / $::track_pitch_x}]
+        set rows_y [expr {($by0 - $y0) / $row_height}]
+        if {abs($sites_x - round($sites_x)) > 1e-6 || abs($rows_y - round($rows_y)) > 1e-6} {
+            lappend faults "$name is off the site and row grid"
+        }
+        if {[$inst getOrient] ne $orient} {
+            lappend faults "$name is [$inst getOrient], planned $orient"
+        }
+        lappend boxes [list $name $bx0 $by0 $bx1 $by1]
+    }
+    foreach first $boxes {
+        foreach second $boxes {
+            lassign $first name_a ax0 ay0 ax1 ay1
+            lassign $second name_b bx0 by0 bx1 by1
+            if {[string compare $name_a $name_b] >= 0} {
+                continue
+            }
+            set gap_x [expr {max($bx0 - $ax1, $ax0 - $bx1)}]
+            set gap_y [expr {max($by0 - $ay1, $ay0 - $by1)}]
+            if {$gap_x < 0 && $gap_y < 0} {
+                lappend faults "$name_a overlaps $name_b"
+            } elseif {max($gap_x, $gap_y) < $::macro_channel - 1e-6} {
+                lappend faults "$name_a and $name_b are [format %.2f [expr {max($gap_x, $gap_y)}]] um apart"
+            }
+        }
+    }
+    return $faults
+}
+
+# ==================================================================
+# TopMetal2 wide-line spacing
+# ==================================================================
+
+# Pairs of TopMetal2 supply shapes that run side by side for more than
+# tm2_wide_run with one of them wider than tm2_wide_width, closer than
+# tm2_wide_spacing. Touching shapes of one net count as one.
+proc tm2_spacing_faults {} {
+    set block [ord::get_db_block]
+    set boxes {}
+    foreach net [$block getNets] {
+        if {![$net isSpecial]} {
+            continue
+        }
+        foreach wire [$net getSWires] {
+            foreach box [$wire getWires] {
+                if {![$box isVia] && [[$box getTechLayer] getName] eq "TopMetal2"} {
+                    lappend boxes [list [$net getName] [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+                }
+            }
+        }
+    }
+    set faults {}
+    set count [llength $boxes]
+    for {set i 0} {$i < $count} {incr i} {
+        lassign [lindex $boxes $i] net_a ax0 ay0 ax1 ay1
+        set width_a [expr {min($ax1 - $ax0, $ay1 - $ay0)}]
+        for {set j [expr {$i + 1}]} {$j < $count} {incr j} {
+            lassign [lindex $boxes $j] net_b bx0 by0 bx1 by1
+            set width_b [expr {min($bx1 - $bx0, $by1 - $by0)}]
+            if {max($width_a, $width_b) <= $::tm2_wide_width} {
+                continue
+            }
+            set gap_x [expr {max($bx0 - $ax1, $ax0 - $bx1)}]
+            set gap_y [expr {max($by0 - $ay1, $ay0 - $by1)}]
+            if {$gap_x <= 0 && $gap_y <= 0} {
+                if {$net_a ne $net_b} {
+                    lappend faults "$net_a and $net_b overlap at ($ax0 $ay0 $ax1 $ay1)"
+                }
+                continue
+            }
+            if {$gap_x > 0 && $gap_y > 0} {
+                continue
+            }
+            if {$gap_y > 0} {
+                set spacing $gap_y
+                set run [expr {min($ax1, $bx1) - max($ax0, $bx0)}]
+            } else {
+                set spacing $gap_x
+                set run [expr {min($ay1, $by1) - max($ay0, $by0)}]
+            }
+            if {$run > $::tm2_wide_run && $spacing < $::tm2_wide_spacing - 1e-6} {
+                lappend faults [format "%s (%.2f %.2f %.2f %.2f) and %s (%.2f %.2f %.2f %.2f): %.2f um apart over %.1f um" \
+                    $net_a $ax0 $ay0 $ax1 $ay1 $net_b $bx0 $by0 $bx1 $by1 $spacing $run]
+            }
+        }
+    }
+    return $faults
+}
+
+# ==================================================================
+# Constraints
+# ==================================================================
+
+# Reads the flow SDC and stops on any name in it that matches nothing:
+# OpenSTA only warns when a port, pin, cell, net or clock is missing.
+proc read_flow_sdc {} {
+    if {![file exists $::sdc_file]} {
+        error "no constraints: $::sdc_file"
+    }
+    tee -variable sdc_log [list read_sdc $::sdc_file]
+    set unmatched {}
+    foreach line [split $sdc_log \n] {
+        if {[regexp {WARNING STA-\d+\].*(not found|does nothing|matched no|no match)} $line]} {
+            lappend unmatched $line
+        }
+    }
+    if {[llength $unmatched] > 0} {
+        error "constraints name objects that do not exist:\n[join $unmatched \n]"
+    }
+}
+
+# Stops on any timing endpoint that no constraint reaches
+proc check_unconstrained {} {
+    tee -variable setup_log {check_setup -unconstrained_endpoints -verbose}
+    if {[regexp {unconstrained endpoint} $setup_log]} {
+        error "unconstrained endpoints:\n$setup_log"
+    }
+}

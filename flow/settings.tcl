@@ -1,0 +1,170 @@
+# ------------------------------------------------------------------
+# settings.tcl    Layout settings, arranged by stage
+# ------------------------------------------------------------------
+
+# ==================================================================
+# Floorplan
+# ==================================================================
+
+# Utilization counts cells and macros over the L-shaped core, after
+# placement. Scan flops and repair buffers arrive after the outline is
+# fixed, so the sizing adds the scan flops' growth, worked out from
+# the flops in the netlist, and placement_growth for the buffers and
+# resizing of placement, 8 % of the synthesized cell area in the first
+# placement of the full netlist.
+set target_utilization   0.53
+set placement_growth     0.08
+
+# Core outline in um, or auto to size it from the netlist
+set core_width           auto
+set core_height          auto
+set core_aspect          0.86
+set notch_fraction       [expr {1.0 / 3.0}]
+
+# The 370 um margin holds, from the die edge inwards, the 70 um seal
+# ring space, the 70 um bond pads, the 180 um pad cells and a 50 um
+# band for the core supply ring.
+set core_margin          370.0
+set sealring_space        70.0
+set bondpad_size          70.0
+set pad_depth            180.0
+
+# Sites and tracks
+set site_name            CoreSite
+set min_signal_layer     Metal1
+set max_signal_layer     Metal5
+set track_pitch_x        0.48
+set track_pitch_y        0.42
+
+# ==================================================================
+# Pads
+# ==================================================================
+
+# Order along each side: north and south from west to east, west and
+# east from south to north. Supply entries take the next free pad of
+# that kind. Core VDD and VSS pads on the south and east sides must
+# face the core arms, since the ring does not cross the notch.
+set pad_row(north) {
+    IOVSS  spi_sck   spi_cs_n  VDD   spi_mosi  IOVDD  spi_miso  VSS
+    wake[0] wake[1]  IOVSS     VDD   wake[2]   wake[3]  IOVDD   VSS
+}
+set pad_row(west) {
+    VSS    rst_n     IOVDD     jtag_trst_n  jtag_tck  IOVSS
+    jtag_tms  jtag_tdi  jtag_tdo  VDD
+}
+set pad_row(south) {
+    clk
+    scan_in[0] scan_in[1] scan_in[2] scan_in[3]
+    scan_in[4] scan_in[5] scan_in[6] scan_in[7]
+    scan_en    test_mode
+    scan_out[0] scan_out[1] scan_out[2] scan_out[3]
+    scan_out[4] scan_out[5] scan_out[6] scan_out[7]
+    VDD VSS IOVDD IOVSS IOVDD
+}
+set pad_row(east) {
+    IOVDD  IOVSS  VDD  VSS  VDD  VSS
+}
+
+set pad_masters(VDD)     sg13g2_IOPadVdd
+set pad_masters(VSS)     sg13g2_IOPadVss
+set pad_masters(IOVDD)   sg13g2_IOPadIOVdd
+set pad_masters(IOVSS)   sg13g2_IOPadIOVss
+
+set pad_corner           sg13g2_Corner
+set pad_bond             bondpad_70x70
+set pad_fillers          {sg13g2_Filler10000 sg13g2_Filler4000 sg13g2_Filler2000
+                          sg13g2_Filler1000 sg13g2_Filler400 sg13g2_Filler200}
+
+# Supply pads keep this gap to their neighbours, so that a filler
+# always separates two of them.
+set pad_supply_gap       10.0
+
+# ==================================================================
+# Macros
+# ==================================================================
+
+# Placement halo on every side of a macro, in um. 20 um leaves room for
+# the pin escapes on Metal2 and Metal3 and keeps the pin registers
+# within reach of the pins.
+set macro_halo           20.0
+
+# Least routing channel between two macros or between a macro and the
+# core edge where pads feed through, in um
+set macro_channel        30.0
+
+# The accumulator pair hangs under the weight row, so that only the
+# weight buses and the north pads cross it; across the middle of the
+# core it cut the logic in two and overflowed its gaps by 7,995 tracks.
+# Its gaps are not set here: macros.tcl centres them under the channels
+# of the weight row, which makes them 173 um wide.
+
+# Two halos and 40 um of rows for the registers at the weight outputs
+set weight_band           80.0
+
+# At 123 um the channel held 40 % of the datapath's registers and the
+# rest spilled south of the lower row; 170 um holds three quarters.
+set acc_channel          170.0
+
+# Plan of the macros: name, pin side after placement, orientation
+set macro_plan {
+    u_hist  north  MX
+    u_wgt0  north  MX
+    u_wgt1  south  R0
+    u_wgt2  south  R0
+    u_wgt3  south  R0
+    u_acc3  north  MX
+    u_acc4  north  MX
+    u_acc5  north  MX
+    u_acc0  south  R0
+    u_acc1  south  R0
+    u_acc2  south  R0
+}
+
+# ==================================================================
+# Power grid
+# ==================================================================
+
+# Ring: VSS inside, VDD outside, in the 50 um band between core and
+# pads. 12 um lines keep the ring under 1.5 mohm per um on TopMetal1,
+# and the 6 um gap clears the 5 um TopMetal2 spacing for wide lines.
+set ring_width           12.0
+set ring_spacing          6.0
+set ring_core_offset      5.0
+
+# Straps: 120 um pitch puts at least five pairs over every macro;
+# TopMetal2 straps stay at 5 um so that its wide-line spacing rule
+# applies only to the ring.
+set strap_width_tm1       6.0
+set strap_width_tm2       5.0
+set strap_pitch         120.0
+set strap_edge_clearance 12.0
+
+# Macro straps on Metal5 cross the Metal4 supply pins of the SRAMs.
+# 4 um at 40 um pitch uses a fifth of Metal5 over the macros, the only
+# layer left there for signals.
+set macro_strap_width     4.0
+set macro_strap_pitch    40.0
+
+# Vias from the rails up to TopMetal1 are two cuts wide. Stacks as wide
+# as the 6 um strap left 3 to 5 upright tracks in the gcells under each
+# strap, where the last global route overflows stood.
+set rail_via_columns      2
+
+# Pad connections are this wide, inside the 80 um pad
+set pad_stub_width       60.0
+
+# TopMetal2 wide-line spacing, TM2.bR
+set tm2_wide_width        5.0
+set tm2_wide_spacing      5.0
+set tm2_wide_run         50.0
+
+# ==================================================================
+# Placement
+# ==================================================================
+
+set place_density        0.60
+set place_seed           1
+set max_fanout           8
+set dont_use_cells       {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1
+                          sg13g2_dfrbp_2}
+set report_path_count    20
