@@ -18,15 +18,12 @@ module kws_reset_sync (
     .q     (released)
   );
 
-  // Scan drives every reset straight from the pin. A kit mux keeps the
-  // select as one cell, so the raw pin reaches no reset in functional
-  // mode.
-  (* keep *)
-  sg13g2_mux2_1 u_test_mux (
-    .A0 (released),
-    .A1 (rst_n_in),
-    .S  (test_mode),
-    .X  (rst_n_out)
+  // Scan drives every reset straight from the pin
+  kws_reset_mux u_select (
+    .functional_rst_n (released),
+    .test_rst_n       (rst_n_in),
+    .test_mode        (test_mode),
+    .rst_n            (rst_n_out)
   );
 
 endmodule

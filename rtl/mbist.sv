@@ -89,8 +89,8 @@ module mbist (
       address     <= '0;
       selected    <= mask;
     end else if (draining) begin
-      // Finish with the last compare, two cycles after the last read.
-      if (!check_pipe[0]) begin
+      // Finish with the last compare, three cycles after the last read.
+      if (check_pipe == '0) begin
         running  <= 1'b0;
         done     <= 1'b1;
         draining <= 1'b0;
@@ -183,6 +183,24 @@ module mbist (
   // ------------------------------------------------------------------
   // Result
   // ------------------------------------------------------------------
+  // The compares are registered first, because the macros' outputs
+  // reach this module from across the die.
+
+  logic              check_q;
+  logic [MACROS-1:0] mismatch_q;
+  logic [9:0]        address_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      check_q    <= 1'b0;
+      mismatch_q <= '0;
+      address_q  <= '0;
+    end else begin
+      check_q    <= check_pipe[1];
+      mismatch_q <= mismatch;
+      address_q  <= address_pipe[1];
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -191,11 +209,11 @@ module mbist (
     end else if (start && !running) begin
       fail      <= '0;
       fail_addr <= '0;
-    end else if (check_pipe[1]) begin
+    end else if (check_q) begin
       for (int m = 0; m < MACROS; m++) begin
-        if (selected[m] && mismatch[m] && !fail[m]) begin
+        if (selected[m] && mismatch_q[m] && !fail[m]) begin
           fail[m]              <= 1'b1;
-          fail_addr[10*m +: 10] <= address_pipe[1];
+          fail_addr[10*m +: 10] <= address_q;
         end
       end
     end

@@ -26,9 +26,9 @@ module spi_slave (
   // Held bytes and toggles of both crossings
   logic       rx_toggle;
   logic [7:0] rx_byte;
+  logic       rx_first;
   logic       reply_toggle;
   logic [7:0] reply_byte;
-  logic       armed;
 
   // ==================================================================
   // SCK domain
@@ -42,32 +42,38 @@ module spi_slave (
   // controls every flop.
 
   logic session_rst_n;
+  logic selected_rst_n;
 
-  assign session_rst_n = test_mode ? sck_rst_n : (sck_rst_n && !spi_cs_n);
+  assign selected_rst_n = sck_rst_n && !spi_cs_n;
+
+  kws_reset_mux u_session_reset (
+    .functional_rst_n (selected_rst_n),
+    .test_rst_n       (sck_rst_n),
+    .test_mode        (test_mode),
+    .rst_n            (session_rst_n)
+  );
 
   // ------------------------------------------------------------------
-  // Selection
+  // Framing
   // ------------------------------------------------------------------
-  // The CLK side learns about chip select through this flop, never from
-  // the pin, whose budget counts from SCK. The chip reset sets it and
-  // chip select high clears it, with the set winning as in the kit's
-  // set-and-clear flop. A reset that ends in mid-transfer thus leaves it
-  // set until chip select rises, and the CLK side stays unarmed.
+  // Chip select high sets this flop and the chip reset clears it, with
+  // the set winning as in the kit's set-and-clear flop. After a reset
+  // that ends in mid-transfer it stays clear until chip select rises, so
+  // no byte of that transfer is taken as the start of a transaction.
+  // The CLK side never sees the pin itself, whose budget counts from SCK.
 
-  logic selected;
-  logic selected_clear;
+  logic framed;
+  logic framed_set_n;
 
-  assign selected_clear = !test_mode && spi_cs_n;
+  assign framed_set_n = test_mode || !spi_cs_n;
 
-  always_ff @(posedge spi_sck or negedge sck_rst_n or posedge selected_clear) begin
-    if (!sck_rst_n) begin
-      selected <= 1'b1;
-    end else if (selected_clear) begin
-      selected <= 1'b0;
-    end else begin
-      selected <= 1'b1;
-    end
-  end
+  kws_set_clear_flop u_framed (
+    .clk     (spi_sck),
+    .set_n   (framed_set_n),
+    .reset_n (sck_rst_n),
+    .d       (framed),
+    .q       (framed)
+  );
 
   // ------------------------------------------------------------------
   // Receive
@@ -97,9 +103,11 @@ module spi_slave (
   always_ff @(posedge spi_sck or negedge sck_rst_n) begin
     if (!sck_rst_n) begin
       rx_byte   <= '0;
+      rx_first  <= 1'b0;
       rx_toggle <= 1'b0;
     end else if (byte_end) begin
       rx_byte   <= {rx_shift, spi_mosi};
+      rx_first  <= byte_count == 3'd0 && framed;
       rx_toggle <= !rx_toggle;
     end
   end
@@ -151,16 +159,8 @@ module spi_slave (
 
   logic sck_inverted;
   logic read_enable;
-  logic armed_sck;
 
   assign sck_inverted = !spi_sck;
-
-  kws_sync u_armed_sync (
-    .clk   (spi_sck),
-    .rst_n (sck_rst_n),
-    .d     (armed),
-    .q     (armed_sck)
-  );
 
   always_ff @(posedge sck_inverted or negedge session_rst_n) begin
     if (!session_rst_n) begin
@@ -168,7 +168,7 @@ module spi_slave (
       read_enable <= 1'b0;
     end else begin
       spi_miso <= tx_shift[7];
-      if (byte_count == 3'd1 && rx_byte == COMMAND_READ && armed_sck) begin
+      if (byte_count == 3'd1 && rx_byte == COMMAND_READ && framed) begin
         read_enable <= 1'b1;
       end
     end
@@ -189,18 +189,14 @@ module spi_slave (
 
   logic rx_toggle_sync;
   logic rx_seen;
-  logic selected_sync;
-  logic idle;
   logic byte_event;
 
-  kws_sync #(.WIDTH(2)) u_rx_sync (
+  kws_sync u_rx_sync (
     .clk   (clk),
     .rst_n (rst_n),
-    .d     ({rx_toggle, selected}),
-    .q     ({rx_toggle_sync, selected_sync})
+    .d     (rx_toggle),
+    .q     (rx_toggle_sync)
   );
-
-  assign idle = !selected_sync;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -210,17 +206,7 @@ module spi_slave (
     end
   end
 
-  // A reset that ends during a transaction leaves the target unarmed
-  // until the bus is seen idle, so the rest of it is dropped.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      armed <= 1'b0;
-    end else if (idle) begin
-      armed <= 1'b1;
-    end
-  end
-
-  assign byte_event = rx_toggle_sync != rx_seen && armed && !idle;
+  assign byte_event = rx_toggle_sync != rx_seen;
 
   // ------------------------------------------------------------------
   // Transaction decode
@@ -238,24 +224,18 @@ module spi_slave (
       header_count  <= '0;
       write_command <= 1'b0;
       read_command  <= 1'b0;
-    end else if (idle) begin
-      header_count  <= '0;
-      write_command <= 1'b0;
-      read_command  <= 1'b0;
-    end else if (byte_event) begin
-      if (header_count != 3'd5) begin
-        header_count <= header_count + 3'd1;
-      end
-      if (header_count == 3'd0) begin
-        write_command <= rx_byte == COMMAND_WRITE;
-        read_command  <= rx_byte == COMMAND_READ;
-      end
+    end else if (byte_event && rx_first) begin
+      header_count  <= 3'd1;
+      write_command <= rx_byte == COMMAND_WRITE;
+      read_command  <= rx_byte == COMMAND_READ;
+    end else if (byte_event && header_count != 3'd0 && header_count != 3'd5) begin
+      header_count <= header_count + 3'd1;
     end
   end
 
   // Reads fetch one byte ahead, from the last address byte on.
-  assign issue = byte_event && ((read_command && header_count >= 3'd3)
-                             || (write_command && header_count >= 3'd4));
+  assign issue = byte_event && !rx_first && ((read_command && header_count >= 3'd3)
+                                          || (write_command && header_count >= 3'd4));
 
   // ------------------------------------------------------------------
   // Byte bus
@@ -270,7 +250,7 @@ module spi_slave (
     end else begin
       bus_req <= issue;
 
-      if (byte_event && header_count >= 3'd1 && header_count <= 3'd3) begin
+      if (byte_event && !rx_first && header_count >= 3'd1 && header_count <= 3'd3) begin
         bus_addr <= {bus_addr[15:0], rx_byte};
       end
 

@@ -42,6 +42,36 @@ module sg13g2_mux2_1 (
 endmodule
 
 // ------------------------------------------------------------------
+// Scan flop with set and clear
+// ------------------------------------------------------------------
+// The set wins when both controls are active, as in the kit's cell.
+
+module sg13g2_sdfbbp_1 (
+  output reg  Q,
+  output wire Q_N,
+  input  wire CLK,
+  input  wire D,
+  input  wire SCD,
+  input  wire SCE,
+  input  wire SET_B,
+  input  wire RESET_B
+);
+
+  always @(posedge CLK or negedge SET_B or negedge RESET_B) begin
+    if (!SET_B) begin
+      Q <= 1'b1;
+    end else if (!RESET_B) begin
+      Q <= 1'b0;
+    end else begin
+      Q <= SCE ? SCD : D;
+    end
+  end
+
+  assign Q_N = !Q;
+
+endmodule
+
+// ------------------------------------------------------------------
 // Signal pads
 // ------------------------------------------------------------------
 // Supply pins are left out, as in the kit's Liberty, since the layout
