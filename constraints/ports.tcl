@@ -31,6 +31,13 @@ set_output_delay -clock sck -clock_fall -min  0.0 [get_ports spi_miso]
 # a read.
 set_false_path -setup -from [get_ports spi_cs_n] -through [get_pins u_pad_spi_miso/c2p_en] -to [get_ports spi_miso]
 
+# Chip select also clears and sets SCK flops asynchronously. The
+# interface has it fall at least one SCK period before the first rising
+# edge, so its release is given a second cycle against SCK. The
+# testbench asserts that lead on every transaction.
+set_multicycle_path -setup 2 -from [get_ports spi_cs_n] -to [get_clocks sck]
+set_multicycle_path -hold  1 -from [get_ports spi_cs_n] -to [get_clocks sck]
+
 # ---- JTAG -----------------------------------------------------------
 # The tester drives and samples TDO on the falling edge of TCK.
 
@@ -59,4 +66,10 @@ if {$::timing_mode in {shift capture}} {
     set_input_delay  -clock clk -min  0.0 [get_ports {scan_in[*] scan_en}]
     set_output_delay -clock clk -max  0.0 [get_ports {scan_out[*]}]
     set_output_delay -clock clk -min  0.0 [get_ports {scan_out[*]}]
+} else {
+    # In functional use the chain heads still have a path from scan_in,
+    # which scan_en at 0 leaves idle. A delay of half the period keeps
+    # these inputs constrained.
+    set_input_delay  -clock clk -max  5.0 [get_ports {scan_in[*]}]
+    set_input_delay  -clock clk -min  0.0 [get_ports {scan_in[*]}]
 }

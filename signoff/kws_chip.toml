@@ -86,7 +86,7 @@ reason = "The tester releases jtag_trst_n with TMS high. The TAP then stays in T
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_core*u_spi*rx_toggle", "spi_cs_n"]
+from   = ["u_core*u_spi*rx_toggle", "u_core*u_spi*selected"]
 to     = ["u_core*u_spi*u_rx_sync*"]
 reason = "Byte toggle and chip select, each through a two-stage synchronizer."
 
