@@ -71,6 +71,7 @@ proc load_stage {name} {
 proc save_stage {name} {
     write_db $::build_dir/$name.odb
     write_def $::build_dir/$name.def
+    write_verilog $::build_dir/$name.v
 }
 
 # Metal1 holds the rails and the cell pins, so global routes start on

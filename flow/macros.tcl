@@ -50,6 +50,13 @@ foreach {name pin_side orient} $macro_plan {
 set arm_spare [expr {($xn - $x0) - [macro_width u_hist] - [macro_width u_wgt0]}]
 set west_channel [snap_down [expr {$arm_spare / 2.0}] $track_pitch_x]
 
+# A west channel narrower than two halos and a strap pair leaves a pocket
+# of rows that cannot take its own VDD and VSS straps, so the spare then
+# goes to the channel between the two macros.
+if {$west_channel < 2.0 * $macro_halo + $pocket_min} {
+    set west_channel 0.0
+}
+
 put_macro u_hist [expr {$x0 + $west_channel}]               $y0 $plan_orient(u_hist)
 put_macro u_wgt0 [expr {$xn - [macro_width u_wgt0]}]        $y0 $plan_orient(u_wgt0)
 

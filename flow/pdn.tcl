@@ -292,7 +292,7 @@ foreach key [lsort -dictionary [array names pocket]] {
         }
         set spot ""
         set middle [snap_down [expr {($from + $to) / 2.0}] 0.01]
-        foreach candidate [list $middle [expr {$middle - 12.0}] [expr {$middle + 12.0}]] {
+        foreach candidate [list $middle [expr {$middle - 12.0}] [expr {$middle + 12.0}] [expr {$middle - 16.0}] [expr {$middle + 16.0}]] {
             if {$candidate >= $from && $candidate <= $to
                 && ![strap_within $other [expr {$candidate - 12.0}] [expr {$candidate + 12.0}]]} {
                 set spot $candidate

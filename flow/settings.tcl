@@ -88,6 +88,10 @@ set pad_supply_gap       10.0
 # within reach of the pins.
 set macro_halo           20.0
 
+# Narrowest pocket of rows beside a macro that takes a VDD and a VSS
+# strap of its own, clear of the ring.
+set pocket_min           100.0
+
 # Least routing channel between two macros or between a macro and the
 # core edge where pads feed through, in um
 set macro_channel        30.0
