@@ -27,6 +27,7 @@ read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
 # placed by the RTL wrappers and the scan stage, never inferred.
 
 set_dont_use {sg13g2_IOPad* sg13g2_sdf* sg13g2_dl* sg13g2_slgcp_1 sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+
 set_tie_cells -high {sg13g2_tiehi L_HI} -low {sg13g2_tielo L_LO}
 
 # ---- Registers ------------------------------------------------------
@@ -41,11 +42,11 @@ set_design_rules -same_polarity -no_loops
 
 read_slang {*}$rtl_files
 link_design kws_chip
-read_sdc $sdc_file
+read_sdc -read_dir /opt/signoff $sdc_file
 
 # ---- Build ----------------------------------------------------------
 
-synthesize -effort medium -stages $out_dir/stages
+synthesize -effort high -stages $out_dir/stages
 report_results
 report_checks -path_count 20 > $out_dir/synth_paths.txt
 report_cell_usage > $out_dir/synth_cells.txt
