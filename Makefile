@@ -53,8 +53,8 @@ early: $(FLOW_BUILD)/5_place.def
 
 # ---- Continuous integration ------------------------------------------
 
-ci: test-model function flow-check flow-check-test equiv early
-	@echo "ci: 6 passed, 0 failed"
+ci: test-model reset-check function flow-check flow-check-test equiv early
+	@echo "ci: 7 passed, 0 failed"
 
 clean:
 	rm -rf $(BUILD)/*
