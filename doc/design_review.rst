@@ -37,10 +37,12 @@ findings are listed below.
    R2           Raising ``spi_cs_n`` reset the whole SCK    High      ``spi_cs_n`` high clears only the bit       ``spi`` run
                 side, one end of each byte handshake                  counter, the shift registers and the MISO
                 included. After an odd-length write the               enable. Held bytes and toggles are reset
-                clk side saw an extra byte of 0x00, a last            by ``rst_n`` alone, and the clk side finds
-                byte not yet taken when ``spi_cs_n`` rose             the end of a transaction through its own
-                early was lost, and after an odd number of            synchronizer on ``spi_cs_n``
-                reads the reply toggle was out of step.               (specification, section 6.1).
+                clk side saw an extra byte of 0x00, a last            by ``rst_n`` alone. The clk side learns
+                byte not yet taken when ``spi_cs_n`` rose             where a transaction starts from the
+                early was lost, and after an odd number of            first-byte mark that travels with each
+                reads the reply toggle was out of step.               held byte, and has no synchronizer on
+                                                                      ``spi_cs_n`` (specification, sections 5
+                                                                      and 6.1).
 
    R3           In mode 0 the first bit of a read reply is  High      One dummy byte before the read data gives   ``hostmem`` run, ``spi``
                 due half an SCK period after the last                 8 SCK periods (320 ns). A host memory       run
@@ -122,11 +124,14 @@ findings are listed below.
                 overwrite the host value, and a host read
                 misses the writes in flight.
 
-   S4           ``rst_n`` pulses during a burst with        High      After ``rst_n`` the SPI target is unarmed   ``resets`` run
-                ``spi_cs_n`` low and is released after bit            and ignores every byte until the clk side
-                3 of a data byte. The cleared bit counter             has seen ``spi_cs_n`` high (interface,
-                frames the next eight bits as a command,              section 3, and specification, section
-                and the rest of the data is taken as                  6.5).
-                commands and addresses. The release is not
-                synchronized to SCK.
+   S4           ``rst_n`` pulses during a burst with        High      A framing flop in the SCK domain is set     ``resets`` run
+                ``spi_cs_n`` low and is released after bit            while ``spi_cs_n`` is high and cleared by
+                3 of a data byte. The cleared bit counter             ``rst_n``. The first byte after
+                frames the next eight bits as a command,              ``spi_cs_n`` falls is marked as a
+                and the rest of the data is taken as                  transaction start only while the flop is
+                commands and addresses. The release is not            set, and the clk side opens a transaction
+                synchronized to SCK.                                  only on a marked byte. The rest of the
+                                                                      cut transfer is ignored (interface,
+                                                                      section 3, and specification, section
+                                                                      6.5).
    ===========  ==========================================  ========  ==========================================  =========================

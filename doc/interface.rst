@@ -81,27 +81,31 @@ The chip has three reset sources. Each is asynchronous at assertion.
    Source                  Min. length  What it resets
    ======================  ===========  ===========================================================================
    ``rst_n`` low           50 ns        All logic clocked by ``clk`` and ``spi_sck``, the held SPI bytes and
-                                        their handshake toggles, and the TAP-side start request of the memory
-                                        test. The TAP itself is not reset.
+                                        their handshake toggles, the TAP-side start request of the memory
+                                        test and the TAP's copies of ``DONE`` and ``RUNNING``. The TAP
+                                        controller is not reset.
    ``jtag_trst_n`` low     100 ns       The TAP controller, its instruction register and the SETUP register.
-   ``spi_cs_n`` high       100 ns       The SPI bit counter, shift registers and the MISO enable only.
+   ``spi_cs_n`` high       100 ns       The SPI bit and byte counters, the shift registers, ``spi_miso`` and
+                                        its enable. Not in test mode.
    ======================  ===========  ===========================================================================
 
 ``rst_n`` is released to the ``clk`` domain through a two-stage
 synchronizer, so the chip leaves reset two ``clk`` edges after ``rst_n``
 rises. The TAP also enters Test-Logic-Reset after five ``jtag_tck`` cycles
-with ``jtag_tms`` high.
+with ``jtag_tms`` high. This selects IDCODE but leaves ``SETUP`` as it is.
 
 After ``rst_n`` the chip clears the history memory and the activity
 records (section 7). While the clear runs, ``STATUS.CLEARING`` is 1, frames
 can be committed but are not processed, and the host can load weights,
 thresholds and biases.
 
-If ``rst_n`` ends while ``spi_cs_n`` is low, the rest of that transaction
-is ignored, ``spi_miso`` stays at high impedance, and the SPI target
-accepts the next transaction that starts after ``spi_cs_n`` has been high
-for at least 100 ns. A transaction that begins while ``rst_n`` is low is
-ignored in the same way.
+A transaction may start as soon as the chip is out of reset, provided
+``spi_cs_n`` was high at or after the release of ``rst_n``. If ``rst_n``
+ends while ``spi_cs_n`` is low, the rest of that transfer is ignored and
+``spi_miso`` stays at high impedance. The SPI target accepts the next
+transaction, which starts when ``spi_cs_n`` falls after it has been high.
+A transaction that begins while ``rst_n`` is low is ignored in the same
+way.
 
 4 SPI protocol
 ==============
@@ -132,6 +136,13 @@ during the address and dummy bytes. At all other times it is at high
 impedance. The first data bit is driven on the falling edge that ends the
 dummy byte, so the chip has 8 SCK periods to fetch it.
 
+A read fetches every byte ahead of the host. The start address is read
+at the end of the last address byte, and the next address at the end of
+every later byte. A read transaction therefore also reads the two
+addresses after the last data byte that the host takes. This matters only
+at ``0x80`` (section 6). For example, a burst read that ends at ``0x7E``
+or ``0x7F`` also reads ``0x80`` and takes a counter snapshot.
+
 5 Address map
 =============
 
@@ -154,8 +165,10 @@ Here s is the stream (0 to 3), f the feature, b the weight bank (0 to 3,
 the macros ``u_wgt0`` to ``u_wgt3``), w a word, j the byte within a 64-bit
 word (byte j holds bits 8j+7 to 8j), r an accumulator row (0 to 255), n a
 lane (0 to 7) and k the byte of a 24-bit accumulator, least significant
-first. Byte 3 of each accumulator reads 0 and ignores writes. The contents
-of each memory are given in the specification, section 3.
+first. Byte 3 of each accumulator and staging bytes f = 40 to 63 behave as
+unmapped addresses. A write to them sets no full-compare mark and no
+``OVERRUN`` bit. The contents of each memory are given in the
+specification, section 3.
 
 Every memory byte is accessed on its own. A write changes only the
 addressed byte, and a read returns the current value of the byte.
@@ -175,8 +188,8 @@ Reserved bits read 0.
    ``0x01``    ``REVISION``           RO     ``0x01``  Design revision
    ``0x02``    ``CONTROL``            RW     ``0x00``  Bit 0 ``RUN``: process committed frames. Bit 1 ``CLEAR``:
                                                        writing 1 starts a clear (section 7), reads 0
-   ``0x03``    ``STATUS``             RO     ``0x01``  Bit 0 ``CLEARING``, bit 1 ``BUSY`` (a frame is being
-                                                       processed), bit 2 ``BIST`` (memory test running)
+   ``0x03``    ``STATUS``             RO     ``0x01``  Bit 0 ``CLEARING`` (section 7.1), bit 1 ``BUSY`` (a frame
+                                                       is being processed), bit 2 ``BIST`` (memory test running)
    ``0x04``    ``COMMIT``             WO     ``0x00``  Writing 1 to bit s commits the staged frame of stream s
    ``0x05``    ``PENDING``            RO     ``0x00``  Bit s: stream s has a committed frame whose features are
                                                        not yet taken
@@ -193,23 +206,29 @@ Reserved bits read 0.
    ``0x40``    ``CLASS_THRESHOLD``    RW     ``0x00``  Three bytes a class at ``0x40 + 4c``, a signed 24-bit score
                                                        threshold, byte 3 reads 0
    ``0x80``    ``FRAMES``             RO     0         Frames completed (32 bits)
-   ``0x84``    ``COLUMNS``            RO     0         Columns of layers 0 to 3 issued (32 bits)
-   ``0x88``    ``COLUMN_CYCLES``      RO     0         Cycles with a column of layers 0 to 3 waiting or in issue
-   ``0x8C``    ``BEATS``              RO     0         Accumulator beats of all layers (32 bits)
-   ``0x90``    ``HOST_SLOTS``         RO     0         Engine slots given to the host (32 bits)
-   ``0x94``    ``SKIPS``              RO     0         Layer frames whose compare pass was skipped (32 bits)
+   ``0x84``    ``COLUMNS``            RO     0         Columns of layers 0 to 3 taken from their queues (32 bits)
+   ``0x88``    ``COLUMN_CYCLES``      RO     0         Cycles issuing, or idle with, a column of layers 0 to 3
+   ``0x8C``    ``BEATS``              RO     0         Column beats of all layers, without host accesses and row
+                                                       reads (32 bits)
+   ``0x90``    ``HOST_SLOTS``         RO     0         Engine slots given to host weight and accumulator accesses
+                                                       (32 bits). History accesses are not counted
+   ``0x94``    ``SKIPS``              RO     0         Skipped compare passes of layers 1 to 4 (32 bits)
    ==========  =====================  =====  ========  ================================================================
 
 The counters at ``0x80`` to ``0x97`` count up and wrap. A read of address
-``0x80`` copies all six counters into a snapshot, and every counter byte
-reads from the snapshot, so a burst read from ``0x80`` gives one
-consistent set. A write of any value to ``0x80`` clears all counters.
+``0x80`` returns byte 0 of the live ``FRAMES`` counter and copies all six
+counters into a snapshot in the same cycle. Addresses ``0x81`` to ``0x97``
+read from the snapshot, so a burst read from ``0x80`` gives one consistent
+set. A write of any value to ``0x80`` clears all counters and the
+snapshot. Note that the read-ahead of section 4 also reads ``0x80``.
 
 The sustained column rate is ``COLUMN_CYCLES / COLUMNS``. A column of
-layers 0 to 3 takes six beats, so the rate is 6.0 when the engine never
-waits. ``COLUMN_CYCLES`` counts each cycle in which the engine issues a
-beat of such a column, or holds one back for a host access, or has one
-waiting in the queue of the active layer.
+layers 0 to 3 takes six beats. ``COLUMN_CYCLES`` counts each cycle in
+which the engine issues a beat of such a column, or issues nothing although
+such a column waits in the queue of the active layer. Slots given to a host
+access or to a row read are not counted, since they are counted elsewhere
+(``HOST_SLOTS``) or belong to the activation. The rate is therefore 6.0
+exactly when the engine never stands idle while a column waits.
 
 7 Operation
 ===========
@@ -227,18 +246,26 @@ every stream's frame count to 0, and marks every layer for a full compare
 in the next frame of each stream. It runs after ``rst_n``, after each
 memory test and after a write of 1 to ``CONTROL.CLEAR``. A clear that is
 requested while a frame is being processed starts when that frame ends.
-The accumulators are not cleared: the host must write the biases again
-after a clear.
+The accumulators are not cleared, and the host must write the biases
+again after a clear.
+
+``STATUS.CLEARING`` is 1 from any clear request until the clear ends. This
+includes the reset value, the wait for a frame in progress, and the whole
+memory test with the clear that follows it. A committed frame waits
+behind a requested clear.
 
 7.2 Frames
 ----------
 
 The host writes the 40 features of a stream into its staging area and
 writes 1 to its bit of ``COMMIT``. The bit of ``PENDING`` is then 1 until
-the chip has taken the features, which happens at the start of the frame's
-layer 0 pass. Streams with pending frames are served in turn, starting
-after the stream served last. A frame passes through layers 0 to 4 and then
-the wake decision.
+the chip has taken the features. This happens in the layer-0 compare
+pass, which follows the layer-0 replays, and the bit is cleared when the
+history word of the last layer-0 group arrives. In the RTL simulation of
+the dense scenario this was up to about 590 cycles after the frame
+started. Streams with pending frames are served in turn, starting after
+the stream served last, and with stream 0 after ``rst_n``. A frame passes
+through layers 0 to 4 and then the wake decision.
 
 A write to the staging area of a pending stream, and a commit of a stream
 that is already pending, is refused and sets that stream's bit in
@@ -275,18 +302,18 @@ new hit leaves the bit at 1.
      - The host takes the next history cycle and the encoder waits. A write during a clear can be overwritten by the clear.
    * - Host write to a staging byte, or commit, of a pending stream
      - Refused, and the stream's ``OVERRUN`` bit is set (7.2).
-   * - Write of a threshold, scale, shift or any accumulator
-     - Every stream's next frame does a full compare in every layer. A change during a frame applies from the next read of it.
+   * - Write of a threshold, scale, shift or byte 0 to 2 of an accumulator
+     - Every layer of every stream's next frame does a full compare, and so does every layer that the frame in progress starts after the write. A change during a frame applies from the next read of it. A scale or shift is read when each accumulator row reaches the activation.
    * - ``CONTROL.CLEAR`` written during a frame
      - The clear starts after the frame.
    * - ``RUN`` cleared during a frame
      - The frame completes. No further frame starts.
    * - Memory test started during traffic
-     - The frame in progress and all pending frames are dropped, ``PENDING`` is cleared, and the engine is held idle until the test ends. Host memory accesses are ignored and read 0. A clear follows the test, and the host must reload every memory.
+     - The frame in progress and all pending frames are dropped, ``PENDING`` is cleared, and the engine is held idle until the test ends. Commits are ignored during the test, so ``PENDING`` stays 0 and no ``OVERRUN`` bit is set. Host memory accesses are acknowledged, do nothing and read 0, and so does a read that is in flight when the test starts. A clear follows the test, and the host must reload every memory.
    * - ``rst_n`` during an SPI transaction
      - The transaction is ignored from then on (section 3).
    * - ``rst_n`` during a memory test
-     - The test stops. Its result reads as not done.
+     - The test stops. Its result reads as not done. A ``rst_n`` during a Capture-DR of the BIST register can capture a mixed result.
    * - ``jtag_trst_n`` during a memory test
      - The test runs to its end. The result is kept.
    * - A memory test started through the TAP in the ``jtag_tck`` cycle in which ``rst_n`` ends
@@ -298,7 +325,9 @@ new hit leaves the bit at 1.
 The TAP follows IEEE 1149.1 without a boundary register. It is clocked by
 ``jtag_tck`` and reset by ``jtag_trst_n``. ``jtag_tdo`` changes on the
 falling edge of ``jtag_tck`` and is driven only in the Shift-IR and Shift-DR
-states. The instruction register has 4 bits and captures ``0101``.
+states. The instruction register has 4 bits and captures ``0101``. The
+instruction and data registers are updated on the rising edge of
+``jtag_tck`` that leaves Update-IR or Update-DR.
 
 .. table:: Instructions
 
@@ -330,13 +359,24 @@ The macros are numbered m = 0 to 10 in the order ``u_wgt0`` to
                  0 when it has not failed
    ============  ========================================================================
 
-The SETUP register selects which macros a test includes (bit m for macro
-m). It resets to all ones. Its value is taken when a test starts. A macro
-that is left out reports no failure.
+``DONE`` and ``RUNNING`` are captured through synchronizers. Bits 2 to 122
+capture 0 unless the synchronized ``DONE`` is 1.
 
-A test runs March C- on every selected macro at once, at the ``clk``
-rate: write 0 upwards; read 0 and write 1 upwards; read 1 and write 0
-upwards; read 0 and write 1 downwards; read 1 and write 0 downwards; read
-0. The two-port macros write through port B and read through port A. A
-test takes under 12,000 ``clk`` cycles and leaves every tested word at 0.
-``DONE`` stays 1 until the next start or ``rst_n``.
+The SETUP register selects which macros a test includes (bit m for macro
+m). ``jtag_trst_n`` sets it to all ones. Its value is taken when a test
+starts. A macro that is left out reports no failure.
+
+A test runs the following March C- elements on every selected macro at
+once, at the ``clk`` rate:
+
+1. write 0 upwards,
+2. read 0 and write 1 upwards,
+3. read 1 and write 0 upwards,
+4. read 0 and write 1 downwards,
+5. read 1 and write 0 downwards,
+6. read 0.
+
+The two-port macros write through port B and read through port A. A
+test takes 10,244 ``clk`` cycles from its start in the ``clk`` domain to
+``DONE`` and leaves every tested word at 0. ``DONE`` stays 1 until the
+next start or ``rst_n``.

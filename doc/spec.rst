@@ -77,13 +77,20 @@ after a clear count as 0.
 
 Layer 0 always runs its compare pass. A layer l of 1 to 4 runs its compare
 pass in frame t only if layer l-1 issued at least one column in frame t,
-or the layer is marked for a full compare. Otherwise its input cannot have
-changed since its last compare, so no channel can pass the threshold. The
-layer then copies the x̂ row of slot t-1 into slot t, sends no tap-0
-delta, and records 0 for the frame. Its replays still run as their record
-bits say. A clear, and any host write of a threshold, scale, shift or
-accumulator, marks every layer of every stream for a full compare in the
-stream's next frame.
+or the layer is marked for a full compare. A column counts here when it is
+pushed into the queue of layer l-1, at any tap. Otherwise the input of
+layer l cannot have changed since its last compare, and no channel can
+pass the threshold. The layer then copies the x̂ row of slot t-1 into
+slot t, sends no tap-0 delta, and records 0 for the frame. Its replays
+still run as their record bits say.
+
+The full-compare marks are kept for each stream and layer. A clear sets
+all of them, and so does a host write of a threshold, a scale, a shift or
+byte 0, 1 or 2 of an accumulator. The marks of a stream are copied and
+cleared when a frame of that stream starts. A layer compares if its copied
+mark or its live mark is set, so a write during a frame affects the layers
+of that frame that start after it and every layer of the stream's next
+frame.
 
 Every frame writes every group of every layer's ring slot, skipped or not,
 so a replay never reads a slot left from an older frame.
@@ -104,23 +111,37 @@ frame.
 -----------------
 
 The sequencer serves one frame at a time. For a frame of stream s at
-frame count t, each layer in turn does the following.
+frame count t, the encoder runs three passes for each layer in turn, one
+group at a time in ascending order, and pushes the columns into the queue
+of the layer.
 
-1. Compare pass, one group at a time in ascending order. For layer 0
-   the groups come from the staging area, for layers 1 to 4 from the
-   activation of the previous layer. Each group reads slot t-1, writes
-   slot t, and queues the tap-0 deltas of its channels in ascending order.
-   A skipped layer copies slot t-1 to slot t instead.
-2. Replay pass for tap 1, then tap 2 (layers 0 to 3), if their record bits
-   are set: each group reads slots t-kd and t-kd-1 and queues the non-zero
-   rebuilt deltas in ascending channel order.
-3. The engine takes every column of the layer's queue. The layer ends when
-   its passes are complete, its queue is empty and its last beat has been
-   written.
+1. Replay pass for tap 1, then for tap 2 (layers 0 to 3), if their record
+   bits are set. Each group reads slots t-kd and t-kd-1 and queues the
+   non-zero rebuilt deltas in ascending channel order.
+2. Compare pass. For layer 0 the groups come from the staging area, for
+   layers 1 to 4 from the activation of the previous layer. Each group
+   reads slot t-1, writes slot t, and queues the tap-0 deltas of its
+   channels in ascending order. A skipped layer runs a copy pass instead,
+   which copies slot t-1 to slot t.
 
-After layer 4 the wake decision is made, the frame count of stream s
-increases by one and the next stream is served. The features of layer 0
-are taken at the end of its compare pass, when ``PENDING`` is cleared.
+The engine takes the columns of the active layer's queue only. Layer l
+ends when its passes are done, its queue is empty and no column is being
+expanded into beats in stage 0. Beats still in stages 1 to 5 need no wait,
+because the forward window of section 4.2 covers them. Layer l+1 then
+becomes active, makes its skip decision and, if it compares, issues the
+six row reads of layer l for the activation. Its compare pass waits until
+the six activation rows are written.
+
+The encoder works up to one layer ahead of the engine. When the compare
+pass of layer l ends, the replay passes of layer l+1 start at once and
+fill queue l+1 while the engine still drains queue l. Layer 0 starts its
+replay passes when the frame starts. After layer 4 the wake decision is
+made, the frame count of stream s increases by one and the next stream is
+served.
+
+The compare pass of layer 0 latches the features of each group when it
+issues the group's history read. ``PENDING`` is cleared when the history
+word of the last group arrives (the interface, section 7.2).
 
 All sums are modulo 2^24, so the result does not depend on the order in
 which columns are applied.
@@ -197,20 +218,26 @@ stages of a beat are listed below.
    0      Select the work of the slot. A host access comes first, then a row
           read for the activation or the wake decision, then the next beat of
           the current column or a new column from the queue of the active layer
-   1      Weight word address to the weight macro of the layer (bank 0 for L0
-          and L4), row address to port A of the six accumulator macros
-   2      Macro reads, captured in the registers at the macro pins
-   3      Weight transport register, eight signed 8 by 9-bit multipliers with
-          registered 17-bit products
-   4      Each lane adds its product to the newest value of the row (4.2)
-   5      Row written through port B of the six accumulator macros
+   1      Registers drive the inputs of the weight macro of the layer (bank 0
+          for L0 and L4), which is read at the end of the stage
+   2      Registers drive the row address to port A of the six accumulator
+          macros, one cycle after the weight read. The weight word is captured
+          in the register at the macro pins
+   3      The weight word of the layer's bank is selected from the registered
+          macro outputs and feeds eight signed 8 by 9-bit multipliers with
+          registered 17-bit products. The forward-match flags are computed
+          (4.2), and the row is captured in the register at the macro pins
+   4      One-hot select of the newest value of the row, then a 24-bit add in
+          each lane. A host accumulator write replaces its byte here
+   5      The sum register drives port B of the six accumulator macros
    =====  =====================================================================
 
-Every macro output is registered at the macro pins with no logic in
-between, because a read of a 1024x64 macro takes 7.3 ns of the 10 ns
-period at the slow corner in the macro timing model. Between two
-registers the logic is kept to about 25 gate levels. In stage 4 each lane
-has one 24-bit add behind a small select.
+The row read is issued one cycle after the weight read, so the row and the
+products arrive in stage 4 together. Every macro output is registered at
+the macro pins with no logic in between, because a read of a 1024x64
+macro takes 7.3 ns of the 10 ns period at the slow corner in the macro
+timing model. Between two registers the logic is kept to about 25 gate
+levels.
 
 A delta leaves its queue in stage 0 and its first row is written in stage
 5, five cycles later. The limit is seven cycles.
@@ -218,62 +245,78 @@ A delta leaves its queue in stage 0 and its first row is written in stage
 4.2 Forwarding
 --------------
 
-A row read in stage 1 does not see the writes made from that cycle until
-the beat's own add in stage 4. Writes of later cycles have not yet reached
-the macro, and a read and a write of the same row in one cycle return
-undefined data from the macro. The engine therefore keeps a forward window
-that holds the row address and the 192-bit sum of each write that the read
-cannot see. These are the write held in the stage-5 register and the three
-writes before it, so the window has four entries. In stage 4 each beat compares
-its row with the window, and the newest match replaces the data read from
-the macro.
+A row read issued in stage 2 misses the writes of the three beats ahead of
+it. Two of them write in later cycles, and the third writes in the same
+cycle as the read, which returns undefined data from the macro. The engine
+therefore keeps a forward window of three entries, each holding the row
+address and the 192-bit sum of one write. The entries are the sum
+register of stage 5 and the two writes before it. In stage 3 each beat
+compares its row with the beat in stage 4, the sum register and the newer
+of the two older entries. These are the three writes that the window
+holds when the beat reaches stage 4, where the newest match replaces the
+data read from the macro.
+Host reads and row reads write nothing and never match.
 
-A row comes back within the window when the columns of a layer have fewer
-than five beats. This happens in L4, whose two-beat columns alternate
-between two rows, so the same row is hit every second beat. It also
-happens when a host access or a row read meets a row still in flight. At
-six beats a column, the last write of a row has reached the macro before
-the row is read again.
+A row comes back within the window when one of the three slots ahead of a
+beat wrote the same row. This happens in L4, whose two-beat columns
+alternate between two rows, so the same row is hit every second beat. It
+also happens when a host access or a row read meets a row still in flight.
+At six beats a column, the last write of a row has reached the macro
+before the row is read again.
 
 4.3 Host accesses and row reads
 -------------------------------
 
-A host access to a weight or accumulator memory takes the next engine slot,
-and stage 0 issues no column beat in that slot. A weight access uses the
-weight port in that slot. An accumulator access is a beat of its own. It
-reads the row through port A with forwarding like any beat. In stage 4 a
-write merges the host byte into the row and a read returns the addressed
-byte. A write is written in stage 5 with the byte mask of that byte only,
-and it enters the forward window. Later beats therefore add to the value
-that the host wrote, a beat that read the row earlier cannot overwrite
-it, and a host read includes every write in flight. A host access is
-answered within 15 ``clk`` cycles.
+A host access to a weight or accumulator memory takes the engine slot in
+the cycle in which its request arrives, and stage 0 issues no column beat
+in that slot. A weight access uses the weight port in stage 1 of that
+slot, and a weight write changes only the addressed byte through the byte
+mask. A write is acknowledged at once, and a read returns its byte about 5
+to 7 cycles after the request.
+
+An accumulator access is a beat of its own. It reads the row through port
+A with forwarding like any beat. In stage 4 a write merges the host byte
+into the row, and a read takes the addressed byte from the sum register
+in stage 5. A write is written in stage 5 with the byte mask of that byte
+only, and the forward window holds the merged full row. Later beats therefore add to the value that the host
+wrote, a beat that read the row earlier cannot overwrite it, and a host
+read includes every write in flight. A read writes nothing. A host access
+is answered within 15 ``clk`` cycles.
 
 The encoder owns the functional port of ``u_hist``. A host access to the
 history takes the next history cycle, and the encoder waits one cycle.
 
 A row read is a beat that reads a row with forwarding and delivers the
-192-bit row in stage 4 without a write. At the start of each layer l of 1
-to 4 whose compare pass runs, the sequencer issues the six row reads of
-layer l-1 before any column of layer l exists. The activation unit turns
-the 48 accumulators into a buffer of 48 7-bit values, which the encoder
-reads one group at a time. Layer 0 takes its input from the feature
-staging registers. After layer 4, two row reads deliver the 16 class
-scores to the wake decision.
+192-bit row in stage 5 without a write. When a layer l of 1 to 4 becomes
+active and runs its compare pass, the sequencer issues the six row reads
+of layer l-1, spaced 8 cycles apart. Row reads have priority in stage 0,
+and the replay columns of layer l fill the slots between them. The
+activation is serial. It takes one lane a cycle through one 23 by 8-bit
+multiplier and writes a buffer of 48 7-bit values, which the encoder
+reads one group at a time. ``SCALE`` and ``SHIFT`` are taken when each row
+arrives. Layer 0 takes its input from the feature staging registers.
+After layer 4, two row reads deliver the 16 class scores to the wake
+decision.
 
 4.4 Encoder and queues
 ----------------------
 
-The encoder handles one group of eight channels at a time. It reads slot
-t-1 of the history (the data arrives two cycles after the read is issued),
-compares the eight channels with the threshold, writes the new x̂ word to
-slot t and pushes the non-zero tap-0 deltas into the queue of the layer,
-one a cycle in ascending channel order. Replays read slots t-kd and t-kd-1
-and push the non-zero differences in the same way. Each layer has its own
-16-entry queue, and an entry holds the channel (6 bits), the tap (2 bits)
-and the delta (9 bits). The encoder stalls while the queue is full. The
-engine takes entries only from the queue of the active layer. The stream
-and layer of a column are those of the sequencer.
+The encoder handles one group of eight channels at a time. It reads the
+history words of the group (the data arrives two cycles after the read is
+issued), compares or rebuilds the eight channels, and writes the new x̂
+word in a compare or copy pass. It then pushes the deltas to be sent
+(section 2.2) into the queue of the layer, one a cycle in ascending
+channel order, before it starts the next group. Zero rebuilt deltas are
+not pushed.
+
+Each layer has its own 16-entry queue (``u_core.gen_queue[0]`` to
+``gen_queue[4]``, instance ``u_queue``). An entry of 19 bits holds the
+weight word address of the column's first beat (10 bits) and the delta
+(9 bits). The encoder computes the address as ``base_l + (k · Cin + i) · G``
+(section 3.1), and each later beat of the column takes the next weight
+word and the next accumulator row. The encoder stalls while the queue it
+fills is full. The engine takes entries only from the queue of the active
+layer. The stream and layer of a column are those of the sequencer.
 
 4.5 Throughput
 --------------
@@ -296,25 +339,42 @@ are listed below.
    ========  ================  ==============  =====
 
 The four streams take 4 x 3,408 = 13,632 beats, which is 13,632 cycles
-of the 1,000,000 cycles in 10 ms. Pipeline fill at each layer, row reads
-and host slots add roughly 20 cycles for each layer of each stream, about
-400 cycles a frame (estimate), which leaves the margin unchanged. The sustained rate is
-measured by the testbench as ``COLUMN_CYCLES / COLUMNS`` (the interface,
-section 6) in a dense workload. Its limit is 6.0 cycles a column.
+of the 1,000,000 cycles in 10 ms. Layer changes, row reads and the wake
+decision add slots in which the engine issues no beat. The RTL simulation
+of the dense scenario gave the empty slots for each frame of one stream
+listed below.
+
+.. table:: Empty engine slots of one stream-frame, RTL simulation of the dense scenario
+
+   ===============  ===========
+   Part             Empty slots
+   ===============  ===========
+   L0               10
+   L1               16
+   L2               31
+   L3               61
+   L4               62
+   Wake decision    7
+   Total            About 190
+   ===============  ===========
+
+This is about 740 slots for a frame of all four streams, which leaves the
+margin to 10 ms unchanged. The replay passes of the next layer, which run
+while the engine drains the current one (section 2.5), save 2,620 cycles
+there. In the RTL simulation of the dense scenario the frames took 73,899
+cycles with them and 76,519 without them. The sustained rate is measured by the testbench as
+``COLUMN_CYCLES / COLUMNS`` (the interface, section 6) in a dense
+workload. Its limit is 6.0 cycles a column.
 
 4.6 Lane count
 --------------
 
-The engine has eight lanes (LANES = 8), so a 48-output column takes
-exactly six cycles, one row of eight accumulators a beat. Between six and
-eight lanes are acceptable. A lane costs about 450 cells, so removing two
-saves about 900 cells (3% of the 30,000 planned) while a column then takes
-ceil(48 / LANES) = 8 cycles. LANES therefore stays at 8 unless the first
-synthesis is far from the planned size. A smaller count changes the
-accumulator row of section 3.3, the accumulator addresses of the interface
-and the column rate, and must be set in this specification, in the
-interface and in the throughput limit before RTL freeze. Below eight lanes, a two-word buffer
-feeds LANES weights a beat.
+The engine has eight lanes (LANES = 8), so a 48-output column takes six
+cycles, one row of eight accumulators a beat. A lane costs about 450
+cells, so removing two would save about 900 cells (3% of the 30,000
+planned) while a column would then take ceil(48 / LANES) = 8 cycles. The
+RTL supports LANES = 8 only. Six or seven lanes would need a two-word
+weight buffer to feed LANES weights a beat, which is not built.
 
 5 Clocks
 ========
@@ -329,9 +389,9 @@ periods in each mode of section 7 are listed below.
    =======  ============  =========================  =============================================
    ``clk``  ``clk``       10 ns, 40 ns in shift and  Everything except the SPI shifter and the TAP
                           capture
-   ``sck``  ``spi_sck``   40 ns                      SPI bit counter, shift registers, received
-                                                     bytes and MISO output. Runs only while
-                                                     ``spi_cs_n`` is low
+   ``sck``  ``spi_sck``   40 ns                      SPI bit and byte counters, shift registers,
+                                                     framing flag, received bytes and MISO
+                                                     output. Runs only while ``spi_cs_n`` is low
    ``tck``  ``jtag_tck``  100 ns                     TAP
    =======  ============  =========================  =============================================
 
@@ -347,7 +407,30 @@ only when the synchronized ``DONE`` is 1. Every crossing and every
 asynchronous input is bounded by a maximum delay of at most 10 ns, with
 hold not checked. The held data therefore settles within one period of
 the fastest receiving clock, before the toggle that qualifies it has
-passed the synchronizer.
+passed the synchronizer. No path runs from the ``spi_cs_n`` pin into the
+``clk`` domain, because the budget of that pin counts from ``spi_sck``.
+
+The SPI target is split between the two domains. On the ``sck`` side a
+byte count runs from 0 to 4 and stops there. At the last rising edge of
+each byte the received byte is held, together with a mark that flags it
+as the first byte of a transaction (section 6.5), and the byte toggle
+flips. The ``clk`` side opens a transaction only on a marked byte and
+drops unmarked bytes while no transaction is open. It fetches read data
+one byte ahead. The first read goes out at the end of the last address
+byte, and the next one at the end of every later byte. Each read
+acknowledge flips the reply toggle. The transmit shifter loads a reply
+only at the last rising edge of the dummy byte and of every later byte,
+and a reply that is pending at the end of an earlier byte is discarded.
+The reply is ready about 190 ns after a byte ends, host access of section
+4.3 included, and must be there about 280 ns after it at 25 MHz SCK.
+
+``spi_miso`` is launched by a falling-edge flop. Its enable is a second
+falling-edge flop, set after a command byte of ``0x03`` while the framing
+flag of section 6.5 is set, so the pad turns on at the first falling edge
+after the command byte. The pad enable is this flop ANDed with the inverted ``spi_cs_n``.
+The path from ``spi_cs_n`` through that gate carries a named timing
+exception, because the interface keeps MISO idle during the whole command
+byte.
 
 6 Resets
 ========
@@ -364,21 +447,32 @@ when it is asserted alone is listed below.
    Reset                Clears                                    Leaves as they are
    ===================  ========================================  =======================================
    ``rst_n`` low        Every flop of the ``clk`` and ``sck``     The TAP controller, its instruction
-                        domains, the held SPI bytes and their     register and ``SETUP``, and every macro
-                        toggles, the TAP-side start request and
-                        mask of the memory test
+                        domains, the framing flag, the held SPI   register and ``SETUP``, and every macro
+                        bytes, their marks and toggles, the
+                        TAP-side start request and mask of the
+                        memory test, and the TAP's synchronizers
+                        of ``DONE`` and ``RUNNING``
    ``jtag_trst_n`` low  The TAP controller, its instruction       The start request, a memory test in
-                        register and ``SETUP``                    progress and its result, and every
-                                                                  ``clk`` and ``sck`` flop
-   ``spi_cs_n`` high    The SPI bit counter, the shift registers  The held bytes and their toggles, and
-                        and the MISO enable                       every ``clk`` flop
+                        register, its data shift register, its    progress and its result, and every
+                        ``jtag_tdo`` flops and ``SETUP``          ``clk`` and ``sck`` flop
+   ``spi_cs_n`` high    The SPI bit and byte counters, the shift  The held bytes, their marks and
+                        registers, the MISO flop and the MISO     toggles, and every ``clk`` flop
+                        enable. It sets the framing flag
    ===================  ========================================  =======================================
 
 The ``clk`` domain leaves reset two ``clk`` edges after ``rst_n`` rises,
 through ``kws_reset_sync``. The ``sck`` flops and the TAP-side request
 leave reset as soon as ``rst_n`` rises. The request flops change only on
-an Update-DR of the BIST instruction, and the ``sck`` side passes nothing
-on until the target is armed again (6.5).
+an Update-DR of the BIST instruction, and no byte that the ``sck`` side
+passes on opens a transaction until the framing flag is set again (6.5).
+
+Every flop has an asynchronous reset, except the registers at the macro
+outputs (``dout_q`` of the macro wrappers). A macro output is unknown
+until its first read, so a reset there would add nothing. The session
+reset of the ``sck`` side and the reset select of the ``clk`` domain are
+kit muxes (``sg13g2_mux2_1``) behind the wrapper ``kws_reset_mux``, so
+that synthesis cannot build them from gates that pulse when the select
+and an input change together.
 
 6.2 Minimum lengths
 -------------------
@@ -392,10 +486,9 @@ and, where a synchronizer must see the reset, the time that it takes.
 ``rst_n`` (50 ns) is five ``clk`` periods in ``func`` and longer than one
 period of ``clk`` and ``sck`` in every mode. It reaches the TAP-side
 request directly, without a synchronizer. ``jtag_trst_n`` (100 ns) is one
-``tck`` period. ``spi_cs_n`` high (100 ns) must also be seen by the
-``clk`` side through its synchronizer, which takes at most three ``clk``
-periods (30 ns), so that the end of the transaction and the arming of
-section 6.5 are registered before the next transaction starts.
+``tck`` period. ``spi_cs_n`` high (100 ns) acts on the ``sck`` side
+alone, where it clears the session flops and sets the framing flag
+asynchronously. The ``clk`` side does not have to see it.
 
 6.3 Clear after reset and memory test
 -------------------------------------
@@ -415,10 +508,11 @@ The chip therefore runs a clear in hardware after ``rst_n``, after every
 memory test and when ``CONTROL.CLEAR`` is written. The clear writes 0 to
 all 1024 history words, one word a cycle, empties the activity records,
 sets every frame count to 0 and marks every layer of every stream for a
-full compare. It takes about 1,030 cycles, during which frames can be
-committed but are not processed. With every x̂ at 0, each accumulator must
-hold only its bias, so the host writes the biases again after every clear
-(the interface, section 7.1).
+full compare. Frames can be committed during the clear but are not
+processed. A host access to the history takes priority, and the clear
+then waits one cycle. With every x̂ at 0, each accumulator must hold only
+its bias, so the host writes the biases again after every clear (the
+interface, section 7.1).
 
 6.4 Memory-test request
 -----------------------
@@ -434,25 +528,34 @@ included. A TAP reset that cleared only the TAP end would do the same.
 With both ends on ``rst_n``, no reset can start a test, and a start given
 while ``rst_n`` is low is ignored.
 
-6.5 SPI arming
---------------
+6.5 SPI framing
+---------------
 
-After ``rst_n`` the SPI target is unarmed. It accepts no byte, decodes no
-command and keeps ``spi_miso`` at high impedance until the ``clk`` side
-has seen ``spi_cs_n`` high through its synchronizer. The release of
-``rst_n`` is not synchronized to ``spi_sck``, and a reset that ends in the
-middle of a transaction restarts the bit counter inside a byte. Without
-arming, a release after bit 3 of a data byte would frame the next eight
-bits as a command and the rest of the data as commands and addresses. The
-interface, section 3, gives the behaviour seen at the pins.
+The release of ``rst_n`` is not synchronized to ``spi_sck``, and a reset
+that ends in the middle of a transfer restarts the bit counter inside a
+byte. Without protection, a release after bit 3 of a data byte would
+frame the next eight bits as a command and the rest of the data as
+commands and addresses.
+
+A flop in the ``sck`` domain (``framed``) therefore records whether the
+target has seen ``spi_cs_n`` high since the last reset. It is the kit cell
+``sg13g2_sdfbbp_1`` behind the wrapper ``kws_set_clear_flop``. It is set
+asynchronously while ``spi_cs_n`` is high and cleared by ``rst_n``, and the
+set wins when both act. The first byte after ``spi_cs_n`` falls is marked
+as the start of a transaction only while ``framed`` is set, and the mark
+travels with the held byte to the ``clk`` side (section 5). After a reset
+released in mid-transfer, ``framed`` stays clear until ``spi_cs_n`` rises,
+so no byte of that transfer is marked, no transaction opens and the MISO
+enable stays off. The interface, section 3, gives the behaviour seen at
+the pins.
 
 6.6 Test mode
 -------------
 
 With ``test_mode`` at 1, every asynchronous reset is taken straight from
-``rst_n``. The reset synchronizer is bypassed and ``spi_cs_n`` no longer
-clears the SPI flops, so the tester controls the reset of every scan flop
-from one pin.
+``rst_n``. The reset synchronizer is bypassed and ``spi_cs_n`` neither
+clears the SPI flops nor sets ``framed``, so the tester controls the reset
+of every scan flop from one pin.
 
 7 Modes
 =======
@@ -489,13 +592,15 @@ chains follow these rules:
   after global placement.
 * Where a chain passes between the ``clk`` and ``sck`` domains, it passes
   through a lockup latch (``sg13g2_dllrq_1``).
-* Falling-edge flops (the MISO output flop) stand at the head of their
-  chain, so that every flop of a chain holds its own bit after each shift.
+* Falling-edge flops (the MISO output and enable flops) stand at the head
+  of their chain, so that every flop of a chain holds its own bit after each shift.
 * No chain ends on the first stage of a synchronizer, because the route to
   the ``scan_out`` pad would load the node that has to resolve
   metastability.
 * Clock gates are ``sg13g2_slgcp_1`` cells with the test enable driven by
-  ``scan_en``, so every gated register shifts.
+  ``scan_en``, so every gated register shifts. They sit on the feature
+  staging registers (one for each stream) and on the activation buffer
+  (one for each group).
 * ``scan_out`` is gated by ``test_mode`` and stays at 0 in functional use.
 
 8.2 Memory test
@@ -504,33 +609,43 @@ chains follow these rules:
 The memory test runs March C- on all 11 macros at once through their BIST
 ports at 100 MHz. The elements and the register that starts the test and
 returns the result are given in the interface, section 8. Each element
-takes one or two operations a word, ten a word in all. The operation
-counts are listed below.
+takes one or two operations a word, ten a word in all. One address
+counter drives every macro. The two-port macros follow it and sit out
+addresses 256 to 1023, so every macro finishes in the same cycle. The
+operation cycles are listed below.
 
 .. table:: Memory test length
 
-   ============  =====  ==========
-   Macros        Words  Operations
-   ============  =====  ==========
-   Five 1024x64  1024   10,240
-   Six 256x32    256    2,560
-   ============  =====  ==========
+   ============  =====  ==========  ================
+   Macros        Words  Operations  Operation cycles
+   ============  =====  ==========  ================
+   Five 1024x64  1024   10,240      10,240
+   Six 256x32    256    2,560       10,240
+   ============  =====  ==========  ================
 
-A test must take fewer than 12,000 ``clk`` cycles, so the run must spend
-less than 1,760 cycles beyond the 10,240 operations of a 1024-word macro. The
+The compares are registered before the result, and the result is complete
+four cycles after the last operation. This gives the run length of the
+interface, section 8, which must stay under 12,000 ``clk`` cycles. The
 two-port macros are written through port B and read through port A, as in
 functional use. Each macro reports its own failure and its first failing
 address, and a macro left out by ``SETUP`` reports no failure. A test
 leaves every tested word at 0, and the clear of section 6.3 follows it.
-While a test runs, the engine is held idle and host memory accesses are
-ignored.
+
+The test starts on the edge of the synchronized request toggle of section
+6.4. The mask is captured on that edge, and the start pulse follows one
+cycle later. The test copies the mask when it starts and ignores a start
+while it runs. The datapath is held while the test starts, runs or has its
+BIST enable set. The queues are emptied, the frame in progress is dropped
+and host memory accesses do nothing (the interface, section 7.4).
 
 8.3 Test access port
 --------------------
 
 The TAP is an IEEE 1149.1 controller in the ``tck`` domain with the IDCODE,
 BYPASS, BIST and SETUP instructions of the interface, section 8. It has no
-boundary register. Its flops are not on the scan chains.
+boundary register. Its flops are not on the scan chains. Its synchronizers
+of ``DONE`` and ``RUNNING`` and the start request are reset by ``rst_n``
+(section 6.1).
 
 9 Floorplan
 ===========
