@@ -24,25 +24,71 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 10, "target_ns": 10},
-    {"port": "spi_sck", "period_ns": 40, "target_ns": 40},
-    {"port": "jtag_tck", "period_ns": 100, "target_ns": 100}
+    {
+      "port": "clk",
+      "period_ns": 10,
+      "target_ns": 10
+    },
+    {
+      "port": "spi_sck",
+      "period_ns": 40,
+      "target_ns": 40
+    },
+    {
+      "port": "jtag_tck",
+      "period_ns": 100,
+      "target_ns": 100
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "bench": {
     "top": "kws_tb",
-    "files": ["tb/kws_tb_pkg.sv", "tb/kws_tb.sv"],
-    "inc": ["tb"],
-    "data": ["tests/cases"],
-    "seconds": 60,
-    "plusargs": ["+test=workload", "+test=events", "+test=multi", "+test=hostmem",
-                 "+test=spi", "+test=resets", "+test=tap", "+test=bist"]
+    "files": [
+      "tb/kws_tb_pkg.sv",
+      "tb/kws_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "data": [
+      "tests/cases"
+    ],
+    "timescale": "1ns/1ps",
+    "seconds": 20,
+    "plusargs": [
+      "+test=workload",
+      "+test=events",
+      "+test=multi",
+      "+test=hostmem",
+      "+test=spi",
+      "+test=resets",
+      "+test=tap",
+      "+test=bist"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/kws_model.py",
-  "macros": ["RM_IHPSG13_1P_1024x64_c2_bm_bist", "RM_IHPSG13_2P_256x32_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_1P_1024x64_c2_bm_bist",
+    "RM_IHPSG13_2P_256x32_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/flow.mk", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "bench_column_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/flow.mk",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_column_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

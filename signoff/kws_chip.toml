@@ -11,6 +11,17 @@ synth = "build/synth/kws_chip.v"
 def   = "build/flow/final.def"
 gds   = "build/flow/kws_chip.gds"
 
+# ---- Views --------------------------------------------------------
+# Sign-off adds the kit's pad and bond pad LEFs to a DEF only in an
+# early run, so the final DEF's views are listed here, the kit's own
+# technology and cell LEFs first.
+
+[platform]
+lef = ["$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef",
+       "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef",
+       "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef",
+       "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef"]
+
 # ---- Modes --------------------------------------------------------
 
 [[mode]]
@@ -42,6 +53,18 @@ extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3
 [[corner]]
 name      = "fast_1p32V_m40C"
 extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
+
+# ---- Power --------------------------------------------------------
+
+# Sources: where each core supply pad's pin meets its connection to the
+# ring (u_pad_vdd_0 to 5, u_pad_vss_0 to 5), as flow/ir_drop.tcl finds
+# them.
+[power]
+workload    = "test=workload"
+mode        = "func"
+corner      = "typ_1p20V_25C"
+sources.VDD = [["TopMetal2", 904.0, 2633.5], ["TopMetal2", 2240.0, 2633.5], ["TopMetal2", 318.5, 2516.0], ["TopMetal2", 2170.0, 318.5], ["TopMetal2", 2993.5, 1337.0], ["TopMetal2", 2993.5, 2077.0]]
+sources.VSS = [["TopMetal1", 1572.0, 2633.5], ["TopMetal1", 2908.0, 2633.5], ["TopMetal2", 318.5, 435.0], ["TopMetal1", 2260.0, 318.5], ["TopMetal2", 2993.5, 1707.0], ["TopMetal2", 2993.5, 2447.0]]
 
 # ---- Port registers and pads --------------------------------------
 
@@ -144,3 +167,23 @@ reason = "Scan chains, their lockup latches and the scan output gating are added
 what   = "latch"
 names  = ["*lockup*"]
 reason = "Lockup latches hold the last bit of a chain segment for half a cycle where a chain passes between CLK and SCK."
+
+# ---- Benches and memory models ------------------------------------
+# Own SRAM models with a stuck bit that only the fault bench turns on;
+# without a plusarg they behave as the kit's models.
+
+[[macro]]
+name  = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
+model = ["tb/models/RM_IHPSG13_1P_1024x64_c2_bm_bist.sv"]
+
+[[macro]]
+name  = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+model = ["tb/models/RM_IHPSG13_2P_256x32_c2_bm_bist.sv"]
+
+[[extra_bench]]
+top       = "kws_bist_fault_tb"
+files     = ["tb/kws_tb_pkg.sv", "tb/kws_bist_fault_tb.sv"]
+inc       = ["tb"]
+timescale = "1ns/1ps"
+plusargs  = ["+sram_fault=u_wgt2 +sram_fault_address=679 +sram_fault_second_address=301 +sram_fault_bit=37 +sram_fault_value=1",
+             "+sram_fault=u_acc4 +sram_fault_address=156 +sram_fault_bit=19 +sram_fault_value=0"]
