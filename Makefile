@@ -43,9 +43,9 @@ $(SYNTH_DIR)/kws_chip.v: $(RTL_FILES) $(SYNTH_SDC) tools/synth.tcl design.json
 
 -include tools/checks.mk
 
-# Function group of sign-off: lock, design, bench and mutants
+# Function group of sign-off: lock, design, bench, coverage and mutants
 function:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants -j $(THREADS) --out $(BUILD)/signoff/function
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/function
 
 # Constraints and exceptions on the placed design, every mode and corner
 early: $(FLOW_BUILD)/5_place.def
