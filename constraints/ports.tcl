@@ -68,8 +68,8 @@ if {$::timing_mode in {shift capture}} {
     set_output_delay -clock clk -min  0.0 [get_ports {scan_out[*]}]
 } else {
     # In functional use the chain heads still have a path from scan_in,
-    # which scan_en at 0 leaves idle. A delay of half the period keeps
-    # these inputs constrained.
-    set_input_delay  -clock clk -max  5.0 [get_ports {scan_in[*]}]
-    set_input_delay  -clock clk -min  0.0 [get_ports {scan_in[*]}]
+    # which scan_en at 0 leaves idle, and the pins are static. They are
+    # bounded like the resets, with hold left out.
+    set_max_delay 10.0 -ignore_clock_latency -from [get_ports {scan_in[*]}]
+    set_false_path -hold -from [get_ports {scan_in[*]}]
 }

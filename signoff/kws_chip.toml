@@ -98,12 +98,20 @@ scheme = "other"
 from   = ["rst_n"]
 to     = ["u_core*u_spi*", "u_core*u_tap*"]
 modes  = ["func", "bist"]
-reason = "The chip reset clears the SCK domain and the TAP-side memory test request directly. A release while SCK runs can upset only the transaction in progress, which the CLK side ignores until chip select has been high. The TCK-side registers that rst_n clears take their reset value as the next value unless a memory test is requested in that TCK cycle, and no test is requested while the chip leaves reset."
+reason = "The chip reset clears the SCK domain and the TAP-side memory test request directly. A release while SCK runs can upset only the transaction in progress, whose bytes the CLK side ignores, since no byte of it is marked as the first of a transaction. The TCK-side registers that rst_n clears take their reset value as the next value unless a memory test is requested in that TCK cycle, and no test is requested while the chip leaves reset."
 
 [[crossing]]
 scheme = "other"
 from   = ["jtag_trst_n"]
 reason = "The tester releases jtag_trst_n with TMS high. The TAP then stays in Test-Logic-Reset, where every register it clears takes its reset value as the next value, so a release near a TCK edge changes nothing."
+
+# Scan inputs in functional use
+
+[[crossing]]
+scheme = "static"
+from   = ["scan_in"]
+modes  = ["func", "bist"]
+reason = "In functional use scan_en holds every scan flop on its data input, so scan_in reaches no register; the pins are static."
 
 # SCK to CLK
 
