@@ -1,0 +1,39 @@
+.. ------------------------------------------------------------------
+.. README.rst    Table of layout and synthesis runs
+.. ------------------------------------------------------------------
+
+==========================================
+Runs
+==========================================
+
+Each run below was made from the commit it names, with ``THREADS=4`` or
+``8``. Timing is the worst setup slack at the slow corner (1.08 V, 125 C)
+with the flow constraints, 5% derate and 0.3 ns uncertainty; before the
+clock tree the clocks are ideal. Area is the standard-cell area; the
+macros add 1,897,330 um2. A record of each run that decided something
+lies beside this table.
+
+.. table:: Runs
+
+   ===============  =========  ==========  =========  =========  ==========  ===========  =====  ============  =============================================
+   Run              Commit     Stage       WNS (ns)   TNS (ns)   Hold (ns)   Overflow     DRC    Area (um2)    Note
+   ===============  =========  ==========  =========  =========  ==========  ===========  =====  ============  =============================================
+   ``synth-1``      21a30ef    synthesis   -1.76      --         --          --           --     624,600       Estimate of the layout, LANES = 8
+   ``place-0``      (early)    placement   +0.19      --         --          7,995        --     --            Accumulator rows across the middle
+   ``place-1``      (early)    placement   +0.46      --         --          0            --     --            Rows under the weight row, 170 um channel
+   ``place-2``      21a30ef    placement   -0.087     -0.087     -0.647      0            --     776,467       Current RTL, 53% utilization (52.90%)
+   ===============  =========  ==========  =========  =========  ==========  ===========  =====  ============  =============================================
+
+Notes on the rows:
+
+- ``synth-1``: ``cells 36550``, ``registers 7287``; the slack is the
+  synthesis estimate of the layout, whose worst paths (activation
+  multiplier, engine stage 4) met timing after placement. See the record
+  First synthesis at eight lanes.
+- ``place-0`` and ``place-1`` ran on an earlier netlist of the same RTL
+  family with the scan-input pads added by hand; they are the first and
+  the chosen floorplans of the record Placement floorplan runs, where
+  the WNS is that of the ``clk`` group.
+- ``place-2``: WNS and TNS are of all groups; the worst path is the
+  ``spi_mosi`` input at ideal clocks (-0.087 ns), the ``clk`` group has
+  +0.46 ns. Hold is at ideal clocks, before any repair.
