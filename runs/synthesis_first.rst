@@ -31,21 +31,21 @@ macros.
 
 .. table:: Cells by unit
 
-   ====================  ======  ======  ============
-   Unit                  Cells   Flops   Area (um2)
-   ====================  ======  ======  ============
-   ``host_regs``          9,301   1,804     153,635
-   ``delta_queue`` x 5    7,261   1,585     127,001
-   ``mac_engine``         6,536   1,067     104,103
-   ``activation``         3,374     579      52,835
-   ``wake_logic``         3,075     525      48,507
-   ``delta_encoder``      3,024     496      47,380
-   ``mbist``              1,312     197      20,598
-   ``sequencer``          1,167     254      20,370
-   ``jtag_tap``             727     160      12,721
-   ``spi_slave``            337      83       6,428
-   Wrappers and glue        ~700     290      ~18,000
-   ====================  ======  ======  ============
+   ======================  ==========  =======  =============
+   Unit                    Cells       Flops    Area (um2)   
+   ======================  ==========  =======  =============
+   ``host_regs``           9,301       1,804    153,635
+   ``delta_queue`` x 5     7,261       1,585    127,001
+   ``mac_engine``          6,536       1,067    104,103
+   ``activation``          3,374       579      52,835
+   ``wake_logic``          3,075       525      48,507
+   ``delta_encoder``       3,024       496      47,380
+   ``mbist``               1,312       197      20,598
+   ``sequencer``           1,167       254      20,370
+   ``jtag_tap``            727         160      12,721
+   ``spi_slave``           337         83       6,428
+   Wrappers and glue       about 700   290      about 18,000
+   ======================  ==========  =======  =============
 
 The feature staging (1,280 flops) dominates ``host_regs``. The five
 queues cost 7,261 cells, of which the replay look-ahead uses two at a
