@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------
-# flow.mk    Layout stages from netlist to placement
+# flow.mk    Layout stages from netlist to final views
 # ------------------------------------------------------------------
 
 FLOW_BUILD   ?= build/flow
@@ -10,7 +10,7 @@ FLOW_REPORTS  = $(FLOW_BUILD)/reports
 
 export FLOW_BUILD FLOW_NETLIST FLOW_SDC
 
-FLOW_COMMON   = flow/common.tcl flow/settings.tcl
+FLOW_COMMON   = flow/common.tcl flow/settings.tcl tools/route_messages.tcl
 FLOW_CONSTRAINTS = $(FLOW_SDC) $(wildcard constraints/*.tcl)
 FLOW_CHECKS   = utilization notch macros macro_pins acc_rows halos pads routing_layers scan_chains
 FLOW_FAULTS   = tests/cases/floorplan_faults.tcl
@@ -25,7 +25,9 @@ define flow_run
 endef
 
 .PHONY: flow flow-floorplan flow-pads flow-macros flow-pdn flow-place \
-        flow-report flow-picture flow-check flow-check-test flow-clean
+        flow-report flow-picture flow-check flow-check-test flow-clean \
+        flow-cts flow-route flow-eco flow-final flow-clock flow-hold \
+        flow-clock-test flow-hold-test
 
 flow: flow-report flow-picture flow-check
 
@@ -36,6 +38,10 @@ flow-pdn:       $(FLOW_BUILD)/4_pdn.odb
 flow-place:     $(FLOW_BUILD)/5_place.odb
 flow-report:    $(FLOW_REPORTS)/5_place.rpt
 flow-picture:   $(FLOW_BUILD)/5_place.png
+flow-cts:       $(FLOW_BUILD)/6_cts.odb
+flow-route:     $(FLOW_BUILD)/7_route.odb
+flow-eco:       $(FLOW_BUILD)/8_eco.odb
+flow-final:     $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.png flow-clock flow-hold
 
 # ---- Stages ----------------------------------------------------------
 
@@ -71,6 +77,79 @@ $(FLOW_BUILD)/5_place.png: $(FLOW_BUILD)/5_place.odb flow/picture.tcl
 	FLOW_STAGE=5_place QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/picture.tcl \
 	    > $(FLOW_LOGS)/5_picture.log 2>&1 || { tail -20 $(FLOW_LOGS)/5_picture.log; exit 1; }
 
+# ---- Clock tree to final views --------------------------------------
+
+FLOW_LATE = flow/corners.tcl $(FLOW_COMMON) $(FLOW_CONSTRAINTS)
+
+# Extracts a routed stage with the open tool, as sign-off does
+define flow_extract
+	@FLOW_STAGE=$(1) $(OPENROAD) flow/extract.tcl > $(FLOW_LOGS)/$(1)_extract.log 2>&1 \
+	    || { tail -20 $(FLOW_LOGS)/$(1)_extract.log; exit 1; }
+endef
+
+$(FLOW_BUILD)/6_cts.odb: $(FLOW_BUILD)/5_place.odb flow/cts.tcl $(FLOW_LATE)
+	$(call flow_run,6_cts,flow/cts.tcl)
+
+$(FLOW_BUILD)/7_route.odb: $(FLOW_BUILD)/6_cts.odb flow/route.tcl flow/extract.tcl $(FLOW_LATE)
+	$(call flow_run,7_route,flow/route.tcl)
+	$(call flow_extract,7_route)
+
+$(FLOW_BUILD)/8_eco.odb: $(FLOW_BUILD)/7_route.odb flow/eco.tcl $(FLOW_LATE)
+	$(call flow_run,8_eco,flow/eco.tcl)
+	$(call flow_extract,8_eco)
+
+$(FLOW_BUILD)/final.def: $(FLOW_BUILD)/8_eco.odb flow/final.tcl $(FLOW_LATE)
+	$(call flow_run,final,flow/final.tcl)
+	cp $(FLOW_BUILD)/8_eco.spef $(FLOW_BUILD)/final.spef
+
+$(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/final.def ;
+
+$(FLOW_BUILD)/final.png: $(FLOW_BUILD)/final.def flow/picture.tcl
+	@mkdir -p $(FLOW_LOGS)
+	FLOW_STAGE=final QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/picture.tcl \
+	    > $(FLOW_LOGS)/final_picture.log 2>&1 || { tail -20 $(FLOW_LOGS)/final_picture.log; exit 1; }
+
+# ---- Clock and hold checks -------------------------------------------
+
+# Insertion and skew at the slow corner, clock-pin slew at the typical
+# one, and every figure at all three, in functional use and in shift
+CLOCK_STAGE   ?= final
+CLOCK_MODES    = func shift
+CLOCK_CORNERS  = slow typ fast
+
+flow-clock: $(FLOW_BUILD)/$(CLOCK_STAGE).odb flow/report_clock.tcl
+	@mkdir -p $(FLOW_LOGS)
+	@status=0; for mode in $(CLOCK_MODES); do for corner in $(CLOCK_CORNERS); do \
+	    FLOW_STAGE=$(CLOCK_STAGE) FLOW_MODE=$$mode FLOW_CORNER=$$corner $(PNR) flow/report_clock.tcl \
+	        > $(FLOW_LOGS)/clock_$${mode}_$${corner}.log 2>&1 || status=1; \
+	    cat $(FLOW_REPORTS)/clock_$(CLOCK_STAGE)_$${mode}_$${corner}.rpt 2>/dev/null \
+	        || { tail -5 $(FLOW_LOGS)/clock_$${mode}_$${corner}.log; status=1; }; \
+	done; done; exit $$status
+
+flow-hold: $(FLOW_BUILD)/$(CLOCK_STAGE).odb flow/report_hold.tcl
+	@FLOW_STAGE=$(CLOCK_STAGE) $(PNR) flow/report_hold.tcl > $(FLOW_LOGS)/hold.log 2>&1; status=$$?; \
+	    cat $(FLOW_REPORTS)/hold_$(CLOCK_STAGE).rpt 2>/dev/null || tail -5 $(FLOW_LOGS)/hold.log; exit $$status
+
+# Each check must fail once its limit is tightened below the layout's
+# own figure.
+flow-clock-test: $(FLOW_BUILD)/$(CLOCK_STAGE).odb flow/report_clock.tcl
+	@if FLOW_STAGE=$(CLOCK_STAGE) CLOCK_INSERTION_LIMIT=1.0 CLOCK_SKEW_LIMIT=0.02 CLOCK_WAKE_LIMIT=0.5 \
+	        $(PNR) flow/report_clock.tcl > $(FLOW_LOGS)/clock_faults.log 2>&1; then \
+	    echo "clock check passed with tightened limits"; exit 1; fi
+	@for check in "clk registers insertion" "clk register skew" "clk wake branch"; do \
+	    grep -q "^FAIL  $$check" $(FLOW_LOGS)/clock_faults.log \
+	        || { echo "clock check missed $$check"; exit 1; }; done
+	@if FLOW_STAGE=$(CLOCK_STAGE) FLOW_CORNER=typ CLOCK_SLEW_LIMIT=0.02 \
+	        $(PNR) flow/report_clock.tcl > $(FLOW_LOGS)/clock_slew_faults.log 2>&1; then \
+	    echo "clock slew check passed with a tightened limit"; exit 1; fi
+	@grep -h "^FAIL" $(FLOW_LOGS)/clock_faults.log $(FLOW_LOGS)/clock_slew_faults.log
+
+flow-hold-test: $(FLOW_BUILD)/$(CLOCK_STAGE).odb flow/report_hold.tcl
+	@if FLOW_STAGE=$(CLOCK_STAGE) HOLD_AREA_LIMIT=0.1 $(PNR) flow/report_hold.tcl \
+	        > $(FLOW_LOGS)/hold_faults.log 2>&1; then \
+	    echo "hold check passed with a tightened limit"; exit 1; fi
+	@grep -h "^FAIL" $(FLOW_LOGS)/hold_faults.log
+
 # ---- Checks ----------------------------------------------------------
 
 flow-check: $(FLOW_BUILD)/5_place.odb
@@ -92,4 +171,5 @@ flow-check-test: $(FLOW_BUILD)/5_place.odb
 	@echo "floorplan check fails on $(FLOW_FAULTS) in all $(words $(FLOW_CHECKS)) checks"
 
 flow-clean:
-	rm -rf $(FLOW_BUILD)/*.odb $(FLOW_BUILD)/*.def $(FLOW_BUILD)/*.png $(FLOW_LOGS) $(FLOW_REPORTS)
+	rm -rf $(FLOW_BUILD)/*.odb $(FLOW_BUILD)/*.def $(FLOW_BUILD)/*.png $(FLOW_BUILD)/*.spef \
+	       $(FLOW_BUILD)/*.sdc $(FLOW_LOGS) $(FLOW_REPORTS)

@@ -122,13 +122,8 @@ file delete -force $congestion_report
 
 tee -variable route_log [list global_route -allow_congestion \
     -congestion_report_file $congestion_report]
-if {[regexp {(\d+) gcell edges exceed the adjusted capacity by (\d+) tracks} $route_log -> edges tracks]} {
-    set overflow "$tracks tracks over on $edges gcell edges"
-} elseif {[regexp {LPN-0001\] global_route:} $route_log]} {
-    set overflow "none"
-} else {
-    set overflow "not reported"
-}
+source tools/route_messages.tcl
+set overflow [route_overflow $route_log]
 line "global route overflow"     $overflow
 
 # ---- Report ----------------------------------------------------------

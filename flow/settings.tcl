@@ -172,3 +172,59 @@ set max_fanout           8
 set dont_use_cells       {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1
                           sg13g2_dfrbp_2}
 set report_path_count    20
+
+# ==================================================================
+# Clock tree
+# ==================================================================
+
+# IHP's Liberty limits fanout to 8, clock nets included
+set clock_buffers        {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2}
+set clock_root_buffer    sg13g2_buf_16
+set clock_cluster_size   8
+
+# The SRAMs want 0.85 to 1.05 ns of hold on their inputs at the slow
+# corner. Their clock pins are tapped this far ahead of the mean
+# register arrival, which covers most of it without delay cells.
+set macro_clock_lead     0.80
+
+# Early branches are built of inverters, which cross the die faster
+# than buffers: the SRAM branch reached its pins in 1.1 ns where
+# buffers took 1.5, which spared the register trunk four delay cells.
+set macro_clock_cells    {sg13g2_inv_16 sg13g2_inv_8}
+
+# The wake registers are moved this far from the CLK pad, in um along
+# the way to the wake pads, so that their branch reaches them within
+# about 1.3 ns at the slow corner. Their outputs cover the rest of the
+# way as data.
+set wake_register_reach  2000.0
+set wake_clock_cells     {sg13g2_inv_16 sg13g2_inv_8}
+
+# Each step of the register trunk's delay line, used while the macro
+# branch leads by less than macro_clock_lead
+set clock_delay_cell     sg13g2_buf_2
+
+# ==================================================================
+# Timing repair
+# ==================================================================
+
+# A hold margin of 0.10 ns took 1.2 to 1.5 % of the cell area in hold
+# cells; 0.20 ns took 7.9 %, next to the 8 % cap.
+set hold_margin          0.10
+set setup_margin         0.05
+
+# ==================================================================
+# Routing
+# ==================================================================
+
+# Capacity kept back for the detailed router, as in the placement
+# report
+set route_adjustment(Metal2) 0.65
+set route_adjustment(Metal3) 0.50
+set route_adjustment(Metal4) 0.15
+set route_adjustment(Metal5) 0.15
+
+set antenna_diode        sg13g2_antennanp
+set antenna_margin       10
+
+# Decap cells break Metal1 spacing (M1.b) in the kit's deck
+set fill_cells           {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -1,0 +1,207 @@
+# ------------------------------------------------------------------
+# cts.tcl    Clock trees, early branches, timing repair
+# ------------------------------------------------------------------
+
+source [file join [file dirname [info script]] common.tcl]
+source $flow_dir/corners.tcl
+
+load_stage_corners 5_place
+source $platform_dir/setRC.tcl
+read_flow_sdc
+set_dont_use $dont_use_cells
+set_max_fanout $max_fanout [current_design]
+
+# ==================================================================
+# Clock sinks
+# ==================================================================
+
+set clk_pad  [find_signal_pad clk]
+set clk_root [[$clk_pad findITerm p2c] getNet]
+
+# The wake registers are the registers behind the wake ports
+set wake_registers {}
+foreach cell [get_cells -filter "is_sequential==1" \
+                  [get_fanin -to [get_ports {wake[*]}] -startpoints_only -only_cells]] {
+    lappend wake_registers [sta::sta_to_db_inst $cell]
+}
+
+# ---- Wake registers ------------------------------------------------
+
+# Pad pins face the core, so the way runs from the middle of the CLK
+# pad's inner edge to the middle of the wake pads' inner edges.
+proc inner_edge_middle {pad} {
+    lassign [core_outline] x0 y0 x1 y1
+    set box [$pad getBBox]
+    set x [expr {([um [$box xMin]] + [um [$box xMax]]) / 2.0}]
+    set y [expr {([um [$box yMin]] + [um [$box yMax]]) / 2.0}]
+    return [list [expr {min(max($x, $x0), $x1)}] [expr {min(max($y, $y0), $y1)}]]
+}
+
+lassign [inner_edge_middle $clk_pad] from_x from_y
+set to_x 0.0
+set to_y 0.0
+foreach index {0 1 2 3} {
+    lassign [inner_edge_middle [find_signal_pad wake\[$index\]]] x y
+    set to_x [expr {$to_x + $x / 4.0}]
+    set to_y [expr {$to_y + $y / 4.0}]
+}
+set way [expr {abs($to_x - $from_x) + abs($to_y - $from_y)}]
+set share [expr {min(1.0, $wake_register_reach / $way)}]
+set wake_x [expr {$from_x + $share * ($to_x - $from_x)}]
+set wake_y [expr {$from_y + $share * ($to_y - $from_y)}]
+puts [format "wake registers to (%.1f %.1f), %.0f um of %.0f from the CLK pad" $wake_x $wake_y $wake_register_reach $way]
+
+# Side by side at that point, for the legalizer to settle
+set offset 0.0
+foreach inst $wake_registers {
+    $inst setLocation [dbu [snap_down [expr {$wake_x + $offset}] $track_pitch_x]] [dbu $wake_y]
+    $inst setPlacementStatus PLACED
+    set offset [expr {$offset + 12.0}]
+}
+
+# ---- Macro and wake sinks ------------------------------------------
+
+set macro_sinks {}
+set wake_sinks  {}
+foreach iterm [$clk_root getITerms] {
+    if {[$iterm isOutputSignal]} {
+        continue
+    }
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock]} {
+        lappend macro_sinks $iterm
+    } elseif {$inst in $wake_registers} {
+        lappend wake_sinks $iterm
+    }
+}
+puts "clock sinks: [llength $macro_sinks] macro pins, [llength $wake_sinks] wake registers"
+if {[llength $wake_sinks] != 4 || [llength $macro_sinks] == 0} {
+    error "clock sinks not found on [$clk_root getName]"
+}
+
+# Macro and wake clock pins leave the root while the register tree is
+# built, so that the builder does not balance them with the registers.
+foreach iterm [concat $macro_sinks $wake_sinks] {
+    $iterm disconnect
+}
+
+# ==================================================================
+# Register trees
+# ==================================================================
+
+# One call builds every clock from its pad: CLK with its clock gates
+# balanced against the free registers, SCK and TCK.
+clock_tree_synthesis -root_buf $clock_root_buffer \
+                     -buf_list $clock_buffers \
+                     -sink_clustering_size $clock_cluster_size
+
+# ==================================================================
+# Early branches
+# ==================================================================
+
+# Each branch starts at a root buffer beside the CLK pad, on the pad's
+# own net, ahead of the register trunk.
+lassign [core_outline] core_x0 core_y0
+set pad_box [$clk_pad getBBox]
+set branch_x [expr {max([um [$pad_box xMin]], $core_x0) + 10.0}]
+set branch_y [expr {$core_y0 + 10.0}]
+
+proc early_branch {name sinks x y} {
+    set block [ord::get_db_block]
+    set net [odb::dbNet_create $block $name]
+    foreach iterm $sinks {
+        $iterm connect $net
+    }
+    set root [odb::dbInst_create $block [[ord::get_db] findMaster $::clock_root_buffer] ${name}_root]
+    $root setLocation [dbu $x] [dbu $y]
+    $root setPlacementStatus PLACED
+    [$root findITerm A] connect $::clk_root
+    [$root findITerm X] connect $net
+}
+
+early_branch clk_macro $macro_sinks $branch_x $branch_y
+early_branch clk_wake  $wake_sinks  [expr {$branch_x + 15.0}] $branch_y
+
+clock_tree_synthesis -clk_nets clk_macro \
+                     -root_buf [lindex $macro_clock_cells 0] \
+                     -buf_list $macro_clock_cells \
+                     -sink_clustering_size $clock_cluster_size
+
+clock_tree_synthesis -clk_nets clk_wake \
+                     -root_buf [lindex $wake_clock_cells 0] \
+                     -buf_list $wake_clock_cells \
+                     -sink_clustering_size $clock_cluster_size
+
+# ==================================================================
+# Macro lead
+# ==================================================================
+
+read_tree_sdc
+estimate_parasitics -placement
+
+proc mean_arrival {pins} {
+    set total 0.0
+    foreach pin $pins {
+        set total [expr {$total + [get_property $pin arrival_max_rise]}]
+    }
+    return [expr {$total / [llength $pins]}]
+}
+
+set register_pins {}
+foreach pin [get_pins -of_objects [all_registers -clock [get_clocks clk] -edge_triggered] \
+                 -filter "is_register_clock==1"] {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    if {![[$inst getMaster] isBlock] && $inst ni $wake_registers} {
+        lappend register_pins $pin
+    }
+}
+set macro_pins {}
+foreach iterm $macro_sinks {
+    lappend macro_pins [sta::db_to_sta_pin $iterm]
+}
+
+# The register trunk gets delay cells at its root, next to the pad,
+# until the macros lead by the planned time, a dozen at most.
+set trunk_loads {}
+foreach iterm [$clk_root getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isOutputSignal] && [$inst getName] ni {clk_macro_root clk_wake_root}} {
+        lappend trunk_loads [sta::db_to_sta_pin $iterm]
+    }
+}
+set delay_cells 0
+set lead [expr {[mean_arrival $register_pins] - [mean_arrival $macro_pins]}]
+puts [format "macro lead %.3f ns" $lead]
+while {$lead < $macro_clock_lead && $delay_cells < 12} {
+    insert_buffer -buffer_cell $clock_delay_cell -load_pins $trunk_loads \
+                  -location [list [expr {$branch_x + 30.0}] $branch_y] \
+                  -buffer_name clk_trunk_delay -net_name clk_trunk
+    set trunk_loads [get_pins -of_objects [get_nets -of_objects [lindex $trunk_loads 0]] \
+                         -filter "direction==input"]
+    incr delay_cells
+    estimate_parasitics -placement
+    set lead [expr {[mean_arrival $register_pins] - [mean_arrival $macro_pins]}]
+    puts [format "macro lead %.3f ns after %d delay cells" $lead $delay_cells]
+}
+
+# ==================================================================
+# Timing repair
+# ==================================================================
+
+detailed_placement
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose -report_file_name $report_dir/6_cts_check.rpt
+
+connect_supplies
+check_supply_pins
+
+estimate_parasitics -placement
+write_stage_report 6_cts [list \
+    [format "%-26s %d" "trunk delay cells" $delay_cells] \
+    [format "%-26s %.3f ns" "macro lead" $lead]]
+
+save_stage 6_cts
