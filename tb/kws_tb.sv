@@ -79,6 +79,9 @@ module kws_tb;
     spi_read(REG_FRAMES, COUNTER_BYTES, data);
     for (int i = 0; i < 6; i++)
       counters[i] = {data[4*i+3], data[4*i+2], data[4*i+1], data[4*i]};
+    if (host_slots_snapshot_known)
+      check_value("HOST_SLOTS against the host's weight and accumulator bytes", counters[HOST_SLOTS_INDEX],
+                  128'(host_slots_at_snapshot));
   endtask
 
   task automatic print_counters(input counters_t counters);
@@ -101,14 +104,29 @@ module kws_tb;
                          commits_written), counters[FRAMES_INDEX] <= commits_written);
   endtask
 
+  // With no frame in progress every counted column has taken its six
+  // cycles, and the rate may not exceed its limit of 6.0.
   task automatic report_column_rate();
-    counters_t counters;
-    real       rate;
+    logic [7:0] data[$];
+    counters_t  counters;
+    longint     column_cycles;
+    longint     beat_cycles;
+    real        rate;
+    bit         at_rest;
 
+    spi_read(REG_CHIP_ID, 8, data);
+    at_rest = (data[3] & STATUS_BUSY) == 8'h00 && data[5][3:0] == 4'h0;
     read_counters(counters);
     print_counters(counters);
     check_counter_bounds(counters, "COUNTERS");
     check_true("COUNTERS: no column was issued", counters[COLUMNS_INDEX] != 0);
+    column_cycles = counters[COLUMN_CYCLES_INDEX];
+    beat_cycles = COLUMN_BEATS * longint'(counters[COLUMNS_INDEX]);
+    check_true($sformatf("COUNTERS: COLUMN_CYCLES %0d over six a column (%0d columns), rate above 6.0",
+                         column_cycles, counters[COLUMNS_INDEX]), column_cycles <= beat_cycles);
+    if (at_rest)
+      check_true($sformatf("COUNTERS: COLUMN_CYCLES %0d at rest, not six a column (%0d columns)",
+                           column_cycles, counters[COLUMNS_INDEX]), column_cycles >= beat_cycles);
     if (counters[COLUMNS_INDEX] != 0) begin
       rate = real'(counters[COLUMN_CYCLES_INDEX]) / real'(counters[COLUMNS_INDEX]);
       $display("FIGURE column_cycles %0.3f", rate);
@@ -430,7 +448,16 @@ module kws_tb;
   // Test: host memory access, also beside a dense load
   // ================================================================
 
+  // Waits from a CONTROL.CLEAR write to a one-byte history read, whose
+  // fetch then lands 1,020 to 1,045 cycles after the clear request, at
+  // the end of a clear of about 1,030 cycles.
+  localparam realtime CLEAR_SWEEP_START_NS = 8800.0;
+  localparam int      CLEAR_SWEEP_STEPS    = 25;
+
   initial begin : test_hostmem
+    logic [7:0] data[$];
+    logic [7:0] value;
+
     wait (test_chosen);
     if (test_name == "hostmem") begin
       start_watchdog(90000.0);
@@ -449,6 +476,25 @@ module kws_tb;
         check_true($sformatf("read kind %0d beside the engine ran %0d times", i, background_kinds[i]),
                    background_kinds[i] >= 2);
       check_true("no read beside the engine saw BUSY", background_busy > 0);
+
+      // history reads beside a clear of the filled rings
+      spi_write_byte(REG_CONTROL, CONTROL_CLEAR);
+      spi_read(history_address(0, 0), 40, data);
+      wait_clear_done("clear beside history reads");
+      spi_read(history_address(0, 0), 8 * 256, data);
+      foreach (data[i])
+        check_byte($sformatf("history word %0d byte %0d after a clear beside reads", i / 8, i % 8), data[i], 8'h00);
+
+      // one history read a clk cycle later at each step across the end of a clear
+      for (int step = 0; step < CLEAR_SWEEP_STEPS; step++) begin
+        spi_write_byte(history_address(1023, 7), 8'hA5);
+        spi_write_byte(REG_CONTROL, CONTROL_CLEAR);
+        #(CLEAR_SWEEP_START_NS + step * period_ns);
+        spi_read_byte(history_address(1023, 7), value);
+        wait_clear_done("clear with a read near its end");
+        expect_byte(history_address(1023, 7), 8'h00, 8'hFF,
+                    $sformatf("history word 1023 after a clear with a read at step %0d", step));
+      end
 
       finish_run();
     end
@@ -1171,6 +1217,7 @@ module kws_tb;
         end
       join
       check_true("memory test finished", done);
+      check_bist_length(cycles_before, cycles_after, "memory test");
       $display("memory test: DONE between %0d and %0d cycles after the start", cycles_before, cycles_after);
       $display("FIGURE bist_cycles %0d", cycles_after);
       check_true($sformatf("memory test took up to %0d cycles", cycles_after), cycles_after < BIST_CYCLE_LIMIT);
@@ -1203,6 +1250,7 @@ module kws_tb;
       tap_reset(TRST_MIN_NS);
       bist_poll(start_time, 3 * BIST_CYCLE_LIMIT, done, cycles_after, cycles_before);
       check_true("test across jtag_trst_n finished", done);
+      check_bist_length(cycles_before, cycles_after, "test across jtag_trst_n");
       bist_read(result);
       check_bist_pass(result, "test across jtag_trst_n");
       wait_clear_done("test across jtag_trst_n");
@@ -1231,6 +1279,7 @@ module kws_tb;
         end
       join
       check_true("test in traffic finished", done);
+      check_bist_length(cycles_before, cycles_after, "test in traffic");
       bist_read(result);
       check_bist_pass(result, "test in traffic");
       clear_weight_shadow();

@@ -327,11 +327,26 @@
     wait (!spi_request_busy);
   endtask
 
+  // Expected HOST_SLOTS: one for each weight or accumulator byte written
+  // or fetched, read-ahead included. Unknown from rst_n, a raw transaction
+  // or a memory test until the next write of 0x80.
+  longint host_slots_expected       = 0;
+  bit     host_slots_known          = 1'b0;
+  longint host_slots_at_snapshot    = 0;
+  bit     host_slots_snapshot_known = 1'b0;
+  int     chip_reset_count          = 0;
+
+  always @(negedge rst_n) begin
+    chip_reset_count++;
+    host_slots_known = 1'b0;
+  end
+
   initial begin : spi_engine
     logic [23:0] address;
     logic [7:0]  shift_in;
     int          bits;
     int          count;
+    int          resets_at_start;
     realtime     gap;
 
     forever begin
@@ -352,6 +367,12 @@
       spi_request_rx = {};
       count = spi_request_tx.size();
       address = (count >= 4) ? {spi_request_tx[1], spi_request_tx[2], spi_request_tx[3]} : 24'h0;
+      resets_at_start = chip_reset_count;
+      if (spi_request_built && spi_request_kind == SPI_READ && REG_FRAMES >= address
+          && REG_FRAMES <= address + 24'(spi_request_count + 1)) begin
+        host_slots_at_snapshot    = host_slots_expected;
+        host_slots_snapshot_known = host_slots_known;
+      end
 
       gap = cs_rise_time + SPI_CS_GAP_NS - $realtime;
       if (gap > 0.0)
@@ -421,6 +442,27 @@
       spi_cs_n = 1'b1;
       spi_byte_slot = -1;
       cs_rise_time = $realtime;
+
+      if (!spi_request_built || chip_reset_count != resets_at_start) begin
+        host_slots_known = 1'b0;
+        host_slots_snapshot_known = 1'b0;
+      end
+      else if (spi_request_kind == SPI_WRITE) begin
+        foreach (spi_request_data[i]) begin
+          if (address + 24'(i) == REG_FRAMES) begin
+            host_slots_expected = 0;
+            host_slots_known = 1'b1;
+          end
+          else if (engine_address(address + 24'(i))) begin
+            host_slots_expected++;
+          end
+        end
+      end
+      else begin
+        for (int i = 0; i < spi_request_count + 2; i++)
+          if (engine_address(address + 24'(i)))
+            host_slots_expected++;
+      end
 
       if (spi_request_built && spi_request_kind == SPI_READ) begin
         spi_request_rx = spi_request_rx[5:$];
@@ -695,6 +737,7 @@
     logic [127:0] data_out;
     realtime      capture_time;
 
+    host_slots_known = 1'b0;
     tap_load_ir(IR_BIST);
     tap_dr(BIST_BITS, 128'h1, data_out, capture_time, update_time);
   endtask
@@ -734,6 +777,18 @@
     cycles_before = longint'((previous_capture - start_time) / period_ns);
   endtask
 
+  // Between update_time and a captured DONE lie the update edge, the
+  // request synchronizer, a start cycle, the run and the DONE synchronizer.
+  task automatic check_bist_length(input longint cycles_before, input longint cycles_after, input string what);
+    longint stages;
+
+    stages = longint'((TCK_PERIOD_NS / 2.0 + 3.0 * TCK_PERIOD_NS) / period_ns) + 5;
+    check_true($sformatf("%s: DONE seen %0d cycles after the start, before the %0d cycles of the run",
+                         what, cycles_after, BIST_RUN_CYCLES), cycles_after >= BIST_RUN_CYCLES);
+    check_true($sformatf("%s: DONE still 0 %0d cycles after the start, over the %0d cycles of the run",
+                         what, cycles_before, BIST_RUN_CYCLES), cycles_before <= BIST_RUN_CYCLES + stages);
+  endtask
+
   task automatic check_bist_pass(input bist_result_t result, input string what);
     check_value({what, ": DONE"}, result.done, 1);
     check_value({what, ": RUNNING"}, result.running, 0);
@@ -753,6 +808,7 @@
     bist_start(start_time);
     bist_poll(start_time, 3 * BIST_CYCLE_LIMIT, done, cycles, cycles_before);
     check_true($sformatf("%s: memory test finished", what), done);
+    check_bist_length(cycles_before, cycles, what);
     bist_read(result);
     check_bist_pass(result, what);
   endtask

@@ -39,6 +39,7 @@ package kws_tb_pkg;
   localparam logic [7:0]  STATUS_BIST         = 8'h04;
 
   localparam int          COUNTER_BYTES       = 24;
+  localparam int          COLUMN_BEATS        = 6;
 
   // ================================================================
   // Memory windows
@@ -68,6 +69,7 @@ package kws_tb_pkg;
   localparam int          BIST_BITS           = 123;
   localparam int          SETUP_BITS          = 11;
   localparam int          BIST_CYCLE_LIMIT    = 12000;
+  localparam int          BIST_RUN_CYCLES     = 10244;
 
   typedef enum logic [3:0] {
     TAP_RESET      = 4'd0,
@@ -170,6 +172,13 @@ package kws_tb_pkg;
     if (address < ACCUMULATOR_BASE + 24'h2000)
       return (address[1:0] == 2'd3) ? 8'hFF : 8'h00;
     return 8'hFF;
+  endfunction
+
+  // Weight and accumulator bytes, whose host accesses take engine slots
+  function automatic bit engine_address(input logic [23:0] address);
+    if (address >= WEIGHT_BASE && address < WEIGHT_BASE + 4 * WEIGHT_BANK_BYTES)
+      return 1'b1;
+    return address >= ACCUMULATOR_BASE && address < ACCUMULATOR_BASE + 24'h2000 && address[1:0] != 2'd3;
   endfunction
 
   function automatic logic [23:0] weight_address(input int bank, input int word, input int lane);
