@@ -6,6 +6,9 @@ include        = "signoff/kws_chip.limits.toml"
 design         = "design.json"
 related_clocks = [["clk", "sck"]]        # in phase in scan shift and capture
 
+# A large die: every tool gets twice its time
+patience       = 2
+
 [files]
 synth = "build/synth/kws_chip.v"
 def   = "build/flow/final.def"
@@ -56,12 +59,15 @@ extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3
 
 # ---- Power --------------------------------------------------------
 
-# Sources: where each core supply pad's pin meets its connection to the
-# ring (u_pad_vdd_0 to 5, u_pad_vss_0 to 5), as flow/ir_drop.tcl finds
-# them.
+# The memory test of all eleven macros draws the most of the three
+# workloads (dense traffic, memory test, scan shift) and gives the
+# largest drop; flow/ir_report.py judges all three at 1.25 times their
+# current. Sources: where each core supply pad's pin meets its
+# connection to the ring (u_pad_vdd_0 to 5, u_pad_vss_0 to 5), as
+# flow/ir_drop.tcl finds them.
 [power]
-workload    = "test=workload"
-mode        = "func"
+workload    = "test=bist"
+mode        = "bist"
 corner      = "typ_1p20V_25C"
 sources.VDD = [["TopMetal2", 904.0, 2633.5], ["TopMetal2", 2240.0, 2633.5], ["TopMetal2", 318.5, 2516.0], ["TopMetal2", 2170.0, 318.5], ["TopMetal2", 2993.5, 1337.0], ["TopMetal2", 2993.5, 2077.0]]
 sources.VSS = [["TopMetal1", 1572.0, 2633.5], ["TopMetal1", 2908.0, 2633.5], ["TopMetal2", 318.5, 435.0], ["TopMetal1", 2260.0, 318.5], ["TopMetal2", 2993.5, 1707.0], ["TopMetal2", 2993.5, 2447.0]]
@@ -195,3 +201,9 @@ inc       = ["tb"]
 timescale = "1ns/1ps"
 plusargs  = ["+sram_fault=u_wgt2 +sram_fault_address=679 +sram_fault_second_address=301 +sram_fault_bit=37 +sram_fault_value=1",
              "+sram_fault=u_acc4 +sram_fault_address=156 +sram_fault_bit=19 +sram_fault_value=0"]
+
+# ---- Decks --------------------------------------------------------
+# The extra rules are left out, as a release of over 10,000 cells does.
+
+[decks]
+extra_rules = false
