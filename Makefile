@@ -38,6 +38,8 @@ $(SYNTH_DIR)/kws_chip.v: $(RTL_FILES) $(SYNTH_SDC) tools/synth.tcl design.json
 # ---- Layout ---------------------------------------------------------
 
 -include flow/flow.mk
+-include flow/gds.mk
+-include flow/power.mk
 
 # ---- Checks ---------------------------------------------------------
 
