@@ -9,10 +9,15 @@ related_clocks = [["clk", "sck"]]        # in phase in scan shift and capture
 # A large die: every tool gets twice its time
 patience       = 2
 
+# Runs on a copy of the build give -D synth_dir=... -D flow_dir=...
+[vars]
+synth_dir = "build/synth"
+flow_dir  = "build/flow"
+
 [files]
-synth = "build/synth/kws_chip.v"
-def   = "build/flow/final.def"
-gds   = "build/flow/kws_chip.gds"
+synth = "$synth_dir/kws_chip.v"
+def   = "$flow_dir/final.def"
+gds   = "$flow_dir/kws_chip.gds"
 
 # ---- Views --------------------------------------------------------
 # Sign-off adds the kit's pad and bond pad LEFs to a DEF only in an
