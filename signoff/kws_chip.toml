@@ -116,33 +116,25 @@ scheme = "other"
 from   = ["jtag_trst_n"]
 reason = "The tester releases jtag_trst_n with TMS high. The TAP then stays in Test-Logic-Reset, where every register it clears takes its reset value as the next value, so a release near a TCK edge changes nothing."
 
-# Scan inputs in functional use
-
-[[crossing]]
-scheme = "static"
-from   = ["scan_in"]
-modes  = ["func", "bist"]
-reason = "In functional use scan_en holds every scan flop on its data input, so scan_in reaches no register; the pins are static."
-
 # SCK to CLK
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_core*u_spi*rx_toggle", "u_core*u_spi*selected"]
+from   = ["u_core*u_spi*rx_toggle"]
 to     = ["u_core*u_spi*u_rx_sync*"]
-reason = "Byte toggle and chip select, each through a two-stage synchronizer."
+reason = "Byte toggle through a two-stage synchronizer."
 
 [[crossing]]
 scheme = "qualified"
-from   = ["u_core*u_spi*rx_byte"]
-reason = "The received byte is held from its toggle until the next byte ends, and is taken only when the synchronized toggle changes."
+from   = ["u_core*u_spi*rx_byte", "u_core*u_spi*rx_first"]
+reason = "The received byte and its first-byte mark are held from their toggle until the next byte ends, and are taken only when the synchronized toggle changes."
 
 # CLK to SCK
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_core*u_spi*reply_toggle", "u_core*u_spi*armed"]
-reason = "Reply toggle and armed flag, each through a two-stage synchronizer."
+from   = ["u_core*u_spi*reply_toggle"]
+reason = "Reply toggle through a two-stage synchronizer."
 
 [[crossing]]
 scheme = "qualified"
