@@ -11,7 +11,7 @@ CONFIG     := signoff/kws_chip.toml
 
 RTL_FILES  := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 
-.PHONY: all model test-model synth equiv early function ci clean
+.PHONY: all model test-model synth equiv early function ci clean scan-shift doc-scan doc-picture signoff
 
 all: flow
 
@@ -52,6 +52,26 @@ function:
 # Constraints and exceptions on the placed design, every mode and corner
 early: $(FLOW_BUILD)/5_place.def
 	$(SIGNOFF) run $(CONFIG) --early $(FLOW_BUILD)/5_place.def -j $(THREADS)
+
+# Shift through every chain of the final netlist
+scan-shift: $(FLOW_BUILD)/final.odb
+	$(PYTHON) tests/scan/scan_shift.py --netlist $(FLOW_BUILD)/final.v \
+	    --chains $(FLOW_BUILD)/scan_chains.txt --work $(BUILD)/scan_shift
+
+# Chain list for test, from the stitched layout (committed)
+doc-scan: $(FLOW_BUILD)/final.odb
+	$(PYTHON) flow/scan_report.py --chains $(FLOW_BUILD)/scan_chains.txt --output doc/scan_chains.rst
+
+# Placed picture of the README (committed)
+doc-picture: $(FLOW_BUILD)/final.png
+	convert $(FLOW_BUILD)/final.png -resize 900x doc/figures/kws_chip_final.png
+
+# ---- Sign-off --------------------------------------------------------
+# The whole chip from a clean checkout to GDS, the project's own
+# measurements, then every check of the sign-off command.
+
+signoff: flow flow-final gds check-tm2 ir scan-shift reset-check
+	$(SIGNOFF) run $(CONFIG) -j $(THREADS)
 
 # ---- Continuous integration ------------------------------------------
 

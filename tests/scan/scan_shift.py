@@ -79,8 +79,14 @@ load_cycle = longest + 8
 generator = random.Random(args.seed)
 streams = {chain["index"]: [generator.randint(0, 1) for _ in range(cycles)] for chain in chains}
 
-# Netlist, optionally with one chain link cut
-netlist = args.netlist
+# Netlist without the cells that have only a layout (bond pads, I/O
+# fillers and corners, fill and decap cells), optionally with one chain
+# link cut
+args.work.mkdir(parents=True, exist_ok=True)
+physical = r"(bondpad_70x70|sg13g2_Filler\w*|sg13g2_Corner|sg13g2_fill_\d+|sg13g2_decap_\d+|sg13g2_antennanp)"
+text = re.sub(rf"^\s*{physical}\s+\S+\s*\([^;]*?\);\s*$", "", args.netlist.read_text(), flags=re.M | re.S)
+netlist = args.work / "logic_netlist.v"
+netlist.write_text(text)
 if args.cut:
     chain_index, position = (int(value) for value in args.cut.split(":"))
     victim = [chain for chain in chains if chain["index"] == chain_index][0]["flops"][position][0]
