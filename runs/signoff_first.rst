@@ -56,7 +56,7 @@ The kit's own DRC deck, run apart from sign-off on the same GDS, also
 reported about 188,000 markers of the TopVia rules where the grid's via
 arrays overlap the pad cells' own. Sign-off treats the pad cells as
 black boxes and did not count them; the grid script now leaves vias out
-of the pad cells (run record First DRC runs).
+of the pad cells (run record First DRC of the chip GDS).
 
 3 Not run
 =========
