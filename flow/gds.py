@@ -297,8 +297,15 @@ METAL_PLANS = {
     "TopMetal2": FillPlan(8.0, 11.0, 5.0, "pads"),
 }
 
-SMALL_FILL = 1.2
-SMALL_PITCH = 2.0
+# Fine fill between routes, where the squares find no room: bars along
+# the layer's routing direction, then squares, each piece of free area
+# on a grid of its own. Both keep the least filler width and the least
+# spacing to metal and to other filler that the kit allows.
+FINE_WIDTH = 1.0
+FINE_LENGTH = 4.58
+FINE_SPACE = 0.42
+UPRIGHT = {"Metal2": True, "Metal3": False, "Metal4": True, "Metal5": False}
+MANUFACTURING_GRID = 0.005
 
 # Front end: a GatPoly filler square over a smaller Activ filler square,
 # 0.18 um all round (GFil.j), 1.2 um from any cell for GFil.d and AFil.c.
@@ -357,13 +364,13 @@ def fill(layout, top, def_file, die):
         keepout = (obstacles + blocked[plan.keepout]).merged().sized(plan.space)
         area = inner - keepout
         boxes = grid_fill(area, plan.size, plan.pitch)
-        small = db.Region()
-        if plan.keepout != "cells" and plan.size < um(5.0):
-            # Between routes, where the large squares find no room
-            small = grid_fill(area, um(SMALL_FILL), um(SMALL_PITCH))
-            small = small.not_interacting(boxes.sized(um(SMALL_PITCH - SMALL_FILL)))
-        top.shapes(layout.layer(number, FILLER)).insert(boxes + small)
-        log(f"fill {name}: {boxes.count()} squares, {small.count()} small")
+        fine = db.Region()
+        if name in UPRIGHT:
+            space = um(FINE_SPACE)
+            fine_keepout = (obstacles + blocked[plan.keepout]).merged().sized(space)
+            fine = fine_fill(inner - fine_keepout - boxes.sized(space), UPRIGHT[name])
+        top.shapes(layout.layer(number, FILLER)).insert(boxes + fine)
+        log(f"fill {name}: {boxes.count()} squares, {fine.count()} fine")
 
     logic = instance_boxes(top, exclude=FILLER_CELLS)
     obstacles = layer_shapes(layout, top, METALS["Metal1"])
@@ -371,6 +378,36 @@ def fill(layout, top, def_file, die):
     bars = row_fill(row_boxes, inner - keepout)
     top.shapes(layout.layer(METALS["Metal1"], FILLER)).insert(bars)
     log(f"fill Metal1 in rows: {bars.count()} bars")
+
+
+def place_in_pieces(area, width, height, space):
+    """Boxes wholly inside area, space apart, on a grid that each piece of
+    area places for itself."""
+    grid = um(MANUFACTURING_GRID)
+    scratch = db.Layout()
+    layer = scratch.layer(1, 0)
+    box = db.Box(0, 0, width, height)
+    shape = scratch.create_cell("box")
+    shape.shapes(layer).insert(box)
+    target = scratch.create_cell("target")
+    # Each piece's own grid may fall between manufacturing grid points:
+    # the boxes are placed one grid step inside and then snapped.
+    target.fill_region(area.sized(-grid), shape.cell_index(), box,
+                       db.Vector(width + space, 0), db.Vector(0, height + space), None)
+    return db.Region(target.begin_shapes_rec(layer)).snapped(grid, grid)
+
+
+def fine_fill(area, upright):
+    width, length, space = um(FINE_WIDTH), um(FINE_LENGTH), um(FINE_SPACE)
+    area = area.merged()
+    bars = place_in_pieces(area, width, length, space) if upright else \
+        place_in_pieces(area, length, width, space)
+    squares = place_in_pieces(area - bars.sized(space), width, width, space)
+    fine = bars + squares
+    # Pieces that meet only at a corner each place their own grid, so
+    # boxes across such a corner may come too close: both are dropped.
+    too_close = fine.space_check(space).polygons()
+    return fine.not_interacting(too_close)
 
 
 def row_fill(row_boxes, area):

@@ -120,7 +120,10 @@ foreach net {VSS VDD} {
 # VDD pads reach the outer line on TopMetal2, where their pin lies.
 # VSS pads cross the VDD line on the other layer: on TopMetal1 at the
 # north and south, where their pin is; at the west and east on
-# TopMetal2, landing on the pin through a short TopMetal1 piece.
+# TopMetal2, which steps down to a TopMetal1 piece in the gap between
+# the VDD line and the pad, so that the vias of that step stay outside
+# the pad. The TopMetal1 piece runs on over the pad's own pin.
+set drop_start [expr {$reach(VDD) + $pad_drop_clearance}]
 set blocked_x {}
 set blocked_y {}
 foreach pad $supply_pads {
@@ -147,8 +150,8 @@ foreach pad $supply_pads {
             if {$net eq "VDD"} {
                 draw VDD TopMetal2 PADRING [expr {$x0 - $line}] $from [expr {$edge - 30.0}] $to
             } else {
-                draw VSS TopMetal2 PADRING [expr {$x0 - $line}] $from [expr {$edge - 15.0}] $to
-                draw VSS TopMetal1 PADRING [expr {$edge - 3.0}] $from [expr {$edge - 19.0}] $to
+                draw VSS TopMetal2 PADRING [expr {$x0 - $line}] $from [expr {$edge + $pad_drop_gap}] $to
+                draw VSS TopMetal1 PADRING [expr {$x0 - $drop_start}] $from [expr {$edge - 19.0}] $to
                 lappend blocked_y west $from $to
             }
         }
@@ -156,8 +159,8 @@ foreach pad $supply_pads {
             if {$net eq "VDD"} {
                 draw VDD TopMetal2 PADRING [expr {$x1 + $line}] $from [expr {$edge + 30.0}] $to
             } else {
-                draw VSS TopMetal2 PADRING [expr {$x1 + $line}] $from [expr {$edge + 15.0}] $to
-                draw VSS TopMetal1 PADRING [expr {$edge + 3.0}] $from [expr {$edge + 19.0}] $to
+                draw VSS TopMetal2 PADRING [expr {$x1 + $line}] $from [expr {$edge - $pad_drop_gap}] $to
+                draw VSS TopMetal1 PADRING [expr {$x1 + $drop_start}] $from [expr {$edge + 19.0}] $to
                 lappend blocked_y east $from $to
             }
         }
@@ -335,6 +338,47 @@ add_pdn_connect -grid joints -layers {Metal5 TopMetal1}
 add_pdn_connect -grid joints -layers {TopMetal1 TopMetal2}
 pdngen
 
+# ---- Vias in the pad ring --------------------------------------------
+
+# The grid of existing wires takes the supply pins of the pad cells and
+# bond pads for its own and stacks vias on them, which overlap the
+# cells' own TopVia1 and TopVia2 arrays at another pitch (TV1.a/b,
+# TV2.a/b), so every grid via inside a pad ring cell is removed.
+set ring_cells {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isPad] || [$master isCover]} {
+        lappend ring_cells [$inst getBBox]
+    }
+}
+
+proc inside_any {box cells} {
+    foreach cell $cells {
+        if {[$box xMax] > [$cell xMin] && [$box xMin] < [$cell xMax]
+            && [$box yMax] > [$cell yMin] && [$box yMin] < [$cell yMax]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+set removed 0
+foreach net {VDD VSS} {
+    foreach wire [[$block findNet $net] getSWires] {
+        set doomed {}
+        foreach box [$wire getWires] {
+            if {[$box isVia] && [inside_any $box $ring_cells]} {
+                lappend doomed $box
+            }
+        }
+        foreach box $doomed {
+            odb::dbSBox_destroy $box
+            incr removed
+        }
+    }
+}
+puts "removed $removed grid vias inside [llength $ring_cells] pad ring cells"
+
 # ==================================================================
 # Checks
 # ==================================================================
@@ -355,6 +399,121 @@ foreach net {VDD VSS} {
             }
         }
     }
+}
+
+# Each core supply pad's own pin meets a shape of the grid on its layer
+# that reaches the ring over TopMetal1, TopMetal2 and TopVia2 alone.
+# check_power_grid counts the pad ring's rails as joints, so it passes
+# a pad whose connection is broken.
+proc overlaps {a b} {
+    lassign $a ax0 ay0 ax1 ay1
+    lassign $b bx0 by0 bx1 by1
+    return [expr {$ax1 >= $bx0 && $bx1 >= $ax0 && $ay1 >= $by0 && $by1 >= $ay0}]
+}
+
+proc pin_boxes {inst net} {
+    set boxes {}
+    set transform [$inst getTransform]
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getName] ne $net} {
+            continue
+        }
+        foreach mpin [[$iterm getMTerm] getMPins] {
+            foreach box [$mpin getGeometry] {
+                set rect [odb::Rect]
+                $rect init [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+                $transform apply $rect
+                lappend boxes [list [[$box getTechLayer] getName] \
+                    [list [expr {[$rect xMin] + 1}] [expr {[$rect yMin] + 1}] \
+                          [expr {[$rect xMax] - 1}] [expr {[$rect yMax] - 1}]]]
+            }
+        }
+    }
+    return $boxes
+}
+
+proc find_root {parent index} {
+    upvar $parent up
+    while {$up($index) != $index} {
+        set index $up($index)
+    }
+    return $index
+}
+
+set unreached {}
+foreach net {VDD VSS} {
+    set shapes {}
+    set joints {}
+    foreach wire [[$block findNet $net] getSWires] {
+        foreach box [$wire getWires] {
+            set rect [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            if {[$box isVia]} {
+                set via [$box getBlockVia]
+                if {$via ne "NULL" && [[$via getTopLayer] getName] eq "TopMetal2"} {
+                    lappend joints $rect
+                }
+            } elseif {[[$box getTechLayer] getName] in {TopMetal1 TopMetal2}} {
+                lappend shapes [list [[$box getTechLayer] getName] $rect [$box getWireShapeType]]
+            }
+        }
+    }
+    array unset parent
+    for {set i 0} {$i < [llength $shapes]} {incr i} {
+        set parent($i) $i
+    }
+    for {set i 0} {$i < [llength $shapes]} {incr i} {
+        lassign [lindex $shapes $i] layer_a rect_a
+        for {set j [expr {$i + 1}]} {$j < [llength $shapes]} {incr j} {
+            lassign [lindex $shapes $j] layer_b rect_b
+            if {![overlaps $rect_a $rect_b]} {
+                continue
+            }
+            if {$layer_a ne $layer_b} {
+                set joined 0
+                foreach joint $joints {
+                    if {[overlaps $joint $rect_a] && [overlaps $joint $rect_b]} {
+                        set joined 1
+                        break
+                    }
+                }
+                if {!$joined} {
+                    continue
+                }
+            }
+            set parent([find_root parent $i]) [find_root parent $j]
+        }
+    }
+    set ring_roots {}
+    for {set i 0} {$i < [llength $shapes]} {incr i} {
+        if {[lindex $shapes $i 2] eq "RING"} {
+            lappend ring_roots [find_root parent $i]
+        }
+    }
+    if {[llength [lsort -unique $ring_roots]] != 1} {
+        error "$net ring lines are not joined to each other"
+    }
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne $pad_masters($net)} {
+            continue
+        }
+        set reached 0
+        foreach pin [pin_boxes $inst $net] {
+            lassign $pin pin_layer pin_rect
+            for {set i 0} {$i < [llength $shapes]} {incr i} {
+                lassign [lindex $shapes $i] shape_layer shape_rect
+                if {$shape_layer eq $pin_layer && [overlaps $shape_rect $pin_rect]
+                    && [find_root parent $i] == [lindex $ring_roots 0]} {
+                    set reached 1
+                }
+            }
+        }
+        if {!$reached} {
+            lappend unreached "$net pad [$inst getName]"
+        }
+    }
+}
+if {[llength $unreached] > 0} {
+    error "supply pads not joined to the ring:\n[join $unreached \n]"
 }
 
 # The straps drawn here never touch a strap of the other net

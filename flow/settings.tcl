@@ -157,6 +157,12 @@ set rail_via_columns      2
 # Pad connections are this wide, inside the 80 um pad
 set pad_stub_width       60.0
 
+# West and east VSS connections step down from TopMetal2 to TopMetal1
+# between the VDD line and the pad: the TopMetal1 piece starts this far
+# beyond the VDD line, and TopMetal2 stops this short of the pad.
+set pad_drop_clearance    3.0
+set pad_drop_gap          2.0
+
 # TopMetal2 wide-line spacing, TM2.bR
 set tm2_wide_width        5.0
 set tm2_wide_spacing      5.0
