@@ -676,6 +676,24 @@ synthesis at 53% utilization.
    Die                3200 x 2855 um       Core bounding box plus two margins
    =================  ===================  =========================================
 
+The flow sets the outline from the synthesized netlist, with room for
+the scan flops and 8% of repair, so that cells and macros fill 53% of the
+L-shaped core after placement. The outline as built is listed below; the
+figures come from the placement stage of the flow at commit ``7a4d70f``.
+
+.. table:: Floorplan as built
+
+   =================  ===================  =========================================
+   Item               Size                 Note
+   =================  ===================  =========================================
+   Core area          5.05 mm2             L-shaped, notch excluded
+   Core bounding box  2569.9 x 2211.3 um   From (370.1, 370.4) um
+   Notch              856.3 x 737.1 um     At the south-east
+   Die                3310 x 2952 um       370 um margins
+   Utilization        52.90% placed        53.5% with the tree, repair and hold
+                                           cells of the final layout
+   =================  ===================  =========================================
+
 9.2 Pads
 --------
 
@@ -704,31 +722,33 @@ side has at least one of each kind. On the south side they face the notch.
 
 The macros stand along the core edges with their pin edges facing inward,
 and the logic fills the interior. The accumulator macros are the
-exception. They form two facing rows of three in the north arm, just above
-the inner corner, and the accumulate datapath fills the channel between
-them. The placement is listed below, with y counted from the south edge of
-the core.
+exception. They form two facing rows of three directly under the north
+row of weight macros, and the accumulate datapath fills the channel
+between them. The placement is listed below.
 
 .. table:: Macro placement
 
-   ========================  ==========================  =======================
-   Macros                    Place                       Pins face
-   ========================  ==========================  =======================
-   ``u_hist``, ``u_wgt0``    South edge of the west arm  North
-   ``u_wgt1`` to ``u_wgt3``  North edge                  South
-   ``u_acc3`` to ``u_acc5``  Row at y = 740 um           North, into the channel
-   ``u_acc0`` to ``u_acc2``  Row at y = 1000 um          South, into the channel
-   ========================  ==========================  =======================
+   ========================  ====================================  =======================
+   Macros                    Place                                 Pins face
+   ========================  ====================================  =======================
+   ``u_hist``, ``u_wgt0``    South edge of the west arm            North
+   ``u_wgt1`` to ``u_wgt3``  North edge                            South
+   ``u_acc0`` to ``u_acc2``  Row under the weight row, 82 um band  South, into the channel
+   ``u_acc3`` to ``u_acc5``  Row 173 um below it                   North, into the channel
+   ========================  ====================================  =======================
 
-The two-port macros are 137 um high, so the channel between the rows is
-1000 - 740 - 137 = 123 um wide in the first floorplan. Signals are routed
-on Metal1 to Metal5, and the macros block Metal1 to Metal4. The macro rows
-are therefore strips that the wide buses cannot cross below Metal5. The
-buses are registered at the macro pins and enter the datapath channel at
-its west and east ends, and those from the west arm pass the inner corner
-of the L on their way. The host interface and the wake logic lie below the
-north macro row, next to their pads. The TAP lies by the west pads, and
-the ``clk`` input at the south-west corner.
+Signals are routed on Metal1 to Metal5, and the macros block Metal1 to
+Metal4, while Metal5 runs level, so no signal crosses a macro row
+upright. The first floorplan put the two rows across the middle of the
+core, where every bus between the north and south halves passed through
+two 40 um gaps and global routing overflowed by 7,995 tracks. With the
+rows under the weight row, only the weight buses and the north pads cross
+them: each gap in the upper row (173 um) stands under a channel of the
+weight row, the rows left in the gaps are removed, and the 173 um channel
+holds three quarters of the engine's and the accumulators' registers.
+Global routing then has no overflow (run record Placement floorplan
+runs). The host interface and the wake logic lie south of the rows, the
+TAP by the west pads, and the ``clk`` input at the south-west corner.
 
 9.4 Power grid
 --------------
@@ -748,20 +768,27 @@ straps as well.
 10 Clock tree
 =============
 
-The ``clk`` trunk runs from the south-west pad to a root near the datapath
-channel, and a balanced tree with clusters of at most eight sinks serves
-the rest. The targets of the tree at the slow corner are listed below.
+The ``clk`` tree starts at the south-west pad. The register tree is
+built first, with clusters of at most eight sinks, from the pad with the
+34 SRAM clock pins and the four wake registers taken off the net. Two
+branches then start at root buffers beside the pad, one for the SRAM
+clock pins and one for the wake registers, and delay cells at the root of
+the register trunk set the lead of the SRAM pins. The wake registers are
+placed on the way from the pad to the wake logic, and their outputs cover
+the rest of the distance to the north pads as data. The targets of the
+tree at the slow corner are listed below, with the figures of the final
+layout (run record First clock tree and route).
 
 .. table:: Clock tree targets
 
-   =========================================  ===================================
-   Item                                       Target
-   =========================================  ===================================
-   Mean insertion delay from the ``clk`` pad  About 2 ns, limit 3.5 ns
-   Skew between registers                     Under 0.6 ns
-   Macro clock pins                           About 0.8 ns ahead of the registers
-   Wake registers                             1.3 ns or less from the pad
-   =========================================  ===================================
+   =========================================  ===================================  ==============
+   Item                                       Target                               Final layout
+   =========================================  ===================================  ==============
+   Mean insertion delay from the ``clk`` pad  About 2 ns, limit 3.5 ns             2.54 ns
+   Skew between registers                     Under 0.6 ns                         0.16 ns
+   Macro clock pins                           About 0.8 ns ahead of the registers  0.75 ns
+   Wake registers                             1.3 ns or less from the pad          0.90 ns
+   =========================================  ===================================  ==============
 
 The insertion limit keeps the scan port budgets of the interface, section
 2. The skew limit keeps the hold repair of the shift paths, which run from
