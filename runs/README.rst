@@ -22,6 +22,10 @@ lies beside this table.
    ``place-0``      (early)    placement   +0.19      --         --          7,995        --     --            Accumulator rows across the middle
    ``place-1``      (early)    placement   +0.46      --         --          0            --     --            Rows under the weight row, 170 um channel
    ``place-2``      21a30ef    placement   -0.087     -0.087     -0.647      0            --     776,467       Current RTL, 53% utilization (52.90%)
+   ``route-A``      (flow)     ECO         +0.20      0          +0.31       1            0      805,793       First tree, SRAM branch of buffers
+   ``route-B``      0f81128    final       +0.12      0          +0.35       1            0      808,259       SRAM branch of inverters, 529 hold cells
+   ``signoff-1``    0f81128    sign-off    +0.269     0          +0.118      --           12     808,260       Whole run: 26 passed, 4 failed
+   ``drc-fix``      7a4d70f    GDS         +0.12      0          +0.35       1            5,882  808,259       Kit deck; markers only in kit cells
    ===============  =========  ==========  =========  =========  ==========  ===========  =====  ============  =============================================
 
 Notes on the rows:
@@ -37,3 +41,13 @@ Notes on the rows:
 - ``place-2``: WNS and TNS are of all groups; the worst path is the
   ``spi_mosi`` input at ideal clocks (-0.087 ns), the ``clk`` group has
   +0.46 ns. Hold is at ideal clocks, before any repair.
+- ``route-A`` and ``route-B``: setup and hold at the slow corner with the
+  flow's extraction; overflow is that of global routing before the
+  detailed router, which ends with 0 violations. See the record First
+  clock tree and route.
+- ``signoff-1``: slack as sign-off reads it over every mode and corner;
+  DRC counts the 800 um density windows that failed. See the record
+  First whole sign-off run.
+- ``drc-fix``: DRC is the kit's deck on the final GDS; the markers are
+  the bond pad against its I/O cell (762) and SRAM pins off grid (5,120).
+  See the record First DRC of the chip GDS.

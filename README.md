@@ -9,61 +9,74 @@ threshold, and each stream drives a wake pin. The chip is one flat level,
 L-shaped core with the south-east corner left free, memory BIST through an
 IEEE 1149.1 TAP, and eight scan chains. It runs at 100 MHz at the slow corner.
 
-![Placed kws_chip](doc/figures/kws_chip_placed.png)
+![Routed kws_chip](doc/figures/kws_chip_final.png)
 
-The picture shows the design after placement: weight macros along the north
-edge, the two facing accumulator rows under them with the accumulate
-datapath between, the history and layer-0 weight macros at the south edge
-of the west arm, and the empty notch at the south-east.
+The picture shows the routed chip: weight macros along the north edge, the
+two facing accumulator rows under them with the accumulate datapath between,
+the history and layer-0 weight macros at the south edge of the west arm, and
+the empty notch at the south-east.
 
 ## State
 
-The design is **not signed off**. RTL, testbench, constraints and the
-layout flow through placement exist; clock tree, routing, GDS and the full
-sign-off run have not been done. The figures below come from commit
-`21a30ef` unless a row says otherwise.
+The design is **not signed off**. The whole sign-off run on the routed
+chip (GDS with seal ring and fill) passes every check but `electrical`,
+which fails on the MISO pad load (see Open). The RTL is frozen at commit
+`081a8fe`; later RTL changes need a reason from a report, a review or a
+failing test. The figures below come from the flow at commit `7a4d70f`
+and the sign-off run recorded in `runs/signoff.csv`, unless a row names
+another run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sustained column rate | at most 6.0 cycles | 6.000 (RTL, dense scenario) | RTL simulation of `tests/cases/dense.hex` |
-| CLK at the slow corner | 10 ns | +0.46 ns setup slack after placement, ideal clocks | `make flow`, run `place-2` |
-| Placement within 5% of the period | WNS -0.5 ns or better | -0.087 ns (`sck`, MOSI input) | `make flow`, run `place-2` |
-| Global-route overflow | none | none | `make flow`, run `place-2` |
-| Utilization over the L core | 53% | 52.90% | `make flow`, run `place-2` |
-| Instances | about 30,000 (estimate) | 36,550 after synthesis, 43,413 cells after placement | `make synth`, `make flow` |
-| Memory BIST | under 12,000 cycles | 10,244 cycles (RTL) | RTL simulation of the memory test |
-| Equivalence, placed netlist to RTL | proved | proved | `make equiv` |
-| Scan chains | 8, balanced within one flop | 8 chains of 890 or 891 flops | `make flow` |
-| CLK insertion, skew, hold buffers, IR drop, TM2 spacing | see the specification | not yet measured | no clock tree or routing yet |
+| Sustained column rate | at most 6.0 cycles | 6.000 | bench `workload`, sign-off figure `bench_column_cycles` |
+| CLK at the slow corner, every mode | 10 ns, 0.3 ns setup and 0.05 ns hold uncertainty, 5% derate | +0.27 ns setup, +0.12 ns hold | sign-off `slack`, extracted, slow and fast corners |
+| CLK insertion from the pad | under 3.5 ns | 2.54 ns mean, 2.62 ns max (slow) | `make flow-clock` |
+| Register skew | 0.6 ns | 0.16 ns (slow) | `make flow-clock` |
+| Wake registers' branch | about 1.3 ns | 0.90 ns (slow) | `make flow-clock` |
+| Hold buffers | under 8% of cell area | 1.52% | `make flow-hold` |
+| Utilization over the L core | 53% | 52.90% placed, 53.5% final | `make flow` |
+| Static IR drop at 1.25 x heaviest workload | 2% per rail | 0.554% (VSS, memory test) | `make ir` on the routed netlist |
+| TopMetal2 spacing (TM2.bR) | 5 um beside wide lines | clean, closest pair 5.000 um | `make check-tm2` |
+| Memory BIST | under 12,000 cycles | 10,244 cycles | bench `bist`, gate-level in sign-off |
+| Signals on Metal1 to Metal5 | yes | yes | sign-off `routing`, floorplan check |
+| Scan chains | 8, balanced within one flop | 8 chains of 890 or 891 flops, one lockup latch | `make scan-shift` on the routed netlist |
+| Instances | about 30,000 (estimate) | 36,516 after synthesis | sign-off figure `synth_cells` |
+| DRC (kit deck) | clean | 5,882 markers, all inside the kit's cells | run record First DRC of the chip GDS |
 
 ## Use
 
 The flow needs the EDA tools of the machine image (see `tools/README.rst`
-for the tools and their versions), the IHP SG13G2 PDK in `$PDK_ROOT`, and the
-`signoff` command, which is the project's sign-off.
+for the tools, their versions and which one runs each step), the IHP SG13G2
+PDK in `$PDK_ROOT`, and the `signoff` command, which is the project's
+sign-off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: model checks, the sign-off function group (lock, design, bench, mutants), the flow through placement with its floorplan check and that check's negative test, equivalence of the placed netlist, and the early sign-off of the placed design |
+| `make ci` | The test command: model checks, four-state reset check, the sign-off function group (lock, design, bench, coverage, mutants), the flow through placement with its floorplan check and the check's negative test, equivalence of the placed netlist to the RTL, and the early sign-off of the placed design |
 | `make model` | Regenerates the bench scenarios in `tests/cases/` from the reference model |
 | `make synth` | Synthesis into `build/synth/` |
 | `make flow` | Floorplan, pads, power grid, scan, placement, report, picture and floorplan check in `build/flow/` |
-| `make equiv` | Equivalence of the placed netlist to the RTL |
-| `make early` | `signoff run --early` on the placed DEF |
+| `make flow-final` | Clock trees, routing, ECO and the final views, with the clock and hold checks |
+| `make gds` | GDS with bond pads, seal ring and fill |
+| `make power`, `make ir` | Activity of the three workloads on the routed netlist, and the IR-drop check |
+| `make signoff` | Everything above from a clean checkout, the project's own checks, and the whole sign-off run |
 
 `build/` is a link to a folder outside the checkout and is never committed.
 
 ## Documents
 
-The specification (`doc/spec.rst`), the interface with pins, protocol and
-registers (`doc/interface.rst`), and the design review table
-(`doc/design_review.rst`) describe the design. `runs/` keeps the table of
-runs and a record of each run that decided something. `signoff/pending`
-lists what is not yet met.
+The specification (`doc/spec.rst`), the interface with pins, protocol,
+registers and the TAP instructions (`doc/interface.rst`), the design review
+table (`doc/design_review.rst`) and the scan chain list for test
+(`doc/scan_chains.rst`, generated from the layout) describe the design.
+`runs/` keeps the table of runs and a record of each run that decided
+something. `signoff/pending` lists what is not met.
 
 ## Open
 
-- Clock trees, routing, GDS with seal ring and fill, and the full sign-off
-  run in every mode have not been run.
-- Scan shift simulation and the BIST gate-level simulation of the final
-  netlist wait for the routed netlist.
+- `electrical`: the MISO pad carries the specification's 10 pF board load
+  plus its own 0.24 pF, while every tri-state pad of the kit has delay
+  tables only up to 10 pF. Listed in `signoff/pending`.
+- The kit's extra DRC rules and the stricter antenna deck were not run.
+- The fill exists only in the GDS, so its coupling to signal wires is not
+  in the timing.
