@@ -26,6 +26,7 @@ lies beside this table.
    ``route-B``      0f81128    final       +0.12      0          +0.35       1            0      808,259       SRAM branch of inverters, 529 hold cells
    ``signoff-1``    0f81128    sign-off    +0.269     0          +0.118      --           12     808,260       Whole run: 26 passed, 4 failed
    ``drc-fix``      7a4d70f    GDS         +0.12      0          +0.35       1            5,882  808,259       Kit deck; markers only in kit cells
+   ``signoff-2``    7a4d70f    sign-off    +0.269     0          +0.118      --           0      808,259       27 passed, ir input, electrical open
    ===============  =========  ==========  =========  =========  ==========  ===========  =====  ============  =============================================
 
 Notes on the rows:
@@ -51,3 +52,7 @@ Notes on the rows:
 - ``drc-fix``: DRC is the kit's deck on the final GDS; the markers are
   the bond pad against its I/O cell (762) and SRAM pins off grid (5,120).
   See the record First DRC of the chip GDS.
+- ``signoff-2``: the recorded run (``runs/signoff.csv``); its ``ir``
+  check stopped on a feed point that the grid change had moved, and
+  passed at 0.33% once the point was mended. See the record Second whole
+  sign-off run.

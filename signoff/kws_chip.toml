@@ -75,7 +75,7 @@ workload    = "test=bist"
 mode        = "bist"
 corner      = "typ_1p20V_25C"
 sources.VDD = [["TopMetal2", 904.0, 2633.5], ["TopMetal2", 2240.0, 2633.5], ["TopMetal2", 318.5, 2516.0], ["TopMetal2", 2170.0, 318.5], ["TopMetal2", 2993.5, 1337.0], ["TopMetal2", 2993.5, 2077.0]]
-sources.VSS = [["TopMetal1", 1572.0, 2633.5], ["TopMetal1", 2908.0, 2633.5], ["TopMetal2", 318.5, 435.0], ["TopMetal1", 2260.0, 318.5], ["TopMetal2", 2993.5, 1707.0], ["TopMetal2", 2993.5, 2447.0]]
+sources.VSS = [["TopMetal1", 1572.0, 2633.5], ["TopMetal1", 2908.0, 2633.5], ["TopMetal1", 318.5, 435.0], ["TopMetal1", 2260.0, 318.5], ["TopMetal1", 2993.5, 1707.0], ["TopMetal1", 2993.5, 2447.0]]
 
 # ---- Port registers and pads --------------------------------------
 
