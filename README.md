@@ -18,9 +18,12 @@ the empty notch at the south-east.
 
 ## State
 
-The design is **not signed off**. The whole sign-off run on the routed
-chip (GDS with seal ring and fill) passes every check but `electrical`,
-which fails on the MISO pad load (see Open). The RTL is frozen at commit
+The design is **not signed off**. The recorded whole sign-off run on the
+routed chip (GDS with seal ring and fill) passed every check but `ir`,
+which stopped on a feed point that the last grid change had moved, and
+`electrical`, which fails on the MISO pad load (see Open). With the feed
+point mended, `power` and `ir` passed on the same layout; a whole run
+after that mend was not repeated. The RTL is frozen at commit
 `081a8fe`; later RTL changes need a reason from a report, a review or a
 failing test. The figures below come from the flow at commit `7a4d70f`
 and the sign-off run recorded in `runs/signoff.csv`, unless a row names
@@ -35,13 +38,15 @@ another run.
 | Wake registers' branch | about 1.3 ns | 0.90 ns (slow) | `make flow-clock` |
 | Hold buffers | under 8% of cell area | 1.52% | `make flow-hold` |
 | Utilization over the L core | 53% | 52.90% placed, 53.5% final | `make flow` |
-| Static IR drop at 1.25 x heaviest workload | 2% per rail | 0.554% (VSS, memory test) | `make ir` on the routed netlist |
+| Static IR drop at 1.25 x heaviest workload | 2% per rail | 0.554% (VSS, memory test) | `make ir`, on the routed layout before the last grid change |
+| Static IR drop, sign-off workload | 1.6% | 0.33% (memory-test run of the bench) | sign-off `ir`, run record Second whole sign-off run |
 | TopMetal2 spacing (TM2.bR) | 5 um beside wide lines | clean, closest pair 5.000 um | `make check-tm2` |
 | Memory BIST | under 12,000 cycles | 10,244 cycles | bench `bist`, gate-level in sign-off |
 | Signals on Metal1 to Metal5 | yes | yes | sign-off `routing`, floorplan check |
 | Scan chains | 8, balanced within one flop | 8 chains of 890 or 891 flops, one lockup latch | `make scan-shift` on the routed netlist |
 | Instances | about 30,000 (estimate) | 36,516 after synthesis | sign-off figure `synth_cells` |
-| DRC (kit deck) | clean | 5,882 markers, all inside the kit's cells | run record First DRC of the chip GDS |
+| DRC | clean | sign-off `drc` passes (main and density rules); the kit deck alone shows 5,882 markers, all inside the kit's cells | `signoff-2`, run record First DRC of the chip GDS |
+| LVS, antennas, crossings, equivalence, gate-level BIST | pass | pass | `signoff-2` |
 
 ## Use
 
