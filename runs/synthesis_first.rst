@@ -54,7 +54,7 @@ time.
 3 Lane count
 ============
 
-The plan put the design at about 30,000 cells. At eight lanes it has
+The specification estimates the design at about 30,000 cells. At eight lanes it has
 36,483 standard cells before scan, clock tree and repair. A lane costs
 about 450 cells, so six lanes would save about 900 cells (2.5%) and
 still leave the design near 35,600 cells. A column would then take
