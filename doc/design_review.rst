@@ -57,7 +57,7 @@ findings are listed below.
                 ns after the same edge. Through the pad               the last falling edge by one SCK period,    every sampling edge of a
                 and the enable into 10 pF the path arrives            and MISO carries no data during the         read), sign-off timing of
                 at about 23.5 ns and fails by about 9 ns              command byte. The path from ``spi_cs_n``    the first routed run
-                in every mode.                                        to the MISO enable has a named timing       yet run)
+                in every mode.                                        to the MISO enable has a named timing       (passed)
                                                                       exception with this reason.
 
    R5           The wake pins leave 10 - 4 - 0.3 = 5.7 ns   High      The four wake registers take their own      First routed run (wake
