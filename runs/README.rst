@@ -27,6 +27,7 @@ lies beside this table.
    ``signoff-1``    0f81128    sign-off    +0.269     0          +0.118      --           12     808,260       Whole run: 26 passed, 4 failed
    ``drc-fix``      7a4d70f    GDS         +0.12      0          +0.35       1            5,882  808,259       Kit deck; markers only in kit cells
    ``signoff-2``    7a4d70f    sign-off    +0.269     0          +0.118      --           0      808,259       27 passed, ir input, electrical open
+   ``signoff-3``    489d445    sign-off    +0.269     0          +0.118      --           0      808,259       SIGNOFF OPEN: 29 passed, electrical open
    ===============  =========  ==========  =========  =========  ==========  ===========  =====  ============  =============================================
 
 Notes on the rows:

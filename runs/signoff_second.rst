@@ -45,7 +45,18 @@ passed::
 The drop is that of the memory-test run of the bench, averaged over the
 whole run (5.06 ms), against the specification's limit of 1.6%.
 
-3 Open
+3 Whole run after the mend
+==========================
+
+The whole run was repeated on the same copy with the mended feed points
+(20 minutes, 12 threads)::
+
+   SIGNOFF OPEN kws_chip (not signed off): 29 passed; open: electrical;
+   not applicable: frozen, rebuilt, levels, faults
+
+The ``record`` check found every figure within 2% of the recorded run.
+
+4 Open
 ======
 
 ``electrical`` stays open for the MISO pad load (pending list). The

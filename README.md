@@ -18,12 +18,10 @@ the empty notch at the south-east.
 
 ## State
 
-The design is **not signed off**. The recorded whole sign-off run on the
-routed chip (GDS with seal ring and fill) passed every check but `ir`,
-which stopped on a feed point that the last grid change had moved, and
-`electrical`, which fails on the MISO pad load (see Open). With the feed
-point mended, `power` and `ir` passed on the same layout; a whole run
-after that mend was not repeated. The RTL is frozen at commit
+The design is **not signed off**. The last whole sign-off run on the
+routed chip (GDS with seal ring and fill) ends `SIGNOFF OPEN`: 29 checks
+pass, and `electrical` stays open on the MISO pad load, which is listed in
+`signoff/pending` (see Open). The RTL is frozen at commit
 `081a8fe`; later RTL changes need a reason from a report, a review or a
 failing test. The figures below come from the flow at commit `7a4d70f`
 and the sign-off run recorded in `runs/signoff.csv`, unless a row names
