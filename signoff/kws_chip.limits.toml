@@ -126,3 +126,12 @@ load_ff = 5000.0
 [[goal]]
 figure = "bench_column_cycles"   # FIGURE column_cycles, sustained workload
 max    = 6.0                     # 48 outputs over eight lanes
+
+# ---- Outline ------------------------------------------------------
+# 53% utilization over the L-shaped core at placement: 1.897 mm2 of
+# macros and about 0.78 mm2 of placed cells over 5.05 mm2 of core, a
+# 370 um pad-ring margin all round, rounded up to the site grid.
+
+[[goal]]
+figure = "die_area_um2"
+max    = 9.78e6
