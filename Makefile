@@ -75,8 +75,18 @@ signoff: flow flow-final gds check-tm2 ir scan-shift reset-check
 
 # ---- Continuous integration ------------------------------------------
 
-ci: test-model reset-check function flow-check flow-check-test equiv early
-	@echo "ci: 7 passed, 0 failed"
+# Every check runs, even after a failure, and the count comes from
+# their exit codes.
+CI_CHECKS := test-model reset-check function flow-check flow-check-test equiv early
+
+ci:
+	@passed=0; failed=""; \
+	for check in $(CI_CHECKS); do \
+	    if $(MAKE) --no-print-directory $$check; then passed=$$((passed + 1)); \
+	    else failed="$$failed $$check"; fi; \
+	done; \
+	echo "ci: $$passed of $(words $(CI_CHECKS)) checks passed$${failed:+, failed:$$failed}"; \
+	test -z "$$failed"
 
 clean:
 	rm -rf $(BUILD)/*
