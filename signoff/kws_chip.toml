@@ -70,8 +70,13 @@ extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3
 # current. Sources: where each core supply pad's pin meets its
 # connection to the ring (u_pad_vdd_0 to 5, u_pad_vss_0 to 5), as
 # flow/ir_drop.tcl finds them.
+# The window is the memory test itself, between two FIGURE lines of the
+# run, and leaves out the set-up, the host traffic and the idle time
+# around it.
 [power]
 workload    = "test=bist"
+from_ns     = "bist_window_start_ns"
+to_ns       = "bist_window_end_ns"
 mode        = "bist"
 corner      = "typ_1p20V_25C"
 sources.VDD = [["TopMetal2", 904.0, 2633.5], ["TopMetal2", 2240.0, 2633.5], ["TopMetal2", 318.5, 2516.0], ["TopMetal2", 2170.0, 318.5], ["TopMetal2", 2993.5, 1337.0], ["TopMetal2", 2993.5, 2077.0]]

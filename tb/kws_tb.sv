@@ -1221,6 +1221,12 @@ module kws_tb;
       $display("memory test: DONE between %0d and %0d cycles after the start", cycles_before, cycles_after);
       $display("FIGURE bist_cycles %0d", cycles_after);
       check_true($sformatf("memory test took up to %0d cycles", cycles_after), cycles_after < BIST_CYCLE_LIMIT);
+
+      // Power window: the test has started by the end of the request
+      // synchronizer and runs for BIST_RUN_CYCLES from its start, so
+      // this span lies inside it whatever the synchronizer's latency.
+      $display("FIGURE bist_window_start_ns %0.1f", start_time + real'(bist_sync_cycles()) * period_ns);
+      $display("FIGURE bist_window_end_ns %0.1f", start_time + real'(BIST_RUN_CYCLES) * period_ns);
       bist_read(result);
       check_bist_pass(result, "memory test");
       expect_byte(REG_STATUS, 8'h00, STATUS_BIST, "STATUS.BIST after the test");

@@ -779,10 +779,14 @@
 
   // Between update_time and a captured DONE lie the update edge, the
   // request synchronizer, a start cycle, the run and the DONE synchronizer.
+  function automatic longint bist_sync_cycles();
+    return longint'((TCK_PERIOD_NS / 2.0 + 3.0 * TCK_PERIOD_NS) / period_ns) + 5;
+  endfunction
+
   task automatic check_bist_length(input longint cycles_before, input longint cycles_after, input string what);
     longint stages;
 
-    stages = longint'((TCK_PERIOD_NS / 2.0 + 3.0 * TCK_PERIOD_NS) / period_ns) + 5;
+    stages = bist_sync_cycles();
     check_true($sformatf("%s: DONE seen %0d cycles after the start, before the %0d cycles of the run",
                          what, cycles_after, BIST_RUN_CYCLES), cycles_after >= BIST_RUN_CYCLES);
     check_true($sformatf("%s: DONE still 0 %0d cycles after the start, over the %0d cycles of the run",
