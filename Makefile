@@ -11,7 +11,7 @@ CONFIG     := signoff/kws_chip.toml
 
 RTL_FILES  := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 
-.PHONY: all model test-model synth equiv early function ci clean scan-shift doc-scan doc-picture signoff
+.PHONY: all model test-model synth equiv early function ci clean scan-shift doc-scan doc-pinout doc-picture signoff
 
 all: flow
 
@@ -61,6 +61,10 @@ scan-shift: $(FLOW_BUILD)/final.odb
 # Chain list for test, from the stitched layout (committed)
 doc-scan: $(FLOW_BUILD)/final.odb
 	$(PYTHON) flow/scan_report.py --chains $(FLOW_BUILD)/scan_chains.txt --output doc/scan_chains.rst
+
+# Pinout of the integration datasheet, from the final layout (committed)
+doc-pinout: $(FLOW_BUILD)/final.def flow/pinout_report.py
+	$(PYTHON) flow/pinout_report.py --def $(FLOW_BUILD)/final.def --output doc/pinout.rst
 
 # Placed picture of the README (committed)
 doc-picture: $(FLOW_BUILD)/final.png
