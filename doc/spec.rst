@@ -689,7 +689,8 @@ figures come from the placement stage of the flow at commit ``7a4d70f``.
    Core area          5.05 mm2             L-shaped, notch excluded
    Core bounding box  2569.9 x 2211.3 um   From (370.1, 370.4) um
    Notch              856.3 x 737.1 um     At the south-east
-   Die                3310 x 2952 um       370 um margins
+   Die                3312 x 2952 um       370 um margins, rounded up to the
+                                           grid; 9.777 mm2 against the 9.78 mm2 goal
    Utilization        52.90% placed        53.5% with the tree, repair and hold
                                            cells of the final layout
    =================  ===================  =========================================
