@@ -2,12 +2,6 @@
 # ------------------------------------------------------------------
 # pinout_report.py    Pinout with bond pads, from the final DEF
 # ------------------------------------------------------------------
-#
-# Reads the pad cells, bond pads, ports and their nets from a DEF and
-# writes the pinout section of the integration datasheet as
-# reStructuredText. It writes nothing and exits with 1 when a pad cell
-# has no bond pad, a bond pad stands on no pad cell, a port has no pad,
-# or a bond pad is not on the net of its pad's port.
 
 import argparse
 import os
