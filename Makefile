@@ -45,6 +45,7 @@ $(SYNTH_DIR)/kws_chip.v: $(RTL_FILES) $(SYNTH_SDC) tools/synth.tcl design.json
 # ---- Checks ---------------------------------------------------------
 
 -include tools/checks.mk
+-include tools/unit.mk
 
 # Function group of sign-off: lock, design, bench, coverage and mutants
 function:
@@ -82,7 +83,7 @@ signoff: flow flow-final gds check-tm2 ir scan-shift reset-check
 
 # Every check runs, even after a failure, and the count comes from
 # their exit codes.
-CI_CHECKS := test-model reset-check function flow-check flow-check-test equiv early
+CI_CHECKS := test-model unit unit-test reset-check function flow-check flow-check-test equiv early
 
 ci:
 	@passed=0; failed=""; \

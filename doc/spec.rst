@@ -298,6 +298,19 @@ arrives. Layer 0 takes its input from the feature staging registers.
 After layer 4, two row reads deliver the 16 class scores to the wake
 decision.
 
+The row reads of a layer follow its last beat at fixed distances. A
+layer ends in the cycle after stage 0 of its last beat if its passes are
+done and its queue is empty by then. The next layer becomes active in the
+following cycle, and its row reads are requested one cycle later. The
+first row read takes stage 0 in the cycle after the request, unless a
+host access takes that slot. The first row read for the activation
+therefore follows the last beat of a layer that ends on its queue by
+exactly 4 slots, and the first row read of the wake decision follows the
+last beat of layer 4 by exactly 3 slots. Neither ever comes earlier. The
+two row reads of the wake decision take consecutive slots.
+
+The engine answers a host read once and a host write never.
+
 4.4 Encoder and queues
 ----------------------
 
@@ -490,6 +503,8 @@ request directly, without a synchronizer. ``jtag_trst_n`` (100 ns) is one
 alone, where it clears the session flops and sets the framing flag
 asynchronously. The ``clk`` side does not have to see it.
 
+No macro port is enabled at a ``clk`` edge while ``rst_n`` is low.
+
 6.3 Clear after reset and memory test
 -------------------------------------
 
@@ -600,7 +615,8 @@ chains follow these rules:
 * Clock gates are ``sg13g2_slgcp_1`` cells with the test enable driven by
   ``scan_en``, so every gated register shifts. They sit on the feature
   staging registers (one for each stream) and on the activation buffer
-  (one for each group).
+  (one for each group). A gated register takes its data at the rising
+  edge of ``clk``, as every other register of the domain does.
 * ``scan_out`` is gated by ``test_mode`` and stays at 0 in functional use.
 
 8.2 Memory test

@@ -185,8 +185,10 @@ names  = ["*lockup*"]
 reason = "Lockup latches hold the last bit of a chain segment for half a cycle where a chain passes between CLK and SCK."
 
 # ---- Benches and memory models ------------------------------------
-# Own SRAM models with a stuck bit that only the fault bench turns on;
-# without a plusarg they behave as the kit's models.
+# Own SRAM models with a stuck bit that only the fault bench turns on.
+# Without a plusarg they behave as the kit's models, except that a port
+# A read of the word that port B writes at the same edge returns
+# undefined data, as the macro does.
 
 [[macro]]
 name  = "RM_IHPSG13_1P_1024x64_c2_bm_bist"

@@ -407,6 +407,8 @@ module kws_tb;
     wait (test_chosen);
     if (test_name == "workload") begin
       start_watchdog(60000.0);
+      // Every layer of the dense scenario ends on its queue (spec 4.3)
+      pin_require_exact = 1'b1;
       power_up();
       run_scenario("dense");
 

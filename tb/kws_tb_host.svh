@@ -98,6 +98,7 @@
     void'($value$plusargs("error_limit=%d", error_limit));
 
   task automatic finish_run();
+    pins_final_check();
     if (error_count == 0 && check_count == 0) begin
       error_count++;
       $error("run made no comparison");
@@ -341,6 +342,25 @@
     host_slots_known = 1'b0;
   end
 
+  // Host traffic that can take engine slots, for the macro pin checks
+  bit     spi_engine_traffic = 1'b0;
+  longint spi_engine_traffic_end = -1000;
+
+  // Whether bytes from address on, count of them, touch a weight or
+  // accumulator memory, whose host accesses take engine slots.
+  function automatic bit spi_range_engine(input logic [23:0] address, input int count);
+    longint first;
+    longint last;
+
+    first = longint'(address);
+    last = first + longint'(count) - 1;
+    if (count <= 0)
+      return 1'b0;
+    if (last >= longint'(WEIGHT_BASE) && first < longint'(WEIGHT_BASE + 4 * WEIGHT_BANK_BYTES))
+      return 1'b1;
+    return last >= longint'(ACCUMULATOR_BASE) && first < longint'(ACCUMULATOR_BASE) + 24'h2000;
+  endfunction
+
   initial begin : spi_engine
     logic [23:0] address;
     logic [7:0]  shift_in;
@@ -348,6 +368,7 @@
     int          count;
     int          resets_at_start;
     realtime     gap;
+    bit          engine_traffic;
 
     forever begin
       wait (spi_request_busy);
@@ -377,6 +398,16 @@
       gap = cs_rise_time + SPI_CS_GAP_NS - $realtime;
       if (gap > 0.0)
         #(gap);
+
+      // Whether the transaction can take engine slots (macro pin checks)
+      if (!spi_request_built)
+        engine_traffic = 1'b1;
+      else if (spi_request_kind == SPI_WRITE)
+        engine_traffic = spi_range_engine(address, spi_request_data.size());
+      else
+        engine_traffic = spi_range_engine(address, spi_request_count + 2);
+      if (engine_traffic)
+        spi_engine_traffic = 1'b1;
 
       spi_byte_slot = 0;
       wake_any[0] = wake;
@@ -442,6 +473,10 @@
       spi_cs_n = 1'b1;
       spi_byte_slot = -1;
       cs_rise_time = $realtime;
+      if (engine_traffic) begin
+        spi_engine_traffic = 1'b0;
+        spi_engine_traffic_end = cycle_count;
+      end
 
       if (!spi_request_built || chip_reset_count != resets_at_start) begin
         host_slots_known = 1'b0;
@@ -816,3 +851,9 @@
     bist_read(result);
     check_bist_pass(result, what);
   endtask
+
+  // ================================================================
+  // Macro pins
+  // ================================================================
+
+  `include "kws_tb_pins.svh"

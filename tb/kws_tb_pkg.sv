@@ -2,6 +2,11 @@
 // kws_tb_pkg.sv    Chip testbench constants and register facts
 // ------------------------------------------------------------------
 
+// The SRAM models include this file too, so that the package stands
+// before them in any file order; the guard keeps it to one copy.
+`ifndef KWS_TB_PKG_SV
+`define KWS_TB_PKG_SV
+
 package kws_tb_pkg;
 
   // ================================================================
@@ -218,4 +223,53 @@ package kws_tb_pkg;
     return 1'b1;
   endfunction
 
+  // ================================================================
+  // SRAM pin monitor
+  // ================================================================
+  // The project's SRAM models (tb/models) write what their ports do at
+  // each rising clock edge into this table (the BIST port when it is
+  // selected, with bist set); the bench reads
+  // it at the falling edge that follows and so sees the macro pins
+  // without a reference into the design. A model that finds its macro
+  // name (u_wgt0 to u_acc5, numbered as in the BIST register) sets its
+  // bit of sram_monitor_macros; a model of another origin (the kit's)
+  // sets none, and the bench then has no pin checks.
+
+  localparam int SRAM_PORT_A = 0;
+  localparam int SRAM_PORT_B = 1;
+
+  typedef struct {
+    realtime     stamp;     // time of the edge
+    bit          bist;      // BIST port selected
+    bit          read;      // enable and read enable
+    bit          write;     // enable and write enable
+    int          address;
+    logic [63:0] mask;      // write bit mask, low bits for a 32-bit macro
+    logic [63:0] data;      // write data
+  } sram_pin_t;
+
+  sram_pin_t   sram_pins [MACROS][2];
+  logic [10:0] sram_monitor_macros = '0;
+
+  function automatic int sram_macro_index(input string path);
+    string names [MACROS];
+    int    start;
+
+    names = '{"u_wgt0", "u_wgt1", "u_wgt2", "u_wgt3", "u_hist", "u_acc0", "u_acc1", "u_acc2", "u_acc3", "u_acc4",
+              "u_acc5"};
+    for (int m = 0; m < MACROS; m++) begin
+      start = 0;
+      for (int i = 0; i <= path.len(); i++) begin
+        if (i == path.len() || path[i] == "." || path[i] == " " || path[i] == "\\") begin
+          if (i > start && path.substr(start, i - 1) == names[m])
+            return m;
+          start = i + 1;
+        end
+      end
+    end
+    return -1;
+  endfunction
+
 endpackage
+
+`endif

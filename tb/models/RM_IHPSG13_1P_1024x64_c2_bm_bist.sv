@@ -1,6 +1,10 @@
 // ------------------------------------------------------------------
 // RM_IHPSG13_1P_1024x64_c2_bm_bist.sv    Single-port SRAM model with stuck bit
 // ------------------------------------------------------------------
+// The kit's behavioural model, plus a stuck bit on request and a report
+// of the pins to the bench (kws_tb_pkg).
+
+`include "tb/kws_tb_pkg.sv"
 
 module RM_IHPSG13_1P_1024x64_c2_bm_bist (
   input  wire        A_CLK,
@@ -86,6 +90,30 @@ module RM_IHPSG13_1P_1024x64_c2_bm_bist (
     if (fault_enabled && (address == fault_address[9:0] || address == fault_second_address[9:0]))
       cell_value[fault_bit[5:0]] = fault_value[0];
   endfunction
+
+  // ---- Pin monitor -------------------------------------------------
+
+  // What the ports do at each edge, for the bench (kws_tb_pkg). Data
+  // and timing of the model are not touched.
+  int monitor_index;
+
+  initial begin
+    monitor_index = kws_tb_pkg::sram_macro_index($sformatf("%m"));
+    if (monitor_index >= 0)
+      kws_tb_pkg::sram_monitor_macros[monitor_index] = 1'b1;
+  end
+
+  always @(posedge port_clk) begin
+    if (monitor_index >= 0) begin
+      kws_tb_pkg::sram_pins[monitor_index][0].stamp   = $realtime;
+      kws_tb_pkg::sram_pins[monitor_index][0].bist    = (A_BIST_EN === 1'b1);
+      kws_tb_pkg::sram_pins[monitor_index][0].read    = (port_men === 1'b1) && (port_ren === 1'b1);
+      kws_tb_pkg::sram_pins[monitor_index][0].write   = (port_men === 1'b1) && (port_wen === 1'b1);
+      kws_tb_pkg::sram_pins[monitor_index][0].address = int'(port_addr);
+      kws_tb_pkg::sram_pins[monitor_index][0].mask    = 64'(port_bm);
+      kws_tb_pkg::sram_pins[monitor_index][0].data    = 64'(port_din);
+    end
+  end
 
   // ---- Array -------------------------------------------------------
 

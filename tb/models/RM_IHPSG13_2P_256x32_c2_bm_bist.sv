@@ -1,6 +1,11 @@
 // ------------------------------------------------------------------
 // RM_IHPSG13_2P_256x32_c2_bm_bist.sv    Two-port SRAM model with stuck bit
 // ------------------------------------------------------------------
+// The kit's behavioural model, plus: a stuck bit on request, undefined
+// data for a port A read of the word port B writes at the same edge
+// (spec 4.2), and a report of the pins to the bench (kws_tb_pkg).
+
+`include "tb/kws_tb_pkg.sv"
 
 module RM_IHPSG13_2P_256x32_c2_bm_bist (
   input  wire        A_CLK,
@@ -113,7 +118,56 @@ module RM_IHPSG13_2P_256x32_c2_bm_bist (
       cell_value[fault_bit[4:0]] = fault_value[0];
   endfunction
 
+  // ---- Pin monitor -------------------------------------------------
+
+  // What the ports do at each edge, for the bench (kws_tb_pkg). Data
+  // and timing of the model are not touched.
+  int monitor_index;
+
+  initial begin
+    monitor_index = kws_tb_pkg::sram_macro_index($sformatf("%m"));
+    if (monitor_index >= 0)
+      kws_tb_pkg::sram_monitor_macros[monitor_index] = 1'b1;
+  end
+
+  always @(posedge a_clk) begin
+    if (monitor_index >= 0) begin
+      kws_tb_pkg::sram_pins[monitor_index][0].stamp   = $realtime;
+      kws_tb_pkg::sram_pins[monitor_index][0].bist    = (A_BIST_EN === 1'b1);
+      kws_tb_pkg::sram_pins[monitor_index][0].read    = (a_men === 1'b1) && (a_ren === 1'b1);
+      kws_tb_pkg::sram_pins[monitor_index][0].write   = (a_men === 1'b1) && (a_wen === 1'b1);
+      kws_tb_pkg::sram_pins[monitor_index][0].address = int'(a_addr);
+      kws_tb_pkg::sram_pins[monitor_index][0].mask    = 64'(a_bm);
+      kws_tb_pkg::sram_pins[monitor_index][0].data    = 64'(a_din);
+    end
+  end
+
+  always @(posedge b_clk) begin
+    if (monitor_index >= 0) begin
+      kws_tb_pkg::sram_pins[monitor_index][1].stamp   = $realtime;
+      kws_tb_pkg::sram_pins[monitor_index][1].bist    = (B_BIST_EN === 1'b1);
+      kws_tb_pkg::sram_pins[monitor_index][1].read    = (b_men === 1'b1) && (b_ren === 1'b1);
+      kws_tb_pkg::sram_pins[monitor_index][1].write   = (b_men === 1'b1) && (b_wen === 1'b1);
+      kws_tb_pkg::sram_pins[monitor_index][1].address = int'(b_addr);
+      kws_tb_pkg::sram_pins[monitor_index][1].mask    = 64'(b_bm);
+      kws_tb_pkg::sram_pins[monitor_index][1].data    = 64'(b_din);
+    end
+  end
+
   // ---- Array -------------------------------------------------------
+
+  // A read of the word that port B writes at the same edge returns
+  // undefined data from the macro (spec 4.2), which the engine must
+  // never use: unknown in a four-state simulator, the inverted word in a
+  // two-state one. The kit's behavioural model returns the old word.
+  wire a_collision = b_men && b_wen && (b_addr == a_addr) && (b_bm != 32'h0);
+
+  function automatic [31:0] undefined_value(input [31:0] data);
+    logic [31:0] unknown;
+
+    unknown = 'x;
+    undefined_value = $isunknown(unknown) ? unknown : ~data;
+  endfunction
 
   always @(posedge a_clk) begin
     if (a_men && a_wen) begin
@@ -122,7 +176,7 @@ module RM_IHPSG13_2P_256x32_c2_bm_bist (
         read_data_a <= cell_value(a_addr, (memory[a_addr] & ~a_bm) | (a_din & a_bm));
     end
     else if (a_men && a_ren) begin
-      read_data_a <= cell_value(a_addr, memory[a_addr]);
+      read_data_a <= a_collision ? undefined_value(memory[a_addr]) : cell_value(a_addr, memory[a_addr]);
     end
   end
 
