@@ -46,6 +46,7 @@ $(SYNTH_DIR)/kws_chip.v: $(RTL_FILES) $(SYNTH_SDC) tools/synth.tcl design.json
 
 -include tools/checks.mk
 -include tools/unit.mk
+-include tools/gatesim.mk
 
 # Function group of sign-off: lock, design, bench, coverage and mutants
 function:
@@ -55,10 +56,8 @@ function:
 early: $(FLOW_BUILD)/5_place.def
 	$(SIGNOFF) run $(CONFIG) --early $(FLOW_BUILD)/5_place.def -j $(THREADS)
 
-# Shift through every chain of the final netlist
-scan-shift: $(FLOW_BUILD)/final.odb
-	$(PYTHON) tests/scan/scan_shift.py --netlist $(FLOW_BUILD)/final.v \
-	    --chains $(FLOW_BUILD)/scan_chains.txt --work $(BUILD)/scan_shift
+# Shift through every chain of the final netlist (tools/gatesim.mk)
+scan-shift: gatesim-scan
 
 # Chain list for test, from the stitched layout (committed)
 doc-scan: $(FLOW_BUILD)/final.odb

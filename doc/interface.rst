@@ -319,15 +319,122 @@ new hit leaves the bit at 1.
    * - A memory test started through the TAP in the ``jtag_tck`` cycle in which ``rst_n`` ends
      - The start may be lost. The tester starts the test at least one ``jtag_tck`` period after ``rst_n`` rises.
 
-8 Test access port
-==================
+8 Test
+======
+
+This chapter gives the tester everything needed for scan and for the
+memory test without the RTL: the straps, the clocks, the chains, the
+instructions and registers of the test access port, and the sequence that
+runs the memory test. The chain list, position by position, is
+``doc/scan_chains.rst``, generated from the stitched layout. The figures
+below are taken from the RTL, the bench (``tb/``) and the chain file
+(``build/flow/scan_chains.txt``), and were measured on the routed netlist
+(run record ``runs/test_handoff.rst``).
+
+8.1 Modes and straps
+--------------------
+
+The chip has two test uses, with the pin levels below. ``test_mode`` is a
+static strap: it is set before the clocks start and is not changed while
+they run. In functional use ``test_mode`` and ``scan_en`` are 0.
+
+.. table:: Pin levels in test
+
+   =================  ====================================  ============================================
+   Pin                Scan (shift and capture)              Memory test
+   =================  ====================================  ============================================
+   ``test_mode``      1                                     0
+   ``scan_en``        1 to shift, 0 for a capture cycle     0
+   ``clk``            40 ns (25 MHz), the same waveform     10 ns (100 MHz), running from the start of
+                      as ``spi_sck``                        the test until the result is read
+   ``spi_sck``        40 ns, in phase with ``clk``          0 (or any SPI traffic)
+   ``rst_n``          Low at least 50 ns with the clocks    1 for the whole test. Low stops it and
+                      stopped, then 1 for shift and         clears the result (section 7.4)
+                      capture
+   ``spi_cs_n``       1                                     1 (or any SPI traffic)
+   ``jtag_trst_n``    0: the TAP is held in reset,          Low at least 100 ns, then 1 with
+                      ``jtag_tdo`` at high impedance        ``jtag_tms`` at 1
+   ``jtag_tck``       0                                     100 ns (10 MHz) or slower
+   ``jtag_tms``       1                                     As in section 8.6
+   ``jtag_tdi``       0                                     As in section 8.6
+   ``scan_in[7:0]``   Chain data, valid 16 ns after a       0
+                      rising edge of ``clk``
+   ``scan_out[7:0]``  Read in the last 20 ns before the     0
+                      next rising edge of ``clk``
+   =================  ====================================  ============================================
+
+With ``test_mode`` at 1, every asynchronous reset of the core is taken
+straight from ``rst_n``: the reset synchronizer is bypassed, and
+``spi_cs_n`` neither clears the SPI flops nor sets the framing flag, so
+one pin resets every scan flop. ``rst_n`` is changed only while the
+clocks are stopped. ``scan_out[i]`` is the last flop of chain i through an
+AND gate with ``test_mode``, so it reads 0 in functional use.
+
+8.2 Scan chains
+---------------
+
+Every flop outside the TAP is a scan flop (``sg13g2_sdfrbpq_1`` or
+``_2``, and one ``sg13g2_sdfbbp_1``) on one of eight chains, from
+``scan_in[i]`` to ``scan_out[i]``. The TAP's flops are on no chain.
+
+.. table:: Chains (from ``build/flow/scan_chains.txt``)
+
+   =====  =====  ============  =====================================================================
+   Chain  Flops  Shift cycles  Clocks, in shift order from ``scan_in``
+   =====  =====  ============  =====================================================================
+   0      891    891           ``clk``, rising edge
+   1      891    891           ``clk``, rising edge
+   2      891    891           Positions 0 to 34 on ``spi_sck`` rising, lockup latch
+                               ``scan_lockup_2_0``, positions 35 and 36 on ``spi_sck`` falling
+                               (``u_spi.read_enable`` and ``u_spi.spi_miso``), positions 37 to
+                               890 on ``clk`` rising
+   3-7    890    890           ``clk``, rising edge
+   =====  =====  ============  =====================================================================
+
+The chains hold 7,123 flops. There is one lockup latch
+(``sg13g2_dllrq_1``), in chain 2 after position 34. It is gated by
+``spi_sck`` and is transparent while ``spi_sck`` is low, so the falling-edge
+flop behind it takes the bit that position 34 held before the rising edge.
+Every flop therefore holds its own bit after each clock cycle, and the
+shift length of each chain equals its flop count.
+
+Position 0 is the flop next to ``scan_in``. A bit applied to ``scan_in``
+before rising edge k leaves the chain at ``scan_out`` after rising edge
+k + L - 1, where L is the shift length, and is read before edge k + L.
+Before the first shift edge ``scan_out`` shows the last flop (position
+L - 1). A full load or unload takes 891 cycles. In 891 cycles the chains
+of 890 flops take one padding bit first. It leaves them at the last shift
+edge, so their 891st unload strobe shows the padding bit and is not
+compared.
+
+After ``rst_n`` low in test mode every flop reads 0, except the 512 flops
+of the registers at the macro outputs (``dout_q`` of ``u_wgt0`` to
+``u_wgt3``, ``u_hist`` and ``u_acc0`` to ``u_acc5``), which have no reset
+and are unknown until a bit is shifted into them. The first 891 bits
+unloaded after a reset therefore hold unknown bits at those positions.
+Nineteen registers that reset to 1 are held inverted in a flop that
+clears: their chain bit is the complement of the register. The chain
+list gives the reset state of every position.
+
+A capture cycle is one ``clk`` and ``spi_sck`` pulse with ``scan_en`` at
+0 (``scan_en`` is timed as an input in capture, valid 16 ns after the
+rising edge). The ``dout_q`` flops capture the SRAM outputs, which are
+unknown to a pattern set that does not model the macros. The macros are
+not isolated in test mode: their enables come from scan flops, so scan
+can write them. Run the memory test after scan, not before.
+
+8.3 Test access port
+--------------------
 
 The TAP follows IEEE 1149.1 without a boundary register. It is clocked by
 ``jtag_tck`` and reset by ``jtag_trst_n``. ``jtag_tdo`` changes on the
 falling edge of ``jtag_tck`` and is driven only in the Shift-IR and Shift-DR
-states. The instruction register has 4 bits and captures ``0101``. The
-instruction and data registers are updated on the rising edge of
-``jtag_tck`` that leaves Update-IR or Update-DR.
+states. ``jtag_tms`` and ``jtag_tdi`` are sampled on the rising edge. The
+instruction register has 4 bits and captures ``0101``. The instruction and
+data registers shift least significant bit first: the first bit shifted in
+on ``jtag_tdi`` ends in bit 0, and bit 0 of the captured value is the first
+bit out on ``jtag_tdo``. The instruction and data registers are updated on
+the rising edge of ``jtag_tck`` that leaves Update-IR or Update-DR.
 
 .. table:: Instructions
 
@@ -340,31 +447,83 @@ instruction and data registers are updated on the rising edge of
    BYPASS      ``1111``  1         Captures 0
    ==========  ========  ========  ===================================================
 
-Every other code selects the bypass register. The IDCODE has version 1,
-part number ``0x4B57`` and a manufacturer field of 0, which the
-integrator replaces.
+Codes are written with bit 3 on the left, so BIST is shifted in as 0, 0,
+0, 1. Every other code selects the bypass register. ``jtag_trst_n`` and
+the Test-Logic-Reset state select IDCODE. The IDCODE register captures
+the value below. Its manufacturer field of 0 is the integrator's to
+replace.
 
-The macros are numbered m = 0 to 10 in the order ``u_wgt0`` to
-``u_wgt3``, ``u_hist``, ``u_acc0`` to ``u_acc5``.
+.. table:: IDCODE register, ``0x14B57001``
 
-.. table:: BIST data register, bit 0 shifted first
+   ========  ===========================  ============
+   Bits      Field                        Value
+   ========  ===========================  ============
+   31 to 28  Version                      ``0x1``
+   27 to 12  Part number                  ``0x4B57``
+   11 to 1   Manufacturer identity        ``0x000``
+   0         Fixed 1                      1
+   ========  ===========================  ============
+
+8.4 BIST register
+-----------------
+
+The macros are numbered m = 0 to 10 as below. The number is the bit of
+``FAIL`` and of ``SETUP`` and the field of the failing address.
+
+.. table:: Macros of the memory test
+
+   =====  ==============  ==============================  =====  =============
+   m      Instance        Macro                           Words  Address bits
+   =====  ==============  ==============================  =====  =============
+   0-3    ``u_wgt0-3``    ``RM_IHPSG13_1P_1024x64``       1024   10
+   4      ``u_hist``      ``RM_IHPSG13_1P_1024x64``       1024   10
+   5-10   ``u_acc0-5``    ``RM_IHPSG13_2P_256x32``        256    8 (bits 9:8 read 0)
+   =====  ==============  ==============================  =====  =============
+
+.. table:: BIST data register, 123 bits, bit 0 shifted first
 
    ============  ========================================================================
    Bits          Content
    ============  ========================================================================
-   0             Capture: ``DONE``. Update: 1 starts a test unless one is running
-   1             Capture: ``RUNNING``
-   2 to 12       Capture: ``FAIL`` of macros 0 to 10
-   13 to 122     Capture: first failing address of macro m in bits 13+10m to 22+10m,
-                 0 when it has not failed
+   0             Capture: ``DONE``. Update: 1 starts a test with the macros of
+                 ``SETUP``, unless one is running; 0 does nothing
+   1             Capture: ``RUNNING``. Update: ignored
+   2 to 12       Capture: ``FAIL`` of macros 0 to 10 (bit 2 + m). Update: ignored
+   13 to 122     Capture: first failing address of macro m in bits 13+10m (least
+                 significant) to 22+10m, 0 when it has not failed. Update: ignored
    ============  ========================================================================
 
 ``DONE`` and ``RUNNING`` are captured through synchronizers. Bits 2 to 122
-capture 0 unless the synchronized ``DONE`` is 1.
+capture 0 unless the synchronized ``DONE`` is 1. For example, ``u_wgt2``
+(m = 2) reports ``FAIL`` in bit 4 and its address in bits 33 to 42, and
+``u_acc4`` (m = 9) in bit 11 and bits 103 to 112.
 
-The SETUP register selects which macros a test includes (bit m for macro
-m). ``jtag_trst_n`` sets it to all ones. Its value is taken when a test
-starts. A macro that is left out reports no failure.
+Update takes bit 0 of the whole register. A scan of fewer than 123 bits
+leaves a captured bit there: after n shifts, bit 0 holds captured bit n,
+so a scan of two bits puts ``FAIL`` of macro 0 into the start bit. Read
+the register with scans of 123 zeros, so that no update can start a test.
+
+8.5 SETUP register
+------------------
+
+.. table:: SETUP data register, 11 bits, bit 0 shifted first
+
+   ========  ==========================================================================
+   Bits      Content
+   ========  ==========================================================================
+   0 to 3    1 includes ``u_wgt0`` to ``u_wgt3`` in the next test
+   4         1 includes ``u_hist``
+   5 to 10   1 includes ``u_acc0`` to ``u_acc5``
+   ========  ==========================================================================
+
+Capture loads the current value and Update writes the shifted one.
+``jtag_trst_n`` sets it to all ones (``0x7FF``). The Test-Logic-Reset
+state reached through ``jtag_tms`` leaves it as it is, and so does
+``rst_n``. Its value is taken when a test starts. A macro that is left
+out is not accessed and reports no failure.
+
+8.6 Running the memory test
+---------------------------
 
 A test runs the following March C- elements on every selected macro at
 once, at the ``clk`` rate:
@@ -376,7 +535,64 @@ once, at the ``clk`` rate:
 5. read 1 and write 0 downwards,
 6. read 0.
 
-The two-port macros write through port B and read through port A. A
-test takes 10,244 ``clk`` cycles from its start in the ``clk`` domain to
-``DONE`` and leaves every tested word at 0. ``DONE`` stays 1 until the
-next start or ``rst_n``.
+The two-port macros write through port B and read through port A. One
+address counter drives every macro, and the two-port macros sit out
+addresses 256 to 1023. The test leaves every tested word at 0, and the
+clear of section 7.1 follows it. ``STATUS.BIST`` (``0x03``, bit 2) reads 1
+over SPI while it runs. The tester runs it as follows, with ``clk``
+running at 10 ns and every TAP sequence starting and ending in
+Run-Test/Idle. A TMS sequence is given in the order of the ``jtag_tck``
+cycles.
+
+1. Reset the chip: ``rst_n`` low for at least 50 ns, then high. Wait at
+   least one ``jtag_tck`` period.
+2. Reset the TAP: ``jtag_trst_n`` low for at least 100 ns with ``jtag_tms``
+   at 1, then high, then one cycle with ``jtag_tms`` at 0 (Run-Test/Idle).
+3. Optional, to test fewer macros: IR scan of SETUP (``1001``), then a DR
+   scan of 11 bits with the mask, bit 0 first.
+4. IR scan of BIST (``1000``).
+5. DR scan of 123 bits: a 1 first, then 122 zeros. The test request leaves
+   on the Update-DR edge.
+6. Wait, then read: DR scans of 123 zeros until bit 0 (``DONE``) is 1. The
+   result is complete in the same scan: ``RUNNING`` 0, the ``FAIL`` bits and
+   the failing addresses. Any ``FAIL`` bit at 1 fails the part.
+
+.. table:: TAP sequences from Run-Test/Idle
+
+   ==============  ==============================================  =========================
+   Sequence        ``jtag_tms``                                    ``jtag_tck`` cycles
+   ==============  ==============================================  =========================
+   IR scan         1, 1, 0, 0, then 0, 0, 0, 1 with the four       10
+                   code bits on ``jtag_tdi`` (bit 0 first), then
+                   1, 0
+   DR scan, n      1, 0, 0, then n - 1 zeros and a 1 with the n    n + 5: 128 for BIST,
+   bits            data bits on ``jtag_tdi`` (bit 0 first), then   16 for SETUP
+                   1, 0
+   ==============  ==============================================  =========================
+
+In a DR scan the captured bit 0 is on ``jtag_tdo`` in the cycle of the
+first data bit, and is read at its rising edge. In the IR scan the four
+bits read are the captured ``0101``, bit 0 first.
+
+.. table:: Memory test length
+
+   ==================================================  ====================================
+   Span                                                Cycles
+   ==================================================  ====================================
+   Operations: ten a word over 1024 addresses          10,240 ``clk``
+   Test, from its start in the ``clk`` domain to       10,244 ``clk``
+   ``DONE``
+   Update-DR to a capture of ``DONE`` at 1, at most:   10,284 ``clk``
+   the test, 3.5 ``jtag_tck`` periods and 5 ``clk``
+   cycles of synchronizers and start
+   Same, measured on the routed netlist by the bench   10,285 ``clk`` (poll resolution of
+                                                       7 ``jtag_tck`` periods)
+   Limit of the specification                          12,000 ``clk``
+   ==================================================  ====================================
+
+At 10 ns and 100 ns the test takes 102.4 us, or 1,025 ``jtag_tck``
+periods. A tester that waits 1,100 ``jtag_tck`` cycles in Run-Test/Idle
+after the Update-DR of step 5 finds ``DONE`` at 1 in its first read. A
+test is ignored while one runs, ``DONE`` stays 1 until the next start or
+``rst_n``, and a ``jtag_trst_n`` during a test lets it finish with its
+result kept.

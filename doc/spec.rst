@@ -607,8 +607,10 @@ chains follow these rules:
   after global placement.
 * Where a chain passes between the ``clk`` and ``sck`` domains, it passes
   through a lockup latch (``sg13g2_dllrq_1``).
-* Falling-edge flops (the MISO output and enable flops) stand at the head
-  of their chain, so that every flop of a chain holds its own bit after each shift.
+* A falling-edge flop (the MISO output and enable flops) that follows a
+  rising-edge flop of its chain is placed behind a lockup latch, which
+  holds the bit of the flop ahead for half a cycle, so that every flop of
+  a chain holds its own bit after each shift.
 * No chain ends on the first stage of a synchronizer, because the route to
   the ``scan_out`` pad would load the node that has to resolve
   metastability.

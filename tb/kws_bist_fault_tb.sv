@@ -34,6 +34,9 @@ module kws_bist_fault_tb;
     end
     $display("%s: DONE %0d, RUNNING %0d, FAIL %b after about %0d cycles", what, result.done, result.running,
              result.failed, cycle_count - start);
+    for (int m = 0; m < MACROS; m++)
+      if (result.failed[m] !== 1'b0)
+        $display("%s: FAIL of %s, first failing address %0d", what, macro_names[m], result.address[10*m +: 10]);
   endtask
 
   task automatic check_report(input bist_result_t result, input logic [10:0] failing, input int macro,

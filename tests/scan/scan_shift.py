@@ -7,20 +7,28 @@ import argparse
 import os
 import random
 import re
+import shlex
 import subprocess
 import sys
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parents[2]
 HERE = Path(__file__).resolve().parent
+sys.path.insert(0, str(HERE))
+from gate_models import strip_physical  # noqa: E402
 PERIOD = 40
 
-parser = argparse.ArgumentParser(description="Shift random patterns through the scan chains of a netlist.")
+parser = argparse.ArgumentParser(description="Shift a random or a flush pattern through the scan chains of a netlist.")
 parser.add_argument("--netlist", default=ROOT / "build/flow/kws_chip_scan.v", type=Path)
 parser.add_argument("--chains", default=ROOT / "build/flow/scan_chains.txt", type=Path)
 parser.add_argument("--work", default=ROOT / "build/dft/scan_shift", type=Path)
 parser.add_argument("--top", default="kws_chip")
 parser.add_argument("--seed", default=1, type=int)
+parser.add_argument("--pattern", default="random", choices=["random", "flush"],
+                    help="random bits (from --seed), or the flush pattern 0011 repeated on every chain")
+parser.add_argument("--simulator", metavar="COMMAND",
+                    help="command that compiles and runs the sources appended to it ({include}: SRAM model folder); "
+                         "Icarus Verilog without it")
 parser.add_argument("--cut", metavar="CHAIN:POSITION",
                     help="tie the scan input of one flop to 0 before simulating")
 args = parser.parse_args()
@@ -77,14 +85,18 @@ longest = max(chain["shift_length"] for chain in chains)
 cycles = 2 * longest + 32
 load_cycle = longest + 8
 generator = random.Random(args.seed)
-streams = {chain["index"]: [generator.randint(0, 1) for _ in range(cycles)] for chain in chains}
+if args.pattern == "flush":
+    streams = {chain["index"]: [(cycle >> 1) & 1 for cycle in range(cycles)] for chain in chains}
+else:
+    streams = {chain["index"]: [generator.randint(0, 1) for _ in range(cycles)] for chain in chains}
+print(f"scan_shift: {args.pattern} pattern, {cycles} shift cycles, {len(chains)} chains, "
+      f"{sum(len(chain['flops']) for chain in chains)} flops")
 
 # Netlist without the cells that have only a layout (bond pads, I/O
 # fillers and corners, fill and decap cells), optionally with one chain
 # link cut
 args.work.mkdir(parents=True, exist_ok=True)
-physical = r"(bondpad_70x70|sg13g2_Filler\w*|sg13g2_Corner|sg13g2_fill_\d+|sg13g2_decap_\d+|sg13g2_antennanp)"
-text = re.sub(rf"^\s*{physical}\s+\S+\s*\([^;]*?\);\s*$", "", args.netlist.read_text(), flags=re.M | re.S)
+text = strip_physical(args.netlist.read_text())
 netlist = args.work / "logic_netlist.v"
 netlist.write_text(text)
 if args.cut:
@@ -180,11 +192,17 @@ if macros:
     sources += [sram_models / f"{macro}.v" for macro in macros]
     sources += [sram_models / "RM_IHPSG13_1P_core_behavioral_bm_bist.v",
                 sram_models / "RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"]
-compiled = args.work / "scan_shift.vvp"
-subprocess.run(["iverilog", "-g2012", "-o", str(compiled), "-s", "scan_shift_tb", "-I", str(sram_models)]
-               + [str(source) for source in sources], check=True)
-result = subprocess.run(["vvp", "-n", str(compiled)], capture_output=True, text=True)
+if args.simulator:
+    command = [word.replace("{include}", str(sram_models)) for word in shlex.split(args.simulator)]
+    result = subprocess.run(command + [str(source) for source in sources], capture_output=True, text=True)
+else:
+    compiled = args.work / "scan_shift.vvp"
+    subprocess.run(["iverilog", "-g2012", "-o", str(compiled), "-s", "scan_shift_tb", "-I", str(sram_models)]
+                   + [str(source) for source in sources], check=True)
+    result = subprocess.run(["vvp", "-n", str(compiled)], capture_output=True, text=True)
 (args.work / "vvp.log").write_text(result.stdout + result.stderr)
+if result.returncode != 0:
+    sys.exit(f"scan_shift: the simulator ended with status {result.returncode}, see " + str(args.work / "vvp.log"))
 content_errors = {}
 for line in result.stdout.splitlines():
     found = re.match(r"chain (\d+) position", line)
@@ -197,23 +215,30 @@ if "contents mismatches" not in result.stdout:
 observed = [line.split()[1] for line in (args.work / "scan_out.txt").read_text().splitlines()]
 if len(observed) != cycles:
     sys.exit(f"scan_shift: {len(observed)} of {cycles} cycles traced")
+# Every bit shifted in is checked where it leaves: at cycle c >= L of a
+# chain of shift length L, scan_out must show the bit applied in cycle
+# c - L. The measured length is the first delay that explains the whole
+# trace, for the diagnosis of a chain that fails.
 passed = 0
 failed = 0
-print(f"{'chain':>5} {'flops':>6} {'expected':>9} {'measured':>9} {'contents':>9}  result")
+print(f"{'chain':>5} {'flops':>6} {'expected':>9} {'measured':>9} {'checked':>8} {'wrong':>6} {'contents':>9}  result")
 for chain in chains:
     index = chain["index"]
     stream = streams[index]
+    length = chain["shift_length"]
     column = [values[7 - index] for values in observed]
     measured = None
     for delay in range(cycles // 2):
         if all(column[cycle] == str(stream[cycle - delay]) for cycle in range(delay, cycles)):
             measured = delay
             break
+    checked = cycles - length
+    wrong = sum(column[cycle] != str(stream[cycle - length]) for cycle in range(length, cycles))
     errors = content_errors.get(index, 0)
-    good = measured == chain["shift_length"] and errors == 0
+    good = measured == length and wrong == 0 and errors == 0
     passed += good
     failed += not good
-    print(f"{index:>5} {chain['length']:>6} {chain['shift_length']:>9} "
-          f"{'none' if measured is None else measured:>9} {errors:>9}  {'pass' if good else 'FAIL'}")
-print(f"scan shift: {passed} passed, {failed} failed")
+    print(f"{index:>5} {chain['length']:>6} {length:>9} "
+          f"{'none' if measured is None else measured:>9} {checked:>8} {wrong:>6} {errors:>9}  {'pass' if good else 'FAIL'}")
+print(f"scan shift: {passed} passed, {failed} failed ({args.pattern} pattern)")
 sys.exit(0 if failed == 0 else 1)
