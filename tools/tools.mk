@@ -27,6 +27,10 @@ VERILATOR   ?= verilator
 SIM         ?= poppy
 SIM_RUN      = $(SIM) sim
 
+# Activity of the power workloads on the routed netlist, from X, with
+# the cells' timing off
+POWER_SIM    = $(SIM_RUN) --top power_tb -I {include} -nospecify --threads $(THREADS) --seed 1
+
 # ---- Equivalence ----------------------------------------------------
 
 EQCHECK     ?= eqcheck
