@@ -73,10 +73,27 @@ doc-picture: $(FLOW_BUILD)/final.png
 
 # ---- Sign-off --------------------------------------------------------
 # The whole chip from a clean checkout to GDS, the project's own
-# measurements, then every check of the sign-off command.
+# measurements and their negative runs, the hand-off views, then every
+# check of the sign-off command. Every step runs even after a failure,
+# and the target fails if any of them failed.
 
-signoff: flow flow-final gds check-tm2 ir scan-shift reset-check
-	$(SIGNOFF) run $(CONFIG) -j $(THREADS)
+SIGNOFF_STEPS := flow flow-check-test flow-final flow-clock-test flow-hold-test \
+                 gds check-tm2 check-tm2-test power ir ir-test \
+                 fill-timing fill-timing-test gatesim views views-test \
+                 unit unit-test reset-check
+SIGNOFF_FLAGS ?=
+
+signoff:
+	@passed=0; failed=""; \
+	for step in $(SIGNOFF_STEPS); do \
+	    echo "signoff: make $$step"; \
+	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	    else failed="$$failed $$step"; fi; \
+	done; \
+	echo "signoff: $$passed of $(words $(SIGNOFF_STEPS)) own steps passed$${failed:+, failed:$$failed}"; \
+	$(SIGNOFF) run $(CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS); status=$$?; \
+	echo "signoff: own steps $$passed of $(words $(SIGNOFF_STEPS)), sign-off command exit $$status"; \
+	test -z "$$failed" && test $$status -eq 0
 
 # ---- Continuous integration ------------------------------------------
 

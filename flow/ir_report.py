@@ -35,6 +35,7 @@ parser.add_argument("--skip-sim", action="store_true", help="take the activity o
 parser.add_argument("--judge-only", action="store_true", help="judge the results of the last run again")
 parser.add_argument("--report-only", action="store_true", help="report without the limit")
 parser.add_argument("--threads", default=4, type=int)
+parser.add_argument("--simulator", help="command of the activity simulation (see tests/power/activity.py)")
 args = parser.parse_args()
 
 args.work.mkdir(parents=True, exist_ok=True)
@@ -93,7 +94,8 @@ def run_workload(name):
     if not args.judge_only and not args.skip_sim:
         simulation = subprocess.run([sys.executable, str(ROOT / "tests/power/activity.py"),
                                      "--netlist", str(args.netlist), "--mode", name, "--vcd", str(vcd),
-                                     "--work", str(args.work / "sim"), "--threads", str(args.threads)],
+                                     "--work", str(args.work / "sim"), "--threads", str(args.threads)]
+                                    + (["--simulator", args.simulator] if args.simulator else []),
                                     cwd=ROOT, capture_output=True, text=True)
         print(simulation.stdout, end="")
         if simulation.returncode != 0:
@@ -185,6 +187,10 @@ if good:
     lines.append(f"heaviest workload: {heaviest['workload']} ({WORKLOADS[heaviest['workload']]['what']})")
 for name in failed:
     lines.append(f"FAIL {name}: no result")
+# An estimated activity lets the grid be solved, but judges no workload
+for result in good:
+    if result["estimate"]:
+        over.append(f"{result['workload']}: activity estimated, not simulated")
 for item in over:
     lines.append(f"FAIL {item}")
 passed = not failed and (not over or args.report_only)

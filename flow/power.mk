@@ -15,7 +15,8 @@ POWER_FAULT       ?= TopMetal1
 POWER_FAULT_LIMIT ?= 0.2
 
 POWER_RUN = $(PYTHON) flow/ir_report.py --def $(POWER_DEF) --netlist $(POWER_NETLIST) \
-            $(if $(POWER_SPEF),--spef $(POWER_SPEF)) --work $(POWER_BUILD) --threads $(THREADS)
+            $(if $(POWER_SPEF),--spef $(POWER_SPEF)) --work $(POWER_BUILD) --threads $(THREADS) \
+            --simulator "$(POWER_SIM)"
 
 .PHONY: power ir ir-test
 

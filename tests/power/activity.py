@@ -7,6 +7,7 @@ import argparse
 import hashlib
 import os
 import re
+import shlex
 import subprocess
 import sys
 import time
@@ -22,6 +23,9 @@ parser.add_argument("--vcd", required=True, type=Path)
 parser.add_argument("--work", default=ROOT / "build/power/sim", type=Path)
 parser.add_argument("--threads", default=4, type=int)
 parser.add_argument("--timeout", default=1800, type=int, help="seconds for the run, not the build")
+parser.add_argument("--simulator", metavar="COMMAND",
+                    help="command that compiles and runs the sources appended to it ({include}: SRAM model "
+                         "folder); Verilator without it")
 parser.add_argument("plusargs", nargs="*", help="more plusargs for the bench, such as +window_ns=10000")
 args = parser.parse_args()
 
@@ -79,7 +83,7 @@ for source in sources + [config]:
     digest.update(Path(source).read_bytes())
 build = args.work / ("obj_" + digest.hexdigest()[:12])
 binary = build / "power_tb"
-if not binary.exists():
+if not binary.exists() and not args.simulator:
     started = time.time()
     # Verilator's SAIF counts from time zero whatever the dump's start,
     # so the window is a VCD. -O0 avoids an internal error of the trace
@@ -104,8 +108,13 @@ args.vcd.parent.mkdir(parents=True, exist_ok=True)
 if args.vcd.exists():
     args.vcd.unlink()
 log_path = args.vcd.with_suffix(".log")
-command = [str(binary), f"+mode={args.mode}", f"+activity={args.vcd.resolve()}",
-           "+verilator+rand+reset+2", "+verilator+seed+1"] + args.plusargs
+if args.simulator:
+    command = ([word.replace("{include}", str(sram_models)) for word in shlex.split(args.simulator)]
+               + [str(source) for source in sources]
+               + [f"+mode={args.mode}", f"+activity={args.vcd.resolve()}"] + args.plusargs)
+else:
+    command = [str(binary), f"+mode={args.mode}", f"+activity={args.vcd.resolve()}",
+               "+verilator+rand+reset+2", "+verilator+seed+1"] + args.plusargs
 started = time.time()
 try:
     with open(log_path, "w") as log:
