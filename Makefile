@@ -41,6 +41,7 @@ $(SYNTH_DIR)/kws_chip.v: $(RTL_FILES) $(SYNTH_SDC) tools/synth.tcl design.json
 -include flow/gds.mk
 -include flow/power.mk
 -include flow/views.mk
+-include flow/fill.mk
 
 # ---- Checks ---------------------------------------------------------
 

@@ -1,0 +1,159 @@
+#!/usr/bin/env python3
+# ------------------------------------------------------------------
+# fill_compare.py    Slack with and without metal fill, and its limits
+# ------------------------------------------------------------------
+
+import argparse
+import sys
+from pathlib import Path
+
+parser = argparse.ArgumentParser(description="Compare slack with and without fill.")
+parser.add_argument("--work", type=Path, default=Path("build/fill_timing"))
+parser.add_argument("--modes", default="func bist shift capture")
+parser.add_argument("--corners", default="slow fast")
+parser.add_argument("--setup-limit", type=float, default=0.0)
+parser.add_argument("--hold-limit", type=float, default=0.0)
+parser.add_argument("--report", type=Path, default=None)
+parser.add_argument("--moved", type=int, default=8, help="endpoints listed that the fill moved most")
+args = parser.parse_args()
+
+STATES = ("nofill", "fill")
+SIDES = {"max": "setup", "min": "hold"}
+
+
+def read_table(path):
+    """{side: {endpoint: (slack, startpoint, launch, capture)}}, and the
+    worst line of each side"""
+    ends = {"max": {}, "min": {}}
+    worst = {}
+    with open(path) as handle:
+        for line in handle:
+            fields = line.rstrip("\n").split("\t")
+            if len(fields) != 6:
+                continue
+            side, slack, end, start, launch, capture = fields
+            slack = float(slack)
+            ends[side].setdefault(end, (slack, start, launch, capture))
+            if side not in worst or slack < worst[side][0]:
+                worst[side] = (slack, end, start, launch, capture)
+    return ends, worst
+
+
+def spef_capacitance(path):
+    """Total capacitance of all nets in a SPEF, in its own unit"""
+    total = 0.0
+    with open(path) as handle:
+        for line in handle:
+            if line.startswith("*D_NET"):
+                total += float(line.split()[2])
+    return total
+
+
+lines = []
+faults = []
+
+
+def out(text=""):
+    lines.append(text)
+
+
+modes = args.modes.split()
+corners = args.corners.split()
+tables = {}
+for state in STATES:
+    for mode in modes:
+        for corner in corners:
+            path = args.work / state / f"{mode}_{corner}.tsv"
+            if not path.exists():
+                faults.append(f"no timing for {state} {mode} {corner}: {path}")
+                continue
+            tables[state, mode, corner] = read_table(path)
+
+capacitance = {}
+for state in STATES:
+    spef = args.work / state / "final.spef"
+    if spef.exists():
+        capacitance[state] = spef_capacitance(spef)
+    else:
+        faults.append(f"no parasitics: {spef}")
+if len(capacitance) == 2:
+    rise = capacitance["fill"] / capacitance["nofill"] - 1.0
+    out(f"total net capacitance, nominal: {capacitance['nofill']:.1f} pF without fill, "
+        f"{capacitance['fill']:.1f} pF with grounded fill ({100 * rise:+.1f} %)")
+    if rise <= 0.0:
+        faults.append("the fill did not raise the extracted capacitance")
+
+# ---- Worst slack table -----------------------------------------------
+
+out()
+out(f"{'mode':8s} {'corner':6s} {'side':5s} {'no fill':>8s} {'fill':>8s} {'change':>8s}  worst path with fill")
+worst_overall = {}
+for mode in modes:
+    for corner in corners:
+        if (("nofill", mode, corner) not in tables) or (("fill", mode, corner) not in tables):
+            continue
+        for side, name in SIDES.items():
+            before = tables["nofill", mode, corner][1].get(side)
+            after = tables["fill", mode, corner][1].get(side)
+            if before is None or after is None:
+                faults.append(f"no {name} paths for {mode} {corner}")
+                continue
+            changed = "" if (before[1], before[2]) == (after[1], after[2]) else "  (changed)"
+            out(f"{mode:8s} {corner:6s} {name:5s} {before[0]:8.3f} {after[0]:8.3f} "
+                f"{after[0] - before[0]:+8.3f}  {after[2]} -> {after[1]}{changed}")
+            if changed:
+                out(f"{'':39s}  without fill: {before[2]} -> {before[1]}")
+            for state, figure in (("nofill", before), ("fill", after)):
+                key = (state, name)
+                if key not in worst_overall or figure[0] < worst_overall[key][0]:
+                    worst_overall[key] = (figure[0], mode, corner) + figure[1:]
+
+            limit = args.setup_limit if side == "max" else args.hold_limit
+            judged = [after[0]] if side == "max" else [after[0], before[0]]
+            if min(judged) < limit:
+                faults.append(f"{name} {mode} {corner}: {min(judged):.3f} ns below {limit:.3f} ns "
+                              f"({after[2]} -> {after[1]})")
+
+out()
+for name in SIDES.values():
+    if ("nofill", name) in worst_overall and ("fill", name) in worst_overall:
+        before = worst_overall["nofill", name]
+        after = worst_overall["fill", name]
+        out(f"worst {name:5s}: {before[0]:.3f} ns without fill ({before[1]} {before[2]}), "
+            f"{after[0]:.3f} ns with fill ({after[1]} {after[2]}), {after[0] - before[0]:+.3f} ns")
+
+# ---- Endpoints the fill moved most -----------------------------------
+
+out()
+out(f"endpoints that the fill moved most (of the worst listed at each mode and corner)")
+for side, name in SIDES.items():
+    moved = {}
+    for mode in modes:
+        for corner in corners:
+            if (("nofill", mode, corner) not in tables) or (("fill", mode, corner) not in tables):
+                continue
+            before = tables["nofill", mode, corner][0][side]
+            after = tables["fill", mode, corner][0][side]
+            for end, figure in after.items():
+                if end in before:
+                    change = figure[0] - before[end][0]
+                    key = (end, corner)
+                    if key not in moved or change < moved[key][0]:
+                        moved[key] = (change, before[end][0], figure[0], mode)
+    out(f"  {name}:")
+    for (end, corner), (change, before, after, mode) in sorted(moved.items(), key=lambda item: item[1][0])[:args.moved]:
+        out(f"    {change:+.3f} ns  {before:7.3f} -> {after:7.3f}  {mode:8s} {corner:5s} {end}")
+
+out()
+for fault in faults:
+    out(f"FAIL  {fault}")
+if not faults:
+    out(f"PASS  setup with fill >= {args.setup_limit:.3f} ns and hold >= {args.hold_limit:.3f} ns "
+        f"with and without fill, {len(modes)} modes at {len(corners)} corners")
+
+text = "\n".join(lines)
+print(text)
+if args.report:
+    args.report.parent.mkdir(parents=True, exist_ok=True)
+    args.report.write_text(text + "\n")
+sys.exit(1 if faults else 0)
