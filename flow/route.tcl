@@ -10,6 +10,7 @@ source $platform_dir/setRC.tcl
 read_tree_sdc
 set_dont_use $dont_use_cells
 set_max_fanout $max_fanout [current_design]
+set_max_transition $max_data_slew [current_design]
 
 # ==================================================================
 # Global route

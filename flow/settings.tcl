@@ -218,6 +218,12 @@ set clock_delay_cell     sg13g2_buf_2
 set hold_margin          0.10
 set setup_margin         0.05
 
+# Slew limit of the flow's own repairs, below Liberty's 2.5 ns. The
+# metal fill adds about 15% to a long net's capacitance after the
+# flow's extraction, and a weak driver at 0.6 to 0.8 ns of slew turns
+# that into delay on the paths into the early-clocked wake registers.
+set max_data_slew        0.7
+
 # ==================================================================
 # Routing
 # ==================================================================

@@ -16,8 +16,8 @@ Fill in timing and strict antenna deck
            ``flow/fill_antenna_cases.py``
 :Result:   setup with fill **-0.050 ns** (fails, func and bist, slow corner);
            hold with fill +0.123 ns; strict antenna deck **0 violations**.
-           Proposed: a 0.7 ns slew limit in the flow's repairs, which
-           gave +0.039 ns with fill in a copy of the flow
+           Fix: a 0.7 ns slew limit in the flow's repairs, which gives
+           +0.039 ns with fill on the rebuilt layout (section 4)
 
 1 Method
 ========
@@ -155,8 +155,8 @@ repair strung on the long nets from the engine, turn the fill's 10 fF
 each into 0.14 ns. Liberty's slew limit is 2.5 ns, so nothing asked
 the repair to size them.
 
-4 Proposed fix and its test
-===========================
+4 Fix and its test
+==================
 
 Each trial ran on a copy of the project's flow files in
 ``build/fill_ant/TRIAL/tree`` with a copied netlist
@@ -192,61 +192,27 @@ one long net from ``clk_wake_root`` gains 44%), and keep +0.03 to
 +0.10. Hold gains a few picoseconds from the fill at the worst
 endpoints and stays at +0.117 or better in every trial.
 
-**Proposal** (for the integrator; not applied to ``flow/``): a slew
-limit of 0.7 ns for the flow's own repairs at global route and in the
-ECO, the cheaper of the two that pass (+720 cells, +0.9% cell area).
-The flow's checks (``flow-clock``, ``flow-hold``) pass on it, with no
-router violation and no antenna violation in ``check_antennas``; the
-strict antenna deck on its GDS is in section 5.
+**Fix.** The flow's repairs at global route and in the ECO now hold a
+slew limit of 0.7 ns (``max_data_slew`` in ``flow/settings.tcl``), the
+cheaper of the two limits that pass (+720 cells, +0.9% cell area). The
+flow was rebuilt with it in ``build/flow`` at ``THREADS=8``, and its
+checks (``flow-clock``, ``flow-hold``, the floorplan check) pass with no
+router violation. ``make fill-timing`` on that layout and its GDS::
 
-.. code-block:: diff
-
-   --- a/flow/settings.tcl
-   +++ b/flow/settings.tcl
-   @@ -218,6 +218,16 @@
-    set hold_margin          0.10
-    set setup_margin         0.05
-    
-   +# Slew limit of the flow's own repairs, below Liberty's 2.5 ns. The
-   +# metal fill of the GDS (flow/gds.py), which the flow's extraction
-   +# leaves out, adds about 15 % to a long net, and a weak driver turns
-   +# that into delay: two sg13g2_inv_1 driving 100 and 150 fF (0.6 and
-   +# 0.8 ns of slew) from the engine to the wake registers took 0.14 ns
-   +# of the 0.43 ns that the path lost with grounded fill, and its slack
-   +# went to -0.05 ns (make fill-timing, runs/fill_antenna.rst). At
-   +# 0.7 ns the repair sizes them, for 1.6 % more cells.
-   +set max_data_slew        0.7
-   +
-    # ==================================================================
-    # Routing
-    # ==================================================================
-   --- a/flow/route.tcl
-   +++ b/flow/route.tcl
-   @@ -10,6 +10,7 @@
-    read_tree_sdc
-    set_dont_use $dont_use_cells
-    set_max_fanout $max_fanout [current_design]
-   +set_max_transition $max_data_slew [current_design]
-    
-    # ==================================================================
-    # Global route
-   --- a/flow/eco.tcl
-   +++ b/flow/eco.tcl
-   @@ -10,6 +10,7 @@
-    read_tree_sdc
-    set_dont_use $dont_use_cells
-    set_max_fanout $max_fanout [current_design]
-   +set_max_transition $max_data_slew [current_design]
-    
-    set eco_dir $report_dir/8_eco
-    file mkdir $eco_dir
+   worst setup: 0.152 ns without fill (capture slow), 0.039 ns with fill (func slow), -0.113 ns
+   worst hold : 0.117 ns without fill (func fast), 0.122 ns with fill (func fast), +0.005 ns
+   PASS  setup with fill >= 0.000 ns and hold >= 0.000 ns with and without fill, 4 modes at 2 corners
 
 The limit is the flow's only; the mode SDCs and sign-off's electrical
 check are unchanged. A fuller cure would let the ECO see the fill:
 extract ``7_route`` with the fill of ``flow/gds.py`` drawn on it
 (``fill_shapes.py`` and ``fill_timing.tcl`` do the extraction part),
 so that the repair meets zero with fill in. That costs a fill pass of
-about 8 minutes on every run and was not tried.
+about 8 minutes on every run and was not tried. Keeping the fill a few
+microns off the clock nets would also take back most of the 0.15 ns of
+skew that the fill costs the wake branch against the register tree; it
+was not tried either, so the wake pad outputs keep the thinnest margin
+with fill.
 
 5 Strict antenna deck
 =====================
@@ -304,13 +270,9 @@ timing (slew limits 0.5 and 0.7 ns, ``build/fill_ant/fix2`` and
   it makes no difference here.
 - TopMetal1 and TopMetal2 fill is included; the Activ and GatPoly fill
   is not (no signal wires there).
-- ``build/flow/final.def`` was written again at 06:23 by another
-  session's make while this ran; its extraction is identical to the one
-  before, so the fill of ``kws_chip.gds`` (03:53) belongs to it.
-  ``fill_shapes.py`` warns when the GDS is older than the DEF.
-- No whole sign-off run, on the signed-off layout or on the trials,
-  and the proposed change is not in the flow's stage scripts: it is for
-  the integrator. The trials' sign-off checks beyond timing (clock
-  slew, electrical, DRC, LVS) are therefore open.
+- ``fill_shapes.py`` warns when the GDS is older than the DEF, since
+  the fill then belongs to another layout.
+- The whole sign-off run of the layout with the slew limit is recorded
+  in the run record Clean rebuild and sign-off.
 - The wake pad outputs keep only +0.03 to +0.10 ns with grounded fill
   in every trial; the slew limit does not reach them.
