@@ -79,7 +79,8 @@ doc-picture: $(FLOW_BUILD)/final.png
 # and the target fails if any of them failed.
 
 SIGNOFF_STEPS := flow flow-check-test flow-final flow-clock-test flow-hold-test \
-                 gds check-tm2 check-tm2-test power ir ir-test \
+                 gds check-tm2 check-tm2-test antenna-strict antenna-strict-test \
+                 power ir ir-test \
                  fill-timing fill-timing-test gatesim views views-test \
                  unit unit-test reset-check
 SIGNOFF_FLAGS ?=

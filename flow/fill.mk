@@ -62,7 +62,7 @@ fill-timing-test:
 
 ANTENNA_GDS     ?= $(FLOW_BUILD)/kws_chip.gds
 ANTENNA_WORK    ?= $(BUILD)/antenna
-ANTENNA_THREADS ?= 2
+ANTENNA_THREADS ?= $(THREADS)
 ANTENNA_STAND   ?= 220
 
 .PHONY: antenna-strict
