@@ -28,6 +28,9 @@ lies beside this table.
    ``drc-fix``      7a4d70f    GDS         +0.12      0          +0.35       1            5,882  808,259       Kit deck; markers only in kit cells
    ``signoff-2``    7a4d70f    sign-off    +0.269     0          +0.118      --           0      808,259       27 passed, ir input, electrical open
    ``signoff-3``    489d445    sign-off    +0.269     0          +0.118      --           0      808,259       SIGNOFF OPEN: 29 passed, electrical open
+   ``fill-1``       7a4d70f    fill        -0.050     --         +0.123      --           --     808,259       Grounded GDS fill in the timing: setup fails
+   ``slew-1``       5664fa3    final       +0.24      0          +0.35       1            0      815,419       0.7 ns slew limit: +0.039 ns with fill
+   ``signoff-4``    21a93b5    sign-off    +0.152     0          +0.117      --           0      815,419       Clean make signoff: OPEN, 28 passed
    ===============  =========  ==========  =========  =========  ==========  ===========  =====  ============  =============================================
 
 Notes on the rows:
@@ -57,3 +60,13 @@ Notes on the rows:
   check stopped on a feed point that the grid change had moved, and
   passed at 0.33% once the point was mended. See the record Second whole
   sign-off run.
+- ``fill-1``: slack with the fill of the GDS drawn into a copy of the
+  routed database as grounded shapes, worst over every mode at the slow
+  and fast corners. See the record Fill in timing and strict antenna
+  deck.
+- ``slew-1``: the flow's own slack at the slow corner; with grounded
+  fill the worst setup is +0.039 ns. The same record.
+- ``signoff-4``: the first ``make signoff`` from a clean checkout, whose
+  figures are in ``runs/signoff.csv``; DRC counts the sign-off ``drc``
+  items that failed. See the record Clean rebuild and sign-off.
+
