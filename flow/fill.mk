@@ -42,7 +42,7 @@ FILL_TEST_HOLD_LIMIT  ?= 0.5
 
 fill-timing-test:
 	@mkdir -p $(FILL_WORK)
-	@if $(FILL_RUN) --reuse --setup-limit $(FILL_TEST_SETUP_LIMIT) --hold-limit $(FILL_TEST_HOLD_LIMIT) \
+	@if $(FILL_RUN) --reuse --report-name fill_timing_test.rpt --setup-limit $(FILL_TEST_SETUP_LIMIT) --hold-limit $(FILL_TEST_HOLD_LIMIT) \
 	        > $(FILL_WORK)/fill_timing_test.log 2>&1; then \
 	    tail -20 $(FILL_WORK)/fill_timing_test.log; \
 	    echo "fill timing passed with tightened limits"; exit 1; fi

@@ -25,6 +25,7 @@ parser.add_argument("--openroad", default="openroad")
 parser.add_argument("--setup-limit", type=float, default=0.0)
 parser.add_argument("--hold-limit", type=float, default=0.0)
 parser.add_argument("--grow", type=float, default=0.0, help="grow each fill box (um); negative test only")
+parser.add_argument("--report-name", default="fill_timing.rpt")
 parser.add_argument("--reuse", action="store_true", help="keep results newer than their inputs")
 args = parser.parse_args()
 
@@ -117,5 +118,5 @@ run_all(jobs)
 command = [sys.executable, str(FLOW / "fill_compare.py"), "--work", str(args.work),
            "--modes", args.modes, "--corners", args.corners,
            "--setup-limit", str(args.setup_limit), "--hold-limit", str(args.hold_limit),
-           "--report", str(args.work / "fill_timing.rpt")]
+           "--report", str(args.work / args.report_name)]
 sys.exit(subprocess.run(command, cwd=ROOT).returncode)
