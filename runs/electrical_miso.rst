@@ -10,18 +10,19 @@ Electrical check on the MISO pad
 =====
 
 The ``electrical`` check is the only check of the last whole sign-off
-run that does not pass. That run is ``signoff-3`` in the run table: the
-whole run of the record Second whole sign-off run, section 3, on the
-copy of the build in ``build/snap2`` (logs in ``build/signoff/full3``).
-Its ``final.def`` is the same file as ``build/flow/final.def`` (SHA-256
-``b516eaa5...``). The run ends::
+run that does not pass. That run is ``signoff-4`` in the run table, the
+clean rebuild of commit ``21a93b5`` by ``make signoff THREADS=8
+SIGNOFF_FLAGS=--record`` (run record Clean rebuild and sign-off), whose
+flow repairs hold a slew limit of 0.7 ns. Its ``final.def`` has the
+SHA-256 ``edd507d6...``. The run ends::
 
-   SIGNOFF OPEN kws_chip (not signed off): 29 passed; open: electrical;
-   not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF OPEN kws_chip (not signed off): 28 passed; open: electrical;
+   not applicable: frozen, rebuilt, levels, faults, record
 
-The figures of sections 3 to 5 come from the kit's I/O Liberty files,
-from that run, and from one timing run on the routed netlist made for
-this record (section 5).
+The miss was first recorded on ``signoff-3``, the layout before the slew
+limit, with the same loads. The figures of sections 3 to 5 come from the
+kit's I/O Liberty files, from ``signoff-4``, and from one timing run on
+the routed netlist of ``signoff-4`` made for this record (section 5).
 
 2 Result
 ========
@@ -29,11 +30,10 @@ this record (section 5).
 The check passes 25 of 37 items. The slew and fanout items pass in
 every mode and corner. The capacitance item fails in each of the 12
 pairs of four modes and three corners, always on the one pin
-``u_pad_spi_miso/pad``. These lines of the run's log
-(``build/full3.log``) show the result, wrapped and with the pending
-reason cut::
+``u_pad_spi_miso/pad``. These lines of the run's log show the result,
+wrapped and with the pending reason cut::
 
-   OPEN  electrical   25 of 37 items passed, 183 s
+   OPEN  electrical   25 of 37 items passed, 520 s
            fail capacitance/func/slow_1p08V_125C: 1 pins over; worst
            u_pad_spi_miso/pad 1.025e+04 fF (at most 1e+04) [open: the
            specification's 10 pF MISO load plus the tri-state pad's own
@@ -51,7 +51,7 @@ index of the pad's delay tables, 10 pF, since the configuration lists the
 board-facing pad pins (``[[timing.macro_pin]]``), and the pad's own
 ``max_capacitance`` (2.2 pF at the slow corner) is not applied to them.
 
-.. table:: Load on u_pad_spi_miso/pad in signoff-3
+.. table:: Load on u_pad_spi_miso/pad in signoff-4
 
    ====================  =============  ===========  ===========  ===========
    Corner                Board load     Pad pin      Total        Table end
@@ -61,7 +61,7 @@ board-facing pad pins (``[[timing.macro_pin]]``), and the pad's own
    ``fast_1p32V_m40C``   10.000 pF      0.2369 pF    10.2369 pF   10 pF
    ====================  =============  ===========  ===========  ===========
 
-The slow corner's timing report gives the same total
+The slow corner's timing report of the run gives the same total
 (``timing/func/slow_1p08V_125C/max_capacitance.rpt``)::
 
    Pin                                        Limit         Cap       Slack
@@ -159,25 +159,31 @@ pin has no capacitance.
 
 The interface, section 2, gives MISO valid 15 ns after ``spi_sck``
 falls, at 10 pF (``set_output_delay -clock sck -clock_fall -max 25.0``,
-with a 40 ns SCK period). In ``signoff-3`` the worst MISO path at the
+with a 40 ns SCK period). In ``signoff-4`` the worst MISO path at the
 slow corner runs from the enable flop through the pad's enable, and is
-valid 8.39 ns after SCK falls at its pin, with 6.31 ns of slack
+valid 8.11 ns after SCK falls at its pin, with 6.59 ns of slack
 (``timing/func/slow_1p08V_125C/setup.rpt``)::
 
    Startpoint: u_core.u_spi.read_enable$_DFFE_NN0P_
    Endpoint: spi_miso (output port clocked by sck)
         20.0000   20.0000   clock sck' (rise edge)
     ...
-     2 10250.5000  3.8312   4.7988   28.3924 ^ u_pad_spi_miso/pad (sg13g2_IOPadTriOut16mA)
-                                     34.7000   data required time
-                                      6.3076   slack (MET)
+     1  149.1406    0.2520    0.4506   23.3560 ^ rebuffer8929/X (sg13g2_buf_4)
+     2 10250.5000    3.8312    4.7562   28.1122 ^ u_pad_spi_miso/pad (sg13g2_IOPadTriOut16mA)
+                                       34.7000   data required time
+                                        6.5878   slack (MET)
+
+In ``signoff-3`` the same path was valid at 8.39 ns (6.31 ns of slack).
+The repairs under the slew limit drive the pad's enable from a
+``sg13g2_buf_4`` in place of a ``sg13g2_buf_2``. Its edge at the enable
+is 0.25 ns in place of 0.51 ns, and the path is 0.28 ns shorter.
 
 To see both MISO paths and what the 0.25 pF above the tables costs, a
-timing run was made on ``build/flow/final.v`` and ``build/flow/final.spef``
-at the slow corner with ``constraints/func.sdc``, the clock tree in
-place::
+timing run was made on the routed netlist and the flow's extraction of
+``signoff-4`` (``final.v`` and ``final.spef`` of its build) at the slow
+corner with ``constraints/func.sdc``, the clock tree in place::
 
-   sta -threads 2 -no_splash build/doc/miso_sta.tcl > build/doc/miso_sta.log
+   sta -threads 2 -no_splash build/miso4/miso_sta.tcl > build/miso4/miso_sta.log
 
 It reports each path once with the specification's 10 pF board load and
 once with 9.7495 pF, so that the pad pin sees exactly the 10 pF end of
@@ -189,18 +195,18 @@ falling edge of SCK at its pin.
    ========================  =========  ==========  =========  =======  =========
    Path                      Run        Board load  Pad delay  Valid    Slack
    ========================  =========  ==========  =========  =======  =========
-   Enable, ``c2p_en``        signoff-3  10 pF       4.799 ns   8.39 ns  6.31 ns
-   Enable, ``c2p_en``        sta run    10 pF       4.790 ns   8.27 ns  6.43 ns
-   Enable, ``c2p_en``        sta run    9.7495 pF   4.745 ns   8.23 ns  6.47 ns
-   Data, ``c2p``             sta run    10 pF       4.754 ns   7.89 ns  6.81 ns
-   Data, ``c2p``             sta run    9.7495 pF   4.710 ns   7.84 ns  6.86 ns
+   Enable, ``c2p_en``        signoff-4  10 pF       4.756 ns   8.11 ns  6.59 ns
+   Enable, ``c2p_en``        sta run    10 pF       4.748 ns   8.02 ns  6.68 ns
+   Enable, ``c2p_en``        sta run    9.7495 pF   4.703 ns   7.98 ns  6.72 ns
+   Data, ``c2p``             sta run    10 pF       4.715 ns   7.92 ns  6.78 ns
+   Data, ``c2p``             sta run    9.7495 pF   4.671 ns   7.88 ns  6.82 ns
    ========================  =========  ==========  =========  =======  =========
 
 Sign-off spreads the extracted capacitance by 1.12 at the slow corner,
-which the flow's ``final.spef`` does not, so its path is 0.12 ns
+which the flow's ``final.spef`` does not, so its path is 0.09 ns
 slower. Above the table end the tool extends the tables by their last
 slope, and the 0.25 pF over 10 pF costs 0.045 ns on either path. With
-that extension MISO is valid 8.39 ns after SCK falls at worst, against
+that extension MISO is valid 8.11 ns after SCK falls at worst, against
 15 ns.
 
 6 Why the pad stays tri-state
@@ -217,7 +223,7 @@ other SPI targets and leaves the line free while the chip is in reset.
 A plain output pad drives its pin at all times. With one, the chip would
 drive MISO while another target is selected and while ``spi_cs_n`` is
 high, and the host could no longer share the line. That would weaken the
-interface that ``doc/interface.rst`` specifies. The only pads of the
+interface that Neman-KWS interface specifies. The only pads of the
 kit that can release a line are the tri-state and bidirectional pads of
 section 4, and each of them goes over 10 pF at a 10 pF board load.
 
@@ -233,8 +239,8 @@ stands, with the figure and the kit's pads as the cause::
    30 mA); only the plain output pads reach 15 or 30 pF, and they cannot
    release MISO as the interface requires
 
-The miss closes only if one of the following changes, each of which is
-the lead's decision:
+The miss closes only if one of the following changes. Neither lies
+within the design:
 
 * The specification gives the MISO load as 10 pF at the pad pin, so that
   the board and package may add at most 9.74 pF.
