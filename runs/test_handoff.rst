@@ -64,6 +64,12 @@ The first pass took 475 s for the memory test in Verilator (after a
 147 s build) and about a minute for each shift in Icarus Verilog, with
 the same results.
 
+The clean rebuild ``signoff-4`` (commit ``21a93b5``, with the slew
+limit of the flow's repairs) ran the same six targets on its own routed
+netlist inside ``make signoff``, with the same results: 10,285 cycles
+(9 s), addresses 301 and 156, both patterns through all eight chains,
+and the cut chain failing alone.
+
 2.1 Memory test
 ---------------
 
