@@ -31,6 +31,7 @@ lies beside this table.
    ``fill-1``       7a4d70f    fill        -0.050     --         +0.123      --           --     808,259       Grounded GDS fill in the timing: setup fails
    ``slew-1``       5664fa3    final       +0.24      0          +0.35       1            0      815,419       0.7 ns slew limit: +0.039 ns with fill
    ``signoff-4``    21a93b5    sign-off    +0.152     0          +0.117      --           0      815,419       Clean make signoff: OPEN, 28 passed
+   ``release-1``    21a93b5    release     +0.152     0          +0.117      --           0      815,419       Release bars: FAIL on electrical alone
    ===============  =========  ==========  =========  =========  ==========  ===========  =====  ============  =============================================
 
 Notes on the rows:
@@ -69,4 +70,6 @@ Notes on the rows:
 - ``signoff-4``: the first ``make signoff`` from a clean checkout, whose
   figures are in ``runs/signoff.csv``; DRC counts the sign-off ``drc``
   items that failed. See the record Clean rebuild and sign-off.
-
+- ``release-1``: ``signoff run --release`` on the build of
+  ``signoff-4``; every check passes but the open ``electrical``. See
+  the record Release 1.0.

@@ -24,10 +24,12 @@ commit (`signoff-4`, 56 minutes at `THREADS=8`) ends `SIGNOFF OPEN`, with
 28 checks passed, all 21 of the project's own steps passed, and one
 check open. That check is `electrical`, on the MISO pad load, which the
 kit's tri-state pads cannot meet (see Open). It is listed in
-`signoff/pending`. The release bars of the sign-off command fail on that
-open item, as they must (run record Release 1.0). The RTL has been
-frozen since commit `081a8fe`. Every figure below comes from `signoff-4`
-unless its row names another run.
+`signoff/pending`. `signoff run --release` on the same build
+(`release-1`) passes 29 checks and fails on that open item alone, as
+the release bars must (run record Release 1.0). Later commits change
+records and documents only, and the name of one negative run's report.
+The RTL has been frozen since commit `081a8fe`. Every figure below
+comes from `signoff-4` unless its row names another run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
