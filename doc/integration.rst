@@ -303,6 +303,28 @@ pads, whose nets to their abutting bond pads have no routed wire.
 ``make views-test`` showed in ``signoff-4`` that the read-back fails on
 each of nine bad views, and names the reason.
 
+Since ``signoff-4`` the read-back of each SDC also reads the mode's own
+constraints on the same netlist, and the two must give the same clocks,
+the same ports and macro pins under case analysis, the same check_setup
+lists and the same worst slack and TNS. The timer counts the inputs that a
+``set_max_delay`` bounds in place of an input delay as missing one, and
+the endpoints timed by that bound alone as unconstrained. The read-back
+accepts these only where the bound is found, and names them in its
+result. Ports held by case analysis need no input delay. The run record
+Hand-off SDC read-back, section 4, gives the result on the final layout,
+where the written SDC of every mode matched its source and named the
+ports and endpoints below, and two more bad SDC files failed in
+``make views-test``.
+
+.. table:: Inputs and endpoints timed by a bound
+
+   ========================  ==============================================  =========================================
+   Modes                     Inputs without input delay                      Endpoints timed by the bound alone
+   ========================  ==============================================  =========================================
+   ``func``, ``bist``        ``jtag_trst_n``, ``rst_n``, ``scan_in[0:7]``    ``SCD`` of the eight scan-chain heads
+   ``shift``, ``capture``    ``jtag_trst_n``, ``rst_n``                      none
+   ========================  ==============================================  =========================================
+
 An integrator must take the following into account. The run record
 First hand-off views, section 4, gives the detail, and the models of
 ``signoff-4`` still carry the ``voltage_map`` and the ``spi_cs_n`` arcs

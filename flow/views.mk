@@ -38,7 +38,8 @@ VIEWS_OK    = $(VIEWS_CHECKS)/gds.ok $(VIEWS_CHECKS)/netlist.ok $(VIEWS_CHECKS)/
 .PHONY: views views-test views-clean
 
 # Files of pattern rules are kept, not removed as intermediates
-.SECONDARY: $(VIEWS_FILES) $(VIEWS_CORNERS:%=$(VIEWS_WORK)/kws_chip_%.flat)
+.SECONDARY: $(VIEWS_FILES) $(VIEWS_CORNERS:%=$(VIEWS_WORK)/kws_chip_%.flat) \
+            $(VIEWS_MODES:%=$(VIEWS_WORK)/sdc_%.figures)
 
 views: $(VIEWS_DIR)/views.rpt
 	@cat $<
@@ -124,9 +125,16 @@ $(VIEWS_CHECKS)/spef.ok: $(VIEWS_SPEF) $(VIEWS_DIR)/kws_chip.v $(VIEWS_CHECK_RUN
 	$(call views_check,check_spef,VIEWS_CHECK=spef VIEWS_FILE=$< VIEWS_NETLIST=$(VIEWS_DIR)/kws_chip.v \
 	    $(OPENROAD) flow/views_check.tcl)
 
-$(VIEWS_CHECKS)/sdc_%.ok: $(VIEWS_DIR)/sdc/kws_chip.%.sdc $(VIEWS_DIR)/kws_chip.v $(VIEWS_CHECK_RUN)
+# The mode's own constraints read the same way, for the read-back to
+# compare with
+$(VIEWS_WORK)/sdc_%.figures: $(VIEWS_DIR)/kws_chip.v $(VIEWS_CONSTRAINTS) $(VIEWS_CHECK_RUN)
+	$(call views_run,sdc_source_$*,VIEWS_CHECK=sdc_source VIEWS_MODE=$* VIEWS_FILE=constraints/$*.sdc \
+	    VIEWS_FIGURES=$@ VIEWS_NETLIST=$(VIEWS_DIR)/kws_chip.v $(OPENROAD) flow/views_check.tcl)
+
+$(VIEWS_CHECKS)/sdc_%.ok: $(VIEWS_DIR)/sdc/kws_chip.%.sdc $(VIEWS_WORK)/sdc_%.figures $(VIEWS_DIR)/kws_chip.v \
+        $(VIEWS_CHECK_RUN)
 	$(call views_check,check_sdc_$*,VIEWS_CHECK=sdc VIEWS_MODE=$* VIEWS_FILE=$< \
-	    VIEWS_NETLIST=$(VIEWS_DIR)/kws_chip.v $(OPENROAD) flow/views_check.tcl)
+	    VIEWS_FIGURES=$(VIEWS_WORK)/sdc_$*.figures VIEWS_NETLIST=$(VIEWS_DIR)/kws_chip.v $(OPENROAD) flow/views_check.tcl)
 
 $(VIEWS_DIR)/views.rpt: $(VIEWS_OK) flow/views_report.py
 	@$(PYTHON) flow/views_report.py --views $(VIEWS_DIR) --output $@ > /dev/null \
@@ -136,7 +144,8 @@ $(VIEWS_DIR)/views.rpt: $(VIEWS_OK) flow/views_report.py
 # Each bad view must fail its read-back with the reason named.
 
 VIEWS_TEST_CASES = truncated_liberty wrong_corner_liberty two_corner_liberty lef_missing_pin \
-                   sdc_missing_port netlist_unknown_cell pgnet_open_supply truncated_spef truncated_gds
+                   sdc_missing_port sdc_no_case_analysis sdc_unbounded_input netlist_unknown_cell \
+                   pgnet_open_supply truncated_spef truncated_gds
 
 # $(1) case, $(2) read-back command, $(3) pattern of the FAIL line
 define views_expect_fail
@@ -149,8 +158,11 @@ define views_expect_fail
 endef
 
 VIEWS_TEST_MODEL = VIEWS_CHECK=model VIEWS_LEF=$(VIEWS_DIR)/kws_chip.lef $(OPENROAD) flow/views_check.tcl
+VIEWS_TEST_SDC   = VIEWS_CHECK=sdc VIEWS_MODE=func VIEWS_FIGURES=$(VIEWS_WORK)/sdc_func.figures \
+                   VIEWS_NETLIST=$(VIEWS_DIR)/kws_chip.v $(OPENROAD) flow/views_check.tcl
 
 views-test: $(VIEWS_FILES) $(VIEWS_WORK)/kws_chip_fast.flat $(VIEWS_MODEL_SDC) $(VIEWS_CHECK_RUN) \
+            $(VIEWS_WORK)/sdc_func.figures \
             flow/views_liberty.tcl flow/views_gds.py
 	@rm -rf $(VIEWS_TEST); mkdir -p $(VIEWS_TEST)
 	@head -c $$(( $$(wc -c < $(VIEWS_DIR)/lib/kws_chip_slow.lib) / 2 )) $(VIEWS_DIR)/lib/kws_chip_slow.lib \
@@ -170,8 +182,13 @@ views-test: $(VIEWS_FILES) $(VIEWS_WORK)/kws_chip_fast.flat $(VIEWS_MODEL_SDC) $
 	    VIEWS_CHECK=model VIEWS_LEF=$(VIEWS_TEST)/missing_pin.lef $(OPENROAD) flow/views_check.tcl,has no LEF pin)
 	@{ cat $(VIEWS_DIR)/sdc/kws_chip.func.sdc; \
 	   echo 'set_input_delay 1.0 -clock clk [get_ports no_such_port]'; } > $(VIEWS_TEST)/missing_port.sdc
-	$(call views_expect_fail,sdc_missing_port,VIEWS_CHECK=sdc VIEWS_MODE=func VIEWS_FILE=$(VIEWS_TEST)/missing_port.sdc \
-	    VIEWS_NETLIST=$(VIEWS_DIR)/kws_chip.v $(OPENROAD) flow/views_check.tcl,no_such_port)
+	$(call views_expect_fail,sdc_missing_port,VIEWS_FILE=$(VIEWS_TEST)/missing_port.sdc $(VIEWS_TEST_SDC),no_such_port)
+	@grep -v '^set_case_analysis' $(VIEWS_DIR)/sdc/kws_chip.func.sdc > $(VIEWS_TEST)/no_case_analysis.sdc
+	$(call views_expect_fail,sdc_no_case_analysis,VIEWS_FILE=$(VIEWS_TEST)/no_case_analysis.sdc $(VIEWS_TEST_SDC),ports under case analysis differ)
+	@# write_sdc puts each port of a -from list on a line of its own
+	@sed '/^set_max_delay /,/[0-9]$$/{/get_ports {rst_n}/d}' $(VIEWS_DIR)/sdc/kws_chip.func.sdc \
+	    > $(VIEWS_TEST)/unbounded_input.sdc
+	$(call views_expect_fail,sdc_unbounded_input,VIEWS_FILE=$(VIEWS_TEST)/unbounded_input.sdc $(VIEWS_TEST_SDC),rst_n has neither)
 	@sed '0,/^ sg13g2_buf_1 /s//  sg13g2_no_such_cell /' $(VIEWS_DIR)/kws_chip.v > $(VIEWS_TEST)/unknown_cell.v
 	$(call views_expect_fail,netlist_unknown_cell,VIEWS_CHECK=netlist VIEWS_FILE=$(VIEWS_TEST)/unknown_cell.v \
 	    VIEWS_DEF=$(VIEWS_DEF) $(OPENROAD) flow/views_check.tcl,sg13g2_no_such_cell)

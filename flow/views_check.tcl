@@ -361,15 +361,141 @@ proc check_spef {} {
 # Constraints
 # ==================================================================
 
-proc check_sdc {} {
-    set mode [env_or VIEWS_MODE ""]
-    need_file $::view
+proc read_sdc_view {file} {
+    need_file $file
     link_plain_netlist $::netlist_view
     # read_flow_sdc stops on any object that matches nothing
-    set ::sdc_file $::view
+    set ::sdc_file $file
     if {[catch {read_flow_sdc} message]} {
         fail [string trim $message]
     }
+}
+
+# Bus members as one name, scan_in[0:7], where the indices run on
+proc short_names {names} {
+    set buses {}
+    set plain {}
+    foreach name $names {
+        if {[regexp {^(.*)\[(\d+)\]$} $name -> base index]} {
+            dict lappend buses $base $index
+        } else {
+            lappend plain $name
+        }
+    }
+    dict for {base indices} $buses {
+        set indices [lsort -integer -unique $indices]
+        set first [lindex $indices 0]
+        set last [lindex $indices end]
+        if {[llength $indices] > 1 && $last - $first == [llength $indices] - 1} {
+            lappend plain "$base\[$first:$last\]"
+        } else {
+            foreach index $indices {
+                lappend plain "$base\[$index\]"
+            }
+        }
+    }
+    return $plain
+}
+
+# check_setup -verbose as a dict of kind and names. Registers without a
+# clock, loops and the like, and any line that does not parse, fail.
+proc setup_warnings {} {
+    set log [run_logged {check_setup -verbose} {not found|matched no|ERROR} "check_setup"]
+    set kinds {
+        {input ports? missing set_input_delay} input_delay
+        {output ports? missing set_output_delay} output_delay
+        {unconstrained endpoints?} endpoints
+    }
+    set warnings {}
+    set current ""
+    foreach line [split $log \n] {
+        if {[string trim $line] eq ""} {
+            continue
+        }
+        if {[regexp {^Warning: There (?:is|are) (\d+) (.*)\.$} $line -> count text]} {
+            set current ""
+            foreach {pattern kind} $kinds {
+                if {[regexp "^$pattern\$" $text]} {
+                    set current $kind
+                }
+            }
+            if {$current eq ""} {
+                fail "check_setup: [string trim $line]"
+            }
+            dict set warnings $current {}
+            dict set counts $current $count
+        } elseif {$current ne "" && [regexp {^\s+(\S+)$} $line -> name]} {
+            dict lappend warnings $current $name
+        } else {
+            fail "check_setup: unparsed line '[string trim $line]'"
+        }
+    }
+    dict for {kind names} $warnings {
+        if {[llength $names] != [dict get $counts $kind]} {
+            fail "check_setup: [dict get $counts $kind] $kind counted, [llength $names] named"
+        }
+    }
+    return $warnings
+}
+
+# What the constraints in this session make of the netlist: clocks,
+# ports and macro pins held by case analysis, check_setup's lists,
+# worst slack and TNS
+proc sdc_figures {} {
+    set figures [dict create clocks {} case {} macro_case {} warnings [setup_warnings]]
+    foreach clock [lsort [lmap clock [all_clocks] {get_name $clock}]] {
+        set object [get_clocks $clock]
+        dict lappend figures clocks [list $clock [get_property $object period] \
+            [get_property $object is_propagated]]
+    }
+    foreach port [lsort [lmap port [get_ports *] {get_full_name $port}]] {
+        set value [sta::pin_case_logic_value [sta::get_port_pin [get_ports $port]]]
+        if {$value ne "X"} {
+            dict lappend figures case [list $port $value]
+        }
+    }
+    foreach inst [macro_instances] {
+        foreach pin [get_pins -of_objects [get_cells [$inst getName]]] {
+            set value [sta::pin_case_logic_value $pin]
+            if {$value ne "X"} {
+                dict lappend figures macro_case [list [get_full_name $pin] $value]
+            }
+        }
+    }
+    foreach side {max min} {
+        tee -quiet -variable slack [list report_worst_slack -$side -digits 4]
+        tee -quiet -variable total [list report_tns -$side -digits 4]
+        dict set figures slack_$side "[string trim $slack], [string trim $total]"
+    }
+    return $figures
+}
+
+# Figures of the project's constraints of one mode on the same netlist,
+# for the read-back of the written file to compare with
+proc check_sdc_source {} {
+    set output [env_or VIEWS_FIGURES ""]
+    if {$output eq ""} {
+        fail "no VIEWS_FIGURES file to write"
+    }
+    set ::clock_tree_built 1
+    read_sdc_view $::view
+    set figures [sdc_figures]
+    file mkdir [file dirname $output]
+    set sink [open $output w]
+    puts $sink $figures
+    close $sink
+    return "figures in $output"
+}
+
+proc check_sdc {} {
+    set mode [env_or VIEWS_MODE ""]
+    set source_file [env_or VIEWS_FIGURES ""]
+    need_file $source_file
+    set source [open $source_file]
+    set expected [read $source]
+    close $source
+    read_sdc_view $::view
+
     set clocks {}
     foreach clock [all_clocks] {
         if {![get_property $clock is_propagated]} {
@@ -380,36 +506,90 @@ proc check_sdc {} {
     if {[llength $clocks] == 0} {
         fail "no clocks"
     }
-    # Ports without delay and untimed ends are the modes' own choice
-    # (scan ports bounded by set_max_delay, resets, straps); registers
-    # without a clock, loops and the like are faults.
-    set log [run_logged {check_setup} {not found|matched no|ERROR} "check_setup"]
-    set allowed {input ports missing set_input_delay|output ports missing set_output_delay|unconstrained endpoints}
-    set notes {}
-    foreach line [split $log \n] {
-        if {![regexp {^Warning: (.*)$} $line -> warning]} {
-            continue
-        }
-        if {![regexp $allowed $warning]} {
-            fail "check_setup: $warning"
-        }
-        regsub {^There (are|is) } $warning "" warning
-        lappend notes [string trimright $warning .]
-    }
     tee -quiet -variable checks [list report_checks -path_delay max -format end]
     if {![regexp {Endpoint} $checks]} {
         fail "report_checks found no path"
     }
-    if {[llength $notes] == 0} {
-        set notes {none}
+
+    # Same figures as the mode's own constraints
+    set figures [sdc_figures]
+    set labels {
+        clocks     "clocks"
+        case       "ports under case analysis"
+        macro_case "macro pins under case analysis"
+        warnings   "check_setup lists"
+        slack_max  "setup slack"
+        slack_min  "hold slack"
     }
-    return [format "mode %s, propagated clocks %s; check_setup: %s" \
-        $mode [join $clocks ", "] [join $notes ", "]]
+    dict for {key label} $labels {
+        set here [dict get $figures $key]
+        set there [dict get $expected $key]
+        if {$here ne $there} {
+            fail "$label differ from constraints/$mode.sdc: [expr {$here eq {} ? {none} : $here}] here,\
+                [expr {$there eq {} ? {none} : $there}] there"
+        }
+    }
+
+    # An input without input delay must be bounded by set_max_delay, and
+    # an endpoint that check_setup calls unconstrained must be timed by
+    # that bound from such an input. The timer in use counts neither
+    # bound as a constraint.
+    set warnings [dict get $figures warnings]
+    set bounded {}
+    if {[dict exists $warnings input_delay]} {
+        set bounded [dict get $warnings input_delay]
+    }
+    foreach port $bounded {
+        tee -quiet -variable path [list report_checks -from [get_ports $port] -path_delay max -format end]
+        if {![regexp {max_delay/\S+ group} $path]} {
+            fail "input $port has neither set_input_delay nor set_max_delay"
+        }
+        puts "input $port: no input delay, bounded by set_max_delay"
+    }
+    set heads {}
+    set starts {}
+    if {[dict exists $warnings endpoints]} {
+        foreach pin [dict get $warnings endpoints] {
+            tee -quiet -variable path [list report_checks -to [get_pins $pin] -path_delay max -digits 3]
+            if {![regexp {Startpoint: (\S+) \(input port\)} $path -> start]
+                || $start ni $bounded || ![regexp {\smax_delay\n} $path]} {
+                fail "endpoint $pin is unconstrained"
+            }
+            puts "endpoint $pin: timed by the set_max_delay from $start alone"
+            lappend heads $pin
+            lappend starts $start
+        }
+    }
+    if {[dict exists $warnings output_delay]} {
+        fail "outputs without set_output_delay: [dict get $warnings output_delay]"
+    }
+
+    set notes [list "as constraints/$mode.sdc on this netlist (case values, check_setup lists, worst slack and TNS)"]
+    set held [lmap item [dict get $figures case] {join $item " = "}]
+    set macro_pins {}
+    foreach item [dict get $figures macro_case] {
+        lassign $item pin value
+        dict lappend macro_pins $value [lindex [split $pin /] end]
+    }
+    dict for {value names} $macro_pins {
+        lappend held "[llength $names] macro pins [join [lsort -unique $names] {, }] = $value"
+    }
+    if {[llength $held] > 0} {
+        lappend notes "held by set_case_analysis [join $held {, }]"
+    }
+    if {[llength $bounded] > 0} {
+        lappend notes "no input delay, bounded by set_max_delay [join [short_names $bounded] {, }]"
+    }
+    if {[llength $heads] > 0} {
+        lappend notes "timed by that bound alone [join $heads {, }] (from [join [short_names $starts] {, }])"
+    }
+    return [format "mode %s, propagated clocks %s; %s" $mode [join $clocks ", "] [join $notes "; "]]
 }
 
 # ==================================================================
 
-set checks {model check_model netlist check_netlist pgnet check_pgnet spef check_spef sdc check_sdc}
+set checks {model check_model netlist check_netlist pgnet check_pgnet spef check_spef sdc check_sdc
+            sdc_source check_sdc_source}
 if {![dict exists $checks $kind]} {
     fail "unknown check '$kind'"
 }

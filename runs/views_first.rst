@@ -107,7 +107,9 @@ How each was built and read back:
   stops on any name that matches nothing; every clock must be
   propagated, and ``check_setup`` may only warn of ports without delay
   and untimed ends (the scan ports and resets that the modes bound with
-  ``set_max_delay``).
+  ``set_max_delay``). This read-back was later made to compare each
+  file with its mode's own constraints and to name these ports and ends
+  (Hand-off SDC read-back, section 3).
 
 3 Read-back on bad views
 ========================
