@@ -51,3 +51,49 @@ ir-test:
 	grep -q "^FAIL .* V[DS][DS] .* over $(POWER_FAULT_LIMIT)" $(POWER_BUILD)/fault_limit.log \
 	    || { cat $(POWER_BUILD)/fault_limit.log; echo "ir check failed, but not on the drop"; exit 1; }; \
 	echo "ir check fails at a limit of $(POWER_FAULT_LIMIT) %:"; grep "^FAIL" $(POWER_BUILD)/fault_limit.log
+
+# ---- Power at the use rate ----------------------------------------
+
+POWER_USE_NETLIST ?= $(FLOW_BUILD)/final.v
+POWER_USE_SPEF    ?= $(FLOW_BUILD)/final.spef
+POWER_USE_DEF     ?= $(FLOW_BUILD)/final.def
+POWER_USE_BUILD   ?= build/power_use
+
+# Bad input of the negative test: the activity of the placed netlist of
+# the same layout, without its clock tree and repair cells
+POWER_USE_WRONG_NETLIST ?= $(dir $(POWER_USE_NETLIST))5_place.v
+
+POWER_USE_RUN = $(PYTHON) flow/power_use.py --netlist $(POWER_USE_NETLIST) --spef $(POWER_USE_SPEF) \
+                --def $(POWER_USE_DEF) --threads $(THREADS) --simulator "$(POWER_SIM)" --openroad "$(OPENROAD)"
+
+.PHONY: power-use power-use-test
+
+# Idle power, the energy of one frame of every stream in the events and
+# dense scenarios, and the average at 100 frames a second
+power-use:
+	$(POWER_USE_RUN) --work $(POWER_USE_BUILD)
+
+# The measurement must fail on a VCD of another netlist, on per-instance
+# power that does not belong to the total, and on an instance left out
+# of every group.
+power-use-test:
+	@test -f $(POWER_USE_BUILD)/power_use.json || $(MAKE) --no-print-directory power-use
+	@if $(POWER_USE_RUN) --work $(POWER_USE_BUILD)/fault_netlist --workloads idle \
+	        --netlist $(POWER_USE_WRONG_NETLIST) > $(POWER_USE_BUILD)/fault_netlist.log 2>&1; then \
+	    cat $(POWER_USE_BUILD)/fault_netlist.log; echo "power-use passed on the activity of $(POWER_USE_WRONG_NETLIST)"; exit 1; \
+	fi; \
+	grep "^FAIL idle: VCD annotated" $(POWER_USE_BUILD)/fault_netlist.log \
+	    || { cat $(POWER_USE_BUILD)/fault_netlist.log; echo "power-use failed, but not on the annotation"; exit 1; }
+	@if $(POWER_USE_RUN) --work $(POWER_USE_BUILD) --workloads idle --reuse --instances-from dense \
+	        --report-name fault_instances > $(POWER_USE_BUILD)/fault_instances.log 2>&1; then \
+	    cat $(POWER_USE_BUILD)/fault_instances.log; echo "power-use passed on the instances of dense"; exit 1; \
+	fi; \
+	grep "^FAIL idle: groups sum to" $(POWER_USE_BUILD)/fault_instances.log \
+	    || { cat $(POWER_USE_BUILD)/fault_instances.log; echo "power-use failed, but not on the sum"; exit 1; }
+	@if $(POWER_USE_RUN) --work $(POWER_USE_BUILD) --workloads idle --reuse --drop-group macros \
+	        --report-name fault_groups > $(POWER_USE_BUILD)/fault_groups.log 2>&1; then \
+	    cat $(POWER_USE_BUILD)/fault_groups.log; echo "power-use passed with the macros in no group"; exit 1; \
+	fi; \
+	grep "^FAIL idle: .* instances in no group" $(POWER_USE_BUILD)/fault_groups.log \
+	    || { cat $(POWER_USE_BUILD)/fault_groups.log; echo "power-use failed, but not on the grouping"; exit 1; }
+	@echo "power-use fails on each bad input"

@@ -18,7 +18,7 @@ HERE = Path(__file__).resolve().parent
 
 parser = argparse.ArgumentParser(description="Run one workload on a chip netlist and write its VCD.")
 parser.add_argument("--netlist", required=True, type=Path)
-parser.add_argument("--mode", required=True, choices=["dense", "bist", "shift"])
+parser.add_argument("--mode", required=True, choices=["dense", "bist", "shift", "idle", "frame"])
 parser.add_argument("--vcd", required=True, type=Path)
 parser.add_argument("--work", default=ROOT / "build/power/sim", type=Path)
 parser.add_argument("--threads", default=4, type=int)
@@ -125,6 +125,6 @@ text = log_path.read_text()
 if result.returncode != 0 or "POWER DONE" not in text or "POWER FAIL" in text or not args.vcd.exists():
     sys.exit(f"activity: {args.mode} failed, see {log_path}")
 for line in text.splitlines():
-    if line.startswith(("window", "memory test", "frames done", "out of reset")):
+    if line.startswith(("window", "memory test", "frames done", "out of reset", "frame", "idle")):
         print(f"activity: {args.mode}: {line}")
 print(f"activity: {args.mode} wrote {args.vcd} in {time.time() - started:.0f} s")

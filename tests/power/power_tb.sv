@@ -69,6 +69,9 @@ module power_host (
   real    bist_offset_ns;
   int     shift_cycles;
   real    limit_ns;
+  int     frame;
+  int     frame_marks;
+  bit     mirror;
   realtime window_start = 0.0;
   bit     shifting = 1'b0;
 
@@ -87,6 +90,11 @@ module power_host (
       shift_cycles = 200;
     if (!$value$plusargs("limit_ns=%f", limit_ns))
       limit_ns = 5.0e6;
+    if (!$value$plusargs("frame=%d", frame))
+      frame = 4;
+    if (!$value$plusargs("frame_marks=%d", frame_marks))
+      frame_marks = 4;
+    mirror = $test$plusargs("mirror");
   end
 
   // ================================================================
@@ -379,6 +387,256 @@ module power_host (
   endtask
 
   // ================================================================
+  // Use-rate workloads: idle after set-up, and one frame per stream
+  // ================================================================
+
+  localparam logic [7:0]  OP_EXPECT     = 8'h02;
+  localparam logic [7:0]  OP_MARK       = 8'h05;
+  localparam logic [23:0] REG_OVERRUN   = 24'h000006;
+  localparam logic [23:0] REG_WAKE      = 24'h000007;
+  localparam logic [7:0]  STATUS_BUSY   = 8'h02;
+
+  // The events scenario drives stream 0 alone. With +mirror every write
+  // and read of stream 0 is repeated on streams 1 to 3 and every commit
+  // takes all four, so that the four streams carry the same events.
+  function automatic int mirror_address(input logic [23:0] address, input int stream);
+    if (address >= 24'h010000 && address < 24'h010040)
+      return int'(address) + 64 * stream;
+    if (address >= 24'h040000 && address < 24'h040400)
+      return int'(address) + 24'h400 * stream;
+    if (address == 24'h000018 || address == 24'h000019 || address == 24'h000020 || address == 24'h000021)
+      return int'(address) + 2 * stream;
+    return -1;
+  endfunction
+
+  function automatic bit other_stream(input logic [23:0] address, input logic [7:0] data);
+    if (address >= 24'h010040 && address < 24'h010100)
+      return 1'b1;
+    if (address >= 24'h040400 && address < 24'h042000)
+      return 1'b1;
+    if (address >= 24'h00001A && address < 24'h000020)
+      return 1'b1;
+    if ((address == REG_COMMIT || address == REG_OVERRUN || address == REG_WAKE) && data[3:1] != 3'b000)
+      return 1'b1;
+    return 1'b0;
+  endfunction
+
+  function automatic logic [7:0] all_streams(input logic [7:0] bits);
+    return bits[0] ? (bits | 8'h0F) : bits;
+  endfunction
+
+  // Bytes of one burst that belong to stream s, written again as runs
+  // of consecutive addresses
+  task automatic mirror_write(input logic [23:0] address, input logic [7:0] data[$]);
+    logic [7:0]  run[$];
+    logic [23:0] run_start;
+    int          mapped;
+    int          next;
+
+    for (int stream = 1; stream < 4; stream++) begin
+      run = {};
+      next = -1;
+      foreach (data[i]) begin
+        mapped = mirror_address(address + 24'(i), stream);
+        if (mapped < 0)
+          continue;
+        if (mapped != next && run.size() > 0) begin
+          spi_write(run_start, run);
+          run = {};
+        end
+        if (run.size() == 0)
+          run_start = 24'(mapped);
+        run.push_back(data[i]);
+        next = mapped + 1;
+      end
+      if (run.size() > 0)
+        spi_write(run_start, run);
+    end
+  endtask
+
+  int         commits_seen;
+  int         read_errors;
+  logic [7:0] burst_in[$];
+
+  task automatic spi_read_burst(input logic [23:0] address, input int count);
+    spi_start(8'h03, address);
+    spi_byte(8'h00);
+    burst_in = {};
+    repeat (count) begin
+      spi_byte(8'h00);
+      burst_in.push_back(spi_in);
+    end
+    spi_stop();
+  endtask
+
+  task automatic checked_read(input logic [23:0] address, input logic [7:0] expected[$], input logic [7:0] masks[$]);
+    spi_read_burst(address, expected.size());
+    foreach (expected[i])
+      if ((burst_in[i] & masks[i]) != (expected[i] & masks[i])) begin
+        $display("POWER FAIL 0x%06h reads 0x%02h, expected 0x%02h under 0x%02h", address + 24'(i), burst_in[i],
+                 expected[i], masks[i]);
+        read_errors++;
+      end
+  endtask
+
+  task automatic wait_idle();
+    spi_poll(REG_PENDING, 8'h0F, 8'h00, 1.0e6);
+    spi_poll(REG_STATUS, STATUS_BUSY | 8'h01, 8'h00, 1.0e6);
+  endtask
+
+  // Replays the scenario up to its first mark (idle) or through one frame
+  // of every stream (frame). Reads that only check data are made inside
+  // the window alone. Before the frame the chip is let go idle, and the
+  // window closes when the host, after the last commit of the frame, has
+  // seen PENDING and BUSY at 0, so after the wake decision.
+  task automatic use_traffic(input bit idle);
+    string       path;
+    logic [7:0]  op;
+    logic [23:0] address;
+    logic [31:0] argument;
+    logic [7:0]  data[$];
+    logic [7:0]  expected[$];
+    logic [7:0]  masks[$];
+    int          pc;
+    int          count;
+    int          mark;
+    bit          armed;
+    bit          in_window;
+
+    if (!$value$plusargs("scenario=%s", path))
+      path = "tests/cases/events.hex";
+    foreach (scenario[i])
+      scenario[i] = '0;
+    $readmemh(path, scenario);
+    if (idle)
+      $display("idle scenario %s, set-up only%s", path, mirror ? ", mirrored" : "");
+    else
+      $display("frame scenario %s, frame %0d, %0d marks a frame%s", path, frame, frame_marks, mirror ? ", mirrored" : "");
+    commits_seen = 0;
+    read_errors = 0;
+    armed = 1'b0;
+    in_window = 1'b0;
+    mark = -1;
+    pc = 0;
+    power_up();
+    while (pc < 65536) begin
+      op       = scenario[pc][63:56];
+      address  = scenario[pc][55:32];
+      argument = scenario[pc][31:0];
+
+      if (in_window && commits_seen >= 4) begin
+        wait_idle();
+        if (read_errors != 0) begin
+          $display("POWER FAIL %0d reads in the window differ from the scenario", read_errors);
+          $fatal(1, "reads");
+        end
+        $display("frame done, wake pins 0x%01h, last mark %0d", wake, mark);
+        close_window();
+      end
+      if (op == OP_END)
+        break;
+
+      case (op)
+        OP_MARK: begin
+          mark = argument;
+          if (idle) begin
+            wait_idle();
+            if (spi_cs_n !== 1'b1) begin
+              $display("POWER FAIL spi_cs_n low at idle");
+              $fatal(1, "idle");
+            end
+            #1000;
+            open_window("idle after set-up");
+            #(window_ns);
+            $display("idle done, wake pins 0x%01h", wake);
+            close_window();
+          end
+          if (mark == frame * frame_marks) begin
+            wait_idle();
+            $display("frame %0d starts at mark %0d at %0.1f ns", frame, mark, $realtime);
+            armed = 1'b1;
+          end
+          pc++;
+        end
+        OP_WRITE: begin
+          data = {argument[7:0]};
+          count = 1;
+          while (count < 256 && scenario[pc+count][63:56] == OP_WRITE
+                 && scenario[pc+count][55:32] == address + 24'(count) && address != REG_COMMIT
+                 && address + 24'(count) != REG_COMMIT) begin
+            data.push_back(scenario[pc+count][7:0]);
+            count++;
+          end
+          if (mirror) begin
+            foreach (data[i]) begin
+              if (other_stream(address + 24'(i), data[i])) begin
+                $display("POWER FAIL mirrored scenario writes 0x%06h, which belongs to stream 1 to 3",
+                         address + 24'(i));
+                $fatal(1, "mirror");
+              end
+              if (address + 24'(i) == REG_COMMIT || address + 24'(i) == REG_OVERRUN
+                  || address + 24'(i) == REG_WAKE)
+                data[i] = all_streams(data[i]);
+            end
+          end
+          if (armed && !in_window) begin
+            open_window($sformatf("frame %0d at its first write to 0x%06h", frame, address));
+            in_window = 1'b1;
+          end
+          spi_write(address, data);
+          if (mirror)
+            mirror_write(address, data);
+          if (in_window && address == REG_COMMIT)
+            commits_seen += $countones(data[0][3:0]);
+          pc += count;
+        end
+        OP_EXPECT: begin
+          masks = {argument[15:8]};
+          expected = {argument[7:0]};
+          count = 1;
+          while (count < 256 && scenario[pc+count][63:56] == OP_EXPECT
+                 && scenario[pc+count][55:32] == address + 24'(count)) begin
+            masks.push_back(scenario[pc+count][15:8]);
+            expected.push_back(scenario[pc+count][7:0]);
+            count++;
+          end
+          if (in_window) begin
+            if (mirror && address == REG_WAKE)
+              masks[0] = all_streams(masks[0]);
+            if (mirror && address == REG_WAKE)
+              expected[0] = all_streams(expected[0]);
+            checked_read(address, expected, masks);
+            if (mirror)
+              for (int stream = 1; stream < 4; stream++)
+                if (mirror_address(address, stream) >= 0)
+                  checked_read(24'(mirror_address(address, stream)), expected, masks);
+          end
+          pc += count;
+        end
+        OP_POLL: begin
+          if (mirror && address == REG_PENDING)
+            spi_poll(address, all_streams(argument[15:8]), all_streams(argument[7:0]),
+                     real'(argument[31:16]) * 1000.0 * 2.0 * CLK_HALF_NS);
+          else
+            spi_poll(address, argument[15:8], argument[7:0], real'(argument[31:16]) * 1000.0 * 2.0 * CLK_HALF_NS);
+          pc++;
+        end
+        OP_BIST: begin
+          bist_start();
+          spi_poll(REG_STATUS, STATUS_BIST, STATUS_BIST, 10000.0);
+          spi_poll(REG_STATUS, STATUS_BIST, 8'h00, 200000.0);
+          spi_poll(REG_STATUS, 8'h01, 8'h00, 100000.0);
+          $display("memory test done at %0.1f ns", $realtime);
+          pc++;
+        end
+        default: pc++;
+      endcase
+    end
+    $display("POWER FAIL scenario ended before the window closed");
+    $fatal(1, "scenario");
+  endtask
+
+  // ================================================================
   // Run selection
   // ================================================================
 
@@ -389,6 +647,8 @@ module power_host (
       "dense":   dense_traffic();
       "bist":    memory_test();
       "shift":   scan_shift();
+      "idle":    use_traffic(1'b1);
+      "frame":   use_traffic(1'b0);
       default:   $fatal(1, "unknown mode %s", mode);
     endcase
   end
