@@ -445,6 +445,114 @@ The path from ``spi_cs_n`` through that gate carries a named timing
 exception, because the interface keeps MISO idle during the whole command
 byte.
 
+5.1 Clock gates
+---------------
+
+Four streams at 100 frames a second keep the engine busy for a few percent
+of each 10 ms, so the chip spends nearly all of its time waiting for the
+next frame. In that time no register of the datapath changes, but a
+register whose clock runs still draws the power of its clock pin and of
+the tree above it. Every register group of the ``clk`` domain whose value
+changes only on a known event therefore sits behind a clock gate, and the
+gate is open only in the cycles in which one of its registers can load.
+
+Each gate is a ``kws_clock_gate`` (``sg13g2_slgcp_1``) with its test
+enable on ``scan_en``, so every gated register shifts in scan shift. In
+capture and in functional use the functional enable applies. A gate's
+enable is computed in the cycle before the edge it passes, from the same
+signals that decide the loads of its registers, and is the OR of every
+condition under which one of them can change. The registers keep their
+own load conditions, so an open gate never changes what a register takes.
+Every valid flag, tag and macro enable of a group is itself a term of its
+gate's enable, so the edge that returns it to idle is always passed. A
+macro enable register therefore never stays at 1 behind a closed gate,
+where it would repeat its access at every edge.
+The gates of the macro read registers are the exception: a read of the
+macro changes its output after the edge, so the enable comes from a
+register set by that access, one cycle ahead of the load.
+
+The gates and their enables are listed below. The register counts are
+those of the release 1.0 netlist.
+
+.. table:: Clock gates of the ``clk`` domain
+
+   ===================  =============================  =========  =============================================  =====
+   Gate                 Registers                      Flops      Enable, open in the cycle of                   Ahead
+   ===================  =============================  =========  =============================================  =====
+   Staging, 4           Feature staging of one stream  4 x 320    A host write into that stream's staging area   0
+   Activation group, 6  Input buffer of one group      6 x 56     A scaled lane of that group                    0
+   Queue, 5             One layer's delta queue,       5 x 317    A push, a pop or a flush (memory test)         0
+                        entries and pointers
+   Engine               Stage 0 state, stages 1 to 5,  1067       A host beat, a row read, a column beat or a    0
+                        forwarding registers, host                delta at the head of the active queue, any
+                        read data                                 beat in stages 1 to 5, a forwarding register
+                                                                  that still marks a write, a host read answer,
+                                                                  the memory test
+   Macro read, 11       The read register at one       5 x 64,    An access of that macro at the last edge,      1
+                        macro's pins                   6 x 32     functional or memory test
+   Encoder              Pass sequence, history port,   496        A start, a clear start, any state but idle, a  0
+                        read tags, compare and push               pending push, a read tag in flight, a host
+                                                                  history request or its answer, the memory
+                                                                  test
+   Sequencer streams    Ring slots, activity records   196        The end of a clear, the settings mark of       0
+                        and marks of the four streams             ``host_regs``, a frame start or a frame end
+   Activation capture   Row capture, lane shift and    about 240  A row from the engine, a lane still to shift,  0
+                        scale                                     a scaled lane
+   Counters             Six counters and snapshots     383        A counted event, a counter clear or snapshot   0
+   Settings             ``RUN``, thresholds, scales    93         A register write                               0
+                        and shifts
+   Wake settings        Class thresholds, wake masks   520        A register write or a class score row          0
+                        and class hits
+   Memory test          Controller, compare pipeline   197        The start pulse, the test running, a compare   0
+                        and results                               still in the pipeline
+   ===================  =============================  =========  =============================================  =====
+
+A host access reaches the gated registers through the bus registers of
+``host_regs``, so it opens the settings, counter or engine gate in the
+cycle in which its request is presented, as in release 1.0. A clear
+(``CONTROL.CLEAR``, reset or memory test) opens the encoder gate for the
+1,024 cycles of the history clear and the sequencer's stream gate at its
+end. A delta is pushed in a cycle in which the queue's gate is open,
+because the push itself opens it, and the engine's gate is open whenever
+the head of the active queue holds a delta. The memory test opens the
+engine, encoder and queue gates for the whole test through the abort and
+flush signals, and every macro read gate for the cycles that follow an
+access.
+
+The registers that stay on the free-running clock are the synchronizers
+and reset synchronizers, the ``clk`` side of the SPI target, the bus
+answer and the pulse registers of ``host_regs`` (``CONTROL.CLEAR``,
+settings marks), ``PENDING`` and ``OVERRUN``, the sequencer's state
+machine, the row-written flag of the activation, the memory-test start
+and mask registers, the wake pins with their decision flag, and the
+access flags of the macro read gates. None of them loads in every cycle
+while the chip waits, but each either watches an asynchronous input or
+is too small to pay for a gate.
+
+The macro clock pins are not gated. The macros' Liberty gives no clock
+energy while ``A_MEN`` and ``B_MEN`` are low, and each clock pin loads the
+tree with about 3.8 fF, so a gate would save almost nothing. It would
+also put a gate delay and its enable path into the early macro branch of
+section 10, whose lead covers the macro input hold. The wake registers
+keep their early branch, free-running, for the wake port budget.
+
+A gate sits at the root of its own subtree. After global placement each
+gate is moved to the middle of the registers that it clocks, and the tree
+builder builds the subtree below it and balances it against the free
+registers. The settings mark is the pulse register that a write of a
+threshold, scale, shift or accumulator bytes 0 to 2 sets one cycle after
+the request (section 2.3), so the sequencer's gate opens on the pulse
+itself, in the cycle in which the marks load.
+
+The enable path ends at the gate's latch, which sees the clock edge
+earlier than its registers by the gate and the subtree below it, about
+1.0 to 1.5 ns at the slow corner. An enable launched by a register at the
+mean insertion therefore has about 10 - 0.3 - 0.3 - 1.5 = 7.9 ns, where
+0.3 ns is the uncertainty and 0.3 ns the gate's setup, against about
+9.4 ns for a path between registers. The enables are ORs of registered
+flags and of the stage 0 choice of the engine, which fit that budget.
+Sign-off times every gate's enable as a clock-gating check in each mode.
+
 6 Resets
 ========
 
@@ -615,10 +723,10 @@ chains follow these rules:
   the ``scan_out`` pad would load the node that has to resolve
   metastability.
 * Clock gates are ``sg13g2_slgcp_1`` cells with the test enable driven by
-  ``scan_en``, so every gated register shifts. They sit on the feature
-  staging registers (one for each stream) and on the activation buffer
-  (one for each group). A gated register takes its data at the rising
-  edge of ``clk``, as every other register of the domain does.
+  ``scan_en``, so every gated register shifts. Section 5.1 lists them. A
+  gated register takes its data at the rising edge of ``clk``, as every
+  other register of the domain does, and in capture its gate follows its
+  functional enable, which comes from scan flops.
 * ``scan_out`` is gated by ``test_mode`` and stays at 0 in functional use.
 
 8.2 Memory test
@@ -789,7 +897,14 @@ straps as well.
 
 The ``clk`` tree starts at the south-west pad. The register tree is
 built first, with clusters of at most eight sinks, from the pad with the
-34 SRAM clock pins and the four wake registers taken off the net. Two
+34 SRAM clock pins and the four wake registers taken off the net. The
+clock gates of section 5.1 are sinks of the upper tree, each placed at
+the middle of its registers, and each roots a subtree of its own. The
+gates' latches are clocked early on purpose and are not registers, so
+insertion and skew are measured over registers only. The gate delay
+lengthens the register branches and not the macro branch, so the lead of
+the SRAM clock pins grows by it, and the delay cells at the root of the
+register trunk are added only while the lead is short of its target. Two
 branches then start at root buffers beside the pad, one for the SRAM
 clock pins and one for the wake registers, and delay cells at the root of
 the register trunk set the lead of the SRAM pins. The wake registers are
