@@ -588,8 +588,11 @@ an Update-DR of the BIST instruction, and no byte that the ``sck`` side
 passes on opens a transaction until the framing flag is set again (6.5).
 
 Every flop has an asynchronous reset, except the registers at the macro
-outputs (``dout_q`` of the macro wrappers). A macro output is unknown
-until its first read, so a reset there would add nothing. The session
+outputs (``dout_q`` of the macro wrappers) and the access flags of their
+gates (section 5.1). A macro output is unknown until its first read, so a
+reset there would add nothing. A flag gates only that register, and it
+clears at the first edge in reset, since no macro port is enabled while
+the chip is in reset. The session
 reset of the ``sck`` side and the reset select of the ``clk`` domain are
 kit muxes (``sg13g2_mux2_1``) behind the wrapper ``kws_reset_mux``, so
 that synthesis cannot build them from gates that pulse when the select

@@ -26,6 +26,7 @@ module activation
   // Row capture, rectified, shifted out one lane a cycle
   // ----------------------------------------------------------------
 
+  logic        capture_clk;
   logic        active;
   logic [2:0]  lane;
   logic [2:0]  row_group;
@@ -33,7 +34,7 @@ module activation
   logic [4:0]  row_shift;
   logic [22:0] level [LANES];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge capture_clk or negedge rst_n) begin
     if (!rst_n) begin
       active    <= 1'b0;
       lane      <= '0;
@@ -72,7 +73,7 @@ module activation
   logic [2:0]  scaled_group;
   logic [30:0] scaled;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge capture_clk or negedge rst_n) begin
     if (!rst_n) begin
       scaled_valid <= 1'b0;
       scaled_lane  <= '0;
@@ -87,6 +88,14 @@ module activation
       end
     end
   end
+
+  // Gate of the capture and scale registers
+  kws_clock_gate u_capture_gate (
+    .clk         (clk),
+    .enable      (row_valid || active || scaled_valid),
+    .test_enable (test_enable),
+    .gclk        (capture_clk)
+  );
 
   // ----------------------------------------------------------------
   // Shift and clamp

@@ -7,6 +7,7 @@ module delta_encoder
 (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  test_enable = 1'b0,
   input  logic                  abort,
 
   // Layer passes
@@ -55,6 +56,9 @@ module delta_encoder
   output logic [63:0]           hist_bm,
   input  logic [63:0]           hist_dout
 );
+
+  // Clock of every register, gated at the end of the file
+  logic encoder_clk;
 
   typedef enum logic [2:0] {
     IDLE,
@@ -192,7 +196,7 @@ module delta_encoder
   assign issue_write  = (state == WRITE_BACK) && !host_req;
   assign issue_clear  = (state == CLEAR) && !host_req;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge encoder_clk or negedge rst_n) begin
     if (!rst_n) begin
       hist_men  <= 1'b0;
       hist_wen  <= 1'b0;
@@ -252,7 +256,7 @@ module delta_encoder
   end
 
   // Read tags follow the macro latency
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge encoder_clk or negedge rst_n) begin
     if (!rst_n) begin
       tag2  <= TAG_NONE;
       tag3  <= TAG_NONE;
@@ -267,7 +271,7 @@ module delta_encoder
   end
 
   // Host read data
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge encoder_clk or negedge rst_n) begin
     if (!rst_n) begin
       host_rsp_valid <= 1'b0;
       host_rsp_data  <= '0;
@@ -346,7 +350,7 @@ module delta_encoder
   // Pass sequence
   // ----------------------------------------------------------------
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge encoder_clk or negedge rst_n) begin
     if (!rst_n) begin
       state        <= IDLE;
       stream_q     <= '0;
@@ -479,5 +483,27 @@ module delta_encoder
 
   assign busy     = (state != IDLE) && (state != CLEAR);
   assign clearing = (state == CLEAR);
+
+  // ----------------------------------------------------------------
+  // Clock gate
+  // ----------------------------------------------------------------
+
+  // Open while a register can load: a start, a pass or clear in
+  // progress, a host request or answer, a read tag in flight, deltas
+  // left to push, or the abort. The byte select of a host read follows
+  // its request in every cycle, so it is stale while the gate is closed,
+  // but no tag uses it then.
+  logic encoder_enable;
+
+  assign encoder_enable = start || clear_start || (state != IDLE) || abort || host_req
+                          || (push_mask != 8'd0) || (tag1 != TAG_NONE) || (tag2 != TAG_NONE)
+                          || (tag3 != TAG_NONE) || compare_done || hist_men || host_rsp_valid;
+
+  kws_clock_gate u_gate (
+    .clk         (clk),
+    .enable      (encoder_enable),
+    .test_enable (test_enable),
+    .gclk        (encoder_clk)
+  );
 
 endmodule

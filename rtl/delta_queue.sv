@@ -8,6 +8,7 @@ module delta_queue #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             test_enable,
   input  logic             flush,
   input  logic             push,
   input  logic [WIDTH-1:0] push_data,
@@ -32,8 +33,18 @@ module delta_queue #(
   assign do_push = push && !full;
   assign do_pop  = pop && !empty;
 
+  // Clock gate
+  logic queue_clk;
+
+  kws_clock_gate u_gate (
+    .clk         (clk),
+    .enable      (push || pop || flush),
+    .test_enable (test_enable),
+    .gclk        (queue_clk)
+  );
+
   // Pointers and fill level
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge queue_clk or negedge rst_n) begin
     if (!rst_n) begin
       write_ptr <= '0;
       read_ptr  <= '0;
@@ -58,7 +69,7 @@ module delta_queue #(
   end
 
   // Storage
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge queue_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int i = 0; i < DEPTH; i++) begin
         entries[i] <= '0;

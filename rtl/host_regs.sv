@@ -113,11 +113,30 @@ module host_regs (
   assign staging_write   = bus_req && bus_we && in_staging;
   assign staging_refused = staging_write && pending[staging_stream];
 
+  // Pulses, loaded in every cycle
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      run           <= 1'b0;
       clear_request <= 1'b0;
       mark_all      <= 1'b0;
+    end else begin
+      clear_request <= reg_write && (reg_addr == 8'h02) && bus_wdata[1];
+      mark_all      <= settings_write || (bus_req && bus_we && in_accumulators && !bist_active);
+    end
+  end
+
+  // Settings
+  logic settings_clk;
+
+  kws_clock_gate u_settings_gate (
+    .clk         (clk),
+    .enable      (reg_write),
+    .test_enable (test_enable),
+    .gclk        (settings_clk)
+  );
+
+  always_ff @(posedge settings_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      run <= 1'b0;
       for (int l = 0; l < 5; l++) begin
         threshold[l] <= '0;
       end
@@ -126,8 +145,6 @@ module host_regs (
         shift[l] <= '0;
       end
     end else begin
-      clear_request <= reg_write && (reg_addr == 8'h02) && bus_wdata[1];
-      mark_all      <= settings_write || (bus_req && bus_we && in_accumulators && !bist_active);
       if (reg_write) begin
         if (reg_addr == 8'h02) begin
           run <= bus_wdata[0];
@@ -251,7 +268,16 @@ module host_regs (
   assign counter_clear = reg_write && (reg_addr == 8'h80);
   assign counter_copy  = reg_read && (reg_addr == 8'h80);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic counter_clk;
+
+  kws_clock_gate u_counter_gate (
+    .clk         (clk),
+    .enable      (counter_clear || counter_copy || (counter_event != 6'd0)),
+    .test_enable (test_enable),
+    .gclk        (counter_clk)
+  );
+
+  always_ff @(posedge counter_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int i = 0; i < 6; i++) begin
         counter[i]  <= '0;

@@ -144,27 +144,28 @@ module kws_core
   assign bist_active = bist_start || bist_running || bist_en;
 
   mbist u_mbist (
-    .clk       (clk),
-    .rst_n     (core_rst_n),
-    .start     (bist_start),
-    .mask      (bist_mask_held),
-    .running   (bist_running),
-    .done      (bist_done),
-    .fail      (bist_fail),
-    .fail_addr (bist_fail_addr),
-    .bist_en   (bist_en),
-    .sp_men    (sp_men),
-    .sp_wen    (sp_wen),
-    .sp_ren    (sp_ren),
-    .sp_addr   (sp_addr),
-    .sp_data   (sp_data),
-    .sp_dout   (sp_dout),
-    .tp_a_ren  (tp_a_ren),
-    .tp_a_addr (tp_a_addr),
-    .tp_b_wen  (tp_b_wen),
-    .tp_b_addr (tp_b_addr),
-    .tp_data   (tp_data),
-    .tp_dout   (tp_dout)
+    .clk         (clk),
+    .rst_n       (core_rst_n),
+    .test_enable (scan_en),
+    .start       (bist_start),
+    .mask        (bist_mask_held),
+    .running     (bist_running),
+    .done        (bist_done),
+    .fail        (bist_fail),
+    .fail_addr   (bist_fail_addr),
+    .bist_en     (bist_en),
+    .sp_men      (sp_men),
+    .sp_wen      (sp_wen),
+    .sp_ren      (sp_ren),
+    .sp_addr     (sp_addr),
+    .sp_data     (sp_data),
+    .sp_dout     (sp_dout),
+    .tp_a_ren    (tp_a_ren),
+    .tp_a_addr   (tp_a_addr),
+    .tp_b_wen    (tp_b_wen),
+    .tp_b_addr   (tp_b_addr),
+    .tp_data     (tp_data),
+    .tp_dout     (tp_dout)
   );
 
   // ----------------------------------------------------------------
@@ -194,88 +195,93 @@ module kws_core
   logic [ROW_BITS-1:0] acc_dout;
 
   kws_sram_1p1024x64 u_wgt0 (
-    .clk       (clk),
-    .men       (wgt_men[0]),
-    .wen       (wgt_wen[0]),
-    .ren       (wgt_ren[0]),
-    .addr      (wgt_addr),
-    .din       (wgt_din),
-    .bm        (wgt_bm),
-    .bist_en   (bist_en),
-    .bist_men  (sp_men[0]),
-    .bist_wen  (sp_wen[0]),
-    .bist_ren  (sp_ren[0]),
-    .bist_addr (sp_addr[9:0]),
-    .bist_data (sp_data[0]),
-    .dout_q    (wgt_dout[63:0])
+    .clk         (clk),
+    .test_enable (scan_en),
+    .men         (wgt_men[0]),
+    .wen         (wgt_wen[0]),
+    .ren         (wgt_ren[0]),
+    .addr        (wgt_addr),
+    .din         (wgt_din),
+    .bm          (wgt_bm),
+    .bist_en     (bist_en),
+    .bist_men    (sp_men[0]),
+    .bist_wen    (sp_wen[0]),
+    .bist_ren    (sp_ren[0]),
+    .bist_addr   (sp_addr[9:0]),
+    .bist_data   (sp_data[0]),
+    .dout_q      (wgt_dout[63:0])
   );
 
   kws_sram_1p1024x64 u_wgt1 (
-    .clk       (clk),
-    .men       (wgt_men[1]),
-    .wen       (wgt_wen[1]),
-    .ren       (wgt_ren[1]),
-    .addr      (wgt_addr),
-    .din       (wgt_din),
-    .bm        (wgt_bm),
-    .bist_en   (bist_en),
-    .bist_men  (sp_men[1]),
-    .bist_wen  (sp_wen[1]),
-    .bist_ren  (sp_ren[1]),
-    .bist_addr (sp_addr[19:10]),
-    .bist_data (sp_data[1]),
-    .dout_q    (wgt_dout[127:64])
+    .clk         (clk),
+    .test_enable (scan_en),
+    .men         (wgt_men[1]),
+    .wen         (wgt_wen[1]),
+    .ren         (wgt_ren[1]),
+    .addr        (wgt_addr),
+    .din         (wgt_din),
+    .bm          (wgt_bm),
+    .bist_en     (bist_en),
+    .bist_men    (sp_men[1]),
+    .bist_wen    (sp_wen[1]),
+    .bist_ren    (sp_ren[1]),
+    .bist_addr   (sp_addr[19:10]),
+    .bist_data   (sp_data[1]),
+    .dout_q      (wgt_dout[127:64])
   );
 
   kws_sram_1p1024x64 u_wgt2 (
-    .clk       (clk),
-    .men       (wgt_men[2]),
-    .wen       (wgt_wen[2]),
-    .ren       (wgt_ren[2]),
-    .addr      (wgt_addr),
-    .din       (wgt_din),
-    .bm        (wgt_bm),
-    .bist_en   (bist_en),
-    .bist_men  (sp_men[2]),
-    .bist_wen  (sp_wen[2]),
-    .bist_ren  (sp_ren[2]),
-    .bist_addr (sp_addr[29:20]),
-    .bist_data (sp_data[2]),
-    .dout_q    (wgt_dout[191:128])
+    .clk         (clk),
+    .test_enable (scan_en),
+    .men         (wgt_men[2]),
+    .wen         (wgt_wen[2]),
+    .ren         (wgt_ren[2]),
+    .addr        (wgt_addr),
+    .din         (wgt_din),
+    .bm          (wgt_bm),
+    .bist_en     (bist_en),
+    .bist_men    (sp_men[2]),
+    .bist_wen    (sp_wen[2]),
+    .bist_ren    (sp_ren[2]),
+    .bist_addr   (sp_addr[29:20]),
+    .bist_data   (sp_data[2]),
+    .dout_q      (wgt_dout[191:128])
   );
 
   kws_sram_1p1024x64 u_wgt3 (
-    .clk       (clk),
-    .men       (wgt_men[3]),
-    .wen       (wgt_wen[3]),
-    .ren       (wgt_ren[3]),
-    .addr      (wgt_addr),
-    .din       (wgt_din),
-    .bm        (wgt_bm),
-    .bist_en   (bist_en),
-    .bist_men  (sp_men[3]),
-    .bist_wen  (sp_wen[3]),
-    .bist_ren  (sp_ren[3]),
-    .bist_addr (sp_addr[39:30]),
-    .bist_data (sp_data[3]),
-    .dout_q    (wgt_dout[255:192])
+    .clk         (clk),
+    .test_enable (scan_en),
+    .men         (wgt_men[3]),
+    .wen         (wgt_wen[3]),
+    .ren         (wgt_ren[3]),
+    .addr        (wgt_addr),
+    .din         (wgt_din),
+    .bm          (wgt_bm),
+    .bist_en     (bist_en),
+    .bist_men    (sp_men[3]),
+    .bist_wen    (sp_wen[3]),
+    .bist_ren    (sp_ren[3]),
+    .bist_addr   (sp_addr[39:30]),
+    .bist_data   (sp_data[3]),
+    .dout_q      (wgt_dout[255:192])
   );
 
   kws_sram_1p1024x64 u_hist (
-    .clk       (clk),
-    .men       (hist_men),
-    .wen       (hist_wen),
-    .ren       (hist_ren),
-    .addr      (hist_addr),
-    .din       (hist_din),
-    .bm        (hist_bm),
-    .bist_en   (bist_en),
-    .bist_men  (sp_men[4]),
-    .bist_wen  (sp_wen[4]),
-    .bist_ren  (sp_ren[4]),
-    .bist_addr (sp_addr[49:40]),
-    .bist_data (sp_data[4]),
-    .dout_q    (hist_dout)
+    .clk         (clk),
+    .test_enable (scan_en),
+    .men         (hist_men),
+    .wen         (hist_wen),
+    .ren         (hist_ren),
+    .addr        (hist_addr),
+    .din         (hist_din),
+    .bm          (hist_bm),
+    .bist_en     (bist_en),
+    .bist_men    (sp_men[4]),
+    .bist_wen    (sp_wen[4]),
+    .bist_ren    (sp_ren[4]),
+    .bist_addr   (sp_addr[49:40]),
+    .bist_data   (sp_data[4]),
+    .dout_q      (hist_dout)
   );
 
   assign sp_dout = {hist_dout, wgt_dout};
@@ -284,6 +290,7 @@ module kws_core
   // Accumulator slices, 32 bits of each row
   kws_sram_2p256x32 u_acc0 (
     .clk         (clk),
+    .test_enable (scan_en),
     .a_men       (acc_a_men),
     .a_ren       (acc_a_men),
     .a_addr      (acc_a_addr),
@@ -303,6 +310,7 @@ module kws_core
 
   kws_sram_2p256x32 u_acc1 (
     .clk         (clk),
+    .test_enable (scan_en),
     .a_men       (acc_a_men),
     .a_ren       (acc_a_men),
     .a_addr      (acc_a_addr),
@@ -322,6 +330,7 @@ module kws_core
 
   kws_sram_2p256x32 u_acc2 (
     .clk         (clk),
+    .test_enable (scan_en),
     .a_men       (acc_a_men),
     .a_ren       (acc_a_men),
     .a_addr      (acc_a_addr),
@@ -341,6 +350,7 @@ module kws_core
 
   kws_sram_2p256x32 u_acc3 (
     .clk         (clk),
+    .test_enable (scan_en),
     .a_men       (acc_a_men),
     .a_ren       (acc_a_men),
     .a_addr      (acc_a_addr),
@@ -360,6 +370,7 @@ module kws_core
 
   kws_sram_2p256x32 u_acc4 (
     .clk         (clk),
+    .test_enable (scan_en),
     .a_men       (acc_a_men),
     .a_ren       (acc_a_men),
     .a_addr      (acc_a_addr),
@@ -379,6 +390,7 @@ module kws_core
 
   kws_sram_2p256x32 u_acc5 (
     .clk         (clk),
+    .test_enable (scan_en),
     .a_men       (acc_a_men),
     .a_ren       (acc_a_men),
     .a_addr      (acc_a_addr),
@@ -515,6 +527,7 @@ module kws_core
   sequencer u_sequencer (
     .clk                  (clk),
     .rst_n                (core_rst_n),
+    .test_enable          (scan_en),
     .run                  (run),
     .pending              (pending),
     .bist_active          (bist_active),
@@ -570,6 +583,7 @@ module kws_core
   delta_encoder u_encoder (
     .clk             (clk),
     .rst_n           (core_rst_n),
+    .test_enable     (scan_en),
     .abort           (bist_active),
     .start           (encoder_start),
     .stream          (stream),
@@ -614,15 +628,16 @@ module kws_core
       .WIDTH (ENTRY_BITS),
       .DEPTH (16)
     ) u_queue (
-      .clk       (clk),
-      .rst_n     (core_rst_n),
-      .flush     (bist_active),
-      .push      (queue_push && (push_layer == l)),
-      .push_data (queue_push_data),
-      .pop       (queue_pop && (layer == l)),
-      .head      (layer_head[l]),
-      .empty     (layer_empty[l]),
-      .full      (layer_full[l])
+      .clk         (clk),
+      .rst_n       (core_rst_n),
+      .test_enable (scan_en),
+      .flush       (bist_active),
+      .push        (queue_push && (push_layer == l)),
+      .push_data   (queue_push_data),
+      .pop         (queue_pop && (layer == l)),
+      .head        (layer_head[l]),
+      .empty       (layer_empty[l]),
+      .full        (layer_full[l])
     );
   end
 
@@ -653,6 +668,7 @@ module kws_core
   mac_engine u_engine (
     .clk                (clk),
     .rst_n              (core_rst_n),
+    .test_enable        (scan_en),
     .abort              (bist_active),
     .stream             (stream),
     .layer              (layer),
@@ -718,6 +734,7 @@ module kws_core
   wake_logic u_wake (
     .clk           (clk),
     .rst_n         (core_rst_n),
+    .test_enable   (scan_en),
     .abort         (bist_active),
     .stream        (stream),
     .row_valid     (row_valid && row_wake),

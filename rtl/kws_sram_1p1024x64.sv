@@ -4,6 +4,7 @@
 
 module kws_sram_1p1024x64 (
   input  logic        clk,
+  input  logic        test_enable = 1'b0,
   input  logic        men,
   input  logic        wen,
   input  logic        ren,
@@ -41,10 +42,29 @@ module kws_sram_1p1024x64 (
     .A_BIST_BM   ({64{1'b1}})
   );
 
+  // Access flag
+  // The macro output changes only at an edge with the port enabled, so the
+  // read register loads at the edge after an access. The flag has no
+  // reset, because it gates only that register and no port is enabled
+  // in reset.
+  logic access;
+  logic read_clk;
+
+  always_ff @(posedge clk) begin
+    access <= men || bist_men;
+  end
+
   // Read register at the macro pins
+  kws_clock_gate u_gate (
+    .clk         (clk),
+    .enable      (access),
+    .test_enable (test_enable),
+    .gclk        (read_clk)
+  );
+
   // The macro output is unknown until its first read, so a reset here
   // would add nothing. The register takes no reset.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge read_clk) begin
     dout_q <= dout;
   end
 

@@ -4,6 +4,7 @@
 
 module kws_sram_2p256x32 (
   input  logic        clk,
+  input  logic        test_enable = 1'b0,
   input  logic        a_men,
   input  logic        a_ren,
   input  logic [7:0]  a_addr,
@@ -63,10 +64,29 @@ module kws_sram_2p256x32 (
   );
   /* verilator lint_on PINCONNECTEMPTY */
 
+  // Access flag
+  // The macro output changes only at an edge with a port enabled, so the
+  // read register loads at the edge after an access. The flag has no
+  // reset, because it gates only that register and no port is enabled
+  // in reset.
+  logic access;
+  logic read_clk;
+
+  always_ff @(posedge clk) begin
+    access <= a_men || b_men || bist_a_ren || bist_b_wen;
+  end
+
   // Read register at the macro pins
+  kws_clock_gate u_gate (
+    .clk         (clk),
+    .enable      (access),
+    .test_enable (test_enable),
+    .gclk        (read_clk)
+  );
+
   // The macro output is unknown until its first read, so a reset here
   // would add nothing. The register takes no reset.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge read_clk) begin
     dout_q <= dout;
   end
 

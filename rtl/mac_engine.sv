@@ -7,6 +7,7 @@ module mac_engine
 (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  test_enable = 1'b0,
   input  logic                  abort,
 
   // Layer context
@@ -65,6 +66,9 @@ module mac_engine
   input  logic [ROW_BITS-1:0]   acc_dout
 );
 
+  // Clock of every register, gated at the end of the file
+  logic engine_clk;
+
   // ----------------------------------------------------------------
   // Stage 0: slot selection
   // ----------------------------------------------------------------
@@ -115,7 +119,7 @@ module mac_engine
   assign beat_delta = column_active ? column_delta : queue_delta;
 
   // Column expansion into beats
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge engine_clk or negedge rst_n) begin
     if (!rst_n) begin
       column_active <= 1'b0;
       column_word   <= '0;
@@ -140,7 +144,7 @@ module mac_engine
   end
 
   // Row read sequence, spaced for the serial activation
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge engine_clk or negedge rst_n) begin
     if (!rst_n) begin
       row_active     <= 1'b0;
       row_next       <= '0;
@@ -198,7 +202,7 @@ module mac_engine
   logic       s1_wake;
   logic [7:0] wgt_byte_enable;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge engine_clk or negedge rst_n) begin
     if (!rst_n) begin
       s1_valid        <= 1'b0;
       s1_kind         <= BEAT_COLUMN;
@@ -282,7 +286,7 @@ module mac_engine
   logic [2:0] s2_index;
   logic       s2_wake;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge engine_clk or negedge rst_n) begin
     if (!rst_n) begin
       s2_valid  <= 1'b0;
       s2_kind   <= BEAT_COLUMN;
@@ -327,7 +331,7 @@ module mac_engine
   logic [2:0] s3_index;
   logic       s3_wake;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge engine_clk or negedge rst_n) begin
     if (!rst_n) begin
       s3_valid  <= 1'b0;
       s3_kind   <= BEAT_COLUMN;
@@ -409,7 +413,7 @@ module mac_engine
   assign match_sum  = sum_write && (sum_row == s3_row);
   assign match_near = near_write && (near_row == s3_row);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge engine_clk or negedge rst_n) begin
     if (!rst_n) begin
       s4_valid       <= 1'b0;
       s4_kind        <= BEAT_COLUMN;
@@ -487,7 +491,7 @@ module mac_engine
   // Stage 5: write port B, window shift
   // ----------------------------------------------------------------
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge engine_clk or negedge rst_n) begin
     if (!rst_n) begin
       sum_valid       <= 1'b0;
       sum_kind        <= BEAT_COLUMN;
@@ -569,7 +573,7 @@ module mac_engine
   assign host_weight_read = s3_valid && (s3_kind == BEAT_HOST_WGT) && !s3_we;
   assign host_acc_read    = sum_valid && (sum_kind == BEAT_HOST_ACC) && !sum_we;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge engine_clk or negedge rst_n) begin
     if (!rst_n) begin
       host_rsp_valid <= 1'b0;
       host_rsp_data  <= '0;
@@ -582,5 +586,28 @@ module mac_engine
       end
     end
   end
+
+  // ----------------------------------------------------------------
+  // Clock gate
+  // ----------------------------------------------------------------
+
+  // Open while a register can load: a slot in stage 0, a row read
+  // sequence, a beat in stages 1 to 5, a forward entry that still marks
+  // a write, a host answer, or the abort. The stage registers that load
+  // in every cycle keep stale values while it is closed, behind valid
+  // flags and macro enables that are all clear.
+  logic engine_enable;
+
+  assign engine_enable = host_req || row_read_start || row_active || (row_wait != 3'd0)
+                         || column_active || (columns_enable && !queue_empty)
+                         || s1_valid || s2_valid || s3_valid || s4_valid || s4_write
+                         || sum_valid || sum_write || near_write || host_rsp_valid || abort;
+
+  kws_clock_gate u_gate (
+    .clk         (clk),
+    .enable      (engine_enable),
+    .test_enable (test_enable),
+    .gclk        (engine_clk)
+  );
 
 endmodule

@@ -5,6 +5,7 @@
 module mbist (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         test_enable,
   input  logic         start,
   input  logic [10:0]  mask,
   output logic         running,
@@ -46,6 +47,7 @@ module mbist (
   logic [MACROS-1:0] selected;
   logic              draining;
   logic [1:0]        check_pipe;
+  logic              test_clk;
 
   logic has_read;
   logic has_write;
@@ -71,7 +73,7 @@ module mbist (
   // Sequence
   // ------------------------------------------------------------------
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge test_clk or negedge rst_n) begin
     if (!rst_n) begin
       running     <= 1'b0;
       done        <= 1'b0;
@@ -154,7 +156,7 @@ module mbist (
   logic [9:0]        address_pipe [2];
   logic [MACROS-1:0] mismatch;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge test_clk or negedge rst_n) begin
     if (!rst_n) begin
       check_pipe      <= '0;
       expect_pipe     <= '0;
@@ -190,7 +192,7 @@ module mbist (
   logic [MACROS-1:0] mismatch_q;
   logic [9:0]        address_q;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge test_clk or negedge rst_n) begin
     if (!rst_n) begin
       check_q    <= 1'b0;
       mismatch_q <= '0;
@@ -202,7 +204,7 @@ module mbist (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge test_clk or negedge rst_n) begin
     if (!rst_n) begin
       fail      <= '0;
       fail_addr <= '0;
@@ -218,5 +220,19 @@ module mbist (
       end
     end
   end
+
+  // ------------------------------------------------------------------
+  // Clock gate
+  // ------------------------------------------------------------------
+  // Open from the start pulse until the last compare has reached the
+  // result. The compare pipeline keeps stale data while it is closed,
+  // which is read only behind its check flags.
+
+  kws_clock_gate u_gate (
+    .clk         (clk),
+    .enable      (start || running || (check_pipe != 2'b00) || check_q),
+    .test_enable (test_enable),
+    .gclk        (test_clk)
+  );
 
 endmodule

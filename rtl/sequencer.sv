@@ -7,6 +7,7 @@ module sequencer
 (
   input  logic       clk,
   input  logic       rst_n,
+  input  logic       test_enable,
 
   // Host controls
   input  logic       run,
@@ -381,14 +382,22 @@ module sequencer
   end
 
   // ----------------------------------------------------------------
-  // Records, ring slots and full-compare marks
+  // Records, ring slots and full-compare marks, one clock gate
   // ----------------------------------------------------------------
 
   logic frame_end;
+  logic stream_clk;
 
   assign frame_end = (state == FRAME_END) && !bist_active;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  kws_clock_gate u_gate (
+    .clk         (clk),
+    .enable      (clear_end || mark_all || frame_start || frame_end),
+    .test_enable (test_enable),
+    .gclk        (stream_clk)
+  );
+
+  always_ff @(posedge stream_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int s = 0; s < 4; s++) begin
         mark[s]    <= '1;

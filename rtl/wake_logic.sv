@@ -7,6 +7,7 @@ module wake_logic
 (
   input  logic                clk,
   input  logic                rst_n,
+  input  logic                test_enable,
   input  logic                abort,
 
   // Class score rows of layer 4
@@ -69,26 +70,13 @@ module wake_logic
   assign mask_stream     = reg_addr[2:1];
   assign threshold_class = reg_addr[5:2];
 
+  // Pins and decision flag, free-running
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      low_hits      <= '0;
       decision_done <= 1'b0;
       wake          <= '0;
-      for (int s = 0; s < 4; s++) begin
-        wake_mask[s] <= '0;
-        wake_hits[s] <= '0;
-      end
-      for (int c = 0; c < 16; c++) begin
-        class_threshold[c] <= '0;
-      end
     end else begin
       decision_done <= final_row;
-      if (score_row && !row_upper) begin
-        low_hits <= row_hits;
-      end
-      if (final_row) begin
-        wake_hits[stream] <= frame_hits;
-      end
 
       // A new hit wins over a clear in the same cycle
       for (int s = 0; s < 4; s++) begin
@@ -97,6 +85,36 @@ module wake_logic
         end else if (write_wake && reg_wdata[s]) begin
           wake[s] <= 1'b0;
         end
+      end
+    end
+  end
+
+  // Settings and class hits
+  logic settings_clk;
+
+  kws_clock_gate u_gate (
+    .clk         (clk),
+    .enable      (reg_we || score_row),
+    .test_enable (test_enable),
+    .gclk        (settings_clk)
+  );
+
+  always_ff @(posedge settings_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      low_hits <= '0;
+      for (int s = 0; s < 4; s++) begin
+        wake_mask[s] <= '0;
+        wake_hits[s] <= '0;
+      end
+      for (int c = 0; c < 16; c++) begin
+        class_threshold[c] <= '0;
+      end
+    end else begin
+      if (score_row && !row_upper) begin
+        low_hits <= row_hits;
+      end
+      if (final_row) begin
+        wake_hits[stream] <= frame_hits;
       end
 
       if (write_mask) begin
