@@ -5,8 +5,9 @@
 UNIT_BUILD     ?= build
 UNIT_DIR       ?= $(UNIT_BUILD)/bench_v/unit
 UNIT_SIM_FLAGS := -I. -Itb --seed 1
-UNIT_SRAM      := rtl/kws_pkg.sv tb/kws_tb_pkg.sv tb/models/RM_IHPSG13_1P_1024x64_c2_bm_bist.sv \
-                  tb/models/RM_IHPSG13_2P_256x32_c2_bm_bist.sv rtl/kws_sram_1p1024x64.sv rtl/kws_sram_2p256x32.sv
+UNIT_SRAM      := rtl/kws_pkg.sv tb/kws_tb_pkg.sv tb/models/sg13g2_cells.v rtl/kws_clock_gate.sv \
+                  tb/models/RM_IHPSG13_1P_1024x64_c2_bm_bist.sv tb/models/RM_IHPSG13_2P_256x32_c2_bm_bist.sv \
+                  rtl/kws_sram_1p1024x64.sv rtl/kws_sram_2p256x32.sv
 
 UNIT_ENGINE    := rtl/mac_engine.sv
 UNIT_ENGINE_TB := tb/unit/mac_engine_tb.sv
