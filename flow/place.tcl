@@ -22,6 +22,35 @@ set_max_fanout $max_fanout [current_design]
 # Clocks stay ideal until the tree is built
 global_placement -timing_driven -density $place_density -random_seed $place_seed
 
+# ---- Clock gates -----------------------------------------------------
+
+# Each gate roots the subtree of the registers it clocks, so it goes to
+# the median of their positions. Legalization settles it with the rest.
+set gate_count 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ni $clock_gate_cells} {
+        continue
+    }
+    set xs {}
+    set ys {}
+    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        set box [[$iterm getInst] getBBox]
+        lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+        lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    if {[llength $xs] == 0} {
+        error "clock gate [$inst getName] drives no register"
+    }
+    set middle [expr {[llength $xs] / 2}]
+    $inst setLocation [lindex [lsort -integer $xs] $middle] [lindex [lsort -integer $ys] $middle]
+    $inst setPlacementStatus PLACED
+    incr gate_count
+}
+puts "clock gates placed at their registers: $gate_count"
+
 # ---- Scan chains -----------------------------------------------------
 
 # Chains are stitched in placement order, so the stitch needs the cells

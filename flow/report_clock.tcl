@@ -51,12 +51,16 @@ proc is_macro {cell} {
 }
 
 # Register clock pins of one clock, split into macros, wake registers
-# and the rest
+# and the rest. Clock gates root their subtrees and are clocked early on
+# purpose, so they are left out.
 proc clock_sinks {clock} {
     set sinks [dict create registers {} macros {} wake {}]
     foreach pin [get_pins -of_objects [all_registers -clock [get_clocks $clock]] \
                      -filter "is_clock==1"] {
         set cell [get_cells -of_objects $pin]
+        if {[get_property $cell ref_name] in $::clock_gate_cells} {
+            continue
+        }
         if {[is_macro $cell]} {
             dict lappend sinks macros $pin
         } elseif {[lsearch -exact $::wake_registers $cell] >= 0} {

@@ -187,6 +187,7 @@ set report_path_count    20
 set clock_buffers        {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2}
 set clock_root_buffer    sg13g2_buf_16
 set clock_cluster_size   8
+set clock_gate_cells     {sg13g2_slgcp_1}
 
 # The SRAMs want 0.85 to 1.05 ns of hold on their inputs at the slow
 # corner. Their clock pins are tapped this far ahead of the mean
