@@ -48,6 +48,7 @@ $(SYNTH_DIR)/kws_chip.v: $(RTL_FILES) $(SYNTH_SDC) tools/synth.tcl design.json
 -include tools/checks.mk
 -include tools/unit.mk
 -include tools/gatesim.mk
+-include tools/gating.mk
 
 # Function group of sign-off: lock, design, bench, coverage and mutants
 function:
@@ -80,9 +81,9 @@ doc-picture: $(FLOW_BUILD)/final.png
 
 SIGNOFF_STEPS := flow flow-check-test flow-final flow-clock-test flow-hold-test \
                  gds check-tm2 check-tm2-test antenna-strict antenna-strict-test \
-                 power ir ir-test \
+                 power ir ir-test power-use power-use-test power-targets power-targets-test \
                  fill-timing fill-timing-test gatesim views views-test \
-                 unit unit-test reset-check
+                 unit unit-test reset-check gate-idle gate-idle-test
 SIGNOFF_FLAGS ?=
 
 signoff:
@@ -101,7 +102,7 @@ signoff:
 
 # Every check runs, even after a failure, and the count comes from
 # their exit codes.
-CI_CHECKS := test-model unit unit-test reset-check function flow-check flow-check-test equiv early
+CI_CHECKS := test-model unit unit-test reset-check gate-idle gate-idle-test function flow-check flow-check-test equiv early
 
 ci:
 	@passed=0; failed=""; \

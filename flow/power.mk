@@ -97,3 +97,43 @@ power-use-test:
 	grep "^FAIL idle: .* instances in no group" $(POWER_USE_BUILD)/fault_groups.log \
 	    || { cat $(POWER_USE_BUILD)/fault_groups.log; echo "power-use failed, but not on the grouping"; exit 1; }
 	@echo "power-use fails on each bad input"
+
+# ---- Power against release 1.0 --------------------------------------
+# Figures of the release 1.0 layout (commit 21a93b5), measured by the
+# same scripts: idle and average from the run record Power at the use
+# rate, release 1.0, dense traffic and memory test from make power on
+# that layout (run record Power of release 1.1, section 2).
+
+POWER_BASE_IDLE    ?= 32.6923
+POWER_BASE_AVERAGE ?= 32.7055
+POWER_BASE_DENSE   ?= 48.0348
+POWER_BASE_BIST    ?= 72.6048
+
+POWER_TARGETS_RUN = $(PYTHON) flow/power_targets.py --use $(POWER_USE_BUILD)/power_use.json \
+                    --ir $(POWER_BUILD)/ir_report.json --base-average $(POWER_BASE_AVERAGE)
+
+.PHONY: power-targets power-targets-test
+
+# Idle at most half of the baseline's, dense traffic and memory test not
+# above it by more than 2%
+power-targets:
+	@test -f $(POWER_USE_BUILD)/power_use.json || $(MAKE) --no-print-directory power-use
+	@test -f $(POWER_BUILD)/ir_report.json || $(MAKE) --no-print-directory power
+	$(POWER_TARGETS_RUN) --base-idle $(POWER_BASE_IDLE) --base-dense $(POWER_BASE_DENSE) \
+	    --base-bist $(POWER_BASE_BIST) --report $(POWER_USE_BUILD)/power_targets.txt
+
+# The judgement must fail against a baseline a quarter of the size, on
+# idle, dense traffic and memory test alike.
+power-targets-test:
+	@test -f $(POWER_USE_BUILD)/power_use.json || $(MAKE) --no-print-directory power-use
+	@test -f $(POWER_BUILD)/ir_report.json || $(MAKE) --no-print-directory power
+	@if $(POWER_TARGETS_RUN) --base-idle $$(awk "BEGIN { print $(POWER_BASE_IDLE) / 4 }") \
+	        --base-dense $$(awk "BEGIN { print $(POWER_BASE_DENSE) / 4 }") --base-bist $$(awk "BEGIN { print $(POWER_BASE_BIST) / 4 }") \
+	        > $(POWER_USE_BUILD)/power_targets_fault.log 2>&1; then \
+	    cat $(POWER_USE_BUILD)/power_targets_fault.log; echo "power-targets passed against a quarter of the baseline"; exit 1; \
+	fi
+	@for name in idle "dense traffic" "memory test"; do \
+	    grep -q "^FAIL  $$name " $(POWER_USE_BUILD)/power_targets_fault.log \
+	        || { cat $(POWER_USE_BUILD)/power_targets_fault.log; echo "power-targets did not fail on $$name"; exit 1; }; \
+	done
+	@echo "power-targets fails against a quarter of the baseline:"; grep "^FAIL  " $(POWER_USE_BUILD)/power_targets_fault.log

@@ -1,0 +1,94 @@
+#!/usr/bin/env python3
+# ------------------------------------------------------------------
+# power_targets.py    Power of a layout against release 1.0
+# ------------------------------------------------------------------
+
+import argparse
+import json
+import sys
+from pathlib import Path
+
+parser = argparse.ArgumentParser(description="Judge idle, average, dense and memory-test power "
+                                             "against the figures of the baseline release.")
+parser.add_argument("--use", required=True, type=Path, help="power_use.json of flow/power_use.py")
+parser.add_argument("--ir", required=True, type=Path, help="ir_report.json of flow/ir_report.py")
+parser.add_argument("--base-idle", required=True, type=float, help="baseline idle power, mW")
+parser.add_argument("--base-average", required=True, type=float, help="baseline average at the use rate, mW")
+parser.add_argument("--base-dense", required=True, type=float, help="baseline dense-traffic power, mW")
+parser.add_argument("--base-bist", required=True, type=float, help="baseline memory-test power, mW")
+parser.add_argument("--idle-share", default=0.5, type=float, help="largest idle power as a share of the baseline")
+parser.add_argument("--growth", default=0.02, type=float, help="largest rise of dense and memory-test power")
+parser.add_argument("--report", type=Path, help="text report to write as well")
+args = parser.parse_args()
+
+lines = []
+failed = []
+
+
+def load(path, what):
+    if not path.exists():
+        failed.append(f"{what}: {path} not found")
+        return None
+    data = json.loads(path.read_text())
+    if data.get("failures"):
+        failed.append(f"{what}: {path} holds failures: {data['failures']}")
+    return data
+
+
+use = load(args.use, "power at the use rate")
+ir = load(args.ir, "workload power")
+
+# ==================================================================
+# Figures
+# ==================================================================
+
+idle = average = dense = bist = None
+if use:
+    try:
+        idle = use["results"]["idle"]["report_total_w"] * 1e3
+        average = use["composed"]["average_w"] * 1e3
+    except (KeyError, TypeError) as error:
+        failed.append(f"power at the use rate: no figure {error} in {args.use}")
+if ir:
+    workloads = {result["workload"]: result for result in ir.get("results", []) if result}
+    for name in ("dense", "bist"):
+        result = workloads.get(name)
+        if not result or "power_mw" not in result or result.get("estimate"):
+            failed.append(f"workload power: no simulated {name} figure in {args.ir}")
+    dense = workloads.get("dense", {}).get("power_mw")
+    bist = workloads.get("bist", {}).get("power_mw")
+
+# ==================================================================
+# Judgement
+# ==================================================================
+
+lines.append(f"{'figure':<26} {'this layout':>12} {'baseline':>10} {'ratio':>7} {'bound':>7}")
+
+
+def judge(name, value, base, bound, kind):
+    if value is None:
+        return
+    ratio = value / base
+    verdict = "PASS" if ratio <= bound else "FAIL"
+    lines.append(f"{verdict}  {name:<20} {value:>9.3f} mW {base:>7.3f} mW {ratio:>7.3f} {bound:>7.3f}")
+    if verdict == "FAIL":
+        failed.append(f"{name} {value:.3f} mW is {ratio:.3f} of {base:.3f} mW, bound {bound:.3f} ({kind})")
+
+
+judge("idle", idle, args.base_idle, args.idle_share, "at most this share of the baseline")
+judge("dense traffic", dense, args.base_dense, 1.0 + args.growth, "not above the baseline by more")
+judge("memory test", bist, args.base_bist, 1.0 + args.growth, "not above the baseline by more")
+if average is not None:
+    lines.append(f"      {'average at use rate':<20} {average:>9.3f} mW {args.base_average:>7.3f} mW "
+                 f"{average / args.base_average:>7.3f}      --")
+
+for item in failed:
+    lines.append(f"FAIL {item}")
+lines.append(f"power-targets: {'PASS' if not failed else 'FAIL'}")
+
+report = "\n".join(lines) + "\n"
+if args.report:
+    args.report.parent.mkdir(parents=True, exist_ok=True)
+    args.report.write_text(report)
+print(report, end="")
+sys.exit(1 if failed else 0)
