@@ -66,6 +66,13 @@ if {$::timing_mode in {shift capture}} {
     set_input_delay  -clock clk -min  0.0 [get_ports {scan_in[*] scan_en}]
     set_output_delay -clock clk -max  0.0 [get_ports {scan_out[*]}]
     set_output_delay -clock clk -min  0.0 [get_ports {scan_out[*]}]
+
+    # scan_en reaches the falling-edge flops of sck (MISO and its enable)
+    # only in capture, where sck falls 20 ns after the clk edge that
+    # launches it. The 10 ns clk of the flow puts a clk edge on that
+    # fall, and the hold check it makes would only add delay to a path
+    # whose capture setup budget is 4 ns.
+    set_false_path -hold -from [get_ports scan_en] -fall_to [get_clocks sck]
 } else {
     # In functional use the chain heads still have a path from scan_in,
     # which scan_en at 0 leaves idle, and the pins are static. They are

@@ -457,6 +457,42 @@ proc split_sinks {sinks limit} {
 }
 
 set scan_en_net [core_net scan_en]
+
+# Falling-edge flops get a branch of their own from the root net,
+# wherever the scan enable reaches them now. In capture their edge comes
+# 20 ns after the clk edge that launches scan_en, so the hold delay that
+# the rising-edge flops beside them need must not lie on their way.
+set falling_sinks {}
+foreach inst [$block getInsts] {
+  set sce [$inst findITerm SCE]
+  set clock_pin [$inst findITerm CLK]
+  if {$sce eq "NULL" || $clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"
+      || [[$inst getMaster] getName] in {sg13g2_lgcp_1 sg13g2_slgcp_1}} {
+    continue
+  }
+  if {[lindex [clock_source $clock_pin] 1] eq "fall"} {
+    lappend falling_sinks $sce
+  }
+}
+if {[llength $falling_sinks] > 0} {
+  set buffer [odb::dbInst_create $block $buffer_master scan_en_fall_buffer]
+  set net [odb::dbNet_create $block scan_en_fall]
+  set sum_x 0
+  set sum_y 0
+  foreach sink $falling_sinks {
+    lassign [$sink getAvgXY] ok x y
+    incr sum_x $x
+    incr sum_y $y
+    $sink disconnect
+    $sink connect $net
+  }
+  [$buffer findITerm X] connect $net
+  [$buffer findITerm A] connect $scan_en_net
+  $buffer setLocation [expr {$sum_x / [llength $falling_sinks]}] [expr {$sum_y / [llength $falling_sinks]}]
+  $buffer setPlacementStatus PLACED
+  puts "scan_stitch: scan_en branch of its own for [llength $falling_sinks] falling-edge flops"
+}
+
 set sinks {}
 foreach iterm [$scan_en_net getITerms] {
   if {[$iterm isInputSignal]} {
