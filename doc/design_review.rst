@@ -10,8 +10,11 @@ The specification was reviewed before any design work by reviewers who had
 no part in writing it. They worked concrete cases through it step by step,
 recomputed its budgets and reported only faults that they could show with
 a failing case. A second review of the specification added four cases
-(S1 to S4). Every fault was fixed in the specification. One further point
-was not adopted, for the reason given in the table.
+(S1 to S4). The clock gates of release 1.1 (specification, section 5.1)
+changed the clock architecture, and a third review, by a reviewer who had
+no part in them, worked the requirements and the changed sections through
+concrete cases (G1 to G4). Every fault was fixed in the specification. One
+further point was not adopted, for the reason given in the table.
 
 Severity is high where the design would fail in normal use or at sign-off,
 and medium where it would miss a target. The last column names the
@@ -134,4 +137,37 @@ findings are listed below.
                                                                       cut transfer is ignored (interface,
                                                                       section 3, and specification, section
                                                                       6.5).
+
+   G1           A host writes one history byte while the    High      Every valid flag, tag and macro enable of   ``gate-idle``: no macro
+                chip is idle. The encoder's gate opens for            a group is a term of its gate's enable, so  enable high in the idle
+                the request and the port register loads               the edge that returns it to idle always     windows after a history
+                the write, but in the next cycle no term              passes. The encoder's gate opens on its     write, the clear, reset
+                of the planned enable is true, so the                 history port enable (specification,         and the memory test.
+                register keeps the memory and write                   section 5.1).                               ``gate-idle-test``: the
+                enables at 1 and the macro rewrites that                                                          encoder without that term
+                word at every edge, about 8.6 mW. The last                                                        fails on ``u_hist``
+                write of a clear and of a frame stay on                                                           ``A_MEN``
+                the same way.
+
+   G2           The host writes byte 0 of an accumulator    Medium    The stream gate of the sequencer opens on   ``gate-idle``: marks of
+                row while idle. The settings mark of                  the settings mark itself, in the cycle in   every stream set after a
+                ``host_regs`` rises one cycle after the               which the marks load (specification,        threshold write and an
+                request, when the planned enable (a                   section 5.1).                               accumulator write while
+                settings write) is already low, so the                                                            idle. ``gate-idle-test``:
+                marks stay clear and the next frame skips                                                         the gate without the mark
+                the layer with its new bias.                                                                      fails on the marks
+
+   G3           The plan gave no budget for the enable      Medium    The budget is derived in section 5.1,       Sign-off ``slack``,
+                paths. The engine's gate clocks 1,067                 about 7.9 ns against 9.4 ns between         gating checks in every
+                flops across a channel three macros long,             registers. The enables are ORs of           mode and corner, release
+                so its latch sees the edge 1.2 to 1.5 ns              registered flags and the stage 0 choice.    1.1 layout
+                early, and an enable that repeats the                 The gate is kept whole, and sign-off times
+                stage 0 choice has to fit what is left.               every gate's enable.
+
+   G4           The gate latches are clocked early on       Low       The clock report leaves the gates out of    ``flow-clock``: skew and
+                purpose, so counting them as registers                insertion and skew. Delay cells at the      insertion over registers
+                fails the 0.6 ns skew check falsely. The              root of the register trunk are added only   only, macro lead
+                gate delay lengthens the register                     while the lead is short of its target
+                branches, so the lead of the macro clock              (specification, section 10).
+                pins grows by about 0.35 ns.
    ===========  ==========================================  ========  ==========================================  =========================
