@@ -58,9 +58,14 @@ endef
 # The encoder's gate loses its history enable term, so the enable
 # register of the history port stays at 1 behind the closed gate. The
 # sequencer's stream gate loses the settings mark, so a threshold or
-# accumulator write no longer marks the layers for a full compare.
+# accumulator write no longer marks the layers for a full compare. The
+# access flag of the two-port macros is held at 1, so their read
+# registers stay clocked, which costs power alone and which the chip
+# bench's mutants cannot see.
 gate-idle-test:
 	$(call gating_mutant,bad,delta_encoder.sv,/assign encoder_enable/$(COMMA)/;/s/ || hist_men\b//,\
 	    an encoder gate without the history enable,u_core\.u_hist\.u_mem A_MEN)
 	$(call gating_mutant,bad_marks,sequencer.sv,/kws_clock_gate u_gate/$(COMMA)/gclk/s/ || mark_all\b//,\
 	    a stream gate without the settings mark,marks of stream 0)
+	$(call gating_mutant,bad_access,kws_sram_2p256x32.sv,s/access <= a_men ||/access <= 1 ||/,\
+	    a read gate held open,u_core\.u_acc0\.u_gate)
