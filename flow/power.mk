@@ -106,8 +106,8 @@ power-use-test:
 
 POWER_BASE_IDLE    ?= 32.6923
 POWER_BASE_AVERAGE ?= 32.7055
-POWER_BASE_DENSE   ?= 48.0348
-POWER_BASE_BIST    ?= 72.6048
+POWER_BASE_DENSE   ?= 48.0241
+POWER_BASE_BIST    ?= 72.6068
 
 POWER_TARGETS_RUN = $(PYTHON) flow/power_targets.py --use $(POWER_USE_BUILD)/power_use.json \
                     --ir $(POWER_BUILD)/ir_report.json --base-average $(POWER_BASE_AVERAGE)
