@@ -14,6 +14,8 @@ parser.add_argument("--corners", default="slow fast")
 parser.add_argument("--setup-limit", type=float, default=0.0)
 parser.add_argument("--hold-limit", type=float, default=0.0)
 parser.add_argument("--report", type=Path, default=None)
+parser.add_argument("--def", dest="def_file", type=Path, default=None,
+                    help="final DEF, whose nets of use CLOCK are summed apart")
 parser.add_argument("--moved", type=int, default=8, help="endpoints listed that the fill moved most")
 args = parser.parse_args()
 
@@ -40,13 +42,41 @@ def read_table(path):
 
 
 def spef_capacitance(path):
-    """Total capacitance of all nets in a SPEF, in its own unit"""
+    """Total capacitance of all nets in a SPEF, in its own unit, and that
+    of each net by name"""
     total = 0.0
+    names = {}
+    by_net = {}
     with open(path) as handle:
         for line in handle:
             if line.startswith("*D_NET"):
-                total += float(line.split()[2])
-    return total
+                fields = line.split()
+                total += float(fields[2])
+                by_net[names.get(fields[1], fields[1]).replace("\\", "")] = float(fields[2])
+            elif line[:1] == "*" and line[1:2].isdigit():
+                key, _, name = line.strip().partition(" ")
+                names[key] = name
+    return total, by_net
+
+
+def clock_nets(path):
+    """Names of the DEF's nets of use CLOCK, without escapes"""
+    names = set()
+    name = None
+    in_nets = False
+    with open(path) as handle:
+        for line in handle:
+            if not in_nets:
+                in_nets = line.startswith("NETS ")
+                continue
+            if line.startswith("END NETS"):
+                break
+            fields = line.split()
+            if fields[:1] == ["-"]:
+                name = fields[1].replace("\\", "")
+            if "+ USE CLOCK" in line and name is not None:
+                names.add(name)
+    return names
 
 
 lines = []
@@ -70,10 +100,11 @@ for state in STATES:
             tables[state, mode, corner] = read_table(path)
 
 capacitance = {}
+net_capacitance = {}
 for state in STATES:
     spef = args.work / state / "final.spef"
     if spef.exists():
-        capacitance[state] = spef_capacitance(spef)
+        capacitance[state], net_capacitance[state] = spef_capacitance(spef)
     else:
         faults.append(f"no parasitics: {spef}")
 if len(capacitance) == 2:
@@ -82,6 +113,27 @@ if len(capacitance) == 2:
         f"{capacitance['fill']:.1f} pF with grounded fill ({100 * rise:+.1f} %)")
     if rise <= 0.0:
         faults.append("the fill did not raise the extracted capacitance")
+
+# ---- Clock nets ------------------------------------------------------
+
+if args.def_file is not None and len(capacitance) == 2:
+    clocks = clock_nets(args.def_file)
+    missing = {net for net in clocks if any(net not in net_capacitance[state] for state in STATES)}
+    if not clocks:
+        faults.append(f"no nets of use CLOCK in {args.def_file}")
+    elif missing:
+        faults.append(f"{len(missing)} clock nets missing from the parasitics, e.g. {sorted(missing)[:3]}")
+    else:
+        before = {net: net_capacitance["nofill"][net] for net in clocks}
+        after = {net: net_capacitance["fill"][net] for net in clocks}
+        total_before, total_after = sum(before.values()), sum(after.values())
+        out(f"clock net capacitance, nominal: {1000 * total_before:.1f} fF without fill, "
+            f"{1000 * total_after:.1f} fF with grounded fill "
+            f"({100 * (total_after / total_before - 1.0):+.2f} %, {len(clocks)} nets)")
+        gains = sorted(clocks, key=lambda net: after[net] - before[net], reverse=True)[:5]
+        for net in gains:
+            out(f"  {1000 * (after[net] - before[net]):+7.2f} fF  {1000 * before[net]:8.2f} -> "
+                f"{1000 * after[net]:8.2f} fF  {net}")
 
 # ---- Worst slack table -----------------------------------------------
 

@@ -115,7 +115,7 @@ run_all(jobs)
 
 # ---- 4. Table and limits ------------------------------------------------
 
-command = [sys.executable, str(FLOW / "fill_compare.py"), "--work", str(args.work),
+command = [sys.executable, str(FLOW / "fill_compare.py"), "--work", str(args.work), "--def", str(args.def_file),
            "--modes", args.modes, "--corners", args.corners,
            "--setup-limit", str(args.setup_limit), "--hold-limit", str(args.hold_limit),
            "--report", str(args.work / args.report_name)]

@@ -10,6 +10,7 @@ KLAYOUT      ?= klayout
 GDS_DEF      ?= $(FLOW_BUILD)/final.def
 GDS_FILE     ?= $(FLOW_BUILD)/kws_chip.gds
 GDS_WORK     ?= $(BUILD)/gds
+GDS_LOGS     ?= $(FLOW_LOGS)
 TM2_CASES     = $(GDS_WORK)/tests
 
 .PHONY: gds check-tm2 check-tm2-test
@@ -17,12 +18,12 @@ TM2_CASES     = $(GDS_WORK)/tests
 gds: $(GDS_FILE)
 
 $(GDS_FILE): $(GDS_DEF) flow/gds.py
-	@mkdir -p $(FLOW_LOGS)
+	@mkdir -p $(GDS_LOGS)
 	@start=$$(date +%s); \
 	KLAYOUT=$(KLAYOUT) $(PYTHON) flow/gds.py --def $(GDS_DEF) --output $@ --work $(GDS_WORK) \
-	    > $(FLOW_LOGS)/gds.log 2>&1 || { tail -30 $(FLOW_LOGS)/gds.log; exit 1; }; \
-	echo "gds $$(( $$(date +%s) - start )) s" | tee -a $(FLOW_LOGS)/times.txt
-	@grep -E "streamed|seal ring|density" $(FLOW_LOGS)/gds.log
+	    > $(GDS_LOGS)/gds.log 2>&1 || { tail -30 $(GDS_LOGS)/gds.log; exit 1; }; \
+	echo "gds $$(( $$(date +%s) - start )) s" | tee -a $(GDS_LOGS)/times.txt
+	@grep -E "streamed|seal ring|clock nets|density" $(GDS_LOGS)/gds.log
 
 # ---- Checks ----------------------------------------------------------
 

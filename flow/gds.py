@@ -323,6 +323,71 @@ ROW_FILL_SPACE = 0.6
 
 SEAL_MARGIN = 3.0
 
+# Clock keep-out: no fill within 2.0 um of a clock net's wire on the same
+# metal, nor within 0.5 um of its outline on the metals directly above and
+# below. The extraction rules take a neighbour into account up to 2.52 um,
+# but at 2.0 um they give a side at most 7% above that of a lone wire,
+# and they take a plate above or below only where it overlaps the wire.
+# The full 2.6 um on all three metals left 800 um windows in the middle
+# of the die below the kit's 25% on Metal2 to Metal4.
+CLOCK_KEEPOUT = 2.0
+CLOCK_KEEPOUT_NEIGHBOUR = 0.5
+NET_PROPERTY = 1
+
+
+def clock_nets(def_file):
+    """Names of the DEF's nets of use CLOCK, without escapes"""
+    names = set()
+    name = None
+    in_nets = False
+    with open(def_file) as handle:
+        for line in handle:
+            if not in_nets:
+                in_nets = line.startswith("NETS ")
+                continue
+            if line.startswith("END NETS"):
+                break
+            fields = line.split()
+            if fields[:1] == ["-"]:
+                name = fields[1].replace("\\", "")
+            if "+ USE CLOCK" in line and name is not None:
+                names.add(name)
+    return names
+
+
+def clock_keepouts(layout, top, def_file):
+    """Area kept free of fill on each metal around the clock wires of
+    that metal and its neighbours"""
+    names = clock_nets(def_file)
+    if not names:
+        sys.exit(f"gds: no nets of use CLOCK in {def_file}")
+    wires = {}
+    found = set()
+    for name, number in METALS.items():
+        region = db.Region()
+        for shape in top.shapes(layout.layer(number, DRAWING)).each():
+            net = shape.property(NET_PROPERTY)
+            if net is not None and str(net).replace("\\", "") in names:
+                region.insert(shape.polygon)
+                found.add(str(net).replace("\\", ""))
+        wires[name] = region.merged()
+    # A clock net without wires would be kept out of nothing, silently
+    missing = names - found
+    if missing:
+        sys.exit(f"gds: {len(missing)} clock nets have no wires in the layout, e.g. {sorted(missing)[:5]}")
+    log(f"clock nets: {len(names)}, wires " +
+        ", ".join(f"{name} {region.count()}" for name, region in wires.items() if not region.is_empty()))
+
+    layers = list(METALS)
+    keepouts = {}
+    for index, name in enumerate(layers):
+        neighbours = db.Region()
+        for other in layers[max(0, index - 1):index] + layers[index + 1:index + 2]:
+            neighbours += wires[other]
+        keepouts[name] = (wires[name].sized(um(CLOCK_KEEPOUT)) +
+                          neighbours.merged().sized(um(CLOCK_KEEPOUT_NEIGHBOUR))).merged()
+    return keepouts
+
 
 def fill(layout, top, def_file, die):
     seal = db.Region(top.shapes(layout.layer(*EDGE_SEAL)))
@@ -355,26 +420,28 @@ def fill(layout, top, def_file, die):
     blocked = {"pads": pads + nofill_marks,
                "macros": pads + nofill_marks + macros,
                "cells": pads + nofill_marks + every_cell + rows}
+    clock = clock_keepouts(layout, top, def_file) if CLOCK_KEEPOUT > 0 else \
+        {name: db.Region() for name in METALS}
     for name, number in METALS.items():
         plan = METAL_PLANS[name]
         obstacles = layer_shapes(layout, top, number)
         index = layout.find_layer(number, NOFILL)
         if index is not None:
             obstacles += db.Region(top.begin_shapes_rec(index))
-        keepout = (obstacles + blocked[plan.keepout]).merged().sized(plan.space)
+        keepout = (obstacles + blocked[plan.keepout]).merged().sized(plan.space) + clock[name]
         area = inner - keepout
         boxes = grid_fill(area, plan.size, plan.pitch)
         fine = db.Region()
         if name in UPRIGHT:
             space = um(FINE_SPACE)
-            fine_keepout = (obstacles + blocked[plan.keepout]).merged().sized(space)
+            fine_keepout = (obstacles + blocked[plan.keepout]).merged().sized(space) + clock[name]
             fine = fine_fill(inner - fine_keepout - boxes.sized(space), UPRIGHT[name])
         top.shapes(layout.layer(number, FILLER)).insert(boxes + fine)
         log(f"fill {name}: {boxes.count()} squares, {fine.count()} fine")
 
     logic = instance_boxes(top, exclude=FILLER_CELLS)
     obstacles = layer_shapes(layout, top, METALS["Metal1"])
-    keepout = (obstacles + logic + blocked["macros"]).merged().sized(um(ROW_FILL_SPACE))
+    keepout = (obstacles + logic + blocked["macros"]).merged().sized(um(ROW_FILL_SPACE)) + clock["Metal1"]
     bars = row_fill(row_boxes, inner - keepout)
     top.shapes(layout.layer(METALS["Metal1"], FILLER)).insert(bars)
     log(f"fill Metal1 in rows: {bars.count()} bars")
