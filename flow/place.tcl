@@ -19,6 +19,41 @@ set_max_fanout $max_fanout [current_design]
 # Global placement
 # ==================================================================
 
+# ---- Wake outputs ----------------------------------------------------
+
+# A wake register drives its pad and, inside, its own next state and the
+# status read. Its early clock makes the inner paths short for hold, so
+# they get a net of their own behind a buffer, where hold repair adds
+# delay without slowing the way to the pad, the tightest port budget.
+# The split comes ahead of global placement, whose repair buffers nets.
+set block [ord::get_db_block]
+set buffer_master [[ord::get_db] findMaster $wake_split_buffer]
+foreach index {0 1 2 3} {
+    set pad_net [[[find_signal_pad wake\[$index\]] findITerm c2p] getNet]
+    set driver NULL
+    foreach iterm [$pad_net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        }
+    }
+    if {$driver eq "NULL" || [[$driver getInst] findITerm CLK] eq "NULL"} {
+        error "wake\[$index\] pad is not driven by a register"
+    }
+    set inner [odb::dbNet_create $block wake_inner_$index]
+    set buffer [odb::dbInst_create $block $buffer_master wake_inner_buffer_$index]
+    foreach iterm [$pad_net getITerms] {
+        if {[$iterm isInputSignal] && ![[[$iterm getInst] getMaster] isPad]} {
+            $iterm disconnect
+            $iterm connect $inner
+        }
+    }
+    [$buffer findITerm A] connect $pad_net
+    [$buffer findITerm X] connect $inner
+}
+puts "wake outputs: inner loads behind their own buffers"
+
+# ---- Placement -------------------------------------------------------
+
 # Clocks stay ideal until the tree is built
 global_placement -timing_driven -density $place_density -random_seed $place_seed
 

@@ -189,6 +189,9 @@ set clock_root_buffer    sg13g2_buf_16
 set clock_cluster_size   8
 set clock_gate_cells     {sg13g2_slgcp_1}
 
+# Buffer between a wake register and its inner loads
+set wake_split_buffer    sg13g2_buf_1
+
 # The SRAMs want 0.85 to 1.05 ns of hold on their inputs at the slow
 # corner. Their clock pins are tapped this far ahead of the mean
 # register arrival, which covers most of it without delay cells.
