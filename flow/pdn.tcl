@@ -123,46 +123,58 @@ foreach net {VSS VDD} {
 # TopMetal2, which steps down to a TopMetal1 piece in the gap between
 # the VDD line and the pad, so that the vias of that step stay outside
 # the pad. The TopMetal1 piece runs on over the pad's own pin.
+
+# A connection is drawn as strips no wider than the kit's largest
+# width without slits (Slt.c), with gaps that keep TM2.bR.
 set drop_start [expr {$reach(VDD) + $pad_drop_clearance}]
 set blocked_x {}
 set blocked_y {}
 foreach pad $supply_pads {
-    lassign $pad net side from to edge
+    lassign $pad net side pad_from pad_to edge
     set line [expr {$offset($net)}]
-    switch -- $side {
-        north {
-            if {$net eq "VDD"} {
-                draw VDD TopMetal2 PADRING $from [expr {$y1 + $line}] $to [expr {$edge + 30.0}]
-            } else {
-                draw VSS TopMetal1 PADRING $from [expr {$y1 + $line}] $to [expr {$edge + 10.0}]
-                lappend blocked_x north $from $to
+    set count [expr {int(ceil(($pad_to - $pad_from + $pad_stub_gap) / ($pad_stub_strip + $pad_stub_gap)))}]
+    set strip [expr {($pad_to - $pad_from - ($count - 1) * $pad_stub_gap) / $count}]
+    for {set index 0} {$index < $count} {incr index} {
+        set from [expr {$pad_from + $index * ($strip + $pad_stub_gap)}]
+        set to   [expr {$from + $strip}]
+        switch -- $side {
+            north {
+                if {$net eq "VDD"} {
+                    draw VDD TopMetal2 PADRING $from [expr {$y1 + $line}] $to [expr {$edge + 30.0}]
+                } else {
+                    draw VSS TopMetal1 PADRING $from [expr {$y1 + $line}] $to [expr {$edge + 10.0}]
+                }
+            }
+            south {
+                if {$net eq "VDD"} {
+                    draw VDD TopMetal2 PADRING $from [expr {$y0 - $line}] $to [expr {$edge - 30.0}]
+                } else {
+                    draw VSS TopMetal1 PADRING $from [expr {$y0 - $line}] $to [expr {$edge - 10.0}]
+                }
+            }
+            west {
+                if {$net eq "VDD"} {
+                    draw VDD TopMetal2 PADRING [expr {$x0 - $line}] $from [expr {$edge - 30.0}] $to
+                } else {
+                    draw VSS TopMetal2 PADRING [expr {$x0 - $line}] $from [expr {$edge + $pad_drop_gap}] $to
+                    draw VSS TopMetal1 PADRING [expr {$x0 - $drop_start}] $from [expr {$edge - 19.0}] $to
+                }
+            }
+            east {
+                if {$net eq "VDD"} {
+                    draw VDD TopMetal2 PADRING [expr {$x1 + $line}] $from [expr {$edge + 30.0}] $to
+                } else {
+                    draw VSS TopMetal2 PADRING [expr {$x1 + $line}] $from [expr {$edge - $pad_drop_gap}] $to
+                    draw VSS TopMetal1 PADRING [expr {$x1 + $drop_start}] $from [expr {$edge + 19.0}] $to
+                }
             }
         }
-        south {
-            if {$net eq "VDD"} {
-                draw VDD TopMetal2 PADRING $from [expr {$y0 - $line}] $to [expr {$edge - 30.0}]
-            } else {
-                draw VSS TopMetal1 PADRING $from [expr {$y0 - $line}] $to [expr {$edge - 10.0}]
-                lappend blocked_x south $from $to
-            }
-        }
-        west {
-            if {$net eq "VDD"} {
-                draw VDD TopMetal2 PADRING [expr {$x0 - $line}] $from [expr {$edge - 30.0}] $to
-            } else {
-                draw VSS TopMetal2 PADRING [expr {$x0 - $line}] $from [expr {$edge + $pad_drop_gap}] $to
-                draw VSS TopMetal1 PADRING [expr {$x0 - $drop_start}] $from [expr {$edge - 19.0}] $to
-                lappend blocked_y west $from $to
-            }
-        }
-        east {
-            if {$net eq "VDD"} {
-                draw VDD TopMetal2 PADRING [expr {$x1 + $line}] $from [expr {$edge + 30.0}] $to
-            } else {
-                draw VSS TopMetal2 PADRING [expr {$x1 + $line}] $from [expr {$edge - $pad_drop_gap}] $to
-                draw VSS TopMetal1 PADRING [expr {$x1 + $drop_start}] $from [expr {$edge + 19.0}] $to
-                lappend blocked_y east $from $to
-            }
+    }
+    if {$net eq "VSS"} {
+        if {$side in {north south}} {
+            lappend blocked_x $side $pad_from $pad_to
+        } else {
+            lappend blocked_y $side $pad_from $pad_to
         }
     }
 }

@@ -157,6 +157,11 @@ set rail_via_columns      2
 # Pad connections are this wide, inside the 80 um pad
 set pad_stub_width       60.0
 
+# Strips of a pad connection, under the kit's 30 um width without slits,
+# and the gap between them, over the 5 um of TM2.bR
+set pad_stub_strip       27.0
+set pad_stub_gap          6.0
+
 # West and east VSS connections step down from TopMetal2 to TopMetal1
 # between the VDD line and the pad: the TopMetal1 piece starts this far
 # beyond the VDD line, and TopMetal2 stops this short of the pad.
