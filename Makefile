@@ -11,7 +11,7 @@ CONFIG     := signoff/kws_chip.toml
 
 RTL_FILES  := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 
-.PHONY: all model test-model synth equiv early function ci clean scan-shift doc-scan doc-pinout doc-picture signoff
+.PHONY: all model test-model synth equiv early function ci clean scan-shift doc-scan doc-pinout doc-picture signoff drc-extra
 
 all: flow
 
@@ -72,6 +72,19 @@ doc-pinout: $(FLOW_BUILD)/final.def flow/pinout_report.py
 # Placed picture of the README (committed)
 doc-picture: $(FLOW_BUILD)/final.png
 	convert $(FLOW_BUILD)/final.png -resize 900x doc/figures/kws_chip_final.png
+
+# The kit's extra DRC rules, which the sign-off configuration leaves out
+# as a release of this size does. A run of its own on the final GDS,
+# over an hour, with a copy of the configuration that turns them on.
+DRC_EXTRA_DIR ?= $(BUILD)/drc_extra
+
+drc-extra: $(FLOW_BUILD)/kws_chip.gds
+	@mkdir -p $(DRC_EXTRA_DIR)
+	sed 's/^extra_rules = false$$/extra_rules = true/' $(CONFIG) > $(DRC_EXTRA_DIR)/kws_chip.toml
+	@grep -q '^extra_rules = true$$' $(DRC_EXTRA_DIR)/kws_chip.toml \
+	    || { echo "drc-extra: $(CONFIG) has no extra_rules line to turn on"; exit 1; }
+	$(SIGNOFF) run $(DRC_EXTRA_DIR)/kws_chip.toml --only drc -j $(THREADS) -D flow_dir=$(FLOW_BUILD) \
+	    --out $(DRC_EXTRA_DIR)/out
 
 # ---- Sign-off --------------------------------------------------------
 # The whole chip from a clean checkout to GDS, the project's own
