@@ -452,9 +452,12 @@ Four streams at 100 frames a second keep the engine busy for a few percent
 of each 10 ms, so the chip spends nearly all of its time waiting for the
 next frame. In that time no register of the datapath changes, but a
 register whose clock runs still draws the power of its clock pin and of
-the tree above it. Every register group of the ``clk`` domain whose value
-changes only on a known event therefore sits behind a clock gate, and the
-gate is open only in the cycles in which one of its registers can load.
+the tree above it. Release 1.0, with gates on the staging registers and
+the activation buffer alone, drew 32.7 mW at idle, 81% of it in the
+groups listed below (run record Power at the use rate, release 1.0).
+Every register group of the ``clk`` domain whose value changes only on a
+known event therefore sits behind a clock gate, and the gate is open only
+in the cycles in which one of its registers can load.
 
 Each gate is a ``kws_clock_gate`` (``sg13g2_slgcp_1``) with its test
 enable on ``scan_en``, so every gated register shifts in scan shift. In
