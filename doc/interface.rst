@@ -382,17 +382,16 @@ Every flop outside the TAP is a scan flop (``sg13g2_sdfrbpq_1`` or
    =====  =====  ============  =====================================================================
    Chain  Flops  Shift cycles  Clocks, in shift order from ``scan_in``
    =====  =====  ============  =====================================================================
-   0      891    891           ``clk``, rising edge
-   1      891    891           ``clk``, rising edge
-   2      891    891           Positions 0 to 34 on ``spi_sck`` rising, lockup latch
-                               ``scan_lockup_2_0``, positions 35 and 36 on ``spi_sck`` falling
+   0-2    892    892           ``clk``, rising edge
+   3      892    892           Positions 0 to 34 on ``spi_sck`` rising, lockup latch
+                               ``scan_lockup_3_0``, positions 35 and 36 on ``spi_sck`` falling
                                (``u_spi.read_enable`` and ``u_spi.spi_miso``), positions 37 to
-                               890 on ``clk`` rising
-   3-7    890    890           ``clk``, rising edge
+                               891 on ``clk`` rising
+   4-7    891    891           ``clk``, rising edge
    =====  =====  ============  =====================================================================
 
-The chains hold 7,123 flops. There is one lockup latch
-(``sg13g2_dllrq_1``), in chain 2 after position 34. It is gated by
+The chains hold 7,132 flops. There is one lockup latch
+(``sg13g2_dllrq_1``), in chain 3 after position 34. It is gated by
 ``spi_sck`` and is transparent while ``spi_sck`` is low, so the falling-edge
 flop behind it takes the bit that position 34 held before the rising edge.
 Every flop therefore holds its own bit after each clock cycle, and the
@@ -402,15 +401,16 @@ Position 0 is the flop next to ``scan_in``. A bit applied to ``scan_in``
 before rising edge k leaves the chain at ``scan_out`` after rising edge
 k + L - 1, where L is the shift length, and is read before edge k + L.
 Before the first shift edge ``scan_out`` shows the last flop (position
-L - 1). A full load or unload takes 891 cycles. In 891 cycles the chains
-of 890 flops take one padding bit first. It leaves them at the last shift
-edge, so their 891st unload strobe shows the padding bit and is not
+L - 1). A full load or unload takes 892 cycles. In 892 cycles the chains
+of 891 flops take one padding bit first. It leaves them at the last shift
+edge, so their 892nd unload strobe shows the padding bit and is not
 compared.
 
 After ``rst_n`` low in test mode every flop reads 0, except the 512 flops
 of the registers at the macro outputs (``dout_q`` of ``u_wgt0`` to
-``u_wgt3``, ``u_hist`` and ``u_acc0`` to ``u_acc5``), which have no reset
-and are unknown until a bit is shifted into them. The first 891 bits
+``u_wgt3``, ``u_hist`` and ``u_acc0`` to ``u_acc5``) and the 11 access
+flags of their clock gates (``access``), which have no reset and are
+unknown until a bit is shifted into them. The first 892 bits
 unloaded after a reset therefore hold unknown bits at those positions.
 Nineteen registers that reset to 1 are held inverted in a flop that
 clears: their chain bit is the complement of the register. The chain
@@ -422,6 +422,13 @@ rising edge). The ``dout_q`` flops capture the SRAM outputs, which are
 unknown to a pattern set that does not model the macros. The macros are
 not isolated in test mode: their enables come from scan flops, so scan
 can write them. Run the memory test after scan, not before.
+
+``scan_en`` is also the test enable of every clock gate, so in shift
+every gated flop shifts. In capture the gates follow their functional
+enables (specification, section 5.1), which come from scan flops: a
+gated flop takes its capture value only when the loaded state opens its
+gate, and holds its shifted bit otherwise. A pattern generator has to
+model the 34 gates (``sg13g2_slgcp_1``) for this.
 
 8.3 Test access port
 --------------------
