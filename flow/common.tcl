@@ -192,6 +192,41 @@ proc find_signal_pad {port} {
     error "port $port has no pad"
 }
 
+# Nets from each wake register to its pad, through the buffers and
+# inverters that repair put on the way
+proc wake_pad_nets {} {
+    set names {}
+    foreach index {0 1 2 3} {
+        set net [[[find_signal_pad wake\[$index\]] findITerm c2p] getNet]
+        while {$net ne "NULL"} {
+            lappend names [$net getName]
+            set driver NULL
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    set driver [$iterm getInst]
+                }
+            }
+            if {$driver eq "NULL" || [$driver findITerm CLK] ne "NULL"} {
+                break
+            }
+            set input [$driver findITerm A]
+            set net [expr {$input eq "NULL" ? "NULL" : [$input getNet]}]
+        }
+    }
+    return $names
+}
+
+# Hold repair that leaves the wake pad paths alone. The wake registers
+# are clocked early, so their inner loads need hold delay, which repair
+# would otherwise put on the shared start of the way to the pad, the
+# tightest port budget.
+proc repair_hold_off_wake_paths {margin} {
+    set nets [get_nets [wake_pad_nets]]
+    set_dont_touch $nets
+    repair_timing -hold -hold_margin $margin
+    unset_dont_touch $nets
+}
+
 proc supply_pads {master_name} {
     set found {}
     foreach inst [[ord::get_db_block] getInsts] {

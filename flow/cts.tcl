@@ -192,7 +192,7 @@ detailed_placement
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold_off_wake_paths $hold_margin
 detailed_placement
 check_placement -verbose -report_file_name $report_dir/6_cts_check.rpt
 

@@ -60,7 +60,7 @@ if {$failing} {
     global_route -start_incremental
     repair_design
     repair_timing -setup -setup_margin 0.0
-    repair_timing -hold -hold_margin $hold_margin
+    repair_hold_off_wake_paths $hold_margin
 
     set locked {}
     dict for {name master} $standing {
