@@ -69,7 +69,8 @@ extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3
 # largest drop; flow/ir_report.py judges all three at 1.25 times their
 # current. Sources: where each core supply pad's pin meets its
 # connection to the ring (u_pad_vdd_0 to 5, u_pad_vss_0 to 5), as
-# flow/ir_drop.tcl finds them.
+# flow/ir_drop.tcl finds them, one point on each of the connection's
+# two strips.
 # The window is the memory test itself, between two FIGURE lines of the
 # run, and leaves out the set-up, the host traffic and the idle time
 # around it.
@@ -79,8 +80,8 @@ from_ns     = "bist_window_start_ns"
 to_ns       = "bist_window_end_ns"
 mode        = "bist"
 corner      = "typ_1p20V_25C"
-sources.VDD = [["TopMetal2", 904.0, 2633.5], ["TopMetal2", 2240.0, 2633.5], ["TopMetal2", 318.5, 2516.0], ["TopMetal2", 2170.0, 318.5], ["TopMetal2", 2993.5, 1337.0], ["TopMetal2", 2993.5, 2077.0]]
-sources.VSS = [["TopMetal1", 1572.0, 2633.5], ["TopMetal1", 2908.0, 2633.5], ["TopMetal1", 318.5, 435.0], ["TopMetal1", 2260.0, 318.5], ["TopMetal1", 2993.5, 1707.0], ["TopMetal1", 2993.5, 2447.0]]
+sources.VDD = [["TopMetal2", 887.5, 2633.5], ["TopMetal2", 920.5, 2633.5], ["TopMetal2", 2223.5, 2633.5], ["TopMetal2", 2256.5, 2633.5], ["TopMetal2", 318.5, 2499.5], ["TopMetal2", 318.5, 2532.5], ["TopMetal2", 2153.5, 318.5], ["TopMetal2", 2186.5, 318.5], ["TopMetal2", 2993.5, 1320.5], ["TopMetal2", 2993.5, 1353.5], ["TopMetal2", 2993.5, 2060.5], ["TopMetal2", 2993.5, 2093.5]]
+sources.VSS = [["TopMetal1", 1555.5, 2633.5], ["TopMetal1", 1588.5, 2633.5], ["TopMetal1", 2891.5, 2633.5], ["TopMetal1", 2924.5, 2633.5], ["TopMetal1", 318.5, 418.5], ["TopMetal1", 318.5, 451.5], ["TopMetal1", 2243.5, 318.5], ["TopMetal1", 2276.5, 318.5], ["TopMetal1", 2993.5, 1690.5], ["TopMetal1", 2993.5, 1723.5], ["TopMetal1", 2993.5, 2430.5], ["TopMetal1", 2993.5, 2463.5]]
 
 # ---- Port registers and pads --------------------------------------
 
