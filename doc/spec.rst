@@ -917,17 +917,17 @@ the register trunk set the lead of the SRAM pins. The wake registers are
 placed on the way from the pad to the wake logic, and their outputs cover
 the rest of the distance to the north pads as data. The targets of the
 tree at the slow corner are listed below, with the figures of the final
-layout (run record First clock tree and route).
+layout of release 1.1 (run record Clock gates of release 1.1).
 
 .. table:: Clock tree targets
 
    =========================================  ===================================  ==============
    Item                                       Target                               Final layout
    =========================================  ===================================  ==============
-   Mean insertion delay from the ``clk`` pad  About 2 ns, limit 3.5 ns             2.54 ns
-   Skew between registers                     Under 0.6 ns                         0.16 ns
-   Macro clock pins                           About 0.8 ns ahead of the registers  0.75 ns
-   Wake registers                             1.3 ns or less from the pad          0.90 ns
+   Mean insertion delay from the ``clk`` pad  About 2 ns, limit 3.5 ns             2.86 ns
+   Skew between registers                     Under 0.6 ns                         0.22 ns
+   Macro clock pins                           About 0.8 ns ahead of the registers  0.84 ns
+   Wake registers                             1.3 ns or less from the pad          0.97 ns
    =========================================  ===================================  ==============
 
 The insertion limit keeps the scan port budgets of the interface, section

@@ -32,6 +32,12 @@ lies beside this table.
    ``slew-1``       5664fa3    final       +0.24      0          +0.35       1            0      815,419       0.7 ns slew limit: +0.039 ns with fill
    ``signoff-4``    21a93b5    sign-off    +0.152     0          +0.117      --           0      815,419       Clean make signoff: OPEN, 28 passed
    ``release-1``    21a93b5    release     +0.152     0          +0.117      --           0      815,419       Release bars: FAIL on electrical alone
+   ``drc-extra-1``  21a93b5    GDS         --         --         --          --           15     815,419       Extra DRC rules: Slt.c on pad connections
+   ``gate-1``       16a8a96    sign-off    -0.028     -0.028     +0.111      none         0      827,965       34 clock gates; capture MISO ``scan_en`` fails
+   ``gate-2``       5c0867f    sign-off    +0.066     0          +0.111      none         0      830,204       MISO ``scan_en`` branch of its own
+   ``gate-3``       6cbd613    sign-off    +0.176     0          +0.115      none         0      826,396       Wake inner loads behind their own buffers
+   ``signoff-5``    fff58df    sign-off    +0.176     0          +0.115      --           0      826,396       FAIL: ``ir`` feed points between strips
+   ``gate-4``       4bf9237    sign-off    +0.244     0          +0.113      none         0      826,499       Hold repair off the wake pad paths
    ===============  =========  ==========  =========  =========  ==========  ===========  =====  ============  =============================================
 
 Notes on the rows:
@@ -73,3 +79,15 @@ Notes on the rows:
 - ``release-1``: ``signoff run --release`` on the build of
   ``signoff-4``; every check passes but the open ``electrical``. See
   the record Release 1.0.
+- ``drc-extra-1``: ``make drc-extra`` on the release 1.0 GDS; DRC counts
+  the markers of the kit's extra rules. See the record Extra DRC rules.
+- ``gate-1`` to ``gate-3`` and ``gate-4``: the gated RTL of release 1.1,
+  each layout timed by sign-off's ``slack`` and ``clocks`` checks alone;
+  WNS is the worst setup over every mode and corner, TNS that of the
+  failing mode. See the record Clock gates of release 1.1.
+- ``signoff-5``: ``make signoff`` from a clean checkout. The sign-off
+  command failed ``ir``, whose feed points still lay at the middle of
+  the pad connections, now the gap between their two strips, and the
+  negative run of ``power-targets`` passed idle against a quarter of the
+  baseline. Setup with grounded fill was +0.015 ns, on a wake output.
+  All three were fixed before ``signoff-6``.

@@ -94,28 +94,35 @@ followed, each fixed in the flow.
   setup at the slow corner went from -0.091 to +1.351 ns.
 - The wake output held 0.066 ns. A hold buffer for the early-clocked
   register's inner loads sat on the way to the pad. Those loads now hang
-  behind a buffer of their own, and setup became +0.176 ns.
+  behind a buffer of their own, and setup became +0.176 ns. The first
+  clean run (``signoff-5``) then gave +0.015 ns with grounded fill, as
+  hold repair had still put a buffer of 0.17 ns at the start of the way
+  to the pad, shared with the inner branch. Hold repair now leaves the
+  nets from each wake register to its pad alone, and setup rose to
+  +0.244 ns, +0.129 ns with fill.
 - The extra rules of the kit's deck marked the 60 um supply pad
   connections of release 1.0 (Extra DRC rules, section 2). They are now
   two strips of 27 um.
 
 The figures of the layout are listed below. Those of 1.0 are from
 ``signoff-4``; those of 1.1 from the flow's reports and a sign-off run of
-the slack and clock checks on the same layout, before the clean run.
+the slack and clock checks on the layout of ``gate-4``, before the clean
+run.
 
 .. table:: Layout, release 1.0 and 1.1
 
    ==================================  ==============  ==============
    Figure                              1.0             1.1
    ==================================  ==============  ==============
-   Standard cells, final               46,576          48,269
-   Standard-cell area                  815,419 um2     826,396 um2
-   ``clk`` insertion, mean and max     2.535, 2.637    2.866, 2.957
-   Register skew (flow)                0.067 ns        0.221 ns
-   Wake branch                         0.898 ns        0.964 ns
+   Standard cells, final               46,576          48,290
+   Standard-cell area                  815,419 um2     826,499 um2
+   ``clk`` insertion, mean and max     2.535, 2.637    2.864, 2.959
+   Register skew, slow corner          0.178 ns        0.220 ns
+   Wake branch                         0.898 ns        0.966 ns
    Macro lead, trunk delay cells       0.829 ns, 1     0.838 ns, 0
-   Hold cells                          1.62%           1.79%
-   Sign-off setup, hold                +0.152, +0.117  +0.176, +0.115
+   Hold cells                          1.62%           1.78%
+   Sign-off setup, hold                +0.152, +0.117  +0.244, +0.113
+   Setup with grounded fill            +0.039          +0.129
    ==================================  ==============  ==============
 
 The gates add about 0.3 ns of insertion to the registers behind them,
