@@ -16,11 +16,15 @@ supplies, clocks and resets, pin timing with the loads that it assumed,
 power, the hand-off views, and the misses and open checks. The protocol
 and the registers are given in Neman-KWS interface.
 
+This datasheet describes release 1.1, built from commit ``da8480e``.
+Release 1.1 gates the clocks of the register groups that wait between
+frames, which takes idle power from 32.7 to 2.7 mW (section 6). Its pins,
+pads, supplies and board loads are those of release 1.0.
+
 The chip is **not signed off**. The last whole sign-off run is
-``signoff-4`` in the run table (run record Clean rebuild and sign-off).
-It rebuilt the chip from a clean checkout of commit ``21a93b5``, with
-the flow's repairs holding a slew limit of 0.7 ns, passes 28 checks and
-leaves ``electrical`` open on the MISO pad load (section 9.1). Every
+``signoff-6`` in the run table (run record Release 1.1). It rebuilt the
+chip from a clean checkout of commit ``da8480e``, passes 28 checks
+and leaves ``electrical`` open on the MISO pad load (section 9.1). Every
 figure of this datasheet comes from that run unless the text names
 another. The main figures are listed below.
 
@@ -29,15 +33,13 @@ another. The main figures are listed below.
    ======================  ===============================================  ================================
    Item                    Value                                            Source
    ======================  ===============================================  ================================
-   Top cell                ``kws_chip``, one flat level                     Layout of ``signoff-4``
-   Die                     3312 x 2952 um (9.777 mm2), seal ring included   ``signoff-4`` figure
+   Top cell                ``kws_chip``, one flat level                     Layout of ``signoff-6``
+   Die                     3312 x 2952 um (9.777 mm2), seal ring included   ``signoff-6`` figure
                                                                             ``die_area_um2``
-   Instances               199,782: 46,576 standard cells (815,419 um2),    Netlist read-back of
-                           11 SRAM macros (1,897,330 um2), and the fill     ``make views`` and figures
-                           cells of the core and the pad ring               ``placed_cells``,
-                                                                            ``cell_area_um2`` and
-                                                                            ``macro_area_um2``, all in
-                                                                            ``signoff-4``
+   Instances               200,439: 48,290 standard cells (826,499 um2),    Netlist read-back of
+                           11 SRAM macros (1,897,330 um2), and the fill     ``make views`` and the
+                           cells of the core and the pad ring               flow's final report, both
+                                                                            in ``signoff-6``
    Pads                    56: 33 signal, 23 supply, 70 x 70 um bond pads   Section 2, generated
    Core supply             1.2 V, timed from 1.08 to 1.32 V                 Corners of
                                                                             ``signoff/kws_chip.toml``
@@ -45,8 +47,9 @@ another. The main figures are listed below.
                                                                             corners
    Temperature             -40 to 125 C                                     Same corners
    Core clock              100 MHz (``clk``, 10 ns)                         Specification, section 5
-   Core power              13.5 to 72.6 mW by workload                      Section 6, ``make ir`` of
-                                                                            ``signoff-4``
+   Core power              2.7 mW idle, 2.7 mW at 400 frames a second,      Section 6, ``make power``
+                           up to 64.9 mW in the memory test                 and ``make power-use`` of
+                                                                            ``signoff-6``
    ======================  ===============================================  ================================
 
 .. include:: pinout.rst
@@ -81,7 +84,7 @@ each pad meets its connection to the core ring. A package that leaves
 one out lies outside that analysis.
 
 Signal pins swing between ``IOVSS`` and ``IOVDD``. The timing of
-``signoff-4`` read the kit's I/O Liberty at 3.0 V (slow), 3.3 V
+``signoff-6`` read the kit's I/O Liberty at 3.0 V (slow), 3.3 V
 (typical) and 3.6 V (fast).
 
 4 Clocks and resets
@@ -110,8 +113,8 @@ Their periods are those of the specification, section 5, and of
 Timing assumed a 50% duty cycle on every clock, and 0.3 ns of setup and
 0.05 ns of hold uncertainty. Board clock jitter has to fit inside that
 uncertainty. ``clk`` enters at the south-west corner (pad 11), and its
-tree reaches the registers 2.535 ns after the pad on average at the slow
-corner (clock-tree check of the flow in ``signoff-4``).
+tree reaches the registers 2.864 ns after the pad on average at the slow
+corner (clock-tree check of the flow in ``signoff-6``).
 
 4.2 SPI chip select
 -------------------
@@ -174,26 +177,30 @@ drivers and loads below (``constraints/ports.tcl`` and
 ``sg13g2_buf_4`` cell, which gives edges of about 0.3 ns at the pad
 (0.31 ns on ``spi_sck`` in the slow timing report of ``signoff-4``).
 Slack is the worst over the four modes at the slow corner (1.08 V,
-125 C) in the timing check of ``signoff-4``. The scan pins are taken in
-shift and capture, where their budget applies.
+125 C) in the sessions without fill of ``make fill-timing`` in
+``signoff-6``, which time the extracted layout with sign-off's
+constraints, propagated clocks and on-chip variation. The figure of
+``spi_cs_n`` comes from the same session made to list every endpoint.
+The scan pins are taken in shift and capture, where their budget
+applies.
 
 .. table:: Pin budgets, loads and slack
 
    ==========================  ============  ==============================  ==========  =========
    Pins                        Pad cell      Budget                          Board load  Slack
    ==========================  ============  ==============================  ==========  =========
-   ``spi_mosi``                In            Valid 18 ns after SCK falls     --          1.34 ns
-   ``spi_cs_n``                In            Valid 18 ns after SCK falls;    --          37.4 ns
+   ``spi_mosi``                In            Valid 18 ns after SCK falls     --          1.43 ns
+   ``spi_cs_n``                In            Valid 18 ns after SCK falls;    --          37.3 ns
                                              lead and lag of 4.2                         (recovery)
-   ``spi_miso``                TriOut16mA    Valid 15 ns after SCK falls     10 pF       6.59 ns
-   ``jtag_tms``, ``jtag_tdi``  In            Valid 40 ns after TCK falls     --          8.62 ns
-   ``jtag_tdo``                TriOut4mA     Valid 50 ns after TCK falls     5 pF        41.5 ns
-   ``wake[3:0]``               Out16mA       Valid 4 ns before the next      5 pF        0.25 ns
+   ``spi_miso``                TriOut16mA    Valid 15 ns after SCK falls     10 pF       6.15 ns
+   ``jtag_tms``, ``jtag_tdi``  In            Valid 40 ns after TCK falls     --          8.67 ns
+   ``jtag_tdo``                TriOut4mA     Valid 50 ns after TCK falls     5 pF        41.6 ns
+   ``wake[3:0]``               Out16mA       Valid 4 ns before the next      5 pF        0.24 ns
                                              ``clk`` edge
-   ``scan_in[7:0]``            In            Valid 16 ns after ``clk``       --          20.3 ns
+   ``scan_in[7:0]``            In            Valid 16 ns after ``clk``       --          20.9 ns
                                              rises (shift, capture)
-   ``scan_en``                 In            Same, timed in capture          --          0.15 ns
-   ``scan_out[7:0]``           Out4mA        Valid 20 ns before the next     5 pF        10.6 ns
+   ``scan_en``                 In            Same, timed in capture          --          2.56 ns
+   ``scan_out[7:0]``           Out4mA        Valid 20 ns before the next     5 pF        10.2 ns
                                              ``clk`` edge (shift)
    ==========================  ============  ==============================  ==========  =========
 
@@ -206,22 +213,50 @@ slow corner), so sign-off holds them to the range of the pads' delay
 tables instead. A board load above the figure in the table is outside
 the timing.
 
-The ``scan_en`` path (to the scan enable of ``u_spi.read_enable``) is
-also the worst setup path of the chip. The wake pins have the least
-margin in functional use, and with the metal fill counted as grounded
-wires their slack falls to 0.039 ns (section 9.2).
+The wake pins have the least margin of the chip, and with the metal
+fill counted as grounded wires their slack falls to 0.129 ns (section
+9.2). The two falling-edge flops of the MISO output take ``scan_en`` on
+a branch of their own, which gives the capture path 2.56 ns where
+release 1.0 had 0.15 ns.
 
 6 Power
 =======
 
-The power of the three workloads comes from the ``make ir`` step of
-``signoff-4``, on the routed database that sign-off checked. The method
-is that of the run record Power and IR drop on the final layout. Each
-workload is simulated on the routed netlist without cell delays, so
-glitch power is left out, and its power is taken at the typical corner
-(1.2 V, 25 C). The figures are those of the core supply ``VDD``. The
-current that the pads draw from ``IOVDD`` to switch the board loads is
-not included. The results are listed below.
+The chip spends nearly all of its time waiting for the next frame, so
+its power in use is set by its idle power. Idle power and the energy of
+one frame come from ``make power-use`` of ``signoff-6``, and the power of
+the three workloads of the IR-drop check from its ``make power``, on the
+routed database that sign-off checked. Each workload is simulated on the
+routed netlist without cell delays, so glitch power is left out, and its
+power is taken at the typical corner (1.2 V, 25 C). The figures are
+those of the core supply ``VDD``. The current that the pads draw from
+``IOVDD`` to switch the board loads is not included. The methods are
+those of the run records Power at the use rate, release 1.0, and Power
+of release 1.1, which also give the figures of release 1.0.
+
+Power in use is listed below.
+
+.. table:: Core power at idle and in use
+
+   =======================  ===============================================  =========  ===========
+   Figure                   Conditions                                       Power      Energy
+   =======================  ===============================================  =========  ===========
+   Idle                     Set-up done, ``RUN`` = 1, no frame pending,      2.71 mW    --
+                            ``spi_cs_n`` high, 20 us
+   One frame of each of     Events scenario, from the commit to the end of   17.40 mW   317.0 nJ
+   the four streams         the wake decision with its SPI polls, 18.22 us
+   Same                     Dense scenario, from the first staging write,    20.33 mW   4,345.5 nJ
+                            213.74 us
+   Average in use           Four streams at 100 frames a second of the       2.74 mW    --
+                            events scenario: idle power plus 100 times a
+                            second the first window's energy above idle
+   =======================  ===============================================  =========  ===========
+
+Idle power was 32.69 mW in release 1.0, and the average 32.71 mW. Most of
+what is left at idle is the clock trunk from the ``clk`` pad to the 34
+clock gates, the free-running registers and the SRAM clock pins.
+
+The power of the three workloads of the IR-drop check is listed below.
 
 .. table:: Core power and static IR drop by workload
 
@@ -229,26 +264,25 @@ not included. The results are listed below.
    Workload                 Activity window                    ``clk``    Power     VDD current  Drop VDD / VSS
                                                                                     at 1.2 V     at 1.25 x
    =======================  =================================  =========  ========  ===========  ===============
-   Dense traffic, four      20 us after the fourth commit      10 ns      48.0 mW   40.0 mA      0.503 / 0.504 %
+   Dense traffic, four      20 us after the fourth commit      10 ns      27.2 mW   22.7 mA      0.360 / 0.347 %
    streams
-   Memory test, all 11      20 us from 40 us after its start   10 ns      72.6 mW   60.5 mA      0.654 / 0.593 %
+   Memory test, all 11      20 us from 40 us after its start   10 ns      64.9 mW   54.0 mA      0.619 / 0.582 %
    macros
-   Scan shift, 8 chains     200 shift cycles                   40 ns      13.5 mW   11.3 mA      0.190 / 0.180 %
+   Scan shift, 8 chains     200 shift cycles                   40 ns      14.0 mW   11.6 mA      0.203 / 0.190 %
    =======================  =================================  =========  ========  ===========  ===============
 
 The current is the power divided by 1.2 V. The drop is the static drop
 at 1.25 times the workload's current, with the six ``VDD`` and six
 ``VSS`` pads as ideal sources, against a limit of 2% of 1.2 V on each
-rail. The memory test is the heaviest workload. At 1.25 times its
-current the most loaded supply wire, a TopMetal2 strap of 5 um, carries
-0.24 of its current-density limit.
+rail. The memory test is the heaviest workload. Scan shift draws 3%
+more than in release 1.0, because ``scan_en`` opens every clock gate.
 
 Sign-off measures the memory-test run of its own bench over the test
-itself, from 38,360 to 140,400 ns of the bench run. In ``signoff-4`` it
-gives 73.07 mW at the typical corner, and a static drop of 0.518%
-(6.22 mV) on ``VDD`` and 0.479% (5.75 mV) on ``VSS`` at that current,
-against its limit of 1.6% (2% at 1.25 times the current). The leakage of the chip is 0.015 mW in the
-same run.
+itself, from 38,360 to 140,400 ns of the bench run. In ``signoff-6`` it
+gives 65.38 mW at the typical corner, and a static drop of 0.489% (5.87 mV)
+on ``VDD`` and 0.468% (5.62 mV) on ``VSS`` at that current, against its limit of
+1.6% (2% at 1.25 times the current). The leakage of the chip is 0.015 mW
+in the same run.
 
 7 Hand-off views
 ================
@@ -257,13 +291,13 @@ same run.
 final database of ``make flow-final`` and the GDS of ``make gds``. It
 reads each view back once, in a fresh session of the tool that would
 use it, and fails if any read-back fails. The files and their read-back
-in ``signoff-4`` are listed below. Paths are relative to
+in ``signoff-6`` are listed below. Paths are relative to
 ``build/views``.
 
 .. table:: Hand-off views of make views
 
    ===============================  ==========================================  ==============================================
-   File                             Content                                     Read-back in ``signoff-4`` (all passed)
+   File                             Content                                     Read-back in ``signoff-6`` (all passed)
    ===============================  ==========================================  ==============================================
    ``kws_chip.gds``                 The whole chip as ``make gds`` streams it,  KLayout: one top cell ``kws_chip``, box (0, 0)
                                     with the kit's cells merged, the seal       to (3312, 2952) um as in the LEF, 405 cells,
@@ -273,19 +307,19 @@ in ``signoff-4`` are listed below. Paths are relative to
                                     (33 signal and the four supplies) and       and the model's ports must be equal
                                     blockages
    ``lib/kws_chip_slow.lib``        Timing at the pins at 1.08 V, 125 C, in     Timed as a macro under a wrapper top.
-                                    the functional mode                         ``clk`` to ``wake[0]`` at 5 pF 5.063 ns
-                                                                                (flat 5.058), least ``clk`` period 9.39 ns
-   ``lib/kws_chip_typ.lib``         The same at 1.2 V, 25 C                     3.121 ns (flat 3.118), least period 5.83 ns
-   ``lib/kws_chip_fast.lib``        The same at 1.32 V, -40 C                   2.200 ns (flat 2.199), least period 3.84 ns
+                                    the functional mode                         ``clk`` to ``wake[0]`` at 5 pF 4.990 ns
+                                                                                (flat 4.985), least ``clk`` period 9.39 ns
+   ``lib/kws_chip_typ.lib``         The same at 1.2 V, 25 C                     3.085 ns (flat 3.082), least period 5.80 ns
+   ``lib/kws_chip_fast.lib``        The same at 1.32 V, -40 C                   2.182 ns (flat 2.180), least period 3.83 ns
    ``kws_chip.v``                   Final netlist without supply connections,   Linked on the kit's LEF and slow Liberty:
-                                    every instance included                     199,782 instances as in the DEF, 47,331 nets,
+                                    every instance included                     200,439 instances as in the DEF, 49,045 nets,
                                                                                 33 ports. The 314 without Liberty are pad
                                                                                 fillers, corners and bond pads
    ``kws_chip.pg.v``                The same netlist with the supply            Linked on the kit's LEF: 199,782 instances,
-                                    connections of every instance, for LVS      37 ports, all 400,091 supply pins on
+                                    connections of every instance, for LVS      37 ports, all 401,405 supply pins on
                                     and power-aware use                         ``VDD``, ``VSS``, ``IOVDD`` or ``IOVSS``
    ``spef/kws_chip.nom.spef``       Extracted wires of the final layout with    Read onto ``kws_chip.v`` without a warning:
-                                    the kit's one rule set (nominal)            47,103 nets, 227 drivers without wires
+                                    the kit's one rule set (nominal)            48,817 nets, 227 drivers without wires
    ``sdc/kws_chip.func.sdc``,       Constraints of each mode after the clock    Read on ``kws_chip.v``, every name found and
    ``bist``, ``shift``,             tree, with propagated clocks and the        every clock propagated. ``clk`` is 10 ns in
    ``capture`` (same pattern)       board drivers and loads of section 5        ``func`` and ``bist``, 40 ns in ``shift`` and
@@ -300,21 +334,20 @@ propagated clocks and the constraints' 5% derates, and the arrival at
 design within 0.5% or 10 ps. The 227 drivers without wires are unused
 outputs, most of them on the second port of the dual-port SRAMs, and the
 pads, whose nets to their abutting bond pads have no routed wire.
-``make views-test`` showed in ``signoff-4`` that the read-back fails on
-each of nine bad views, and names the reason.
+``make views-test`` showed in ``signoff-6`` that the read-back fails on
+each of eleven bad views, and names the reason.
 
-Since ``signoff-4`` the read-back of each SDC also reads the mode's own
-constraints on the same netlist, and the two must give the same clocks,
+The read-back of each SDC also reads the mode's own constraints on the
+same netlist, and the two must give the same clocks,
 the same ports and macro pins under case analysis, the same check_setup
 lists and the same worst slack and TNS. The timer counts the inputs that a
 ``set_max_delay`` bounds in place of an input delay as missing one, and
 the endpoints timed by that bound alone as unconstrained. The read-back
 accepts these only where the bound is found, and names them in its
 result. Ports held by case analysis need no input delay. The run record
-Hand-off SDC read-back, section 4, gives the result on the final layout,
-where the written SDC of every mode matched its source and named the
-ports and endpoints below, and two more bad SDC files failed in
-``make views-test``.
+Hand-off SDC read-back gives the cause. In ``signoff-6`` the written SDC
+of every mode matched its source and named the ports and endpoints
+below.
 
 .. table:: Inputs and endpoints timed by a bound
 
@@ -327,7 +360,7 @@ ports and endpoints below, and two more bad SDC files failed in
 
 An integrator must take the following into account. The run record
 First hand-off views, section 4, gives the detail, and the models of
-``signoff-4`` still carry the ``voltage_map`` and the ``spi_cs_n`` arcs
+``signoff-6`` still carry the ``voltage_map`` and the ``spi_cs_n`` arcs
 described below.
 
 * The timing models lose the false path from ``spi_cs_n`` through the
@@ -374,7 +407,7 @@ MISO line with other SPI targets.
 9.1 MISO pad load
 -----------------
 
-The ``electrical`` check of ``signoff-4`` fails on ``u_pad_spi_miso/pad``
+The ``electrical`` check of ``signoff-6`` fails on ``u_pad_spi_miso/pad``
 in every mode and corner, and the miss is listed in ``signoff/pending``.
 The run record Electrical check on the MISO pad gives the detail, and
 its figures are listed below.
@@ -385,12 +418,12 @@ its figures are listed below.
    Item                                 Figure
    ===================================  ====================================================
    Load on the pad pin                  10.25 pF (slow), 10.24 pF (typical, fast), in
-                                        ``signoff-4``
+                                        ``signoff-6``
    End of the pad's delay tables        10 pF, in every corner file of the kit
    Part above the board load            The pad pin's own 0.24 to 0.25 pF
                                         (``sg13g2_IOPadTriOut16mA`` Liberty)
-   MISO valid at 10 pF, slow corner     8.11 ns after SCK falls, against 15 ns (slack
-                                        6.59 ns), in ``signoff-4``
+   MISO valid at 10 pF, slow corner     8.55 ns after SCK falls, against 15 ns (slack
+                                        6.15 ns), in the timing of section 5
    Cost of the 0.25 pF above the        0.045 ns of pad delay (timing run of the record,
    tables                               on the layout of ``signoff-4``)
    ===================================  ====================================================
@@ -403,40 +436,44 @@ line, which the interface requires.
 For the board, the effect is the following. With a MISO load of at most
 9.74 pF, board trace, package and host input together, the pad stays
 inside its characterised range at every corner. At the specification's
-10 pF the chip still meets the 15 ns budget by 6.6 ns, but the delay of
+10 pF the chip still meets the 15 ns budget by 6.2 ns, but the delay of
 its pad is extended 0.25 pF beyond the kit's tables.
 
 9.2 Metal fill and antenna
 --------------------------
 
 ``make signoff`` times the layout with its metal fill and runs the kit's
-antenna deck in its stricter form on the final GDS. The fill is read
-back from the GDS and added as grounded wires, which gives each net the
-most capacitance the fill can add. Every mode is timed at the slow and
-fast corners, with and without fill. The method is that of the run
-record Fill in timing and strict antenna deck, and the results of
-``signoff-4`` are listed below.
+antenna deck in its stricter form on the final GDS. The fill keeps 2 um
+from every clock wire on its metal and 0.5 um from its outline on the
+metals above and below. It is read back from the GDS and added as
+grounded wires, which gives each net the most capacitance the fill can
+add. Every mode is timed at the slow and fast corners, with and without
+fill. The methods are those of the run records Fill in timing and strict
+antenna deck, and Fill kept off the clock nets, and the results of
+``signoff-6`` are listed below.
 
-.. table:: Fill timing and antenna deck in signoff-4
+.. table:: Fill timing and antenna deck in signoff-6
 
    ======================================  ==================================================
    Item                                    Result
    ======================================  ==================================================
-   Net capacitance, nominal                475.3 pF without fill, 544.4 pF with fill
-                                           (+14.5%)
-   Worst setup without fill                0.152 ns, capture mode, slow corner (``scan_en``)
-   Worst setup with fill                   0.039 ns, ``func`` and ``bist``, slow corner,
-                                           ``wake[1]`` register to pad (0.251 ns without)
-   Worst hold                              0.117 ns without fill, 0.122 ns with fill, fast
+   Net capacitance, nominal                479.1 pF without fill, 539.9 pF with fill
+                                           (+12.7%)
+   Clock net capacitance, nominal          26.20 pF without fill, 27.52 pF with fill
+                                           (+5.0%, 1,277 nets)
+   Worst setup without fill                0.244 ns, ``func`` and ``bist``, slow corner,
+                                           ``wake[3]`` register to pad
+   Worst setup with fill                   0.129 ns, the same path
+   Worst hold                              0.113 ns without fill, 0.114 ns with fill, fast
                                            corner
    Strict antenna deck                     0 violations
    ======================================  ==================================================
 
-Every slack with fill is positive, so the check passes. The same
-measurement on the layout with the slew limit gave the same worst setup
-with fill, +0.039 ns, before this run. The wake outputs keep the least
-margin with fill. They lose 0.21 ns to it, part of that on the long net
-of their own clock branch, and the slew limit does not reach them.
+Every slack with fill is positive, so the check passes. The wake
+outputs keep the least margin with fill and lose 0.115 ns to it, on the
+wires from their registers to the pads. In release 1.0, whose fill came
+up to the clock wires, the clock nets gained 21.5% of capacitance from
+the fill and the wake outputs kept 0.039 ns.
 
 9.3 Not yet checked
 -------------------
@@ -444,8 +481,6 @@ of their own clock branch, and the slew limit does not reach them.
 The following items are open without a failed check. None changes the
 pinout or the board loads.
 
-* The kit's extra DRC rules were not run. The sign-off configuration
-  leaves them out, as it does for any design of over 10,000 cells.
 * Fill that floats was not modelled, so grounded fill and no fill bound
   it. No crosstalk analysis was run, and the typical corner was not
   timed with fill.

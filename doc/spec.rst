@@ -1013,6 +1013,12 @@ project's own scripts, as listed below.
    Scan shift                            Every chain                Final netlist
    Four-state reset                      No unknown control output  Four-state simulation
                                          after reset
+   Idle gating                           Every gate closed and      RTL, idle windows after each
+                                         every macro idle           host action (section 5.1)
+   Idle power                            At most half of release    Routed netlist, typical
+                                         1.0's                      corner
+   Dense-traffic and memory-test power   At most 2% over 1.0's      Routed netlist, typical
+                                                                    corner
    Floorplan and scan                    Sections 8.1 and 9         Placed design, in CI
    ====================================  =========================  ==============================
 

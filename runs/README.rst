@@ -38,6 +38,9 @@ lies beside this table.
    ``gate-3``       6cbd613    sign-off    +0.176     0          +0.115      none         0      826,396       Wake inner loads behind their own buffers
    ``signoff-5``    fff58df    sign-off    +0.176     0          +0.115      --           0      826,396       FAIL: ``ir`` feed points between strips
    ``gate-4``       4bf9237    sign-off    +0.244     0          +0.113      none         0      826,499       Hold repair off the wake pad paths
+   ``signoff-6``    da8480e    sign-off    +0.244     0          +0.113      --           0      826,499       Clean make signoff: OPEN, 28 passed
+   ``drc-extra-2``  da8480e    GDS         --         --         --          --           0      826,499       Extra DRC rules on the release GDS: clean
+   ``release-2``    da8480e    release     +0.244     0          +0.113      --           0      826,499       Release bars: FAIL on electrical alone
    ===============  =========  ==========  =========  =========  ==========  ===========  =====  ============  =============================================
 
 Notes on the rows:
@@ -91,3 +94,10 @@ Notes on the rows:
   negative run of ``power-targets`` passed idle against a quarter of the
   baseline. Setup with grounded fill was +0.015 ns, on a wake output.
   All three were fixed before ``signoff-6``.
+- ``signoff-6``: ``make signoff`` from a clean checkout of the release
+  1.1 commit; all 27 own steps passed, and the figures are in
+  ``runs/signoff.csv``. See the record Release 1.1.
+- ``drc-extra-2``: ``make drc-extra`` on the GDS of ``signoff-6``. See
+  the record Extra DRC rules.
+- ``release-2``: ``signoff run --release`` on the build of
+  ``signoff-6``. See the record Release 1.1.
