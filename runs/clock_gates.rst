@@ -48,8 +48,9 @@ The locked chip bench passed unchanged on the gated RTL and its netlist
 memory test 10,285 cycles), and so did the three unit benches, which
 compile the gates with their default test enable of 0 (engine 2,059
 checks, encoder 673, host registers 184, latency 5 cycles in every
-layer). Sign-off's mutants caught 26 of 30 (86.7%, bar 85%) and 19 of 20
-in control logic. The survivors are the following.
+layer). Sign-off's mutants in ``signoff-6`` caught 26 of 30 (86.7%, bar
+85%) and 20 of 20 in control logic, 19 of 20 with the chip bench alone.
+The survivors are the following.
 
 .. table:: Surviving mutants on the gated RTL
 

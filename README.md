@@ -29,12 +29,13 @@ documents only.
 
 Neither release is **signed off**. For release 1.1 the whole run of `make
 signoff` from a clean checkout (`signoff-6`, 63 minutes at `THREADS=8`)
-ends `SIGNOFF OPEN`, with 28 checks passed, all 27 of the
-project's own steps passed, and one check open: `electrical`, on the MISO
+ends `SIGNOFF OPEN`, with 28 checks passed, all 27 of the project's own
+steps passed, and one check open: `electrical`, on the MISO
 pad load, which the kit's tri-state pads cannot meet (see Open). It is
 listed in `signoff/pending`. `signoff run --release` on the same build
-(`release-2`) passes 29 checks and fails on that open item alone, as the release bars must (run record Release 1.1). Release 1.0 ended
-the same way (`signoff-4`, `release-1`).
+(`release-2`) passes 29 checks and fails on that open item alone, as the
+release bars must (run record Release 1.1). Release 1.0 ended the same
+way (`signoff-4`, `release-1`).
 
 The targets are listed below for both releases. Each figure comes from
 the run named in its column unless the last column names another.
@@ -65,7 +66,7 @@ the run named in its column unless the last column names another.
 | Extra DRC rules of the kit | clean | 15 markers (Slt.c, pad connections) | 0 markers | `make drc-extra`, run record Extra DRC rules |
 | Antennas | clean | pass, stricter deck 0 violations | pass, stricter deck 0 violations | sign-off `antenna`, `make antenna-strict` |
 | Crossings, equivalence, gate-level benches, coverage | pass | pass | pass | sign-off |
-| Mutants | 85% of 30, 70% of 20 in control | 27 of 30, 20 of 20 | 26 of 30, 19 of 20 | sign-off `mutants` |
+| Mutants | 85% of 30, 70% of 20 in control | 27 of 30, 20 of 20 | 26 of 30, 20 of 20 (19 with the chip bench alone) | sign-off `mutants` |
 | MISO load | 10 pF | 10.25 pF on the pad pin, **open** | 10.25 pF on the pad pin, **open** | sign-off `electrical` |
 | CI | within 20 minutes | 5 min 47 s | 5 min 51 s | `.ci/run`, fresh clone, empty HOME |
 
