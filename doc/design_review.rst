@@ -13,8 +13,14 @@ a failing case. A second review of the specification added four cases
 (S1 to S4). The clock gates of release 1.1 (specification, section 5.1)
 changed the clock architecture, and a third review, by a reviewer who had
 no part in them, worked the requirements and the changed sections through
-concrete cases (G1 to G4). Every fault was fixed in the specification. One
-further point was not adopted, for the reason given in the table.
+concrete cases (G1 to G4). The wake confirmation of release 1.2 changed
+the architecture of the wake decision, and a fourth review, again by a
+reviewer who had no part in it, worked the requirements, the interface
+(sections 6, 6.1, 7.3, 7.4 and 8.3) and the ECO plan (specification,
+section 13) through the conflict cases, the scan of the new flops and the
+wake registers' early clock branch (E1 to E6). Every fault was fixed in
+the specification. One further point was not adopted, for the reason
+given in the table.
 
 Severity is high where the design would fail in normal use or at sign-off,
 and medium where it would miss a target. The last column names the
@@ -170,4 +176,40 @@ findings are listed below.
                 gate delay lengthens the register                     while the lead is short of its target
                 branches, so the lead of the macro clock              (specification, section 10).
                 pins grows by about 0.35 ns.
+
+   E1           Each wake register reaches its pad through  Medium    No net on the way from a register to an     ECO stage (``eco-patch``:
+                three to five inverters, so the cone walk             output pad is taken by a cone, buffers and  no such net reused), ECO
+                could take the register's own output net              inverters included, and the inner copy is   fill timing, sign-off
+                as nearest leaf and add a gate load of 7              used (specification, section 13.1). The     ``slack`` on the ECO part
+                to 13 fF to the wake output path, 30 to 57            ECO record compares the wake output slack
+                ps off its +0.129 ns margin with fill.                with release 1.1.
+
+   E2           The bounds of the ECO plan did not follow   Medium    Bounds derived again from counted nets      Sign-off ``goals`` of the
+                from their own derivation (copied cells               with margins for delay-cell chains: 700     ECO configuration,
+                each add a net, repair may need chains of             cells added, 2,000 nets rerouted as the     ``eco-report``
+                delay cells), the net bound had no margin,            sign-off command counts them, and no start
+                and no goal held them.                                cell moved, as goals and in the ECO report
+                                                                      with the same count (section 13.4).
+
+   E3           The test chapter and the chain list gave    Low       The chain list of release 1.2 is generated  ``eco-gatesim`` (flush
+                release 1.1's chains (892 and 891 flops).             from the ECO's chain file, and the test     and random shift through
+                A 1.2 part has 7,148 flops in chains of               chapter gives the chains of both releases   all eight chains of the
+                894 and 893, so 892-cycle loads mis-                  (interface, section 8.2).                   ECO netlist)
+                compare on every pattern.
+
+   E4           The "cycle in which a frame ends" was not   Low       The decision cycle is defined at the pins,  ECO bench run ``confirm``
+                tied to the pins, and a host cannot time              and the order of a write during
+                an SPI write to a ``clk`` cycle, so a                 ``STATUS.BUSY`` against the decision is
+                bench could expect a write of ``WAKE`` in             free (interface, sections 7.3 and 7.4).
+                the two cycles after the decision to leave
+                the bit at 1.
+
+   E5           The spare-cell set for the next release     Low       Figures corrected: 550 cells, 1.2% of the   Specification, section
+                was given as 500 cells and 0.6% of cell               cell area, 0.2 points of utilization,       13.3 (no run)
+                area; its own list makes 550 cells and                which the next floorplan must allow for.
+                1.24%.
+
+   E6           Figures of the ECO plan named no run, and   Low       Figures cite the ECO run record, and the    Run record ECO 1 of
+                the clock-gate table still gave the wake              clock-gate table gives the new enable term  release 1.2
+                settings enable without the clear start.              (specification, sections 5.1 and 13).
    ===========  ==========================================  ========  ==========================================  =========================

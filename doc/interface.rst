@@ -185,7 +185,7 @@ Reserved bits read 0.
    Address     Name                   Type   Reset     Description
    ==========  =====================  =====  ========  ================================================================
    ``0x00``    ``CHIP_ID``            RO     ``0x4B``  Identifies the part
-   ``0x01``    ``REVISION``           RO     ``0x01``  Design revision
+   ``0x01``    ``REVISION``           RO     ``0x02``  Design revision (section 6.1)
    ``0x02``    ``CONTROL``            RW     ``0x00``  Bit 0 ``RUN``: process committed frames. Bit 1 ``CLEAR``:
                                                        writing 1 starts a clear (section 7), reads 0
    ``0x03``    ``STATUS``             RO     ``0x01``  Bit 0 ``CLEARING`` (section 7.1), bit 1 ``BUSY`` (a frame
@@ -197,6 +197,9 @@ Reserved bits read 0.
                                                        because its frame was pending
    ``0x07``    ``WAKE``               W1C    ``0x00``  Bit s is the state of pin ``wake[s]``
    ``0x08``    ``THRESHOLD0``         RW     ``0x00``  Delta threshold of layer 0 (and so on to ``0x0C``, layer 4)
+   ``0x0D``    ``WAKE_CONFIRM``       RW     ``0x00``  Bits 2s+1 to 2s: ``CONFIRM`` of stream s. The wake pin of
+                                                       stream s rises after a run of ``CONFIRM`` + 1 frames with a
+                                                       hit (section 7.3). From revision ``0x02``
    ``0x10``    ``SCALE0``             RW     ``0x00``  Activation multiplier of layer 0 (to ``0x13``, layer 3)
    ``0x14``    ``SHIFT0``             RW     ``0x00``  Activation shift of layer 0, bits 4:0 (to ``0x17``, layer 3)
    ``0x18``    ``WAKE_MASK``          RW     ``0x00``  Two bytes a stream at ``0x18 + 2s``: class enable, class 0
@@ -215,6 +218,9 @@ Reserved bits read 0.
    ``0x94``    ``SKIPS``              RO     0         Skipped compare passes of layers 1 to 4 (32 bits)
    ==========  =====================  =====  ========  ================================================================
 
+Addresses ``0x0E`` and ``0x0F`` are unmapped. In revision ``0x01``
+``0x0D`` is unmapped too, so it reads 0 and ignores writes there.
+
 The counters at ``0x80`` to ``0x97`` count up and wrap. A read of address
 ``0x80`` returns byte 0 of the live ``FRAMES`` counter and copies all six
 counters into a snapshot in the same cycle. Addresses ``0x81`` to ``0x97``
@@ -229,6 +235,24 @@ such a column waits in the queue of the active layer. Slots given to a host
 access or to a row read are not counted, since they are counted elsewhere
 (``HOST_SLOTS``) or belong to the activation. The rate is therefore 6.0
 exactly when the engine never stands idle while a column waits.
+
+6.1 Revisions
+-------------
+
+Software tells the releases apart by ``REVISION``, and the tester by the
+version field of the IDCODE register (section 8.3). The values of every
+release are given below. Releases 1.0 and 1.1 differ only in their clock
+gates and power, and read the same values.
+
+.. table:: Revision codes
+
+   =======  ==============  ==================  ================  =====================================
+   Release  ``REVISION``    IDCODE              IDCODE version    Change
+   =======  ==============  ==================  ================  =====================================
+   1.0      ``0x01``        ``0x14B57001``      ``0x1``           First release
+   1.1      ``0x01``        ``0x14B57001``      ``0x1``           Clock gates, lower idle power
+   1.2      ``0x02``        ``0x24B57001``      ``0x2``           Wake confirmation (``WAKE_CONFIRM``)
+   =======  ==============  ==================  ================  =====================================
 
 7 Operation
 ===========
@@ -278,10 +302,32 @@ its bit in ``PENDING`` is 0, can be written at any time.
 When a frame of stream s ends, class c is a hit if bit c of
 ``WAKE_MASK`` of stream s is 1 and its score (the accumulator of layer 4,
 output c, of stream s) is greater than ``CLASS_THRESHOLD`` c, as signed
-24-bit numbers. ``WAKE_HITS`` of stream s is set to the hits. If any class
-is a hit, bit s of ``WAKE`` and pin ``wake[s]`` go to 1 and stay there
-until the host writes 1 to that bit. A write of 1 in the same cycle as a
-new hit leaves the bit at 1.
+24-bit numbers. ``WAKE_HITS`` of stream s is set to the hits of every
+frame, whether or not the pin rises.
+
+The run of stream s is the number of consecutive frames of stream s, up
+to and including the frame that has just ended, that each have at least
+one hit. Frames of other streams in between do not break it. A frame of
+stream s without a hit sets the run of stream s to 0. Every clear sets
+every run to 0 when it starts (section 7.1), and so does ``rst_n``.
+
+A frame of stream s whose run is at least N = ``CONFIRM`` + 1 of stream s
+(``WAKE_CONFIRM``, 1 to 4) sets bit s of ``WAKE`` and pin ``wake[s]`` to 1.
+They stay at 1 until the host writes 1 to that bit. With N = 1, the reset
+value, every frame with a hit sets the pin, as in revision ``0x01``. The
+run goes on after the pin has risen, so once the host has cleared the bit,
+the next frame of an unbroken run sets it again. A write of 1 to ``WAKE``
+in the same cycle as a frame that sets the bit leaves the bit at 1.
+
+The decision of a frame is made in one ``clk`` cycle, the last before
+``wake[s]`` can rise, and three cycles before ``STATUS.BUSY`` reads 0.
+It uses the ``WAKE_CONFIRM`` value of that cycle. A write to
+``WAKE_CONFIRM`` changes no run and no pin by itself, and applies from
+the next decision of each stream, which is judged with the run counted
+so far. The host cannot time an SPI write to a ``clk`` cycle, so for a
+write of ``WAKE_CONFIRM`` or ``WAKE`` that ends while ``STATUS.BUSY`` is
+1 the order against the decision is free, and either outcome of section
+7.4 may follow.
 
 7.4 Conflicts
 -------------
@@ -305,13 +351,23 @@ new hit leaves the bit at 1.
    * - Write of a threshold, scale, shift or byte 0 to 2 of an accumulator
      - Every layer of every stream's next frame does a full compare, and so does every layer that the frame in progress starts after the write. A change during a frame applies from the next read of it. A scale or shift is read when each accumulator row reaches the activation.
    * - ``CONTROL.CLEAR`` written during a frame
-     - The clear starts after the frame.
+     - The clear starts after the frame. The frame's wake decision is made, then the clear sets every run to 0 (7.3).
    * - ``RUN`` cleared during a frame
-     - The frame completes. No further frame starts.
+     - The frame completes. No further frame starts. The runs are kept, and the next frame of each stream after ``RUN`` is set again continues its run.
+   * - ``WAKE_CONFIRM`` written during a run
+     - No run or pin changes at the write. The next frame of each stream is judged against the new N with its run so far, so a lower N can set the pin at that frame, and a higher N makes the run wait for more frames.
+   * - ``WAKE_CONFIRM`` written in the cycle of a frame's decision (7.3)
+     - That frame is judged with the old value. The new value applies from the next frame. Seen from SPI, the order of a write during ``STATUS.BUSY`` and the decision is free.
+   * - A write of 1 to bit s of ``WAKE`` in the cycle of the decision of a frame of stream s
+     - If the frame's run reaches N, the bit is 1 afterwards. Otherwise the write clears it, and the frame still counts in the run. Seen from SPI, the order of a write during ``STATUS.BUSY`` and the decision is free.
+   * - Frames of two streams interleaved
+     - Each stream counts only its own frames, and a frame of one stream neither extends nor ends the run of another.
    * - Memory test started during traffic
-     - The frame in progress and all pending frames are dropped, ``PENDING`` is cleared, and the engine is held idle until the test ends. Commits are ignored during the test, so ``PENDING`` stays 0 and no ``OVERRUN`` bit is set. Host memory accesses are acknowledged, do nothing and read 0, and so does a read that is in flight when the test starts. A clear follows the test, and the host must reload every memory.
+     - The frame in progress and all pending frames are dropped without a wake decision, ``PENDING`` is cleared, and the engine is held idle until the test ends. The clear that follows the test sets every run to 0. ``WAKE``, the wake pins, ``WAKE_HITS`` and ``WAKE_CONFIRM`` keep their values. Commits are ignored during the test, so ``PENDING`` stays 0 and no ``OVERRUN`` bit is set. Host memory accesses are acknowledged, do nothing and read 0, and so does a read that is in flight when the test starts. A clear follows the test, and the host must reload every memory.
    * - ``rst_n`` during an SPI transaction
      - The transaction is ignored from then on (section 3).
+   * - ``rst_n`` during a run
+     - Every run, ``WAKE_CONFIRM``, ``WAKE`` and the wake pins return to 0. The first frame of a stream after the reset starts a new run.
    * - ``rst_n`` during a memory test
      - The test stops. Its result reads as not done. A ``rst_n`` during a Capture-DR of the BIST register can capture a mixed result.
    * - ``jtag_trst_n`` during a memory test
@@ -448,7 +504,7 @@ the rising edge of ``jtag_tck`` that leaves Update-IR or Update-DR.
    ==========  ========  ========  ===================================================
    Name        Code      DR bits   Data register
    ==========  ========  ========  ===================================================
-   IDCODE      ``0001``  32        ``0x14B57001``, selected after reset
+   IDCODE      ``0001``  32        ``0x24B57001``, selected after reset
    BIST        ``1000``  123       Memory test control and result
    SETUP       ``1001``  11        Memory test configuration
    BYPASS      ``1111``  1         Captures 0
@@ -458,14 +514,14 @@ Codes are written with bit 3 on the left, so BIST is shifted in as 0, 0,
 0, 1. Every other code selects the bypass register. ``jtag_trst_n`` and
 the Test-Logic-Reset state select IDCODE. The IDCODE register captures
 the value below. Its manufacturer field of 0 is the integrator's to
-replace.
+replace. Releases 1.0 and 1.1 read version ``0x1`` (section 6.1).
 
-.. table:: IDCODE register, ``0x14B57001``
+.. table:: IDCODE register, ``0x24B57001``
 
    ========  ===========================  ============
    Bits      Field                        Value
    ========  ===========================  ============
-   31 to 28  Version                      ``0x1``
+   31 to 28  Version                      ``0x2``
    27 to 12  Part number                  ``0x4B57``
    11 to 1   Manufacturer identity        ``0x000``
    0         Fixed 1                      1

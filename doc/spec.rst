@@ -504,8 +504,10 @@ those of the release 1.0 netlist.
    Counters             Six counters and snapshots     383        A counted event, a counter clear or snapshot   0
    Settings             ``RUN``, thresholds, scales    93         A register write                               0
                         and shifts
-   Wake settings        Class thresholds, wake masks   520        A register write or a class score row          0
-                        and class hits
+   Wake settings        Class thresholds, wake masks,  520 (536   A register write, a class score row or, from   0
+                        class hits, and from release   in 1.2)    release 1.2, the start of a clear
+                        1.2 the runs and confirm
+                        setting
    Memory test          Controller, compare pipeline   197        The start pulse, the test running, a compare   0
                         and results                               still in the pipeline
    ===================  =============================  =========  =============================================  =====
@@ -1029,3 +1031,130 @@ wake branch of section 10 on its own. The design is signed off when one
 complete run gives a pass of the sign-off command at ``kws_chip`` and of
 every script above. Until then each miss is listed in ``signoff/pending``
 with its figure.
+
+13 ECO 1: wake confirmation
+===========================
+
+Release 1.2 adds the wake confirmation of the interface, sections 6 and
+7.3, and new revision codes (interface, section 6.1). It is made as a
+functional ECO on the routed database of release 1.1. The RTL and the
+flow scripts of release 1.1 stay as they are, so that make rebuilds that
+database exactly. The RTL and bench changes are the patches in ``eco/``,
+and the ECO is one stage on the routed database, ``flow/eco1.tcl``, with
+its own sign-off configuration, ``signoff/kws_chip_eco1.toml``.
+
+13.1 Logic change
+-----------------
+
+The wake logic gains a run count of two bits for each stream and the
+``WAKE_CONFIRM`` register, 16 registers in all. A frame of stream s with
+a hit sets ``wake[s]`` when the run before it is at least ``CONFIRM``,
+the run counts up to 3 and holds there, and a frame without a hit or the
+first cycle of a clear sets it to 0. The run counts and the setting sit
+behind the settings gate of the wake logic, ``u_wake.u_gate``, whose
+enable gains the clear start. The host registers return ``0x02`` at
+``REVISION``, and the TAP loads version 2 into the IDCODE register.
+
+The points whose logic changes are found by comparing the synthesis of
+the frozen RTL with that of the patched RTL register by register, with
+the new registers added to the frozen netlist with their data tied low
+(``tools/eco_points.py``). The comparison finds the 31 points below and
+no other (run record ECO 1 of release 1.2).
+
+.. table:: Changed points
+
+   ===========================================  ======  ============================================
+   Point                                        Count   Change
+   ===========================================  ======  ============================================
+   ``u_wake.confirm``, ``u_wake.run``           16      New registers
+   ``u_wake.wake``                              4       Set only by a confirmed frame
+   ``u_host_regs.bus_rdata``                    8       Reads ``WAKE_CONFIRM`` and ``REVISION`` 0x02
+   ``u_tap.dr_shift[28]``, ``[29]``             2       IDCODE version 2
+   ``u_wake.u_gate`` enable                     1       Opens for the clear start too
+   ===========================================  ======  ============================================
+
+The fan-in cone of each point is taken from the new synthesis, from the
+point back to registers, pads and macros, which are matched by instance
+name. A net of the cone whose function equals a net of the routed
+database, or its complement, is taken from the database and ends the
+walk there. Candidates are found by simulating both netlists from the
+same random register outputs, with ``scan_en`` at 0, and each one is
+proved by a SAT solver on the miter of the two cones before it is used
+(``flow/eco_patch.py``). No net on the way from a register to an output
+pad is taken, through the buffers and inverters that repair put there,
+so the port paths keep their loads. In release 1.1 each wake register
+drives its pad through three to five inverters, and its inner loads sit
+behind a buffer of their own (section 10), which is the copy that a cone
+may take. The rest of the cone is copied. The old logic of each point
+that now drives nothing is removed. The final netlist is proved equal to
+the patched RTL afterwards, so an error of this step cannot pass. The
+figures of the ECO as built are in the run record ECO 1 of release 1.2.
+
+13.2 Placement, clock and scan
+------------------------------
+
+Every start cell keeps its place, orientation and master. Each new cell
+starts at the mean position of the cells that it connects to, and new
+cells are legalized with every start cell locked, into the sites that
+fill cells held. Fill cells that no new cell covers return under their
+own names, and the gaps are filled again.
+
+The new registers are clocked from the subtree of ``u_wake.u_gate``,
+whose leaf buffers already drive eight registers each, the cluster size
+of the tree. They form two groups of eight by position, and each group
+gets a leaf buffer of its own, of the master of the other leaf buffers
+(``sg13g2_buf_4``), under the branch of that subtree nearest to it that
+has room. The wake registers keep their early branch of section 10, since
+only their data input changes.
+
+The new registers are scan flops. Each goes into the chain and between
+the two neighbours where it lengthens the chain least, between rising
+``clk`` flops only, so no lockup latch is added and no chain end
+changes. The chains lie side by side across the die, so they are
+balanced again by moving flops across the border between neighbouring
+chains only. The number that crosses each border follows from the chain
+lengths to its left, and the flop that crosses is the one whose move
+lengthens the two chains least. The 7,148 flops then make four chains of
+894 and four of 893. The chain list of release 1.2 is generated from the
+ECO's chain file, as that of release 1.1 is. The scan enable of the new
+registers comes from two new leaf buffers of the scan-enable tree in the
+same way.
+
+13.3 Layers
+-----------
+
+The part has no spare cells, so this is an all-layer ECO: the new cells
+change the base layers, and their wiring changes Metal1 to Metal5 and
+their vias. The grid's layers above Metal5 (TopVia1, TopMetal1, TopVia2,
+TopMetal2) stay unchanged, and the sign-off configuration holds them
+frozen.
+
+A spare-cell set belongs in the next full release, so that a change of
+this kind can be made in metal alone. This ECO needed 16 scan flops and
+about 320 gates, most of them AND-OR-invert and NAND gates of the read
+multiplexer. A metal-only change reuses logic less freely, so the set is
+sized at 550 cells, 1.1% of the cells: 25 groups in a five-by-five grid
+over the L-shaped core, each of four scan flops, four inverters, four
+NAND2, four NOR2, two A22OI, two O21AI and two MUX2 gates, with inputs
+tied and the flops on the chains. A group takes 410 um2 at the slow
+corner's areas, so the set takes 10,250 um2, 1.2% of the cell area of
+release 1.1, and adds 0.2 points of utilization. Release 1.1 places at
+52.9%, so the next floorplan must allow for it.
+
+13.4 Bounds
+-----------
+
+The ECO's own targets are goals of its sign-off configuration, and the
+ECO report of the flow holds the layout to the same bounds with the same
+counts. No start cell may move. The cells added are the copied cones
+(about 320), the 16 registers and four tree buffers, about 340 in all,
+and the repair cells of the new nets. Each new net may need a buffer or
+a delay cell, and a few need a chain of delay cells, as the inner
+branches of the wake registers did in release 1.1, so the repair is
+allowed as many cells again. The bound is 700. The nets rerouted, as the
+sign-off command counts them, are the nets added (one for each cell
+added, at most 700), the nets removed (one for each cell removed, about
+260, allowed 300), the start nets whose pins change (about 260 reused
+nets, 96 scan inputs and the inputs of the removed cells, about 550,
+allowed 600), and start nets near the new cells that the router moves
+off their pins (allowed 400). The bound is 2,000.
