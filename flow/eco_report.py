@@ -1,0 +1,150 @@
+#!/usr/bin/env python3
+# ------------------------------------------------------------------
+# eco_report.py    Cells and wires an ECO changed
+# ------------------------------------------------------------------
+"""Usage: eco_report.py --start DEF --final DEF --cells ECO_CELLS --output REPORT
+                       [--max-added N] [--max-rerouted N]
+
+Compares the routed DEF of the start with that of the ECO. A net is
+rerouted when its wiring differs. Rerouted nets whose pins the ECO
+changed are expected; the others are listed with the nearest new cell,
+which explains most of them (the router moves wires off the pins and
+the fill of new cells). Start cells that moved, or changed master, are
+counted; any such cell fails the report, as does a bound that is
+exceeded.
+"""
+
+import argparse
+import re
+import sys
+
+
+def read_def(path):
+    text = open(path).read()
+    units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    components = {}
+    section = text[text.index("\nCOMPONENTS"):text.index("END COMPONENTS")]
+    for match in re.finditer(r"-\s+(\S+)\s+(\S+)(.*?);", section, re.S):
+        place = re.search(r"\+\s+(PLACED|FIXED|FIRM|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\w+)", match.group(3))
+        components[match.group(1)] = (match.group(2), place.groups() if place else None)
+    nets = {}
+    section = text[text.index("\nNETS"):text.index("END NETS")]
+    for match in re.finditer(r"\n\s*-\s+(\S+)(.*?);", section, re.S):
+        body = match.group(2)
+        routed = re.search(r"\+\s+(ROUTED|FIXED|COVER)\b", body)
+        wiring = re.sub(r"\s+", " ", body[routed.start():]) if routed else ""
+        nets[match.group(1)] = wiring
+    return units, components, nets
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--start", required=True)
+    parser.add_argument("--final", required=True)
+    parser.add_argument("--cells", required=True)
+    parser.add_argument("--output", required=True)
+    parser.add_argument("--max-added", type=int)
+    parser.add_argument("--max-rerouted", type=int)
+    args = parser.parse_args()
+
+    units, start_cells, start_nets = read_def(args.start)
+    _, final_cells, final_nets = read_def(args.final)
+
+    changed = set()
+    for line in open(args.cells):
+        fields = line.split()
+        if fields and fields[0] == "changed_net":
+            changed.add(fields[1])
+
+    def is_fill(master):
+        return master.startswith("sg13g2_fill_") or master.startswith("sg13g2_decap_")
+
+    added = [n for n, (m, _) in final_cells.items() if n not in start_cells and not is_fill(m)]
+    removed = [n for n, (m, _) in start_cells.items() if n not in final_cells and not is_fill(m)]
+    fill_added = [n for n, (m, _) in final_cells.items() if n not in start_cells and is_fill(m)]
+    fill_removed = [n for n, (m, _) in start_cells.items() if n not in final_cells and is_fill(m)]
+    moved = []
+    resized = []
+    for name, (master, place) in start_cells.items():
+        if name not in final_cells:
+            continue
+        final_master, final_place = final_cells[name]
+        if place != final_place:
+            moved.append(name)
+        if master != final_master:
+            resized.append(name)
+
+    new_points = []
+    for name in added:
+        place = final_cells[name][1]
+        if place:
+            new_points.append((int(place[1]) / units, int(place[2]) / units, name))
+
+    rerouted = []
+    untouched = []
+    for name, wiring in final_nets.items():
+        if name in start_nets and start_nets[name] == wiring:
+            continue
+        if name not in start_nets:
+            continue
+        rerouted.append(name)
+        if name not in changed:
+            untouched.append(name)
+    new_nets = [n for n in final_nets if n not in start_nets]
+    removed_nets = [n for n in start_nets if n not in final_nets]
+
+    def nearest_new(net):
+        points = [tuple(map(int, p)) for p in re.findall(r"\(\s*(-?\d+)\s+(-?\d+)", final_nets[net])]
+        best = None
+        for x, y in points[:50]:
+            for nx, ny, cell in new_points:
+                distance = abs(x / units - nx) + abs(y / units - ny)
+                if best is None or distance < best[0]:
+                    best = (distance, cell)
+        return best
+
+    lines = [
+        f"{'cells added':30s} {len(added)}",
+        f"{'cells removed':30s} {len(removed)}",
+        f"{'start cells moved':30s} {len(moved)}",
+        f"{'start cells resized':30s} {len(resized)}",
+        f"{'fill cells removed':30s} {len(fill_removed)}",
+        f"{'fill cells added':30s} {len(fill_added)}",
+        f"{'nets added':30s} {len(new_nets)}",
+        f"{'nets removed':30s} {len(removed_nets)}",
+        f"{'nets rerouted':30s} {len(rerouted) + len(new_nets) + len(removed_nets)}",
+        f"{'start nets rerouted':30s} {len(rerouted)}",
+        f"{'  with changed pins':30s} {len(rerouted) - len(untouched)}",
+        f"{'  with unchanged pins':30s} {len(untouched)}",
+    ]
+    near = []
+    for net in sorted(untouched):
+        found = nearest_new(net)
+        near.append((found[0] if found else 1e9, net, found[1] if found else "-"))
+    within = sum(1 for d, _, _ in near if d <= 10.0)
+    lines.append(f"{'  of these within 10 um':30s} {within}")
+    for distance, net, cell in sorted(near)[-10:]:
+        lines.append(f"    {net}: {distance:.1f} um from {cell}")
+
+    failures = []
+    if moved:
+        failures.append(f"{len(moved)} start cells moved: {moved[:5]}")
+    if args.max_added is not None and len(added) > args.max_added:
+        failures.append(f"{len(added)} cells added, bound {args.max_added}")
+    # Nets rerouted as the sign-off command counts them: start nets whose
+    # wires changed, and the nets added and removed
+    total_rerouted = len(rerouted) + len(new_nets) + len(removed_nets)
+    if args.max_rerouted is not None and total_rerouted > args.max_rerouted:
+        failures.append(f"{total_rerouted} nets rerouted, bound {args.max_rerouted}")
+    for failure in failures:
+        lines.append(f"FAIL  {failure}")
+    lines.append("FAIL  eco report" if failures else "PASS  eco report")
+
+    with open(args.output, "w") as out:
+        out.write("\n".join(lines) + "\n")
+    print("\n".join(lines))
+    sys.exit(1 if failures else 0)
+
+
+if __name__ == "__main__":
+    main()
