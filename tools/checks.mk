@@ -26,11 +26,13 @@ equiv-test: $(FLOW_BUILD)/5_place.odb
 # No control output or macro control pin is unknown after reset, in the
 # four-state simulator; without a reset pulse the same check must fail.
 
-RESET_FILES = $(BUILD)/reset/files.f
+RESET_FILES   = $(BUILD)/reset/files.f
+RESET_DESIGN ?= design.json
+RESET_TB     ?= tb
 
-$(RESET_FILES): design.json tests/reset/reset_check_tb.sv
+$(RESET_FILES): $(RESET_DESIGN) tests/reset/reset_check_tb.sv
 	@mkdir -p $(dir $@)
-	@{ echo "+define+FUNCTIONAL"; echo "tb/models/sg13g2_cells.v"; \
+	@{ echo "+define+FUNCTIONAL"; echo "$(RESET_TB)/models/sg13g2_cells.v"; \
 	   for f in RM_IHPSG13_1P_1024x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist \
 	            RM_IHPSG13_1P_core_behavioral_bm_bist RM_IHPSG13_2P_core_behavioral_bm_bist_ideal; do \
 	       echo "$$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/$$f.v"; done; \
@@ -43,3 +45,24 @@ reset-check: $(RESET_FILES)
 	@if $(SIM_RUN) -f $(RESET_FILES) --top reset_check_tb --seed 1 +no_reset > $(BUILD)/reset/fail.log 2>&1; then \
 	    echo "reset check passed without a reset"; exit 1; fi
 	@grep -h "RESET CHECK FAIL" $(BUILD)/reset/fail.log | cut -c1-60
+
+# ---- ECO 1 equivalence ----------------------------------------------
+# The ECO's final netlist against the patched RTL, with the stages of
+# the patched RTL's synthesis as hints. The netlist of release 1.1 must
+# fail against the same RTL.
+
+ECO_EQUIV_DIR ?= $(or $(ECO_BUILD),build/eco1)/equiv
+
+.PHONY: eco-equiv eco-equiv-test
+
+eco-equiv: $(or $(ECO_FLOW_BUILD),build/eco1/flow)/final.def eco-rtl
+	$(PYTHON) tools/equiv.py $(ECO_FLOW_BUILD)/final.v $(ECO_SYNTH_DIR)/stages $(ECO_EQUIV_DIR) $(THREADS) \
+	    $(ECO_RTL_FILES) > $(ECO_EQUIV_DIR).log 2>&1 || { tail -20 $(ECO_EQUIV_DIR).log; exit 1; }
+	tail -1 $(ECO_EQUIV_DIR).log
+
+eco-equiv-test: $(or $(ECO_FLOW_BUILD),build/eco1/flow)/final.def eco-rtl
+	@if $(PYTHON) tools/equiv.py $(ECO_BASE)/final.v $(ECO_SYNTH_DIR)/stages $(ECO_EQUIV_DIR)_start $(THREADS) \
+	        $(ECO_RTL_FILES) > $(ECO_EQUIV_DIR)_start.log 2>&1; then \
+	    echo "equivalence check passed the start netlist against the patched RTL"; exit 1; \
+	fi
+	@grep -h "Verdict" $(ECO_EQUIV_DIR)_start/eqcheck.log | cut -c1-160

@@ -9,10 +9,12 @@ GATESIM_SEED    ?= 1
 GATESIM_TIMEOUT ?= 1800
 GATESIM_CUT     ?= 2:35
 GATESIM_PYTHON  ?= $(or $(PYTHON),python3)
+GATESIM_CONFIG  ?= signoff/kws_chip.toml
+GATESIM_TB_DIR  ?= tb
 
 # The fault runs, one word each (spaces as commas), as sign-off lists them
 GATESIM_FAULTS := $(shell $(GATESIM_PYTHON) -c "import tomllib; \
-    c = tomllib.load(open('signoff/kws_chip.toml', 'rb')); \
+    c = tomllib.load(open('$(GATESIM_CONFIG)', 'rb')); \
     print(' '.join(p.replace(' ', ',') for b in c.get('extra_bench', []) \
                    if b['top'] == 'kws_bist_fault_tb' for p in b['plusargs']))")
 
@@ -22,10 +24,11 @@ GATESIM_KIT    = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 GATESIM_MODELS = $(GATESIM_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
                  $(GATESIM_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
                  $(GATESIM_KIT)/sg13g2_io/verilog/sg13g2_io.v \
-                 tb/models/RM_IHPSG13_1P_1024x64_c2_bm_bist.sv tb/models/RM_IHPSG13_2P_256x32_c2_bm_bist.sv
+                 $(GATESIM_TB_DIR)/models/RM_IHPSG13_1P_1024x64_c2_bm_bist.sv \
+                 $(GATESIM_TB_DIR)/models/RM_IHPSG13_2P_256x32_c2_bm_bist.sv
 GATESIM_SCAN_SIM = $(SIM_RUN) --top scan_shift_tb -I {include} --threads $(THREADS) -nospecify
 GATESIM_NETLIST_LOGIC = $(GATESIM_DIR)/netlist/logic_netlist.v
-GATESIM_SIM    = $(SIM_RUN) -I. -Itb --timescale 1ns/1ps -nospecify --threads $(THREADS) --seed $(GATESIM_SEED)
+GATESIM_SIM    = $(SIM_RUN) -I. -I$(GATESIM_TB_DIR) --timescale 1ns/1ps -nospecify --threads $(THREADS) --seed $(GATESIM_SEED)
 
 # A run: time-out, log, wall time, then the verdict of its log
 # $(1) name, $(2) bench top and files, $(3) plusargs, $(4) options of the verdict
@@ -58,22 +61,22 @@ $(GATESIM_DIR)/netlist/logic_netlist.v: $(GATESIM_DIR)/netlist/gate_cells.v ;
 
 # ---- Runs -------------------------------------------------------------
 
-GATESIM_TB       = tb/kws_tb_pkg.sv tb/kws_tb.sv tb/kws_tb_host.svh
-GATESIM_FAULT_TB = tb/kws_tb_pkg.sv tb/kws_bist_fault_tb.sv tb/kws_tb_host.svh
+GATESIM_TB       = $(addprefix $(GATESIM_TB_DIR)/,kws_tb_pkg.sv kws_tb.sv kws_tb_host.svh)
+GATESIM_FAULT_TB = $(addprefix $(GATESIM_TB_DIR)/,kws_tb_pkg.sv kws_bist_fault_tb.sv kws_tb_host.svh)
 
 gatesim-bist: $(GATESIM_NETLIST_LOGIC) $(GATESIM_TB)
 	@mkdir -p $(GATESIM_DIR)
-	$(call gatesim_run,bist,--top kws_tb tb/kws_tb_pkg.sv tb/kws_tb.sv,+test=bist,--bist-limit 12000)
+	$(call gatesim_run,bist,--top kws_tb $(GATESIM_TB_DIR)/kws_tb_pkg.sv $(GATESIM_TB_DIR)/kws_tb.sv,+test=bist,--bist-limit 12000)
 
 comma := ,
 GATESIM_FAULT_MACROS = $(foreach args,$(GATESIM_FAULTS),$(word 2,$(subst =, ,$(word 1,$(subst $(comma), ,$(args))))))
 
 gatesim-fault: $(addprefix gatesim-fault-,$(GATESIM_FAULT_MACROS))
-	@test -n "$(GATESIM_FAULTS)" || { echo "gatesim-fault: no kws_bist_fault_tb plusargs in signoff/kws_chip.toml"; exit 1; }
+	@test -n "$(GATESIM_FAULTS)" || { echo "gatesim-fault: no kws_bist_fault_tb plusargs in $(GATESIM_CONFIG)"; exit 1; }
 
 gatesim-fault-%: $(GATESIM_NETLIST_LOGIC) $(GATESIM_FAULT_TB)
 	@mkdir -p $(GATESIM_DIR)
-	$(call gatesim_run,fault_$*,--top kws_bist_fault_tb tb/kws_tb_pkg.sv tb/kws_bist_fault_tb.sv,$(subst $(comma), ,$(filter +sram_fault=$*$(comma)%,$(GATESIM_FAULTS))),--fault "$(subst $(comma), ,$(filter +sram_fault=$*$(comma)%,$(GATESIM_FAULTS)))")
+	$(call gatesim_run,fault_$*,--top kws_bist_fault_tb $(GATESIM_TB_DIR)/kws_tb_pkg.sv $(GATESIM_TB_DIR)/kws_bist_fault_tb.sv,$(subst $(comma), ,$(filter +sram_fault=$*$(comma)%,$(GATESIM_FAULTS))),--fault "$(subst $(comma), ,$(filter +sram_fault=$*$(comma)%,$(GATESIM_FAULTS)))")
 
 # Flush pattern and random pattern through all eight chains
 gatesim-scan: $(GATESIM_NETLIST) $(GATESIM_CHAINS)

@@ -4,10 +4,12 @@
 
 GATING_DIR       ?= $(or $(BUILD),build)/gating
 GATING_RTL       ?= rtl
+GATING_TB        ?= tb
 GATING_BENCH     := tests/gating/idle_gates_tb.sv
-GATING_MODELS    := tb/kws_tb_pkg.sv tb/models/sg13g2_cells.v \
-                    tb/models/RM_IHPSG13_1P_1024x64_c2_bm_bist.sv tb/models/RM_IHPSG13_2P_256x32_c2_bm_bist.sv
-GATING_SIM_FLAGS  = -I. -Itb --timescale 1ns/1ps --seed 1 --threads $(THREADS)
+GATING_MODELS    := $(GATING_TB)/kws_tb_pkg.sv $(GATING_TB)/models/sg13g2_cells.v \
+                    $(GATING_TB)/models/RM_IHPSG13_1P_1024x64_c2_bm_bist.sv \
+                    $(GATING_TB)/models/RM_IHPSG13_2P_256x32_c2_bm_bist.sv
+GATING_SIM_FLAGS  = -I. -I$(GATING_TB) --timescale 1ns/1ps --seed 1 --threads $(THREADS)
 
 # Gates in the table of the specification, section 5.1. A run on the
 # release 1.0 RTL gives 10 (staging and activation groups).

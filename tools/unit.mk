@@ -4,18 +4,22 @@
 
 UNIT_BUILD     ?= build
 UNIT_DIR       ?= $(UNIT_BUILD)/bench_v/unit
-UNIT_SIM_FLAGS := -I. -Itb --seed 1
-UNIT_SRAM      := rtl/kws_pkg.sv tb/kws_tb_pkg.sv tb/models/sg13g2_cells.v rtl/kws_clock_gate.sv \
-                  tb/models/RM_IHPSG13_1P_1024x64_c2_bm_bist.sv tb/models/RM_IHPSG13_2P_256x32_c2_bm_bist.sv \
-                  rtl/kws_sram_1p1024x64.sv rtl/kws_sram_2p256x32.sv
+UNIT_RTL       ?= rtl
+UNIT_TB        ?= tb
+UNIT_SIM_FLAGS := -I. -I$(UNIT_TB) --seed 1
+UNIT_SRAM      := $(UNIT_RTL)/kws_pkg.sv $(UNIT_TB)/kws_tb_pkg.sv $(UNIT_TB)/models/sg13g2_cells.v \
+                  $(UNIT_RTL)/kws_clock_gate.sv \
+                  $(UNIT_TB)/models/RM_IHPSG13_1P_1024x64_c2_bm_bist.sv \
+                  $(UNIT_TB)/models/RM_IHPSG13_2P_256x32_c2_bm_bist.sv \
+                  $(UNIT_RTL)/kws_sram_1p1024x64.sv $(UNIT_RTL)/kws_sram_2p256x32.sv
 
-UNIT_ENGINE    := rtl/mac_engine.sv
-UNIT_ENGINE_TB := tb/unit/mac_engine_tb.sv
+UNIT_ENGINE    := $(UNIT_RTL)/mac_engine.sv
+UNIT_ENGINE_TB := $(UNIT_TB)/unit/mac_engine_tb.sv
 
 # name : files before the bench
 UNIT_mac_engine_FILES    = $(UNIT_SRAM) $(UNIT_ENGINE)
-UNIT_delta_encoder_FILES = $(UNIT_SRAM) rtl/delta_encoder.sv
-UNIT_host_regs_FILES     = tb/models/sg13g2_cells.v rtl/kws_clock_gate.sv rtl/host_regs.sv
+UNIT_delta_encoder_FILES = $(UNIT_SRAM) $(UNIT_RTL)/delta_encoder.sv
+UNIT_host_regs_FILES     = $(UNIT_TB)/models/sg13g2_cells.v $(UNIT_RTL)/kws_clock_gate.sv $(UNIT_RTL)/host_regs.sv
 
 UNIT_BENCHES   := mac_engine delta_encoder host_regs
 
@@ -26,7 +30,7 @@ unit: $(addprefix unit-,$(UNIT_BENCHES))
 
 $(addprefix unit-,$(UNIT_BENCHES)): unit-%:
 	@mkdir -p $(UNIT_DIR)
-	@$(SIM_RUN) $(UNIT_SIM_FLAGS) --top $*_tb $(UNIT_$*_FILES) tb/unit/$*_tb.sv > $(UNIT_DIR)/$*.log 2>&1 \
+	@$(SIM_RUN) $(UNIT_SIM_FLAGS) --top $*_tb $(UNIT_$*_FILES) $(UNIT_TB)/unit/$*_tb.sv > $(UNIT_DIR)/$*.log 2>&1 \
 	    || { tail -20 $(UNIT_DIR)/$*.log; echo "unit: $* did not run"; exit 1; }
 	@grep -h "^latency" $(UNIT_DIR)/$*.log || true
 	@grep -q "^UNIT PASS" $(UNIT_DIR)/$*.log || { grep -h "UNIT ERROR" $(UNIT_DIR)/$*.log | head -20; \
