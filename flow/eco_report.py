@@ -28,13 +28,16 @@ def read_def(path):
         place = re.search(r"\+\s+(PLACED|FIXED|FIRM|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\w+)", match.group(3))
         components[match.group(1)] = (match.group(2), place.groups() if place else None)
     nets = {}
+    clocks = set()
     section = text[text.index("\nNETS"):text.index("END NETS")]
     for match in re.finditer(r"\n\s*-\s+(\S+)(.*?);", section, re.S):
         body = match.group(2)
         routed = re.search(r"\+\s+(ROUTED|FIXED|COVER)\b", body)
         wiring = re.sub(r"\s+", " ", body[routed.start():]) if routed else ""
         nets[match.group(1)] = wiring
-    return units, components, nets
+        if "USE CLOCK" in body:
+            clocks.add(match.group(1))
+    return units, components, nets, clocks
 
 
 def main():
@@ -47,8 +50,8 @@ def main():
     parser.add_argument("--max-rerouted", type=int)
     args = parser.parse_args()
 
-    units, start_cells, start_nets = read_def(args.start)
-    _, final_cells, final_nets = read_def(args.final)
+    units, start_cells, start_nets, _ = read_def(args.start)
+    _, final_cells, final_nets, clock_nets = read_def(args.final)
 
     changed = set()
     for line in open(args.cells):
@@ -96,7 +99,7 @@ def main():
     def nearest_new(net):
         points = [tuple(map(int, p)) for p in re.findall(r"\(\s*(-?\d+)\s+(-?\d+)", final_nets[net])]
         best = None
-        for x, y in points[:50]:
+        for x, y in points:
             for nx, ny, cell in new_points:
                 distance = abs(x / units - nx) + abs(y / units - ny)
                 if best is None or distance < best[0]:
@@ -117,14 +120,48 @@ def main():
         f"{'  with changed pins':30s} {len(rerouted) - len(untouched)}",
         f"{'  with unchanged pins':30s} {len(untouched)}",
     ]
+    # Points of the new wiring of the nets whose pins changed, on a grid
+    # of 5 um cells
+    grid = {}
+    for name in rerouted + new_nets:
+        if name in untouched:
+            continue
+        for x, y in re.findall(r"\(\s*(-?\d+)\s+(-?\d+)", final_nets[name]):
+            grid.setdefault((int(x) // int(5 * units), int(y) // int(5 * units)), name)
+
+    def near_new_wire(net):
+        for x, y in re.findall(r"\(\s*(-?\d+)\s+(-?\d+)", final_nets[net]):
+            cx, cy = int(x) // int(5 * units), int(y) // int(5 * units)
+            for dx in (-1, 0, 1):
+                for dy in (-1, 0, 1):
+                    if (cx + dx, cy + dy) in grid:
+                        return grid[(cx + dx, cy + dy)]
+        return None
+
     near = []
+    by_wire = []
+    other = []
     for net in sorted(untouched):
         found = nearest_new(net)
-        near.append((found[0] if found else 1e9, net, found[1] if found else "-"))
-    within = sum(1 for d, _, _ in near if d <= 10.0)
-    lines.append(f"{'  of these within 10 um':30s} {within}")
-    for distance, net, cell in sorted(near)[-10:]:
-        lines.append(f"    {net}: {distance:.1f} um from {cell}")
+        if found and found[0] <= 10.0:
+            near.append(net)
+            continue
+        wire = near_new_wire(net)
+        if wire:
+            by_wire.append((net, wire))
+        else:
+            other.append((net, found))
+    lines.append(f"{'  within 10 um of a new cell':30s} {len(near)}")
+    lines.append(f"{'  within 10 um of a new wire':30s} {len(by_wire)}")
+    for net, wire in by_wire[:10]:
+        lines.append(f"    {net}: beside the new wiring of {wire}")
+    lines.append(f"{'  neither':30s} {len(other)}")
+    clock_rerouted = sorted(n for n in rerouted if n in clock_nets)
+    lines.append(f"{'clock nets rerouted':30s} {len(clock_rerouted)}")
+    for net in clock_rerouted:
+        lines.append(f"    {net}{'' if net in untouched else ' (pins changed)'}")
+    for net, found in other:
+        lines.append(f"    {net}: {found[0]:.1f} um from {found[1]}" if found else f"    {net}")
 
     failures = []
     if moved:

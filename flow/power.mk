@@ -109,8 +109,12 @@ POWER_BASE_AVERAGE ?= 32.7055
 POWER_BASE_DENSE   ?= 48.0241
 POWER_BASE_BIST    ?= 72.6068
 
+# Bounds other than the defaults of flow/power_targets.py, if any
+POWER_TARGETS_BOUNDS ?=
+
 POWER_TARGETS_RUN = $(PYTHON) flow/power_targets.py --use $(POWER_USE_BUILD)/power_use.json \
-                    --ir $(POWER_BUILD)/ir_report.json --base-average $(POWER_BASE_AVERAGE)
+                    --ir $(POWER_BUILD)/ir_report.json --base-average $(POWER_BASE_AVERAGE) \
+                    $(POWER_TARGETS_BOUNDS)
 
 .PHONY: power-targets power-targets-test
 

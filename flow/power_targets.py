@@ -18,6 +18,9 @@ parser.add_argument("--base-dense", required=True, type=float, help="baseline de
 parser.add_argument("--base-bist", required=True, type=float, help="baseline memory-test power, mW")
 parser.add_argument("--idle-share", default=0.5, type=float, help="largest idle power as a share of the baseline")
 parser.add_argument("--growth", default=0.02, type=float, help="largest rise of dense and memory-test power")
+parser.add_argument("--within", type=float,
+                    help="judge idle, average, dense and memory-test power within this share of the "
+                         "baseline either way, in place of --idle-share and --growth")
 parser.add_argument("--report", type=Path, help="text report to write as well")
 args = parser.parse_args()
 
@@ -65,22 +68,32 @@ if ir:
 lines.append(f"{'figure':<26} {'this layout':>12} {'baseline':>10} {'ratio':>7} {'bound':>7}")
 
 
-def judge(name, value, base, bound, kind):
+def judge(name, value, base, bound, kind, low=None):
     if value is None:
         return
     ratio = value / base
-    verdict = "PASS" if ratio <= bound else "FAIL"
-    lines.append(f"{verdict}  {name:<20} {value:>9.3f} mW {base:>7.3f} mW {ratio:>7.3f} {bound:>7.3f}")
+    inside = ratio <= bound and (low is None or ratio >= low)
+    verdict = "PASS" if inside else "FAIL"
+    limits = f"{bound:>7.3f}" if low is None else f"{low:.3f}-{bound:.3f}"
+    lines.append(f"{verdict}  {name:<20} {value:>9.3f} mW {base:>7.3f} mW {ratio:>7.3f} {limits}")
     if verdict == "FAIL":
-        failed.append(f"{name} {value:.3f} mW is {ratio:.3f} of {base:.3f} mW, bound {bound:.3f} ({kind})")
+        failed.append(f"{name} {value:.3f} mW is {ratio:.3f} of {base:.3f} mW, bound {limits.strip()} ({kind})")
 
 
-judge("idle", idle, args.base_idle, args.idle_share, "at most this share of the baseline")
-judge("dense traffic", dense, args.base_dense, 1.0 + args.growth, "not above the baseline by more")
-judge("memory test", bist, args.base_bist, 1.0 + args.growth, "not above the baseline by more")
-if average is not None:
-    lines.append(f"      {'average at use rate':<20} {average:>9.3f} mW {args.base_average:>7.3f} mW "
-                 f"{average / args.base_average:>7.3f}      --")
+if args.within is None:
+    judge("idle", idle, args.base_idle, args.idle_share, "at most this share of the baseline")
+    judge("dense traffic", dense, args.base_dense, 1.0 + args.growth, "not above the baseline by more")
+    judge("memory test", bist, args.base_bist, 1.0 + args.growth, "not above the baseline by more")
+    if average is not None:
+        lines.append(f"      {'average at use rate':<20} {average:>9.3f} mW {args.base_average:>7.3f} mW "
+                     f"{average / args.base_average:>7.3f}      --")
+else:
+    kind = f"within {args.within:.1%} of the baseline either way"
+    for name, value, base in (("idle", idle, args.base_idle),
+                              ("dense traffic", dense, args.base_dense),
+                              ("memory test", bist, args.base_bist),
+                              ("average at use rate", average, args.base_average)):
+        judge(name, value, base, 1.0 + args.within, kind, low=1.0 - args.within)
 
 for item in failed:
     lines.append(f"FAIL {item}")
