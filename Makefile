@@ -51,6 +51,7 @@ $(SYNTH_DIR)/kws_chip.v: $(RTL_FILES) $(SYNTH_SDC) tools/synth.tcl design.json
 -include tools/unit.mk
 -include tools/gatesim.mk
 -include tools/gating.mk
+-include tests/proofs/proofs.mk
 
 # Function group of sign-off: lock, design, bench, coverage and mutants
 function:
@@ -104,15 +105,22 @@ ECO_RTL     := $(addprefix $(ECO_DIR)/,$(RTL_FILES))
 
 eco-rtl: $(ECO_DIR)/patched.stamp
 
-$(ECO_DIR)/patched.stamp: eco/rtl.patch eco/tb.patch $(RTL_FILES) $(wildcard tb/*.sv tb/*.svh)
-	rm -rf $(ECO_DIR)/rtl $(ECO_DIR)/tb
+# RTL and bench are copied apart, so that a bench change leaves the
+# patched RTL, and with it the ECO's synthesis and layout, as they are.
+$(ECO_DIR)/rtl.stamp: eco/rtl.patch $(RTL_FILES)
+	rm -rf $(ECO_DIR)/rtl
 	mkdir -p $(ECO_DIR)
-	cp -r rtl tb $(ECO_DIR)/
+	cp -r rtl $(ECO_DIR)/
 	patch -d $(ECO_DIR) -p1 --no-backup-if-mismatch -s < eco/rtl.patch
+	touch $@
+
+$(ECO_DIR)/patched.stamp: $(ECO_DIR)/rtl.stamp eco/tb.patch $(shell find tb -type f)
+	rm -rf $(ECO_DIR)/tb
+	cp -r tb $(ECO_DIR)/
 	test ! -s eco/tb.patch || patch -d $(ECO_DIR) -p1 --no-backup-if-mismatch -s < eco/tb.patch
 	touch $@
 
-$(ECO_RTL): $(ECO_DIR)/patched.stamp ;
+$(ECO_RTL): $(ECO_DIR)/rtl.stamp ;
 
 # ---- Sign-off --------------------------------------------------------
 # Both parts from a clean checkout: release 1.1 to GDS, the project's own

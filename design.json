@@ -67,7 +67,8 @@
       "+test=spi",
       "+test=resets",
       "+test=tap",
-      "+test=bist"
+      "+test=bist",
+      "+test=rings"
     ]
   },
   "spec": "doc/spec.rst",

@@ -1307,6 +1307,129 @@ module kws_tb;
   end
 
   // ================================================================
+  // Test: history ring slots of every stream and layer
+  // ================================================================
+
+  // With zero weights every accumulator holds its bias, so with SCALE 1,
+  // SHIFT 0 and zero thresholds the input of layer l + 1 is the bias of
+  // layer l in every channel. Each round commits one frame of every
+  // stream with new features and a new bias of layer 3. The bias write
+  // marks every layer for a full compare, so every slot that a frame
+  // writes holds a value that names its frame.
+  //
+  // The ring slots sit behind the sequencer's stream gate, which also
+  // opens for every settings mark and every frame start and end, and a
+  // slot may move only at the end of a frame of its own stream. Round r
+  // writes THRESHOLD4 r + 1 times before its commit, so that lone marks
+  // fall between the frames of a stream in odd and in even numbers.
+  localparam int RING_ROUNDS = 3;
+
+  int ring_base_word [5]  = '{0, 20, 56, 116, 224};
+  int ring_slot_count [5] = '{4, 6, 10, 18, 2};
+
+  function automatic logic [7:0] ring_bias(input int stream, input int layer, input int round);
+    if (layer == 3)
+      return 8'(80 + 8 * round + stream);
+    return 8'(20 * (layer + 1) + stream);
+  endfunction
+
+  function automatic logic [7:0] ring_feature(input int stream, input int round, input int feature);
+    return 8'((feature * 7 + (4 * round + stream) * 13) & 8'h7F);
+  endfunction
+
+  task automatic write_layer_bias(input int stream, input int layer, input logic [7:0] bias);
+    logic [7:0] data[$];
+
+    data = {};
+    for (int group = 0; group < 6; group++)
+      for (int lane = 0; lane < 8; lane++)
+        data = {data, bias, 8'h00, 8'h00, 8'h00};
+    spi_write(accumulator_address(32 * stream + 6 * layer, 0, 0), data);
+  endtask
+
+  // Slot t mod S of a layer holds the frame t that wrote it last
+  task automatic check_ring_slots(input int round);
+    logic [7:0] data[$];
+    logic [7:0] expected;
+    int         groups;
+    int         slots;
+    int         frame;
+
+    for (int stream = 0; stream < STREAMS; stream++)
+      for (int layer = 0; layer < 5; layer++) begin
+        groups = (layer == 0) ? 5 : 6;
+        slots = (round + 2 < ring_slot_count[layer]) ? round + 2 : ring_slot_count[layer];
+        spi_read(history_address(256 * stream + ring_base_word[layer], 0), 8 * groups * slots, data);
+        for (int slot = 0; slot < slots; slot++) begin
+          frame = slot;
+          while (frame + ring_slot_count[layer] <= round)
+            frame += ring_slot_count[layer];
+          for (int channel = 0; channel < 8 * groups; channel++) begin
+            if (frame > round)
+              expected = 8'h00;
+            else if (layer == 0)
+              expected = ring_feature(stream, frame, channel);
+            else
+              expected = ring_bias(stream, layer - 1, frame);
+            check_byte($sformatf("round %0d: stream %0d L%0d slot %0d channel %0d (history word %0d)", round,
+                                 stream, layer, slot, channel,
+                                 256 * stream + ring_base_word[layer] + groups * slot + channel / 8),
+                       data[8 * groups * slot + channel], expected);
+          end
+        end
+      end
+  endtask
+
+  initial begin : test_rings
+    logic [7:0] data[$];
+    longint     bist_cycles;
+    counters_t  counters;
+
+    wait (test_chosen);
+    if (test_name == "rings") begin
+      start_watchdog(40000.0);
+      power_up();
+      wait_clear_done("rings");
+
+      // zero weights and accumulators, then the clear of the memory test
+      bist_run("rings memory test", bist_cycles);
+      clear_weight_shadow();
+      wait_clear_done("rings memory test");
+
+      for (int layer = 0; layer < 4; layer++) begin
+        spi_write_byte(REG_SCALE + 24'(layer), 8'h01);
+        for (int stream = 0; stream < STREAMS; stream++)
+          if (layer < 3)
+            write_layer_bias(stream, layer, ring_bias(stream, layer, 0));
+      end
+      spi_write_byte(REG_FRAMES, 8'h00);
+      spi_write_byte(REG_CONTROL, CONTROL_RUN);
+
+      for (int round = 0; round < RING_ROUNDS; round++) begin
+        for (int stream = 0; stream < STREAMS; stream++) begin
+          write_layer_bias(stream, 3, ring_bias(stream, 3, round));
+          data = {};
+          for (int feature = 0; feature < FEATURES; feature++)
+            data.push_back(ring_feature(stream, round, feature));
+          host_write(staging_address(stream, 0), data);
+        end
+        for (int mark = 0; mark <= round; mark++)
+          spi_write_byte(REG_THRESHOLD + 24'd4, 8'h00);
+        host_write_byte(REG_COMMIT, 8'h0F);
+        poll_byte(REG_PENDING, 8'h0F, 8'h00, 200000, $sformatf("round %0d: frames taken", round));
+        poll_byte(REG_STATUS, STATUS_BUSY, 8'h00, 200000, $sformatf("round %0d: frames done", round));
+        read_counters(counters);
+        check_value($sformatf("round %0d: FRAMES", round), counters[FRAMES_INDEX], 4 * (round + 1));
+        check_ring_slots(round);
+      end
+      expect_byte(REG_WAKE, 8'h00, 8'hFF, "WAKE with every wake mask clear");
+      expect_byte(REG_OVERRUN, 8'h00, 8'hFF, "OVERRUN after the rounds");
+
+      finish_run();
+    end
+  end
+
+  // ================================================================
   // Run selection
   // ================================================================
 
@@ -1317,6 +1440,7 @@ module kws_tb;
     $display("test %s", test_name);
     case (test_name)
       "workload", "events", "multi", "hostmem", "spi", "resets", "tap", "bist": ;
+      "rings": ;
       default: begin
         fail($sformatf("unknown test %s", test_name));
         finish_run();
