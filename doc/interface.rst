@@ -364,6 +364,8 @@ write of ``WAKE_CONFIRM`` or ``WAKE`` that ends while ``STATUS.BUSY`` is
      - Each stream counts only its own frames, and a frame of one stream neither extends nor ends the run of another.
    * - Memory test started during traffic
      - The frame in progress and all pending frames are dropped without a wake decision, ``PENDING`` is cleared, and the engine is held idle until the test ends. The clear that follows the test sets every run to 0. ``WAKE``, the wake pins, ``WAKE_HITS`` and ``WAKE_CONFIRM`` keep their values. Commits are ignored during the test, so ``PENDING`` stays 0 and no ``OVERRUN`` bit is set. Host memory accesses are acknowledged, do nothing and read 0, and so does a read that is in flight when the test starts. A clear follows the test, and the host must reload every memory.
+   * - Memory test whose start reaches the chip in the last cycles of a frame, within about 100 ns before its wake decision
+     - The order is free. The frame is dropped without a decision, or its decision is made and sets the pin, while ``FRAMES`` does not count it. The tester starts the test between frames, or while ``STATUS.BUSY`` is 0.
    * - ``rst_n`` during an SPI transaction
      - The transaction is ignored from then on (section 3).
    * - ``rst_n`` during a run
@@ -433,20 +435,30 @@ Every flop outside the TAP is a scan flop (``sg13g2_sdfrbpq_1`` or
 ``_2``, and one ``sg13g2_sdfbbp_1``) on one of eight chains, from
 ``scan_in[i]`` to ``scan_out[i]``. The TAP's flops are on no chain.
 
-.. table:: Chains (from ``build/flow/scan_chains.txt``)
+The chains of release 1.2 (ECO 1) hold the 16 registers of the wake
+confirmation as well, so the chain lengths and positions differ between
+the releases. The tester takes the release from the IDCODE version
+(section 6.1) and uses its own chain list: ``doc/scan_chains.rst`` for
+releases 1.0 and 1.1 (release 1.1's figures below), and
+``doc/scan_chains_eco1.rst`` for release 1.2.
 
-   =====  =====  ============  =====================================================================
-   Chain  Flops  Shift cycles  Clocks, in shift order from ``scan_in``
-   =====  =====  ============  =====================================================================
-   0-2    892    892           ``clk``, rising edge
-   3      892    892           Positions 0 to 34 on ``spi_sck`` rising, lockup latch
-                               ``scan_lockup_3_0``, positions 35 and 36 on ``spi_sck`` falling
-                               (``u_spi.read_enable`` and ``u_spi.spi_miso``), positions 37 to
-                               891 on ``clk`` rising
-   4-7    891    891           ``clk``, rising edge
-   =====  =====  ============  =====================================================================
+.. table:: Chains of release 1.1 (``build/flow/scan_chains.txt``) and 1.2 (``build/eco1/flow/scan_chains.txt``)
 
-The chains hold 7,132 flops. There is one lockup latch
+   =====  ===========  ===========  =====================================================================
+   Chain  Flops, 1.1   Flops, 1.2   Clocks, in shift order from ``scan_in``
+   =====  ===========  ===========  =====================================================================
+   0-1    892          893          ``clk``, rising edge
+   2      892          894          ``clk``, rising edge
+   3      892          894          Positions 0 to 34 on ``spi_sck`` rising, lockup latch
+                                    ``scan_lockup_3_0``, positions 35 and 36 on ``spi_sck`` falling
+                                    (``u_spi.read_enable`` and ``u_spi.spi_miso``), the remaining
+                                    positions on ``clk`` rising
+   4-5    891          894          ``clk``, rising edge
+   6-7    891          893          ``clk``, rising edge
+   =====  ===========  ===========  =====================================================================
+
+The shift cycles of each chain equal its flop count. The chains hold
+7,132 flops in release 1.1 and 7,148 in release 1.2. There is one lockup latch
 (``sg13g2_dllrq_1``), in chain 3 after position 34. It is gated by
 ``spi_sck`` and is transparent while ``spi_sck`` is low, so the falling-edge
 flop behind it takes the bit that position 34 held before the rising edge.
@@ -457,17 +469,18 @@ Position 0 is the flop next to ``scan_in``. A bit applied to ``scan_in``
 before rising edge k leaves the chain at ``scan_out`` after rising edge
 k + L - 1, where L is the shift length, and is read before edge k + L.
 Before the first shift edge ``scan_out`` shows the last flop (position
-L - 1). A full load or unload takes 892 cycles. In 892 cycles the chains
-of 891 flops take one padding bit first. It leaves them at the last shift
-edge, so their 892nd unload strobe shows the padding bit and is not
-compared.
+L - 1). A full load or unload takes as many cycles as the longest chain,
+892 in release 1.1 and 894 in release 1.2. In that time the shorter
+chains take one or two padding bits first. They leave them at the last
+shift edges, so their last unload strobes show the padding bits and are
+not compared.
 
 After ``rst_n`` low in test mode every flop reads 0, except the 512 flops
 of the registers at the macro outputs (``dout_q`` of ``u_wgt0`` to
 ``u_wgt3``, ``u_hist`` and ``u_acc0`` to ``u_acc5``) and the 11 access
 flags of their clock gates (``access``), which have no reset and are
-unknown until a bit is shifted into them. The first 892 bits
-unloaded after a reset therefore hold unknown bits at those positions.
+unknown until a bit is shifted into them. The first full unload after a
+reset therefore holds unknown bits at those positions.
 Nineteen registers that reset to 1 are held inverted in a flop that
 clears: their chain bit is the complement of the register. The chain
 list gives the reset state of every position.

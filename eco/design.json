@@ -68,6 +68,7 @@
       "+test=resets",
       "+test=tap",
       "+test=bist",
+      "+test=rings",
       "+test=confirm"
     ]
   },

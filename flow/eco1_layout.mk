@@ -18,7 +18,7 @@ ECO_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.
 ECO_MAX_ADDED    ?= 700
 ECO_MAX_REROUTED ?= 2000
 
-.PHONY: eco-base-check eco-points eco-patch eco-layout eco-report eco-report-test eco-frozen-check eco-map
+.PHONY: eco-base-check eco-points eco-patch eco-layout eco-report eco-report-test eco-frozen-check eco-map eco-doc-scan eco-drc-extra
 
 # ---- Start database -------------------------------------------------
 # The ECO starts from release 1.1 rebuilt by its own scripts, and only
@@ -91,3 +91,14 @@ eco-map: $(ECO_FLOW_BUILD)/final.def flow/eco_map.py
 	$(PYTHON) flow/eco_map.py --start $(ECO_BASE)/final.def --final $(ECO_FLOW_BUILD)/final.def \
 	    --output $(ECO_FLOW_BUILD)/eco1_map.svg
 	convert $(ECO_FLOW_BUILD)/eco1_map.svg -resize 900x doc/figures/eco1_map.png
+
+# Chain list of release 1.2 for test, from the ECO's chain file and the
+# patched TAP (committed)
+eco-doc-scan: $(ECO_FLOW_BUILD)/8_eco.odb flow/scan_report.py
+	$(PYTHON) flow/scan_report.py --chains $(ECO_FLOW_BUILD)/scan_chains.txt --tap $(ECO_BUILD)/rtl/jtag_tap.sv \
+	    --title "Scan chains for test, release 1.2" --output doc/scan_chains_eco1.rst
+
+# The kit's extra DRC rules on the ECO's GDS, a run of its own
+eco-drc-extra: $(ECO_FLOW_BUILD)/final.def
+	$(MAKE) --no-print-directory drc-extra CONFIG=$(ECO_CONFIG) FLOW_BUILD=$(ECO_FLOW_BUILD) \
+	    DRC_EXTRA_DIR=$(ECO_BUILD)/drc_extra -o $(ECO_FLOW_BUILD)/final.def
