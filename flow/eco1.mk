@@ -45,6 +45,7 @@ ECO_OVERRIDES = --no-print-directory -o $(ECO_FLOW_BUILD)/8_eco.odb \
                 GATING_RTL=$(ECO_RTL_DIR) \
                 UNIT_TB=$(ECO_TB_DIR) \
                 GATESIM_TB_DIR=$(ECO_TB_DIR) \
+                GATESIM_PACKAGE=$(ECO_TB_DIR)/kws_tb_pkg.sv \
                 GATING_TB=$(ECO_TB_DIR) \
                 RESET_TB=$(ECO_TB_DIR)
 
