@@ -19,7 +19,10 @@ and the registers are given in Neman-KWS interface.
 This datasheet describes release 1.1, built from commit ``da8480e``.
 Release 1.1 gates the clocks of the register groups that wait between
 frames, which takes idle power from 32.7 to 2.7 mW (section 6). Its pins,
-pads, supplies and board loads are those of release 1.0.
+pads, supplies and board loads are those of release 1.0. Release 1.2 is
+release 1.1 with one functional ECO, the wake confirmation. Its pins,
+pads, supplies, board loads and views are those of release 1.1, and
+section 10 gives what differs.
 
 The chip is **not signed off**. The last whole sign-off run is
 ``signoff-6`` in the run table (run record Release 1.1). It rebuilt the
@@ -487,3 +490,58 @@ pinout or the board loads.
 * The power figures of section 6 leave out the current of the I/O
   supply and glitch power, and the drop is static only.
 * The timing models cover the functional mode only.
+
+10 Release 1.2
+==============
+
+Release 1.2 (ECO 1) lets each wake pin rise only after a run of 1 to 4
+consecutive frames of its stream with a hit. The number is set per
+stream in ``WAKE_CONFIRM`` at ``0x0D``, and its reset value gives the
+behaviour of release 1.1. The interface, sections 6, 6.1 and 7.3, gives
+the register and the rule. The part is made from the routed layout of
+release 1.1, rebuilt from commit ``da8480e``, by the ECO stage of commit
+``@COMMIT@`` (``make signoff``, run ``@RUN@``). Pins, pads, supplies,
+board loads, the outline and the power grid are unchanged, and the
+sign-off configuration of the ECO holds them frozen.
+
+The releases are told apart as listed below.
+
+.. table:: Revision codes
+
+   =======  ==============  ==============  ==========================================
+   Release  ``REVISION``    IDCODE          Chain list for test
+   =======  ==============  ==============  ==========================================
+   1.0      ``0x01``        ``0x14B57001``  ``doc/scan_chains.rst`` of release 1.0
+   1.1      ``0x01``        ``0x14B57001``  ``doc/scan_chains.rst``
+   1.2      ``0x02``        ``0x24B57001``  ``doc/scan_chains_eco1.rst``
+   =======  ==============  ==============  ==========================================
+
+A tester reads the IDCODE first and loads the chain list of that
+release. The 16 new registers are scan flops, so the chains of release
+1.2 hold 7,148 flops, four chains of 894 and four of 893, with the same
+lockup latch in chain 3 (interface, section 8.2).
+
+``make eco-views`` writes the hand-off views of release 1.2 into
+``build/eco1/views``, with the same files and read-back as section 7.
+The figures of release 1.2 that differ from release 1.1 are listed
+below, from ``@RUN@``.
+
+.. table:: Release 1.2 against release 1.1
+
+   ======================  ===============================  ===============================
+   Item                    Release 1.1                      Release 1.2
+   ======================  ===============================  ===============================
+   Standard cells          48,290 (826,499 um2)             48,505 (829,194 um2)
+   Instances               200,439                          200,906
+   Scan flops              7,132 in chains of 891 and 892   7,148 in chains of 893 and 894
+   Core power, idle        2.714 mW                         2.715 mW
+   Core power, average     2.740 mW                         2.742 mW
+   Dense traffic           27.22 mW                         27.22 mW
+   Memory test             64.86 mW                         64.86 mW
+   ``clk`` to ``wake[0]``  4.990 ns at 5 pF, slow model     4.994 ns
+   Worst setup, hold       +0.244 ns, +0.113 ns             +0.243 ns, +0.113 ns
+   ======================  ===============================  ===============================
+
+Every other figure of this datasheet holds for release 1.2 as well, the
+MISO pad load of section 9.1 included.
+

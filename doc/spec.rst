@@ -1032,6 +1032,12 @@ complete run gives a pass of the sign-off command at ``kws_chip`` and of
 every script above. Until then each miss is listed in ``signoff/pending``
 with its figure.
 
+Release 1.2 is judged by its own configuration,
+``signoff/kws_chip_eco1.toml``, with the same limits. It adds a frozen
+table, which holds the ECO part to the rebuilt layout of release 1.1,
+and the ECO's own goals of section 13.4, and the same scripts of the
+table above run on the ECO part.
+
 13 ECO 1: wake confirmation
 ===========================
 

@@ -41,6 +41,11 @@ lies beside this table.
    ``signoff-6``    da8480e    sign-off    +0.244     0          +0.113      --           0      826,499       Clean make signoff: OPEN, 28 passed
    ``drc-extra-2``  da8480e    GDS         --         --         --          --           0      826,499       Extra DRC rules on the release GDS: clean
    ``release-2``    da8480e    release     +0.244     0          +0.113      --           0      826,499       Release bars: FAIL on electrical alone
+   ``eco-1``        (work)     ECO         +0.15      0          +0.11       none         0      829,319       ECO 1, matches by simulation: not equivalent
+   ``eco-2``        0e4e631    ECO         +0.243     0          +0.113      none         0      829,194       Every match proved: frozen, slack, DRC pass
+   ``drc-extra-3``  0d65a70    GDS         --         --         --          --           0      829,194       Extra DRC rules on the ECO's GDS: clean
+   ``signoff-7``    0d65a70    sign-off    +0.243     0          +0.113      --           0      829,194       Both parts; ECO OPEN, 29 passed, 33 of 34 steps
+   ``gatesim-eco``  4ed252d    gate sim    --         --         --          --           --     829,194       ``eco-gatesim`` rerun on ``signoff-7``: pass
    ===============  =========  ==========  =========  =========  ==========  ===========  =====  ============  =============================================
 
 Notes on the rows:
@@ -101,3 +106,22 @@ Notes on the rows:
   the record Extra DRC rules.
 - ``release-2``: ``signoff run --release`` on the build of
   ``signoff-6``. See the record Release 1.1.
+- ``eco-1``: the first ECO 1 layout in a working folder, timed by the
+  flow (slow setup, fast hold). Its nets were taken on simulated values
+  alone, and the equivalence check of its final netlist ended without a
+  proof, naming a gate fed by the wrong net. See the record ECO 1 of
+  release 1.2, section 6.
+- ``eco-2``: the same stage with every taken net proved, in the working
+  folder; sign-off's ``slack``, ``frozen``, ``drc`` and ``lvs`` passed on
+  it, and the project's equivalence check proved it.
+- ``drc-extra-3``: ``make eco-drc-extra`` on the ECO's GDS of a build at
+  commit ``0d65a70``, whose final DEF is that of ``signoff-7``.
+- ``signoff-7``: ``make signoff`` from a clean checkout, both parts.
+  Release 1.1 rebuilt byte for byte, 27 of 27 own steps, OPEN with 28
+  passed; the ECO part OPEN with 29 passed (``frozen`` and ``goals``
+  among them), 33 of its 34 own steps passed, and ``eco-gatesim`` failed
+  at compile. See the records ECO 1 of release 1.2 and Release 1.2.
+- ``gatesim-eco``: ``make eco-gatesim`` with the fix of the bench package
+  order, on the build of ``signoff-7``: memory test, fault runs and scan
+  shift through all eight chains pass.
+
