@@ -46,6 +46,7 @@ lies beside this table.
    ``drc-extra-3``  0d65a70    GDS         --         --         --          --           0      829,194       Extra DRC rules on the ECO's GDS: clean
    ``signoff-7``    0d65a70    sign-off    +0.243     0          +0.113      --           0      829,194       Both parts; ECO OPEN, 29 passed, 33 of 34 steps
    ``gatesim-eco``  4ed252d    gate sim    --         --         --          --           --     829,194       ``eco-gatesim`` rerun on ``signoff-7``: pass
+   ``release-3``    0d65a70    release     +0.243     0          +0.113      --           0      829,194       ECO release bars: FAIL on electrical alone
    ===============  =========  ==========  =========  =========  ==========  ===========  =====  ============  =============================================
 
 Notes on the rows:
@@ -124,4 +125,5 @@ Notes on the rows:
 - ``gatesim-eco``: ``make eco-gatesim`` with the fix of the bench package
   order, on the build of ``signoff-7``: memory test, fault runs and scan
   shift through all eight chains pass.
-
+- ``release-3``: ``signoff run signoff/kws_chip_eco1.toml --release`` on
+  the build of ``signoff-7``. See the record Release 1.2.
