@@ -500,7 +500,7 @@ stream in ``WAKE_CONFIRM`` at ``0x0D``, and its reset value gives the
 behaviour of release 1.1. The interface, sections 6, 6.1 and 7.3, gives
 the register and the rule. The part is made from the routed layout of
 release 1.1, rebuilt from commit ``da8480e``, by the ECO stage of commit
-``0d65a70`` (``make signoff``, run ``signoff-7``). Pins, pads, supplies,
+``4ed252d`` (``make signoff``, run ``signoff-8``). Pins, pads, supplies,
 board loads, the outline and the power grid are unchanged, and the
 sign-off configuration of the ECO holds them frozen.
 
@@ -524,7 +524,7 @@ lockup latch in chain 3 (interface, section 8.2).
 ``make eco-views`` writes the hand-off views of release 1.2 into
 ``build/eco1/views``, with the same files and read-back as section 7.
 The figures of release 1.2 that differ from release 1.1 are listed
-below, from ``signoff-7``.
+below, from ``signoff-8``.
 
 .. table:: Release 1.2 against release 1.1
 

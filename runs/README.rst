@@ -47,6 +47,7 @@ lies beside this table.
    ``signoff-7``    0d65a70    sign-off    +0.243     0          +0.113      --           0      829,194       Both parts; ECO OPEN, 29 passed, 33 of 34 steps
    ``gatesim-eco``  4ed252d    gate sim    --         --         --          --           --     829,194       ``eco-gatesim`` rerun on ``signoff-7``: pass
    ``release-3``    0d65a70    release     +0.243     0          +0.113      --           0      829,194       ECO release bars: FAIL on electrical alone
+   ``signoff-8``    4ed252d    sign-off    +0.243     0          +0.113      --           0      829,194       Both parts: OPEN, 27 of 27 and 34 of 34 steps
    ===============  =========  ==========  =========  =========  ==========  ===========  =====  ============  =============================================
 
 Notes on the rows:
@@ -127,3 +128,7 @@ Notes on the rows:
   shift through all eight chains pass.
 - ``release-3``: ``signoff run signoff/kws_chip_eco1.toml --release`` on
   the build of ``signoff-7``. See the record Release 1.2.
+- ``signoff-8``: ``make signoff`` from a clean checkout of the release
+  1.2 commit, both parts; the same DEFs and figures as ``signoff-7``, and
+  every own step of both parts passed. See the record Release 1.2.
+

@@ -11,7 +11,8 @@ Release 1.2 adds the wake confirmation and the new revision codes
 database of release 1.1 (specification, section 13). This record gives
 the stage as it was built and the figures of the ECO part against
 release 1.1. The figures are those of the clean run ``signoff-7`` (commit
-``0d65a70``) unless a line names another run.
+``0d65a70``) unless a line names another run. The clean run at the
+release commit ``4ed252d`` (``signoff-8``) gave the same DEFs and figures.
 
 1 Start
 =======

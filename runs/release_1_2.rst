@@ -10,8 +10,8 @@ Release 1.2
 ======
 
 Release 1.2 is release 1.1 (commit ``da8480e``, RTL frozen at
-``57ac634``) with ECO 1 (run record ECO 1 of release 1.2). At commit
-``0d65a70`` a clean checkout with an empty build folder ran::
+``57ac634``) with ECO 1 (run record ECO 1 of release 1.2), at commit
+``4ed252d``. At commit ``0d65a70`` a clean checkout with an empty build folder ran::
 
    make signoff THREADS=8 SIGNOFF_FLAGS=--record
 
@@ -23,10 +23,17 @@ bars of the ECO's configuration ran once (``release-3``, 1,165 s)::
 
    signoff run signoff/kws_chip_eco1.toml --release -j 8 --out build/signoff/release_eco1
 
+One own step of the ECO part failed in ``signoff-7`` (section 2). After
+its fix, a second clean checkout at commit ``4ed252d`` ran the same
+target (``signoff-8``, 109 minutes). Its final DEFs have the SHA-256 of
+``signoff-7``'s for both parts (``ec5ab7ca...80e9`` and
+``85575eae...74cda8``), and every figure of both configurations is the
+same. Its figures are in ``runs/signoff.csv``.
+
 2 Results
 =========
 
-The runs end as follows::
+The runs end as follows, ``signoff-8`` in its own block::
 
    release 1.1:  SIGNOFF OPEN kws_chip (not signed off): 28 passed; open: electrical;
                  not applicable: frozen, rebuilt, levels, faults, record
@@ -36,6 +43,11 @@ The runs end as follows::
                  not applicable: rebuilt, levels, faults, record
    --release:    SIGNOFF FAIL kws_chip_eco1 (not signed off): 30 passed; failed: electrical;
                  not applicable: rebuilt, levels, faults
+
+   signoff-8:    SIGNOFF OPEN kws_chip (not signed off): 28 passed; open: electrical; ...
+                 SIGNOFF OPEN kws_chip_eco1 (not signed off): 29 passed; open: electrical; ...
+                 signoff: release 1.1 own steps 27 of 27, sign-off command exit 0
+                 signoff: ECO 1 own steps 34 of 34, sign-off command exit 0
 
 Release 1.1's final DEF had the SHA-256 of ``eco/base.sha256``, so the
 release rebuilt byte for byte from its frozen scripts, and the ECO
@@ -49,7 +61,7 @@ TopVia2 and TopMetal2 unchanged. ``goals`` passed: no start cell moved,
 470 cells added (bound 700), 1,463 nets rerouted (bound 2,000). Under
 the release bars every check but ``electrical`` passes, ``record``
 among them, which compares the figures with those that ``signoff-7``
-wrote into ``runs/signoff.csv``.
+wrote into ``runs/signoff.csv``; ``signoff-8`` wrote the same figures.
 
 ``eco-gatesim`` failed at compile::
 
@@ -73,6 +85,7 @@ eco-gatesim`` at that commit on the build of ``signoff-7``
 
 The sign-off command's own ``gatesim`` check, which runs the whole bench
 on both netlists in Verilator, passed in ``signoff-7`` (20 of 20 items).
+In ``signoff-8`` ``eco-gatesim`` passed with the same lines.
 
 3 Function checks
 =================

@@ -27,25 +27,29 @@ and scripts, checks that the final DEF equals release 1.1's (SHA-256 in
 `eco/base.sha256`), applies the RTL and bench patches of `eco/` to copies
 in the build folder, and runs the ECO stage `flow/eco1.tcl` on the routed
 database (specification, section 13; run record ECO 1 of release 1.2).
-Release 1.2 is built from commit `0d65a70` with ECO 1, and the fix of one own step's bench order in `4ed252d`; release 1.1
+Release 1.2 is built from commit `4ed252d` with ECO 1; release 1.1
 stays built from commit `da8480e`, and release 1.0 from `21a93b5`.
 
-No release is **signed off**. `signoff-7` is a whole `make signoff` from a
-clean checkout of commit `0d65a70` (110 minutes at `THREADS=8`): release 1.1 ends `SIGNOFF OPEN`
-with 28 checks passed and its 27 own steps passed, and the ECO's
-configuration (`signoff/kws_chip_eco1.toml`) ends `SIGNOFF OPEN` with 29 checks passed. Both
-are open on `electrical` alone, the MISO pad load that the kit's
-tri-state pads cannot meet (see Open), listed in `signoff/pending`.
-`frozen` passes: ports, pins, outline, placement and clock tree as in
-release 1.1 but for the listed cells, and TopMetal1, TopMetal2 and their
-vias unchanged. Of the ECO part's 34 own steps 33 passed; `eco-gatesim` failed at compile, since the SRAM models read the unpatched bench package first, and passed on the same build once fixed (see Open). `signoff run --release` on the ECO's
-configuration (`release-3`) passes 30 checks and fails on `electrical` alone, as the release bars must (run record Release 1.2).
+No release is **signed off**. `signoff-8` is a whole `make signoff` from a
+clean checkout of commit `4ed252d` (109 minutes at `THREADS=8`). Release
+1.1 rebuilt byte for byte and ends `SIGNOFF OPEN` with 28 checks passed
+and its 27 own steps passed. The ECO's configuration
+(`signoff/kws_chip_eco1.toml`) ends `SIGNOFF OPEN` with 29 checks passed,
+and all 34 own steps of the ECO part passed. Both are open on
+`electrical` alone, the MISO pad load that the kit's tri-state pads
+cannot meet (see Open), listed in `signoff/pending`. `frozen` passes:
+ports, pins, outline, placement and clock tree as in release 1.1 but for
+the listed cells, and TopMetal1, TopMetal2 and their vias unchanged.
+`signoff run --release` on the ECO's configuration (`release-3`, on the
+build of the previous clean run `signoff-7`, whose ECO layout has the
+same DEF) passes 30 checks and fails on `electrical` alone, as the
+release bars must (run record Release 1.2).
 
 The targets are listed below for releases 1.1 and 1.2. Each figure
 comes from the run named in its column unless the last column names
 another; release 1.0's figures stand in the run record Release 1.1.
 
-| Target | Specification | Release 1.1, `signoff-6` | Release 1.2, `signoff-7` | Measured by |
+| Target | Specification | Release 1.1, `signoff-6` | Release 1.2, `signoff-8` | Measured by |
 |---|---|---|---|---|
 | Sustained column rate | at most 6.0 cycles | 6.000 | 6.000 | bench `workload`, sign-off figure `bench_column_cycles` |
 | Delta to first rewritten row | 5 cycles (limit 7) | 5 in every layer | 5 in every layer | `make unit`, `make eco-unit` |
@@ -71,10 +75,10 @@ another; release 1.0's figures stand in the run record Release 1.1.
 | Extra DRC rules of the kit | clean | 0 markers | 0 markers | `make drc-extra`, `make eco-drc-extra` |
 | Antennas | clean | pass, stricter deck 0 violations | pass, stricter deck 0 violations | sign-off `antenna`, `make antenna-strict` |
 | Crossings, equivalence, gate-level benches, coverage | pass | pass | pass, and the ECO's netlist proved equal to the patched RTL by the project's own check | sign-off, `make eco-equiv` |
-| Mutants | 85% of 30, 70% of 20 in control | 26 of 30, 20 of 20 (27 of 30 in `signoff-7`, with run `rings`) | 27 of 30, 20 of 20 | sign-off `mutants` |
+| Mutants | 85% of 30, 70% of 20 in control | 26 of 30, 20 of 20 (27 of 30 in `signoff-8`, with run `rings`) | 27 of 30, 20 of 20 | sign-off `mutants` |
 | MISO load | 10 pF | 10.25 pF on the pad pin, **open** | 10.25 pF on the pad pin, **open** | sign-off `electrical` |
 | ECO: start cells moved, cells added, nets rerouted | 0, at most 700, at most 2,000 (specification, section 13.4) | -- | 0, 470 (255 removed), 1,463 | sign-off `frozen` and `goals`, `make eco-report` |
-| CI | within 20 minutes | 5 min 51 s | 5 min 17 s, 12 of 12 checks (clean clone of `0d65a70`) | `.ci/run`, fresh clone, empty HOME |
+| CI | within 20 minutes | 5 min 51 s | 5 min 11 s, 12 of 12 checks (clean clone of `f766c04`) | `.ci/run`, fresh clone, empty HOME |
 
 ## Use
 
@@ -145,10 +149,10 @@ each run that decided something. `signoff/pending` lists what is not met.
   revision 0x01. The ECO's bench carries its own model of the wake
   confirmation, and translates the register facts of the case files
   that differ (run record Release 1.2).
-- In `signoff-7` the ECO part's gate-level step (`eco-gatesim`) failed
-  at compile: the SRAM models included the unpatched bench package
-  first. The fix (commit `4ed252d`) was rerun on the same build and
-  passed (`gatesim-eco`).
+- In the first clean run, `signoff-7`, the ECO part's gate-level step
+  (`eco-gatesim`) failed at compile: the SRAM models included the
+  unpatched bench package first. Commit `4ed252d` fixes the order, and
+  `signoff-8` passed every step.
 - Scan shift draws 3% more than in release 1.0, since `scan_en` opens
   every gate; it is no target and stays the lightest workload.
 - The activation's scaled value is compared on random cycles, not
