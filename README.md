@@ -27,8 +27,9 @@ and scripts, checks that the final DEF equals release 1.1's (SHA-256 in
 `eco/base.sha256`), applies the RTL and bench patches of `eco/` to copies
 in the build folder, and runs the ECO stage `flow/eco1.tcl` on the routed
 database (specification, section 13; run record ECO 1 of release 1.2).
-Release 1.2 is built from commit `4ed252d` with ECO 1; release 1.1
-stays built from commit `da8480e`, and release 1.0 from `21a93b5`.
+Release 1.2 is built from commit `4ed252d` with ECO 1, and the commits
+after it change records and documents only; release 1.1 stays built from
+commit `da8480e`, and release 1.0 from `21a93b5`.
 
 No release is **signed off**. `signoff-8` is a whole `make signoff` from a
 clean checkout of commit `4ed252d` (109 minutes at `THREADS=8`). Release
