@@ -306,6 +306,14 @@ module host_regs (
 
   logic [7:0] register_data;
   logic [4:0] counter_byte;
+  logic [7:0] revision;
+
+  kws_revision_code #(
+    .WIDTH (8),
+    .VALUE (8'h03)
+  ) u_revision (
+    .code (revision)
+  );
 
   assign counter_byte = reg_addr[4:0];
 
@@ -314,7 +322,7 @@ module host_regs (
     if (reg_addr == 8'h00) begin
       register_data = 8'h4B;
     end else if (reg_addr == 8'h01) begin
-      register_data = 8'h01;
+      register_data = revision;
     end else if (reg_addr == 8'h02) begin
       register_data = {7'd0, run};
     end else if (reg_addr == 8'h03) begin

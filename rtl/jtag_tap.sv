@@ -22,11 +22,11 @@ module jtag_tap (
   // Codes and registers
   // ------------------------------------------------------------------
 
-  localparam logic [3:0]  IR_IDCODE  = 4'b0001;
-  localparam logic [3:0]  IR_BIST    = 4'b1000;
-  localparam logic [3:0]  IR_SETUP   = 4'b1001;
-  localparam logic [3:0]  IR_CAPTURE = 4'b0101;
-  localparam logic [31:0] IDCODE     = 32'h14B5_7001;
+  localparam logic [3:0]  IR_IDCODE    = 4'b0001;
+  localparam logic [3:0]  IR_BIST      = 4'b1000;
+  localparam logic [3:0]  IR_SETUP     = 4'b1001;
+  localparam logic [3:0]  IR_CAPTURE   = 4'b0101;
+  localparam logic [27:0] IDCODE_FIXED = 28'h4B5_7001;
 
   localparam int BIST_BITS  = 123;
   localparam int SETUP_BITS = 11;
@@ -142,6 +142,14 @@ module jtag_tap (
   logic                  select_bist;
   logic                  select_setup;
   logic                  select_bypass;
+  logic [3:0]            idcode_version;
+
+  kws_revision_code #(
+    .WIDTH (4),
+    .VALUE (4'h3)
+  ) u_version (
+    .code (idcode_version)
+  );
 
   assign select_idcode = instruction == IR_IDCODE;
   assign select_bist   = instruction == IR_BIST;
@@ -154,7 +162,7 @@ module jtag_tap (
     end else if (state == CAPTURE_DR) begin
       dr_shift <= '0;
       if (select_idcode) begin
-        dr_shift[31:0] <= IDCODE;
+        dr_shift[31:0] <= {idcode_version, IDCODE_FIXED};
       end
       if (select_bist) begin
         dr_shift <= bist_capture;

@@ -736,6 +736,7 @@ module kws_core
     .rst_n         (core_rst_n),
     .test_enable   (scan_en),
     .abort         (bist_active),
+    .clear_start   (clear_start),
     .stream        (stream),
     .row_valid     (row_valid && row_wake),
     .row_upper     (row_index[0]),

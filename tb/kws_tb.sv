@@ -252,6 +252,7 @@ module kws_tb;
       return;
     end
     $display("scenario %s", path);
+    port_scenario();
 
     commits_at_start = commits_written;
     bist_skipped = 1'b0;
@@ -1429,6 +1430,8 @@ module kws_tb;
     end
   end
 
+  `include "kws_tb_confirm.svh"
+
   // ================================================================
   // Run selection
   // ================================================================
@@ -1438,6 +1441,7 @@ module kws_tb;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
     $display("test %s", test_name);
+    if (test_name != "confirm")
     case (test_name)
       "workload", "events", "multi", "hostmem", "spi", "resets", "tap", "bist": ;
       "rings": ;

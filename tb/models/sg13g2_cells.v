@@ -72,6 +72,35 @@ module sg13g2_sdfbbp_1 (
 endmodule
 
 // ------------------------------------------------------------------
+// Revision code cells
+// ------------------------------------------------------------------
+
+module sg13g2_tiehi (
+  output wire L_HI
+);
+
+  assign L_HI = 1'b1;
+
+endmodule
+
+module sg13g2_tielo (
+  output wire L_LO
+);
+
+  assign L_LO = 1'b0;
+
+endmodule
+
+module sg13g2_buf_1 (
+  output wire X,
+  input  wire A
+);
+
+  assign X = A;
+
+endmodule
+
+// ------------------------------------------------------------------
 // Signal pads
 // ------------------------------------------------------------------
 // Supply pins are left out, as in the kit's Liberty, since the layout

@@ -1,0 +1,39 @@
+// ------------------------------------------------------------------
+// kws_revision_code.sv    Revision code from metal-programmable cells
+// ------------------------------------------------------------------
+
+module kws_revision_code #(
+  parameter int               WIDTH = 8,
+  parameter logic [WIDTH-1:0] VALUE = '0
+) (
+  output logic [WIDTH-1:0] code
+);
+
+  // Each bit is a buffer beside its own tie-high and tie-low cell. A
+  // metal-only change moves the buffer's input from one tie to the
+  // other, so no cell of the bit is ever added, removed or moved.
+  for (genvar b = 0; b < WIDTH; b++) begin : g_bit
+    (* keep *) logic tie_high;
+    (* keep *) logic tie_low;
+    (* keep *) logic tie_selected;
+
+    (* dont_touch = "true" *)
+    sg13g2_tiehi u_tie_high (
+      .L_HI (tie_high)
+    );
+
+    (* dont_touch = "true" *)
+    sg13g2_tielo u_tie_low (
+      .L_LO (tie_low)
+    );
+
+    assign tie_selected = VALUE[b] ? tie_high : tie_low;
+
+    (* dont_touch = "true" *)
+    sg13g2_buf_1 u_cell (
+      .A (tie_selected),
+      .X (code[b])
+    );
+  end
+
+endmodule
