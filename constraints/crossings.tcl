@@ -46,7 +46,10 @@ set_false_path -hold -from [get_ports {rst_n jtag_trst_n}]
 
 # The flow leaves the test_mode strap free. It changes only with the
 # clocks stopped, so it is bounded like the resets.
+# The spare groups' clock gates take test_mode as their test enable,
+# and a gating check needs a clocked start, so the strap gets one.
 if {$::timing_mode eq "flow"} {
+    set_input_delay 0.0 -clock clk [get_ports test_mode]
     set_max_delay 10.0 -ignore_clock_latency -from [get_ports test_mode]
     set_false_path -hold -from [get_ports test_mode]
 }

@@ -463,12 +463,315 @@ if {$stitched} {
 }
 
 # ==================================================================
+# Spare cells
+# ==================================================================
+
+# Group of a spare instance by its name, and the driver of a pin's net
+proc spare_group_of {inst} {
+    if {[regexp {^(spare_g\d\d)_} [$inst getName] -> group]} {
+        return $group
+    }
+    return ""
+}
+
+proc pin_driver {iterm} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        return NULL
+    }
+    foreach other [$net getITerms] {
+        if {[$other isOutputSignal]} {
+            return [$other getInst]
+        }
+    }
+    return NULL
+}
+
+# Pad behind a pin, through buffers and inverters
+proc pad_behind {iterm} {
+    for {set depth 0} {$depth < 64} {incr depth} {
+        set net [$iterm getNet]
+        if {$net eq "NULL"} {
+            return ""
+        }
+        set driver [pin_driver $iterm]
+        if {$driver eq "NULL"} {
+            return ""
+        }
+        if {[[$driver getMaster] isPad]} {
+            return [string map {\\ ""} [[lindex [[[$driver findITerm pad] getNet] getBTerms] 0] getName]]
+        }
+        if {![regexp {^sg13g2_(buf|inv)_} [[$driver getMaster] getName]]} {
+            return ""
+        }
+        set iterm [$driver findITerm A]
+    }
+    return ""
+}
+
+set spare_groups {}
+foreach inst [$block getInsts] {
+    set group [spare_group_of $inst]
+    if {$group ne ""} {
+        dict lappend spare_groups $group $inst
+    }
+}
+
+# The insertion's record: place, master and orientation of every cell
+set recorded {}
+set record_file $build_dir/spare_cells.txt
+if {[file exists $record_file]} {
+    foreach line [split [read [set channel [open $record_file]]] \n] {
+        if {[regexp {^\s*#} $line] || [llength $line] < 6} {
+            continue
+        }
+        lassign $line group name master x y orient
+        dict set recorded $name [list $master $x $y $orient]
+    }
+    close $channel
+}
+
+set faults {}
+if {[dict size $recorded] == 0} {
+    lappend faults "no record of the inserted spare cells in $record_file"
+}
+set grid [spare_grid]
+set group_centres {}
+foreach point $grid {
+    lassign $point index grid_x grid_y
+    set group [spare_group_name $index]
+    if {![dict exists $spare_groups $group]} {
+        lappend faults "$group is missing"
+        continue
+    }
+    set insts [dict get $spare_groups $group]
+
+    # Complete
+    set counts {}
+    foreach inst $insts {
+        dict incr counts [[$inst getMaster] getName]
+    }
+    foreach {master_name planned} [concat $spare_group [list $spare_clock_gate 1]] {
+        set found [expr {[dict exists $counts $master_name] ? [dict get $counts $master_name] : 0}]
+        if {$found != $planned} {
+            lappend faults "$group holds $found $master_name, planned $planned"
+        }
+    }
+
+    # In its place, fixed, and as inserted
+    set bx0 1e9
+    set by0 1e9
+    set bx1 -1e9
+    set by1 -1e9
+    foreach inst $insts {
+        set name [$inst getName]
+        lassign [box_um [$inst getBBox]] cx0 cy0 cx1 cy1
+        set bx0 [expr {min($bx0, $cx0)}]
+        set by0 [expr {min($by0, $cy0)}]
+        set bx1 [expr {max($bx1, $cx1)}]
+        set by1 [expr {max($by1, $cy1)}]
+        if {![$inst isFixed]} {
+            lappend faults "$name is not fixed"
+        }
+        if {![dict exists $recorded $name]} {
+            lappend faults "$name was not inserted by the flow"
+            continue
+        }
+        lassign [dict get $recorded $name] master x y orient
+        lassign [$inst getLocation] lx ly
+        if {[[$inst getMaster] getName] ne $master} {
+            lappend faults "$name changed from $master to [[$inst getMaster] getName]"
+        }
+        if {abs([um $lx] - $x) > 1e-3 || abs([um $ly] - $y) > 1e-3 || [$inst getOrient] ne $orient} {
+            lappend faults [format "%s moved from (%.3f %.3f) %s to (%.3f %.3f) %s" $name $x $y $orient [um $lx] [um $ly] [$inst getOrient]]
+        }
+    }
+    set centre_x [expr {($bx0 + $bx1) / 2.0}]
+    set centre_y [expr {($by0 + $by1) / 2.0}]
+    lappend group_centres [list $centre_x $centre_y]
+    if {abs($centre_x - $grid_x) > 2.0 || abs($centre_y - $grid_y) > 4.0} {
+        lappend faults [format "%s centred at (%.1f %.1f), grid point (%.1f %.1f)" $group $centre_x $centre_y $grid_x $grid_y]
+    }
+    if {![inside_l $outline $bx0 $by0 $bx1 $by1] || [in_notch $bx0 $by0 $bx1 $by1]} {
+        lappend faults "$group lies outside the L or in the notch"
+    }
+    foreach box $halo_boxes {
+        lassign $box halo_name hx0 hy0 hx1 hy1
+        if {$bx1 > $hx0 && $bx0 < $hx1 && $by1 > $hy0 && $by0 < $hy1} {
+            lappend faults "$group lies in a macro halo"
+        }
+    }
+
+    # Wiring: inputs tied within the group, flops clocked by the group's
+    # gate and shifted by scan_en, the gate enabled by test_mode alone
+    foreach inst $insts {
+        set name [$inst getName]
+        set master [[$inst getMaster] getName]
+        if {[string match sg13g2_tie* $master]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal]} {
+                if {[$iterm isOutputSignal] && ![[$inst getMaster] isSequential] && $master ne $spare_clock_gate} {
+                    set net [$iterm getNet]
+                    if {$net ne "NULL" && [llength [$net getITerms]] + [$net getBTermCount] > 1} {
+                        lappend faults "$name drives [$net getName]"
+                    }
+                }
+                continue
+            }
+            set pin [[$iterm getMTerm] getName]
+            set driver [pin_driver $iterm]
+            set tie [expr {$driver ne "NULL" && [string match sg13g2_tie* [[$driver getMaster] getName]]
+                           && [spare_group_of $driver] eq $group}]
+            if {$master eq $spare_clock_gate} {
+                set good [switch -- $pin {
+                    GATE    {expr {$tie && [[$driver getMaster] getName] eq "sg13g2_tielo"}}
+                    SCE     {expr {[pad_behind $iterm] eq "test_mode"}}
+                    CLK     {expr {$driver ne "NULL" && !$tie}}
+                    default {expr 0}
+                }]
+            } elseif {[[$inst getMaster] isSequential]} {
+                set good [switch -- $pin {
+                    D       {expr {$tie && [[$driver getMaster] getName] eq "sg13g2_tielo"}}
+                    RESET_B {expr {$tie && [[$driver getMaster] getName] eq "sg13g2_tiehi"}}
+                    CLK     {expr {$driver ne "NULL" && [$driver getName] eq "${group}_clock_gate"}}
+                    SCE     {expr {[pad_behind $iterm] eq "scan_en"}}
+                    SCD     {expr {$driver ne "NULL"}}
+                    default {expr 0}
+                }]
+            } else {
+                set good $tie
+            }
+            if {!$good} {
+                lappend faults "$name/$pin is not tied or driven as planned"
+            }
+        }
+    }
+}
+foreach group [dict keys $spare_groups] {
+    if {$group ni [lmap point $grid {spare_group_name [lindex $point 0]}]} {
+        lappend faults "$group is not on the grid"
+    }
+}
+
+# Farthest way from a standard-cell site to a group, over every row in
+# steps of 10 um, macro halos left out
+set reach 0.0
+set reach_at {0 0}
+if {[llength $group_centres] > 0} {
+    foreach row [$block getRows] {
+        lassign [box_um [$row getBBox]] rx0 ry0 rx1 ry1
+        set y [expr {($ry0 + $ry1) / 2.0}]
+        for {set x $rx0} {$x <= $rx1} {set x [expr {$x + 10.0}]} {
+            set covered 0
+            foreach box $halo_boxes {
+                lassign $box halo_name hx0 hy0 hx1 hy1
+                if {$x > $hx0 && $x < $hx1 && $y > $hy0 && $y < $hy1} {
+                    set covered 1
+                    break
+                }
+            }
+            if {$covered} {
+                continue
+            }
+            set nearest 1e9
+            foreach centre $group_centres {
+                set way [expr {abs($x - [lindex $centre 0]) + abs($y - [lindex $centre 1])}]
+                set nearest [expr {min($nearest, $way)}]
+            }
+            if {$nearest > $reach} { set reach $nearest; set reach_at [list $x $y] }
+        }
+    }
+    if {$reach > $spare_reach_limit} {
+        lappend faults [format "the site at (%.0f %.0f) lies %.1f um from the nearest group, over %.1f um" \
+            {*}$reach_at $reach $spare_reach_limit]
+    }
+}
+result spare_cells $faults [format "%d groups of %d cells on the grid, fixed and tied, farthest site %.1f um at (%.0f %.0f)" \
+    [dict size $spare_groups] [expr {[dict size $spare_groups] ? [llength [lindex [dict values $spare_groups] 0]] : 0}] \
+    $reach {*}$reach_at]
+
+# ==================================================================
+# Revision cells
+# ==================================================================
+
+# Each bit: tie-high, buffer and tie-low abutted in one row, fixed, the
+# buffer fed by one of its own ties and read by the logic. The ties
+# must give the codes of this release.
+set faults {}
+set bit_count 0
+foreach {code width value} $revision_codes {
+    set found 0
+    for {set bit 0} {$bit < $width} {incr bit} {
+        set cells {}
+        foreach part {u_tie_high u_cell u_tie_low} {
+            set cell [$block findInst [string map {[ \\[ ] \\]} "$code.g_bit\[$bit\].$part"]]
+            if {$cell eq "NULL"} {
+                lappend faults "$code bit $bit has no $part"
+                break
+            }
+            lappend cells $cell
+        }
+        if {[llength $cells] != 3} {
+            continue
+        }
+        lassign $cells tie_high buffer tie_low
+        if {[lmap cell $cells {[$cell getMaster] getName}] ne $revision_cells} {
+            lappend faults "$code bit $bit is not built of $revision_cells"
+            continue
+        }
+        set boxes [lmap cell $cells {box_um [$cell getBBox]}]
+        for {set k 0} {$k < 2} {incr k} {
+            set left [lindex $boxes $k]
+            set right [lindex $boxes [expr {$k + 1}]]
+            if {abs([lindex $left 2] - [lindex $right 0]) > 1e-3 || abs([lindex $left 1] - [lindex $right 1]) > 1e-3} {
+                lappend faults "$code bit $bit cells are not abutted in one row"
+                break
+            }
+        }
+        foreach cell $cells {
+            if {![$cell isFixed]} {
+                lappend faults "[$cell getName] is not fixed"
+            }
+        }
+        set driver [pin_driver [$buffer findITerm A]]
+        if {$driver eq $tie_high} {
+            set level 1
+        } elseif {$driver eq $tie_low} {
+            set level 0
+        } else {
+            lappend faults "$code bit $bit buffer is fed by neither of its ties"
+            continue
+        }
+        if {$level != (($value >> $bit) & 1)} {
+            lappend faults "$code bit $bit gives $level, this release's code [format 0x%X $value] needs [expr {($value >> $bit) & 1}]"
+        }
+        set readers 0
+        foreach iterm [[[$buffer findITerm X] getNet] getITerms] {
+            if {[$iterm isInputSignal]} {
+                incr readers
+            }
+        }
+        if {$readers == 0} {
+            lappend faults "nothing reads $code bit $bit"
+        }
+        incr found
+    }
+    incr bit_count $found
+}
+result revision_cells $faults "$bit_count bits in place, fixed, giving the codes of this release"
+
+# ==================================================================
 # Verdict
 # ==================================================================
 
 set passed 0
 set failed 0
 set report_name check_floorplan
+if {$stage ne "5_place"} {
+    set report_name check_floorplan_$stage
+}
 if {$edit ne ""} {
     set report_name check_floorplan_[file rootname [file tail $edit]]
 }

@@ -238,6 +238,49 @@ proc supply_pads {master_name} {
 }
 
 # ==================================================================
+# Spare cells
+# ==================================================================
+
+# Grid points of the spare groups as {index x y} in um. The core width
+# is cut into equal columns. In each column the last group sits in the
+# middle of the accumulator channel, and the others share the free
+# height below the lower accumulator row equally: from the notch or the
+# halo of the south macros up to the halo of that row.
+proc spare_grid {} {
+    lassign [core_outline] x0 y0 x1 y1 xn yn
+    set halo $::macro_halo
+    set lower [[find_macro u_acc3] getBBox]
+    set upper [[find_macro u_acc0] getBBox]
+    set channel_y [expr {([um [$lower yMax]] + [um [$upper yMin]]) / 2.0}]
+    set top [expr {[um [$lower yMin]] - $halo}]
+    set pitch [expr {($x1 - $x0) / $::spare_columns}]
+    set below [expr {$::spare_column_groups - 1}]
+    set points {}
+    for {set column 0} {$column < $::spare_columns} {incr column} {
+        set x [expr {$x0 + ($column + 0.5) * $pitch}]
+        set bottom [expr {$x > $xn ? $yn : $y0}]
+        foreach inst [macro_instances] {
+            set box [$inst getBBox]
+            if {$x > [um [$box xMin]] - $halo && $x < [um [$box xMax]] + $halo
+                && [um [$box yMax]] < $top} {
+                set bottom [expr {max($bottom, [um [$box yMax]] + $halo)}]
+            }
+        }
+        set step [expr {($top - $bottom) / $below}]
+        for {set k 0} {$k < $below} {incr k} {
+            lappend points [list [expr {$column * $::spare_column_groups + $k}] \
+                                $x [expr {$bottom + ($k + 0.5) * $step}]]
+        }
+        lappend points [list [expr {$column * $::spare_column_groups + $below}] $x $channel_y]
+    }
+    return $points
+}
+
+proc spare_group_name {index} {
+    return [format "spare_g%02d" $index]
+}
+
+# ==================================================================
 # Supplies
 # ==================================================================
 

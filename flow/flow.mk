@@ -12,8 +12,10 @@ export FLOW_BUILD FLOW_NETLIST FLOW_SDC
 
 FLOW_COMMON   = flow/common.tcl flow/settings.tcl tools/route_messages.tcl
 FLOW_CONSTRAINTS = $(FLOW_SDC) $(wildcard constraints/*.tcl)
-FLOW_CHECKS   = utilization notch macros macro_pins acc_rows halos pads routing_layers scan_chains
+FLOW_CHECKS   = utilization notch macros macro_pins acc_rows halos pads routing_layers scan_chains \
+                spare_cells revision_cells
 FLOW_FAULTS   = tests/cases/floorplan_faults.tcl
+SPARE_FAULTS  = tests/cases/spare_group_missing.tcl tests/cases/spare_cell_moved.tcl
 
 # Runs one stage script, keeps its log and its wall time, and shows the
 # end of the log when the stage fails.
@@ -27,7 +29,7 @@ endef
 .PHONY: flow flow-floorplan flow-pads flow-macros flow-pdn flow-place \
         flow-report flow-picture flow-check flow-check-test flow-clean \
         flow-cts flow-route flow-eco flow-final flow-clock flow-hold \
-        flow-clock-test flow-hold-test
+        flow-clock-test flow-hold-test flow-final-check
 
 flow: flow-report flow-picture flow-check
 
@@ -66,7 +68,8 @@ $(FLOW_BUILD)/4_pdn.odb: $(FLOW_BUILD)/3_macros.odb flow/pdn.tcl $(FLOW_COMMON)
 	$(call flow_run,4_pdn,flow/pdn.tcl)
 
 $(FLOW_BUILD)/5_place.odb: $(FLOW_BUILD)/4_pdn.odb flow/place.tcl $(FLOW_COMMON) \
-                           $(FLOW_CONSTRAINTS) $(wildcard flow/scan_stitch.tcl)
+                           $(FLOW_CONSTRAINTS) $(wildcard flow/scan_stitch.tcl) \
+                           flow/spares.tcl flow/revision_cells.tcl
 	$(call flow_run,5_place,flow/place.tcl)
 
 $(FLOW_REPORTS)/5_place.rpt: $(FLOW_BUILD)/5_place.odb flow/report_place.tcl $(FLOW_CONSTRAINTS)
@@ -169,6 +172,22 @@ flow-check-test: $(FLOW_BUILD)/5_place.odb
 	        || { echo "floorplan check missed $$check on $(FLOW_FAULTS)"; exit 1; }; \
 	done
 	@echo "floorplan check fails on $(FLOW_FAULTS) in all $(words $(FLOW_CHECKS)) checks"
+	@for case in $(SPARE_FAULTS); do \
+	    if FLOW_CHECK_EDIT=$$case $(PNR) flow/check_floorplan.tcl \
+	            > $(FLOW_LOGS)/check_floorplan_$$(basename $$case .tcl).log 2>&1; then \
+	        echo "floorplan check passed $$case"; exit 1; \
+	    fi; \
+	    grep -A2 "^FAIL  spare_cells " $(FLOW_LOGS)/check_floorplan_$$(basename $$case .tcl).log \
+	        || { echo "floorplan check missed spare_cells on $$case"; exit 1; }; \
+	done
+
+# The spare and revision cells of the final layout against the record
+# of their insertion, with every other floorplan target
+flow-final-check: $(FLOW_BUILD)/final.odb
+	@mkdir -p $(FLOW_LOGS)
+	FLOW_STAGE=final $(PNR) flow/check_floorplan.tcl > $(FLOW_LOGS)/check_floorplan_final.log 2>&1 \
+	    || { tail -30 $(FLOW_LOGS)/check_floorplan_final.log; exit 1; }
+	@cat $(FLOW_REPORTS)/check_floorplan_final.rpt
 
 flow-clean:
 	rm -rf $(FLOW_BUILD)/*.odb $(FLOW_BUILD)/*.def $(FLOW_BUILD)/*.png $(FLOW_BUILD)/*.spef \

@@ -52,10 +52,26 @@ foreach index {0 1 2 3} {
 }
 puts "wake outputs: inner loads behind their own buffers"
 
+# ---- Spare cells -----------------------------------------------------
+
+source $flow_dir/spares.tcl
+
+# Revision cells keep their masters and nets from here on. Placement
+# repair would otherwise take each buffer out as a constant.
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {\.g_bit\\?\[\d+\\?\]\.u_(cell|tie_high|tie_low)$} [$inst getName]]} {
+        $inst setDoNotTouch 1
+    }
+}
+
 # ---- Placement -------------------------------------------------------
 
 # Clocks stay ideal until the tree is built
 global_placement -timing_driven -density $place_density -random_seed $place_seed
+
+# ---- Revision cells --------------------------------------------------
+
+source $flow_dir/revision_cells.tcl
 
 # ---- Clock gates -----------------------------------------------------
 
@@ -63,7 +79,7 @@ global_placement -timing_driven -density $place_density -random_seed $place_seed
 # the median of their positions. Legalization settles it with the rest.
 set gate_count 0
 foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] getName] ni $clock_gate_cells} {
+    if {[[$inst getMaster] getName] ni $clock_gate_cells || [$inst isFixed]} {
         continue
     }
     set xs {}

@@ -50,18 +50,22 @@ proc is_macro {cell} {
     return [[[ord::get_db] findMaster [get_property $cell ref_name]] isBlock]
 }
 
-# Register clock pins of one clock, split into macros, wake registers
-# and the rest. Clock gates root their subtrees and are clocked early on
-# purpose, so they are left out.
+# Register clock pins of one clock, split into macros, wake registers,
+# spare flops and the rest. Clock gates root their subtrees and are
+# clocked early on purpose, so they are left out. The spare flops' gates
+# open in test mode alone, so in functional mode they must have no clock
+# at all, and in shift they count with the other registers.
 proc clock_sinks {clock} {
-    set sinks [dict create registers {} macros {} wake {}]
+    set sinks [dict create registers {} macros {} wake {} spares {}]
     foreach pin [get_pins -of_objects [all_registers -clock [get_clocks $clock]] \
                      -filter "is_clock==1"] {
         set cell [get_cells -of_objects $pin]
         if {[get_property $cell ref_name] in $::clock_gate_cells} {
             continue
         }
-        if {[is_macro $cell]} {
+        if {[string match spare_g* [get_full_name $cell]] && $::mode eq "func"} {
+            dict lappend sinks spares $pin
+        } elseif {[is_macro $cell]} {
             dict lappend sinks macros $pin
         } elseif {[lsearch -exact $::wake_registers $cell] >= 0} {
             dict lappend sinks wake $pin
@@ -80,7 +84,8 @@ proc arrival_figures {pins} {
     foreach pin $pins {
         set rise [get_property $pin arrival_max_rise]
         set fall [get_property $pin arrival_max_fall]
-        if {[string is double -strict $rise] && [string is double -strict $fall]} {
+        if {[string is double -strict $rise] && [string is double -strict $fall]
+            && abs($rise) < 1e6 && abs($fall) < 1e6} {
             lappend values [expr {min($rise, $fall)}]
         }
     }
@@ -123,6 +128,12 @@ set slowest_slew 0.0
 set slowest_pin  ""
 foreach clock {clk sck tck} {
     set sinks [clock_sinks $clock]
+    set spares [dict get $sinks spares]
+    if {[llength $spares] > 0} {
+        set clocked [lindex [arrival_figures $spares] 0]
+        verdict [expr {$clocked == 0}] "$clock spare flops" \
+            [format "%d of %d clocked in this mode, planned 0" $clocked [llength $spares]]
+    }
     foreach group {registers wake macros} {
         set pins [dict get $sinks $group]
         if {[llength $pins] == 0} {

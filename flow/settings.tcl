@@ -185,6 +185,46 @@ set dont_use_cells       {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgc
 set report_path_count    20
 
 # ==================================================================
+# Spare cells
+# ==================================================================
+
+# One group, as the specification sizes the set: master and count
+set spare_group {
+    sg13g2_sdfrbpq_1  4
+    sg13g2_inv_1      4
+    sg13g2_nand2_1    4
+    sg13g2_nor2_1     4
+    sg13g2_a22oi_1    2
+    sg13g2_o21ai_1    2
+    sg13g2_mux2_1     2
+}
+
+# Five columns of five groups. Each column has one group in the
+# accumulator channel and four spread evenly over the logic below the
+# lower accumulator row.
+set spare_columns        5
+set spare_column_groups  5
+set spare_group_rows     4
+
+# Each tie cell of a group drives at most the Liberty fanout limit
+set spare_tie_fanout     8
+set spare_clock_gate     sg13g2_slgcp_1
+
+# Revision cells: a buffer between its tie-high and tie-low cell, and
+# the codes of this release that their ties must give
+set revision_cells       {sg13g2_tiehi sg13g2_buf_1 sg13g2_tielo}
+set revision_codes {
+    u_core.u_host_regs.u_revision  8  0x03
+    u_core.u_tap.u_version         4  0x3
+}
+
+# Farthest way, along x plus y, from a standard-cell site to the middle
+# of the nearest spare group. The grid puts it at the top of the
+# channels between the weight macros, 743 um from the groups in the
+# accumulator channel (specification, section 13).
+set spare_reach_limit    750.0
+
+# ==================================================================
 # Clock tree
 # ==================================================================
 

@@ -11,6 +11,8 @@
 #   halos             a cell moved next to u_hist
 #   pads              the spi_sck pad moved to the south side
 #   scan_chains       one chain cut at a scan flop
+#   spare_cells       the flops of one spare group removed
+#   revision_cells    a REVISION bit moved to its other tie
 
 set block [ord::get_db_block]
 lassign [core_outline] x0 y0 x1 y1 xn yn
@@ -54,3 +56,17 @@ foreach inst [$block getInsts] {
         break
     }
 }
+
+# ---- Spare and revision cells ------------------------------------------
+
+foreach inst [$block getInsts] {
+    if {[string match spare_g03_flop_* [$inst getName]]} {
+        odb::dbInst_destroy $inst
+    }
+}
+
+set buffer [$block findInst {u_core.u_host_regs.u_revision.g_bit\[2\].u_cell}]
+set tie [$block findInst {u_core.u_host_regs.u_revision.g_bit\[2\].u_tie_high}]
+$buffer setDoNotTouch 0
+[$buffer findITerm A] disconnect
+[$buffer findITerm A] connect [[$tie findITerm L_HI] getNet]
