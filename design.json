@@ -69,7 +69,8 @@
       "+test=resets",
       "+test=tap",
       "+test=bist",
-      "+test=rings"
+      "+test=rings",
+      "+test=confirm"
     ]
   },
   "spec": "doc/spec.rst",

@@ -53,6 +53,7 @@ PENDING = 0x05
 OVERRUN = 0x06
 WAKE = 0x07
 THRESHOLD = 0x08
+WAKE_CONFIRM = 0x0D
 SCALE = 0x10
 SHIFT = 0x14
 WAKE_MASK = 0x18
@@ -66,7 +67,9 @@ HOST_SLOTS = 0x90
 SKIPS = 0x94
 
 CHIP_ID_VALUE = 0x4B
-REVISION_VALUE = 0x01
+REVISION_VALUE = 0x03
+IDCODE_VALUE = 0x34B57001
+RUN_LIMIT = 3
 CONTROL_RUN = 0x01
 CONTROL_CLEAR = 0x02
 STATUS_CLEARING = 0x01
@@ -149,6 +152,7 @@ class Chip:
         self.pending = [False] * STREAMS
         self.overrun = 0
         self.wake = 0
+        self.confirm = [0] * STREAMS
         self.thresholds = [0] * 5
         self.scales = [0] * 4
         self.shifts = [0] * 4
@@ -158,15 +162,23 @@ class Chip:
         self.counters = dict.fromkeys(COUNTER_NAMES, 0)
         self.snapshot = dict.fromkeys(COUNTER_NAMES, 0)
         self.last_served = STREAMS - 1
+        self.decision_writes = []
         self.reports = []
 
         self.clear()
 
     # state of the sequencer
 
+    def reset(self):
+        """rst_n: registers and staging to their reset values, memories kept."""
+        weights, acc, reports = self.weights, self.acc, self.reports
+        self.__init__()
+        self.weights, self.acc, self.reports = weights, acc, reports
+
     def clear(self):
         self.history = bytearray(8 * HISTORY_WORDS)
         self.frame_count = [0] * STREAMS
+        self.runs = [0] * STREAMS
         self.activity = [
             [[False] * (2 * spec.dilation) for spec in LAYERS[:4]] for _ in range(STREAMS)
         ]
@@ -283,6 +295,8 @@ class Chip:
             return self.overrun
         if address == WAKE:
             return self.wake
+        if address == WAKE_CONFIRM:
+            return sum(self.confirm[s] << (2 * s) for s in range(STREAMS))
         if THRESHOLD <= address < THRESHOLD + 5:
             return self.thresholds[address - THRESHOLD]
         if SCALE <= address < SCALE + 4:
@@ -331,6 +345,8 @@ class Chip:
             self.overrun &= ~value
         elif address == WAKE:
             self.wake &= ~value
+        elif address == WAKE_CONFIRM:
+            self.confirm = [(value >> (2 * s)) & 3 for s in range(STREAMS)]
         elif THRESHOLD <= address < THRESHOLD + 5:
             self.thresholds[address - THRESHOLD] = value
             self.mark_full_compare()
@@ -351,6 +367,12 @@ class Chip:
                 )
         elif address == FRAMES:
             self.counters = dict.fromkeys(COUNTER_NAMES, 0)
+
+    def write_at_decision(self, address, value):
+        """A write of WAKE or WAKE_CONFIRM in the decision cycle of the next frame."""
+        if address not in (WAKE, WAKE_CONFIRM):
+            raise ValueError("no decision-cycle rule for address 0x%02x" % address)
+        self.decision_writes.append((address, value & 0xFF))
 
     # frames
 
@@ -474,8 +496,22 @@ class Chip:
             if mask_bit and score > signed(self.class_thresholds[cls], ACC_BITS):
                 hits |= 1 << cls
         self.wake_hits[stream] = hits
+
+        # The run before this frame saturates at RUN_LIMIT, which is the
+        # largest CONFIRM, so the compare below is exact for every N.
+        confirmed = (1 << stream) if hits and self.runs[stream] >= self.confirm[stream] else 0
+        self.wake |= confirmed
         if hits:
-            self.wake |= 1 << stream
+            self.runs[stream] = min(self.runs[stream] + 1, RUN_LIMIT)
+        else:
+            self.runs[stream] = 0
+
+        # A write in the decision cycle follows the decision, except that
+        # the bit this frame sets wins over its clear.
+        writes, self.decision_writes = self.decision_writes, []
+        for address, value in writes:
+            self._write_register(address, value)
+        self.wake |= confirmed
 
         self.frame_count[stream] += 1
         self.counters["frames"] += 1

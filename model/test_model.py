@@ -342,7 +342,8 @@ def test_weight_placement():
 def test_registers():
     chip = Chip()
     assert chip.read(km.CHIP_ID) == 0x4B
-    assert chip.read(km.REVISION) == 0x01
+    assert chip.read(km.REVISION) == 0x03
+    assert km.IDCODE_VALUE >> 28 == 0x3
     for address in (km.CONTROL, km.STATUS, km.COMMIT, km.PENDING, km.OVERRUN, km.WAKE):
         assert chip.read(address) == 0
 
@@ -354,7 +355,7 @@ def test_registers():
     assert chip.read(km.CLASS_THRESHOLD + 4 * 15 + 3) == 0
     chip.write(km.WAKE_HITS, 0xFF)
     assert chip.read(km.WAKE_HITS) == 0
-    for address in (0x0D, 0x28, 0x98, 0xFF, 0x010028, 0x028000, 0x050000):
+    for address in (0x0E, 0x0F, 0x28, 0x98, 0xFF, 0x010028, 0x028000, 0x050000):
         chip.write(address, 0x5A)
         assert chip.read(address) == 0
 
@@ -546,6 +547,183 @@ def test_wake_decision():
     assert chip.read(km.WAKE) == 0x02
     chip.write(km.WAKE, 0x02)
     assert chip.read(km.WAKE) == 0
+
+
+# ------------------------------------------------------------------
+# Wake confirmation
+# ------------------------------------------------------------------
+
+# Scores stay at their bias of 0 with zero weights. Class 0 (threshold
+# -2^23) is a hit where it is enabled, class 1 (threshold 2^23 - 1) never.
+MASK_HIT = 0x0003
+MASK_MISS = 0x0002
+
+
+def confirm_chip():
+    chip = Chip()
+    for cls, value in ((0, -(1 << 23)), (1, (1 << 23) - 1)):
+        for k in range(3):
+            chip.write(km.CLASS_THRESHOLD + 4 * cls + k, (value >> (8 * k)) & 0xFF)
+    chip.write(km.CONTROL, km.CONTROL_RUN)
+    return chip
+
+
+def play_rounds(chip, frames, pins):
+    """One string a stream, one character a round: H hit, M miss, - none.
+
+    Pins after the round: 0 low, 1 high, C high and then written with 1.
+    """
+    for round_ in range(len(frames[0])):
+        bits = 0
+        for stream in range(STREAMS):
+            kind = frames[stream][round_]
+            if kind == "-":
+                continue
+            mask = MASK_HIT if kind == "H" else MASK_MISS
+            chip.write(km.WAKE_MASK + 2 * stream, mask & 0xFF)
+            chip.write(km.WAKE_MASK + 2 * stream + 1, mask >> 8)
+            bits |= 1 << stream
+        chip.write(km.COMMIT, bits)
+        expected = sum(1 << s for s in range(STREAMS) if pins[s][round_] != "0")
+        assert chip.read(km.WAKE) == expected, (round_, chip.read(km.WAKE), expected, frames, pins)
+        for stream in range(STREAMS):
+            if frames[stream][round_] != "-":
+                hits = 1 if frames[stream][round_] == "H" else 0
+                assert chip.read(km.WAKE_HITS + 2 * stream) == hits
+        cleared = sum(1 << s for s in range(STREAMS) if pins[s][round_] == "C")
+        if cleared:
+            chip.write(km.WAKE, cleared)
+
+
+def test_wake_confirm_register():
+    chip = Chip()
+    assert chip.read(km.WAKE_CONFIRM) == 0
+    for value in (0xFF, 0xA5, 0x5A, 0xE4, 0x1B, 0x00):
+        chip.write(km.WAKE_CONFIRM, value)
+        assert chip.read(km.WAKE_CONFIRM) == value
+        assert chip.confirm == [(value >> (2 * s)) & 3 for s in range(STREAMS)]
+    chip.write(km.WAKE_CONFIRM, 0x3C)
+    chip.write(0x0E, 0xFF)
+    chip.write(0x0F, 0xFF)
+    assert [chip.read(a) for a in (0x0C, 0x0D, 0x0E, 0x0F)] == [0, 0x3C, 0, 0]
+    chip.write(km.CONTROL, km.CONTROL_CLEAR)
+    assert chip.read(km.WAKE_CONFIRM) == 0x3C
+    chip.reset()
+    assert chip.read(km.WAKE_CONFIRM) == 0
+
+
+def test_confirm_n_one_is_revision_one():
+    chip = confirm_chip()
+    play_rounds(chip, ["HHMH", "MHHM", "H-MH", "MMMM"], ["CC01", "0CC0", "C001", "0000"])
+
+
+def test_confirm_one_field_a_stream():
+    chip = confirm_chip()
+    chip.write(km.WAKE_CONFIRM, 0xE4)
+    play_rounds(chip, ["MHHHH"] * 4, ["01111", "00111", "00011", "00001"])
+
+
+def test_confirm_streams_interleaved():
+    chip = confirm_chip()
+    chip.write(km.WAKE_CONFIRM, 0b11_00_01_10)
+    play_rounds(chip, ["MH--H--H", "MHM-HHH-", "M-HHM-H-", "MHH-HH-M"],
+                ["00000001", "00000111", "00CC00C0", "00000111"])
+
+
+def test_confirm_one_frame_short():
+    for needed in range(1, 5):
+        chip = confirm_chip()
+        chip.write(km.WAKE_CONFIRM, (needed - 1) * 0x55)
+        frames = "M" + "H" * (needed - 1) + "M" + "H" * (needed - 1) + "H"
+        pins = "0" * (2 * needed) + "1"
+        play_rounds(chip, [frames] * 4, [pins] * 4)
+
+
+def test_confirm_run_saturates_and_goes_on():
+    chip = confirm_chip()
+    chip.write(km.WAKE_CONFIRM, 0b10_00_01_11)
+    play_rounds(chip, ["MHHHHHHHHHH", "MHHHHMHHHHH", "MHHMHHMHHMH", "MHHHHHHHHHH"],
+                ["0000CCCCCCC", "00CCC00CCCC", "0CC0CC0CC0C", "000CCCCCCCC"])
+    assert chip.runs == [km.RUN_LIMIT, km.RUN_LIMIT, 1, km.RUN_LIMIT]
+
+
+def test_confirm_changed_in_runs():
+    chip = confirm_chip()
+    chip.write(km.WAKE_CONFIRM, 0b00_01_11_11)
+    play_rounds(chip, ["MHHH", "MHHH", "M-MH", "M-H-"], ["0000", "0000", "0000", "0011"])
+    chip.write(km.WAKE_CONFIRM, 0b10_11_00_01)
+    assert chip.read(km.WAKE) == 0x08
+    chip.write(km.WAKE, 0x08)
+    play_rounds(chip, ["HMH", "MHH", "HHH", "HH-"], ["C00", "0C1", "001", "011"])
+
+
+def test_confirm_clear_ends_runs():
+    chip = confirm_chip()
+    chip.write(km.WAKE_CONFIRM, 0xAA)
+    play_rounds(chip, ["MHH"] * 4, ["000"] * 4)
+    chip.write(km.CONTROL, km.CONTROL_RUN | km.CONTROL_CLEAR)
+    assert chip.runs == [0] * STREAMS
+    play_rounds(chip, ["HHH"] * 4, ["001"] * 4)
+    assert chip.read(km.WAKE_CONFIRM) == 0xAA
+
+
+def test_confirm_memory_test_and_reset():
+    chip = confirm_chip()
+    chip.write(km.WAKE_CONFIRM, 0b11_00_01_10)
+    play_rounds(chip, ["MHH", "MHH", "MHM", "MHH"], ["000", "001", "0C0", "000"])
+    chip.memory_test()
+    assert chip.runs == [0] * STREAMS
+    assert chip.read(km.WAKE) == 0x02
+    assert chip.read(km.WAKE_CONFIRM) == 0b11_00_01_10
+    assert chip.read(km.WAKE_HITS + 4) == 0
+    chip.write(km.WAKE, 0x0F)
+    play_rounds(chip, ["HHHH", "HH--", "H---", "HHHH"], ["0011", "0111", "1111", "0001"])
+
+    chip.write(km.WAKE_CONFIRM, 0b11_01_00_10)
+    chip.reset()
+    assert chip.read(km.WAKE) == 0 and chip.read(km.WAKE_CONFIRM) == 0
+    assert chip.runs == [0] * STREAMS and chip.read(km.CONTROL) == 0
+
+
+def test_confirm_run_kept_without_run():
+    chip = confirm_chip()
+    chip.write(km.WAKE_CONFIRM, 0b00_00_01_11)
+    play_rounds(chip, ["MH", "MH", "--", "--"], ["00", "00", "00", "00"])
+    play_rounds(chip, ["H", "-", "-", "-"], ["0", "0", "0", "0"])
+    chip.write(km.CONTROL, 0)
+    chip.write(km.COMMIT, 0x03)
+    assert chip.read(km.PENDING) == 0x03 and chip.read(km.WAKE) == 0
+    chip.write(km.CONTROL, km.CONTROL_RUN)
+    assert chip.read(km.PENDING) == 0 and chip.read(km.WAKE) == 0x02
+    play_rounds(chip, ["H", "-", "-", "-"], ["1", "1", "0", "0"])
+
+
+def test_confirm_writes_at_the_decision():
+    chip = confirm_chip()
+    chip.write(km.WAKE_CONFIRM, 0b00_00_00_01)
+    play_rounds(chip, ["MHH", "M--", "M--", "M--"], ["001", "000", "000", "000"])
+
+    # below N the write clears the bit and the frame still counts
+    chip.write(km.WAKE_CONFIRM, 0b00_00_00_11)
+    chip.write_at_decision(km.WAKE, 0x01)
+    play_rounds(chip, ["H", "-", "-", "-"], ["0", "0", "0", "0"])
+    play_rounds(chip, ["H", "-", "-", "-"], ["C", "0", "0", "0"])
+
+    # at N the bit stays, the other streams' bits are cleared
+    chip.write(km.WAKE_MASK + 2, MASK_HIT)
+    chip.write(km.COMMIT, 0x02)
+    assert chip.read(km.WAKE) == 0x02
+    chip.write_at_decision(km.WAKE, 0x0F)
+    play_rounds(chip, ["H", "-", "-", "-"], ["1", "0", "0", "0"])
+
+    # a new N in the decision cycle applies from the next frame
+    chip.write(km.WAKE, 0x0F)
+    play_rounds(chip, ["M", "-", "-", "-"], ["0", "0", "0", "0"])
+    chip.write_at_decision(km.WAKE_CONFIRM, 0x00)
+    chip.write(km.WAKE_CONFIRM, 0x03)
+    play_rounds(chip, ["H", "-", "-", "-"], ["0", "0", "0", "0"])
+    assert chip.read(km.WAKE_CONFIRM) == 0
+    play_rounds(chip, ["H", "-", "-", "-"], ["1", "0", "0", "0"])
 
 
 def test_clear_keeps_accumulators():

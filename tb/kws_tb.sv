@@ -252,7 +252,6 @@ module kws_tb;
       return;
     end
     $display("scenario %s", path);
-    port_scenario();
 
     commits_at_start = commits_written;
     bist_skipped = 1'b0;
@@ -342,6 +341,11 @@ module kws_tb;
 
         OP_COUNTERS: begin
           report_column_rate();
+          pc++;
+        end
+
+        OP_RESET: begin
+          chip_reset(RST_MIN_NS);
           pc++;
         end
 
@@ -1441,10 +1445,9 @@ module kws_tb;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
     $display("test %s", test_name);
-    if (test_name != "confirm")
     case (test_name)
       "workload", "events", "multi", "hostmem", "spi", "resets", "tap", "bist": ;
-      "rings": ;
+      "rings", "confirm": ;
       default: begin
         fail($sformatf("unknown test %s", test_name));
         finish_run();

@@ -342,6 +342,24 @@
     host_slots_known = 1'b0;
   end
 
+  // A wake pin falls only in rst_n, or in a transaction that can write
+  // WAKE and up to WAKE_FALL_CYCLES after it, which covers the hand-over
+  // of its last byte to clk.
+  localparam int WAKE_FALL_CYCLES = 8;
+
+  bit         wake_write_open  = 1'b0;
+  longint     wake_write_until = -1;
+  logic [3:0] wake_last        = 4'h0;
+  int         wake_resets_seen = 0;
+
+  always @(negedge clk) begin
+    if (chip_reset_done && rst_n && chip_reset_count == wake_resets_seen && !wake_write_open
+        && cycle_count > wake_write_until && (wake_last & ~wake) != 4'h0)
+      fail($sformatf("wake fell from %b to %b without a write of WAKE or rst_n", wake_last, wake));
+    wake_last = wake;
+    wake_resets_seen = chip_reset_count;
+  end
+
   // Host traffic that can take engine slots, for the macro pin checks
   bit     spi_engine_traffic = 1'b0;
   longint spi_engine_traffic_end = -1000;
@@ -409,6 +427,10 @@
       if (engine_traffic)
         spi_engine_traffic = 1'b1;
 
+      if (!spi_request_built || (spi_request_kind == SPI_WRITE && address <= REG_WAKE
+                                 && longint'(REG_WAKE) < longint'(address) + spi_request_data.size()))
+        wake_write_open = 1'b1;
+
       spi_byte_slot = 0;
       wake_any[0] = wake;
       wake_all[0] = wake;
@@ -473,6 +495,10 @@
       spi_cs_n = 1'b1;
       spi_byte_slot = -1;
       cs_rise_time = $realtime;
+      if (wake_write_open) begin
+        wake_write_open = 1'b0;
+        wake_write_until = cycle_count + WAKE_FALL_CYCLES;
+      end
       if (engine_traffic) begin
         spi_engine_traffic = 1'b0;
         spi_engine_traffic_end = cycle_count;

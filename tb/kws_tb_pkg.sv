@@ -36,7 +36,7 @@ package kws_tb_pkg;
   localparam logic [23:0] REG_SKIPS           = 24'h000094;
 
   localparam logic [7:0]  CHIP_ID_VALUE       = 8'h4B;
-  localparam logic [7:0]  REVISION_VALUE      = 8'h02;
+  localparam logic [7:0]  REVISION_VALUE      = 8'h03;
 
   localparam logic [7:0]  CONTROL_RUN         = 8'h01;
   localparam logic [7:0]  CONTROL_CLEAR       = 8'h02;
@@ -69,7 +69,7 @@ package kws_tb_pkg;
   localparam logic [3:0]  IR_SETUP            = 4'b1001;
   localparam logic [3:0]  IR_BYPASS           = 4'b1111;
   localparam logic [3:0]  IR_CAPTURE          = 4'b0101;
-  localparam logic [31:0] IDCODE_VALUE        = 32'h24B57001;
+  localparam logic [31:0] IDCODE_VALUE        = 32'h34B57001;
 
   localparam int          MACROS              = 11;
   localparam int          BIST_BITS           = 123;
@@ -128,6 +128,7 @@ package kws_tb_pkg;
   localparam logic [7:0]  OP_BIST             = 8'h04;
   localparam logic [7:0]  OP_MARK             = 8'h05;
   localparam logic [7:0]  OP_COUNTERS         = 8'h06;
+  localparam logic [7:0]  OP_RESET            = 8'h07;
 
   localparam int          SCENARIO_DEPTH      = 65536;
 
