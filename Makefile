@@ -11,7 +11,7 @@ CONFIG     := signoff/kws_chip.toml
 
 RTL_FILES  := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 
-.PHONY: all model test-model synth equiv early function eco-function ci clean scan-shift doc-scan doc-pinout doc-picture signoff drc-extra
+.PHONY: all model test-model synth equiv early function ci clean scan-shift doc-scan doc-pinout doc-picture signoff drc-extra
 
 all: flow
 
@@ -42,8 +42,7 @@ $(SYNTH_DIR)/kws_chip.v: $(RTL_FILES) $(SYNTH_SDC) tools/synth.tcl design.json
 -include flow/power.mk
 -include flow/views.mk
 -include flow/fill.mk
--include flow/eco1_layout.mk
--include flow/eco1.mk
+-include flow/eco.mk
 
 # ---- Checks ---------------------------------------------------------
 
@@ -56,10 +55,6 @@ $(SYNTH_DIR)/kws_chip.v: $(RTL_FILES) $(SYNTH_SDC) tools/synth.tcl design.json
 # Function group of sign-off: lock, design, bench, coverage and mutants
 function:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/function
-
-# The ECO's function group on the patched RTL and bench
-eco-function: eco-rtl
-	$(SIGNOFF) run $(ECO_CONFIG) --only lock,design,bench -j $(THREADS) --out $(BUILD)/signoff/eco1_function
 
 # Constraints and exceptions on the placed design, every mode and corner
 early: $(FLOW_BUILD)/5_place.def
@@ -93,41 +88,11 @@ drc-extra: $(FLOW_BUILD)/kws_chip.gds
 	$(SIGNOFF) run $(DRC_EXTRA_DIR)/kws_chip.toml --only drc -j $(THREADS) -D flow_dir=$(FLOW_BUILD) \
 	    --out $(DRC_EXTRA_DIR)/out
 
-# ---- ECO 1: wake confirmation and revision codes ---------------------
-# rtl/ and tb/ stay as frozen for release 1.1. The ECO's RTL and bench
-# changes are patches in eco/, applied to copies in the build folder.
-
-ECO_DIR     := $(ECO_BUILD)
-ECO_CONFIG  := signoff/kws_chip_eco1.toml
-ECO_RTL     := $(addprefix $(ECO_DIR)/,$(RTL_FILES))
-
-.PHONY: eco-rtl
-
-eco-rtl: $(ECO_DIR)/patched.stamp
-
-# RTL and bench are copied apart, so that a bench change leaves the
-# patched RTL, and with it the ECO's synthesis and layout, as they are.
-$(ECO_DIR)/rtl.stamp: eco/rtl.patch $(RTL_FILES)
-	rm -rf $(ECO_DIR)/rtl
-	mkdir -p $(ECO_DIR)
-	cp -r rtl $(ECO_DIR)/
-	patch -d $(ECO_DIR) -p1 --no-backup-if-mismatch -s < eco/rtl.patch
-	touch $@
-
-$(ECO_DIR)/patched.stamp: $(ECO_DIR)/rtl.stamp eco/tb.patch $(shell find tb -type f)
-	rm -rf $(ECO_DIR)/tb
-	cp -r tb $(ECO_DIR)/
-	test ! -s eco/tb.patch || patch -d $(ECO_DIR) -p1 --no-backup-if-mismatch -s < eco/tb.patch
-	touch $@
-
-$(ECO_RTL): $(ECO_DIR)/rtl.stamp ;
-
 # ---- Sign-off --------------------------------------------------------
-# Both parts from a clean checkout: release 1.1 to GDS, the project's own
+# From a clean checkout: the layout to GDS, the project's own
 # measurements and their negative runs, the hand-off views and every
-# check of the sign-off command; then ECO 1 on that database, the same
-# steps on the ECO part and the ECO's sign-off configuration. Every step
-# runs even after a failure, and the target fails if any of them failed.
+# check of the sign-off command. Every step runs even after a failure,
+# and the target fails if any of them failed.
 
 SIGNOFF_STEPS := flow flow-check-test flow-final flow-clock-test flow-hold-test \
                  gds check-tm2 check-tm2-test antenna-strict antenna-strict-test \
@@ -146,23 +111,13 @@ signoff:
 	echo "signoff: $$passed of $(words $(SIGNOFF_STEPS)) own steps passed$${failed:+, failed:$$failed}"; \
 	$(SIGNOFF) run $(CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS); status=$$?; \
 	echo "signoff: own steps $$passed of $(words $(SIGNOFF_STEPS)), sign-off command exit $$status"; \
-	eco_passed=0; eco_failed=""; \
-	for step in $(ECO_STEPS); do \
-	    echo "signoff: make $$step"; \
-	    if $(MAKE) --no-print-directory $$step; then eco_passed=$$((eco_passed + 1)); \
-	    else eco_failed="$$eco_failed $$step"; fi; \
-	done; \
-	echo "signoff: $$eco_passed of $(words $(ECO_STEPS)) ECO steps passed$${eco_failed:+, failed:$$eco_failed}"; \
-	$(SIGNOFF) run $(ECO_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS); eco_status=$$?; \
-	echo "signoff: release 1.1 own steps $$passed of $(words $(SIGNOFF_STEPS)), sign-off command exit $$status"; \
-	echo "signoff: ECO 1 own steps $$eco_passed of $(words $(ECO_STEPS)), sign-off command exit $$eco_status"; \
-	test -z "$$failed$$eco_failed" && test $$status -eq 0 && test $$eco_status -eq 0
+	test -z "$$failed" && test $$status -eq 0
 
 # ---- Continuous integration ------------------------------------------
 
 # Every check runs, even after a failure, and the count comes from
 # their exit codes.
-CI_CHECKS := test-model unit unit-test reset-check gate-idle gate-idle-test function eco-function flow-check flow-check-test equiv early
+CI_CHECKS := test-model unit unit-test reset-check gate-idle gate-idle-test function flow-check flow-check-test equiv early
 
 ci:
 	@passed=0; failed=""; \

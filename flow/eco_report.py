@@ -2,16 +2,17 @@
 # ------------------------------------------------------------------
 # eco_report.py    Cells and wires an ECO changed
 # ------------------------------------------------------------------
-"""Usage: eco_report.py --start DEF --final DEF --cells ECO_CELLS --output REPORT
-                       [--max-added N] [--max-rerouted N]
+"""Usage: eco_report.py --start DEF --final DEF --record FILE --output REPORT
+                       [--fill-master PREFIX ...] [--max-added N] [--max-removed N]
+                       [--max-moved N] [--max-resized N] [--max-rerouted N]
 
-Compares the routed DEF of the start with that of the ECO. A net is
-rerouted when its wiring differs. Rerouted nets whose pins the ECO
-changed are expected; the others are listed with the nearest new cell,
-which explains most of them (the router moves wires off the pins and
-the fill of new cells). Start cells that moved, or changed master, are
-counted; any such cell fails the report, as does a bound that is
-exceeded.
+Compares the routed DEF of an ECO's start with that of its end. A net
+is rerouted when its wiring differs. Rerouted nets whose pins the ECO
+changed (changed_net lines of the record) are expected; the others are
+listed with the nearest added cell, which explains most of them (the
+router moves wires off the pins and the fill of added cells). A start
+cell that moved fails the report unless --max-moved allows it, and so
+does any figure above its bound.
 """
 
 import argparse
@@ -44,23 +45,28 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--start", required=True)
     parser.add_argument("--final", required=True)
-    parser.add_argument("--cells", required=True)
+    parser.add_argument("--record", required=True)
     parser.add_argument("--output", required=True)
+    parser.add_argument("--fill-master", action="append")
     parser.add_argument("--max-added", type=int)
+    parser.add_argument("--max-removed", type=int)
+    parser.add_argument("--max-moved", type=int, default=0)
+    parser.add_argument("--max-resized", type=int)
     parser.add_argument("--max-rerouted", type=int)
     args = parser.parse_args()
+    fill_masters = tuple(args.fill_master or ["sg13g2_fill_", "sg13g2_decap_"])
 
     units, start_cells, start_nets, _ = read_def(args.start)
     _, final_cells, final_nets, clock_nets = read_def(args.final)
 
     changed = set()
-    for line in open(args.cells):
+    for line in open(args.record):
         fields = line.split()
         if fields and fields[0] == "changed_net":
             changed.add(fields[1])
 
     def is_fill(master):
-        return master.startswith("sg13g2_fill_") or master.startswith("sg13g2_decap_")
+        return master.startswith(fill_masters)
 
     added = [n for n, (m, _) in final_cells.items() if n not in start_cells and not is_fill(m)]
     removed = [n for n, (m, _) in start_cells.items() if n not in final_cells and not is_fill(m)]
@@ -163,16 +169,21 @@ def main():
     for net, found in other:
         lines.append(f"    {net}: {found[0]:.1f} um from {found[1]}" if found else f"    {net}")
 
-    failures = []
-    if moved:
-        failures.append(f"{len(moved)} start cells moved: {moved[:5]}")
-    if args.max_added is not None and len(added) > args.max_added:
-        failures.append(f"{len(added)} cells added, bound {args.max_added}")
     # Nets rerouted as the sign-off command counts them: start nets whose
     # wires changed, and the nets added and removed
-    total_rerouted = len(rerouted) + len(new_nets) + len(removed_nets)
-    if args.max_rerouted is not None and total_rerouted > args.max_rerouted:
-        failures.append(f"{total_rerouted} nets rerouted, bound {args.max_rerouted}")
+    figures = [
+        ("cells added", len(added), args.max_added),
+        ("cells removed", len(removed), args.max_removed),
+        ("start cells moved", len(moved), args.max_moved),
+        ("start cells resized", len(resized), args.max_resized),
+        ("nets rerouted", len(rerouted) + len(new_nets) + len(removed_nets), args.max_rerouted),
+    ]
+    failures = []
+    for name, value, bound in figures:
+        if bound is not None and value > bound:
+            failures.append(f"{value} {name}, bound {bound}")
+    if len(moved) > args.max_moved:
+        failures.append(f"moved: {', '.join(moved[:5])}")
     for failure in failures:
         lines.append(f"FAIL  {failure}")
     lines.append("FAIL  eco report" if failures else "PASS  eco report")
