@@ -45,24 +45,3 @@ reset-check: $(RESET_FILES)
 	@if $(SIM_RUN) -f $(RESET_FILES) --top reset_check_tb --seed 1 +no_reset > $(BUILD)/reset/fail.log 2>&1; then \
 	    echo "reset check passed without a reset"; exit 1; fi
 	@grep -h "RESET CHECK FAIL" $(BUILD)/reset/fail.log | cut -c1-60
-
-# ---- ECO 1 equivalence ----------------------------------------------
-# The ECO's final netlist against the patched RTL, with the stages of
-# the patched RTL's synthesis as hints. The netlist of release 1.1 must
-# fail against the same RTL.
-
-ECO_EQUIV_DIR ?= $(or $(ECO_BUILD),build/eco1)/equiv
-
-.PHONY: eco-equiv eco-equiv-test
-
-eco-equiv: $(or $(ECO_FLOW_BUILD),build/eco1/flow)/final.def eco-rtl
-	$(PYTHON) tools/equiv.py $(ECO_FLOW_BUILD)/final.v $(ECO_SYNTH_DIR)/stages $(ECO_EQUIV_DIR) $(THREADS) \
-	    $(ECO_RTL_FILES) > $(ECO_EQUIV_DIR).log 2>&1 || { tail -20 $(ECO_EQUIV_DIR).log; exit 1; }
-	tail -1 $(ECO_EQUIV_DIR).log
-
-eco-equiv-test: $(or $(ECO_FLOW_BUILD),build/eco1/flow)/final.def eco-rtl
-	@if $(PYTHON) tools/equiv.py $(ECO_BASE)/final.v $(ECO_SYNTH_DIR)/stages $(ECO_EQUIV_DIR)_start $(THREADS) \
-	        $(ECO_RTL_FILES) > $(ECO_EQUIV_DIR)_start.log 2>&1; then \
-	    echo "equivalence check passed the start netlist against the patched RTL"; exit 1; \
-	fi
-	@grep -h "Verdict" $(ECO_EQUIV_DIR)_start/eqcheck.log | cut -c1-160

@@ -2,7 +2,7 @@
 # unit.mk    Unit benches below the chip
 # ------------------------------------------------------------------
 
-UNIT_BUILD     ?= build
+UNIT_BUILD     ?= $(or $(BUILD),build)
 UNIT_DIR       ?= $(UNIT_BUILD)/bench_v/unit
 UNIT_RTL       ?= rtl
 UNIT_TB        ?= tb
@@ -19,7 +19,8 @@ UNIT_ENGINE_TB := $(UNIT_TB)/unit/mac_engine_tb.sv
 # name : files before the bench
 UNIT_mac_engine_FILES    = $(UNIT_SRAM) $(UNIT_ENGINE)
 UNIT_delta_encoder_FILES = $(UNIT_SRAM) $(UNIT_RTL)/delta_encoder.sv
-UNIT_host_regs_FILES     = $(UNIT_TB)/models/sg13g2_cells.v $(UNIT_RTL)/kws_clock_gate.sv $(UNIT_RTL)/host_regs.sv
+UNIT_host_regs_FILES     = $(UNIT_TB)/models/sg13g2_cells.v $(UNIT_RTL)/kws_clock_gate.sv $(UNIT_RTL)/kws_revision_code.sv \
+                           $(UNIT_RTL)/host_regs.sv
 
 UNIT_BENCHES   := mac_engine delta_encoder host_regs
 
