@@ -21,7 +21,18 @@ set outline [core_outline]
 lassign $outline x0 y0 x1 y1 xn yn
 set results {}
 
+# A run may be held to some of the checks, such as the final layout's,
+# where the routed wires are the sign-off command's to judge
+set only [env_or FLOW_CHECK_ONLY ""]
+
+proc wanted {name} {
+    return [expr {$::only eq "" || $name in $::only}]
+}
+
 proc result {name faults {detail ""}} {
+    if {![wanted $name]} {
+        return
+    }
     if {[llength $faults] == 0} {
         lappend ::results [list PASS $name $detail]
     } else {
@@ -320,7 +331,7 @@ foreach bterm [$block getBTerms] {
         }
     }
 }
-foreach net [$block getNets] {
+foreach net [expr {[wanted routing_layers] ? [$block getNets] : {}}] {
     set name [$net getName]
     if {[$net isSpecial]} {
         if {$name in {VDD VSS IOVDD IOVSS}} {
@@ -355,79 +366,82 @@ result routing_layers $faults "signals on $min_signal_layer to $max_signal_layer
 
 set chain_count 8
 
-# Next stop of a chain from a net: a scan flop through its SCD pin, or
-# the scan_out pad. Buffers, lockup latches and the output gate are
-# passed through, a few levels deep, since a flop's Q also feeds the
-# functional logic.
-proc next_stop {net k depth} {
-    set found {}
-    set passes {}
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} {
-            continue
-        }
-        set inst [$iterm getInst]
-        set master [[$inst getMaster] getName]
-        set pin [[$iterm getMTerm] getName]
-        if {[[$inst getMaster] isPad]} {
-            set port [[lindex [[[$inst findITerm pad] getNet] getBTerms] 0] getName]
-            if {[string map {\\ ""} $port] eq "scan_out\[$k\]"} {
-                return [list end $inst]
-            }
-        } elseif {$pin eq "SCD"} {
-            lappend found $inst
-        } elseif {[regexp {^sg13g2_(buf|dlygate)} $master] && $pin eq "A"} {
-            lappend passes [[$inst findITerm X] getNet]
-        } elseif {[regexp {^sg13g2_dllrq} $master] && $pin eq "D"} {
-            lappend passes [[$inst findITerm Q] getNet]
-        } elseif {[regexp {^sg13g2_and2} $master]} {
-            lappend passes [[$inst findITerm X] getNet]
-        }
+# Chains are traced backwards, from the scan_out pad to the scan_in pad,
+# so that every net has one driver to follow. Buffers, delay cells and
+# inverter pairs that repair put on the way, the lockup latches and the
+# output gate are passed through.
+proc through {inst} {
+    set master [[$inst getMaster] getName]
+    if {[regexp {^sg13g2_(buf|dlygate|inv)} $master]} {
+        return [$inst findITerm A]
     }
-    if {[llength $found] > 1} {
-        return [list fork $net]
+    if {[regexp {^sg13g2_dllrq} $master]} {
+        return [$inst findITerm D]
     }
-    if {[llength $found] == 1} {
-        return [list flop [lindex $found 0]]
-    }
-    if {$depth > 0} {
-        foreach pass $passes {
-            if {$pass eq "NULL"} {
-                continue
-            }
-            set stop [next_stop $pass $k [expr {$depth - 1}]]
-            if {[llength $stop] > 0} {
-                return $stop
-            }
-        }
-    }
-    return {}
+    return NULL
 }
 
-# Follows chain k from the core side of scan_in[k] to the pad of
-# scan_out[k]. Returns its scan flops and a fault, if any.
-proc trace_chain {k} {
-    set net [[[find_signal_pad "scan_in\[$k\]"] findITerm p2c] getNet]
-    set flops {}
-    while {$net ne "NULL" && [llength $flops] < 100000} {
-        lassign [next_stop $net $k 4] kind inst
-        switch -- $kind {
-            end {
-                return [list $flops ""]
-            }
-            flop {
-                lappend flops [$inst getName]
-                set net [[$inst findITerm Q] getNet]
-            }
-            fork {
-                return [list $flops "chain $k forks at [$inst getName]"]
-            }
-            default {
-                break
+# Where a pin's value comes from: {pad PORT}, {cell INST PIN} or {none},
+# with the number of inverters passed
+proc source_of {iterm} {
+    set inverted 0
+    for {set depth 0} {$depth < 200} {incr depth} {
+        set net [$iterm getNet]
+        if {$net eq "NULL"} {
+            return [list none]
+        }
+        set driver NULL
+        foreach other [$net getITerms] {
+            if {[$other isOutputSignal]} {
+                set driver $other
             }
         }
+        if {$driver eq "NULL"} {
+            return [list none]
+        }
+        set inst [$driver getInst]
+        if {[[$inst getMaster] isPad]} {
+            set port [string map {\\ ""} [[lindex [[[$inst findITerm pad] getNet] getBTerms] 0] getName]]
+            return [list pad $port $inverted]
+        }
+        set next [through $inst]
+        if {$next eq "NULL"} {
+            return [list cell $inst [[$driver getMTerm] getName] $inverted]
+        }
+        if {[string match sg13g2_inv* [[$inst getMaster] getName]]} {
+            set inverted [expr {!$inverted}]
+        }
+        set iterm $next
     }
-    return [list $flops "chain $k ends after [llength $flops] flops, short of scan_out\[$k\]"]
+    return [list none]
+}
+
+# Follows chain k back from the pad of scan_out[k] to that of scan_in[k].
+# Returns its scan flops, first to last, and a fault, if any.
+proc trace_chain {k} {
+    set pin [[find_signal_pad "scan_out\[$k\]"] findITerm c2p]
+    set flops {}
+    set source [source_of $pin]
+    if {[lindex $source 0] eq "cell" && [regexp {^sg13g2_and2} [[[lindex $source 1] getMaster] getName]]} {
+        set source [source_of [[lindex $source 1] findITerm A]]
+    } else {
+        return [list {} "chain $k has no output gate before scan_out\[$k\]"]
+    }
+    while {[llength $flops] < 100000} {
+        lassign $source kind inst pin inverted
+        if {$kind eq "pad"} {
+            if {$inst ne "scan_in\[$k\]"} {
+                return [list $flops "chain $k starts at $inst"]
+            }
+            return [list [lreverse $flops] ""]
+        }
+        if {$kind ne "cell" || $pin ne "Q" || [$inst findITerm SCD] eq "NULL" || $inverted} {
+            return [list $flops "chain $k is broken after [llength $flops] flops"]
+        }
+        lappend flops [$inst getName]
+        set source [source_of [$inst findITerm SCD]]
+    }
+    return [list $flops "chain $k does not end"]
 }
 
 set faults {}
@@ -485,28 +499,6 @@ proc pin_driver {iterm} {
         }
     }
     return NULL
-}
-
-# Pad behind a pin, through buffers and inverters
-proc pad_behind {iterm} {
-    for {set depth 0} {$depth < 64} {incr depth} {
-        set net [$iterm getNet]
-        if {$net eq "NULL"} {
-            return ""
-        }
-        set driver [pin_driver $iterm]
-        if {$driver eq "NULL"} {
-            return ""
-        }
-        if {[[$driver getMaster] isPad]} {
-            return [string map {\\ ""} [[lindex [[[$driver findITerm pad] getNet] getBTerms] 0] getName]]
-        }
-        if {![regexp {^sg13g2_(buf|inv)_} [[$driver getMaster] getName]]} {
-            return ""
-        }
-        set iterm [$driver findITerm A]
-    }
-    return ""
 }
 
 set spare_groups {}
@@ -627,7 +619,7 @@ foreach point $grid {
             if {$master eq $spare_clock_gate} {
                 set good [switch -- $pin {
                     GATE    {expr {$tie && [[$driver getMaster] getName] eq "sg13g2_tielo"}}
-                    SCE     {expr {[pad_behind $iterm] eq "test_mode"}}
+                    SCE     {expr {[source_of $iterm] eq {pad test_mode 0}}}
                     CLK     {expr {$driver ne "NULL" && !$tie}}
                     default {expr 0}
                 }]
@@ -635,8 +627,8 @@ foreach point $grid {
                 set good [switch -- $pin {
                     D       {expr {$tie && [[$driver getMaster] getName] eq "sg13g2_tielo"}}
                     RESET_B {expr {$tie && [[$driver getMaster] getName] eq "sg13g2_tiehi"}}
-                    CLK     {expr {$driver ne "NULL" && [$driver getName] eq "${group}_clock_gate"}}
-                    SCE     {expr {[pad_behind $iterm] eq "scan_en"}}
+                    CLK     {expr {[lrange [source_of $iterm] 1 1] eq [$block findInst ${group}_clock_gate]}}
+                    SCE     {expr {[source_of $iterm] eq {pad scan_en 0}}}
                     SCD     {expr {$driver ne "NULL"}}
                     default {expr 0}
                 }]

@@ -29,7 +29,7 @@ endef
 .PHONY: flow flow-floorplan flow-pads flow-macros flow-pdn flow-place \
         flow-report flow-picture flow-check flow-check-test flow-clean \
         flow-cts flow-route flow-eco flow-final flow-clock flow-hold \
-        flow-clock-test flow-hold-test flow-final-check
+        flow-clock-test flow-hold-test flow-final-check flow-final-check-test
 
 flow: flow-report flow-picture flow-check
 
@@ -182,12 +182,25 @@ flow-check-test: $(FLOW_BUILD)/5_place.odb
 	done
 
 # The spare and revision cells of the final layout against the record
-# of their insertion, with every other floorplan target
+# of their insertion, with the chains, macros and keep-outs. Routing
+# layers are left to the sign-off command's routing check, which reads
+# every wire far faster.
+FINAL_CHECKS = utilization notch macros halos scan_chains spare_cells revision_cells
+
 flow-final-check: $(FLOW_BUILD)/final.odb
 	@mkdir -p $(FLOW_LOGS)
-	FLOW_STAGE=final $(PNR) flow/check_floorplan.tcl > $(FLOW_LOGS)/check_floorplan_final.log 2>&1 \
+	FLOW_STAGE=final FLOW_CHECK_ONLY="$(FINAL_CHECKS)" $(PNR) flow/check_floorplan.tcl \
+	    > $(FLOW_LOGS)/check_floorplan_final.log 2>&1 \
 	    || { tail -30 $(FLOW_LOGS)/check_floorplan_final.log; exit 1; }
 	@cat $(FLOW_REPORTS)/check_floorplan_final.rpt
+
+# The same check must fail on the final layout with a spare cell moved
+flow-final-check-test: $(FLOW_BUILD)/final.odb
+	@mkdir -p $(FLOW_LOGS)
+	@if FLOW_STAGE=final FLOW_CHECK_ONLY="spare_cells" FLOW_CHECK_EDIT=tests/cases/spare_cell_moved.tcl \
+	        $(PNR) flow/check_floorplan.tcl > $(FLOW_LOGS)/check_floorplan_final_faults.log 2>&1; then \
+	    echo "final floorplan check passed a moved spare cell"; exit 1; fi
+	@grep -A2 "^FAIL  spare_cells " $(FLOW_LOGS)/check_floorplan_final_faults.log
 
 flow-clean:
 	rm -rf $(FLOW_BUILD)/*.odb $(FLOW_BUILD)/*.def $(FLOW_BUILD)/*.png $(FLOW_BUILD)/*.spef \
