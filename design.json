@@ -7,7 +7,7 @@
     "rtl/kws_clock_gate.sv",
     "rtl/kws_reset_mux.sv",
     "rtl/kws_set_clear_flop.sv",
-    "rtl/kws_revision_code.sv",
+    "rtl/kws_metal_code.sv",
     "rtl/kws_sram_1p1024x64.sv",
     "rtl/kws_sram_2p256x32.sv",
     "rtl/spi_slave.sv",

@@ -266,6 +266,12 @@ module host_regs (
 
   assign counter_event = {event_skip, event_host_slot, event_beat, event_column_cycle, event_column, event_frame};
   assign counter_clear = reg_write && (reg_addr == 8'h80);
+
+  // Write strobe of the spare register, which nothing reads until a
+  // metal-only change gives it a register
+  (* keep *) logic spare_write;
+
+  assign spare_write = reg_write && (reg_addr == 8'h0E);
   assign counter_copy  = reg_read && (reg_addr == 8'h80);
 
   logic counter_clk;
@@ -307,12 +313,22 @@ module host_regs (
   logic [7:0] register_data;
   logic [4:0] counter_byte;
   logic [7:0] revision;
+  logic [7:0] spare_data;
 
-  kws_revision_code #(
+  kws_metal_code #(
     .WIDTH (8),
     .VALUE (8'h03)
   ) u_revision (
     .code (revision)
+  );
+
+  // Read bits of the spare register, 0 until a metal-only change joins
+  // a spare flop to one of them
+  kws_metal_code #(
+    .WIDTH (8),
+    .VALUE (8'h00)
+  ) u_spare_read (
+    .code (spare_data)
   );
 
   assign counter_byte = reg_addr[4:0];
@@ -331,6 +347,8 @@ module host_regs (
       register_data = {4'd0, pending};
     end else if (reg_addr == 8'h06) begin
       register_data = {4'd0, overrun};
+    end else if (reg_addr == 8'h0E) begin
+      register_data = spare_data;
     end else if (reg_addr >= 8'h08 && reg_addr <= 8'h0C) begin
       for (int l = 0; l < 5; l++) begin
         if (reg_addr[2:0] == l[2:0]) begin

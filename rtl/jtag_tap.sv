@@ -26,7 +26,7 @@ module jtag_tap (
   localparam logic [3:0]  IR_BIST      = 4'b1000;
   localparam logic [3:0]  IR_SETUP     = 4'b1001;
   localparam logic [3:0]  IR_CAPTURE   = 4'b0101;
-  localparam logic [27:0] IDCODE_FIXED = 28'h4B5_7001;
+  localparam logic [15:0] PART_NUMBER  = 16'h4B57;
 
   localparam int BIST_BITS  = 123;
   localparam int SETUP_BITS = 11;
@@ -143,12 +143,21 @@ module jtag_tap (
   logic                  select_setup;
   logic                  select_bypass;
   logic [3:0]            idcode_version;
+  logic [10:0]           manufacturer;
 
-  kws_revision_code #(
+  kws_metal_code #(
     .WIDTH (4),
     .VALUE (4'h3)
   ) u_version (
     .code (idcode_version)
+  );
+
+  // The integrator's identity code, set in metal
+  kws_metal_code #(
+    .WIDTH (11),
+    .VALUE (11'h000)
+  ) u_manufacturer (
+    .code (manufacturer)
   );
 
   assign select_idcode = instruction == IR_IDCODE;
@@ -162,7 +171,7 @@ module jtag_tap (
     end else if (state == CAPTURE_DR) begin
       dr_shift <= '0;
       if (select_idcode) begin
-        dr_shift[31:0] <= {idcode_version, IDCODE_FIXED};
+        dr_shift[31:0] <= {idcode_version, PART_NUMBER, manufacturer, 1'b1};
       end
       if (select_bist) begin
         dr_shift <= bist_capture;

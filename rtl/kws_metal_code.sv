@@ -1,8 +1,8 @@
 // ------------------------------------------------------------------
-// kws_revision_code.sv    Revision code from metal-programmable cells
+// kws_metal_code.sv    Constant from metal-programmable cells
 // ------------------------------------------------------------------
 
-module kws_revision_code #(
+module kws_metal_code #(
   parameter int               WIDTH = 8,
   parameter logic [WIDTH-1:0] VALUE = '0
 ) (
