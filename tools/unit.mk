@@ -19,7 +19,7 @@ UNIT_ENGINE_TB := $(UNIT_TB)/unit/mac_engine_tb.sv
 # name : files before the bench
 UNIT_mac_engine_FILES    = $(UNIT_SRAM) $(UNIT_ENGINE)
 UNIT_delta_encoder_FILES = $(UNIT_SRAM) $(UNIT_RTL)/delta_encoder.sv
-UNIT_host_regs_FILES     = $(UNIT_TB)/models/sg13g2_cells.v $(UNIT_RTL)/kws_clock_gate.sv $(UNIT_RTL)/kws_revision_code.sv \
+UNIT_host_regs_FILES     = $(UNIT_TB)/models/sg13g2_cells.v $(UNIT_RTL)/kws_clock_gate.sv $(UNIT_RTL)/kws_metal_code.sv \
                            $(UNIT_RTL)/host_regs.sv
 
 UNIT_BENCHES   := mac_engine delta_encoder host_regs
