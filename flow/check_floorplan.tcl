@@ -422,11 +422,31 @@ proc trace_chain {k} {
     set pin [[find_signal_pad "scan_out\[$k\]"] findITerm c2p]
     set flops {}
     set source [source_of $pin]
-    if {[lindex $source 0] eq "cell" && [regexp {^sg13g2_and2} [[[lindex $source 1] getMaster] getName]]} {
-        set source [source_of [[lindex $source 1] findITerm A]]
-    } else {
-        return [list {} "chain $k has no output gate before scan_out\[$k\]"]
+    set gate_input NULL
+    if {[lindex $source 0] eq "cell"} {
+        # The output gate, in whatever form repair left it: one input
+        # from test_mode, the other from the chain
+        set gate [lindex $source 1]
+        set inputs {}
+        set gated 0
+        foreach iterm [$gate getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            if {[lrange [source_of $iterm] 0 1] eq {pad test_mode}} {
+                set gated 1
+            } else {
+                lappend inputs $iterm
+            }
+        }
+        if {$gated && [llength $inputs] == 1} {
+            set gate_input [lindex $inputs 0]
+        }
     }
+    if {$gate_input eq "NULL"} {
+        return [list {} "chain $k has no output gate with test_mode before scan_out\[$k\]"]
+    }
+    set source [source_of $gate_input]
     while {[llength $flops] < 100000} {
         lassign $source kind inst pin inverted
         if {$kind eq "pad"} {
@@ -595,7 +615,7 @@ foreach point $grid {
     }
 
     # Wiring: inputs tied within the group, flops clocked by the group's
-    # gate and shifted by scan_en, the gate enabled by test_mode alone
+    # gate and shifted by scan_en, the gate opened by test_mode alone
     foreach inst $insts {
         set name [$inst getName]
         set master [[$inst getMaster] getName]
@@ -618,8 +638,8 @@ foreach point $grid {
                            && [spare_group_of $driver] eq $group}]
             if {$master eq $spare_clock_gate} {
                 set good [switch -- $pin {
-                    GATE    {expr {$tie && [[$driver getMaster] getName] eq "sg13g2_tielo"}}
-                    SCE     {expr {[source_of $iterm] eq {pad test_mode 0}}}
+                    SCE     {expr {$tie && [[$driver getMaster] getName] eq "sg13g2_tielo"}}
+                    GATE    {expr {[source_of $iterm] eq {pad test_mode 0}}}
                     CLK     {expr {$driver ne "NULL" && !$tie}}
                     default {expr 0}
                 }]
@@ -752,7 +772,13 @@ foreach {code width value} $revision_codes {
     }
     incr bit_count $found
 }
-result revision_cells $faults "$bit_count bits in place, fixed, giving the codes of this release"
+foreach name $spare_nets {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} {
+        lappend faults "spare net $name is gone or has no driver"
+    }
+}
+result revision_cells $faults "$bit_count bits in place, fixed, giving the codes of this release, [llength $spare_nets] spare net kept"
 
 # ==================================================================
 # Verdict

@@ -63,6 +63,13 @@ foreach inst [[ord::get_db_block] getInsts] {
         $inst setDoNotTouch 1
     }
 }
+foreach name $spare_nets {
+    set net [[ord::get_db_block] findNet $name]
+    if {$net eq "NULL"} {
+        error "spare net $name is not in the netlist"
+    }
+    $net setDoNotTouch 1
+}
 
 # ---- Placement -------------------------------------------------------
 

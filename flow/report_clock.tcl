@@ -134,6 +134,18 @@ foreach clock {clk sck tck} {
         verdict [expr {$clocked == 0}] "$clock spare flops" \
             [format "%d of %d clocked in this mode, planned 0" $clocked [llength $spares]]
     }
+    if {$mode ne "func"} {
+        set spare_pins {}
+        foreach pin [dict get $sinks registers] {
+            if {[string match spare_g* [get_full_name $pin]]} {
+                lappend spare_pins $pin
+            }
+        }
+        if {[llength $spare_pins] > 0} {
+            lassign [arrival_figures $spare_pins] count first mean last
+            figure "$clock spare insertion" [format "%5d pins  min %.3f  mean %.3f  max %.3f ns" $count $first $mean $last]
+        }
+    }
     foreach group {registers wake macros} {
         set pins [dict get $sinks $group]
         if {[llength $pins] == 0} {

@@ -84,28 +84,41 @@ dict for {code bits} $codes {
     set left [snap_down [expr {$sum_x / $loads - $width / 2.0}] $site_width $x0]
     set bottom [snap_down [expr {$sum_y / $loads - $count * $row_height / 2.0}] $row_height $y0]
 
-    # Step right, a block width at a time, past fixed cells and rows
-    # that do not reach
-    for {set tries 0} {$tries < 50} {incr tries} {
+    # The nearest free place, in steps of a block width and of a row,
+    # where every row reaches and no fixed cell stands
+    set step_x [snap_up [expr {$width + 2 * $site_width}] $site_width]
+    set candidates {}
+    for {set i -20} {$i <= 20} {incr i} {
+        for {set j -20} {$j <= 20} {incr j} {
+            lappend candidates [list [expr {abs($i) * $step_x + abs($j) * $row_height}] $i $j]
+        }
+    }
+    set free 0
+    foreach candidate [lsort -real -index 0 $candidates] {
+        lassign $candidate distance i j
+        set x [expr {$left + $i * $step_x}]
+        set y_base [expr {$bottom + $j * $row_height}]
         set free 1
-        for {set k 0} {$k < $count} {incr k} {
-            set y [expr {$bottom + $k * $row_height}]
+        for {set k 0} {$k < $count && $free} {incr k} {
+            set y [expr {$y_base + $k * $row_height}]
             set row_found 0
             foreach row [$block getRows] {
                 set box [$row getBBox]
-                if {abs([um [$box yMin]] - $y) < 1e-3 && [um [$box xMin]] <= $left + 1e-3
-                    && [um [$box xMax]] >= $left + $width - 1e-3} {
+                if {abs([um [$box yMin]] - $y) < 1e-3 && [um [$box xMin]] <= $x + 1e-3
+                    && [um [$box xMax]] >= $x + $width - 1e-3} {
                     set row_found 1
+                    break
                 }
             }
-            if {!$row_found || [overlaps_fixed $left $y [expr {$left + $width}] [expr {$y + $row_height}]]} {
+            if {!$row_found || [overlaps_fixed $x $y [expr {$x + $width}] [expr {$y + $row_height}]]} {
                 set free 0
             }
         }
         if {$free} {
+            set left $x
+            set bottom $y_base
             break
         }
-        set left [expr {$left + [snap_up [expr {$width + 2 * $site_width}] $site_width]}]
     }
     if {!$free} {
         error "revision_cells: no free place for $code"

@@ -222,8 +222,11 @@ proc by_x {a b} {
 # falling-edge flop sits behind the lockup that closes the rising group.
 set main_flops {}
 set minor_flops {}
+set spare_flops {}
 dict for {inst info} $flops {
-  if {[dict get $info root] eq $main_root && [dict get $info edge] eq "rise"} {
+  if {[string match spare_g* [$inst getName]]} {
+    lappend spare_flops $inst
+  } elseif {[dict get $info root] eq $main_root && [dict get $info edge] eq "rise"} {
     lappend main_flops $inst
   } else {
     lappend minor_flops $inst
@@ -279,6 +282,23 @@ if {[llength $minor_flops] > 0} {
   }
 }
 
+# Spare flops close the chains
+# Their clock is off in functional mode, so a flop behind one would have
+# a scan input that no timed register drives there. They take the tail
+# of the chains instead, a share for each stripe by x, in placement
+# order among themselves, and only the gated scan output follows them.
+set spare_by_x [lsort -command by_x $spare_flops]
+set tails {}
+set start 0
+set index 0
+foreach k $stripe_chain {
+  set share [expr {[llength $spare_by_x] / $chain_count + ($index < [llength $spare_by_x] % $chain_count)}]
+  dict set tails $k [lrange $spare_by_x $start [expr {$start + $share - 1}]]
+  dict set capacity $k [expr {[dict get $capacity $k] - $share}]
+  incr start $share
+  incr index
+}
+
 # Main clock in stripes
 # A stripe runs up one half and down the other, so that both ends lie on
 # the pad side. Behind a minor-clock head it runs from the head's side.
@@ -297,6 +317,11 @@ foreach k $stripe_chain {
     set half [expr {[llength $stripe] / 2}]
     lappend order {*}[snake [lrange $stripe 0 [expr {$half - 1}]] $from_bottom]
     lappend order {*}[snake [lrange $stripe $half end] [expr {!$from_bottom}]]
+  }
+  set tail [dict get $tails $k]
+  if {[llength $tail] > 0} {
+    set last_y [expr {[llength $order] > 0 ? [dict get $flops [lindex $order end] y] : 0}]
+    lappend order {*}[snake $tail [expr {$last_y < $core_middle}]]
   }
   dict set chains $k $order
 }

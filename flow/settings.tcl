@@ -15,9 +15,11 @@
 set target_utilization   0.53
 set placement_growth     0.08
 
-# Core outline in um, or auto to size it from the netlist
-set core_width           auto
-set core_height          auto
+# Core outline in um, or auto to size it from the netlist. Release 2.0
+# keeps the outline of release 1.2, whose die meets the die-area goal;
+# sized from its own netlist the die came out 0.2% larger.
+set core_width           2571.36
+set core_height          2211.30
 set core_aspect          0.86
 set notch_fraction       [expr {1.0 / 3.0}]
 
@@ -211,12 +213,19 @@ set spare_tie_fanout     8
 set spare_clock_gate     sg13g2_slgcp_1
 
 # Revision cells: a buffer between its tie-high and tie-low cell, and
-# the codes of this release that their ties must give
+# the values of this release that their ties must give. Besides the
+# revision codes, the IDCODE manufacturer field and the read bits of the
+# spare register are set in metal the same way.
 set revision_cells       {sg13g2_tiehi sg13g2_buf_1 sg13g2_tielo}
 set revision_codes {
-    u_core.u_host_regs.u_revision  8  0x03
-    u_core.u_tap.u_version         4  0x3
+    u_core.u_host_regs.u_revision    8  0x03
+    u_core.u_tap.u_version           4  0x3
+    u_core.u_tap.u_manufacturer     11  0x000
+    u_core.u_host_regs.u_spare_read  8  0x00
 }
+
+# Nets kept for a metal-only change: the spare register's write strobe
+set spare_nets           {u_core.u_host_regs.spare_write}
 
 # Farthest way, along x plus y, from a standard-cell site to the middle
 # of the nearest spare group. The grid puts it at the top of the

@@ -80,13 +80,13 @@ foreach point [spare_grid] {
     incr support_count
 
     # ---- Ties ---------------------------------------------------------
-    # Logic inputs, flop data and the gate's enable take tie-low, the
-    # flops' resets tie-high. The scan input is left to the stitch.
+    # Logic inputs, flop data and the gate's test enable take tie-low,
+    # the flops' resets tie-high. The scan input is left to the stitch.
     set low_pins {}
     set high_pins {}
     foreach inst $cells {
         if {$inst eq $gate} {
-            lappend low_pins [$inst findITerm GATE]
+            lappend low_pins [$inst findITerm SCE]
         } elseif {$inst in $flops} {
             lappend low_pins [$inst findITerm D]
             lappend high_pins [$inst findITerm RESET_B]
@@ -98,7 +98,7 @@ foreach point [spare_grid] {
         set ties [expr {([llength $pins] + $spare_tie_fanout - 1) / $spare_tie_fanout}]
         for {set k 0} {$k < $ties} {incr k} {
             set tie [odb::dbInst_create $block [$db findMaster $master_name] ${group}_tie_${kind}_$k]
-            set net [odb::dbNet_create $block ${group}_tie_${kind}_$k]
+            set net [odb::dbNet_create $block ${group}_tied_${kind}_$k]
             [$tie findITerm $output] connect $net
             foreach pin [lrange $pins [expr {$k * $spare_tie_fanout}] [expr {($k + 1) * $spare_tie_fanout - 1}]] {
                 $pin connect $net
@@ -111,9 +111,12 @@ foreach point [spare_grid] {
     # ---- Clock and scan -----------------------------------------------
     # The group's gate opens only in test mode, so the flops shift and
     # capture with the rest of their chain and draw no clock in use.
+    # test_mode drives the enable, not the test enable, because timing
+    # analysis takes a gate with its enable tied low as closed in every
+    # mode, whatever its test enable does.
     set group_clock [odb::dbNet_create $block ${group}_clock]
     [$gate findITerm CLK] connect $clock_net
-    [$gate findITerm SCE] connect $test_mode_net
+    [$gate findITerm GATE] connect $test_mode_net
     [$gate findITerm GCLK] connect $group_clock
     set k 0
     foreach flop $flops {
