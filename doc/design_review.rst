@@ -18,7 +18,14 @@ the architecture of the wake decision, and a fourth review, again by a
 reviewer who had no part in it, worked the requirements, the interface
 (sections 6, 6.1, 7.3, 7.4 and 8.3) and the ECO plan (specification,
 section 13) through the conflict cases, the scan of the new flops and the
-wake registers' early clock branch (E1 to E6). Every fault was fixed in
+wake registers' early clock branch (E1 to E6). Release 2.0 added the
+spare cells and the metal-programmable revision cells, and a fifth
+review, by a reviewer who had no part in them, worked the requirements
+and the changed sections through a metal-only change with a new register,
+two gates and a changed read-data bit, a spare flop in shift and capture,
+a revision bit flipped in metal and the grid against the floorplan (N1 to
+N10). One of its findings (N1) was refuted by the clock report of the
+layout, and N6 is answered without a cell. Every other fault was fixed in
 the specification. One further point was not adopted, for the reason
 given in the table.
 
@@ -212,4 +219,66 @@ findings are listed below.
    E6           Figures of the ECO plan named no run, and   Low       Figures cite the ECO run record, and the    Run record ECO 1 of
                 the clock-gate table still gave the wake              clock-gate table gives the new enable term  release 1.2
                 settings enable without the clear start.              (specification, sections 5.1 and 13).
+   N1           Spare flops were said to be clocked about   High      Not a fault of the layout: the tree         ``make flow-clock``
+                1 ns before the other registers, since                builder balances the sinks below each       (shift, every corner)
+                their gate drives four flops directly,                gate. In shift at the slow corner the
+                which would break the shift skew and leave            spare flops' clock arrives at 2.461 to
+                new paths from a used flop with hold                  2.596 ns against 2.461 to 2.700 ns for all
+                misses that no spare cell can mend.                   registers. The clock report now gives the
+                                                                      spare flops' insertion on its own.
+
+   N2           A new status flag at an unmapped address    Medium    A spare register at ``0x0E``: its write     Floorplan check
+                needs an address decode, a write strobe               strobe is kept as a net, and its eight      ``revision_cells`` (spare
+                and a read-data term, about 15 cells, more            read bits come from metal-programmable      net kept), bench run
+                than one group holds, because synthesis               cells of value 0, so a flag needs a spare   ``hostmem``
+                keeps nothing for unmapped addresses.                 flop and two gates (specification, section
+                                                                      13.4; interface, section 6).
+
+   N3           ECO 1 needed about 320 gates, and the       Medium    The specification states what the set       Specification, section
+                whole set holds 150 A22OI and NAND2 gates             serves: about 18 gates and 4 flops from     13.1 (no run)
+                in groups of 18 logic cells, so the set               one group, and a few groups for a change
+                does not serve a change of that size.                 of about 50 gates. A change of ECO 1's
+                                                                      size stays an all-layer ECO (section
+                                                                      13.1).
+
+   N4           The checks of the set reject every metal-   Medium    Used spare cells are listed in the flow     Floorplan check
+                only change, since a used cell is no                  settings (``spare_cells_used``), which      ``spare_cells`` and
+                longer tied and a flipped revision bit no             keeps their place and master checked and    ``revision_cells``
+                longer gives this release's code. Test                leaves their wiring to the change, and the
+                patterns were not mentioned.                          codes of the release stand in the settings
+                                                                      too. Patterns are generated again for a
+                                                                      changed part (section 13.4).
+
+   N5           A spare flop has no clock in functional     Medium    The spare flops close the chains, in        Sign-off ``constrained``
+                mode, so the scan input of a flop behind              placement order among themselves, so only   and ``clocks`` in every
+                it on the chain is an unconstrained                   the gated scan output follows them. Their   mode
+                endpoint in ``func`` and ``bist``.                    gate takes ``test_mode`` on its enable, so
+                                                                      timing sees their clock in ``shift`` and
+                                                                      ``capture`` (sections 8.1 and 13.3).
+
+   N6           Wires of a metal-only change run up to 743  Low       No cell added: the set is as section 13.1   Next ECO (no run)
+                um between ``_1`` cells, with no diode or             sizes it. The change's route repairs
+                buffer to add.                                        antennas with metal jumpers
+                                                                      (``flow/eco_route.tcl``), and a long
+                                                                      connection is made from the nearest group
+                                                                      or through a spare inverter pair.
+
+   N7           With release 1.2's outline the spare set    Low       The figures are given with and without the  Floorplan check
+                lifts utilization over 53%.                           set, placed and final, and the outline      ``utilization``
+                                                                      keeps the die within its goal
+                                                                      (specification, section 13.1).
+
+   N8           The grid figures used a core width that     Low       The grid is derived from the outline of     Floorplan check
+                differed from the layout.                             release 2.0, which is release 1.2's, and    ``spare_cells`` (grid and
+                                                                      every figure of section 13.2 comes from     farthest site)
+                                                                      the placement run.
+
+   N9           One gate serves the four flops of a group,  Low       The rule is stated: the flops of a group    Specification, section
+                so two changes with different enables                 share one functional clock, and a change    13.4 (no run)
+                cannot share a group.                                 with another enable takes another group
+                                                                      (section 13.4).
+
+   N10          The IDCODE manufacturer field, which the    Low       Its eleven bits come from metal-            Floorplan check
+                integrator replaces, was fixed in the base            programmable cells as the revision bits do  ``revision_cells``, bench
+                layers.                                               (interface, section 8.3).                   run ``tap``
    ===========  ==========================================  ========  ==========================================  =========================

@@ -185,7 +185,7 @@ Reserved bits read 0.
    Address     Name                   Type   Reset     Description
    ==========  =====================  =====  ========  ================================================================
    ``0x00``    ``CHIP_ID``            RO     ``0x4B``  Identifies the part
-   ``0x01``    ``REVISION``           RO     ``0x02``  Design revision (section 6.1)
+   ``0x01``    ``REVISION``           RO     ``0x03``  Design revision (section 6.1)
    ``0x02``    ``CONTROL``            RW     ``0x00``  Bit 0 ``RUN``: process committed frames. Bit 1 ``CLEAR``:
                                                        writing 1 starts a clear (section 7), reads 0
    ``0x03``    ``STATUS``             RO     ``0x01``  Bit 0 ``CLEARING`` (section 7.1), bit 1 ``BUSY`` (a frame
@@ -200,6 +200,8 @@ Reserved bits read 0.
    ``0x0D``    ``WAKE_CONFIRM``       RW     ``0x00``  Bits 2s+1 to 2s: ``CONFIRM`` of stream s. The wake pin of
                                                        stream s rises after a run of ``CONFIRM`` + 1 frames with a
                                                        hit (section 7.3). From revision ``0x02``
+   ``0x0E``    ``SPARE``              RO     ``0x00``  Reserved for a metal-only change. Reads 0 and ignores
+                                                       writes in release 2.0. From release 2.0
    ``0x10``    ``SCALE0``             RW     ``0x00``  Activation multiplier of layer 0 (to ``0x13``, layer 3)
    ``0x14``    ``SHIFT0``             RW     ``0x00``  Activation shift of layer 0, bits 4:0 (to ``0x17``, layer 3)
    ``0x18``    ``WAKE_MASK``          RW     ``0x00``  Two bytes a stream at ``0x18 + 2s``: class enable, class 0
@@ -218,8 +220,9 @@ Reserved bits read 0.
    ``0x94``    ``SKIPS``              RO     0         Skipped compare passes of layers 1 to 4 (32 bits)
    ==========  =====================  =====  ========  ================================================================
 
-Addresses ``0x0E`` and ``0x0F`` are unmapped. In revision ``0x01``
-``0x0D`` is unmapped too, so it reads 0 and ignores writes there.
+Address ``0x0F`` is unmapped, and so is ``0x0E`` before release 2.0. In
+revision ``0x01`` ``0x0D`` is unmapped too, so it reads 0 and ignores
+writes there.
 
 The counters at ``0x80`` to ``0x97`` count up and wrap. A read of address
 ``0x80`` returns byte 0 of the live ``FRAMES`` counter and copies all six
@@ -242,7 +245,10 @@ exactly when the engine never stands idle while a column waits.
 Software tells the releases apart by ``REVISION``, and the tester by the
 version field of the IDCODE register (section 8.3). The values of every
 release are given below. Releases 1.0 and 1.1 differ only in their clock
-gates and power, and read the same values.
+gates and power, and read the same values. Release 2.0 has the function
+of release 1.2. From release 2.0 on, every bit of both values comes from
+a cell that a change of the metal layers alone can set to 0 or 1, so a
+metal-only release reads new values too.
 
 .. table:: Revision codes
 
@@ -252,6 +258,8 @@ gates and power, and read the same values.
    1.0      ``0x01``        ``0x14B57001``      ``0x1``           First release
    1.1      ``0x01``        ``0x14B57001``      ``0x1``           Clock gates, lower idle power
    1.2      ``0x02``        ``0x24B57001``      ``0x2``           Wake confirmation (``WAKE_CONFIRM``)
+   2.0      ``0x03``        ``0x34B57001``      ``0x3``           New base with spare cells, function
+                                                                  of 1.2
    =======  ==============  ==================  ================  =====================================
 
 7 Operation
@@ -517,7 +525,7 @@ the rising edge of ``jtag_tck`` that leaves Update-IR or Update-DR.
    ==========  ========  ========  ===================================================
    Name        Code      DR bits   Data register
    ==========  ========  ========  ===================================================
-   IDCODE      ``0001``  32        ``0x24B57001``, selected after reset
+   IDCODE      ``0001``  32        ``0x34B57001``, selected after reset
    BIST        ``1000``  123       Memory test control and result
    SETUP       ``1001``  11        Memory test configuration
    BYPASS      ``1111``  1         Captures 0
@@ -527,14 +535,15 @@ Codes are written with bit 3 on the left, so BIST is shifted in as 0, 0,
 0, 1. Every other code selects the bypass register. ``jtag_trst_n`` and
 the Test-Logic-Reset state select IDCODE. The IDCODE register captures
 the value below. Its manufacturer field of 0 is the integrator's to
-replace. Releases 1.0 and 1.1 read version ``0x1`` (section 6.1).
+replace, and from release 2.0 on it can be set in the metal layers alone.
+Earlier releases read the versions of section 6.1.
 
-.. table:: IDCODE register, ``0x24B57001``
+.. table:: IDCODE register, ``0x34B57001``
 
    ========  ===========================  ============
    Bits      Field                        Value
    ========  ===========================  ============
-   31 to 28  Version                      ``0x2``
+   31 to 28  Version                      ``0x3``
    27 to 12  Part number                  ``0x4B57``
    11 to 1   Manufacturer identity        ``0x000``
    0         Fixed 1                      1

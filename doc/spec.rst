@@ -734,7 +734,9 @@ chains follow these rules:
   ``scan_en``, so every gated register shifts. Section 5.1 lists them. A
   gated register takes its data at the rising edge of ``clk``, as every
   other register of the domain does, and in capture its gate follows its
-  functional enable, which comes from scan flops.
+  functional enable, which comes from scan flops. The gates of the spare
+  flops are opened by ``test_mode`` instead, and the spare flops close
+  the chains (section 13.3).
 * ``scan_out`` is gated by ``test_mode`` and stays at 0 in functional use.
 
 8.2 Memory test
@@ -1032,135 +1034,194 @@ complete run gives a pass of the sign-off command at ``kws_chip`` and of
 every script above. Until then each miss is listed in ``signoff/pending``
 with its figure.
 
-Release 1.2 is judged by its own configuration,
-``signoff/kws_chip_eco1.toml``, with the same limits. It adds a frozen
-table, which holds the ECO part to the rebuilt layout of release 1.1,
-and the ECO's own goals of section 13.4, and the same scripts of the
-table above run on the ECO part.
+The floorplan check also holds the spare cells and the revision cells of
+section 13, on the placed design in CI and on the final layout in
+``make signoff``.
 
-13 ECO 1: wake confirmation
-===========================
+13 Spare cells and revision cells
+=================================
 
-Release 1.2 adds the wake confirmation of the interface, sections 6 and
-7.3, and new revision codes (interface, section 6.1). It is made as a
-functional ECO on the routed database of release 1.1. The RTL and the
-flow scripts of release 1.1 stay as they are, so that make rebuilds that
-database exactly. The RTL and bench changes are the patches in ``eco/``,
-and the ECO is one stage on the routed database, ``flow/eco1.tcl``, with
-its own sign-off configuration, ``signoff/kws_chip_eco1.toml``.
+Release 1.2 added the wake confirmation as an all-layer ECO on release
+1.1, because that part had no spare cells (run record ECO 1 of release
+1.2, built from commit ``4ed252d``). Release 2.0 is a new base. Its RTL
+holds the function of release 1.2, and its layout carries a set of spare
+cells and of metal-programmable constants, so that the next functional
+change can be made in the metal layers alone, on the routed database of
+release 2.0.
 
-13.1 Logic change
------------------
+13.1 Spare-cell set
+-------------------
 
-The wake logic gains a run count of two bits for each stream and the
-``WAKE_CONFIRM`` register, 16 registers in all. A frame of stream s with
-a hit sets ``wake[s]`` when the run before it is at least ``CONFIRM``,
-the run counts up to 3 and holds there, and a frame without a hit or the
-first cycle of a clear sets it to 0. The run counts and the setting sit
-behind the settings gate of the wake logic, ``u_wake.u_gate``, whose
-enable gains the clear start. The host registers return ``0x02`` at
-``REVISION``, and the TAP loads version 2 into the IDCODE register.
+ECO 1 needed 16 scan flops and about 320 gates, most of them AND-OR-invert
+and NAND gates of the read multiplexer. A metal-only change reuses logic
+less freely than a new placement, so the set is sized at 550 cells, 1.1%
+of the cells, in 25 groups of the cells below.
 
-The points whose logic changes are found by comparing the synthesis of
-the frozen RTL with that of the patched RTL register by register, with
-the new registers added to the frozen netlist with their data tied low
-(``tools/eco_points.py``). The comparison finds the 31 points below and
-no other (run record ECO 1 of release 1.2).
+.. table:: One spare group
 
-.. table:: Changed points
+   ====================  =====  ==========================================
+   Cell                  Count  Use
+   ====================  =====  ==========================================
+   ``sg13g2_sdfrbpq_1``  4      Scan flops, on the chains
+   ``sg13g2_inv_1``      4      Spare logic
+   ``sg13g2_nand2_1``    4      Spare logic
+   ``sg13g2_nor2_1``     4      Spare logic
+   ``sg13g2_a22oi_1``    2      Spare logic, read multiplexer terms
+   ``sg13g2_o21ai_1``    2      Spare logic
+   ``sg13g2_mux2_1``     2      Spare logic
+   ``sg13g2_slgcp_1``    1      Clock gate of the group's flops
+   ``sg13g2_tielo``      6      Ties of the logic inputs, the flops' data
+                                inputs and the gate's test enable, 8 pins
+                                each at most
+   ``sg13g2_tiehi``      1      Tie of the flops' resets
+   ====================  =====  ==========================================
 
-   ===========================================  ======  ============================================
-   Point                                        Count   Change
-   ===========================================  ======  ============================================
-   ``u_wake.confirm``, ``u_wake.run``           16      New registers
-   ``u_wake.wake``                              4       Set only by a confirmed frame
-   ``u_host_regs.bus_rdata``                    8       Reads ``WAKE_CONFIRM`` and ``REVISION`` 0x02
-   ``u_tap.dr_shift[28]``, ``[29]``             2       IDCODE version 2
-   ``u_wake.u_gate`` enable                     1       Opens for the clear start too
-   ===========================================  ======  ============================================
+The 22 spare cells of a group take 410 um2 and its clock gate and ties
+82 um2, so the set takes 12,300 um2. A group serves a change of up to
+about 18 gates and 4 flops, and a few neighbouring groups one of about
+50 gates. A change of the size of ECO 1 stays an all-layer ECO. A group's
+30 cells stand abutted in four rows, 33.1 um wide and 15.1 um high. Cells
+are named ``spare_gNN_KIND_K``, and the flow and the checks find them by
+that name.
 
-The fan-in cone of each point is taken from the new synthesis, from the
-point back to registers, pads and macros, which are matched by instance
-name. A net of the cone whose function equals a net of the routed
-database, or its complement, is taken from the database and ends the
-walk there. Candidates are found by simulating both netlists from the
-same random register outputs, with ``scan_en`` at 0, and each one is
-proved by a SAT solver on the miter of the two cones before it is used
-(``flow/eco_patch.py``). No net on the way from a register to an output
-pad is taken, through the buffers and inverters that repair put there,
-so the port paths keep their loads. In release 1.1 each wake register
-drives its pad through three to five inverters, and its inner loads sit
-behind a buffer of their own (section 10), which is the copy that a cone
-may take. The rest of the cone is copied. The old logic of each point
-that now drives nothing is removed. The final netlist is proved equal to
-the patched RTL afterwards, so an error of this step cannot pass. The
-figures of the ECO as built are in the run record ECO 1 of release 1.2.
+Release 2.0 keeps the outline of release 1.2, whose die meets the
+die-area goal. The set adds 0.24 points of utilization, so the placed
+design fills 53.28% of the L-shaped core with the set and 53.04% without
+it (placement run of section 13.2).
 
-13.2 Placement, clock and scan
-------------------------------
+13.2 Grid
+---------
 
-Every start cell keeps its place, orientation and master. Each new cell
-starts at the mean position of the cells that it connects to, and new
-cells are legalized with every start cell locked, into the sites that
-fill cells held. Fill cells that no new cell covers return under their
-own names, and the gaps are filled again.
+The groups stand on a grid of five columns of five over the L-shaped
+core, from (370.1, 370.4) um to (2,941.4, 2,581.7) um with the notch east
+of x = 2,084.6 um and south of y = 1,107.5 um. The core width of 2,571.4
+um is cut into five columns of 514.3 um. In each column the last group
+stands in the middle of the accumulator channel, between the rows at
+y = 1,853.1 and 2,026.1 um, which holds three quarters of the engine's
+registers. The other four share the free height below the lower
+accumulator row equally. That height runs from 20 um above the south
+macros (y = 726.9 um) in the three columns of the west arm, and from the
+top of the notch in the two columns above it, up to 20 um below the lower
+accumulator row (y = 1,696.1 um). The grid points are listed below in um,
+for the groups ``spare_g00`` to ``spare_g24``, numbered by column from
+the west and from the south in each column.
 
-The new registers are clocked from the subtree of ``u_wake.u_gate``,
-whose leaf buffers already drive eight registers each, the cluster size
-of the tree. They form two groups of eight by position, and each group
-gets a leaf buffer of its own, of the master of the other leaf buffers
-(``sg13g2_buf_4``), under the branch of that subtree nearest to it that
-has room. The wake registers keep their early branch of section 10, since
-only their data input changes.
+.. table:: Grid points
 
-The new registers are scan flops. Each goes into the chain and between
-the two neighbours where it lengthens the chain least, between rising
-``clk`` flops only, so no lockup latch is added and no chain end
-changes. The chains lie side by side across the die, so they are
-balanced again by moving flops across the border between neighbouring
-chains only. The number that crosses each border follows from the chain
-lengths to its left, and the flop that crosses is the one whose move
-lengthens the two chains least. The 7,148 flops then make four chains of
-894 and four of 893. The chain list of release 1.2 is generated from the
-ECO's chain file, as that of release 1.1 is. The scan enable of the new
-registers comes from two new leaf buffers of the scan-enable tree in the
-same way.
+   ======  =========  ===================================================
+   Column  x          y of the five groups
+   ======  =========  ===================================================
+   0       627.2      848.1, 1,090.4, 1,332.7, 1,575.0 and 1,939.6
+   1       1,141.5    848.1, 1,090.4, 1,332.7, 1,575.0 and 1,939.6
+   2       1,655.8    848.1, 1,090.4, 1,332.7, 1,575.0 and 1,939.6
+   3       2,170.0    1,181.1, 1,328.3, 1,475.4, 1,622.5 and 1,939.6
+   4       2,684.3    1,181.1, 1,328.3, 1,475.4, 1,622.5 and 1,939.6
+   ======  =========  ===================================================
 
-13.3 Layers
+Every group is centred on its grid point within half a row, so no group
+stands off the grid. None lies in the notch or in a macro halo, and the
+floorplan has no other placement blockage. The south macros reach the
+notch, and the channel between them (x = 1,154.6 to 1,299.8 um) lies under
+column 1. The farthest standard-cell site from the middle of a group,
+counted along x plus y, is 743 um away, at (2,068, 2,580) um at the top
+of the channel between ``u_wgt2`` and ``u_wgt3``. The weight-row channels
+carry the north pads' wires and hold few cells. The floorplan check holds
+this distance under 750 um.
+
+13.3 Spare flops
+----------------
+
+The four flops of a group are clocked by the group's own clock gate. Its
+clock input is a sink of the ``clk`` tree, balanced with the other gates,
+its enable is ``test_mode`` and its test enable is tied low. Timing
+analysis takes a gate whose enable is tied low as closed in every mode,
+so ``test_mode`` drives the enable. In ``func`` and ``bist`` mode the
+gate stays closed, so the spare flops take no clock edge and only the
+gate's own clock pin toggles. In ``shift`` and ``capture`` mode it is
+open, so the flops shift and capture. Their scan enable is ``scan_en``
+and their data input is tied low, so a capture loads 0.
+
+A functional flop behind a spare flop on a chain would have a scan input
+that no clocked register drives in ``func`` and ``bist``. The spare flops
+therefore close the chains: each chain takes the spare flops of its
+stripe, 12 or 13, in placement order among themselves, and only the
+gated scan output follows them (section 8.1). The 7,249 flops make one
+chain of 907 and seven of 906.
+
+13.4 Metal-only changes
+-----------------------
+
+A later change uses the spare cells nearest to the logic it changes. The
+wiring below is all that a change must alter, and every net that it
+takes from already exists in the group.
+
+.. table:: Spare connections for a metal-only change
+
+   ==========================  ======================================  ==================================
+   Change                      Spare net or pin                        New connection
+   ==========================  ======================================  ==================================
+   Gate input                  ``spare_gNN_tied_low_K``                The signal net
+   Gate output                 Output pin, with no net                 The loads
+   Flop data                   ``spare_gNN_tied_low_K`` at ``D``       The new logic's output
+   Flop reset                  ``spare_gNN_tied_high_0`` at            ``RESET_B`` net of the nearest
+                               ``RESET_B``                             register of the same reset
+   Free-running functional     ``test_mode`` at the gate's ``GATE``    ``spare_gNN_tied_high_0``
+   clock of the group's flops
+   Gated functional clock      ``test_mode`` at ``GATE``, and          The enable net, and the scan
+                               ``spare_gNN_tied_low_K`` at ``SCE``     enable net of the group's flops
+   Flop output                 ``spare_gNN_flop_K_q``                  Also the new loads
+   New register bit on SPI     ``u_spare_read`` bit at ``0x0E``        The flop's output, at the bit's
+                                                                       buffer input
+   Write of the new register   ``u_core.u_host_regs.spare_write``      The gates of the flop's data
+   ==========================  ======================================  ==================================
+
+A new status flag, set by an event and cleared by a write of 1, takes one
+spare flop, two gates of its group (``D`` = event OR (flag AND NOT (write
+strobe AND data bit))), the spare register's write strobe and one of its
+read bits. The spare register at ``0x0E`` reads 0 and ignores writes in
+release 2.0 (interface, section 6).
+
+A used flop keeps its scan input, scan enable and scan output, so it stays
+on its chain in the same place, and the chain list stays valid. Test
+patterns are generated again, since what the changed flops capture
+differs. The gate's clock input is already a sink of the tree, so the tree
+does not change. The four flops of a group share one functional clock,
+and a change with another enable takes another group. A flop of the group
+that is not used keeps its data input tied low. Every cell of the change
+already stands in the base layers, so the change touches Metal1 to Metal5
+and the vias between them only, and its route repairs antennas with metal
+jumpers. The change lists the cells it takes in the flow settings
+(``spare_cells_used``) and the new codes of section 13.5
+(``revision_codes``), so that the checks of section 13.6 hold the rest.
+
+13.5 Metal-programmable constants
+---------------------------------
+
+Every bit of ``REVISION`` (8 bits), of the IDCODE version (4 bits) and of
+the IDCODE manufacturer field (11 bits), and every read bit of the spare
+register (8 bits) comes from a revision cell: an ``sg13g2_buf_1`` between
+its own ``sg13g2_tiehi`` and ``sg13g2_tielo`` cells. The three are
+abutted in one row, and the buffer's input is joined to the tie of the
+bit's value. A metal-only release sets a bit by moving that input to the
+other tie, within the 5.8 um of the three cells. The RTL places them
+through the wrapper ``kws_metal_code``, whose cells synthesis keeps. The
+flow holds their masters from the start of placement, and after global
+placement sets the bits of each value in consecutive rows at the nearest
+free place to the logic that reads them, where they stay fixed. The
+values of every release are given in the interface, section 6.1.
+
+13.6 Checks
 -----------
 
-The part has no spare cells, so this is an all-layer ECO: the new cells
-change the base layers, and their wiring changes Metal1 to Metal5 and
-their vias. The grid's layers above Metal5 (TopVia1, TopMetal1, TopVia2,
-TopMetal2) stay unchanged, and the sign-off configuration holds them
-frozen.
-
-A spare-cell set belongs in the next full release, so that a change of
-this kind can be made in metal alone. This ECO needed 16 scan flops and
-about 320 gates, most of them AND-OR-invert and NAND gates of the read
-multiplexer. A metal-only change reuses logic less freely, so the set is
-sized at 550 cells, 1.1% of the cells: 25 groups in a five-by-five grid
-over the L-shaped core, each of four scan flops, four inverters, four
-NAND2, four NOR2, two A22OI, two O21AI and two MUX2 gates, with inputs
-tied and the flops on the chains. A group takes 410 um2 at the slow
-corner's areas, so the set takes 10,250 um2, 1.2% of the cell area of
-release 1.1, and adds 0.2 points of utilization. Release 1.1 places at
-52.9%, so the next floorplan must allow for it.
-
-13.4 Bounds
------------
-
-The ECO's own targets are goals of its sign-off configuration, and the
-ECO report of the flow holds the layout to the same bounds with the same
-counts. No start cell may move. The cells added are the copied cones
-(about 320), the 16 registers and four tree buffers, about 340 in all,
-and the repair cells of the new nets. Each new net may need a buffer or
-a delay cell, and a few need a chain of delay cells, as the inner
-branches of the wake registers did in release 1.1, so the repair is
-allowed as many cells again. The bound is 700. The nets rerouted, as the
-sign-off command counts them, are the nets added (one for each cell
-added, at most 700), the nets removed (one for each cell removed, about
-260, allowed 300), the start nets whose pins change (about 260 reused
-nets, 96 scan inputs and the inputs of the removed cells, about 550,
-allowed 600), and start nets near the new cells that the router moves
-off their pins (allowed 400). The bound is 2,000.
+The floorplan check holds the set on the placed design in CI and on the
+final layout in ``make signoff``. Every group must be complete, on its
+grid point, fixed, with its inputs tied by ties of its own group, its
+flops clocked by its gate and shifted by ``scan_en``, its gate opened by
+``test_mode`` alone and its logic outputs unloaded. Every spare cell must
+keep the place, orientation and master that the insertion recorded. Each
+revision cell must be abutted between its ties, fixed, read by the logic
+and tied to the value of this release, and the spare register's write
+strobe must still have its driver. The check fails on a layout with a
+group removed, with a spare cell moved and with a revision bit moved to
+its other tie. The clock report checks that no spare flop is clocked in
+``func`` mode and gives their insertion in ``shift``.
