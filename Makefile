@@ -11,7 +11,7 @@ CONFIG     := signoff/kws_chip.toml
 
 RTL_FILES  := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 
-.PHONY: all model test-model synth equiv early function ci clean scan-shift doc-scan doc-pinout doc-picture signoff drc-extra
+.PHONY: all model test-model synth equiv early function ci clean scan-shift doc-scan doc-spares doc-pinout doc-picture signoff drc-extra
 
 all: flow
 
@@ -67,6 +67,11 @@ scan-shift: gatesim-scan
 doc-scan: $(FLOW_BUILD)/final.odb
 	$(PYTHON) flow/scan_report.py --chains $(FLOW_BUILD)/scan_chains.txt --output doc/scan_chains.rst
 
+# Spare and revision cells for a metal-only change, from the final
+# layout (committed)
+doc-spares: $(FLOW_BUILD)/final.def flow/spare_report.py
+	$(PYTHON) flow/spare_report.py --def $(FLOW_BUILD)/final.def --output doc/spare_cells.rst
+
 # Pinout of the integration datasheet, from the final layout (committed)
 doc-pinout: $(FLOW_BUILD)/final.def flow/pinout_report.py
 	$(PYTHON) flow/pinout_report.py --def $(FLOW_BUILD)/final.def --output doc/pinout.rst
@@ -94,9 +99,11 @@ drc-extra: $(FLOW_BUILD)/kws_chip.gds
 # check of the sign-off command. Every step runs even after a failure,
 # and the target fails if any of them failed.
 
-SIGNOFF_STEPS := flow flow-check-test flow-final flow-clock-test flow-hold-test \
+SIGNOFF_STEPS := flow flow-check-test flow-final flow-final-check flow-final-check-test \
+                 flow-clock-test flow-hold-test \
                  gds check-tm2 check-tm2-test antenna-strict antenna-strict-test \
                  power ir ir-test power-use power-use-test power-targets power-targets-test \
+                 power-previous power-previous-test \
                  fill-timing fill-timing-test gatesim views views-test \
                  unit unit-test reset-check gate-idle gate-idle-test
 SIGNOFF_FLAGS ?=

@@ -619,7 +619,7 @@ foreach point $grid {
     foreach inst $insts {
         set name [$inst getName]
         set master [[$inst getMaster] getName]
-        if {[string match sg13g2_tie* $master]} {
+        if {[string match sg13g2_tie* $master] || $name in $spare_cells_used} {
             continue
         }
         foreach iterm [$inst getITerms] {

@@ -141,3 +141,39 @@ power-targets-test:
 	        || { cat $(POWER_USE_BUILD)/power_targets_fault.log; echo "power-targets did not fail on $$name"; exit 1; }; \
 	done
 	@echo "power-targets fails against a twentieth of the baseline:"; grep "^FAIL  " $(POWER_USE_BUILD)/power_targets_fault.log
+
+# ---- Power against release 1.2 --------------------------------------
+# Figures of the release 1.2 layout (commit 4ed252d), by the same
+# scripts (run record ECO 1 of release 1.2). Release 2.0 has the same
+# function, so each figure must stay within 2% of it either way.
+
+POWER_PREVIOUS_IDLE    ?= 2.715
+POWER_PREVIOUS_AVERAGE ?= 2.742
+POWER_PREVIOUS_DENSE   ?= 27.219
+POWER_PREVIOUS_BIST    ?= 64.861
+POWER_PREVIOUS_WITHIN  ?= 0.02
+
+POWER_PREVIOUS_RUN = $(PYTHON) flow/power_targets.py --use $(POWER_USE_BUILD)/power_use.json \
+                     --ir $(POWER_BUILD)/ir_report.json --within $(POWER_PREVIOUS_WITHIN)
+
+.PHONY: power-previous power-previous-test
+
+power-previous:
+	@test -f $(POWER_USE_BUILD)/power_use.json || $(MAKE) --no-print-directory power-use
+	@test -f $(POWER_BUILD)/ir_report.json || $(MAKE) --no-print-directory power
+	$(POWER_PREVIOUS_RUN) --base-idle $(POWER_PREVIOUS_IDLE) --base-average $(POWER_PREVIOUS_AVERAGE) \
+	    --base-dense $(POWER_PREVIOUS_DENSE) --base-bist $(POWER_PREVIOUS_BIST) \
+	    --report $(POWER_USE_BUILD)/power_previous.txt
+
+# The judgement must fail against figures 5% above release 1.2's
+power-previous-test:
+	@test -f $(POWER_USE_BUILD)/power_use.json || $(MAKE) --no-print-directory power-use
+	@test -f $(POWER_BUILD)/ir_report.json || $(MAKE) --no-print-directory power
+	@if $(POWER_PREVIOUS_RUN) --base-idle $$(awk "BEGIN { print $(POWER_PREVIOUS_IDLE) * 1.05 }") \
+	        --base-average $$(awk "BEGIN { print $(POWER_PREVIOUS_AVERAGE) * 1.05 }") \
+	        --base-dense $$(awk "BEGIN { print $(POWER_PREVIOUS_DENSE) * 1.05 }") \
+	        --base-bist $$(awk "BEGIN { print $(POWER_PREVIOUS_BIST) * 1.05 }") \
+	        > $(POWER_USE_BUILD)/power_previous_fault.log 2>&1; then \
+	    cat $(POWER_USE_BUILD)/power_previous_fault.log; echo "power-previous passed against figures 5% higher"; exit 1; \
+	fi
+	@grep "^FAIL  " $(POWER_USE_BUILD)/power_previous_fault.log

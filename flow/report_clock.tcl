@@ -63,7 +63,8 @@ proc clock_sinks {clock} {
         if {[get_property $cell ref_name] in $::clock_gate_cells} {
             continue
         }
-        if {[string match spare_g* [get_full_name $cell]] && $::mode eq "func"} {
+        if {[string match spare_g* [get_full_name $cell]] && $::mode eq "func"
+            && [get_full_name $cell] ni $::spare_cells_used} {
             dict lappend sinks spares $pin
         } elseif {[is_macro $cell]} {
             dict lappend sinks macros $pin

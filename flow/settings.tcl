@@ -224,6 +224,10 @@ set revision_codes {
     u_core.u_host_regs.u_spare_read  8  0x00
 }
 
+# Spare cells that a metal-only change has taken into use. They keep
+# their place and master, but their wiring is the change's.
+set spare_cells_used     {}
+
 # Nets kept for a metal-only change: the spare register's write strobe
 set spare_nets           {u_core.u_host_regs.spare_write}
 
