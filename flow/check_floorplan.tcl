@@ -58,6 +58,7 @@ proc physical_only {master} {
 
 set cell_area  0.0
 set macro_area 0.0
+set spare_area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
@@ -65,6 +66,9 @@ foreach inst [$block getInsts] {
         set macro_area [expr {$macro_area + $area}]
     } elseif {[$master isCore] && ![physical_only $master]} {
         set cell_area [expr {$cell_area + $area}]
+        if {[string match spare_g* [$inst getName]]} {
+            set spare_area [expr {$spare_area + $area}]
+        }
     }
 }
 set utilization [expr {($cell_area + $macro_area) / [l_area $outline]}]
@@ -77,7 +81,9 @@ if {abs($utilization - $target_utilization) > $tolerance} {
     lappend faults [format "utilization %.2f %% against %.1f %% +- %.1f" \
         [expr {100 * $utilization}] [expr {100 * $target_utilization}] [expr {100 * $tolerance}]]
 }
-result utilization $faults [format "%.2f %% of %.0f um2" [expr {100 * $utilization}] [l_area $outline]]
+result utilization $faults [format "%.2f %% of %.0f um2, %.2f %% without the %.0f um2 of spare groups" \
+    [expr {100 * $utilization}] [l_area $outline] \
+    [expr {100 * ($cell_area + $macro_area - $spare_area) / [l_area $outline]}] $spare_area]
 
 # ==================================================================
 # Notch

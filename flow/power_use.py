@@ -61,6 +61,8 @@ WORKLOADS = {
               "what": f"frame {args.dense_frame} of the dense scenario, all four streams"},
 }
 
+SPARE = re.compile(r"^spare_g\d\d_")
+REVISION = re.compile(r"\.g_bit\\?\[\d+\\?\]\.u_(cell|tie_high|tie_low)$")
 GROUPS = ["clock tree", "clock gates", "registers", "combinational", "macros", "pads", "physical"]
 PAD = re.compile(r"^(sg13g2_IOPad\w+|sg13g2_Corner|sg13g2_Filler\d+|bondpad_\w+)$")
 PHYSICAL = re.compile(r"^sg13g2_(fill|decap|antennanp)(_\d+)?$")
@@ -237,6 +239,19 @@ def group_power(name, out, failures):
     for unit in units.values():
         unit["total_mw"] = unit["registers_mw"] + unit["gates_mw"] + unit["tree_mw"]
 
+    # Shares of the spare set (its cells, clock gates and ties) and of
+    # the metal-programmable constants, inside the groups above
+    shares = {"spare set": {"cells": 0, "mw": 0.0}, "revision cells": {"cells": 0, "mw": 0.0}}
+    for instance, value in power.items():
+        if SPARE.match(instance):
+            share = shares["spare set"]
+        elif REVISION.search(instance):
+            share = shares["revision cells"]
+        else:
+            continue
+        share["cells"] += 1
+        share["mw"] += value * 1e3
+
     return {
         "workload": name,
         "what": WORKLOADS[name]["what"],
@@ -251,6 +266,7 @@ def group_power(name, out, failures):
         "difference_pct": difference,
         "units": dict(sorted(units.items(), key=lambda item: -item[1]["total_mw"])),
         "shared_tree": shared,
+        "shares": shares,
     }
 
 
@@ -337,6 +353,9 @@ def table(result):
                  f"{100 * leakage / total:>6.2f}%")
     lines.append("clock tree cells: " + ", ".join(f"{count} {master}" for master, count
                                                   in sorted(result["masters"]["clock tree"].items())))
+    lines.append("within the groups: " + ", ".join(
+        f"{name} {share['cells']} cells {share['mw']:.5f} mW ({100 * share['mw'] / (total * 1e3):.3f}%)"
+        for name, share in result["shares"].items()))
     return lines
 
 
