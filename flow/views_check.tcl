@@ -348,13 +348,22 @@ proc check_spef {} {
     }
     set nets [llength [[ord::get_db_block] getNets]]
     # Unannotated drivers: outputs without a net (unused SRAM read
-    # ports) and the pad-to-port nets, which have no wire
-    if {$unannotated > 0.01 * $nets} {
-        fail "$unannotated of $nets drivers have no parasitics"
+    # ports, the spare logic's outputs) and the pad-to-port nets, which
+    # have no wire. Outputs without a net are counted and set apart.
+    set open_outputs 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] eq "NULL"} {
+                incr open_outputs
+            }
+        }
+    }
+    if {$unannotated - $open_outputs > 0.01 * $nets} {
+        fail "$unannotated of $nets drivers have no parasitics, $open_outputs of them outputs without a net"
     }
     set d_nets [lindex [exec grep -c {^\*D_NET} $::view] 0]
-    return [format "%d nets in the SPEF, %d of the netlist's %d nets' drivers unannotated" \
-        $d_nets $unannotated $nets]
+    return [format "%d nets in the SPEF, %d of the netlist's %d nets' drivers unannotated, %d of them outputs without a net" \
+        $d_nets $unannotated $nets $open_outputs]
 }
 
 # ==================================================================
