@@ -127,4 +127,56 @@ if result.returncode != 0 or "POWER DONE" not in text or "POWER FAIL" in text or
 for line in text.splitlines():
     if line.startswith(("window", "memory test", "frames done", "out of reset", "frame", "idle")):
         print(f"activity: {args.mode}: {line}")
-print(f"activity: {args.mode} wrote {args.vcd} in {time.time() - started:.0f} s")
+
+
+# ==================================================================
+# Identifier codes
+# ==================================================================
+
+# The timing tool's VCD reader takes every word that starts with '#' for
+# a time stamp, so a vector or real value whose identifier code starts
+# with '#' stops it (stoll). Such codes are given new ones, longer than
+# any code that the simulator wrote, so that none can clash.
+def rename_hash_codes(path):
+    codes = {}
+    longest = 0
+    with open(path) as source:
+        for line in source:
+            if line.startswith("$var"):
+                code = line.split()[3]
+                longest = max(longest, len(code))
+                if code.startswith("#"):
+                    codes[code] = None
+            elif line.startswith("$enddefinitions"):
+                break
+    if not codes:
+        return 0
+    for index, code in enumerate(sorted(codes)):
+        codes[code] = "~" * (longest + 1) + str(index)
+    renamed = path.with_suffix(".renamed")
+    in_header = True
+    with open(path) as source, open(renamed, "w") as target:
+        for line in source:
+            if in_header:
+                if line.startswith("$var"):
+                    fields = line.split(" ")
+                    fields[3] = codes.get(fields[3], fields[3])
+                    line = " ".join(fields)
+                elif line.startswith("$enddefinitions"):
+                    in_header = False
+            elif line[0] in "bBrR":
+                value, _, code = line.rstrip("\n").rpartition(" ")
+                if code in codes:
+                    line = f"{value} {codes[code]}\n"
+            elif line[0] in "01xzXZ":
+                code = line[1:].rstrip("\n")
+                if code in codes:
+                    line = f"{line[0]}{codes[code]}\n"
+            target.write(line)
+    renamed.replace(path)
+    return len(codes)
+
+
+renamed = rename_hash_codes(args.vcd)
+print(f"activity: {args.mode} wrote {args.vcd} in {time.time() - started:.0f} s"
+      + (f", {renamed} identifier codes that start with '#' renamed" if renamed else ""))
