@@ -443,52 +443,53 @@ Every flop outside the TAP is a scan flop (``sg13g2_sdfrbpq_1`` or
 ``_2``, and one ``sg13g2_sdfbbp_1``) on one of eight chains, from
 ``scan_in[i]`` to ``scan_out[i]``. The TAP's flops are on no chain.
 
-The chains of release 1.2 (ECO 1) hold the 16 registers of the wake
-confirmation as well, so the chain lengths and positions differ between
-the releases. The tester takes the release from the IDCODE version
-(section 6.1) and uses its own chain list: ``doc/scan_chains.rst`` for
-releases 1.0 and 1.1 (release 1.1's figures below), and
-``doc/scan_chains_eco1.rst`` for release 1.2.
+The chains differ between releases in length and order. The tester
+takes the release from the IDCODE version (section 6.1) and uses the
+chain list of that release. Release 2.0's list is ``doc/scan_chains.rst``,
+generated from its layout. The lists of releases 1.1 and 1.2 stand in
+their own commits (``da8480e`` and ``4ed252d``).
 
-.. table:: Chains of release 1.1 (``build/flow/scan_chains.txt``) and 1.2 (``build/eco1/flow/scan_chains.txt``)
+Release 2.0 holds 7,248 flops, 100 of them the spare flops of the
+spare-cell groups (specification, section 13). The spare flops close
+the chains: each chain ends with the 12 or 13 spare flops of its part of
+the die, so that a change that takes a spare flop into use leaves every
+position of the chains as it is.
 
-   =====  ===========  ===========  =====================================================================
-   Chain  Flops, 1.1   Flops, 1.2   Clocks, in shift order from ``scan_in``
-   =====  ===========  ===========  =====================================================================
-   0-1    892          893          ``clk``, rising edge
-   2      892          894          ``clk``, rising edge
-   3      892          894          Positions 0 to 34 on ``spi_sck`` rising, lockup latch
-                                    ``scan_lockup_3_0``, positions 35 and 36 on ``spi_sck`` falling
-                                    (``u_spi.read_enable`` and ``u_spi.spi_miso``), the remaining
-                                    positions on ``clk`` rising
-   4-5    891          894          ``clk``, rising edge
-   6-7    891          893          ``clk``, rising edge
-   =====  ===========  ===========  =====================================================================
+.. table:: Chains of release 2.0 (``build/flow/scan_chains.txt``)
 
-The shift cycles of each chain equal its flop count. The chains hold
-7,132 flops in release 1.1 and 7,148 in release 1.2. There is one lockup latch
-(``sg13g2_dllrq_1``), in chain 3 after position 34. It is gated by
-``spi_sck`` and is transparent while ``spi_sck`` is low, so the falling-edge
-flop behind it takes the bit that position 34 held before the rising edge.
-Every flop therefore holds its own bit after each clock cycle, and the
-shift length of each chain equals its flop count.
+   =====  =====  ============  =====================================================================
+   Chain  Flops  Spare flops   Clocks, in shift order from ``scan_in``
+   =====  =====  ============  =====================================================================
+   0-1    906    893 to 905    ``clk``, rising edge
+   2      906    893 to 905    Positions 0 to 34 on ``spi_sck`` rising, lockup latch
+                               ``scan_lockup_2_0``, positions 35 and 36 on ``spi_sck`` falling
+                               (``u_spi.read_enable`` and ``u_spi.spi_miso``), the remaining
+                               positions on ``clk`` rising
+   3      906    893 to 905    ``clk``, rising edge
+   4-7    906    894 to 905    ``clk``, rising edge
+   =====  =====  ============  =====================================================================
+
+The shift cycles of each chain equal its flop count. There is one lockup
+latch (``sg13g2_dllrq_1``), in chain 2 after position 34. It is gated by
+``spi_sck`` and is transparent while ``spi_sck`` is low, so the
+falling-edge flop behind it takes the bit that position 34 held before
+the rising edge. Every flop therefore holds its own bit after each clock
+cycle, and the shift length of each chain equals its flop count.
 
 Position 0 is the flop next to ``scan_in``. A bit applied to ``scan_in``
 before rising edge k leaves the chain at ``scan_out`` after rising edge
 k + L - 1, where L is the shift length, and is read before edge k + L.
 Before the first shift edge ``scan_out`` shows the last flop (position
 L - 1). A full load or unload takes as many cycles as the longest chain,
-892 in release 1.1 and 894 in release 1.2. In that time the shorter
-chains take one or two padding bits first. They leave them at the last
-shift edges, so their last unload strobes show the padding bits and are
-not compared.
+906 in release 2.0, where every chain has that length.
 
 After ``rst_n`` low in test mode every flop reads 0, except the 512 flops
 of the registers at the macro outputs (``dout_q`` of ``u_wgt0`` to
 ``u_wgt3``, ``u_hist`` and ``u_acc0`` to ``u_acc5``) and the 11 access
 flags of their clock gates (``access``), which have no reset and are
-unknown until a bit is shifted into them. The first full unload after a
-reset therefore holds unknown bits at those positions.
+unknown until a bit is shifted into them, and the spare flops, whose
+reset is tied off. The first full unload after a reset therefore holds
+unknown bits at those positions.
 Nineteen registers that reset to 1 are held inverted in a flop that
 clears: their chain bit is the complement of the register. The chain
 list gives the reset state of every position.
@@ -500,12 +501,15 @@ unknown to a pattern set that does not model the macros. The macros are
 not isolated in test mode: their enables come from scan flops, so scan
 can write them. Run the memory test after scan, not before.
 
-``scan_en`` is also the test enable of every clock gate, so in shift
-every gated flop shifts. In capture the gates follow their functional
+``scan_en`` is also the test enable of every clock gate but those of
+the spare groups, so in shift every gated flop shifts. The spare groups'
+gates are opened by ``test_mode``, so the spare flops shift and capture,
+and a capture loads 0 into them. In capture the other gates follow their functional
 enables (specification, section 5.1), which come from scan flops: a
 gated flop takes its capture value only when the loaded state opens its
 gate, and holds its shifted bit otherwise. A pattern generator has to
-model the 34 gates (``sg13g2_slgcp_1``) for this.
+model the 34 functional gates and the 25 spare gates (all
+``sg13g2_slgcp_1``) for this.
 
 8.3 Test access port
 --------------------

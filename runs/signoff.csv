@@ -17,21 +17,3 @@ kws_chip,setup_slack_ns,0.244218
 kws_chip,synth_cells,37064
 kws_chip,timed_endpoints,99808
 kws_chip,wire_length_um,3.43846e+06
-kws_chip_eco1,bench_bist_cycles,10285
-kws_chip_eco1,bench_bist_window_end_ns,140400
-kws_chip_eco1,bench_bist_window_start_ns,38360
-kws_chip_eco1,bench_column_cycles,6
-kws_chip_eco1,cell_area_um2,829194
-kws_chip_eco1,core_area_um2,5.68605e+06
-kws_chip_eco1,die_area_um2,9.77702e+06
-kws_chip_eco1,excepted_endpoints,29460
-kws_chip_eco1,exceptions,23
-kws_chip_eco1,hold_slack_ns,0.113239
-kws_chip_eco1,max_delays_ns,10
-kws_chip_eco1,multicycles,3
-kws_chip_eco1,period_ns,10
-kws_chip_eco1,power_mw,65.3782
-kws_chip_eco1,setup_slack_ns,0.242879
-kws_chip_eco1,synth_cells,36933
-kws_chip_eco1,timed_endpoints,100016
-kws_chip_eco1,wire_length_um,3.46099e+06
