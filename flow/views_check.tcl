@@ -559,6 +559,14 @@ proc check_sdc {} {
     set starts {}
     if {[dict exists $warnings endpoints]} {
         foreach pin [dict get $warnings endpoints] {
+            # A spare flop has no clock while test_mode is 0, so its data
+            # pins are no endpoints of that mode
+            set owner [get_full_name [get_cells -of_objects [get_pins $pin]]]
+            if {[string match spare_g*_flop_* $owner]
+                && [llength [get_property [get_pins $owner/CLK] clocks]] == 0} {
+                puts "endpoint $pin: spare flop without a clock in this mode"
+                continue
+            }
             tee -quiet -variable path [list report_checks -to [get_pins $pin] -path_delay max -digits 3]
             if {![regexp {Startpoint: (\S+) \(input port\)} $path -> start]
                 || $start ni $bounded || ![regexp {\smax_delay\n} $path]} {
