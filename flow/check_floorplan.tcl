@@ -646,7 +646,7 @@ foreach point $grid {
                 set good [switch -- $pin {
                     SCE     {expr {$tie && [[$driver getMaster] getName] eq "sg13g2_tielo"}}
                     GATE    {expr {[source_of $iterm] eq {pad test_mode 0}}}
-                    CLK     {expr {$driver ne "NULL" && !$tie}}
+                    CLK     {expr {[lrange [source_of $iterm] 1 1] eq [$block findInst spare_clock_gate]}}
                     default {expr 0}
                 }]
             } elseif {[[$inst getMaster] isSequential]} {
@@ -670,6 +670,23 @@ foreach point $grid {
 foreach group [dict keys $spare_groups] {
     if {$group ni [lmap point $grid {spare_group_name [lindex $point 0]}]} {
         lappend faults "$group is not on the grid"
+    }
+}
+
+# The groups' clock comes from one gate that test_mode alone opens
+set root [$block findInst spare_clock_gate]
+if {$root eq "NULL"} {
+    lappend faults "spare_clock_gate is missing"
+} else {
+    if {[source_of [$root findITerm GATE]] ne {pad test_mode 0}} {
+        lappend faults "spare_clock_gate is not opened by test_mode"
+    }
+    set root_tie [pin_driver [$root findITerm SCE]]
+    if {$root_tie eq "NULL" || [[$root_tie getMaster] getName] ne "sg13g2_tielo"} {
+        lappend faults "spare_clock_gate's test enable is not tied low"
+    }
+    if {[lindex [source_of [$root findITerm CLK]] 0] ne "pad"} {
+        lappend faults "spare_clock_gate is not clocked from a clock pad"
     }
 }
 

@@ -85,6 +85,19 @@ foreach iterm [concat $macro_sinks $wake_sinks] {
     $iterm disconnect
 }
 
+# ---- Spare branch ----------------------------------------------------
+
+# The spare groups' branch hangs behind its own gate, which test_mode
+# alone opens. Built with the registers, its depth made the builder add
+# free-running buffers elsewhere to balance it, which cost idle power in
+# functional use. It leaves the root too, and is built and delayed
+# behind its gate below.
+set spare_root [[ord::get_db_block] findInst spare_clock_gate]
+if {$spare_root eq "NULL"} {
+    error "spare_clock_gate is not in the netlist"
+}
+[$spare_root findITerm CLK] disconnect
+
 # ==================================================================
 # Register trees
 # ==================================================================
@@ -132,6 +145,17 @@ clock_tree_synthesis -clk_nets clk_wake \
                      -buf_list $wake_clock_cells \
                      -sink_clustering_size $clock_cluster_size
 
+# The spare gate sits beside the pad's root buffers, so that nothing of
+# its branch runs while it is closed
+$spare_root setLocation [dbu [expr {$branch_x + 45.0}]] [dbu $branch_y]
+$spare_root setPlacementStatus PLACED
+[$spare_root findITerm CLK] connect $clk_root
+set spare_net [[$spare_root findITerm GCLK] getNet]
+clock_tree_synthesis -clk_nets [$spare_net getName] \
+                     -root_buf $clock_root_buffer \
+                     -buf_list $clock_buffers \
+                     -sink_clustering_size $clock_cluster_size
+
 # ==================================================================
 # Macro lead
 # ==================================================================
@@ -148,12 +172,18 @@ proc mean_arrival {pins} {
 }
 
 set register_pins {}
+set spare_pins {}
 foreach pin [get_pins -of_objects [all_registers -clock [get_clocks clk] -edge_triggered] \
                  -filter "is_register_clock==1"] {
     set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-    if {![[$inst getMaster] isBlock] && $inst ni $wake_registers} {
+    if {[string match spare_g* [$inst getName]]} {
+        lappend spare_pins $pin
+    } elseif {![[$inst getMaster] isBlock] && $inst ni $wake_registers} {
         lappend register_pins $pin
     }
+}
+if {[llength $spare_pins] == 0} {
+    error "no spare flop is clocked through the spare branch"
 }
 set macro_pins {}
 foreach iterm $macro_sinks {
@@ -185,6 +215,31 @@ while {$lead < $macro_clock_lead && $delay_cells < 12} {
 }
 
 # ==================================================================
+# Spare lead
+# ==================================================================
+
+# The spare flops shift with the registers, so their branch gets delay
+# cells right behind its gate, where they stay still in functional use,
+# until its clock reaches them no earlier than the registers' mean less
+# the register tree's own spread.
+set spare_delay_cells 0
+set spare_loads [get_pins -of_objects [get_nets [$spare_net getName]] -filter "direction==input"]
+set spare_early [expr {[mean_arrival $register_pins] - [mean_arrival $spare_pins]}]
+puts [format "spare branch %.3f ns ahead of the mean register" $spare_early]
+while {$spare_early > $spare_clock_tolerance && $spare_delay_cells < 12} {
+    lassign [$spare_root getLocation] root_x root_y
+    insert_buffer -buffer_cell $clock_delay_cell -load_pins $spare_loads \
+                  -location [list [um $root_x] [expr {[um $root_y] + 10.0}]] \
+                  -buffer_name spare_clock_delay -net_name spare_clock_delayed
+    set spare_loads [get_pins -of_objects [get_nets -of_objects [lindex $spare_loads 0]] \
+                         -filter "direction==input"]
+    incr spare_delay_cells
+    estimate_parasitics -placement
+    set spare_early [expr {[mean_arrival $register_pins] - [mean_arrival $spare_pins]}]
+    puts [format "spare branch %.3f ns ahead after %d delay cells" $spare_early $spare_delay_cells]
+}
+
+# ==================================================================
 # Timing repair
 # ==================================================================
 
@@ -202,6 +257,8 @@ check_supply_pins
 estimate_parasitics -placement
 write_stage_report 6_cts [list \
     [format "%-26s %d" "trunk delay cells" $delay_cells] \
-    [format "%-26s %.3f ns" "macro lead" $lead]]
+    [format "%-26s %.3f ns" "macro lead" $lead] \
+    [format "%-26s %d" "spare delay cells" $spare_delay_cells] \
+    [format "%-26s %.3f ns" "spare branch ahead" $spare_early]]
 
 save_stage 6_cts

@@ -61,7 +61,7 @@ WORKLOADS = {
               "what": f"frame {args.dense_frame} of the dense scenario, all four streams"},
 }
 
-SPARE = re.compile(r"^spare_g\d\d_")
+SPARE = re.compile(r"^spare_(g\d\d|clock)_")
 REVISION = re.compile(r"\.g_bit\\?\[\d+\\?\]\.u_(cell|tie_high|tie_low)$")
 GROUPS = ["clock tree", "clock gates", "registers", "combinational", "macros", "pads", "physical"]
 PAD = re.compile(r"^(sg13g2_IOPad\w+|sg13g2_Corner|sg13g2_Filler\d+|bondpad_\w+)$")

@@ -271,6 +271,11 @@ set wake_clock_cells     {sg13g2_inv_16 sg13g2_inv_8}
 # branch leads by less than macro_clock_lead
 set clock_delay_cell     sg13g2_buf_2
 
+# The spare branch gets delay cells behind its gate while its flops are
+# clocked more than this ahead of the mean register, half the 0.2 ns
+# spread of the register tree
+set spare_clock_tolerance 0.10
+
 # ==================================================================
 # Timing repair
 # ==================================================================

@@ -47,10 +47,28 @@ proc row_at {x y width} {
 # Groups
 # ==================================================================
 
+# ==================================================================
+# Spare clock
+# ==================================================================
+
+# One gate near the clock root feeds the groups' gates. It opens in test
+# mode alone, so in functional use the branch to the 25 groups stays
+# still and draws no clock power. Placement puts it at the middle of the
+# gates it drives, as it does every other clock gate.
+set spare_root [odb::dbInst_create $block [$db findMaster $spare_clock_gate] spare_clock_gate]
+set spare_clock [odb::dbNet_create $block spare_clock]
+set root_tie [odb::dbInst_create $block [$db findMaster sg13g2_tielo] spare_clock_tie_low]
+set root_tie_net [odb::dbNet_create $block spare_clock_tied_low]
+[$root_tie findITerm L_LO] connect $root_tie_net
+[$spare_root findITerm CLK] connect $clock_net
+[$spare_root findITerm GATE] connect $test_mode_net
+[$spare_root findITerm SCE] connect $root_tie_net
+[$spare_root findITerm GCLK] connect $spare_clock
+
 set record [open $build_dir/spare_cells.txt w]
 puts $record "# group instance master x_um y_um orient"
 set spare_count 0
-set support_count 0
+set support_count 2
 
 foreach point [spare_grid] {
     lassign $point index grid_x grid_y
@@ -115,7 +133,7 @@ foreach point [spare_grid] {
     # analysis takes a gate with its enable tied low as closed in every
     # mode, whatever its test enable does.
     set group_clock [odb::dbNet_create $block ${group}_clock]
-    [$gate findITerm CLK] connect $clock_net
+    [$gate findITerm CLK] connect $spare_clock
     [$gate findITerm GATE] connect $test_mode_net
     [$gate findITerm GCLK] connect $group_clock
     set k 0
