@@ -157,6 +157,74 @@ clock_tree_synthesis -clk_nets [$spare_net getName] \
                      -sink_clustering_size $clock_cluster_size
 
 # ==================================================================
+# Delay behind the gates
+# ==================================================================
+
+# The builder balances a gate's short subtree with a chain of small
+# buffers in front of the gate, which then switch in every cycle, idle
+# or not. Such a chain of single-load delay cells moves behind its gate,
+# where it switches only while the gate is open: the same delay to the
+# registers, and none of it in idle power.
+set block [ord::get_db_block]
+set moved_cells 0
+set moved_gates 0
+set gates {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] in $clock_gate_cells && ![string match spare_* [$inst getName]]} {
+        lappend gates $inst
+    }
+}
+foreach gate $gates {
+    set chain {}
+    set pin [$gate findITerm CLK]
+    while 1 {
+        set net [$pin getNet]
+        set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+        if {$driver eq "NULL"} {
+            break
+        }
+        set cell [$driver getInst]
+        if {[[$cell getMaster] getName] ne $clock_delay_cell} {
+            break
+        }
+        set loads 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                incr loads
+            }
+        }
+        if {$loads != 1} {
+            break
+        }
+        lappend chain $cell
+        set pin [$cell findITerm A]
+    }
+    if {[llength $chain] == 0} {
+        continue
+    }
+    set upstream [[[lindex $chain end] findITerm A] getNet]
+    [$gate findITerm CLK] disconnect
+    foreach cell $chain {
+        set out [[$cell findITerm X] getNet]
+        odb::dbInst_destroy $cell
+        odb::dbNet_destroy $out
+    }
+    [$gate findITerm CLK] connect $upstream
+    lassign [$gate getLocation] gate_x gate_y
+    set gate_name [string map {\\ "" . _ [ _ ] _} [$gate getName]]
+    set loads [get_pins -of_objects [get_nets [[[$gate findITerm GCLK] getNet] getName]] -filter "direction==input"]
+    for {set k 0} {$k < [llength $chain]} {incr k} {
+        insert_buffer -buffer_cell $clock_delay_cell -load_pins $loads \
+                      -location [list [um $gate_x] [expr {[um $gate_y] + 5.0}]] \
+                      -buffer_name ${gate_name}_delay -net_name ${gate_name}_delayed
+        set loads [get_pins -of_objects [get_nets -of_objects [lindex $loads 0]] -filter "direction==input"]
+    }
+    incr moved_cells [llength $chain]
+    incr moved_gates
+}
+puts "delay behind the gates: $moved_cells cells behind $moved_gates gates"
+
+# ==================================================================
 # Macro lead
 # ==================================================================
 
@@ -258,6 +326,7 @@ estimate_parasitics -placement
 write_stage_report 6_cts [list \
     [format "%-26s %d" "trunk delay cells" $delay_cells] \
     [format "%-26s %.3f ns" "macro lead" $lead] \
+    [format "%-26s %d behind %d gates" "delay moved behind gates" $moved_cells $moved_gates] \
     [format "%-26s %d" "spare delay cells" $spare_delay_cells] \
     [format "%-26s %.3f ns" "spare branch ahead" $spare_early]]
 
