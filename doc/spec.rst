@@ -919,9 +919,17 @@ branches then start at root buffers beside the pad, one for the SRAM
 clock pins and one for the wake registers, and delay cells at the root of
 the register trunk set the lead of the SRAM pins. The wake registers are
 placed on the way from the pad to the wake logic, and their outputs cover
-the rest of the distance to the north pads as data. The targets of the
-tree at the slow corner are listed below, with the figures of the final
-layout of release 1.1 (run record Clock gates of release 1.1).
+the rest of the distance to the north pads as data.
+
+The builder balances a gate's short subtree with a chain of small
+buffers in front of the gate, which would switch in every cycle, idle or
+not. Such a chain of single-load delay cells is moved behind its gate,
+where it switches only while the gate is open. From release 2.0 a third
+branch starts beside the pad: the spare groups' branch, behind its own
+gate (section 13.3). The targets of the tree at the slow corner are listed
+below, with the figures of the final layout of release 1.1 (run record
+Clock gates of release 1.1); those of release 2.0 stand in its run
+record.
 
 .. table:: Clock tree targets
 
@@ -1076,8 +1084,9 @@ of the cells, in 25 groups of the cells below.
    ``sg13g2_tiehi``      1      Tie of the flops' resets
    ====================  =====  ==========================================
 
-The 22 spare cells of a group take 410 um2 and its clock gate and ties
-82 um2, so the set takes 12,300 um2. A group serves a change of up to
+One more gate, ``spare_clock_gate`` with its tie, feeds the 25 groups'
+gates (section 13.3). The 22 spare cells of a group take 410 um2 and its
+clock gate and ties 82 um2, so the set takes 12,300 um2. A group serves a change of up to
 about 18 gates and 4 flops, and a few neighbouring groups one of about
 50 gates. A change of the size of ECO 1 stays an all-layer ECO. A group's
 30 cells stand abutted in four rows, 33.1 um wide and 15.1 um high. Cells
@@ -1131,15 +1140,21 @@ this distance under 750 um.
 13.3 Spare flops
 ----------------
 
-The four flops of a group are clocked by the group's own clock gate. Its
-clock input is a sink of the ``clk`` tree, balanced with the other gates,
-its enable is ``test_mode`` and its test enable is tied low. Timing
+The four flops of a group are clocked by the group's own clock gate,
+whose enable is ``test_mode`` and whose test enable is tied low. Timing
 analysis takes a gate whose enable is tied low as closed in every mode,
-so ``test_mode`` drives the enable. In ``func`` and ``bist`` mode the
-gate stays closed, so the spare flops take no clock edge and only the
-gate's own clock pin toggles. In ``shift`` and ``capture`` mode it is
-open, so the flops shift and capture. Their scan enable is ``scan_en``
-and their data input is tied low, so a capture loads 0.
+so ``test_mode`` drives the enable. The 25 groups' gates are clocked in
+turn from one more gate, ``spare_clock_gate``, beside the ``clk`` pad,
+which ``test_mode`` opens the same way. Its branch is built apart from
+the register tree, and delay cells behind it bring the spare flops'
+clock to the registers' mean arrival, within 0.1 ns. In ``func`` and
+``bist`` mode both gates stay closed, so no part of the branch switches
+and only the root gate's clock pin toggles. With the groups' gates on the
+register tree instead, the branch to them ran in every cycle and took
+idle power from 2.78 to 3.20 mW (run record Release 2.0). In ``shift``
+and ``capture`` mode the gates are open, so the flops shift and capture.
+Their scan enable is ``scan_en`` and their data input is tied low, so a
+capture loads 0.
 
 A functional flop behind a spare flop on a chain would have a scan input
 that no clocked register drives in ``func`` and ``bist``. The spare flops
@@ -1165,6 +1180,8 @@ takes from already exists in the group.
    Flop data                   ``spare_gNN_tied_low_K`` at ``D``       The new logic's output
    Flop reset                  ``spare_gNN_tied_high_0`` at            ``RESET_B`` net of the nearest
                                ``RESET_B``                             register of the same reset
+   Functional clock of the     ``spare_clock_tied_low`` at the root    ``spare_g00_tied_high_0``, the
+   spare branch                gate's ``SCE``                          nearest tie-high net
    Free-running functional     ``test_mode`` at the gate's ``GATE``    ``spare_gNN_tied_high_0``
    clock of the group's flops
    Gated functional clock      ``test_mode`` at ``GATE``, and          The enable net, and the scan
@@ -1184,8 +1201,10 @@ release 2.0 (interface, section 6).
 A used flop keeps its scan input, scan enable and scan output, so it stays
 on its chain in the same place, and the chain list stays valid. Test
 patterns are generated again, since what the changed flops capture
-differs. The gate's clock input is already a sink of the tree, so the tree
-does not change. The four flops of a group share one functional clock,
+differs. A functional spare flop needs the root gate open as well, which
+sets the whole spare branch running, about 0.4 mW at the use rate. The
+gates' clock inputs are already sinks of the branch, so the tree does not
+change. The four flops of a group share one functional clock,
 and a change with another enable takes another group. A flop of the group
 that is not used keeps its data input tied low. Every cell of the change
 already stands in the base layers, so the change touches Metal1 to Metal5
