@@ -191,7 +191,15 @@ if {$corner eq "typ"} {
 
 lappend lines "$passed passed, $failed failed"
 
-set report [open $report_dir/clock_${stage}_${mode}_${corner}.rpt w]
+# A run with a tightened limit, the check's own test, keeps its report
+# apart from the real one
+set suffix ""
+foreach name {CLOCK_INSERTION_LIMIT CLOCK_SKEW_LIMIT CLOCK_WAKE_LIMIT CLOCK_SLEW_LIMIT} {
+    if {[info exists ::env($name)]} {
+        set suffix _limits
+    }
+}
+set report [open $report_dir/clock_${stage}_${mode}_${corner}$suffix.rpt w]
 puts $report [join $lines \n]
 close $report
 puts [join $lines \n]

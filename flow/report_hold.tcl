@@ -48,7 +48,8 @@ if {$share < $hold_area_limit} {
     lappend lines [format "FAIL  hold_area  %.2f %% of standard-cell area, limit %.1f %%" $share $hold_area_limit]
 }
 
-set report [open $report_dir/hold_$stage.rpt w]
+# A run with a tightened limit keeps its report apart from the real one
+set report [open $report_dir/hold_$stage[expr {[info exists ::env(HOLD_AREA_LIMIT)] ? "_limits" : ""}].rpt w]
 puts $report [join $lines \n]
 close $report
 puts [join $lines \n]
