@@ -15,7 +15,7 @@ import re
 import sys
 
 REVISION = re.compile(r"^(.*)\.g_bit\[(\d+)\]\.(u_tie_high|u_cell|u_tie_low)$")
-SPARE = re.compile(r"^(spare_g\d\d)_")
+SPARE = re.compile(r"^(spare_g\d\d|spare_clock)_")
 OUTPUT_PINS = {"Q", "X", "Y", "GCLK", "L_HI", "L_LO"}
 
 
@@ -95,19 +95,20 @@ def main():
            "========",
            "",
            "The groups and the lower-left corners of their four rows are listed",
-           "below.",
+           "below. ``spare_clock`` is the root gate of the groups' clock branch,",
+           "beside the ``clk`` pad, with its tie and its delay cells.",
            "",
            ".. table:: Spare groups",
            ""]
-    rows = [("Group", "Cells", "x", "y", "Clock net of the flops")]
+    rows = [("Group", "Cells", "x", "y", "Clock net behind the gate")]
     for group in sorted(groups):
         names = groups[group]
-        gate = spares.get(f"{group}_clock_gate")
+        gate = spares.get("spare_clock_gate" if group == "spare_clock" else f"{group}_clock_gate")
         rows.append((group, len(names),
                      f"{min(spares[n]['x'] for n in names):.2f}",
                      f"{min(spares[n]['y'] for n in names):.2f}",
                      f"``{gate['pins'].get('GCLK', '')}``" if gate else "no clock gate"))
-    out += table(rows, [9, 5, 8, 8, 30])
+    out += table(rows, [max(len(str(r[i])) for r in rows) for i in range(5)])
     out += ["", "2 Spare cells", "=============", "",
             "Every spare cell is listed below with the nets on its inputs.", "",
             ".. table:: Spare cells", ""]
