@@ -16,33 +16,40 @@ supplies, clocks and resets, pin timing with the loads that it assumed,
 power, the hand-off views, and the misses and open checks. The protocol
 and the registers are given in Neman-KWS interface.
 
-This datasheet describes release 1.1, built from commit ``da8480e``.
-Release 1.1 gates the clocks of the register groups that wait between
-frames, which takes idle power from 32.7 to 2.7 mW (section 6). Its pins,
-pads, supplies and board loads are those of release 1.0. Release 1.2 is
-release 1.1 with one functional ECO, the wake confirmation. Its pins,
-pads, supplies, board loads and views are those of release 1.1, and
-section 10 gives what differs.
+This datasheet describes release 2.0, built from commit ``da76aea``.
+Release 2.0 is a new layout from RTL with the function of release 1.2,
+which added the wake confirmation (interface, section 7.3). Its layout
+also carries a set of spare cells and metal-programmable constants, so
+that a later functional change can be made in the metal layers alone
+(section 11). Its pins, pads, supplies, board loads and outline are
+those of releases 1.1 and 1.2. Section 10 lists every release and gives
+what release 2.0 changes against release 1.2.
 
 The chip is **not signed off**. The last whole sign-off run is
-``signoff-6`` in the run table (run record Release 1.1). It rebuilt the
-chip from a clean checkout of commit ``da8480e``, passes 28 checks
-and leaves ``electrical`` open on the MISO pad load (section 9.1). Every
-figure of this datasheet comes from that run unless the text names
-another. The main figures are listed below.
+``signoff-9`` (run record Release 2.0). It rebuilt the chip from a clean
+checkout of commit ``da76aea`` with ``make signoff``. All 31 own steps
+passed, and the sign-off command passed 28 checks and left
+``electrical`` open on the MISO pad load (section 9.1). Every figure of
+this datasheet comes from that run unless the text names another. The
+main figures are listed below.
 
 .. table:: Device summary
 
    ======================  ===============================================  ================================
    Item                    Value                                            Source
    ======================  ===============================================  ================================
-   Top cell                ``kws_chip``, one flat level                     Layout of ``signoff-6``
-   Die                     3312 x 2952 um (9.777 mm2), seal ring included   ``signoff-6`` figure
+   Top cell                ``kws_chip``, one flat level                     Layout of ``signoff-9``
+   Die                     3312 x 2952 um (9.777 mm2), seal ring included   ``signoff-9`` figure
                                                                             ``die_area_um2``
-   Instances               200,439: 48,290 standard cells (826,499 um2),    Netlist read-back of
+   Instances               200,667: 49,125 standard cells (845,322 um2),    Netlist read-back of
                            11 SRAM macros (1,897,330 um2), and the fill     ``make views`` and the
                            cells of the core and the pad ring               flow's final report, both
-                                                                            in ``signoff-6``
+                                                                            in ``signoff-9``
+   Spare and revision      25 spare groups with their clock branch (757     Power groups of
+   cells                   cells), 31 revision bits (93 cells)              ``make power-use``
+   Codes                   ``REVISION`` ``0x03``, IDCODE ``0x34B57001``     Interface, section 6.1, and the
+                                                                            floorplan check of the final
+                                                                            layout
    Pads                    56: 33 signal, 23 supply, 70 x 70 um bond pads   Section 2, generated
    Core supply             1.2 V, timed from 1.08 to 1.32 V                 Corners of
                                                                             ``signoff/kws_chip.toml``
@@ -50,9 +57,9 @@ another. The main figures are listed below.
                                                                             corners
    Temperature             -40 to 125 C                                     Same corners
    Core clock              100 MHz (``clk``, 10 ns)                         Specification, section 5
-   Core power              2.7 mW idle, 2.7 mW at 400 frames a second,      Section 6, ``make power``
-                           up to 64.9 mW in the memory test                 and ``make power-use`` of
-                                                                            ``signoff-6``
+   Core power              2.75 mW idle, 2.78 mW at 400 frames a second,    Section 6, ``make power``
+                           up to 65.4 mW in the memory test                 and ``make power-use`` of
+                                                                            ``signoff-9``
    ======================  ===============================================  ================================
 
 .. include:: pinout.rst
@@ -87,7 +94,7 @@ each pad meets its connection to the core ring. A package that leaves
 one out lies outside that analysis.
 
 Signal pins swing between ``IOVSS`` and ``IOVDD``. The timing of
-``signoff-6`` read the kit's I/O Liberty at 3.0 V (slow), 3.3 V
+``signoff-9`` read the kit's I/O Liberty at 3.0 V (slow), 3.3 V
 (typical) and 3.6 V (fast).
 
 4 Clocks and resets
@@ -116,8 +123,13 @@ Their periods are those of the specification, section 5, and of
 Timing assumed a 50% duty cycle on every clock, and 0.3 ns of setup and
 0.05 ns of hold uncertainty. Board clock jitter has to fit inside that
 uncertainty. ``clk`` enters at the south-west corner (pad 11), and its
-tree reaches the registers 2.864 ns after the pad on average at the slow
-corner (clock-tree check of the flow in ``signoff-6``).
+tree reaches the registers 2.778 ns after the pad on average at the slow
+corner, with 0.228 ns of skew (clock-tree check of the flow in
+``signoff-9``). The 100 spare flops take ``clk`` through a branch of
+their own, behind a root gate beside the pad that ``test_mode`` opens
+(specification, section 13.3). In scan shift they are clocked 2.689 ns
+after the pad on average at the slow corner. In functional use and in
+the memory test no spare flop is clocked.
 
 4.2 SPI chip select
 -------------------
@@ -178,34 +190,37 @@ The budgets of the interface, section 2, were timed with the board
 drivers and loads below (``constraints/ports.tcl`` and
 ``signoff/kws_chip.limits.toml``). Every input was driven by the kit's
 ``sg13g2_buf_4`` cell, which gives edges of about 0.3 ns at the pad
-(0.31 ns on ``spi_sck`` in the slow timing report of ``signoff-4``).
-Slack is the worst over the four modes at the slow corner (1.08 V,
-125 C) in the sessions without fill of ``make fill-timing`` in
-``signoff-6``, which time the extracted layout with sign-off's
-constraints, propagated clocks and on-chip variation. The figure of
-``spi_cs_n`` comes from the same session made to list every endpoint.
-The scan pins are taken in shift and capture, where their budget
-applies.
+(0.31 to 0.32 ns on ``spi_sck`` in the slow timing reports of
+``signoff-9``). Slack is the worst over the four modes at the slow
+corner (1.08 V, 125 C) in the sessions without fill of ``make
+fill-timing`` in ``signoff-9``, which time the extracted layout with
+sign-off's constraints, propagated clocks and on-chip variation. The
+scan pins are taken in shift and capture, where their budget applies.
 
 .. table:: Pin budgets, loads and slack
 
    ==========================  ============  ==============================  ==========  =========
    Pins                        Pad cell      Budget                          Board load  Slack
    ==========================  ============  ==============================  ==========  =========
-   ``spi_mosi``                In            Valid 18 ns after SCK falls     --          1.43 ns
-   ``spi_cs_n``                In            Valid 18 ns after SCK falls;    --          37.3 ns
-                                             lead and lag of 4.2                         (recovery)
-   ``spi_miso``                TriOut16mA    Valid 15 ns after SCK falls     10 pF       6.15 ns
-   ``jtag_tms``, ``jtag_tdi``  In            Valid 40 ns after TCK falls     --          8.67 ns
-   ``jtag_tdo``                TriOut4mA     Valid 50 ns after TCK falls     5 pF        41.6 ns
-   ``wake[3:0]``               Out16mA       Valid 4 ns before the next      5 pF        0.24 ns
+   ``spi_mosi``                In            Valid 18 ns after SCK falls     --          1.45 ns
+   ``spi_cs_n``                In            Valid 18 ns after SCK falls;    --          --
+                                             lead and lag of 4.2
+   ``spi_miso``                TriOut16mA    Valid 15 ns after SCK falls     10 pF       6.17 ns
+   ``jtag_tms``, ``jtag_tdi``  In            Valid 40 ns after TCK falls     --          8.70 ns
+   ``jtag_tdo``                TriOut4mA     Valid 50 ns after TCK falls     5 pF        41.3 ns
+   ``wake[3:0]``               Out16mA       Valid 4 ns before the next      5 pF        0.17 ns
                                              ``clk`` edge
-   ``scan_in[7:0]``            In            Valid 16 ns after ``clk``       --          20.9 ns
+   ``scan_in[7:0]``            In            Valid 16 ns after ``clk``       --          20.7 ns
                                              rises (shift, capture)
-   ``scan_en``                 In            Same, timed in capture          --          2.56 ns
-   ``scan_out[7:0]``           Out4mA        Valid 20 ns before the next     5 pF        10.2 ns
+   ``scan_en``                 In            Same, timed in capture          --          3.67 ns
+   ``scan_out[7:0]``           Out4mA        Valid 20 ns before the next     5 pF        10.4 ns
                                              ``clk`` edge (shift)
    ==========================  ============  ==============================  ==========  =========
+
+The sessions list the worst paths of each path group. The recovery
+paths from ``spi_cs_n`` are not among them, so the table gives no
+recovery slack for ``spi_cs_n``. Its removal paths are, with 1.70 ns at
+the slow corner in ``func`` and ``bist``.
 
 Pad cell names drop the prefix ``sg13g2_IOPad``. The loads are the board
 loads at the pin. The kit's I/O Liberty gives the tri-state pads a pin
@@ -217,9 +232,9 @@ tables instead. A board load above the figure in the table is outside
 the timing.
 
 The wake pins have the least margin of the chip, and with the metal
-fill counted as grounded wires their slack falls to 0.129 ns (section
+fill counted as grounded wires their slack falls to 0.034 ns (section
 9.2). The two falling-edge flops of the MISO output take ``scan_en`` on
-a branch of their own, which gives the capture path 2.56 ns where
+a branch of their own, which gives the capture path 3.67 ns where
 release 1.0 had 0.15 ns.
 
 6 Power
@@ -227,7 +242,7 @@ release 1.0 had 0.15 ns.
 
 The chip spends nearly all of its time waiting for the next frame, so
 its power in use is set by its idle power. Idle power and the energy of
-one frame come from ``make power-use`` of ``signoff-6``, and the power of
+one frame come from ``make power-use`` of ``signoff-9``, and the power of
 the three workloads of the IR-drop check from its ``make power``, on the
 routed database that sign-off checked. Each workload is simulated on the
 routed netlist without cell delays, so glitch power is left out, and its
@@ -235,7 +250,7 @@ power is taken at the typical corner (1.2 V, 25 C). The figures are
 those of the core supply ``VDD``. The current that the pads draw from
 ``IOVDD`` to switch the board loads is not included. The methods are
 those of the run records Power at the use rate, release 1.0, and Power
-of release 1.1, which also give the figures of release 1.0.
+of release 1.1.
 
 Power in use is listed below.
 
@@ -244,20 +259,25 @@ Power in use is listed below.
    =======================  ===============================================  =========  ===========
    Figure                   Conditions                                       Power      Energy
    =======================  ===============================================  =========  ===========
-   Idle                     Set-up done, ``RUN`` = 1, no frame pending,      2.71 mW    --
+   Idle                     Set-up done, ``RUN`` = 1, no frame pending,      2.75 mW    --
                             ``spi_cs_n`` high, 20 us
-   One frame of each of     Events scenario, from the commit to the end of   17.40 mW   317.0 nJ
+   One frame of each of     Events scenario, from the commit to the end of   17.52 mW   319.3 nJ
    the four streams         the wake decision with its SPI polls, 18.22 us
-   Same                     Dense scenario, from the first staging write,    20.33 mW   4,345.5 nJ
+   Same                     Dense scenario, from the first staging write,    20.44 mW   4,369.9 nJ
                             213.74 us
-   Average in use           Four streams at 100 frames a second of the       2.74 mW    --
+   Average in use           Four streams at 100 frames a second of the       2.78 mW    --
                             events scenario: idle power plus 100 times a
                             second the first window's energy above idle
    =======================  ===============================================  =========  ===========
 
-Idle power was 32.69 mW in release 1.0, and the average 32.71 mW. Most of
-what is left at idle is the clock trunk from the ``clk`` pad to the 34
-clock gates, the free-running registers and the SRAM clock pins.
+Idle power was 32.69 mW in release 1.0, and the average 32.71 mW (run
+record Power at the use rate, release 1.0, and the baseline of ``make
+power-targets``). At idle the clock tree takes
+1.87 mW: the trunk from the ``clk`` pad to the 34 clock gates, the
+branches of the free-running registers and the SRAM clock pins. The
+registers take 0.82 mW. The spare set, 757 cells, takes 0.0016 mW, most
+of it at the clock pin of the spare branch's root gate, which stays
+closed in functional use. The 93 revision cells take 0.00001 mW.
 
 The power of the three workloads of the IR-drop check is listed below.
 
@@ -267,25 +287,26 @@ The power of the three workloads of the IR-drop check is listed below.
    Workload                 Activity window                    ``clk``    Power     VDD current  Drop VDD / VSS
                                                                                     at 1.2 V     at 1.25 x
    =======================  =================================  =========  ========  ===========  ===============
-   Dense traffic, four      20 us after the fourth commit      10 ns      27.2 mW   22.7 mA      0.360 / 0.347 %
+   Dense traffic, four      20 us after the fourth commit      10 ns      27.3 mW   22.8 mA      0.316 / 0.359 %
    streams
-   Memory test, all 11      20 us from 40 us after its start   10 ns      64.9 mW   54.0 mA      0.619 / 0.582 %
+   Memory test, all 11      20 us from 40 us after its start   10 ns      65.4 mW   54.5 mA      0.647 / 0.590 %
    macros
-   Scan shift, 8 chains     200 shift cycles                   40 ns      14.0 mW   11.6 mA      0.203 / 0.190 %
+   Scan shift, 8 chains     200 shift cycles                   40 ns      14.6 mW   12.1 mA      0.198 / 0.177 %
    =======================  =================================  =========  ========  ===========  ===============
 
 The current is the power divided by 1.2 V. The drop is the static drop
 at 1.25 times the workload's current, with the six ``VDD`` and six
 ``VSS`` pads as ideal sources, against a limit of 2% of 1.2 V on each
-rail. The memory test is the heaviest workload. Scan shift draws 3%
-more than in release 1.0, because ``scan_en`` opens every clock gate.
+rail. The memory test is the heaviest workload. In scan shift
+``scan_en`` opens every functional clock gate and ``test_mode`` the
+spare gates, so every flop shifts.
 
 Sign-off measures the memory-test run of its own bench over the test
-itself, from 38,360 to 140,400 ns of the bench run. In ``signoff-6`` it
-gives 65.38 mW at the typical corner, and a static drop of 0.489% (5.87 mV)
-on ``VDD`` and 0.468% (5.62 mV) on ``VSS`` at that current, against its limit of
-1.6% (2% at 1.25 times the current). The leakage of the chip is 0.015 mW
-in the same run.
+itself, from 38,360 to 140,400 ns of the bench run. In ``signoff-9`` it
+gives 65.94 mW at the typical corner, and a static drop of 0.512%
+(6.15 mV) on ``VDD`` and 0.474% (5.68 mV) on ``VSS`` at that current,
+against its limit of 1.6% (2% at 1.25 times the current). The leakage of
+the chip is 0.015 mW in the same run.
 
 7 Hand-off views
 ================
@@ -294,13 +315,13 @@ in the same run.
 final database of ``make flow-final`` and the GDS of ``make gds``. It
 reads each view back once, in a fresh session of the tool that would
 use it, and fails if any read-back fails. The files and their read-back
-in ``signoff-6`` are listed below. Paths are relative to
+in ``signoff-9`` are listed below. Paths are relative to
 ``build/views``.
 
 .. table:: Hand-off views of make views
 
    ===============================  ==========================================  ==============================================
-   File                             Content                                     Read-back in ``signoff-6`` (all passed)
+   File                             Content                                     Read-back in ``signoff-9`` (all passed)
    ===============================  ==========================================  ==============================================
    ``kws_chip.gds``                 The whole chip as ``make gds`` streams it,  KLayout: one top cell ``kws_chip``, box (0, 0)
                                     with the kit's cells merged, the seal       to (3312, 2952) um as in the LEF, 405 cells,
@@ -310,19 +331,20 @@ in ``signoff-6`` are listed below. Paths are relative to
                                     (33 signal and the four supplies) and       and the model's ports must be equal
                                     blockages
    ``lib/kws_chip_slow.lib``        Timing at the pins at 1.08 V, 125 C, in     Timed as a macro under a wrapper top.
-                                    the functional mode                         ``clk`` to ``wake[0]`` at 5 pF 4.990 ns
-                                                                                (flat 4.985), least ``clk`` period 9.39 ns
-   ``lib/kws_chip_typ.lib``         The same at 1.2 V, 25 C                     3.085 ns (flat 3.082), least period 5.80 ns
-   ``lib/kws_chip_fast.lib``        The same at 1.32 V, -40 C                   2.182 ns (flat 2.180), least period 3.83 ns
+                                    the functional mode                         ``clk`` to ``wake[0]`` at 5 pF 5.070 ns
+                                                                                (flat 5.065), least ``clk`` period 9.22 ns
+   ``lib/kws_chip_typ.lib``         The same at 1.2 V, 25 C                     3.130 ns (flat 3.127), least period 5.74 ns
+   ``lib/kws_chip_fast.lib``        The same at 1.32 V, -40 C                   2.211 ns (flat 2.210), least period 3.76 ns
    ``kws_chip.v``                   Final netlist without supply connections,   Linked on the kit's LEF and slow Liberty:
-                                    every instance included                     200,439 instances as in the DEF, 49,045 nets,
+                                    every instance included                     200,667 instances as in the DEF, 49,431 nets,
                                                                                 33 ports. The 314 without Liberty are pad
                                                                                 fillers, corners and bond pads
-   ``kws_chip.pg.v``                The same netlist with the supply            Linked on the kit's LEF: 199,782 instances,
-                                    connections of every instance, for LVS      37 ports, all 401,405 supply pins on
+   ``kws_chip.pg.v``                The same netlist with the supply            Linked on the kit's LEF: 200,667 instances,
+                                    connections of every instance, for LVS      37 ports, all 401,861 supply pins on
                                     and power-aware use                         ``VDD``, ``VSS``, ``IOVDD`` or ``IOVSS``
    ``spef/kws_chip.nom.spef``       Extracted wires of the final layout with    Read onto ``kws_chip.v`` without a warning:
-                                    the kit's one rule set (nominal)            48,817 nets, 227 drivers without wires
+                                    the kit's one rule set (nominal)            49,171 nets, 709 drivers without wires, 451
+                                                                                of them outputs without a net
    ``sdc/kws_chip.func.sdc``,       Constraints of each mode after the clock    Read on ``kws_chip.v``, every name found and
    ``bist``, ``shift``,             tree, with propagated clocks and the        every clock propagated. ``clk`` is 10 ns in
    ``capture`` (same pattern)       board drivers and loads of section 5        ``func`` and ``bist``, 40 ns in ``shift`` and
@@ -334,11 +356,14 @@ corner, from the functional constraints and the SPEF with its
 capacitance spread by 1.12, 1.00 and 0.88. The read-back times it with
 propagated clocks and the constraints' 5% derates, and the arrival at
 ``wake[0]`` and the least period of each clock must match the flat
-design within 0.5% or 10 ps. The 227 drivers without wires are unused
-outputs, most of them on the second port of the dual-port SRAMs, and the
-pads, whose nets to their abutting bond pads have no routed wire.
-``make views-test`` showed in ``signoff-6`` that the read-back fails on
-each of eleven bad views, and names the reason.
+design within 0.5% or 10 ps. Of the 709 drivers without wires, 451 are
+outputs without a net: the 450 outputs of the spare logic and one
+repair buffer without loads (``rebuffer5``). The other 258 drive nets
+that have no routed wire: unused outputs, most of them on the second
+port of the dual-port SRAMs, the unused tie of each revision cell, and
+the pads, whose nets to their abutting bond pads have no wire. ``make
+views-test`` showed in ``signoff-9`` that the read-back fails on each of
+eleven bad views, and names the reason.
 
 The read-back of each SDC also reads the mode's own constraints on the
 same netlist, and the two must give the same clocks,
@@ -347,10 +372,11 @@ lists and the same worst slack and TNS. The timer counts the inputs that a
 ``set_max_delay`` bounds in place of an input delay as missing one, and
 the endpoints timed by that bound alone as unconstrained. The read-back
 accepts these only where the bound is found, and names them in its
-result. Ports held by case analysis need no input delay. The run record
-Hand-off SDC read-back gives the cause. In ``signoff-6`` the written SDC
-of every mode matched its source and named the ports and endpoints
-below.
+result. Ports held by case analysis need no input delay, and the data
+pins of the spare flops, which have no clock in ``func`` and ``bist``,
+are accepted as unconstrained as well. The run record Hand-off SDC
+read-back gives the cause. In ``signoff-9`` the written SDC of every
+mode matched its source and named the ports and endpoints below.
 
 .. table:: Inputs and endpoints timed by a bound
 
@@ -363,7 +389,7 @@ below.
 
 An integrator must take the following into account. The run record
 First hand-off views, section 4, gives the detail, and the models of
-``signoff-6`` still carry the ``voltage_map`` and the ``spi_cs_n`` arcs
+``signoff-9`` still carry the ``voltage_map`` and the ``spi_cs_n`` arcs
 described below.
 
 * The timing models lose the false path from ``spi_cs_n`` through the
@@ -387,6 +413,8 @@ described below.
   -40 C with SRAMs at -55 C.
 * In ``kws_chip.v`` the pins of the 23 supply bond pads are tied to
   constants. ``kws_chip.pg.v`` places them on their supply nets.
+* The netlists hold the spare cells and the revision cells. A tool that
+  reports outputs without a net will name the 450 spare logic outputs.
 * The fill is in the GDS only. Its coupling to the signal wires is in
   neither the SPEF nor the timing models (section 9.2).
 
@@ -410,7 +438,7 @@ MISO line with other SPI targets.
 9.1 MISO pad load
 -----------------
 
-The ``electrical`` check of ``signoff-6`` fails on ``u_pad_spi_miso/pad``
+The ``electrical`` check of ``signoff-9`` fails on ``u_pad_spi_miso/pad``
 in every mode and corner, and the miss is listed in ``signoff/pending``.
 The run record Electrical check on the MISO pad gives the detail, and
 its figures are listed below.
@@ -421,12 +449,12 @@ its figures are listed below.
    Item                                 Figure
    ===================================  ====================================================
    Load on the pad pin                  10.25 pF (slow), 10.24 pF (typical, fast), in
-                                        ``signoff-6``
+                                        ``signoff-9``
    End of the pad's delay tables        10 pF, in every corner file of the kit
    Part above the board load            The pad pin's own 0.24 to 0.25 pF
                                         (``sg13g2_IOPadTriOut16mA`` Liberty)
-   MISO valid at 10 pF, slow corner     8.55 ns after SCK falls, against 15 ns (slack
-                                        6.15 ns), in the timing of section 5
+   MISO valid at 10 pF, slow corner     8.53 ns after SCK falls, against 15 ns (slack
+                                        6.17 ns), in the timing of section 5
    Cost of the 0.25 pF above the        0.045 ns of pad delay (timing run of the record,
    tables                               on the layout of ``signoff-4``)
    ===================================  ====================================================
@@ -453,30 +481,33 @@ grounded wires, which gives each net the most capacitance the fill can
 add. Every mode is timed at the slow and fast corners, with and without
 fill. The methods are those of the run records Fill in timing and strict
 antenna deck, and Fill kept off the clock nets, and the results of
-``signoff-6`` are listed below.
+``signoff-9`` are listed below.
 
-.. table:: Fill timing and antenna deck in signoff-6
+.. table:: Fill timing and antenna deck in signoff-9
 
    ======================================  ==================================================
    Item                                    Result
    ======================================  ==================================================
-   Net capacitance, nominal                479.1 pF without fill, 539.9 pF with fill
+   Net capacitance, nominal                496.7 pF without fill, 559.8 pF with fill
                                            (+12.7%)
-   Clock net capacitance, nominal          26.20 pF without fill, 27.52 pF with fill
-                                           (+5.0%, 1,277 nets)
-   Worst setup without fill                0.244 ns, ``func`` and ``bist``, slow corner,
-                                           ``wake[3]`` register to pad
-   Worst setup with fill                   0.129 ns, the same path
-   Worst hold                              0.113 ns without fill, 0.114 ns with fill, fast
+   Clock net capacitance, nominal          28.17 pF without fill, 29.68 pF with fill
+                                           (+5.4%, 1,482 nets)
+   Worst setup without fill                0.167 ns, ``func`` and ``bist``, slow corner,
+                                           ``wake[1]`` register to pad
+   Worst setup with fill                   0.034 ns, ``wake[2]`` register to pad
+   Worst hold                              0.114 ns without fill, 0.115 ns with fill, fast
                                            corner
    Strict antenna deck                     0 violations
    ======================================  ==================================================
 
 Every slack with fill is positive, so the check passes. The wake
-outputs keep the least margin with fill and lose 0.115 ns to it, on the
-wires from their registers to the pads. In release 1.0, whose fill came
-up to the clock wires, the clock nets gained 21.5% of capacitance from
-the fill and the wake outputs kept 0.039 ns.
+outputs keep the least margin with fill and lose 0.133 ns to it. Their
+margin with fill is the smallest of any release so far: release 1.1 kept
+0.129 ns (``signoff-6``) and release 1.2 0.128 ns (``signoff-7``). The
+clock nets that gain the most are leaves of the spare branch, by up to
+39 fF. In release 1.0, whose fill came up to the clock wires, the clock
+nets gained 21.5% of capacitance from the fill and the wake outputs kept
+0.039 ns (run record Fill kept off the clock nets).
 
 9.3 Not yet checked
 -------------------
@@ -490,58 +521,136 @@ pinout or the board loads.
 * The power figures of section 6 leave out the current of the I/O
   supply and glitch power, and the drop is static only.
 * The timing models cover the functional mode only.
+* No metal-only change has been made on the layout of release 2.0, so
+  the way of section 11 is untried on it.
 
-10 Release 1.2
-==============
+10 Releases
+===========
 
-Release 1.2 (ECO 1) lets each wake pin rise only after a run of 1 to 4
-consecutive frames of its stream with a hit. The number is set per
-stream in ``WAKE_CONFIRM`` at ``0x0D``, and its reset value gives the
-behaviour of release 1.1. The interface, sections 6, 6.1 and 7.3, gives
-the register and the rule. The part is made from the routed layout of
-release 1.1, rebuilt from commit ``da8480e``, by the ECO stage of commit
-``4ed252d`` (``make signoff``, run ``signoff-8``). Pins, pads, supplies,
-board loads, the outline and the power grid are unchanged, and the
-sign-off configuration of the ECO holds them frozen.
+Every release of the chip is listed below with the codes that tell it
+apart (interface, section 6.1), the commit it is built from and its
+chain list for test. A tester reads the IDCODE first and loads the
+chain list of that release. The chain lists of the earlier releases
+stand in their own commits.
 
-The releases are told apart as listed below.
+.. table:: Releases
 
-.. table:: Revision codes
+   =======  ==============  ==============  ===========  =========================  ======================================
+   Release  ``REVISION``    IDCODE          Built from   Chain list                 Change
+   =======  ==============  ==============  ===========  =========================  ======================================
+   1.0      ``0x01``        ``0x14B57001``  ``21a93b5``  In commit ``21a93b5``      First release
+   1.1      ``0x01``        ``0x14B57001``  ``da8480e``  In commit ``da8480e``      Clock gates, idle power from 32.7 to
+                                                                                    2.7 mW
+   1.2      ``0x02``        ``0x24B57001``  ``4ed252d``  In commit ``4ed252d``      Wake confirmation (``WAKE_CONFIRM``),
+                                                                                    an all-layer ECO on the layout of 1.1
+   2.0      ``0x03``        ``0x34B57001``  ``da76aea``  ``doc/scan_chains.rst``    New layout from RTL with the function
+                                                                                    of 1.2, spare cells and
+                                                                                    metal-programmable constants
+   =======  ==============  ==============  ===========  =========================  ======================================
 
-   =======  ==============  ==============  ==========================================
-   Release  ``REVISION``    IDCODE          Chain list for test
-   =======  ==============  ==============  ==========================================
-   1.0      ``0x01``        ``0x14B57001``  ``doc/scan_chains.rst`` of release 1.0
-   1.1      ``0x01``        ``0x14B57001``  ``doc/scan_chains.rst``
-   1.2      ``0x02``        ``0x24B57001``  ``doc/scan_chains_eco1.rst``
-   =======  ==============  ==============  ==========================================
+Releases 1.0 and 1.1 read the same codes and differ only in their clock
+gates and power. From release 2.0 on every bit of ``REVISION``, of the
+IDCODE version and manufacturer field and of ``SPARE`` at ``0x0E`` comes
+from a revision cell, so a metal-only release reads new codes as well.
+``SPARE`` reads 0 and ignores writes in release 2.0.
 
-A tester reads the IDCODE first and loads the chain list of that
-release. The 16 new registers are scan flops, so the chains of release
-1.2 hold 7,148 flops, four chains of 894 and four of 893, with the same
-lockup latch in chain 3 (interface, section 8.2).
+The figures of release 2.0 that differ from those of release 1.2 are
+listed below. Those of release 1.2 are its figures in ``signoff-8``,
+which gave the figures of ``signoff-7`` (run record ECO 1 of release
+1.2, section 5).
 
-``make eco-views`` writes the hand-off views of release 1.2 into
-``build/eco1/views``, with the same files and read-back as section 7.
-The figures of release 1.2 that differ from release 1.1 are listed
-below, from ``signoff-8``.
+.. table:: Release 2.0 against release 1.2
 
-.. table:: Release 1.2 against release 1.1
+   ==============================  ===============================  ==========================================
+   Item                            Release 1.2 (``signoff-8``)      Release 2.0 (``signoff-9``)
+   ==============================  ===============================  ==========================================
+   Standard cells                  48,505 (829,194 um2)             49,125 (845,322 um2)
+   Instances                       200,906                          200,667
+   Utilization, final layout       53.94%                           54.26%, 54.02% without the spare groups
+   Scan flops                      7,148 in chains of 893 and 894   7,248 in eight chains of 906, each ending
+                                                                    with its 12 or 13 spare flops
+   Spare set                       None                             25 groups of 22 spare cells with their
+                                                                    clock gates and ties (750 cells), the
+                                                                    root gate with its tie and 5 delay cells:
+                                                                    757 cells
+   Revision cells                  None                             31 bits of three cells each (93 cells)
+   Hold cells                      1.76% of the cell area           1.46% (1,227 cells)
+   Core power, idle                2.715 mW                         2.752 mW
+   Core power, average             2.742 mW                         2.779 mW
+   Dense traffic                   27.22 mW                         27.34 mW
+   Memory test                     64.86 mW                         65.41 mW
+   IR drop, memory test at 1.25 x  0.619% ``VDD``                   0.647% ``VDD``
+   IR drop, sign-off               0.489% ``VDD``                   0.512% ``VDD``
+   ``clk`` insertion, skew         2.880 ns, 0.220 ns               2.778 ns, 0.228 ns
+   Wake registers' branch          0.967 ns                         0.943 ns
+   ``clk`` to ``wake[0]``          4.994 ns at 5 pF, slow model     5.070 ns
+   Worst setup, hold               +0.243 ns, +0.113 ns             +0.167 ns, +0.114 ns
+   Worst setup with fill           +0.128 ns                        +0.034 ns
+   ==============================  ===============================  ==========================================
 
-   ======================  ===============================  ===============================
-   Item                    Release 1.1                      Release 1.2
-   ======================  ===============================  ===============================
-   Standard cells          48,290 (826,499 um2)             48,505 (829,194 um2)
-   Instances               200,439                          200,906
-   Scan flops              7,132 in chains of 891 and 892   7,148 in chains of 893 and 894
-   Core power, idle        2.714 mW                         2.715 mW
-   Core power, average     2.740 mW                         2.742 mW
-   Dense traffic           27.22 mW                         27.22 mW
-   Memory test             64.86 mW                         64.86 mW
-   ``clk`` to ``wake[0]``  4.990 ns at 5 pF, slow model     4.994 ns
-   Worst setup, hold       +0.244 ns, +0.113 ns             +0.243 ns, +0.113 ns
-   ======================  ===============================  ===============================
+``make power-previous`` of ``signoff-9`` holds the four power figures
+within 2% of release 1.2's, and they came out 1.4% (idle), 1.3%
+(average), 0.4% (dense traffic) and 0.8% (memory test) higher. The
+clock tree of release 2.0 moves the delay cells that the builder puts in
+front of a clock gate behind it, where they switch only while the gate
+is open (specification, section 10). In ``signoff-9`` it moved 9 cells
+behind 6 gates.
 
-Every other figure of this datasheet holds for release 1.2 as well, the
-MISO pad load of section 9.1 included.
+11 Metal-only changes
+=====================
 
+Release 2.0 is the base for a functional change made in the metal
+layers alone, on its routed database. The specification, section 13,
+gives the spare-cell set, its grid, the wiring that such a change
+alters and its checks. The change uses the spare cells nearest to the
+logic it changes, touches Metal1 to Metal5 and the vias between them,
+and repairs antennas with metal jumpers. A used spare flop keeps its
+place on its chain, so the chain list stays valid, but test patterns
+must be generated again. A spare flop in functional use needs the root
+gate of the spare branch open, which costs about 0.4 mW at the use rate
+(specification, section 13.4). The files and settings for such a change
+are listed below.
+
+.. table:: Files and settings for a metal-only change
+
+   ===========================  =================================================================
+   File or setting              Use
+   ===========================  =================================================================
+   ``doc/spare_cells.rst``      Every spare cell and revision cell of the final layout, with
+                                master, group, place, orientation and the net on each input
+                                pin. ``make doc-spares`` generates it from the final DEF
+   ``spare_cells_used``         Setting of ``flow/settings.tcl``: the spare cells that the
+                                change takes into use. The floorplan check still holds their
+                                place and master but leaves their wiring to the change, and the
+                                clock report counts such flops with the registers
+   ``revision_codes``           Setting of ``flow/settings.tcl``: instance, width and value of
+                                each code (``REVISION`` ``0x03``, IDCODE version ``0x3``,
+                                manufacturer field ``0x000``, ``SPARE`` read bits ``0x00``).
+                                The change enters its new values, and the floorplan check holds
+                                every revision cell to them
+   ``flow/eco_route.tcl``       Procedures for a script on the routed database. ``eco_begin``
+                                records every net's pins and every cell and starts the
+                                incremental global route. ``eco_route`` takes the wires off the
+                                nets whose pins changed and routes them again on Metal1 to
+                                Metal5, with antennas repaired by jumpers when no diode is
+                                given. ``eco_write_record`` writes the cells added, removed and
+                                rewired and the changed nets
+   ``flow/eco_report.py``       Compares the start and final DEFs: cells added, removed, moved
+                                and resized, nets rerouted as the sign-off command counts them,
+                                and the clock nets rerouted. It fails on a moved start cell and
+                                on any figure above its bound
+   ``flow/eco_frozen.py``       Writes the except list of the ``frozen`` table of the change's
+                                sign-off configuration from the record, or checks it
+   ``flow/eco.mk``              ``make eco-report``, ``eco-report-test``, ``eco-frozen`` and
+                                ``eco-frozen-check`` on the DEFs, record, bounds and
+                                configuration given in ``ECO_START_DEF``, ``ECO_FINAL_DEF``,
+                                ``ECO_RECORD``, ``ECO_BOUNDS``, ``ECO_CONFIG`` and ``ECO_FROZEN``
+   ===========================  =================================================================
+
+A metal-only change gives ``--max-added 0`` in ``ECO_BOUNDS``, since
+every cell it uses already stands in the base layers. ``make
+eco-report-test`` shows that the report fails once its bounds stand
+one below its own figures. The change needs a sign-off configuration
+of its own with a ``frozen`` table, which ``signoff/kws_chip.toml`` of
+release 2.0 does not have. None of these scripts has yet run on a change
+of release 2.0.

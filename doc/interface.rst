@@ -460,17 +460,16 @@ position of the chains as it is.
    =====  =====  ============  =====================================================================
    Chain  Flops  Spare flops   Clocks, in shift order from ``scan_in``
    =====  =====  ============  =====================================================================
-   0-1    906    893 to 905    ``clk``, rising edge
-   2      906    893 to 905    Positions 0 to 34 on ``spi_sck`` rising, lockup latch
-                               ``scan_lockup_2_0``, positions 35 and 36 on ``spi_sck`` falling
+   0-2    906    893 to 905    ``clk``, rising edge
+   3      906    893 to 905    Positions 0 to 34 on ``spi_sck`` rising, lockup latch
+                               ``scan_lockup_3_0``, positions 35 and 36 on ``spi_sck`` falling
                                (``u_spi.read_enable`` and ``u_spi.spi_miso``), the remaining
                                positions on ``clk`` rising
-   3      906    893 to 905    ``clk``, rising edge
    4-7    906    894 to 905    ``clk``, rising edge
    =====  =====  ============  =====================================================================
 
 The shift cycles of each chain equal its flop count. There is one lockup
-latch (``sg13g2_dllrq_1``), in chain 2 after position 34. It is gated by
+latch (``sg13g2_dllrq_1``), in chain 3 after position 34. It is gated by
 ``spi_sck`` and is transparent while ``spi_sck`` is low, so the
 falling-edge flop behind it takes the bit that position 34 held before
 the rising edge. Every flop therefore holds its own bit after each clock

@@ -1160,8 +1160,8 @@ A functional flop behind a spare flop on a chain would have a scan input
 that no clocked register drives in ``func`` and ``bist``. The spare flops
 therefore close the chains: each chain takes the spare flops of its
 stripe, 12 or 13, in placement order among themselves, and only the
-gated scan output follows them (section 8.1). The 7,249 flops make one
-chain of 907 and seven of 906.
+gated scan output follows them (section 8.1). The 7,248 flops make eight
+chains of 906.
 
 13.4 Metal-only changes
 -----------------------
