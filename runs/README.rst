@@ -48,6 +48,17 @@ lies beside this table.
    ``gatesim-eco``  4ed252d    gate sim    --         --         --          --           --     829,194       ``eco-gatesim`` rerun on ``signoff-7``: pass
    ``release-3``    0d65a70    release     +0.243     0          +0.113      --           0      829,194       ECO release bars: FAIL on electrical alone
    ``signoff-8``    4ed252d    sign-off    +0.243     0          +0.113      --           0      829,194       Both parts: OPEN, 27 of 27 and 34 of 34 steps
+   ``synth-2``      b91edcc    synthesis   -1.46      --         --          --           --     --            37,199 cells, 7,312 registers
+   ``probe-20a``    db99516    sign-off    +0.143     0          +0.112      --           --     841,700       First spare set: 3 faults (section 4)
+   ``probe-20b``    f21f1b6    sign-off    +0.238     0          +0.114      --           --     842,890       Logic and timing pass, die 9.777 mm2
+   ``power-20``     (work)     power       --         --         --          --           --     --            Idle 3.200, 2.785, 2.773, 2.752 mW
+   ``probe-20c``    da76aea    sign-off    --         --         --          --           0      845,322       Layout, decks, power and IR pass
+   ``proofs-2``     5afebe3    proofs      --         --         --          --           --     --            3 proofs, 3 negative cases as expected
+   ``ci-20``        4b0cde4    CI          --         --         --          --           --     --            11 of 11, 5 min 16 s
+   ``signoff-9``    da76aea    sign-off    +0.167     0          +0.114      --           0      845,322       Clean make signoff: OPEN, 28 passed
+   ``drc-extra-4``  da76aea    GDS         --         --         --          --           0      845,322       Extra DRC rules on the 2.0 GDS: clean
+   ``release-4``    da76aea    release     +0.167     0          +0.114      --           0      845,322       Release bars: FAIL on electrical alone
+   ``ci-21``        146bf52    CI          --         --         --          --           --     --            11 of 11, 4 min 36 s
    ===============  =========  ==========  =========  =========  ==========  ===========  =====  ============  =============================================
 
 Notes on the rows:
@@ -131,4 +142,27 @@ Notes on the rows:
 - ``signoff-8``: ``make signoff`` from a clean checkout of the release
   1.2 commit, both parts; the same DEFs and figures as ``signoff-7``, and
   every own step of both parts passed. See the record Release 1.2.
-
+- ``synth-2``: the synthesis of release 2.0's RTL at commit ``b91edcc``
+  (commit ``318b41d`` gave 37,652 cells before the tie nets became
+  vectors); the slack is the synthesis estimate.
+- ``probe-20a``: the first layout with the spare set, timed and checked
+  by the sign-off command's logic and timing checks. Its netlist reader
+  stopped on a tie cell and a net of one name, 24 scan inputs behind
+  spare flops were unconstrained, and the die was 9.793 mm2. See the
+  record Release 2.0, section 4.
+- ``probe-20b``: the same checks after the fixes: all pass, electrical
+  open on the MISO pad.
+- ``power-20``: idle power of four layouts in the working build: the
+  groups' gates on the register tree, one root gate, the spare branch
+  built apart behind it, and the delay cells moved behind the gates. See
+  the record Release 2.0, section 3.
+- ``probe-20c``: the sign-off command's layout, deck, power and gate-level
+  checks on the working build of commit ``da76aea``, whose final DEF
+  equals that of ``signoff-9``.
+- ``proofs-2``: ``make proofs`` on release 2.0's RTL, 49 minutes.
+- ``ci-20``, ``ci-21``: ``.ci/run`` on clean clones of commits ``4b0cde4``
+  and ``146bf52`` with an empty HOME.
+- ``signoff-9``: ``make signoff`` from a clean checkout of commit
+  ``da76aea``, release 2.0. See the record Release 2.0.
+- ``release-4``: ``signoff run --release`` on the build of ``signoff-9``.
+- ``drc-extra-4``: ``make drc-extra`` on the GDS of ``signoff-9``.

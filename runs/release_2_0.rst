@@ -185,7 +185,21 @@ run.
   cases as expected (``proofs-2``).
 * **Idle power,** section 3.
 
-5 Not done
+5 Release run
+=============
+
+``signoff run signoff/kws_chip.toml --release`` on the build of
+``signoff-9`` (``release-4``, 19 minutes) ended::
+
+   SIGNOFF FAIL kws_chip (not signed off): 29 passed; failed: electrical; not applicable: frozen, rebuilt, levels, faults
+
+The release bars allow no pending row, so the MISO pad load fails there
+as in releases 1.0 to 1.2. Its ``record`` check compared the 20 figures
+that ``signoff-9`` wrote to ``runs/signoff.csv`` and passed. The kit's
+extra DRC rules ran once on the same GDS (``drc-extra-4``, 56 minutes)
+and found nothing.
+
+6 Not done
 ==========
 
 No metal-only change was made on release 2.0. The spare wiring of the
