@@ -33,9 +33,9 @@ was made on a wrong diagnosis of a stop of the power flow's activity
 reader (run record Release 2.0, section 1) and changes no function.
 
 Release 2.0 is built from commit `da76aea`. Later commits change documents
-and records, the two scripts that generate the chain list and the spare-
-cell list, the report names of two negative checks and the file list of
-one proof, none of which changes the layout. Each earlier release is
+and records, the two scripts that generate the chain list and the
+spare-cell list, the report names of two negative checks and the file list
+of one proof, none of which changes the layout. Each earlier release is
 rebuilt from its own commit with `make signoff`: release 1.2 from
 `4ed252d` (release 1.1 rebuilt, then ECO 1 on it), release 1.1 from
 `da8480e` and release 1.0 from `21a93b5`.
@@ -45,11 +45,11 @@ clean checkout of commit `da76aea` (59 minutes at `THREADS=8`). All 31 own
 steps passed, among them the final floorplan check of the spare and
 revision cells with its negative run, and the power judgement within 2% of
 release 1.2. The sign-off command ends `SIGNOFF OPEN` with 28 checks
-passed, open on `electrical` alone, the MISO pad load that the kit's tri-
-state pads cannot meet (see Open), listed in `signoff/pending`. `signoff
-run --release` on the same build (`release-4`, 19 minutes) passes 29
-checks, the record of figures among them, and fails on `electrical` alone,
-as the release bars must with a pending row.
+passed, open on `electrical` alone, the MISO pad load that the kit's
+tri-state pads cannot meet (see Open), listed in `signoff/pending`.
+`signoff run --release` on the same build (`release-4`, 19 minutes) passes
+29 checks, the record of figures among them, and fails on `electrical`
+alone, as the release bars must with a pending row.
 
 The targets are listed below for releases 1.2 and 2.0. Each figure comes
 from the run named in its column unless the last column names another.
