@@ -126,9 +126,11 @@ proc antenna_count {log} {
     return "$nets nets, $pins pins"
 }
 
+# The router writes its report even when it finds nothing, so a missing
+# report means the route did not finish.
 proc router_violations {drc_report} {
     if {![file exists $drc_report]} {
-        return 0
+        error "router_violations: no report $drc_report"
     }
     set source [open $drc_report]
     set count [regexp -all -line {^\s*violation type:} [read $source]]

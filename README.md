@@ -145,9 +145,10 @@ something. `signoff/pending` lists what is not met.
   `u_acc3`, the `near_write` term of the engine's gate enable and the
   `!sum_we` term. `make proofs` proves by miter that none changes a port
   or a register readable over SPI (the last under the interface's spacing
-  of host requests, which is assumed, not proved on the SPI target)
-  , and all three proofs and their three negative cases end as expected on release 2.0's RTL (`proofs-2`, 49 minutes). The sign-off command does not read these proofs and counts
-  the three as survivors.
+  of host requests, which is assumed, not proved on the SPI target).
+  All three proofs and their three negative cases end as expected on
+  release 2.0's RTL (`proofs-2`, 49 minutes). The sign-off command does
+  not read these proofs and counts the three as survivors.
 - No metal-only change has been made on release 2.0 yet. The spare
   wiring of specification, section 13.4 is a plan that its checks hold,
   and the ECO scripts in `flow/` were last run on release 1.2's database.
