@@ -185,7 +185,7 @@ Reserved bits read 0.
    Address     Name                   Type   Reset     Description
    ==========  =====================  =====  ========  ================================================================
    ``0x00``    ``CHIP_ID``            RO     ``0x4B``  Identifies the part
-   ``0x01``    ``REVISION``           RO     ``0x03``  Design revision (section 6.1)
+   ``0x01``    ``REVISION``           RO     ``0x04``  Design revision (section 6.1)
    ``0x02``    ``CONTROL``            RW     ``0x00``  Bit 0 ``RUN``: process committed frames. Bit 1 ``CLEAR``:
                                                        writing 1 starts a clear (section 7), reads 0
    ``0x03``    ``STATUS``             RO     ``0x01``  Bit 0 ``CLEARING`` (section 7.1), bit 1 ``BUSY`` (a frame
@@ -200,8 +200,10 @@ Reserved bits read 0.
    ``0x0D``    ``WAKE_CONFIRM``       RW     ``0x00``  Bits 2s+1 to 2s: ``CONFIRM`` of stream s. The wake pin of
                                                        stream s rises after a run of ``CONFIRM`` + 1 frames with a
                                                        hit (section 7.3). From revision ``0x02``
-   ``0x0E``    ``SPARE``              RO     ``0x00``  Reserved for a metal-only change. Reads 0 and ignores
-                                                       writes in release 2.0. From release 2.0
+   ``0x0E``    ``WAKE_MISSED``        W1C    ``0x00``  Bit s: a frame of stream s set bit s of ``WAKE`` while it
+                                                       was already 1 (section 7.3). Bits 7 to 4 read 0. From
+                                                       release 2.1. In release 2.0 ``SPARE``, which reads 0 and
+                                                       ignores writes
    ``0x10``    ``SCALE0``             RW     ``0x00``  Activation multiplier of layer 0 (to ``0x13``, layer 3)
    ``0x14``    ``SHIFT0``             RW     ``0x00``  Activation shift of layer 0, bits 4:0 (to ``0x17``, layer 3)
    ``0x18``    ``WAKE_MASK``          RW     ``0x00``  Two bytes a stream at ``0x18 + 2s``: class enable, class 0
@@ -260,6 +262,8 @@ metal-only release reads new values too.
    1.2      ``0x02``        ``0x24B57001``      ``0x2``           Wake confirmation (``WAKE_CONFIRM``)
    2.0      ``0x03``        ``0x34B57001``      ``0x3``           New base with spare cells, function
                                                                   of 1.2
+   2.1      ``0x04``        ``0x44B57001``      ``0x4``           Missed-wake flags (``WAKE_MISSED``),
+                                                                  a change of the metal layers of 2.0
    =======  ==============  ==================  ================  =====================================
 
 7 Operation
@@ -327,6 +331,16 @@ run goes on after the pin has risen, so once the host has cleared the bit,
 the next frame of an unbroken run sets it again. A write of 1 to ``WAKE``
 in the same cycle as a frame that sets the bit leaves the bit at 1.
 
+From release 2.1, ``WAKE_MISSED`` tells the host that a wake came before
+it had serviced the last one. A frame of stream s that sets bit s of
+``WAKE`` while that bit is already 1 also sets bit s of ``WAKE_MISSED``.
+The bit stays at 1 until the host writes 1 to it, and a write of 1 to one
+bit leaves the others. A write of 1 to bit s of ``WAKE`` in the cycle of
+the decision counts as the host's service of the earlier wake, so
+``WAKE_MISSED`` is not set then, while ``WAKE`` stays 1 for the new wake.
+Only ``rst_n`` sets ``WAKE_MISSED`` to 0 besides such a write. A clear
+and the memory test keep it.
+
 The decision of a frame is made in one ``clk`` cycle, the last before
 ``wake[s]`` can rise, and three cycles before ``STATUS.BUSY`` reads 0.
 It uses the ``WAKE_CONFIRM`` value of that cycle. A write to
@@ -368,6 +382,14 @@ write of ``WAKE_CONFIRM`` or ``WAKE`` that ends while ``STATUS.BUSY`` is
      - That frame is judged with the old value. The new value applies from the next frame. Seen from SPI, the order of a write during ``STATUS.BUSY`` and the decision is free.
    * - A write of 1 to bit s of ``WAKE`` in the cycle of the decision of a frame of stream s
      - If the frame's run reaches N, the bit is 1 afterwards. Otherwise the write clears it, and the frame still counts in the run. Seen from SPI, the order of a write during ``STATUS.BUSY`` and the decision is free.
+   * - A write of 1 to bit s of ``WAKE_MISSED`` in the cycle of a frame of stream s that sets it (7.3)
+     - The bit is 1 afterwards: the new missed wake wins. A write of 1 to the other bits clears them in that cycle.
+   * - A write of 1 to bit s of ``WAKE`` in the cycle of a decision that sets it while it is 1
+     - ``WAKE`` bit s is 1 afterwards with the new wake, and ``WAKE_MISSED`` bit s keeps its value, since the host has serviced the earlier wake. Seen from SPI, the order of a write during ``STATUS.BUSY`` and the decision is free, so the bit may also be set.
+   * - ``CONTROL.CLEAR`` written while ``WAKE_MISSED`` has bits set
+     - The clear keeps ``WAKE_MISSED``. A frame whose decision is made before the clear starts can still set a bit.
+   * - Memory test, and ``rst_n``, with ``WAKE_MISSED`` bits set
+     - The memory test keeps ``WAKE_MISSED``, and a dropped frame sets no bit. ``rst_n`` sets every bit to 0, and a read in the first access after it returns 0.
    * - Frames of two streams interleaved
      - Each stream counts only its own frames, and a frame of one stream neither extends nor ends the run of another.
    * - Memory test started during traffic
@@ -528,7 +550,7 @@ the rising edge of ``jtag_tck`` that leaves Update-IR or Update-DR.
    ==========  ========  ========  ===================================================
    Name        Code      DR bits   Data register
    ==========  ========  ========  ===================================================
-   IDCODE      ``0001``  32        ``0x34B57001``, selected after reset
+   IDCODE      ``0001``  32        ``0x44B57001``, selected after reset
    BIST        ``1000``  123       Memory test control and result
    SETUP       ``1001``  11        Memory test configuration
    BYPASS      ``1111``  1         Captures 0
@@ -539,14 +561,15 @@ Codes are written with bit 3 on the left, so BIST is shifted in as 0, 0,
 the Test-Logic-Reset state select IDCODE. The IDCODE register captures
 the value below. Its manufacturer field of 0 is the integrator's to
 replace, and from release 2.0 on it can be set in the metal layers alone.
-Earlier releases read the versions of section 6.1.
+The values below are those of release 2.1. Earlier releases read the
+versions of section 6.1.
 
-.. table:: IDCODE register, ``0x34B57001``
+.. table:: IDCODE register, ``0x44B57001``
 
    ========  ===========================  ============
    Bits      Field                        Value
    ========  ===========================  ============
-   31 to 28  Version                      ``0x3``
+   31 to 28  Version                      ``0x4``
    27 to 12  Part number                  ``0x4B57``
    11 to 1   Manufacturer identity        ``0x000``
    0         Fixed 1                      1

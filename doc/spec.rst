@@ -1246,3 +1246,118 @@ its other tie. The clock report checks that no spare flop is clocked in
 ``func`` mode and gives their insertion in ``shift``. The sign-off
 command's structure, equivalence, crossing and RTL checks pass with the
 set in place, so its configuration lists none of these cells.
+
+13.7 Release 2.1: missed-wake flags
+-----------------------------------
+
+Release 2.1 adds ``WAKE_MISSED`` at ``0x0E`` (interface, sections 6, 7.3
+and 7.4) and the codes ``0x04`` and IDCODE version 4 as a change of the
+metal layers of release 2.0. Every cell of the change is a spare cell or
+a revision cell of release 2.0, and no cell is added, removed, moved or
+resized.
+
+Flag s of stream s is set by a frame of stream s whose decision sets bit
+s of ``WAKE`` while that bit is 1 and the host does not write 1 to it in
+the same cycle. It is cleared by a write of 1 to bit s of ``0x0E``, and
+the set wins over the clear. The wake register of stream s is loaded
+through an ``a21o`` whose inputs are exactly the terms that the flag
+needs, so the change reads them there. The nets of release 2.0 that the
+change reads are listed below.
+
+.. table:: Nets of release 2.0 read by the change
+
+   =======================  ==================================  ===========================================
+   Term                     Net in release 2.0                  Found as
+   =======================  ==================================  ===========================================
+   Decision cycle           ``_10516_``                         ``D`` of ``u_wake.decision_done``
+   Run check ``conf``       ``_30410_``                         ``A1`` of the ``a21o`` of each wake register
+   Stream select sel[s]     ``net4839``, ``_11088_``,           ``A2`` of the ``a21o`` of wake register s
+                            ``_11323_``, ``net4842``
+   Bit kept hold[s]         ``_30411_``, ``_30413_``,           ``B1`` of the ``a21o`` of wake register s,
+                            ``_30415_``, ``_23376_``            1 while ``WAKE`` bit s is 1 and not written 1
+   Write strobe of ``0x0E`` ``u_host_regs.spare_write``          Kept net of release 2.0
+   Write data bit s         ``u_spi.bus_wdata[s]``               Register output
+   Bus request              ``u_spi.bus_req``                   Register output
+   Reset                    ``RESET_B`` nets of the nearest     Chip reset of the ``clk`` domain, at most 8
+                            host registers                      loads a net
+   =======================  ==================================  ===========================================
+
+The flag's next state is
+
+    D[s] = (conf AND sel[s] AND hold[s]) OR (flag[s] AND NOT (spare_write AND wdata[s]))
+
+built as a ``mux2`` (sel[s] AND hold[s], with its ``A0`` on its tie-low
+cell), a ``nand2``, an ``a22oi`` and an inverter. The wake decision reads
+``conf`` on the chip's slowest path into the early-clocked wake
+registers, so ``conf`` gets one new load, an inverter pair, which then
+feeds the four ``a22oi`` cells. The wake registers' outputs get no new
+load, so the wake output paths keep their timing. The cells taken are
+listed below.
+
+.. table:: Spare cells of release 2.1
+
+   ==================  ==============================================  ===============================
+   Group               Cells                                           Use
+   ==================  ==============================================  ===============================
+   ``spare_g12``       ``flop_0`` to ``flop_3``                        Flags of streams 0 to 3
+   ``spare_g12``       ``nand2_0`` to ``nand2_3``                      NOT (spare_write AND wdata[s])
+   ``spare_g12``       ``mux2_0``, ``mux2_1``, ``a22oi_0``,            Next state of flags 0 and 1
+                       ``a22oi_1``, ``inv_0``, ``inv_1``
+   ``spare_g13``       ``mux2_0``, ``mux2_1``, ``a22oi_0``,            Next state of flags 2 and 3
+                       ``a22oi_1``, ``inv_0``, ``inv_1``
+   ``spare_g13``       ``inv_2``, ``inv_3``                            Buffer of ``conf``
+   ``spare_g12``       ``nor2_0``, ``inv_2``, ``clock_gate``           Group clock enable
+   ``spare_g12``       ``nor2_1``, ``inv_3``                           Root clock enable
+   ``spare_g11``,      ``inv_0`` of each                               Repeaters of the root enable
+   ``spare_g06``,
+   ``spare_g05``,
+   ``spare_g00``
+   Root                ``spare_clock_gate``                            Spare clock branch
+   ==================  ==============================================  ===============================
+
+The read buffers of bits 3 to 0 of ``u_spare_read`` take the flags'
+outputs in place of their tie-low cells, and bits 7 to 4 stay tied low.
+The revision buffers of ``REVISION`` bits 0 and 1 and of the IDCODE
+version bits 0 and 1 move to their tie-low cells, and bit 2 of both to
+its tie-high cell. Of the 550 spare cells, 33 are taken, and 517 stay as
+release 2.0 left them.
+
+The flags' clock opens only when a flag can change. Group 12's gate
+opens in a decision cycle and for the write strobe of ``0x0E``. The root
+gate beside the ``clk`` pad opens in a decision cycle and for every bus
+request of the SPI target, of which the write strobe is one, because the
+decode of the strobe settles 7.5 ns into the cycle at the slow corner
+and cannot also cross 1.8 mm of the core through five spare inverters
+before the root gate's clock edge at 1.2 ns. A bus request comes from a
+register, and the decision cycle from two gates after one, so the root
+enable settles 8.9 ns into the cycle, 1.1 ns ahead of the gate's setup.
+The enables go to the gates' ``GATE`` pins, and ``test_mode`` moves from
+``GATE`` to the test enable ``SCE``. Timing analysis takes a gate whose
+``GATE`` is held at 0 as closed whatever its ``SCE`` does, so an enable
+on ``SCE`` would leave the flags untimed in ``func`` and ``bist`` mode.
+The other 24 groups' gates are not changed and stay closed in function.
+
+In a frame the root gate opens for one decision cycle and for the bus
+requests of the host's writes, about 170 single cycles in 10 ms for four
+streams, against the branch's free-running 0.4 mW (section 13.4), so the
+idle power does not change and the average power rises by less than
+0.01 mW.
+
+In ``shift`` and ``capture`` mode ``test_mode`` keeps both gates open,
+so the flags shift in their chain places of release 2.0 and the chain
+list stays valid. A capture loads the flags' next state, which now
+depends on the logic, instead of 0. The flags are reset by the chip reset
+of the ``clk`` domain, which ``rst_n`` drives directly in test mode, as
+for every other register.
+
+The change rewires only spare and revision cells and the nets listed
+above. Every net whose pins change loses its wires and is routed again
+on Metal2 to Metal5, and the router repairs antennas with metal jumpers
+alone. The nets that the change may reroute are those whose pins it
+changes, 83 nets: 26 new nets, 19 nets of release 2.0 that it reads,
+the 4 flags' outputs, which gain the read buffers and the ``a22oi``
+inputs, 2 test-mode nets that move from ``GATE`` to ``SCE``, and 32 tie
+nets of the spare and revision cells that lose or gain a pin. The router may also
+push aside wires of other nets where a new wire passes. The bound on
+nets rerouted, against the routed database of release 2.0, is therefore
+twice the changed nets, 166.
