@@ -25,9 +25,16 @@ and the changed sections through a metal-only change with a new register,
 two gates and a changed read-data bit, a spare flop in shift and capture,
 a revision bit flipped in metal and the grid against the floorplan (N1 to
 N10). One of its findings (N1) was refuted by the clock report of the
-layout, and N6 is answered without a cell. Every other fault was fixed in
-the specification. One further point was not adopted, for the reason
-given in the table.
+layout, and N6 is answered without a cell. The missed-wake flags of
+release 2.1, a change of the metal layers of release 2.0, were planned
+in the specification, section 13.7, and a sixth review, by a reviewer who
+had no part in the plan, worked it through the set of a flag against a
+clear in one cycle, the gated clock's enable in shift, capture and after
+reset, a used flop's reset and scan, hold on the new paths, the read
+bit's path and the flipped revision bits, against the netlist of release
+2.0 (W1 to W5). It found no fault in the logic. Every other fault was
+fixed in the specification. One further point was not adopted, for the
+reason given in the table.
 
 Severity is high where the design would fail in normal use or at sign-off,
 and medium where it would miss a target. The last column names the
@@ -281,4 +288,34 @@ findings are listed below.
    N10          The IDCODE manufacturer field, which the    Low       Its eleven bits come from metal-            Floorplan check
                 integrator replaces, was fixed in the base            programmable cells as the revision bits do  ``revision_cells``, bench
                 layers.                                               (interface, section 8.3).                   run ``tap``
+   W1           The root enable was said to settle 8.9 ns   Medium    The timing is stated from the extracted     ``signoff`` ``slack``
+                into the cycle because the decision term              analysis of the change: the decision term   on the ECO layout, and
+                comes from a register through two gates.              settles at 6.6 ns after a long repair       the gating check on
+                It settles at 6.19 ns after a chain of                chain, the repeaters take 2.3 ns, and the   ``spare_clock_gate/GATE``
+                repair buffers, so the claimed figure had             enable reaches the root gate at 8.93 ns,    (section 13.7)
+                no basis and the margin was not shown.                1.09 ns inside its setup. The decision
+                                                                      net's new load on the wake registers'
+                                                                      inputs is given with its slack.
+
+   W2           Hold from the early-clocked wake registers  Medium    Measured, not estimated: at least 0.23 ns   ``signoff`` ``slack``,
+                into the flags: the bit-kept nets start up            of hold slack into the flags at the fast    hold at the fast corner
+                to 0.8 ns before the flags' clock at the              corner, with no delay cell, and the wake    in every mode
+                fast corner, and an estimate left 0.07 ns,            registers' setup slack after the new load
+                which a metal-only change could not mend.             on ``conf`` (0.61 ns) is stated.
+
+   W3           The plan counted 33 spare cells taken; its  Low       30 of the 550 spare cells, and 32 cells     Floorplan check
+                table holds 30 of the 550, and 32 with the            of the set with the two clock gates, as     ``spare_cells`` on the
+                two clock gates.                                      the flow settings list them.                ECO layout
+
+   W4           The read buffers that the flags drive are   Low       The settings of the change list them        Floorplan check
+                no longer fed by a tie, which the revision            (``revision_bits_used``); the check holds   ``revision_cells`` on the
+                check fails, and the plan named only                  them placed, fixed and driven by logic,     ECO layout, and its
+                ``spare_cells_used`` and the codes.                   and every other bit to the codes of 2.1.    negative run
+
+   W5           The test chapter and the specification      Low       The interface (section 8.2) and the         Bench run ``resets``
+                still said that every spare flop has its              specification (sections 8.1 and 13.3)       on the patched RTL, and
+                reset tied off and captures 0, and the                state that the four flags reset to 0 and    the chain list of the
+                spare-connection table put ``scan_en`` on             capture their next state, and section       ECO layout
+                a gate's ``SCE`` where the plan puts                  13.4 gives ``test_mode`` on ``SCE``.
+                ``test_mode``.
    ===========  ==========================================  ========  ==========================================  =========================

@@ -509,8 +509,10 @@ of the registers at the macro outputs (``dout_q`` of ``u_wgt0`` to
 ``u_wgt3``, ``u_hist`` and ``u_acc0`` to ``u_acc5``) and the 11 access
 flags of their clock gates (``access``), which have no reset and are
 unknown until a bit is shifted into them, and the spare flops, whose
-reset is tied off. The first full unload after a reset therefore holds
-unknown bits at those positions.
+reset is tied off. From release 2.1 the four spare flops that hold
+``WAKE_MISSED`` (``spare_g12_flop_0`` to ``spare_g12_flop_3``) are reset
+to 0 like every other register. The first full unload after a reset
+therefore holds unknown bits at those positions.
 Nineteen registers that reset to 1 are held inverted in a flop that
 clears: their chain bit is the complement of the register. The chain
 list gives the reset state of every position.
@@ -525,7 +527,10 @@ can write them. Run the memory test after scan, not before.
 ``scan_en`` is also the test enable of every clock gate but those of
 the spare groups, so in shift every gated flop shifts. The spare groups'
 gates are opened by ``test_mode``, so the spare flops shift and capture,
-and a capture loads 0 into them. In capture the other gates follow their functional
+and a capture loads 0 into them. In release 2.1 the four ``WAKE_MISSED``
+flops capture their next state (interface, section 7.3) from the loaded
+state of the wake logic and the SPI bus registers, and so take part in
+the patterns. In capture the other gates follow their functional
 enables (specification, section 5.1), which come from scan flops: a
 gated flop takes its capture value only when the loaded state opens its
 gate, and holds its shifted bit otherwise. A pattern generator has to

@@ -736,7 +736,9 @@ chains follow these rules:
   other register of the domain does, and in capture its gate follows its
   functional enable, which comes from scan flops. The gates of the spare
   flops are opened by ``test_mode`` instead, and the spare flops close
-  the chains (section 13.3).
+  the chains (section 13.3). From release 2.1 four of them are the
+  ``WAKE_MISSED`` flags, which reset and capture like other registers
+  (section 13.7).
 * ``scan_out`` is gated by ``test_mode`` and stays at 0 in functional use.
 
 8.2 Memory test
@@ -1154,7 +1156,8 @@ register tree instead, the branch to them ran in every cycle and took
 idle power from 2.78 to 3.20 mW (run record Release 2.0). In ``shift``
 and ``capture`` mode the gates are open, so the flops shift and capture.
 Their scan enable is ``scan_en`` and their data input is tied low, so a
-capture loads 0.
+capture loads 0. Release 2.1 takes four of them as flags, which capture
+their next state (section 13.7).
 
 A functional flop behind a spare flop on a chain would have a scan input
 that no clocked register drives in ``func`` and ``bist``. The spare flops
@@ -1184,8 +1187,8 @@ takes from already exists in the group.
    spare branch                gate's ``SCE``                          nearest tie-high net
    Free-running functional     ``test_mode`` at the gate's ``GATE``    ``spare_gNN_tied_high_0``
    clock of the group's flops
-   Gated functional clock      ``test_mode`` at ``GATE``, and          The enable net, and the scan
-                               ``spare_gNN_tied_low_K`` at ``SCE``     enable net of the group's flops
+   Gated functional clock      ``test_mode`` at ``GATE``, and          The enable net, and
+                               ``spare_gNN_tied_low_K`` at ``SCE``     ``test_mode`` (section 13.7)
    Flop output                 ``spare_gNN_flop_K_q``                  Also the new loads
    New register bit on SPI     ``u_spare_read`` bit at ``0x0E``        The flop's output, at the bit's
                                                                        buffer input
@@ -1319,18 +1322,47 @@ The read buffers of bits 3 to 0 of ``u_spare_read`` take the flags'
 outputs in place of their tie-low cells, and bits 7 to 4 stay tied low.
 The revision buffers of ``REVISION`` bits 0 and 1 and of the IDCODE
 version bits 0 and 1 move to their tie-low cells, and bit 2 of both to
-its tie-high cell. Of the 550 spare cells, 33 are taken, and 517 stay as
-release 2.0 left them.
+its tie-high cell. Of the 550 spare cells, 30 are taken and 520 stay as
+release 2.0 left them. With the clock gate of group 12 and the root gate
+the change takes 32 cells of the set. The flow settings of the change
+(``flow/settings_eco2.tcl``) list these 32 cells (``spare_cells_used``),
+the codes of release 2.1 (``revision_codes``, in which the read bits of
+``u_spare_read`` keep the value 0 of bits 7 to 4) and the four read
+buffers that the flags drive (``revision_bits_used``), so that the
+checks of section 13.6 hold every other cell as release 2.0 left it.
 
 The flags' clock opens only when a flag can change. Group 12's gate
 opens in a decision cycle and for the write strobe of ``0x0E``. The root
 gate beside the ``clk`` pad opens in a decision cycle and for every bus
-request of the SPI target, of which the write strobe is one, because the
-decode of the strobe settles 7.5 ns into the cycle at the slow corner
-and cannot also cross 1.8 mm of the core through five spare inverters
-before the root gate's clock edge at 1.2 ns. A bus request comes from a
-register, and the decision cycle from two gates after one, so the root
-enable settles 8.9 ns into the cycle, 1.1 ns ahead of the gate's setup.
+request of the SPI target, of which the write strobe is one. The decode
+of the strobe settles 7.5 ns into the cycle at the slow corner, too late
+to cross 1.8 mm of the core through five spare inverters before the
+root gate's clock edge at 10.4 ns, while the bus request leaves its
+register at 3.4 ns. The decision term sets the root enable's timing. It
+settles 6.2 ns into the cycle in release 2.0, after an ``or2``, five
+repair buffers, a ``nand3b`` and a ``nor2`` behind ``u_mbist.running``,
+and 6.6 ns with the change's loads. The ``nor2``, the inverter and the
+five repeaters then take 2.3 ns, so the enable reaches the root gate at
+8.93 ns against a required 10.02 ns, a slack of 1.09 ns in ``func`` at
+the slow corner (trial route of the change, extracted, with the
+constraints of sign-off).
+
+Hold on the new paths needs no delay cell. The bit-kept nets hold[s]
+are launched by the wake registers on their early branch, and the
+flags capture on the spare branch near the register mean, so these
+paths start up to 0.8 ns ahead of the capture at the fast corner. The
+``mux2``, ``a22oi`` and inverter after them and the wire to group 12
+leave at least 0.23 ns of hold slack at the fast corner (``flop_1``),
+and 0.80 ns at the slow one. Setup into the flags has at least 1.47 ns
+of slack at the slow corner.
+
+The change adds load to three nets on the wake registers' inputs: the
+run check ``conf`` (its buffer pair, 280 um away), the decision net
+``_10516_`` (the two ``nor2`` cells, 250 um away) and the bit-kept nets.
+In the same analysis the setup slack into the wake registers falls from
+0.78 to 0.61 ns at the slow corner, and their hold slack stays above
+0.84 ns at the fast corner. The outputs of the wake registers get no
+load, so the slack of the wake pins does not change.
 The enables go to the gates' ``GATE`` pins, and ``test_mode`` moves from
 ``GATE`` to the test enable ``SCE``. Timing analysis takes a gate whose
 ``GATE`` is held at 0 as closed whatever its ``SCE`` does, so an enable
