@@ -1269,21 +1269,21 @@ change reads are listed below.
 
 .. table:: Nets of release 2.0 read by the change
 
-   =======================  ==================================  ===========================================
-   Term                     Net in release 2.0                  Found as
-   =======================  ==================================  ===========================================
-   Decision cycle           ``_10516_``                         ``D`` of ``u_wake.decision_done``
-   Run check ``conf``       ``_30410_``                         ``A1`` of the ``a21o`` of each wake register
-   Stream select sel[s]     ``net4839``, ``_11088_``,           ``A2`` of the ``a21o`` of wake register s
-                            ``_11323_``, ``net4842``
-   Bit kept hold[s]         ``_30411_``, ``_30413_``,           ``B1`` of the ``a21o`` of wake register s,
-                            ``_30415_``, ``_23376_``            1 while ``WAKE`` bit s is 1 and not written 1
-   Write strobe of ``0x0E`` ``u_host_regs.spare_write``          Kept net of release 2.0
-   Write data bit s         ``u_spi.bus_wdata[s]``               Register output
-   Bus request              ``u_spi.bus_req``                   Register output
-   Reset                    ``RESET_B`` nets of the nearest     Chip reset of the ``clk`` domain, at most 8
-                            host registers                      loads a net
-   =======================  ==================================  ===========================================
+   ==========================  ==================================  ===========================================
+   Term                        Net in release 2.0                  Found as
+   ==========================  ==================================  ===========================================
+   Decision cycle              ``_10516_``                         ``D`` of ``u_wake.decision_done``
+   Run check ``conf``          ``_30410_``                         ``A1`` of the ``a21o`` of each wake register
+   Stream select sel[s]        ``net4839``, ``_11088_``,           ``A2`` of the ``a21o`` of wake register s
+                               ``_11323_``, ``net4842``
+   Bit kept hold[s]            ``_30411_``, ``_30413_``,           ``B1`` of the ``a21o`` of wake register s,
+                               ``_30415_``, ``_23376_``            1 while ``WAKE`` bit s is 1 and not written 1
+   Write strobe of ``0x0E``    ``u_host_regs.spare_write``         Kept net of release 2.0
+   Write data bit s            ``u_spi.bus_wdata[s]``              Register output
+   Bus request                 ``u_spi.bus_req``                   Register output
+   Reset                       ``RESET_B`` nets of the nearest     Chip reset of the ``clk`` domain, at most 8
+                               host registers                      loads a net
+   ==========================  ==================================  ===========================================
 
 The flag's next state is
 
