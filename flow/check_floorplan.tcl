@@ -673,10 +673,20 @@ foreach group [dict keys $spare_groups] {
     }
 }
 
-# The groups' clock comes from one gate that test_mode alone opens
+# The groups' clock comes from one gate that test_mode alone opens. Once
+# a metal-only change takes it, test_mode opens it through its test
+# enable and the change's enable drives GATE.
 set root [$block findInst spare_clock_gate]
 if {$root eq "NULL"} {
     lappend faults "spare_clock_gate is missing"
+} elseif {"spare_clock_gate" in $spare_cells_used} {
+    if {[source_of [$root findITerm SCE]] ne {pad test_mode 0}} {
+        lappend faults "spare_clock_gate's test enable is not test_mode"
+    }
+    set enable_driver [pin_driver [$root findITerm GATE]]
+    if {$enable_driver eq "NULL" || [string match sg13g2_tie* [[$enable_driver getMaster] getName]]} {
+        lappend faults "spare_clock_gate's enable is not driven by logic"
+    }
 } else {
     if {[source_of [$root findITerm GATE]] ne {pad test_mode 0}} {
         lappend faults "spare_clock_gate is not opened by test_mode"
@@ -685,6 +695,8 @@ if {$root eq "NULL"} {
     if {$root_tie eq "NULL" || [[$root_tie getMaster] getName] ne "sg13g2_tielo"} {
         lappend faults "spare_clock_gate's test enable is not tied low"
     }
+}
+if {$root ne "NULL"} {
     if {[lindex [source_of [$root findITerm CLK]] 0] ne "pad"} {
         lappend faults "spare_clock_gate is not clocked from a clock pad"
     }
@@ -771,7 +783,12 @@ foreach {code width value} $revision_codes {
             }
         }
         set driver [pin_driver [$buffer findITerm A]]
-        if {$driver eq $tie_high} {
+        if {[string map {\\ ""} [$buffer getName]] in $revision_bits_used} {
+            if {$driver eq "NULL" || $driver in [list $tie_high $tie_low]} {
+                lappend faults "$code bit $bit is taken by a change but not driven by its logic"
+            }
+            set level -
+        } elseif {$driver eq $tie_high} {
             set level 1
         } elseif {$driver eq $tie_low} {
             set level 0
@@ -779,7 +796,7 @@ foreach {code width value} $revision_codes {
             lappend faults "$code bit $bit buffer is fed by neither of its ties"
             continue
         }
-        if {$level != (($value >> $bit) & 1)} {
+        if {$level ne "-" && $level != (($value >> $bit) & 1)} {
             lappend faults "$code bit $bit gives $level, this release's code [format 0x%X $value] needs [expr {($value >> $bit) & 1}]"
         }
         set readers 0

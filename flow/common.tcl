@@ -16,6 +16,11 @@ proc env_or {name default} {
     return $default
 }
 
+# A metal-only change names its own settings, read over the release's
+if {[env_or FLOW_ECO_SETTINGS ""] ne ""} {
+    source [env_or FLOW_ECO_SETTINGS ""]
+}
+
 set build_dir    [env_or FLOW_BUILD   build/flow]
 set netlist      [env_or FLOW_NETLIST build/synth/kws_chip.v]
 set sdc_file     [env_or FLOW_SDC     constraints/flow.sdc]

@@ -228,6 +228,10 @@ set revision_codes {
 # their place and master, but their wiring is the change's.
 set spare_cells_used     {}
 
+# Revision-cell buffers that a metal-only change feeds from its own logic
+# instead of their ties
+set revision_bits_used   {}
+
 # Nets kept for a metal-only change: the spare register's write strobe
 set spare_nets           {u_core.u_host_regs.spare_write}
 
