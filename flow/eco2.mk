@@ -249,8 +249,8 @@ eco-doc: eco-doc-scan eco-doc-spares eco-doc-wiring
 
 # Chain list of release 2.1 for test, from the chain file and the
 # patched TAP (committed)
-eco-doc-scan: $(ECO_FLOW_BUILD)/8_eco.odb $(ECO_BUILD)/rtl.stamp flow/scan_report.py
-	$(PYTHON) flow/scan_report.py --chains $(ECO_FLOW_BUILD)/scan_chains.txt --tap $(ECO_RTL_DIR)/jtag_tap.sv \
+eco-doc-scan: $(ECO_FLOW_BUILD)/8_eco.odb $(ECO_BUILD)/rtl.stamp $(ECO_SETTINGS) flow/scan_report.py
+	$(PYTHON) flow/scan_report.py --chains $(ECO_FLOW_BUILD)/scan_chains.txt --tap $(ECO_RTL_DIR)/jtag_tap.sv --used-from $(ECO_SETTINGS) \
 	    --title "Scan chains for test, release 2.1" --output doc/scan_chains_eco2.rst
 
 # Spare and revision cells of release 2.1, the cells in use marked from
