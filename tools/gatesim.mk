@@ -12,6 +12,11 @@ GATESIM_PYTHON  ?= $(or $(PYTHON),python3)
 GATESIM_CONFIG  ?= signoff/kws_chip.toml
 GATESIM_TB_DIR  ?= tb
 
+# The SRAM models include tb/kws_tb_pkg.sv behind an include guard. A
+# patched bench names its own copy here, so that it is read first and
+# the guard keeps the unpatched one out.
+GATESIM_PACKAGE ?=
+
 # The fault runs, one word each (spaces as commas), as sign-off lists them
 GATESIM_FAULTS := $(shell $(GATESIM_PYTHON) -c "import tomllib; \
     c = tomllib.load(open('$(GATESIM_CONFIG)', 'rb')); \
@@ -21,7 +26,7 @@ GATESIM_FAULTS := $(shell $(GATESIM_PYTHON) -c "import tomllib; \
 # The benches run in the four-state simulator from X, with the kit's
 # cell models without their timing, and the project's SRAM models.
 GATESIM_KIT    = $(PDK_ROOT)/ihp-sg13g2/libs.ref
-GATESIM_MODELS = $(GATESIM_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+GATESIM_MODELS = $(GATESIM_PACKAGE) $(GATESIM_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
                  $(GATESIM_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
                  $(GATESIM_KIT)/sg13g2_io/verilog/sg13g2_io.v \
                  $(GATESIM_TB_DIR)/models/RM_IHPSG13_1P_1024x64_c2_bm_bist.sv \
