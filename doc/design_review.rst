@@ -32,8 +32,9 @@ had no part in the plan, worked it through the set of a flag against a
 clear in one cycle, the gated clock's enable in shift, capture and after
 reset, a used flop's reset and scan, hold on the new paths, the read
 bit's path and the flipped revision bits, against the netlist of release
-2.0 (W1 to W5). It found no fault in the logic. Every other fault was
-fixed in the specification. One further point was not adopted, for the
+2.0 (W1 to W5). It found no fault in the logic. A sixth fault (W6) was
+found after the review by a check of the trial route. Every other fault
+was fixed in the specification. One further point was not adopted, for the
 reason given in the table.
 
 Severity is high where the design would fail in normal use or at sign-off,
@@ -318,4 +319,12 @@ findings are listed below.
                 spare-connection table put ``scan_en`` on             capture their next state, and section       ECO layout
                 a gate's ``SCE`` where the plan puts                  13.4 gives ``test_mode`` on ``SCE``.
                 ``test_mode``.
+
+   W6           Found after the review, by the check of     Medium    The flags take the flops of group 16,       ``make views-test`` and
+                the hand-off constraints on the trial                 which head the spare run of chain 5 behind  sign-off ``constrained``
+                route: the flops of group 12 follow an                a functional flop, and the logic stays in   on the ECO layout
+                unused spare flop of group 9 on chain 3,              groups 12 and 13. The specification names
+                so in ``func`` the first flag's scan input            the six groups whose flops can be taken
+                had no timed start.                                   so (section 13.7).
+
    ===========  ==========================================  ========  ==========================================  =========================

@@ -510,7 +510,7 @@ of the registers at the macro outputs (``dout_q`` of ``u_wgt0`` to
 flags of their clock gates (``access``), which have no reset and are
 unknown until a bit is shifted into them, and the spare flops, whose
 reset is tied off. From release 2.1 the four spare flops that hold
-``WAKE_MISSED`` (``spare_g12_flop_0`` to ``spare_g12_flop_3``) are reset
+``WAKE_MISSED`` (``spare_g16_flop_0`` to ``spare_g16_flop_3``) are reset
 to 0 like every other register. The first full unload after a reset
 therefore holds unknown bits at those positions.
 Nineteen registers that reset to 1 are held inverted in a flop that

@@ -1290,7 +1290,18 @@ The flag's next state is
     D[s] = (conf AND sel[s] AND hold[s]) OR (flag[s] AND NOT (spare_write AND wdata[s]))
 
 built as a ``mux2`` (sel[s] AND hold[s], with its ``A0`` on its tie-low
-cell), a ``nand2``, an ``a22oi`` and an inverter. The wake decision reads
+cell), a ``nand2``, an ``a22oi`` and an inverter, in groups 12 and 13
+beside the nets they read. The flags are the four flops of group 16,
+about 500 um east. They head the spare flops of chain 5, behind a
+functional flop, so their scan inputs are driven by a clocked register
+in ``func`` and ``bist`` mode, where the flags are clocked. The flops of
+group 12, nearer to the logic, follow an unused spare flop of group 9 on
+chain 3, whose clock is off in those modes, so the first of them would
+have a scan input with no timed start. The trial route of the plan found
+this in the check of the hand-off constraints (run record Release 2.1).
+Of the 25 groups, only those whose flops head the spare run of a chain
+(groups 0, 5, 15, 16, 20 and 22) can give a flop to a change without
+such a path. The wake decision reads
 ``conf`` on the chip's slowest path into the early-clocked wake
 registers, so ``conf`` gets one new load, an inverter pair, which then
 feeds the four ``a22oi`` cells. The wake registers' outputs get no new
@@ -1302,14 +1313,15 @@ listed below.
    ==================  ==============================================  ===============================
    Group               Cells                                           Use
    ==================  ==============================================  ===============================
-   ``spare_g12``       ``flop_0`` to ``flop_3``                        Flags of streams 0 to 3
+   ``spare_g16``       ``flop_0`` to ``flop_3``                        Flags of streams 0 to 3
    ``spare_g12``       ``nand2_0`` to ``nand2_3``                      NOT (spare_write AND wdata[s])
    ``spare_g12``       ``mux2_0``, ``mux2_1``, ``a22oi_0``,            Next state of flags 0 and 1
                        ``a22oi_1``, ``inv_0``, ``inv_1``
    ``spare_g13``       ``mux2_0``, ``mux2_1``, ``a22oi_0``,            Next state of flags 2 and 3
                        ``a22oi_1``, ``inv_0``, ``inv_1``
    ``spare_g13``       ``inv_2``, ``inv_3``                            Buffer of ``conf``
-   ``spare_g12``       ``nor2_0``, ``inv_2``, ``clock_gate``           Group clock enable
+   ``spare_g12``       ``nor2_0``, ``inv_2``                           Group clock enable
+   ``spare_g16``       ``clock_gate``                                  Clock of the flags
    ``spare_g12``       ``nor2_1``, ``inv_3``                           Root clock enable
    ``spare_g11``,      ``inv_0`` of each                               Repeaters of the root enable
    ``spare_g06``,
@@ -1323,7 +1335,7 @@ outputs in place of their tie-low cells, and bits 7 to 4 stay tied low.
 The revision buffers of ``REVISION`` bits 0 and 1 and of the IDCODE
 version bits 0 and 1 move to their tie-low cells, and bit 2 of both to
 its tie-high cell. Of the 550 spare cells, 30 are taken and 520 stay as
-release 2.0 left them. With the clock gate of group 12 and the root gate
+release 2.0 left them. With the clock gate of group 16 and the root gate
 the change takes 32 cells of the set. The flow settings of the change
 (``flow/settings_eco2.tcl``) list these 32 cells (``spare_cells_used``),
 the codes of release 2.1 (``revision_codes``, in which the read bits of
@@ -1331,7 +1343,7 @@ the codes of release 2.1 (``revision_codes``, in which the read bits of
 buffers that the flags drive (``revision_bits_used``), so that the
 checks of section 13.6 hold every other cell as release 2.0 left it.
 
-The flags' clock opens only when a flag can change. Group 12's gate
+The flags' clock opens only when a flag can change. Group 16's gate
 opens in a decision cycle and for the write strobe of ``0x0E``. The root
 gate beside the ``clk`` pad opens in a decision cycle and for every bus
 request of the SPI target, of which the write strobe is one. The decode
@@ -1343,7 +1355,7 @@ settles 6.2 ns into the cycle in release 2.0, after an ``or2``, five
 repair buffers, a ``nand3b`` and a ``nor2`` behind ``u_mbist.running``,
 and 6.6 ns with the change's loads. The ``nor2``, the inverter and the
 five repeaters then take 2.3 ns, so the enable reaches the root gate at
-8.93 ns against a required 10.02 ns, a slack of 1.09 ns in ``func`` at
+8.92 ns against a required 10.04 ns, a slack of 1.13 ns in ``func`` at
 the slow corner (trial route of the change, extracted, with the
 constraints of sign-off).
 
@@ -1352,8 +1364,8 @@ are launched by the wake registers on their early branch, and the
 flags capture on the spare branch near the register mean, so these
 paths start up to 0.8 ns ahead of the capture at the fast corner. The
 ``mux2``, ``a22oi`` and inverter after them and the wire to group 12
-leave at least 0.23 ns of hold slack at the fast corner (``flop_1``),
-and 0.80 ns at the slow one. Setup into the flags has at least 1.47 ns
+leave at least 0.35 ns of hold slack at the fast corner (``flop_1``),
+and 1.17 ns at the slow one. Setup into the flags has at least 1.11 ns
 of slack at the slow corner.
 
 The change adds load to three nets on the wake registers' inputs: the
@@ -1386,10 +1398,10 @@ The change rewires only spare and revision cells and the nets listed
 above. Every net whose pins change loses its wires and is routed again
 on Metal2 to Metal5, and the router repairs antennas with metal jumpers
 alone. The nets that the change may reroute are those whose pins it
-changes, 83 nets: 26 new nets, 19 nets of release 2.0 that it reads,
+changes, 84 nets: 26 new nets, 18 nets of release 2.0 that it reads,
 the 4 flags' outputs, which gain the read buffers and the ``a22oi``
-inputs, 2 test-mode nets that move from ``GATE`` to ``SCE``, and 32 tie
-nets of the spare and revision cells that lose or gain a pin. The router may also
-push aside wires of other nets where a new wire passes. The bound on
-nets rerouted, against the routed database of release 2.0, is therefore
-twice the changed nets, 166.
+inputs, the 2 test-mode nets that move from ``GATE`` to ``SCE``, and 34
+tie nets of the spare and revision cells that lose or gain
+a pin. The router may also push aside wires of other nets where a new
+wire passes. The bound on nets rerouted, against the routed database of
+release 2.0, is therefore twice the changed nets, 168.

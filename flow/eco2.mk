@@ -19,7 +19,7 @@ ECO_CONFIG          := signoff/kws_chip_eco2.toml
 
 # Nets the change may reroute (specification, section 13.7), the same
 # bound as the nets_rerouted goal of the sign-off configuration
-ECO2_MAX_REROUTED   ?= 166
+ECO2_MAX_REROUTED   ?= 168
 
 # ---- Patched sources ------------------------------------------------
 
@@ -53,6 +53,7 @@ ECO_OVERRIDES = --no-print-directory -o $(ECO_FLOW_BUILD)/8_eco.odb \
                 GATING_RTL=$(ECO_RTL_DIR) \
                 UNIT_TB=$(ECO_TB_DIR) \
                 GATESIM_TB_DIR=$(ECO_TB_DIR) \
+                GATESIM_PACKAGE=$(ECO_TB_DIR)/kws_tb_pkg.sv \
                 GATING_TB=$(ECO_TB_DIR) \
                 RESET_TB=$(ECO_TB_DIR)
 

@@ -129,7 +129,7 @@ set bus_request [existing_net u_core.u_spi.bus_req]
 # Each flag takes the nearest such net that stays within the fanout
 # limit with it.
 set reset_nets {}
-lassign [[find_inst spare_g12_flop_0] getLocation] fx fy
+lassign [[find_inst spare_g16_flop_0] getLocation] fx fy
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isSequential] || ![string match {u_core.u_host_regs.*} [$inst getName]]} {
         continue
@@ -162,12 +162,16 @@ for {set s 0} {$s < 4} {incr s} {
 # WAKE_MISSED flags
 # ==================================================================
 
-# Flag s is spare_g12_flop_s. Its next state is
+# Flag s is spare_g16_flop_s. Group 16's flops head the spare run of
+# chain 5, behind a functional flop, so their scan inputs have a clocked
+# driver in func and bist mode; group 12's flops sit behind an unused
+# spare flop of group 9 (specification, section 13.7). The next state
 #   (conf AND sel[s] AND hold[s]) OR (flag AND NOT (spare_write AND wdata[s]))
-# built as a mux2 (the AND of sel and hold), a nand2, an a22oi and an
-# inverter. Bits 0 and 1 take the gates of group 12, bits 2 and 3 those
-# of group 13. Group 13's inverter pair buffers conf, so that the run
-# check, on the wake registers' critical path, gets one more load only.
+# is built beside its inputs as a mux2 (the AND of sel and hold), a
+# nand2, an a22oi and an inverter. Bits 0 and 1 take the gates of group
+# 12, bits 2 and 3 those of group 13. Group 13's inverter pair buffers
+# conf, so that the run check, on the wake registers' critical path, gets
+# one more load only.
 set conf_n [new_net eco2_conf_n]
 set conf_b [new_net eco2_conf]
 join_pin spare_g13_inv_2 A $confirmed_net
@@ -182,7 +186,7 @@ set gates {
     3 spare_g12_nand2_3 spare_g13_mux2_1 spare_g13_a22oi_1 spare_g13_inv_1
 }
 foreach {s nand mux aoi inv} $gates {
-    set flop spare_g12_flop_$s
+    set flop spare_g16_flop_$s
     set not_cleared [new_net eco2_missed_keep_$s]
     set again       [new_net eco2_missed_again_$s]
     set next_n      [new_net eco2_missed_next_n_$s]
@@ -211,7 +215,7 @@ foreach {s nand mux aoi inv} $gates {
 
 # Read bits 3 to 0 of 0x0E
 for {set s 0} {$s < 4} {incr s} {
-    join_pin "u_core.u_host_regs.u_spare_read.g_bit\[$s\].u_cell" A [pin_net spare_g12_flop_$s Q]
+    join_pin "u_core.u_host_regs.u_spare_read.g_bit\[$s\].u_cell" A [pin_net spare_g16_flop_$s Q]
 }
 
 # ==================================================================
@@ -228,7 +232,7 @@ proc join_pin_swap {gate enable} {
     join_pin $gate GATE $enable
 }
 
-# Group 12's gate opens in a decision cycle and for the register's write
+# Group 16's gate opens in a decision cycle and for the register's write
 # strobe. The root gate beside the clk pad opens in a decision cycle and
 # for any bus request, of which the write strobe is one: the strobe's
 # decode settles too late to cross the core to the root gate within the
@@ -240,7 +244,7 @@ join_pin spare_g12_nor2_0 B $spare_write
 join_pin spare_g12_nor2_0 Y $group_enable_n
 join_pin spare_g12_inv_2 A $group_enable_n
 join_pin spare_g12_inv_2 Y $group_enable
-join_pin_swap spare_g12_clock_gate $group_enable
+join_pin_swap spare_g16_clock_gate $group_enable
 
 # Root enable, repeated by one inverter in each group on the way to the
 # pad: groups 12, 11, 6, 5 and 0

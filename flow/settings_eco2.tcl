@@ -23,11 +23,11 @@ set revision_codes {
 
 # WAKE_MISSED flags, their next-state logic and clock enables
 set spare_cells_used {
-    spare_g12_flop_0   spare_g12_flop_1   spare_g12_flop_2   spare_g12_flop_3
+    spare_g16_flop_0   spare_g16_flop_1   spare_g16_flop_2   spare_g16_flop_3
     spare_g12_nand2_0  spare_g12_nand2_1  spare_g12_nand2_2  spare_g12_nand2_3
     spare_g12_mux2_0   spare_g12_mux2_1   spare_g12_a22oi_0  spare_g12_a22oi_1
     spare_g12_inv_0    spare_g12_inv_1    spare_g12_inv_2    spare_g12_inv_3
-    spare_g12_nor2_0   spare_g12_nor2_1   spare_g12_clock_gate
+    spare_g12_nor2_0   spare_g12_nor2_1   spare_g16_clock_gate
     spare_g13_mux2_0   spare_g13_mux2_1   spare_g13_a22oi_0  spare_g13_a22oi_1
     spare_g13_inv_0    spare_g13_inv_1    spare_g13_inv_2    spare_g13_inv_3
     spare_g11_inv_0    spare_g06_inv_0    spare_g05_inv_0    spare_g00_inv_0
