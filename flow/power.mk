@@ -64,7 +64,8 @@ POWER_USE_BUILD   ?= build/power_use
 POWER_USE_WRONG_NETLIST ?= $(dir $(POWER_USE_NETLIST))5_place.v
 
 POWER_USE_RUN = $(PYTHON) flow/power_use.py --netlist $(POWER_USE_NETLIST) --spef $(POWER_USE_SPEF) \
-                --def $(POWER_USE_DEF) --threads $(THREADS) --simulator "$(POWER_SIM)" --openroad "$(OPENROAD)"
+                --def $(POWER_USE_DEF) --threads $(THREADS) --simulator "$(POWER_SIM)" --openroad "$(OPENROAD)" \
+                $(if $(FLOW_ECO_SETTINGS),--used-from $(FLOW_ECO_SETTINGS))
 
 .PHONY: power-use power-use-test
 

@@ -33,6 +33,8 @@ parser.add_argument("--openroad", help="OpenROAD command; default openroad with 
 parser.add_argument("--skip-sim", action="store_true", help="take the activity of the last run")
 parser.add_argument("--reuse", action="store_true", help="take the activity and power analysis of the last run")
 parser.add_argument("--report-name", default="power_use")
+parser.add_argument("--used-from", type=Path,
+                    help="settings of a metal-only change, whose spare_cells_used get a share of their own")
 # Bad inputs of the negative test
 parser.add_argument("--instances-from", metavar="WORKLOAD",
                     help="group the per-instance power of another workload's last run")
@@ -242,7 +244,12 @@ def group_power(name, out, failures):
     # Shares of the spare set (its cells, clock gates and ties) and of
     # the metal-programmable constants, inside the groups above
     shares = {"spare set": {"cells": 0, "mw": 0.0}, "revision cells": {"cells": 0, "mw": 0.0}}
+    if spare_used:
+        shares["spare cells in use"] = {"cells": 0, "mw": 0.0}
     for instance, value in power.items():
+        if instance in spare_used:
+            shares["spare cells in use"]["cells"] += 1
+            shares["spare cells in use"]["mw"] += value * 1e3
         if SPARE.match(instance):
             share = shares["spare set"]
         elif REVISION.search(instance):
@@ -273,6 +280,16 @@ def group_power(name, out, failures):
 # ==================================================================
 # Runs
 # ==================================================================
+
+# Spare cells that a metal-only change took into use, a share of the
+# spare set
+spare_used = set()
+if args.used_from:
+    sys.path.insert(0, str(Path(__file__).resolve().parent))
+    from spare_report import settings_list
+    spare_used = set(settings_list(args.used_from, "spare_cells_used") or [])
+    if not spare_used:
+        sys.exit(f"power_use: no spare_cells_used list in {args.used_from}")
 
 names = args.workloads.split(",")
 failures = []
