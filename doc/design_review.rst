@@ -289,14 +289,13 @@ findings are listed below.
    N10          The IDCODE manufacturer field, which the    Low       Its eleven bits come from metal-            Floorplan check
                 integrator replaces, was fixed in the base            programmable cells as the revision bits do  ``revision_cells``, bench
                 layers.                                               (interface, section 8.3).                   run ``tap``
-   W1           The root enable was said to settle 8.9 ns   Medium    The timing is stated from the extracted     ``signoff`` ``slack``
-                into the cycle because the decision term              analysis of the change: the decision term   on the ECO layout, and
-                comes from a register through two gates.              settles at 6.6 ns after a long repair       the gating check on
-                It settles at 6.19 ns after a chain of                chain, the repeaters take 2.3 ns, and the   ``spare_clock_gate/GATE``
-                repair buffers, so the claimed figure had             enable reaches the root gate at 8.93 ns,    (section 13.7)
-                no basis and the margin was not shown.                1.09 ns inside its setup. The decision
-                                                                      net's new load on the wake registers'
-                                                                      inputs is given with its slack.
+   W1           The root enable was said to settle 8.9 ns   Medium    The trial route measured it: 1.09 ns of     ``signoff`` ``slack``
+                into the cycle because the decision term              slack, 0.17 ns with the fill. The root      and ``make fill-timing``
+                comes from a register through two gates.              enable now comes from two registers, the    on the ECO layout, the
+                It settles at 6.19 ns after a chain of                engine's ``sum_wake`` and the bus request,  gating check on
+                repair buffers, so the claimed figure had             which cover every decision cycle and write  ``spare_clock_gate/GATE``
+                no basis and the margin was not shown.                strobe, with 3.94 ns of slack (section      (section 13.7)
+                                                                      13.7).
 
    W2           Hold from the early-clocked wake registers  Medium    Measured, not estimated: at least 0.23 ns   ``signoff`` ``slack``,
                 into the flags: the bit-kept nets start up            of hold slack into the flags at the fast    hold at the fast corner

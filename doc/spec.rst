@@ -1281,6 +1281,7 @@ change reads are listed below.
    Write strobe of ``0x0E``    ``u_host_regs.spare_write``         Kept net of release 2.0
    Write data bit s            ``u_spi.bus_wdata[s]``              Register output
    Bus request                 ``u_spi.bus_req``                   Register output
+   Wake row in the last stage  ``u_engine.sum_wake``              Register output
    Reset                       ``RESET_B`` nets of the nearest     Chip reset of the ``clk`` domain, at most 8
                                host registers                      loads a net
    ==========================  ==================================  ===========================================
@@ -1345,19 +1346,22 @@ checks of section 13.6 hold every other cell as release 2.0 left it.
 
 The flags' clock opens only when a flag can change. Group 16's gate
 opens in a decision cycle and for the write strobe of ``0x0E``. The root
-gate beside the ``clk`` pad opens in a decision cycle and for every bus
-request of the SPI target, of which the write strobe is one. The decode
-of the strobe settles 7.5 ns into the cycle at the slow corner, too late
-to cross 1.8 mm of the core through five spare inverters before the
-root gate's clock edge at 10.4 ns, while the bus request leaves its
-register at 3.4 ns. The decision term sets the root enable's timing. It
-settles 6.2 ns into the cycle in release 2.0, after an ``or2``, five
-repair buffers, a ``nand3b`` and a ``nor2`` behind ``u_mbist.running``,
-and 6.6 ns with the change's loads. The ``nor2``, the inverter and the
-five repeaters then take 2.3 ns, so the enable reaches the root gate at
-8.92 ns against a required 10.04 ns, a slack of 1.13 ns in ``func`` at
-the slow corner (trial route of the change, extracted, with the
-constraints of sign-off).
+gate beside the ``clk`` pad takes its enable from two registers instead:
+``u_engine.sum_wake``, which is 1 while the engine's last stage holds a
+row of the wake decision, and the bus request of the SPI target. The
+first covers every decision cycle and the second every write strobe, so
+the root gate is open whenever group 16's gate is. The decoded terms
+settle too late for the root gate. The decision term settles 6.2 ns into
+the cycle at the slow corner, after an ``or2``, five repair buffers, a
+``nand3b`` and a ``nor2`` behind ``u_mbist.running``, and the strobe
+7.5 ns into it. With the ``nor2``, the inverter and the five repeaters
+across 1.8 mm of the core (2.3 ns) and the fill, the decision term left
+0.17 ns before the root gate's clock edge at 10.4 ns in the first trial
+route. From the two registers the enable reaches the root gate at
+6.07 ns against a required 10.00 ns, a slack of 3.94 ns in ``func`` at
+the slow corner without fill, and it is no longer among the paths that
+the fill moves most (trial routes of the change, extracted, with the
+constraints of sign-off; run record Release 2.1).
 
 Hold on the new paths needs no delay cell. The bit-kept nets hold[s]
 are launched by the wake registers on their early branch, and the
@@ -1398,10 +1402,10 @@ The change rewires only spare and revision cells and the nets listed
 above. Every net whose pins change loses its wires and is routed again
 on Metal2 to Metal5, and the router repairs antennas with metal jumpers
 alone. The nets that the change may reroute are those whose pins it
-changes, 84 nets: 26 new nets, 18 nets of release 2.0 that it reads,
+changes, 85 nets: 26 new nets, 19 nets of release 2.0 that it reads,
 the 4 flags' outputs, which gain the read buffers and the ``a22oi``
 inputs, the 2 test-mode nets that move from ``GATE`` to ``SCE``, and 34
 tie nets of the spare and revision cells that lose or gain
 a pin. The router may also push aside wires of other nets where a new
 wire passes. The bound on nets rerouted, against the routed database of
-release 2.0, is therefore twice the changed nets, 168.
+release 2.0, is therefore twice the changed nets, 170.

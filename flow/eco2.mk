@@ -19,7 +19,7 @@ ECO_CONFIG          := signoff/kws_chip_eco2.toml
 
 # Nets the change may reroute (specification, section 13.7), the same
 # bound as the nets_rerouted goal of the sign-off configuration
-ECO2_MAX_REROUTED   ?= 168
+ECO2_MAX_REROUTED   ?= 170
 
 # ---- Patched sources ------------------------------------------------
 

@@ -124,6 +124,7 @@ foreach s {1 2 3} {
 set confirmed_net $confirmed(0)
 set spare_write [existing_net u_core.u_host_regs.spare_write]
 set bus_request [existing_net u_core.u_spi.bus_req]
+set wake_row    [pin_net {u_core.u_engine.sum_wake$_DFF_PN0_} Q]
 
 # Resets of the nearest host registers, released with the chip reset.
 # Each flag takes the nearest such net that stays within the fanout
@@ -233,10 +234,12 @@ proc join_pin_swap {gate enable} {
 }
 
 # Group 16's gate opens in a decision cycle and for the register's write
-# strobe. The root gate beside the clk pad opens in a decision cycle and
-# for any bus request, of which the write strobe is one: the strobe's
-# decode settles too late to cross the core to the root gate within the
-# cycle (specification, section 13.7).
+# strobe. The root gate beside the clk pad opens while the engine's last
+# stage holds a row of the wake decision and for any bus request, which
+# include every decision cycle and every write strobe. Both come straight
+# from registers, since the decode of the decision and of the strobe
+# settles too late to cross the core to the root gate within the cycle
+# (specification, section 13.7).
 set group_enable_n [new_net eco2_group_enable_n]
 set group_enable   [new_net eco2_group_enable]
 join_pin spare_g12_nor2_0 A $decision
@@ -249,7 +252,7 @@ join_pin_swap spare_g16_clock_gate $group_enable
 # Root enable, repeated by one inverter in each group on the way to the
 # pad: groups 12, 11, 6, 5 and 0
 set root_enable_n [new_net eco2_root_enable_n]
-join_pin spare_g12_nor2_1 A $decision
+join_pin spare_g12_nor2_1 A $wake_row
 join_pin spare_g12_nor2_1 B $bus_request
 join_pin spare_g12_nor2_1 Y $root_enable_n
 set stage_net $root_enable_n

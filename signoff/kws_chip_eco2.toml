@@ -48,12 +48,12 @@ max    = 0
 figure = "cells_moved"
 max    = 0
 
-# Twice the 84 nets whose pins the change alters, for the wires that
+# Twice the 85 nets whose pins the change alters, for the wires that
 # the router pushes aside (specification, section 13.7), the same bound
 # as ECO2_MAX_REROUTED in flow/eco2.mk
 [[goal]]
 figure = "nets_rerouted"
-max    = 168
+max    = 170
 
 # ---- Views --------------------------------------------------------
 # Sign-off adds the kit's pad and bond pad LEFs to a DEF only in an
