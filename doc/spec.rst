@@ -1281,7 +1281,7 @@ change reads are listed below.
    Write strobe of ``0x0E``    ``u_host_regs.spare_write``         Kept net of release 2.0
    Write data bit s            ``u_spi.bus_wdata[s]``              Register output
    Bus request                 ``u_spi.bus_req``                   Register output
-   Wake row in the last stage  ``u_engine.sum_wake``              Register output
+   Wake row in the last stage  ``u_engine.sum_wake``                 Register output
    Reset                       ``RESET_B`` nets of the nearest     Chip reset of the ``clk`` domain, at most 8
                                host registers                      loads a net
    ==========================  ==================================  ===========================================
