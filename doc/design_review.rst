@@ -297,11 +297,11 @@ findings are listed below.
                 no basis and the margin was not shown.                strobe, with 3.94 ns of slack (section      (section 13.7)
                                                                       13.7).
 
-   W2           Hold from the early-clocked wake registers  Medium    Measured, not estimated: at least 0.23 ns   ``signoff`` ``slack``,
+   W2           Hold from the early-clocked wake registers  Medium    Measured, not estimated: at least 0.32 ns   ``signoff`` ``slack``,
                 into the flags: the bit-kept nets start up            of hold slack into the flags at the fast    hold at the fast corner
                 to 0.8 ns before the flags' clock at the              corner, with no delay cell, and the wake    in every mode
                 fast corner, and an estimate left 0.07 ns,            registers' setup slack after the new load
-                which a metal-only change could not mend.             on ``conf`` (0.61 ns) is stated.
+                which a metal-only change could not mend.             on ``conf`` (0.64 ns) is stated.
 
    W3           The plan counted 33 spare cells taken; its  Low       30 of the 550 spare cells, and 32 cells     Floorplan check
                 table holds 30 of the 550, and 32 with the            of the set with the two clock gates, as     ``spare_cells`` on the

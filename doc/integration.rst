@@ -535,24 +535,32 @@ stand in their own commits.
 
 .. table:: Releases
 
-   =======  ==============  ==============  ===========  =========================  ======================================
-   Release  ``REVISION``    IDCODE          Built from   Chain list                 Change
-   =======  ==============  ==============  ===========  =========================  ======================================
-   1.0      ``0x01``        ``0x14B57001``  ``21a93b5``  In commit ``21a93b5``      First release
-   1.1      ``0x01``        ``0x14B57001``  ``da8480e``  In commit ``da8480e``      Clock gates, idle power from 32.7 to
-                                                                                    2.7 mW
-   1.2      ``0x02``        ``0x24B57001``  ``4ed252d``  In commit ``4ed252d``      Wake confirmation (``WAKE_CONFIRM``),
-                                                                                    an all-layer ECO on the layout of 1.1
-   2.0      ``0x03``        ``0x34B57001``  ``da76aea``  ``doc/scan_chains.rst``    New layout from RTL with the function
-                                                                                    of 1.2, spare cells and
-                                                                                    metal-programmable constants
-   =======  ==============  ==============  ===========  =========================  ======================================
+   =======  ==============  ==============  ===========  ============================  ======================================
+   Release  ``REVISION``    IDCODE          Built from   Chain list                    Change
+   =======  ==============  ==============  ===========  ============================  ======================================
+   1.0      ``0x01``        ``0x14B57001``  ``21a93b5``  In commit ``21a93b5``         First release
+   1.1      ``0x01``        ``0x14B57001``  ``da8480e``  In commit ``da8480e``         Clock gates, idle power from 32.7 to
+                                                                                       2.7 mW
+   1.2      ``0x02``        ``0x24B57001``  ``4ed252d``  In commit ``4ed252d``         Wake confirmation (``WAKE_CONFIRM``),
+                                                                                       an all-layer ECO on the layout of 1.1
+   2.0      ``0x03``        ``0x34B57001``  ``da76aea``  ``doc/scan_chains.rst``       New layout from RTL with the function
+                                                                                       of 1.2, spare cells and
+                                                                                       metal-programmable constants
+   2.1      ``0x04``        ``0x44B57001``  ``5050596``  ``doc/scan_chains_eco2.rst``  Missed-wake flags (``WAKE_MISSED``),
+                                                                                       a metal-only change of 2.0
+   =======  ==============  ==============  ===========  ============================  ======================================
 
 Releases 1.0 and 1.1 read the same codes and differ only in their clock
 gates and power. From release 2.0 on every bit of ``REVISION``, of the
 IDCODE version and manufacturer field and of ``SPARE`` at ``0x0E`` comes
 from a revision cell, so a metal-only release reads new codes as well.
-``SPARE`` reads 0 and ignores writes in release 2.0.
+``SPARE`` reads 0 and ignores writes in release 2.0. Release 2.1 is
+built by ``make signoff`` of its commit, which rebuilds release 2.0,
+checks its final DEF against ``eco/base.sha256`` and runs the change on
+it, so its base layers are those of release 2.0 and a wafer of 2.0 base
+layers takes the 2.1 metal masks. Its chain positions are those of
+release 2.0, so the chain lists differ only in the four flops of
+``WAKE_MISSED``, which reset to 0 and capture their next state.
 
 The figures of release 2.0 that differ from those of release 1.2 are
 listed below. Those of release 1.2 are its figures in ``signoff-8``,
@@ -596,11 +604,44 @@ front of a clock gate behind it, where they switch only while the gate
 is open (specification, section 10). In ``signoff-9`` it moved 9 cells
 behind 6 gates.
 
+The figures of release 2.1 that can differ from those of release 2.0
+are listed below, from ``signoff-10``, the whole ``make signoff`` of
+commit ``5050596``, in which release 2.0 was rebuilt to the same final
+DEF as in ``signoff-9``.
+
+.. table:: Release 2.1 against release 2.0
+
+   ==============================  ===============================  ==========================================
+   Item                            Release 2.0 (``signoff-9``)      Release 2.1 (``signoff-10``)
+   ==============================  ===============================  ==========================================
+   Cells added, removed, moved     --                               0, 0, 0 and 0 resized
+   Spare cells in use              None                             30 of the 550 and 2 clock gates, and 10
+                                                                    revision buffers (section 11)
+   Nets routed again               --                               93, 26 of them new, 2 metal jumpers
+   Scan flops                      7,248 in eight chains of 906     The same places; 4 spare flops hold
+                                                                    ``WAKE_MISSED``, reset to 0
+   Core power, idle                2.752 mW                         2.752 mW, spare cells in use 0.0015 mW
+   Core power, average             2.779 mW                         2.780 mW
+   Dense traffic                   27.34 mW                         27.53 mW
+   Memory test                     65.41 mW                         65.41 mW
+   IR drop, memory test at 1.25 x  0.647% ``VDD``                   0.647% ``VDD``
+   ``clk`` insertion, skew         2.778 ns, 0.228 ns               2.778 ns, 0.228 ns
+   ``clk`` to ``wake[0]``          5.070 ns                         5.070 ns
+   Worst setup with fill           +0.034 ns                        +0.034 ns
+   ==============================  ===============================  ==========================================
+
+The dense-traffic figure rose 0.7%, within the 2% that
+``make eco-power-targets`` holds against release 2.0. The root gate of
+the spare clock branch opens for every SPI bus request, and the host
+writes the features of the next frames during the dense scenario, so
+the branch's buffers switch in those cycles (run record Release 2.1).
+
 11 Metal-only changes
 =====================
 
 Release 2.0 is the base for a functional change made in the metal
-layers alone, on its routed database. The specification, section 13,
+layers alone, on its routed database. Release 2.1 is the first such
+change (specification, section 13.7). The specification, section 13,
 gives the spare-cell set, its grid, the wiring that such a change
 alters and its checks. The change uses the spare cells nearest to the
 logic it changes, touches Metal1 to Metal5 and the vias between them,
@@ -652,5 +693,10 @@ every cell it uses already stands in the base layers. ``make
 eco-report-test`` shows that the report fails once its bounds stand
 one below its own figures. The change needs a sign-off configuration
 of its own with a ``frozen`` table, which ``signoff/kws_chip.toml`` of
-release 2.0 does not have. None of these scripts has yet run on a change
-of release 2.0.
+release 2.0 does not have. Release 2.1 uses them all, with its stage
+``flow/eco2.tcl``, its settings ``flow/settings_eco2.tcl`` (which the
+flow reads over its own where ``FLOW_ECO_SETTINGS`` names them), its make
+include ``flow/eco2.mk``, its configuration ``signoff/kws_chip_eco2.toml``
+and the patches of its RTL, model and bench in ``eco/``. Its spare and
+revision cells are listed in ``doc/spare_cells_eco2.rst``, the cells in
+use marked, and its chain list in ``doc/scan_chains_eco2.rst``.

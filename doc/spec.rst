@@ -1368,16 +1368,17 @@ are launched by the wake registers on their early branch, and the
 flags capture on the spare branch near the register mean, so these
 paths start up to 0.8 ns ahead of the capture at the fast corner. The
 ``mux2``, ``a22oi`` and inverter after them and the wire to group 12
-leave at least 0.35 ns of hold slack at the fast corner (``flop_1``),
-and 1.17 ns at the slow one. Setup into the flags has at least 1.11 ns
-of slack at the slow corner.
+leave at least 0.32 ns of hold slack at the fast corner (``flop_1``),
+and 1.10 ns at the slow one. Setup into the flags has at least 1.09 ns
+of slack at the slow corner, and 0.72 ns with the grounded fill. The
+enable of group 16's gate keeps 3.21 ns of setup and 0.62 ns of hold.
 
 The change adds load to three nets on the wake registers' inputs: the
 run check ``conf`` (its buffer pair, 280 um away), the decision net
 ``_10516_`` (the two ``nor2`` cells, 250 um away) and the bit-kept nets.
 In the same analysis the setup slack into the wake registers falls from
-0.78 to 0.61 ns at the slow corner, and their hold slack stays above
-0.84 ns at the fast corner. The outputs of the wake registers get no
+0.78 to 0.64 ns at the slow corner, and their hold slack stays above
+0.94 ns at the fast corner. The outputs of the wake registers get no
 load, so the slack of the wake pins does not change.
 The enables go to the gates' ``GATE`` pins, and ``test_mode`` moves from
 ``GATE`` to the test enable ``SCE``. Timing analysis takes a gate whose
