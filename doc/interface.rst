@@ -467,8 +467,10 @@ Every flop outside the TAP is a scan flop (``sg13g2_sdfrbpq_1`` or
 
 The chains differ between releases in length and order. The tester
 takes the release from the IDCODE version (section 6.1) and uses the
-chain list of that release. Release 2.0's list is ``doc/scan_chains.rst``,
-generated from its layout. The lists of releases 1.1 and 1.2 stand in
+chain list of that release. Release 2.0's list is ``doc/scan_chains.rst``
+and release 2.1's ``doc/scan_chains_eco2.rst``, each generated from its
+layout. The two have the same positions and differ in the four
+``WAKE_MISSED`` flops. The lists of releases 1.1 and 1.2 stand in
 their own commits (``da8480e`` and ``4ed252d``).
 
 Release 2.0 holds 7,248 flops, 100 of them the spare flops of the
