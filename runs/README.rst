@@ -59,6 +59,14 @@ lies beside this table.
    ``drc-extra-4``  da76aea    GDS         --         --         --          --           0      845,322       Extra DRC rules on the 2.0 GDS: clean
    ``release-4``    da76aea    release     +0.167     0          +0.114      --           0      845,322       Release bars: FAIL on electrical alone
    ``ci-21``        146bf52    CI          --         --         --          --           --     --            11 of 11, 4 min 36 s
+   ``eco-steps-1``  9ff38a0    ECO         +0.09      0          +0.34       --           0      845,322       2.1, flags in group 12: 32 of 34 steps
+   ``ci-22``        9ff38a0    CI          --         --         --          --           --     --            12 of 12, 7 min 50 s
+   ``eco-steps-2``  55f6436    ECO         +0.09      0          +0.34       --           0      845,322       2.1, group 16: 34 of 34; root +0.17 with fill
+   ``eco-trial-3``  1143145    ECO         +0.09      0          +0.34       --           0      845,322       2.1, root enable from registers: +3.94
+   ``signoff-10``   5050596    sign-off    +0.167     0          +0.114      --           0      845,322       2.0 OPEN 28 passed; 2.1 OPEN 29 passed
+   ``drc-extra-5``  1143145    GDS         --         --         --          --           0      845,322       Extra DRC rules on the 2.1 GDS: clean
+   ``release-5``    5050596    release     +0.167     0          +0.114      --           0      845,322       2.1 release bars: FAIL on electrical alone
+   ``ci-23``        9c1391a    CI          --         --         --          --           --     --            12 of 12, 8 min 55 s
    ===============  =========  ==========  =========  =========  ==========  ===========  =====  ============  =============================================
 
 Notes on the rows:
@@ -166,3 +174,22 @@ Notes on the rows:
   ``da76aea``, release 2.0. See the record Release 2.0.
 - ``release-4``: ``signoff run --release`` on the build of ``signoff-9``.
 - ``drc-extra-4``: ``make drc-extra`` on the GDS of ``signoff-9``.
+- ``eco-steps-1``, ``eco-steps-2``: ``make eco-steps`` of release 2.1 in
+  the working build on release 2.0's layout. WNS, TNS and hold are those
+  of the flow constraints at the final stage (setup slow, hold slow). See
+  the record Release 2.1, section 3.
+- ``eco-trial-3``: the stage, final views, fill timing and the sign-off
+  command's equivalence, frozen and goals checks on the working build
+  with the root enable from two registers; its final DEF equals that of
+  ``signoff-10``.
+- ``signoff-10``: ``make signoff`` from a clean checkout of commit
+  ``5050596`` (126 minutes at ``THREADS=8``): release 2.0 rebuilt to the
+  final DEF of ``signoff-9``, then release 2.1. See the record Release
+  2.1.
+- ``release-5``: ``signoff run --release`` on the build of ``signoff-10``
+  with the configuration of release 2.1.
+- ``drc-extra-5``: ``make eco-drc-extra`` in the working build, whose
+  final DEF of release 2.1 equals that of ``signoff-10`` (``99dec0b2``).
+- ``ci-22``, ``ci-23``: ``.ci/run`` on clean clones of commits ``9ff38a0``
+  and ``9c1391a`` with an empty HOME, the function group of release 2.1
+  included.
