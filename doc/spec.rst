@@ -1246,7 +1246,8 @@ and tied to the value of this release, and the spare register's write
 strobe must still have its driver. The check fails on a layout with a
 group removed, with a spare cell moved and with a revision bit moved to
 its other tie. The clock report checks that no spare flop is clocked in
-``func`` mode and gives their insertion in ``shift``. The sign-off
+``func`` mode but those that a change lists as taken, and gives their
+insertion in ``shift``. The sign-off
 command's structure, equivalence, crossing and RTL checks pass with the
 set in place, so its configuration lists none of these cells.
 
