@@ -1411,3 +1411,10 @@ tie nets of the spare and revision cells that lose or gain
 a pin. The router may also push aside wires of other nets where a new
 wire passes. The bound on nets rerouted, against the routed database of
 release 2.0, is therefore twice the changed nets, 170.
+
+As built (``signoff-10``, run record Release 2.1), the change routed the
+85 nets again in 4 s with no router or antenna violation. The global
+route found antenna violations on two of the long nets to group 16,
+which the antenna repair mended with two metal jumpers. The sign-off
+command counts 93 nets rerouted against release 2.0, the 85 and 8 nets
+beside the new wires, and no cell added, removed, moved or resized.
