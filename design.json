@@ -70,7 +70,8 @@
       "+test=tap",
       "+test=bist",
       "+test=rings",
-      "+test=confirm"
+      "+test=confirm",
+      "+test=missed"
     ]
   },
   "spec": "doc/spec.rst",

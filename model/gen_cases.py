@@ -10,8 +10,9 @@
 #   dense          32       11553
 #   events         43       17879
 #   multi          33        9009
-#   hostmem         8       11482
-#   confirm       315        7708
+#   hostmem         8       11471
+#   confirm       315        8404
+#   missed         67        3621
 #
 # In dense every channel of every layer moves in every frame. A frame of one
 # stream issues 184, 224, 312, 312, 408, 408, 408 and 408 columns of layers 0
@@ -30,7 +31,7 @@ from kws_model import (  # noqa: E402
     BEATS, CHIP_ID, CLASS_THRESHOLD, CLASSES, COLUMNS, COMMIT, CONTROL,
     CONTROL_CLEAR, CONTROL_RUN, FEATURES, FRAMES, HISTORY_WORDS_PER_STREAM,
     LAYERS, OVERRUN, PENDING, SCALE, SHIFT, SKIPS, STATUS, STATUS_BUSY,
-    STATUS_CLEARING, STREAMS, THRESHOLD, WAKE, WAKE_CONFIRM, WAKE_HITS, WAKE_MASK, Chip,
+    STATUS_CLEARING, STREAMS, THRESHOLD, WAKE, WAKE_CONFIRM, WAKE_HITS, WAKE_MASK, WAKE_MISSED, Chip,
     acc_address, acc_row, history_address, history_word, staging_address,
     weight_address, weight_location,
 )
@@ -111,8 +112,8 @@ class Scenario:
 
         The STATUS read after the writes must still find the frame busy.
         Its decision comes three cycles before BUSY falls, so a write of
-        WAKE or WAKE_CONFIRM lands ahead of the decision. A CONTROL write
-        acts once the frame has ended.
+        WAKE, WAKE_CONFIRM or WAKE_MISSED lands ahead of the decision. A
+        CONTROL write acts once the frame has ended.
         """
         if not self.chip.run or any(self.chip.pending):
             raise ValueError("a frame with writes must start at its commit")
@@ -121,8 +122,8 @@ class Scenario:
             self.emit(OP_WRITE, address, value)
         self.expect_value(STATUS, STATUS_BUSY, STATUS_BUSY)
 
-        ahead = [(a, v) for a, v in writes if a in (WAKE, WAKE_CONFIRM)]
-        behind = [(a, v) for a, v in writes if a not in (WAKE, WAKE_CONFIRM)]
+        ahead = [(a, v) for a, v in writes if a in (WAKE, WAKE_CONFIRM, WAKE_MISSED)]
+        behind = [(a, v) for a, v in writes if a not in (WAKE, WAKE_CONFIRM, WAKE_MISSED)]
         for address, value in ahead:
             self.chip.write(address, value)
         self.chip.write(COMMIT, 1 << stream)
@@ -737,7 +738,7 @@ def tune_multi():
 # ------------------------------------------------------------------
 
 HOSTMEM_SEED = 41
-UNMAPPED = (0x0E, 0x0F, 0x28, 0x3F, 0x98, 0xFF, 0x028000, 0x032000, 0x042000, 0x050000, 0xFFFFFF)
+UNMAPPED = (0x0F, 0x28, 0x3F, 0x98, 0xFF, 0x028000, 0x032000, 0x042000, 0x050000, 0xFFFFFF)
 EDGE_WEIGHT_WORDS = ((0, 719), (0, 720), (0, 815), (0, 816), (0, 1023), (1, 863), (1, 864),
                      (2, 1023), (3, 0), (3, 511))
 SPARE_HISTORY_WORDS = (HISTORY_WORDS_PER_STREAM + 236, HISTORY_WORDS_PER_STREAM + 255,
@@ -962,8 +963,8 @@ class ConfirmTables:
     """Plays rounds of frames, one string a stream and one character a round.
 
     Frames: H hit, M miss, - none. After: C writes 1 to the stream's WAKE
-    bit once the round's results are read. Every expectation comes from
-    the model.
+    bit once the round's results are read, X to its WAKE_MISSED bit and B
+    to both. Every expectation comes from the model.
     """
 
     def __init__(self, case, params):
@@ -986,6 +987,7 @@ class ConfirmTables:
     def results(self):
         self.case.expect(WAKE_HITS, 2 * STREAMS)
         self.case.expect(WAKE)
+        self.case.expect(WAKE_MISSED)
 
     def play(self, frames, after=None):
         after = after or ["-" * len(frames[0])] * STREAMS
@@ -1000,13 +1002,33 @@ class ConfirmTables:
                 self.case.write(COMMIT, bits)
                 self.case.wait_idle()
             self.results()
-            cleared = sum(1 << s for s in range(STREAMS) if after[s][round_] == "C")
+            cleared = sum(1 << s for s in range(STREAMS) if after[s][round_] in "CB")
             if cleared:
                 self.case.write(WAKE, cleared)
                 self.case.expect(WAKE)
+            missed = sum(1 << s for s in range(STREAMS) if after[s][round_] in "XB")
+            if missed:
+                self.case.write(WAKE_MISSED, missed)
+                self.case.expect(WAKE_MISSED)
 
     def clear_all(self):
         self.case.write(WAKE, 0x0F)
+
+    def clear_missed(self):
+        self.case.write(WAKE_MISSED, 0x0F)
+
+
+def load_confirm_network(case, tables, params):
+    """Settings, layers 0 to 3 and the features of every stream, then RUN."""
+    case.write(THRESHOLD, params["thresholds"])
+    case.write(SCALE, params["scales"])
+    case.write(SHIFT, params["shifts"])
+    write_class_thresholds(case, CONFIRM_CLASS_THRESHOLDS)
+    for layer in range(len(LAYERS)):
+        case.write_weight_runs(layer, params["weights"][layer])
+    for stream in range(STREAMS):
+        tables.new_features(stream)
+    case.write(CONTROL, CONTROL_RUN)
 
 
 def confirm_setting(needed):
@@ -1020,28 +1042,18 @@ def build_confirm(params, chip_class=Chip):
     case.start()
     tables = ConfirmTables(case, params)
 
-    # identity, reset values and the register beside its unmapped neighbours
+    # identity, reset values and the register beside its neighbours
     case.expect(CHIP_ID, 0x10)
     for value in CONFIRM_READ_BACK:
         case.write(WAKE_CONFIRM, value)
         case.expect(WAKE_CONFIRM)
     case.write(WAKE_CONFIRM, [0x3C, 0xFF, 0xFF])
     case.expect(THRESHOLD + 4, 5)
-    case.write(0x0E, 0xA5)
+    case.write(WAKE_MISSED, 0xA5)
     case.write(0x0F, 0x5A)
     case.expect(WAKE_CONFIRM, 3)
     case.write(WAKE_CONFIRM, 0)
-
-    # settings, layers 0 to 3 and the features of every stream
-    case.write(THRESHOLD, params["thresholds"])
-    case.write(SCALE, params["scales"])
-    case.write(SHIFT, params["shifts"])
-    write_class_thresholds(case, CONFIRM_CLASS_THRESHOLDS)
-    for layer in range(len(LAYERS)):
-        case.write_weight_runs(layer, params["weights"][layer])
-    for stream in range(STREAMS):
-        tables.new_features(stream)
-    case.write(CONTROL, CONTROL_RUN)
+    load_confirm_network(case, tables, params)
 
     case.mark(1)
     tables.play(["HHMH", "MHHM", "H-MH", "MMMM"], ["CC--", "-CC-", "C---", "----"])
@@ -1221,13 +1233,138 @@ def tune_confirm():
 
 
 # ------------------------------------------------------------------
+# missed: wakes that find their WAKE bit still set
+# ------------------------------------------------------------------
+
+# The network, masks and class thresholds of the confirm case. The case
+# ends as that one does, with WAKE and WAKE_MISSED at 0, so that the
+# testbench's timed steps can repeat its last frame.
+
+def build_missed(params, chip_class=Chip):
+    case = Scenario("missed")
+    case.chip = chip_class()
+    case.start()
+    tables = ConfirmTables(case, params)
+
+    # reset value, and a write of 1 to every bit of a clear register
+    case.expect(CHIP_ID, 0x10)
+    case.write(WAKE_MISSED, 0xFF)
+    case.expect(WAKE_MISSED)
+    load_confirm_network(case, tables, params)
+
+    # N = 1: a second wake sets the bit, unless WAKE was written with 1
+    # after the first
+    case.mark(1)
+    tables.play(["HHH", "HHH", "HMH", "H-H"], ["---", "CC-", "---", "C--"])
+    tables.clear_all()
+    tables.clear_missed()
+    tables.play(["HHH", "HHH", "HMH", "H-H"], ["CC-", "---", "C--", "---"])
+
+    # A write of 1 to one bit leaves the others, and WAKE and WAKE_MISSED
+    # leave each other
+    case.mark(2)
+    tables.play(["H", "H", "H", "H"])
+    for value in (0x04, 0xF0, 0x09):
+        case.write(WAKE_MISSED, value)
+        case.expect(WAKE_MISSED)
+        case.expect(WAKE)
+    case.write(WAKE, 0x02)
+    tables.results()
+    case.write(WAKE_MISSED, 0x02)
+    tables.results()
+
+    # N = 4 beside N = 1: the wake at the end of a run, and every hit
+    # after it, sets the bit while WAKE is still 1
+    case.mark(3)
+    tables.clear_all()
+    case.write(WAKE_CONFIRM, confirm_setting((4, 4, 4, 1)))
+    tables.play(["MHHHHH----", "MHHHHH----", "MHHHHMHHHH", "MHMH--HH--"],
+                ["----------", "----C-----", "----------", "---X------"])
+    tables.clear_all()
+    tables.clear_missed()
+
+    # Writes in a frame land ahead of its decision: WAKE written with 1
+    # serves the earlier wake, and a cleared WAKE_MISSED bit is set again
+    case.mark(4)
+    case.write(WAKE_CONFIRM, 0)
+    tables.play(["HH", "HH", "--", "--"])
+    tables.new_features(0)
+    case.commit_with_writes(0, [(WAKE_MISSED, 0x03)])
+    case.wait_idle()
+    tables.results()
+    case.write(WAKE_MISSED, 0x01)
+    tables.new_features(0)
+    case.commit_with_writes(0, [(WAKE, 0x01)])
+    case.wait_idle()
+    tables.results()
+
+    # A clear keeps the bits, and the decision of a frame in which the
+    # clear is written still sets one
+    case.mark(5)
+    tables.play(["H", "H", "H", "H"])
+    case.write(CONTROL, CONTROL_RUN | CONTROL_CLEAR)
+    case.poll(STATUS, STATUS_CLEARING, 0, CLEAR_TIMEOUT)
+    tables.results()
+    tables.new_features(2)
+    case.commit_with_writes(2, [(CONTROL, CONTROL_RUN | CONTROL_CLEAR)])
+    case.expect_value(STATUS, STATUS_CLEARING, STATUS_CLEARING)
+    case.poll(STATUS, STATUS_CLEARING, 0, CLEAR_TIMEOUT)
+    case.wait_idle()
+    tables.results()
+
+    # The memory test keeps the bits, and its dropped frame sets none
+    case.mark(6)
+    case.write(CONTROL, 0)
+    case.write(COMMIT, 0x08)
+    case.expect(PENDING)
+    case.bist()
+    case.poll(STATUS, STATUS_CLEARING, 0, CLEAR_TIMEOUT)
+    case.expect(PENDING)
+    tables.results()
+    case.write(CONTROL, CONTROL_RUN)
+    tables.play(["-", "-", "-", "H"])
+
+    # rst_n sets every bit to 0
+    case.mark(7)
+    case.reset()
+    tables.masks = [None] * STREAMS
+    case.poll(STATUS, STATUS_CLEARING, 0, CLEAR_TIMEOUT)
+    case.expect(CHIP_ID, 0x10)
+    write_class_thresholds(case, CONFIRM_CLASS_THRESHOLDS)
+    case.write(CONTROL, CONTROL_RUN)
+
+    # The testbench's timed steps repeat this last frame
+    case.mark(8)
+    tables.play(["H", "-", "-", "-"])
+    tables.clear_all()
+    case.expect(WAKE)
+    case.expect(WAKE_MISSED)
+
+    case.expect(OVERRUN)
+    case.expect_counters()
+    return case
+
+
+def tune_missed():
+    params = confirm_parameters()
+    tune_scales(build_confirm, params)
+    case = build_missed(params)
+    if any(report.hits not in (0, 1) for report in case.chip.reports):
+        raise AssertionError("missed: a score left its bias")
+    read = [argument & 0x0F for op, address, argument in case.ops if op == OP_EXPECT and address == WAKE_MISSED]
+    if len(set(read)) < 8:
+        raise AssertionError("missed: WAKE_MISSED reads too few values")
+    return case
+
+
+# ------------------------------------------------------------------
 # Main
 # ------------------------------------------------------------------
 
 def build_all():
     dense, dense_columns_per_frame = tune_dense()
     events, last_active = tune_events()
-    cases = [dense, events, tune_multi(), tune_hostmem(), tune_confirm()]
+    cases = [dense, events, tune_multi(), tune_hostmem(), tune_confirm(), tune_missed()]
     return cases, dense_columns_per_frame, last_active
 
 

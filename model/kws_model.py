@@ -54,6 +54,7 @@ OVERRUN = 0x06
 WAKE = 0x07
 THRESHOLD = 0x08
 WAKE_CONFIRM = 0x0D
+WAKE_MISSED = 0x0E
 SCALE = 0x10
 SHIFT = 0x14
 WAKE_MASK = 0x18
@@ -67,8 +68,8 @@ HOST_SLOTS = 0x90
 SKIPS = 0x94
 
 CHIP_ID_VALUE = 0x4B
-REVISION_VALUE = 0x03
-IDCODE_VALUE = 0x34B57001
+REVISION_VALUE = 0x04
+IDCODE_VALUE = 0x44B57001
 RUN_LIMIT = 3
 CONTROL_RUN = 0x01
 CONTROL_CLEAR = 0x02
@@ -152,6 +153,7 @@ class Chip:
         self.pending = [False] * STREAMS
         self.overrun = 0
         self.wake = 0
+        self.wake_missed = 0
         self.confirm = [0] * STREAMS
         self.thresholds = [0] * 5
         self.scales = [0] * 4
@@ -297,6 +299,8 @@ class Chip:
             return self.wake
         if address == WAKE_CONFIRM:
             return sum(self.confirm[s] << (2 * s) for s in range(STREAMS))
+        if address == WAKE_MISSED:
+            return self.wake_missed
         if THRESHOLD <= address < THRESHOLD + 5:
             return self.thresholds[address - THRESHOLD]
         if SCALE <= address < SCALE + 4:
@@ -347,6 +351,8 @@ class Chip:
             self.wake &= ~value
         elif address == WAKE_CONFIRM:
             self.confirm = [(value >> (2 * s)) & 3 for s in range(STREAMS)]
+        elif address == WAKE_MISSED:
+            self.wake_missed &= ~value
         elif THRESHOLD <= address < THRESHOLD + 5:
             self.thresholds[address - THRESHOLD] = value
             self.mark_full_compare()
@@ -369,8 +375,8 @@ class Chip:
             self.counters = dict.fromkeys(COUNTER_NAMES, 0)
 
     def write_at_decision(self, address, value):
-        """A write of WAKE or WAKE_CONFIRM in the decision cycle of the next frame."""
-        if address not in (WAKE, WAKE_CONFIRM):
+        """A write of WAKE, WAKE_CONFIRM or WAKE_MISSED in the decision cycle of the next frame."""
+        if address not in (WAKE, WAKE_CONFIRM, WAKE_MISSED):
             raise ValueError("no decision-cycle rule for address 0x%02x" % address)
         self.decision_writes.append((address, value & 0xFF))
 
@@ -500,6 +506,15 @@ class Chip:
         # The run before this frame saturates at RUN_LIMIT, which is the
         # largest CONFIRM, so the compare below is exact for every N.
         confirmed = (1 << stream) if hits and self.runs[stream] >= self.confirm[stream] else 0
+
+        # A wake that finds its bit still set is missed, unless the host
+        # writes 1 to that bit of WAKE in the decision cycle.
+        writes, self.decision_writes = self.decision_writes, []
+        serviced = 0
+        for address, value in writes:
+            if address == WAKE:
+                serviced |= value
+        missed = confirmed & self.wake & ~serviced
         self.wake |= confirmed
         if hits:
             self.runs[stream] = min(self.runs[stream] + 1, RUN_LIMIT)
@@ -507,11 +522,11 @@ class Chip:
             self.runs[stream] = 0
 
         # A write in the decision cycle follows the decision, except that
-        # the bit this frame sets wins over its clear.
-        writes, self.decision_writes = self.decision_writes, []
+        # the bits this frame sets win over their clear.
         for address, value in writes:
             self._write_register(address, value)
         self.wake |= confirmed
+        self.wake_missed |= missed
 
         self.frame_count[stream] += 1
         self.counters["frames"] += 1

@@ -342,8 +342,8 @@ def test_weight_placement():
 def test_registers():
     chip = Chip()
     assert chip.read(km.CHIP_ID) == 0x4B
-    assert chip.read(km.REVISION) == 0x03
-    assert km.IDCODE_VALUE >> 28 == 0x3
+    assert chip.read(km.REVISION) == 0x04
+    assert km.IDCODE_VALUE == 0x44B57001
     for address in (km.CONTROL, km.STATUS, km.COMMIT, km.PENDING, km.OVERRUN, km.WAKE):
         assert chip.read(address) == 0
 
@@ -355,7 +355,7 @@ def test_registers():
     assert chip.read(km.CLASS_THRESHOLD + 4 * 15 + 3) == 0
     chip.write(km.WAKE_HITS, 0xFF)
     assert chip.read(km.WAKE_HITS) == 0
-    for address in (0x0E, 0x0F, 0x28, 0x98, 0xFF, 0x010028, 0x028000, 0x050000):
+    for address in (0x0F, 0x28, 0x98, 0xFF, 0x010028, 0x028000, 0x050000):
         chip.write(address, 0x5A)
         assert chip.read(address) == 0
 
@@ -724,6 +724,114 @@ def test_confirm_writes_at_the_decision():
     play_rounds(chip, ["H", "-", "-", "-"], ["0", "0", "0", "0"])
     assert chip.read(km.WAKE_CONFIRM) == 0
     play_rounds(chip, ["H", "-", "-", "-"], ["1", "0", "0", "0"])
+
+
+# ------------------------------------------------------------------
+# Missed wakes
+# ------------------------------------------------------------------
+
+class MissedWriteWinsChip(Chip):
+    """A write of 1 to WAKE_MISSED in the decision cycle wins over the new bit."""
+
+    def process_frame(self, stream):
+        writes = [(a, v) for a, v in self.decision_writes if a == km.WAKE_MISSED]
+        super().process_frame(stream)
+        for address, value in writes:
+            self._write_register(address, value)
+
+
+class MissedUnservedChip(Chip):
+    """A write of 1 to WAKE in the decision cycle does not count as service."""
+
+    def process_frame(self, stream):
+        waiting = self.wake
+        super().process_frame(stream)
+        if self.reports[-1].hits and waiting >> stream & 1 and self.runs[stream] > self.confirm[stream]:
+            self.wake_missed |= 1 << stream
+
+
+def test_missed_second_wake():
+    chip = confirm_chip()
+    play_rounds(chip, ["HHH", "HHH", "HMH", "H-H"], ["111", "CC1", "111", "C01"])
+    assert chip.read(km.WAKE_MISSED) == 0x05
+    chip.write(km.WAKE, 0x0F)
+    chip.write(km.WAKE_MISSED, 0x0F)
+    play_rounds(chip, ["HHH", "HHH", "HMH", "H-H"], ["CC1", "111", "C01", "111"])
+    assert chip.read(km.WAKE_MISSED) == 0x0A
+
+
+def test_missed_write_of_one_bit():
+    chip = confirm_chip()
+    play_rounds(chip, ["HH"] * 4, ["11"] * 4)
+    assert chip.read(km.WAKE_MISSED) == 0x0F
+    chip.write(km.WAKE_MISSED, 0x04)
+    assert chip.read(km.WAKE_MISSED) == 0x0B
+    chip.write(km.WAKE_MISSED, 0xF0)
+    assert chip.read(km.WAKE_MISSED) == 0x0B
+    chip.write(km.WAKE, 0x0F)
+    assert chip.read(km.WAKE_MISSED) == 0x0B
+    chip.write(km.WAKE_MISSED, 0x09)
+    assert chip.read(km.WAKE_MISSED) == 0x02
+    assert chip.read(km.WAKE) == 0
+
+
+def test_missed_at_n_four():
+    chip = confirm_chip()
+    chip.write(km.WAKE_CONFIRM, 0b00_11_11_11)
+    play_rounds(chip, ["MHHHHH----", "MHHHHH----", "MHHHHMHHHH", "MHMH--HH--"],
+                ["0000111111", "0000C11111", "0000111111", "0111111111"])
+    assert chip.read(km.WAKE_MISSED) == 0x0D
+
+
+def test_missed_kept_by_clear_and_memory_test():
+    chip = confirm_chip()
+    play_rounds(chip, ["HH", "HH", "H-", "--"], ["11", "11", "11", "00"])
+    assert chip.read(km.WAKE_MISSED) == 0x03
+    chip.write(km.CONTROL, km.CONTROL_RUN | km.CONTROL_CLEAR)
+    assert chip.read(km.WAKE_MISSED) == 0x03
+    chip.write(km.CONTROL, 0)
+    chip.write(km.COMMIT, 0x04)
+    chip.memory_test()
+    assert chip.read(km.WAKE_MISSED) == 0x03 and chip.read(km.PENDING) == 0
+    chip.reset()
+    assert chip.read(km.WAKE_MISSED) == 0
+
+
+def missed_at_the_decision(chip_class):
+    """WAKE and WAKE_MISSED after writes in the decision cycle of a second wake."""
+    chip = chip_class()
+    for cls, value in ((0, -(1 << 23)), (1, (1 << 23) - 1)):
+        for k in range(3):
+            chip.write(km.CLASS_THRESHOLD + 4 * cls + k, (value >> (8 * k)) & 0xFF)
+    chip.write(km.CONTROL, km.CONTROL_RUN)
+    for stream in range(STREAMS):
+        chip.write(km.WAKE_MASK + 2 * stream, MASK_HIT)
+    results = []
+    chip.write(km.COMMIT, 0x0F)
+    chip.write(km.COMMIT, 0x0F)
+    results.append((chip.read(km.WAKE), chip.read(km.WAKE_MISSED)))
+    chip.write_at_decision(km.WAKE_MISSED, 0x0F)
+    chip.write(km.COMMIT, 0x01)
+    results.append((chip.read(km.WAKE), chip.read(km.WAKE_MISSED)))
+    chip.write(km.WAKE_MISSED, 0x0F)
+    chip.write_at_decision(km.WAKE, 0x01)
+    chip.write(km.COMMIT, 0x01)
+    results.append((chip.read(km.WAKE), chip.read(km.WAKE_MISSED)))
+    chip.write_at_decision(km.WAKE, 0x02)
+    chip.write(km.COMMIT, 0x01)
+    results.append((chip.read(km.WAKE), chip.read(km.WAKE_MISSED)))
+    return results
+
+
+def test_missed_writes_at_the_decision():
+    # the new bit wins over its clear, the others clear; WAKE written with 1
+    # serves the earlier wake; a write of another stream's bit does not
+    assert missed_at_the_decision(Chip) == [(0x0F, 0x0F), (0x0F, 0x01), (0x0F, 0x00), (0x0D, 0x01)]
+
+
+def test_missed_check_fails_on_wrong_rules():
+    assert missed_at_the_decision(MissedWriteWinsChip) != missed_at_the_decision(Chip)
+    assert missed_at_the_decision(MissedUnservedChip) != missed_at_the_decision(Chip)
 
 
 def test_clear_keeps_accumulators():

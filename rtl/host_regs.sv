@@ -57,6 +57,10 @@ module host_regs (
   output logic [7:0]  wake_reg_wdata,
   input  logic [7:0]  wake_reg_rdata,
 
+  // Missed wakes
+  input  logic        decision,
+  input  logic [3:0]  wake_again,
+
   // Counter events
   input  logic        event_frame,
   input  logic        event_column,
@@ -267,11 +271,6 @@ module host_regs (
   assign counter_event = {event_skip, event_host_slot, event_beat, event_column_cycle, event_column, event_frame};
   assign counter_clear = reg_write && (reg_addr == 8'h80);
 
-  // Write strobe of the spare register, which nothing reads until a
-  // metal-only change gives it a register
-  (* keep *) logic spare_write;
-
-  assign spare_write = reg_write && (reg_addr == 8'h0E);
   assign counter_copy  = reg_read && (reg_addr == 8'h80);
 
   logic counter_clk;
@@ -307,26 +306,58 @@ module host_regs (
   end
 
   // ----------------------------------------------------------------
+  // Missed wakes
+  // ----------------------------------------------------------------
+
+  logic       missed_write;
+  logic       missed_clk;
+  logic [3:0] wake_missed;
+
+  assign missed_write = reg_write && (reg_addr == 8'h0E);
+
+  kws_clock_gate u_missed_gate (
+    .clk         (clk),
+    .enable      (decision || missed_write),
+    .test_enable (test_enable),
+    .gclk        (missed_clk)
+  );
+
+  // A new missed wake wins over a clear of its bit in the same cycle
+  always_ff @(posedge missed_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      wake_missed <= '0;
+    end else begin
+      for (int s = 0; s < 4; s++) begin
+        if (wake_again[s]) begin
+          wake_missed[s] <= 1'b1;
+        end else if (missed_write && bus_wdata[s]) begin
+          wake_missed[s] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // ----------------------------------------------------------------
   // Read data
   // ----------------------------------------------------------------
 
   logic [7:0] register_data;
   logic [4:0] counter_byte;
   logic [7:0] revision;
-  logic [7:0] spare_data;
+  logic [3:0] spare_data;
 
   kws_metal_code #(
     .WIDTH (8),
-    .VALUE (8'h03)
+    .VALUE (8'h04)
   ) u_revision (
     .code (revision)
   );
 
-  // Read bits of the spare register, 0 until a metal-only change joins
+  // Unused read bits of WAKE_MISSED, 0 until a metal-only change joins
   // a spare flop to one of them
   kws_metal_code #(
-    .WIDTH (8),
-    .VALUE (8'h00)
+    .WIDTH (4),
+    .VALUE (4'h0)
   ) u_spare_read (
     .code (spare_data)
   );
@@ -348,7 +379,7 @@ module host_regs (
     end else if (reg_addr == 8'h06) begin
       register_data = {4'd0, overrun};
     end else if (reg_addr == 8'h0E) begin
-      register_data = spare_data;
+      register_data = {spare_data, wake_missed};
     end else if (reg_addr >= 8'h08 && reg_addr <= 8'h0C) begin
       for (int l = 0; l < 5; l++) begin
         if (reg_addr[2:0] == l[2:0]) begin

@@ -147,7 +147,7 @@ module jtag_tap (
 
   kws_metal_code #(
     .WIDTH (4),
-    .VALUE (4'h3)
+    .VALUE (4'h4)
   ) u_version (
     .code (idcode_version)
   );

@@ -438,6 +438,8 @@ module kws_core
   logic [7:0]  wake_reg_addr;
   logic [7:0]  wake_reg_wdata;
   logic [7:0]  wake_reg_rdata;
+  logic        wake_decision;
+  logic [3:0]  wake_again;
   logic        event_frame;
   logic        event_column;
   logic        event_column_cycle;
@@ -487,6 +489,8 @@ module kws_core
     .wake_reg_addr      (wake_reg_addr),
     .wake_reg_wdata     (wake_reg_wdata),
     .wake_reg_rdata     (wake_reg_rdata),
+    .decision           (wake_decision),
+    .wake_again         (wake_again),
     .event_frame        (event_frame),
     .event_column       (event_column),
     .event_column_cycle (event_column_cycle),
@@ -742,6 +746,8 @@ module kws_core
     .row_upper     (row_index[0]),
     .row_data      (row_data),
     .decision_done (decision_done),
+    .decision      (wake_decision),
+    .wake_again    (wake_again),
     .reg_we        (wake_reg_we),
     .reg_addr      (wake_reg_addr),
     .reg_wdata     (wake_reg_wdata),

@@ -17,6 +17,8 @@ module wake_logic
   input  logic                row_upper,
   input  logic [ROW_BITS-1:0] row_data,
   output logic                decision_done,
+  output logic                decision,
+  output logic [3:0]          wake_again,
 
   // Register port
   input  logic                reg_we,
@@ -62,6 +64,7 @@ module wake_logic
 
   // Run of hit frames before this one, against N - 1
   assign confirmed  = frame_hit && (run[stream] >= confirm[stream]);
+  assign decision   = final_row;
 
   // ----------------------------------------------------------------
   // Register writes
@@ -80,6 +83,15 @@ module wake_logic
   assign write_confirm   = reg_we && (reg_addr == 8'h0D);
   assign mask_stream     = reg_addr[2:1];
   assign threshold_class = reg_addr[5:2];
+
+  // A wake that finds its bit still set. A write of 1 to the bit in the
+  // same cycle counts as the host's service of the earlier wake.
+  always_comb begin
+    for (int s = 0; s < 4; s++) begin
+      wake_again[s] = final_row && (stream == s[1:0]) && confirmed && wake[s]
+                      && !(write_wake && reg_wdata[s]);
+    end
+  end
 
   // Pins and decision flag, free-running
   always_ff @(posedge clk or negedge rst_n) begin

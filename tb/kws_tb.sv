@@ -195,7 +195,15 @@ module kws_tb;
 
   logic [63:0] scenario [SCENARIO_DEPTH];
 
-  // Runs tests/cases/NAME.hex. skip_bist leaves out the leading memory
+  // The case files of the model of release 2.1, written into the ECO's
+  // build folder, since tests/cases holds those of release 2.0.
+  // +cases=DIR reads them from elsewhere.
+  string cases_dir = "build/eco2/tests/cases";
+
+  initial
+    void'($value$plusargs("cases=%s", cases_dir));
+
+  // Runs CASES/NAME.hex. skip_bist leaves out the leading memory
   // test when the bench has just run one; stop_commits and stop_marks end
   // the scenario early after that many commits or MARK operations.
   string scenario_request_name;
@@ -243,7 +251,7 @@ module kws_tb;
     int          commits_at_start;
     bit          bist_skipped;
 
-    path = {"tests/cases/", name, ".hex"};
+    path = {cases_dir, "/", name, ".hex"};
     foreach (scenario[i])
       scenario[i] = '0;
     $readmemh(path, scenario);
@@ -382,6 +390,7 @@ module kws_tb;
     spi_write_byte(REG_CONTROL, 8'h00);
     spi_write_byte(REG_OVERRUN, 8'h0F);
     spi_write_byte(REG_WAKE, 8'h0F);
+    spi_write_byte(REG_WAKE_MISSED, 8'h0F);
     spi_write_byte(REG_FRAMES, 8'h00);
   endtask
 
@@ -535,7 +544,7 @@ module kws_tb;
       bist_run("spi memory test", bist_cycles);
       wait_clear_done("spi memory test");
 
-      // read-write registers
+      // read-write registers, and WAKE_MISSED among them with no bit set
       pattern = {};
       for (int offset = 'h08; offset < 'h20; offset++)
         pattern.push_back(8'(offset * 37 + 5));
@@ -543,7 +552,10 @@ module kws_tb;
       spi_read(REG_THRESHOLD, 24, data);
       for (int i = 0; i < 24; i++) begin
         address = REG_THRESHOLD + 24'(i);
-        check_byte($sformatf("register 0x%02h", address), data[i], pattern[i], ~zero_bits(address));
+        if (address == REG_WAKE_MISSED)
+          check_byte("WAKE_MISSED after a write of ones", data[i], 8'h00);
+        else
+          check_byte($sformatf("register 0x%02h", address), data[i], pattern[i], ~zero_bits(address));
       end
 
       pattern = {};
@@ -1435,6 +1447,7 @@ module kws_tb;
   end
 
   `include "kws_tb_confirm.svh"
+  `include "kws_tb_missed.svh"
 
   // ================================================================
   // Run selection
@@ -1447,7 +1460,7 @@ module kws_tb;
     $display("test %s", test_name);
     case (test_name)
       "workload", "events", "multi", "hostmem", "spi", "resets", "tap", "bist": ;
-      "rings", "confirm": ;
+      "rings", "confirm", "missed": ;
       default: begin
         fail($sformatf("unknown test %s", test_name));
         finish_run();

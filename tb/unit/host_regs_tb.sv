@@ -1,5 +1,5 @@
 // ------------------------------------------------------------------
-// host_regs_tb.sv    Unit bench of the feature staging registers
+// host_regs_tb.sv    Unit bench of staging and missed-wake registers
 // ------------------------------------------------------------------
 
 `timescale 1ns / 1ps
@@ -33,6 +33,8 @@ module host_regs_tb;
   logic        wake_reg_we;
   logic [7:0]  wake_reg_addr;
   logic [7:0]  wake_reg_wdata;
+  logic        decision = 1'b0;
+  logic [3:0]  wake_again = '0;
 
   host_regs dut (
     .clk                (clk),
@@ -74,6 +76,8 @@ module host_regs_tb;
     .wake_reg_addr      (wake_reg_addr),
     .wake_reg_wdata     (wake_reg_wdata),
     .wake_reg_rdata     (8'd0),
+    .decision           (decision),
+    .wake_again         (wake_again),
     .event_frame        (1'b0),
     .event_column       (1'b0),
     .event_column_cycle (1'b0),
@@ -145,6 +149,34 @@ module host_regs_tb;
                     words[stream][group]));
   endtask
 
+  // One cycle with a decision that finds the given WAKE bits set, and a
+  // write of WAKE_MISSED in the same cycle when write is 1
+  task automatic missed_cycle(input logic [3:0] again, input bit write, input logic [7:0] data);
+    @(posedge clk);
+    #1;
+    decision = 1'b1;
+    wake_again = again;
+    bus_req = write;
+    bus_we = write;
+    bus_addr = 24'h00000E;
+    bus_wdata = data;
+    @(posedge clk);
+    #1;
+    decision = 1'b0;
+    wake_again = '0;
+    bus_req = 1'b0;
+    bus_we = 1'b0;
+  endtask
+
+  task automatic expect_missed(input logic [7:0] expected, input string what);
+    logic [7:0] value;
+
+    bus_access(1'b0, 24'h00000E, 8'h00, value);
+    @(posedge clk);
+    #1;
+    check(bus_rdata === expected, $sformatf("WAKE_MISSED %s: %h, expected %h", what, bus_rdata, expected));
+  endtask
+
   initial begin
     logic [7:0] value;
 
@@ -177,6 +209,39 @@ module host_regs_tb;
         check(bus_rdata === words[s][g][15:8], $sformatf("bus read of stream %0d feature %0d: %h, holds %h", s,
                                                          8 * g + 1, bus_rdata, words[s][g][15:8]));
       end
+
+    // Missed-wake flags
+    expect_missed(8'h00, "after rst_n");
+    missed_cycle(4'b0101, 1'b0, 8'h00);
+    expect_missed(8'h05, "after wakes of streams 0 and 2");
+    missed_cycle(4'b0000, 1'b0, 8'h00);
+    expect_missed(8'h05, "after a decision with no missed wake");
+    missed_cycle(4'b1010, 1'b0, 8'h00);
+    expect_missed(8'h0F, "after wakes of streams 1 and 3");
+    bus_access(1'b1, 24'h00000E, 8'h04, value);
+    expect_missed(8'h0B, "after a write of 0x04");
+    bus_access(1'b1, 24'h00000E, 8'hF0, value);
+    expect_missed(8'h0B, "after a write of 0xF0");
+    bus_access(1'b1, 24'h00000D, 8'hFF, value);
+    bus_access(1'b1, 24'h00000F, 8'hFF, value);
+    expect_missed(8'h0B, "after writes of its neighbours");
+
+    // The new flag wins over a write of 1 to its bit in the same cycle,
+    // and the write clears the other bits
+    missed_cycle(4'b0001, 1'b1, 8'h0F);
+    expect_missed(8'h01, "after a write of 0x0F beside a wake of stream 0");
+    missed_cycle(4'b1000, 1'b0, 8'h00);
+    missed_cycle(4'b0100, 1'b1, 8'h0C);
+    expect_missed(8'h05, "after a write of 0x0C beside a wake of stream 2");
+    missed_cycle(4'b0000, 1'b1, 8'h01);
+    expect_missed(8'h04, "after a write of 0x01 in a decision cycle");
+
+    rst_n = 1'b0;
+    #10;
+    rst_n = 1'b1;
+    repeat (2)
+      @(posedge clk);
+    expect_missed(8'h00, "after a second rst_n");
 
     $display("%0d checks, %0d failed", checks, errors);
     if (errors == 0 && checks > 0)
