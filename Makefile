@@ -11,7 +11,7 @@ CONFIG     := signoff/kws_chip.toml
 
 RTL_FILES  := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 
-.PHONY: all model test-model synth equiv early function eco-function ci clean scan-shift doc-scan doc-spares doc-pinout doc-picture signoff drc-extra
+.PHONY: all model test-model synth equiv early function ci clean scan-shift doc-scan doc-spares doc-pinout doc-picture signoff drc-extra
 
 all: flow
 
@@ -43,8 +43,6 @@ $(SYNTH_DIR)/kws_chip.v: $(RTL_FILES) $(SYNTH_SDC) tools/synth.tcl design.json
 -include flow/views.mk
 -include flow/fill.mk
 -include flow/eco.mk
--include flow/eco2_sources.mk
--include flow/eco2.mk
 
 # ---- Checks ---------------------------------------------------------
 
@@ -96,12 +94,10 @@ drc-extra: $(FLOW_BUILD)/kws_chip.gds
 	    --out $(DRC_EXTRA_DIR)/out
 
 # ---- Sign-off --------------------------------------------------------
-# Both parts from a clean checkout: release 2.0 to GDS, the project's own
-# measurements and their negative runs, the hand-off views and every
-# check of the sign-off command; then the metal-only change of release
-# 2.1 on that database, the same steps on the ECO part (flow/eco2.mk)
-# and the ECO's sign-off configuration. Every step runs even after a
-# failure, and the target fails if any of them failed.
+# From a clean checkout: the chip to GDS, the project's own measurements
+# and their negative runs, the hand-off views and every check of the
+# sign-off command. Every step runs even after a failure, and the target
+# fails if any of them failed.
 
 SIGNOFF_STEPS := flow flow-check-test flow-final flow-final-check flow-final-check-test \
                  flow-clock-test flow-hold-test \
@@ -122,23 +118,13 @@ signoff:
 	echo "signoff: $$passed of $(words $(SIGNOFF_STEPS)) own steps passed$${failed:+, failed:$$failed}"; \
 	$(SIGNOFF) run $(CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS); status=$$?; \
 	echo "signoff: own steps $$passed of $(words $(SIGNOFF_STEPS)), sign-off command exit $$status"; \
-	eco_passed=0; eco_failed=""; \
-	for step in $(ECO_STEPS); do \
-	    echo "signoff: make $$step"; \
-	    if $(MAKE) --no-print-directory $$step; then eco_passed=$$((eco_passed + 1)); \
-	    else eco_failed="$$eco_failed $$step"; fi; \
-	done; \
-	echo "signoff: $$eco_passed of $(words $(ECO_STEPS)) ECO steps passed$${eco_failed:+, failed:$$eco_failed}"; \
-	$(SIGNOFF) run $(ECO_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS); eco_status=$$?; \
-	echo "signoff: release 2.0 own steps $$passed of $(words $(SIGNOFF_STEPS)), sign-off command exit $$status"; \
-	echo "signoff: release 2.1 own steps $$eco_passed of $(words $(ECO_STEPS)), sign-off command exit $$eco_status"; \
-	test -z "$$failed$$eco_failed" && test $$status -eq 0 && test $$eco_status -eq 0
+	test -z "$$failed" && test $$status -eq 0
 
 # ---- Continuous integration ------------------------------------------
 
 # Every check runs, even after a failure, and the count comes from
 # their exit codes.
-CI_CHECKS := test-model unit unit-test reset-check gate-idle gate-idle-test function eco-function flow-check flow-check-test \
+CI_CHECKS := test-model unit unit-test reset-check gate-idle gate-idle-test function flow-check flow-check-test \
              equiv early
 
 ci:

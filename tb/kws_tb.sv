@@ -195,10 +195,9 @@ module kws_tb;
 
   logic [63:0] scenario [SCENARIO_DEPTH];
 
-  // The case files of the model of release 2.1, written into the ECO's
-  // build folder, since tests/cases holds those of release 2.0.
-  // +cases=DIR reads them from elsewhere.
-  string cases_dir = "build/eco2/tests/cases";
+  // Case files of the reference model; +cases=DIR reads them from
+  // elsewhere
+  string cases_dir = "tests/cases";
 
   initial
     void'($value$plusargs("cases=%s", cases_dir));
