@@ -315,6 +315,19 @@ module host_regs (
 
   assign missed_write = reg_write && (reg_addr == 8'h0E);
 
+  // Write strobe of the spare register, which nothing reads until a
+  // metal-only change gives it a register
+  (* keep *) logic spare_write;
+
+  assign spare_write = reg_write && (reg_addr == 8'h0F);
+
+  // Enable of the spare cells' clock gates. They open only while the
+  // memories are cleared, so timing analysis sees every spare flop
+  // clocked in every mode while the flops stay idle in use.
+  (* keep *) logic spare_clock_run;
+
+  assign spare_clock_run = clearing;
+
   kws_clock_gate u_missed_gate (
     .clk         (clk),
     .enable      (decision || missed_write),
@@ -344,20 +357,20 @@ module host_regs (
   logic [7:0] register_data;
   logic [4:0] counter_byte;
   logic [7:0] revision;
-  logic [3:0] spare_data;
+  logic [7:0] spare_data;
 
   kws_metal_code #(
     .WIDTH (8),
-    .VALUE (8'h04)
+    .VALUE (8'h05)
   ) u_revision (
     .code (revision)
   );
 
-  // Unused read bits of WAKE_MISSED, 0 until a metal-only change joins
+  // Read bits of the spare register, 0 until a metal-only change joins
   // a spare flop to one of them
   kws_metal_code #(
-    .WIDTH (4),
-    .VALUE (4'h0)
+    .WIDTH (8),
+    .VALUE (8'h00)
   ) u_spare_read (
     .code (spare_data)
   );
@@ -379,7 +392,9 @@ module host_regs (
     end else if (reg_addr == 8'h06) begin
       register_data = {4'd0, overrun};
     end else if (reg_addr == 8'h0E) begin
-      register_data = {spare_data, wake_missed};
+      register_data = {4'd0, wake_missed};
+    end else if (reg_addr == 8'h0F) begin
+      register_data = spare_data;
     end else if (reg_addr >= 8'h08 && reg_addr <= 8'h0C) begin
       for (int l = 0; l < 5; l++) begin
         if (reg_addr[2:0] == l[2:0]) begin

@@ -26,7 +26,13 @@ module jtag_tap (
   localparam logic [3:0]  IR_BIST      = 4'b1000;
   localparam logic [3:0]  IR_SETUP     = 4'b1001;
   localparam logic [3:0]  IR_CAPTURE   = 4'b0101;
+
+  // Part number of the die, chosen at synthesis
+`ifdef KWS_DIE_RECT
+  localparam logic [15:0] PART_NUMBER  = 16'h4B58;
+`else
   localparam logic [15:0] PART_NUMBER  = 16'h4B57;
+`endif
 
   localparam int BIST_BITS  = 123;
   localparam int SETUP_BITS = 11;
@@ -147,7 +153,7 @@ module jtag_tap (
 
   kws_metal_code #(
     .WIDTH (4),
-    .VALUE (4'h4)
+    .VALUE (4'h5)
   ) u_version (
     .code (idcode_version)
   );
