@@ -9,14 +9,14 @@ EQUIV_NETLIST ?= $(FLOW_BUILD)/5_place.v
 EQUIV_DIR     ?= $(BUILD)/equiv
 
 equiv: $(FLOW_BUILD)/5_place.odb
-	$(PYTHON) tools/equiv.py $(EQUIV_NETLIST) $(SYNTH_DIR)/stages $(EQUIV_DIR) $(THREADS) $(RTL_FILES) \
+	EQUIV_DEFINES="$(RTL_DEFINES)" $(PYTHON) tools/equiv.py $(EQUIV_NETLIST) $(SYNTH_DIR)/stages $(EQUIV_DIR) $(THREADS) $(RTL_FILES) \
 	    > $(BUILD)/equiv.log 2>&1 || { tail -20 $(BUILD)/equiv.log; exit 1; }
 	tail -1 $(BUILD)/equiv.log
 
 # The check must fail on a netlist with one gate inverted
 equiv-test: $(FLOW_BUILD)/5_place.odb
 	$(PYTHON) tests/cases/netlist_fault.py $(EQUIV_NETLIST) $(BUILD)/equiv_fault.v
-	@if $(PYTHON) tools/equiv.py $(BUILD)/equiv_fault.v $(SYNTH_DIR)/stages $(BUILD)/equiv_fault $(THREADS) $(RTL_FILES) \
+	@if EQUIV_DEFINES="$(RTL_DEFINES)" $(PYTHON) tools/equiv.py $(BUILD)/equiv_fault.v $(SYNTH_DIR)/stages $(BUILD)/equiv_fault $(THREADS) $(RTL_FILES) \
 	        > $(BUILD)/equiv_fault.log 2>&1; then \
 	    echo "equivalence check passed a faulty netlist"; exit 1; \
 	fi
@@ -27,12 +27,13 @@ equiv-test: $(FLOW_BUILD)/5_place.odb
 # four-state simulator; without a reset pulse the same check must fail.
 
 RESET_FILES   = $(BUILD)/reset/files.f
-RESET_DESIGN ?= design.json
+RESET_DESIGN ?= $(DESIGN)
 RESET_TB     ?= tb
 
 $(RESET_FILES): $(RESET_DESIGN) tests/reset/reset_check_tb.sv
 	@mkdir -p $(dir $@)
-	@{ echo "+define+FUNCTIONAL"; echo "$(RESET_TB)/models/sg13g2_cells.v"; \
+	@{ echo "+define+FUNCTIONAL"; for name in $(RTL_DEFINES); do echo "+define+$$name"; done; \
+	   echo "$(RESET_TB)/models/sg13g2_cells.v"; \
 	   for f in RM_IHPSG13_1P_1024x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist \
 	            RM_IHPSG13_1P_core_behavioral_bm_bist RM_IHPSG13_2P_core_behavioral_bm_bist_ideal; do \
 	       echo "$$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/$$f.v"; done; \

@@ -72,6 +72,8 @@ def main():
     reference = os.path.join(inputs, "ref.v")
     command = ["gatesyn", "ref", "--top", "kws_chip", "--three-state", "--remove-port", "scan_out",
                "--findings", os.path.join(work, "findings.txt"), "-o", reference]
+    for name in os.environ.get("EQUIV_DEFINES", "").split():
+        command += ["-D", name]
     for lib in LIBS:
         command += ["--lib", lib]
     subprocess.run(command + rtl, check=True, stdout=subprocess.DEVNULL)

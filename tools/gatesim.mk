@@ -2,14 +2,14 @@
 # gatesim.mk    Gate-level memory test, fault and scan shift runs
 # ------------------------------------------------------------------
 
-GATESIM_NETLIST ?= $(or $(FLOW_BUILD),build/flow)/final.v
+GATESIM_NETLIST ?= $(or $(FLOW_BUILD),$(BUILD)/flow)/final.v
 GATESIM_CHAINS  ?= $(dir $(GATESIM_NETLIST))scan_chains.txt
 GATESIM_DIR     ?= $(or $(BUILD),build)/gatesim
 GATESIM_SEED    ?= 1
 GATESIM_TIMEOUT ?= 1800
 GATESIM_CUT     ?= 2:35
 GATESIM_PYTHON  ?= $(or $(PYTHON),python3)
-GATESIM_CONFIG  ?= signoff/kws_chip.toml
+GATESIM_CONFIG  ?= $(CONFIG)
 GATESIM_TB_DIR  ?= tb
 
 # The SRAM models include tb/kws_tb_pkg.sv behind an include guard. A
@@ -33,7 +33,8 @@ GATESIM_MODELS = $(GATESIM_PACKAGE) $(GATESIM_KIT)/sg13g2_stdcell/verilog/sg13g2
                  $(GATESIM_TB_DIR)/models/RM_IHPSG13_2P_256x32_c2_bm_bist.sv
 GATESIM_SCAN_SIM = $(SIM_RUN) --top scan_shift_tb -I {include} --threads $(THREADS) -nospecify
 GATESIM_NETLIST_LOGIC = $(GATESIM_DIR)/netlist/logic_netlist.v
-GATESIM_SIM    = $(SIM_RUN) -I. -I$(GATESIM_TB_DIR) --timescale 1ns/1ps -nospecify --threads $(THREADS) --seed $(GATESIM_SEED)
+GATESIM_SIM    = $(SIM_RUN) -I. -I$(GATESIM_TB_DIR) --timescale 1ns/1ps -nospecify --threads $(THREADS) --seed $(GATESIM_SEED) \
+                 $(addprefix +define+,$(RTL_DEFINES))
 
 # A run: time-out, log, wall time, then the verdict of its log
 # $(1) name, $(2) bench top and files, $(3) plusargs, $(4) options of the verdict

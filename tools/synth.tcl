@@ -40,7 +40,15 @@ set_design_rules -same_polarity -no_loops
 
 # ---- Design ---------------------------------------------------------
 
-read_slang {*}$rtl_files
+# The die's defines, such as its part number's
+set defines {}
+if {[info exists ::env(SYNTH_DEFINES)]} {
+    foreach name $::env(SYNTH_DEFINES) {
+        lappend defines -D $name=1
+    }
+}
+
+read_slang {*}$defines {*}$rtl_files
 link_design kws_chip
 read_sdc -read_dir /opt/signoff $sdc_file
 

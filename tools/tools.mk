@@ -10,7 +10,7 @@ THREADS     ?= 4
 # ---- Synthesis ------------------------------------------------------
 
 SYNTH       ?= gatesyn
-SYNTH_RUN    = $(SYNTH) tools/synth.tcl
+SYNTH_RUN    = SYNTH_DEFINES="$(RTL_DEFINES)" $(SYNTH) tools/synth.tcl
 
 # ---- Place and route ------------------------------------------------
 
