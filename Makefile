@@ -4,12 +4,31 @@
 
 include tools/tools.mk
 
-BUILD      := build
 PYTHON     ?= python3
 SIGNOFF    ?= signoff
-CONFIG     := signoff/kws_chip.toml
 
-RTL_FILES  := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+# ---- Die ------------------------------------------------------------
+# One RTL and one flow build both dies. DIE=kws_chip_rect builds the
+# rectangular die in build/rect, with its own design description (the
+# part number's define), settings and sign-off configuration.
+
+DIE        ?= kws_chip
+
+ifeq ($(DIE),kws_chip)
+BUILD      := build
+DESIGN     := design.json
+else ifeq ($(DIE),kws_chip_rect)
+BUILD      := build/rect
+DESIGN     := design_rect.json
+export FLOW_DIE_SETTINGS := flow/settings_rect.tcl
+else
+$(error DIE must be kws_chip or kws_chip_rect, not $(DIE))
+endif
+
+CONFIG     := signoff/$(DIE).toml
+
+RTL_FILES  := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$(DESIGN)'))['files']))")
+RTL_DEFINES := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$(DESIGN)')).get('defines') or []))")
 
 .PHONY: all model test-model synth equiv early function ci clean scan-shift doc-scan doc-spares doc-pinout doc-picture signoff drc-extra
 
@@ -30,7 +49,7 @@ SYNTH_SDC  := constraints/flow.sdc
 
 synth: $(SYNTH_DIR)/kws_chip.v
 
-$(SYNTH_DIR)/kws_chip.v: $(RTL_FILES) $(SYNTH_SDC) tools/synth.tcl design.json
+$(SYNTH_DIR)/kws_chip.v: $(RTL_FILES) $(SYNTH_SDC) tools/synth.tcl $(DESIGN)
 	mkdir -p $(SYNTH_DIR)
 	$(SYNTH_RUN) $(SYNTH_DIR) $(SYNTH_SDC) $(THREADS) $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 || (tail -30 $(SYNTH_DIR)/synth.log; exit 1)
 	grep -E "^(cells|registers|area|worst slack)" $(SYNTH_DIR)/synth.log

@@ -86,32 +86,52 @@ result utilization $faults [format "%.2f %% of %.0f um2, %.2f %% without the %.0
     [expr {100 * ($cell_area + $macro_area - $spare_area) / [l_area $outline]}] $spare_area]
 
 # ==================================================================
-# Notch
+# Outline
 # ==================================================================
 
-proc in_notch {bx0 by0 bx1 by1} {
-    return [expr {$bx1 > $::xn + 1e-6 && $bx0 < $::x1 - 1e-6 && $by0 < $::yn - 1e-6 && $by1 > $::y0 + 1e-6}]
-}
-
+# Every cell, macro and row lies inside the die's core: the L keeps its
+# notch empty, and both dies hold the size that their settings give.
 set faults {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {([$master isCore] || [$master isBlock]) && [in_notch {*}[box_um [$inst getBBox]]]} {
-        lappend faults "[$inst getName] ([box_um [$inst getBBox]])"
+    if {([$master isCore] || [$master isBlock]) && ![inside_l $outline {*}[box_um [$inst getBBox]]]} {
+        lappend faults "[$inst getName] outside the core ([box_um [$inst getBBox]])"
     }
 }
 foreach row [$block getRows] {
-    if {[in_notch {*}[box_um [$row getBBox]]]} {
-        lappend faults "row [$row getName]"
+    if {![inside_l $outline {*}[box_um [$row getBBox]]]} {
+        lappend faults "row [$row getName] outside the core"
     }
 }
-result notch $faults [format "empty from x %.2f, up to y %.2f" $xn $yn]
+
+if {$notch_fraction > 0.0} {
+    set shape [format "L-shaped, notch %.2f x %.2f um" [expr {$x1 - $xn}] [expr {$yn - $y0}]]
+} else {
+    set shape "rectangular"
+}
+foreach {name value setting} [list width [expr {$x1 - $x0}] $core_width height [expr {$y1 - $y0}] $core_height] {
+    if {[string is double -strict $setting] && abs($value - $setting) > 0.5} {
+        lappend faults [format "core %s %.2f um against %s um in the settings" $name $value $setting]
+    }
+}
+
+set die [$block getDieArea]
+set die_width  [um [$die xMax]]
+set die_height [um [$die yMax]]
+foreach {name value expected} [list width $die_width [expr {ceil($x1 + $core_margin)}] \
+                                    height $die_height [expr {ceil($y1 + $core_margin)}]] {
+    if {abs($value - $expected) > 1e-6} {
+        lappend faults [format "die %s %.2f um against %.2f um from the core and margins" $name $value $expected]
+    }
+}
+result outline $faults [format "%s core %.2f x %.2f um, die %.0f x %.0f um (%.4g um2)" $shape \
+    [expr {$x1 - $x0}] [expr {$y1 - $y0}] $die_width $die_height [expr {$die_width * $die_height}]]
 
 # ==================================================================
 # Macros
 # ==================================================================
 
-result macros [macro_faults] "inside the L, on grid, apart, oriented as planned"
+result macros [macro_faults] "inside the core, on grid, apart, oriented as planned"
 
 # Side of the macro that holds its signal pins
 proc pin_side {inst} {
@@ -610,8 +630,8 @@ foreach point $grid {
     if {abs($centre_x - $grid_x) > 2.0 || abs($centre_y - $grid_y) > 4.0} {
         lappend faults [format "%s centred at (%.1f %.1f), grid point (%.1f %.1f)" $group $centre_x $centre_y $grid_x $grid_y]
     }
-    if {![inside_l $outline $bx0 $by0 $bx1 $by1] || [in_notch $bx0 $by0 $bx1 $by1]} {
-        lappend faults "$group lies outside the L or in the notch"
+    if {![inside_l $outline $bx0 $by0 $bx1 $by1]} {
+        lappend faults "$group lies outside the core"
     }
     foreach box $halo_boxes {
         lassign $box halo_name hx0 hy0 hx1 hy1

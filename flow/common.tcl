@@ -5,6 +5,11 @@
 set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/settings.tcl
 
+# A derivative die names its own settings, read over the chip's
+if {[info exists ::env(FLOW_DIE_SETTINGS)] && $::env(FLOW_DIE_SETTINGS) ne ""} {
+    source $::env(FLOW_DIE_SETTINGS)
+}
+
 # ==================================================================
 # Run paths
 # ==================================================================

@@ -3,7 +3,7 @@
 # ------------------------------------------------------------------
 
 BUILD          ?= build
-FLOW_BUILD     ?= build/flow
+FLOW_BUILD     ?= $(BUILD)/flow
 PYTHON         ?= python3
 THREADS        ?= 4
 

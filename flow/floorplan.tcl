@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------
-# floorplan.tcl    Die, L-shaped core, rows and tracks
+# floorplan.tcl    Die, core outline, rows and tracks
 # ------------------------------------------------------------------
 
 source [file join [file dirname [info script]] common.tcl]
@@ -88,6 +88,9 @@ if {$core_width eq "auto"} {
         set width $min_width
     }
     set height [expr {$l_target / ($width * $keep)}]
+} elseif {$core_height eq "auto"} {
+    set width  $core_width
+    set height [expr {$l_target / ($width * $keep)}]
 } else {
     set width  $core_width
     set height $core_height
@@ -102,6 +105,10 @@ set north_stack [expr {[plan_height u_wgt1] + $weight_band + [plan_height u_acc0
                        + [plan_height u_acc3] + 2 * $macro_channel}]
 if {(1.0 - $notch_fraction) * $height < $north_stack} {
     error "core height $height um leaves the north arm below the $north_stack um that its macros need"
+}
+set south_stack [expr {[plan_height u_hist] + 2 * $macro_halo}]
+if {$height < $north_stack + $south_stack} {
+    error "core height $height um leaves no logic band between the $north_stack um north stack and the south macros"
 }
 if {$width < $min_width - 1e-6} {
     error "core width $width um is below the $min_width um that the macro rows need"
@@ -119,9 +126,16 @@ set yn [expr {$y0 + [snap_down [expr {$height * $notch_fraction}] $row_height]}]
 set die_width  [expr {ceil($x1 + $core_margin)}]
 set die_height [expr {ceil($y1 + $core_margin)}]
 
+# Without a notch the core is the rectangle
+if {$notch_fraction > 0.0} {
+    set core_polygon [list $x0 $y0 $xn $y0 $xn $yn $x1 $yn $x1 $y1 $x0 $y1]
+} else {
+    set core_polygon [list $x0 $y0 $x1 $y0 $x1 $y1 $x0 $y1]
+}
+
 initialize_floorplan \
     -die_area  [list 0 0 $die_width 0 $die_width $die_height 0 $die_height] \
-    -core_area [list $x0 $y0 $xn $y0 $xn $yn $x1 $yn $x1 $y1 $x0 $y1] \
+    -core_area $core_polygon \
     -site      $site_name
 
 lassign [core_outline] cx0 cy0 cx1 cy1 cxn cyn
@@ -152,7 +166,7 @@ set lines [list \
     [format "%-28s %10.2f x %.2f um" "core bounding box"    $width $height] \
     [format "%-28s %10.2f x %.2f um" "notch (south-east)"   [expr {$x1 - $xn}] [expr {$yn - $y0}]] \
     [format "%-28s %10.2f %.2f %.2f %.2f %.2f %.2f" "core x0 y0 x1 y1 xn yn" {*}$outline] \
-    [format "%-28s %10.0f um2" "L-shaped core area"        [l_area $outline]] \
+    [format "%-28s %10.0f um2" "core area"                 [l_area $outline]] \
     [format "%-28s %10.0f um2" "standard cells"            $cell_area] \
     [format "%-28s %10d"       "flops"                     $flop_count] \
     [format "%-28s %10.0f um2" "scan growth"               $scan_growth] \

@@ -2,17 +2,17 @@
 # flow.mk    Layout stages from netlist to final views
 # ------------------------------------------------------------------
 
-FLOW_BUILD   ?= build/flow
-FLOW_NETLIST ?= build/synth/kws_chip.v
+FLOW_BUILD   ?= $(BUILD)/flow
+FLOW_NETLIST ?= $(BUILD)/synth/kws_chip.v
 FLOW_SDC     ?= constraints/flow.sdc
 FLOW_LOGS     = $(FLOW_BUILD)/logs
 FLOW_REPORTS  = $(FLOW_BUILD)/reports
 
 export FLOW_BUILD FLOW_NETLIST FLOW_SDC
 
-FLOW_COMMON   = flow/common.tcl flow/settings.tcl tools/route_messages.tcl
+FLOW_COMMON   = flow/common.tcl flow/settings.tcl $(FLOW_DIE_SETTINGS) tools/route_messages.tcl
 FLOW_CONSTRAINTS = $(FLOW_SDC) $(wildcard constraints/*.tcl)
-FLOW_CHECKS   = utilization notch macros macro_pins acc_rows halos pads routing_layers scan_chains \
+FLOW_CHECKS   = utilization outline macros macro_pins acc_rows halos pads routing_layers scan_chains \
                 spare_cells revision_cells
 FLOW_FAULTS   = tests/cases/floorplan_faults.tcl
 SPARE_FAULTS  = tests/cases/spare_group_missing.tcl tests/cases/spare_cell_moved.tcl
@@ -185,7 +185,7 @@ flow-check-test: $(FLOW_BUILD)/5_place.odb
 # of their insertion, with the chains, macros and keep-outs. Routing
 # layers are left to the sign-off command's routing check, which reads
 # every wire far faster.
-FINAL_CHECKS = utilization notch macros halos scan_chains spare_cells revision_cells
+FINAL_CHECKS = utilization outline macros halos scan_chains spare_cells revision_cells
 
 flow-final-check: $(FLOW_BUILD)/final.odb
 	@mkdir -p $(FLOW_LOGS)

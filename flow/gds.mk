@@ -3,7 +3,7 @@
 # ------------------------------------------------------------------
 
 BUILD        ?= build
-FLOW_BUILD   ?= build/flow
+FLOW_BUILD   ?= $(BUILD)/flow
 FLOW_LOGS    ?= $(FLOW_BUILD)/logs
 FLOW_REPORTS ?= $(FLOW_BUILD)/reports
 KLAYOUT      ?= klayout

@@ -40,25 +40,39 @@ foreach {name pin_side orient} $macro_plan {
 }
 
 # ==================================================================
-# West arm, south edge
+# South edge
 # ==================================================================
 
-# The history and L0 weight memories face north into the west arm.
-# The spare width of the arm is split between a channel at the west
-# edge, for the clock and reset from the south-west pads, and one
-# between the two, for the scan pads. u_wgt0 closes up to the notch.
-set arm_spare [expr {($xn - $x0) - [macro_width u_hist] - [macro_width u_wgt0]}]
-set west_channel [snap_down [expr {$arm_spare / 2.0}] $track_pitch_x]
+# The history and L0 weight memories face north into the logic. On the
+# L they stand in the west arm: its spare width is split between a
+# channel at the west edge, for the clock and reset from the south-west
+# pads, and one between the two, for the scan pads, and u_wgt0 closes up
+# to the notch.
+if {$notch_fraction > 0.0} {
+    set arm_spare [expr {($xn - $x0) - [macro_width u_hist] - [macro_width u_wgt0]}]
+    set west_channel [snap_down [expr {$arm_spare / 2.0}] $track_pitch_x]
 
-# A west channel narrower than two halos and a strap pair leaves a pocket
-# of rows that cannot take its own VDD and VSS straps, so the spare then
-# goes to the channel between the two macros.
-if {$west_channel < 2.0 * $macro_halo + $pocket_min} {
-    set west_channel 0.0
+    # A west channel narrower than two halos and a strap pair leaves a
+    # pocket of rows that cannot take its own VDD and VSS straps, so the
+    # spare then goes to the channel between the two macros.
+    if {$west_channel < 2.0 * $macro_halo + $pocket_min} {
+        set west_channel 0.0
+    }
+    set hist_x [expr {$x0 + $west_channel}]
+    set wgt0_x [expr {$xn - [macro_width u_wgt0]}]
+} else {
+    # On the rectangle the pair is centred, so that each memory's pins
+    # lie under a gap of the accumulator rows: the L0 weight bus rises
+    # straight through the east gap into the datapath channel. The ends
+    # of the edge stay free for the clock entry at the south-west and
+    # for logic at the south-east.
+    set pair_width [expr {[macro_width u_hist] + $south_pair_channel + [macro_width u_wgt0]}]
+    set hist_x [expr {($x0 + $x1 - $pair_width) / 2.0}]
+    set wgt0_x [expr {$hist_x + [macro_width u_hist] + $south_pair_channel}]
 }
 
-put_macro u_hist [expr {$x0 + $west_channel}]               $y0 $plan_orient(u_hist)
-put_macro u_wgt0 [expr {$xn - [macro_width u_wgt0]}]        $y0 $plan_orient(u_wgt0)
+put_macro u_hist $hist_x $y0 $plan_orient(u_hist)
+put_macro u_wgt0 $wgt0_x $y0 $plan_orient(u_wgt0)
 
 # ==================================================================
 # North edge

@@ -86,42 +86,49 @@ set ring_reach [expr {$ring_core_offset + 2 * $ring_width + $ring_spacing + 10.0
 set positions(north) [spread $pad_row(north) $row_start $row_end(north)]
 set positions(west)  [spread $pad_row(west)  $row_start $row_end(west)]
 
-# South: signals in front of the west arm, core supplies packed just
-# past the notch's west edge, I/O supplies over the rest of the notch.
-set signals {}
-set core_supplies {}
-set io_supplies {}
-foreach entry $pad_row(south) {
-    if {[is_core_supply $entry]} {
-        lappend core_supplies $entry
-    } elseif {[is_io_supply $entry]} {
-        lappend io_supplies $entry
-    } else {
-        lappend signals $entry
+if {$notch_fraction > 0.0} {
+    # South: signals in front of the west arm, core supplies packed just
+    # past the notch's west edge, I/O supplies over the rest of the notch.
+    set signals {}
+    set core_supplies {}
+    set io_supplies {}
+    foreach entry $pad_row(south) {
+        if {[is_core_supply $entry]} {
+            lappend core_supplies $entry
+        } elseif {[is_io_supply $entry]} {
+            lappend io_supplies $entry
+        } else {
+            lappend signals $entry
+        }
     }
-}
-set positions(south) [spread $signals $row_start $xn]
-set next [expr {ceil($xn + $ring_reach)}]
-foreach entry $core_supplies {
-    lappend positions(south) $entry $next
-    set next [expr {$next + $pad_width + $pad_supply_gap}]
-}
-lappend positions(south) {*}[spread $io_supplies $next $row_end(south)]
+    set positions(south) [spread $signals $row_start $xn]
+    set next [expr {ceil($xn + $ring_reach)}]
+    foreach entry $core_supplies {
+        lappend positions(south) $entry $next
+        set next [expr {$next + $pad_width + $pad_supply_gap}]
+    }
+    lappend positions(south) {*}[spread $io_supplies $next $row_end(south)]
 
-# East: I/O supplies in front of the notch, core supplies in front of
-# the north arm.
-set io_supplies {}
-set core_supplies {}
-foreach entry $pad_row(east) {
-    if {[is_core_supply $entry]} {
-        lappend core_supplies $entry
-    } else {
-        lappend io_supplies $entry
+    # East: I/O supplies in front of the notch, core supplies in front of
+    # the north arm.
+    set io_supplies {}
+    set core_supplies {}
+    foreach entry $pad_row(east) {
+        if {[is_core_supply $entry]} {
+            lappend core_supplies $entry
+        } else {
+            lappend io_supplies $entry
+        }
     }
+    set positions(east) [concat \
+        [spread $io_supplies   $row_start [expr {$yn - $ring_reach}]] \
+        [spread $core_supplies [expr {$yn + $ring_reach}] $row_end(east)]]
+} else {
+    # The ring runs round the whole rectangle, so every pad of a side
+    # takes its place in the row's order, evenly spread.
+    set positions(south) [spread $pad_row(south) $row_start $row_end(south)]
+    set positions(east)  [spread $pad_row(east)  $row_start $row_end(east)]
 }
-set positions(east) [concat \
-    [spread $io_supplies   $row_start [expr {$yn - $ring_reach}]] \
-    [spread $core_supplies [expr {$yn + $ring_reach}] $row_end(east)]]
 
 # ==================================================================
 # Ring

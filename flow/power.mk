@@ -2,8 +2,8 @@
 # power.mk    Workload power and static IR drop
 # ------------------------------------------------------------------
 
-FLOW_BUILD    ?= build/flow
-POWER_BUILD   ?= build/power
+FLOW_BUILD    ?= $(BUILD)/flow
+POWER_BUILD   ?= $(BUILD)/power
 POWER_DEF     ?= $(firstword $(wildcard $(FLOW_BUILD)/final.def) $(FLOW_BUILD)/5_place.def)
 POWER_NETLIST ?= $(firstword $(wildcard $(FLOW_BUILD)/final.v) $(FLOW_BUILD)/5_place.v)
 POWER_SPEF    ?= $(wildcard $(FLOW_BUILD)/final.spef)
@@ -57,7 +57,7 @@ ir-test:
 POWER_USE_NETLIST ?= $(FLOW_BUILD)/final.v
 POWER_USE_SPEF    ?= $(FLOW_BUILD)/final.spef
 POWER_USE_DEF     ?= $(FLOW_BUILD)/final.def
-POWER_USE_BUILD   ?= build/power_use
+POWER_USE_BUILD   ?= $(BUILD)/power_use
 
 # Bad input of the negative test: the activity of the placed netlist of
 # the same layout, without its clock tree and repair cells

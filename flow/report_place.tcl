@@ -59,7 +59,7 @@ foreach inst [$block getInsts] {
 }
 
 set core_area [l_area $outline]
-line "L-shaped core area"        [format "%.0f um2" $core_area]
+line "core area"                 [format "%.0f um2" $core_area]
 line "standard cell area"        [format "%.0f um2" $cell_area]
 line "macro area"                [format "%.0f um2" $macro_area]
 line "utilization (cells+macros)" [format "%.2f %%" [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]

@@ -3,7 +3,7 @@
 # ------------------------------------------------------------------
 
 BUILD         ?= build
-FLOW_BUILD    ?= build/flow
+FLOW_BUILD    ?= $(BUILD)/flow
 PYTHON        ?= python3
 KLAYOUT       ?= klayout
 GDS_FILE      ?= $(FLOW_BUILD)/kws_chip.gds

@@ -5,8 +5,8 @@
 # Each edit must trip one check of check_floorplan.tcl:
 #   utilization       a target of 60 %
 #   routing_layers    signals allowed up to TopMetal2
-#   notch, macros,    u_acc5 moved into the notch, away from its
-#   acc_rows          partner in the upper row
+#   outline, macros,  u_acc5 moved into the notch of the L, or out of
+#   acc_rows          the rectangle, away from its partner in the upper row
 #   macro_pins        u_wgt1 turned to face north
 #   halos             a cell moved next to u_hist
 #   pads              the spi_sck pad moved to the south side

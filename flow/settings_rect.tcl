@@ -1,0 +1,25 @@
+# ------------------------------------------------------------------
+# settings_rect.tcl    Settings of the rectangular die
+# ------------------------------------------------------------------
+
+# Read over settings.tcl for kws_chip_rect. Everything not set here is
+# the L-shaped die's: pads and their order, margins, grid, spare set,
+# clock tree, repair and routing.
+
+# ==================================================================
+# Floorplan
+# ==================================================================
+
+# No notch. The core keeps the L's width, which holds the weight row
+# with its two pad channels, and its height gives 53% at placement.
+set notch_fraction       0.0
+set core_width           2571.36
+set core_height          1969.38
+
+# ==================================================================
+# Macros
+# ==================================================================
+
+# Channel between the history and L0 weight memories, as on the L:
+# two halos and a pocket of rows that takes its own strap pair
+set south_pair_channel   145.92
