@@ -12,6 +12,11 @@ everything that can be observed at these pins, to the level needed to
 verify the chip from outside. The processing itself is described in the
 specification, section 2.
 
+Release 3.0 is built from one RTL as two dies, ``kws_chip`` (L-shaped)
+and ``kws_chip_rect`` (rectangular). They have the same function, pads
+and pad order, and their IDCODE values differ in the part number
+(section 8.3).
+
 1 Pins
 ======
 
@@ -143,6 +148,37 @@ addresses after the last data byte that the host takes. This matters only
 at ``0x80`` (section 6). For example, a burst read that ends at ``0x7E``
 or ``0x7F`` also reads ``0x80`` and takes a counter snapshot.
 
+A received byte reaches the ``clk`` domain through a toggle and a
+two-stage synchronizer. In the count below, edge 1 is the first rising
+edge of ``clk`` after the rising edge of ``spi_sck`` that completes a
+data byte. Because the two clocks are asynchronous, the synchronizer
+takes the toggle at edge 1 or edge 2. The write strobe is then asserted
+in the ``clk`` cycle that starts at edge 3 or 4, and the register takes
+the new value on the edge that ends this cycle, edge 4 or 5. This cycle
+is the cycle of the write in section 7.
+
+The count is the same for every register address (``0x00`` to ``0xFF``),
+for the first data byte of a write and for every later byte of a burst.
+Two register writes whose data bytes end at the same phase against
+``clk`` therefore take effect on the same ``clk`` edge. For example, a
+write of ``WAKE_MISSED`` (``0x0E``) and a write of ``WAKE`` (``0x07``)
+with the same SPI timing are applied in the same cycle.
+
+The new value is seen from the cycle after the write. A read issued by
+any later byte returns it. A write of 1 to a bit of ``WAKE`` or
+``WAKE_MISSED`` clears the bit on that edge, unless a wake decision in
+the same cycle sets it (section 7.4). Pin ``wake[s]`` is driven directly
+by bit s of ``WAKE``, so it falls after the same edge, within the budget
+of section 2.
+
+Two kinds of write act one cycle later. A write of 1 to
+``CONTROL.CLEAR`` is registered on the edge of the write as a request,
+and ``STATUS.CLEARING`` reads 1 from the next edge. A write that calls
+for a full compare (section 7.4) marks the layers on the next edge as
+well. A feature staging byte is written on the edge of the write, like
+a register. Writes to the weight, history and accumulator memories are
+applied later, in the slot that the host takes (section 7.4).
+
 5 Address map
 =============
 
@@ -185,7 +221,7 @@ Reserved bits read 0.
    Address     Name                   Type   Reset     Description
    ==========  =====================  =====  ========  ================================================================
    ``0x00``    ``CHIP_ID``            RO     ``0x4B``  Identifies the part
-   ``0x01``    ``REVISION``           RO     ``0x04``  Design revision (section 6.1)
+   ``0x01``    ``REVISION``           RO     ``0x05``  Design revision (section 6.1)
    ``0x02``    ``CONTROL``            RW     ``0x00``  Bit 0 ``RUN``: process committed frames. Bit 1 ``CLEAR``:
                                                        writing 1 starts a clear (section 7), reads 0
    ``0x03``    ``STATUS``             RO     ``0x01``  Bit 0 ``CLEARING`` (section 7.1), bit 1 ``BUSY`` (a frame
@@ -201,9 +237,10 @@ Reserved bits read 0.
                                                        stream s rises after a run of ``CONFIRM`` + 1 frames with a
                                                        hit (section 7.3). From revision ``0x02``
    ``0x0E``    ``WAKE_MISSED``        W1C    ``0x00``  Bit s: a frame of stream s set bit s of ``WAKE`` while it
-                                                       was already 1 (section 7.3). Bits 7 to 4 read 0. From
-                                                       release 2.1. In release 2.0 ``SPARE``, which reads 0 and
-                                                       ignores writes
+                                                       was already 1 (section 7.3). Bits 7 to 4 are reserved.
+                                                       From release 2.1
+   ``0x0F``    ``SPARE``              RO     ``0x00``  Reads 0 and ignores writes. Kept for a register that a
+                                                       change of the metal layers alone can add. From release 3.0
    ``0x10``    ``SCALE0``             RW     ``0x00``  Activation multiplier of layer 0 (to ``0x13``, layer 3)
    ``0x14``    ``SHIFT0``             RW     ``0x00``  Activation shift of layer 0, bits 4:0 (to ``0x17``, layer 3)
    ``0x18``    ``WAKE_MASK``          RW     ``0x00``  Two bytes a stream at ``0x18 + 2s``: class enable, class 0
@@ -222,9 +259,17 @@ Reserved bits read 0.
    ``0x94``    ``SKIPS``              RO     0         Skipped compare passes of layers 1 to 4 (32 bits)
    ==========  =====================  =====  ========  ================================================================
 
-Address ``0x0F`` is unmapped, and so is ``0x0E`` before release 2.0. In
-revision ``0x01`` ``0x0D`` is unmapped too, so it reads 0 and ignores
-writes there.
+``SPARE`` takes its eight read bits from metal-programmable revision
+cells, which read ``0x00`` in release 3.0. Its write strobe is decoded
+and kept, but nothing uses it yet.
+
+Earlier releases differ at ``0x0D`` to ``0x0F``. ``0x0D`` is unmapped in
+revision ``0x01``, ``0x0E`` before release 2.0 and ``0x0F`` before
+release 3.0, so these addresses read 0 and ignore writes there. In
+release 2.0 ``0x0E`` is a spare register that reads 0 and ignores writes.
+In release 2.1 bits 7 to 4 of ``WAKE_MISSED`` are still spare bits from
+metal-programmable cells, which read 0. From release 3.0 they are plain
+reserved bits, and the spare read bits are those of ``SPARE``.
 
 The counters at ``0x80`` to ``0x97`` count up and wrap. A read of address
 ``0x80`` returns byte 0 of the live ``FRAMES`` counter and copies all six
@@ -250,21 +295,32 @@ release are given below. Releases 1.0 and 1.1 differ only in their clock
 gates and power, and read the same values. Release 2.0 has the function
 of release 1.2. From release 2.0 on, every bit of both values comes from
 a cell that a change of the metal layers alone can set to 0 or 1, so a
-metal-only release reads new values too.
+metal-only release reads new values too. In release 3.0 this holds on
+both dies.
+
+Release 3.0 has the function of release 2.1 in its RTL and is built as
+two dies. Both read the same ``REVISION`` and IDCODE version. The part
+number is the only difference between their codes (section 8.3).
 
 .. table:: Revision codes
 
-   =======  ==============  ==================  ================  =====================================
-   Release  ``REVISION``    IDCODE              IDCODE version    Change
-   =======  ==============  ==================  ================  =====================================
-   1.0      ``0x01``        ``0x14B57001``      ``0x1``           First release
-   1.1      ``0x01``        ``0x14B57001``      ``0x1``           Clock gates, lower idle power
-   1.2      ``0x02``        ``0x24B57001``      ``0x2``           Wake confirmation (``WAKE_CONFIRM``)
-   2.0      ``0x03``        ``0x34B57001``      ``0x3``           New base with spare cells, function
-                                                                  of 1.2
-   2.1      ``0x04``        ``0x44B57001``      ``0x4``           Missed-wake flags (``WAKE_MISSED``),
-                                                                  a change of the metal layers of 2.0
-   =======  ==============  ==================  ================  =====================================
+   =======  =================  ============  ==============  ==============  ==================================
+   Release  Die                ``REVISION``  IDCODE          IDCODE version  Change
+   =======  =================  ============  ==============  ==============  ==================================
+   1.0      ``kws_chip``       ``0x01``      ``0x14B57001``  ``0x1``         First release
+   1.1      ``kws_chip``       ``0x01``      ``0x14B57001``  ``0x1``         Clock gates, lower idle power
+   1.2      ``kws_chip``       ``0x02``      ``0x24B57001``  ``0x2``         Wake confirmation
+                                                                             (``WAKE_CONFIRM``)
+   2.0      ``kws_chip``       ``0x03``      ``0x34B57001``  ``0x3``         New base with spare cells,
+                                                                             function of 1.2
+   2.1      ``kws_chip``       ``0x04``      ``0x44B57001``  ``0x4``         Missed-wake flags
+                                                                             (``WAKE_MISSED``), a change of
+                                                                             the metal layers of 2.0
+   3.0      ``kws_chip``       ``0x05``      ``0x54B57001``  ``0x5``         Function of 2.1 in the RTL,
+                                                                             L-shaped die
+   3.0      ``kws_chip_rect``  ``0x05``      ``0x54B58001``  ``0x5``         Rectangular die, part number
+                                                                             ``0x4B58``
+   =======  =================  ============  ==============  ==============  ==================================
 
 7 Operation
 ===========
@@ -557,7 +613,7 @@ the rising edge of ``jtag_tck`` that leaves Update-IR or Update-DR.
    ==========  ========  ========  ===================================================
    Name        Code      DR bits   Data register
    ==========  ========  ========  ===================================================
-   IDCODE      ``0001``  32        ``0x44B57001``, selected after reset
+   IDCODE      ``0001``  32        Identification code, selected after reset
    BIST        ``1000``  123       Memory test control and result
    SETUP       ``1001``  11        Memory test configuration
    BYPASS      ``1111``  1         Captures 0
@@ -566,21 +622,25 @@ the rising edge of ``jtag_tck`` that leaves Update-IR or Update-DR.
 Codes are written with bit 3 on the left, so BIST is shifted in as 0, 0,
 0, 1. Every other code selects the bypass register. ``jtag_trst_n`` and
 the Test-Logic-Reset state select IDCODE. The IDCODE register captures
-the value below. Its manufacturer field of 0 is the integrator's to
-replace, and from release 2.0 on it can be set in the metal layers alone.
-The values below are those of release 2.1. Earlier releases read the
-versions of section 6.1.
+the fields below, which are those of release 3.0. The two dies differ
+only in the part number, which is set when the die is synthesized. On
+both dies the version comes from metal-programmable revision cells, like
+``REVISION``, and so does the manufacturer identity. Its value of 0 is
+the integrator's to replace, and from release 2.0 on it can be set in
+the metal layers alone. Earlier releases read the versions of section
+6.1.
 
-.. table:: IDCODE register, ``0x44B57001``
+.. table:: IDCODE register of release 3.0
 
-   ========  ===========================  ============
-   Bits      Field                        Value
-   ========  ===========================  ============
-   31 to 28  Version                      ``0x4``
-   27 to 12  Part number                  ``0x4B57``
-   11 to 1   Manufacturer identity        ``0x000``
-   0         Fixed 1                      1
-   ========  ===========================  ============
+   ========  =====================  ==================  ===================
+   Bits      Field                  ``kws_chip``        ``kws_chip_rect``
+   ========  =====================  ==================  ===================
+   31 to 28  Version                ``0x5``             ``0x5``
+   27 to 12  Part number            ``0x4B57``          ``0x4B58``
+   11 to 1   Manufacturer identity  ``0x000``           ``0x000``
+   0         Fixed 1                1                   1
+   31 to 0   Captured value         ``0x54B57001``      ``0x54B58001``
+   ========  =====================  ==================  ===================
 
 8.4 BIST register
 -----------------
