@@ -904,6 +904,92 @@ TopMetal2 lines wider than 5 um keep 5 um of spacing where they run side
 by side for more than 50 um (the PDK rule TM2.bR), in the ring and the
 straps as well.
 
+9.5 Rectangular die
+-------------------
+
+Release 3.0 is also built as ``kws_chip_rect``, a derivative die for
+systems that do not need the ADC variant. It has the same RTL, pads and
+pad order on the same sides, seal ring, bond pads and 370 um pad-ring
+margin, and a rectangular core. Its part number differs (interface,
+section 8.3). Without the notch the macros no longer split over two
+arms, so the floorplan is planned again from the data flow. The flow and
+its stage scripts are those of the L-shaped die, and the settings of
+section 9.5 are read over the chip's (``flow/settings_rect.tcl``).
+
+The core keeps the L's width of 2,571.4 um, the narrowest that holds the
+north row of three weight macros with the two 109 um channels that carry
+the SPI and wake pads' wires, and its height gives 53% utilization. The
+derivation from the first synthesis of release 3.0 is given below.
+
+.. table:: Outline of the rectangular die
+
+   =====================  =================  ==================================================
+   Item                   Size               Derivation
+   =====================  =================  ==================================================
+   Cells after synthesis  0.629 mm2          First synthesis of the rectangular die, 7,315 flops
+   Scan flops             0.106 mm2          Plain flops to their scan twins
+   Placement growth       0.050 mm2          8% of the cell area, as on the L
+   Macros                 1.897 mm2          Five 1024x64 and six 256x32 macros
+   Placed area            2.683 mm2          Sum of the above
+   Core area              5.064 mm2          Placed area at 53%
+   Core                   2571.4 x 1969.4 um Width of the L, height rounded up to the rows
+   Die                    3312 x 2710 um     Core plus two 370 um margins, rounded up:
+                                             8.976 mm2 against the 9.0 mm2 goal
+   =====================  =================  ==================================================
+
+The north part of the core is the L's north arm unchanged. The weight
+row faces south, and the two accumulator rows hang under it, facing each
+other across the 173 um datapath channel, with their gaps centred under
+the channels of the weight row. This stack is 865.6 um high, so the
+lower accumulator row ends at y = 1,474.2 um.
+
+The history and L0 weight memories face north from the south edge. On
+the L they filled the west arm. On the rectangle the pair is centred,
+with a 145.8 um channel between them, so that each memory stands under a
+gap of the accumulator rows. The L0 weight bus (64 data bits) then rises
+straight through the east gap into the datapath channel, 900 um, where
+on the L it ran 1,150 um from the west arm. The history memory stands
+under the west gap, with the delta encoder that reads and writes it in
+the band above. Each end of the south edge keeps 428 um free of macros:
+the south-west end takes the ``clk`` and reset entry and the TAP beside
+the west pads, and the south-east end takes logic. Between the south
+macros and the lower accumulator row a logic band 727 um high runs over
+the whole width. It holds the encoder, queues, sequencer, activation,
+host interface and memory test.
+
+.. table:: Macro placement of the rectangular die
+
+   ========================  ==============================  ===========  ==================
+   Macros                    Lower left corner (um)          Orientation  Pins face
+   ========================  ==============================  ===========  ==================
+   ``u_hist``                (798.2, 370.4)                  MX           North
+   ``u_wgt0``                (1,728.5, 370.4)                MX           North
+   ``u_wgt1`` to ``u_wgt3``  x = 370.1, 1,263.4, 2,156.6;    R0           South
+                             y = 1,999.6
+   ``u_acc0`` to ``u_acc2``  x = 410.9, 1,304.2, 2,197.4;    R0           South, into the
+                             y = 1,784.2                                  channel
+   ``u_acc3`` to ``u_acc5``  x = 410.9, 1,304.2, 2,197.4;    MX           North, into the
+                             y = 1,474.2                                  channel
+   ========================  ==============================  ===========  ==================
+
+The pads keep their sides and order (section 9.2). Each side's pads are
+spread evenly over its row, since the ring runs round the whole
+rectangle and every supply pad faces the core. The south row holds 24
+pads at a pitch of 111 um, from ``clk`` at the south-west corner to the
+supplies at its east end. The core supply pads stand on all four sides:
+two VDD and two VSS on the north and east sides, one of each on the west
+and south sides.
+
+The power grid is that of section 9.4 over a rectangular ring. The clock
+trunk runs from the south-west pad through the free west end of the
+south edge to a root near the datapath channel, and the tree and its
+branches follow section 10. The wake pads lie 242 um nearer the ``clk``
+pad than on the L, since the die is that much lower. The spare groups
+stand on the grid of section 13.2 over the rectangle: in each of the five
+columns one group sits in the datapath channel, and four share the band
+between the south edge, or the halo of a south macro, and the lower
+accumulator row.
+
 10 Clock tree
 =============
 
