@@ -13,6 +13,7 @@ SIGNOFF    ?= signoff
 # part number's define), settings and sign-off configuration.
 
 DIE        ?= kws_chip
+DIES       := kws_chip kws_chip_rect
 
 ifeq ($(DIE),kws_chip)
 BUILD      := build
@@ -30,7 +31,8 @@ CONFIG     := signoff/$(DIE).toml
 RTL_FILES  := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$(DESIGN)'))['files']))")
 RTL_DEFINES := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$(DESIGN)')).get('defines') or []))")
 
-.PHONY: all model test-model synth equiv early function ci clean scan-shift doc-scan doc-spares doc-pinout doc-picture signoff drc-extra
+.PHONY: all model test-model synth equiv early function ci clean scan-shift doc-scan doc-spares doc-pinout doc-picture signoff \
+        signoff-die $(addprefix signoff-,$(DIES)) drc-extra
 
 all: flow
 
@@ -113,10 +115,10 @@ drc-extra: $(FLOW_BUILD)/kws_chip.gds
 	    --out $(DRC_EXTRA_DIR)/out
 
 # ---- Sign-off --------------------------------------------------------
-# From a clean checkout: the chip to GDS, the project's own measurements
-# and their negative runs, the hand-off views and every check of the
-# sign-off command. Every step runs even after a failure, and the target
-# fails if any of them failed.
+# Both dies from a clean checkout, side by side: each to GDS, the
+# project's own measurements and their negative runs, the hand-off views
+# and every check of the sign-off command. Every step runs even after a
+# failure, and a die fails if any of them failed. THREADS is each die's.
 
 SIGNOFF_STEPS := flow flow-check-test flow-final flow-final-check flow-final-check-test \
                  flow-clock-test flow-hold-test \
@@ -128,15 +130,22 @@ SIGNOFF_STEPS := flow flow-check-test flow-final flow-final-check flow-final-che
 SIGNOFF_FLAGS ?=
 
 signoff:
+	@$(MAKE) --no-print-directory --output-sync=recurse -j $(words $(DIES)) \
+	    $(addprefix signoff-,$(DIES))
+
+$(addprefix signoff-,$(DIES)): signoff-%:
+	@$(MAKE) --no-print-directory DIE=$* signoff-die
+
+signoff-die:
 	@passed=0; failed=""; \
 	for step in $(SIGNOFF_STEPS); do \
-	    echo "signoff: make $$step"; \
+	    echo "signoff $(DIE): make $$step"; \
 	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
 	    else failed="$$failed $$step"; fi; \
 	done; \
-	echo "signoff: $$passed of $(words $(SIGNOFF_STEPS)) own steps passed$${failed:+, failed:$$failed}"; \
+	echo "signoff $(DIE): $$passed of $(words $(SIGNOFF_STEPS)) own steps passed$${failed:+, failed:$$failed}"; \
 	$(SIGNOFF) run $(CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS); status=$$?; \
-	echo "signoff: own steps $$passed of $(words $(SIGNOFF_STEPS)), sign-off command exit $$status"; \
+	echo "signoff $(DIE): own steps $$passed of $(words $(SIGNOFF_STEPS)), sign-off command exit $$status"; \
 	test -z "$$failed" && test $$status -eq 0
 
 # ---- Continuous integration ------------------------------------------

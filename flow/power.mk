@@ -143,15 +143,15 @@ power-targets-test:
 	done
 	@echo "power-targets fails against a twentieth of the baseline:"; grep "^FAIL  " $(POWER_USE_BUILD)/power_targets_fault.log
 
-# ---- Power against release 1.2 --------------------------------------
-# Figures of the release 1.2 layout (commit 4ed252d), by the same
-# scripts (run record ECO 1 of release 1.2). Release 2.0 has the same
-# function, so each figure must stay within 2% of it either way.
+# ---- Power against release 2.1 --------------------------------------
+# Figures of release 2.1, the L-shaped die as it ships (commit 5050596,
+# clean run signoff-10), by the same scripts. Both dies of release 3.0
+# have its function, so each figure must stay within 2% of it either way.
 
-POWER_PREVIOUS_IDLE    ?= 2.715
-POWER_PREVIOUS_AVERAGE ?= 2.742
-POWER_PREVIOUS_DENSE   ?= 27.219
-POWER_PREVIOUS_BIST    ?= 64.861
+POWER_PREVIOUS_IDLE    ?= 2.752
+POWER_PREVIOUS_AVERAGE ?= 2.780
+POWER_PREVIOUS_DENSE   ?= 27.532
+POWER_PREVIOUS_BIST    ?= 65.410
 POWER_PREVIOUS_WITHIN  ?= 0.02
 
 POWER_PREVIOUS_RUN = $(PYTHON) flow/power_targets.py --use $(POWER_USE_BUILD)/power_use.json \
@@ -166,7 +166,7 @@ power-previous:
 	    --base-dense $(POWER_PREVIOUS_DENSE) --base-bist $(POWER_PREVIOUS_BIST) \
 	    --report $(POWER_USE_BUILD)/power_previous.txt
 
-# The judgement must fail against figures 5% above release 1.2's
+# The judgement must fail against figures 5% above release 2.1's
 power-previous-test:
 	@test -f $(POWER_USE_BUILD)/power_use.json || $(MAKE) --no-print-directory power-use
 	@test -f $(POWER_BUILD)/ir_report.json || $(MAKE) --no-print-directory power
