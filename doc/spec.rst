@@ -735,8 +735,8 @@ chains follow these rules:
   gated register takes its data at the rising edge of ``clk``, as every
   other register of the domain does, and in capture its gate follows its
   functional enable, which comes from scan flops. The gates of the spare
-  flops are opened by ``test_mode`` instead, and the spare flops close
-  the chains (section 13.3). From release 2.1 four of them are the
+  flops are opened by ``test_mode`` and by the spare clock net instead,
+  and the spare flops close the chains (section 13.3). From release 2.1 four of them are the
   ``WAKE_MISSED`` flags, which reset and capture like other registers
   (section 13.7).
 * ``scan_out`` is gated by ``test_mode`` and stays at 0 in functional use.
@@ -1166,16 +1166,19 @@ of the cells, in 25 groups of the cells below.
    ``sg13g2_o21ai_1``    2      Spare logic
    ``sg13g2_mux2_1``     2      Spare logic
    ``sg13g2_slgcp_1``    1      Clock gate of the group's flops
-   ``sg13g2_tielo``      6      Ties of the logic inputs, the flops' data
-                                inputs and the gate's test enable, 8 pins
-                                each at most
+   ``sg13g2_tielo``      6      Ties of the logic inputs and the flops'
+                                data inputs, 8 pins each at most; the
+                                last has 4 pins free
    ``sg13g2_tiehi``      1      Tie of the flops' resets
    ====================  =====  ==========================================
 
-One more gate, ``spare_clock_gate`` with its tie, feeds the 25 groups'
-gates (section 13.3). The 22 spare cells of a group take 410 um2 and its
-clock gate and ties 82 um2, so the set takes 12,300 um2. A group serves a change of up to
-about 18 gates and 4 flops, and a few neighbouring groups one of about
+One more gate, ``spare_clock_gate``, feeds the 25 groups' gates (section
+13.3). From release 3.0 the gates' test enables take the spare clock net
+instead of a tie: the root gate's tie is gone, and each group keeps its
+six tie-lows, the last of which has four free pins for a change. The 22
+spare cells of a group take 410 um2 and its clock gate and ties 82 um2,
+so the set takes 12,300 um2. A group serves a change of up to about 18
+gates and 4 flops, and a few neighbouring groups one of about
 50 gates. A change of the size of ECO 1 stays an all-layer ECO. A group's
 30 cells stand abutted in four rows, 33.1 um wide and 15.1 um high. Cells
 are named ``spare_gNN_KIND_K``, and the flow and the checks find them by
@@ -1229,15 +1232,17 @@ this distance under 750 um.
 ----------------
 
 The four flops of a group are clocked by the group's own clock gate,
-whose enable is ``test_mode`` and whose test enable is tied low. Timing
-analysis takes a gate whose enable is tied low as closed in every mode,
-so ``test_mode`` drives the enable. The 25 groups' gates are clocked in
-turn from one more gate, ``spare_clock_gate``, beside the ``clk`` pad,
-which ``test_mode`` opens the same way. Its branch is built apart from
-the register tree, and delay cells behind it bring the spare flops'
-clock to the registers' mean arrival, within 0.1 ns. In ``func`` and
-``bist`` mode both gates stay closed, so no part of the branch switches
-and only the root gate's clock pin toggles. With the groups' gates on the
+whose enable is ``test_mode`` and whose test enable is the kept net
+``u_core.u_host_regs.spare_clock_run`` (the spare clock net, setting
+``spare_clock_net``), high while the memories are cleared after reset or
+on request and low in use. The 25 groups' gates are clocked in turn from
+one more gate, ``spare_clock_gate``, beside the ``clk`` pad, which opens
+the same way. Its branch is built apart from the register tree, and
+delay cells behind it bring the spare flops' clock to the registers'
+mean arrival, within 0.1 ns. Neither enable is held low in ``func`` or
+``bist`` mode, so timing analysis sees every spare flop clocked in every
+mode, while the branch switches only during a clear and, in use, only
+the root gate's clock pin toggles. With the groups' gates on the
 register tree instead, the branch to them ran in every cycle and took
 idle power from 2.78 to 3.20 mW (run record Release 2.0). In ``shift``
 and ``capture`` mode the gates are open, so the flops shift and capture.
@@ -1245,12 +1250,22 @@ Their scan enable is ``scan_en`` and their data input is tied low, so a
 capture loads 0. Release 2.1 takes four of them as flags, which capture
 their next state (section 13.7).
 
-A functional flop behind a spare flop on a chain would have a scan input
-that no clocked register drives in ``func`` and ``bist``. The spare flops
-therefore close the chains: each chain takes the spare flops of its
-stripe, 12 or 13, in placement order among themselves, and only the
-gated scan output follows them (section 8.1). The 7,248 flops make eight
-chains of 906.
+The spare clock net reaches 26 gates. The placement's repair buffers it
+to the Liberty fanout limit of 8, as it does every other net, and the
+floorplan check holds that limit on its tree: in the placement run of
+release 3.0 the repair built it of inverters, two or four on the way to
+each gate, in 10 nets of at most 6 pins. The flow adds no tree of its
+own: the repair rebuilt the same tree over a first trial whose insertion
+had put one buffer on each column of groups.
+
+In release 2.0 both enables of each gate were held low in ``func`` and
+``bist`` (``test_mode`` and a tie-low), so no spare flop had a clock
+there, and a spare flop that a change took into use had a scan input
+that no clocked register drove whenever the flop ahead on its chain was
+another spare flop. The spare flops still close the chains: each chain
+takes the spare flops of its stripe, 12 or 13, in placement order among
+themselves, and only the gated scan output follows them (section 8.1).
+The 7,252 flops of release 3.0 make four chains of 907 and four of 906.
 
 13.4 Metal-only changes
 -----------------------
@@ -1269,23 +1284,28 @@ takes from already exists in the group.
    Flop data                   ``spare_gNN_tied_low_K`` at ``D``       The new logic's output
    Flop reset                  ``spare_gNN_tied_high_0`` at            ``RESET_B`` net of the nearest
                                ``RESET_B``                             register of the same reset
-   Functional clock of the     ``spare_clock_tied_low`` at the root    ``spare_g00_tied_high_0``, the
-   spare branch                gate's ``SCE``                          nearest tie-high net
-   Free-running functional     ``test_mode`` at the gate's ``GATE``    ``spare_gNN_tied_high_0``
-   clock of the group's flops
-   Gated functional clock      ``test_mode`` at ``GATE``, and          The enable net, and
-                               ``spare_gNN_tied_low_K`` at ``SCE``     ``test_mode`` (section 13.7)
+   Functional clock of the     ``test_mode`` at the root gate's        ``spare_g00_tied_high_0``, the
+   spare branch                ``GATE``; the spare clock net stays     nearest tie-high net
+                               at ``SCE``
+   Free-running functional     ``test_mode`` at the gate's ``GATE``;   ``spare_gNN_tied_high_0``
+   clock of the group's flops  the spare clock net stays at ``SCE``
+   Gated functional clock      ``test_mode`` at ``GATE``, and the      The enable net, and
+                               spare clock net at ``SCE``              ``test_mode`` (section 13.7)
    Flop output                 ``spare_gNN_flop_K_q``                  Also the new loads
-   New register bit on SPI     ``u_spare_read`` bit at ``0x0E``        The flop's output, at the bit's
-                                                                       buffer input
+   New register bit on SPI     ``u_spare_read`` bit at ``0x0F``, one   The flop's output, at the bit's
+                               of 8 read bits                          buffer input
    Write of the new register   ``u_core.u_host_regs.spare_write``      The gates of the flop's data
    ==========================  ======================================  ==================================
 
 A new status flag, set by an event and cleared by a write of 1, takes one
 spare flop, two gates of its group (``D`` = event OR (flag AND NOT (write
 strobe AND data bit))), the spare register's write strobe and one of its
-read bits. The spare register at ``0x0E`` reads 0 and ignores writes in
-release 2.0 (interface, section 6).
+read bits. From release 3.0 the spare register is at ``0x0F``, with 8
+read bits from the revision cells of ``u_spare_read``; it reads 0 and
+ignores writes until a change uses it. A gated functional clock takes
+the gate's test enable off the spare clock net, so that the flop is not
+clocked during a clear; where an inverter of the net's tree fed that
+gate alone, the change removes it, or the ``unloaded`` check fails.
 
 A used flop keeps its scan input, scan enable and scan output, so it stays
 on its chain in the same place, and the chain list stays valid. Test
@@ -1324,18 +1344,36 @@ values of every release are given in the interface, section 6.1.
 The floorplan check holds the set on the placed design in CI and on the
 final layout in ``make signoff``. Every group must be complete, on its
 grid point, fixed, with its inputs tied by ties of its own group, its
-flops clocked by its gate and shifted by ``scan_en``, its gate opened by
-``test_mode`` alone and its logic outputs unloaded. Every spare cell must
-keep the place, orientation and master that the insertion recorded. Each
-revision cell must be abutted between its ties, fixed, read by the logic
-and tied to the value of this release, and the spare register's write
-strobe must still have its driver. The check fails on a layout with a
-group removed, with a spare cell moved and with a revision bit moved to
-its other tie. The clock report checks that no spare flop is clocked in
-``func`` mode but those that a change lists as taken, and gives their
-insertion in ``shift``. The sign-off
-command's structure, equivalence, crossing and RTL checks pass with the
-set in place, so its configuration lists none of these cells.
+flops clocked by its gate and shifted by ``scan_en``, its gate and the
+root gate opened by ``test_mode`` at the enable and by the spare clock
+net, straight or through buffers and inverter pairs, at the test enable,
+and its logic outputs unloaded. Every spare cell must keep the place,
+orientation and master that the insertion recorded. The ``spare_scan``
+check traces each spare flop's scan input, through the buffers and
+lockup latches of its chain, to a flop that is clocked in ``func``: a
+functional flop, or a spare flop whose group gate and root gate open
+there; it also holds the fanout limit on every net of the spare clock
+net's tree. Each revision cell must be abutted between its ties, fixed,
+read by the logic and tied to the value of this release, and the spare
+register's write strobe must still have its driver. The ``unloaded``
+check fails on any standard cell that drives nothing, outside the spare
+set, the unused tie of each revision bit, the driver of a net kept for a
+change, and the fillers, decaps and antenna diodes. The flow removes
+buffers, inverters, delay cells and ties that a repair or legalization
+leaves with nothing to feed, after each repair and legalization, before
+detailed routing (release 2.0 kept ``rebuffer5``, unloaded from placement on, and the
+check fails on its final layout). The check fails on a layout with a
+group removed, with a spare cell moved, with a revision bit moved to its
+other tie, with release 2.0's gating put back (92 of the 100 spare flops
+named in the placement run of release 3.0) and with a buffer added with
+no load. The clock report checks, in ``func`` and ``shift`` at every
+corner, that every spare flop is clocked, and at the slow corner that
+their insertion lies within the register tree's spread, give or take
+``spare_clock_tolerance`` (0.1 ns): on the final layout of release 3.0,
+2.641 to 2.737 ns against registers at 2.625 to 2.804 ns. With release
+2.0's gating put back it finds none of the 100 clocked in ``func``. The
+sign-off command's structure, equivalence, crossing and RTL checks pass
+with the set in place, so its configuration lists none of these cells.
 
 13.7 Release 2.1: missed-wake flags
 -----------------------------------

@@ -547,6 +547,51 @@ proc pin_driver {iterm} {
     return NULL
 }
 
+# Whether a pin takes the spare clock net, straight or through the
+# buffers and pairs of inverters that repair puts on its tree
+proc on_spare_clock {iterm} {
+    set inverted 0
+    for {set depth 0} {$depth < 50} {incr depth} {
+        set net [$iterm getNet]
+        if {$net eq "NULL"} {
+            return 0
+        }
+        if {[string map {\\ ""} [$net getName]] eq $::spare_clock_net} {
+            return [expr {!$inverted}]
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return 0
+        }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {![regexp {^sg13g2_(buf|dlygate|inv)} $master]} {
+            return 0
+        }
+        if {[string match sg13g2_inv* $master]} {
+            set inverted [expr {!$inverted}]
+        }
+        set iterm [$inst findITerm A]
+    }
+    return 0
+}
+
+# Whether func mode holds a pin low: test_mode and scan_en are 0 there,
+# and a tie-low or a floating input gives nothing either
+proc static_low_in_func {iterm} {
+    set source [source_of $iterm]
+    if {[lindex $source 0] eq "none"} {
+        return 1
+    }
+    if {[lindex $source 0] eq "pad"} {
+        lassign $source kind port inverted
+        return [expr {$port in {test_mode scan_en} && !$inverted}]
+    }
+    lassign $source kind inst pin inverted
+    set master [[$inst getMaster] getName]
+    return [expr {($master eq "sg13g2_tielo" && !$inverted) || ($master eq "sg13g2_tiehi" && $inverted)}]
+}
+
 set spare_groups {}
 foreach inst [$block getInsts] {
     set group [spare_group_of $inst]
@@ -641,7 +686,8 @@ foreach point $grid {
     }
 
     # Wiring: inputs tied within the group, flops clocked by the group's
-    # gate and shifted by scan_en, the gate opened by test_mode alone
+    # gate and shifted by scan_en, the gate opened by test_mode and by
+    # the spare clock net
     foreach inst $insts {
         set name [$inst getName]
         set master [[$inst getMaster] getName]
@@ -664,7 +710,7 @@ foreach point $grid {
                            && [spare_group_of $driver] eq $group}]
             if {$master eq $spare_clock_gate} {
                 set good [switch -- $pin {
-                    SCE     {expr {$tie && [[$driver getMaster] getName] eq "sg13g2_tielo"}}
+                    SCE     {on_spare_clock $iterm}
                     GATE    {expr {[source_of $iterm] eq {pad test_mode 0}}}
                     CLK     {expr {[lrange [source_of $iterm] 1 1] eq [$block findInst spare_clock_gate]}}
                     default {expr 0}
@@ -693,27 +739,26 @@ foreach group [dict keys $spare_groups] {
     }
 }
 
-# The groups' clock comes from one gate that test_mode alone opens. Once
-# a metal-only change takes it, test_mode opens it through its test
-# enable and the change's enable drives GATE.
+# The groups' clock comes from one gate that test_mode and the spare
+# clock net open. Once a metal-only change takes it, its enable is the
+# change's logic or a tie-high, and its test enable stays on the spare
+# clock net or moves to test_mode.
 set root [$block findInst spare_clock_gate]
 if {$root eq "NULL"} {
     lappend faults "spare_clock_gate is missing"
 } elseif {"spare_clock_gate" in $spare_cells_used} {
-    if {[source_of [$root findITerm SCE]] ne {pad test_mode 0}} {
-        lappend faults "spare_clock_gate's test enable is not test_mode"
+    if {![on_spare_clock [$root findITerm SCE]] && [source_of [$root findITerm SCE]] ne {pad test_mode 0}} {
+        lappend faults "spare_clock_gate's test enable is neither test_mode nor $spare_clock_net"
     }
-    set enable_driver [pin_driver [$root findITerm GATE]]
-    if {$enable_driver eq "NULL" || [string match sg13g2_tie* [[$enable_driver getMaster] getName]]} {
-        lappend faults "spare_clock_gate's enable is not driven by logic"
+    if {[static_low_in_func [$root findITerm GATE]]} {
+        lappend faults "spare_clock_gate's enable is not driven by logic or a tie-high"
     }
 } else {
     if {[source_of [$root findITerm GATE]] ne {pad test_mode 0}} {
         lappend faults "spare_clock_gate is not opened by test_mode"
     }
-    set root_tie [pin_driver [$root findITerm SCE]]
-    if {$root_tie eq "NULL" || [[$root_tie getMaster] getName] ne "sg13g2_tielo"} {
-        lappend faults "spare_clock_gate's test enable is not tied low"
+    if {![on_spare_clock [$root findITerm SCE]]} {
+        lappend faults "spare_clock_gate's test enable is not $spare_clock_net"
     }
 }
 if {$root ne "NULL"} {
@@ -758,6 +803,128 @@ if {[llength $group_centres] > 0} {
 result spare_cells $faults [format "%d groups of %d cells on the grid, fixed and tied, farthest site %.1f um at (%.0f %.0f)" \
     [dict size $spare_groups] [expr {[dict size $spare_groups] ? [llength [lindex [dict values $spare_groups] 0]] : 0}] \
     $reach {*}$reach_at]
+
+# ==================================================================
+# Scan inputs of the spare flops
+# ==================================================================
+
+# A spare clock gate is open in func mode, for timing analysis, when
+# one of its enables is not held low there: the spare clock net at its
+# test enable, or the enable that a change gave a gate it took.
+proc opens_in_func {gate} {
+    if {[on_spare_clock [$gate findITerm SCE]] || [on_spare_clock [$gate findITerm GATE]]} {
+        return 1
+    }
+    return [expr {[$gate getName] in $::spare_cells_used
+                  && !([static_low_in_func [$gate findITerm GATE]] && [static_low_in_func [$gate findITerm SCE]])}]
+}
+
+# A spare flop is clocked in func mode when its group's gate and the
+# root gate both open there
+proc spare_clocked_in_func {flop} {
+    lassign [source_of [$flop findITerm CLK]] kind gate pin inverted
+    if {$kind ne "cell" || [[$gate getMaster] getName] ne $::spare_clock_gate || ![opens_in_func $gate]} {
+        return 0
+    }
+    lassign [source_of [$gate findITerm CLK]] kind root pin inverted
+    return [expr {$kind eq "cell" && [$root getName] eq "spare_clock_gate" && [opens_in_func $root]}]
+}
+
+# Every spare flop's scan input must come, through the buffers and
+# lockup latches of its chain, from a flop clocked in func mode: a
+# functional flop, or a spare flop clocked as above. Otherwise it is an
+# endpoint that no clock reaches once the flop is taken into use.
+set faults {}
+set spare_flop_count 0
+set tree_nets 0
+set tree_gates 0
+set run_net [$block findNet $spare_clock_net]
+if {$run_net eq "NULL"} {
+    lappend faults "spare clock net $spare_clock_net is missing"
+} else {
+    # Its tree keeps the Liberty fanout limit on every net
+    set nets [list $run_net]
+    while {[llength $nets] > 0} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        incr tree_nets
+        set loads 0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            incr loads
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {$master eq $spare_clock_gate && [string match spare_* [$inst getName]]} {
+                incr tree_gates
+            } elseif {[regexp {^sg13g2_(buf|dlygate|inv)} $master]} {
+                set out [[$inst findITerm [expr {[string match sg13g2_inv* $master] ? "Y" : "X"}]] getNet]
+                if {$out ne "NULL"} {
+                    lappend nets $out
+                }
+            }
+        }
+        if {$loads > $max_fanout} {
+            lappend faults "[$net getName] of the spare clock tree drives $loads pins, over $max_fanout"
+        }
+    }
+}
+foreach inst [$block getInsts] {
+    if {![string match spare_g* [$inst getName]] || [$inst findITerm SCD] eq "NULL"} {
+        continue
+    }
+    incr spare_flop_count
+    set name [$inst getName]
+    set source [source_of [$inst findITerm SCD]]
+    switch -- [lindex $source 0] {
+        none {
+            lappend faults "$name/SCD has no driver"
+        }
+        pad {
+            lappend faults "$name/SCD comes from port [lindex $source 1], with no clocked driver in func"
+        }
+        cell {
+            lassign $source kind driver pin inverted
+            if {![[$driver getMaster] isSequential] || [$driver findITerm CLK] eq "NULL"} {
+                lappend faults "$name/SCD is driven by [$driver getName], not a flop"
+            } elseif {[string match spare_g* [$driver getName]] && ![spare_clocked_in_func $driver]} {
+                lappend faults "$name/SCD is driven by [$driver getName], which has no clock in func"
+            }
+        }
+    }
+}
+result spare_scan $faults [format "%d spare flops shift from flops clocked in func, %s to %d gates over %d nets of at most %d pins" \
+    $spare_flop_count $spare_clock_net $tree_gates $tree_nets $max_fanout]
+
+# ==================================================================
+# Unloaded cells
+# ==================================================================
+
+# Every logic cell drives a load. Fillers, decaps and antenna diodes have
+# no output, the spare set drives nothing on purpose, of each revision
+# bit one tie stands unused for the other value, and the nets kept for a
+# change (spare_nets) wait for their loads.
+set faults {}
+if {[wanted unloaded]} {
+    foreach inst [$block getInsts] {
+        if {[needs_load $inst] && ![drives_load $inst]
+                && ![regexp {\.g_bit\\?\[\d+\\?\]\.u_(cell|tie_high|tie_low)$} [$inst getName]]} {
+            set kept 0
+            foreach iterm [$inst getITerms] {
+                if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"
+                        && [string map {\\ ""} [[$iterm getNet] getName]] in $spare_nets} {
+                    set kept 1
+                }
+            }
+            if {$kept} {
+                continue
+            }
+            lappend faults "[$inst getName] ([[$inst getMaster] getName]) drives nothing"
+        }
+    }
+}
+result unloaded $faults "every standard cell outside the spare set drives a load"
 
 # ==================================================================
 # Revision cells

@@ -291,6 +291,117 @@ proc spare_group_name {index} {
 }
 
 # ==================================================================
+# Unloaded cells
+# ==================================================================
+
+# Whether an instance drives something: an output pin whose net reaches
+# a pin of another instance or a port
+proc drives_load {inst} {
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal]} {
+            continue
+        }
+        set net [$iterm getNet]
+        if {$net eq "NULL"} {
+            continue
+        }
+        if {[$net getBTermCount] > 0} {
+            return 1
+        }
+        foreach other [$net getITerms] {
+            if {[$other getInst] ne $inst && [$other isInputSignal]} {
+                return 1
+            }
+        }
+    }
+    return 0
+}
+
+# Cells that must drive something: logic cells, outside the spare set,
+# which drives nothing on purpose, and outside the physical cells
+# (fillers, decaps, antenna diodes), which have no output
+proc needs_load {inst} {
+    set master [$inst getMaster]
+    if {![$master isCore] || [string match spare_* [$inst getName]]} {
+        return 0
+    }
+    foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq "OUTPUT"} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# Buffers, inverters, delay cells and ties that drive nothing, as a
+# repair may leave them behind when it rebuffers a net or splits the
+# loads of a tie. Each goes with its output net, and its input net loses
+# the pin; a driver that then drives nothing follows, up the chain.
+# Cells and nets held for a change stay. A routed input net loses its wire, and
+# the stage's own route after the repair routes it again. Returns the
+# names removed.
+proc remove_unloaded_cells {} {
+    set block [ord::get_db_block]
+    set candidates {}
+    foreach inst [$block getInsts] {
+        if {[regexp {^sg13g2_(buf|inv|dlygate|tielo|tiehi)} [[$inst getMaster] getName]]} {
+            lappend candidates $inst
+        }
+    }
+    set removed {}
+    while {[llength $candidates] > 0} {
+        set next {}
+        foreach inst $candidates {
+            if {[$inst isDoNotTouch] || ![needs_load $inst] || [drives_load $inst]} {
+                continue
+            }
+            set held 0
+            foreach iterm [$inst getITerms] {
+                if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] isDoNotTouch]} {
+                    set held 1
+                }
+            }
+            if {$held} {
+                continue
+            }
+            set name [$inst getName]
+            set inputs {}
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net eq "NULL" || [$net isSpecial]} {
+                    continue
+                }
+                if {[$iterm isOutputSignal]} {
+                    $iterm disconnect
+                    if {[llength [$net getITerms]] == 0 && [$net getBTermCount] == 0} {
+                        odb::dbNet_destroy $net
+                    }
+                } elseif {[$iterm isInputSignal]} {
+                    lappend inputs $net
+                }
+            }
+            odb::dbInst_destroy $inst
+            foreach net $inputs {
+                if {[$net getWire] ne "NULL"} {
+                    odb::dbWire_destroy [$net getWire]
+                }
+            }
+            lappend removed $name
+            foreach net $inputs {
+                set driver [$net getFirstOutput]
+                if {$driver ne "NULL"
+                        && [regexp {^sg13g2_(buf|inv|dlygate)} [[[$driver getInst] getMaster] getName]]} {
+                    lappend next [$driver getInst]
+                }
+            }
+        }
+        set candidates [lsort -unique $next]
+    }
+    puts "unloaded cells removed: [llength $removed][expr {[llength $removed] ? " ([join [lrange $removed 0 9] {, }])" : ""}]"
+    return $removed
+}
+
+# ==================================================================
 # Supplies
 # ==================================================================
 

@@ -317,6 +317,10 @@ repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_hold_off_wake_paths $hold_margin
 detailed_placement
+
+# Repair and legalization can leave a buffer or a tie with nothing to
+# feed (rebuffer5 of release 2.0)
+remove_unloaded_cells
 check_placement -verbose -report_file_name $report_dir/6_cts_check.rpt
 
 connect_supplies

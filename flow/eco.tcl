@@ -75,10 +75,12 @@ if {$failing} {
     foreach inst $locked {
         $inst setPlacementStatus PLACED
     }
+    remove_unloaded_cells
     global_route -end_incremental
 
     repair_antennas $antenna_diode -ratio_margin $antenna_margin
     detailed_placement
+    remove_unloaded_cells
     filler_placement $fill_cells
     connect_supplies
     check_supply_pins

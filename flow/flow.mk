@@ -13,9 +13,12 @@ export FLOW_BUILD FLOW_NETLIST FLOW_SDC
 FLOW_COMMON   = flow/common.tcl flow/settings.tcl $(FLOW_DIE_SETTINGS) tools/route_messages.tcl
 FLOW_CONSTRAINTS = $(FLOW_SDC) $(wildcard constraints/*.tcl)
 FLOW_CHECKS   = utilization outline macros macro_pins acc_rows halos pads routing_layers scan_chains \
-                spare_cells revision_cells
+                spare_cells spare_scan unloaded revision_cells
 FLOW_FAULTS   = tests/cases/floorplan_faults.tcl
 SPARE_FAULTS  = tests/cases/spare_group_missing.tcl tests/cases/spare_cell_moved.tcl
+
+# Cases that one check must fail on its own, as case:check
+CHECK_FAULTS  = tests/cases/spare_gating_2_0.tcl:spare_scan tests/cases/unloaded_cell.tcl:unloaded
 
 # Runs one stage script, keeps its log and its wall time, and shows the
 # end of the log when the stage fails.
@@ -134,18 +137,27 @@ flow-hold: $(FLOW_BUILD)/$(CLOCK_STAGE).odb flow/report_hold.tcl
 	    cat $(FLOW_REPORTS)/hold_$(CLOCK_STAGE).rpt 2>/dev/null || tail -5 $(FLOW_LOGS)/hold.log; exit $$status
 
 # Each check must fail once its limit is tightened below the layout's
-# own figure.
+# own figure; a tolerance of -1 ns leaves the spare flops no room within
+# the register tree's spread. The spare flops must lose their clock in
+# func mode with release 2.0's gating put back.
 flow-clock-test: $(FLOW_BUILD)/$(CLOCK_STAGE).odb flow/report_clock.tcl
 	@if FLOW_STAGE=$(CLOCK_STAGE) CLOCK_INSERTION_LIMIT=1.0 CLOCK_SKEW_LIMIT=0.02 CLOCK_WAKE_LIMIT=0.5 \
+	        CLOCK_SPARE_TOLERANCE=-1.0 \
 	        $(PNR) flow/report_clock.tcl > $(FLOW_LOGS)/clock_faults.log 2>&1; then \
 	    echo "clock check passed with tightened limits"; exit 1; fi
-	@for check in "clk registers insertion" "clk register skew" "clk wake branch"; do \
+	@for check in "clk registers insertion" "clk register skew" "clk wake branch" "clk spare insertion"; do \
 	    grep -q "^FAIL  $$check" $(FLOW_LOGS)/clock_faults.log \
 	        || { echo "clock check missed $$check"; exit 1; }; done
 	@if FLOW_STAGE=$(CLOCK_STAGE) FLOW_CORNER=typ CLOCK_SLEW_LIMIT=0.02 \
 	        $(PNR) flow/report_clock.tcl > $(FLOW_LOGS)/clock_slew_faults.log 2>&1; then \
 	    echo "clock slew check passed with a tightened limit"; exit 1; fi
-	@grep -h "^FAIL" $(FLOW_LOGS)/clock_faults.log $(FLOW_LOGS)/clock_slew_faults.log
+	@if FLOW_STAGE=$(CLOCK_STAGE) FLOW_MODE=func FLOW_CLOCK_EDIT=tests/cases/spare_gating_2_0.tcl \
+	        $(PNR) flow/report_clock.tcl > $(FLOW_LOGS)/clock_spare_faults.log 2>&1; then \
+	    echo "clock check passed the spare flops unclocked in func"; exit 1; fi
+	@grep -q "^FAIL  clk spare flops" $(FLOW_LOGS)/clock_spare_faults.log \
+	    || { echo "clock check missed clk spare flops"; exit 1; }
+	@grep -h "^FAIL" $(FLOW_LOGS)/clock_faults.log $(FLOW_LOGS)/clock_slew_faults.log \
+	    $(FLOW_LOGS)/clock_spare_faults.log
 
 flow-hold-test: $(FLOW_BUILD)/$(CLOCK_STAGE).odb flow/report_hold.tcl
 	@if FLOW_STAGE=$(CLOCK_STAGE) HOLD_AREA_LIMIT=0.1 $(PNR) flow/report_hold.tcl \
@@ -180,12 +192,21 @@ flow-check-test: $(FLOW_BUILD)/5_place.odb
 	    grep -A2 "^FAIL  spare_cells " $(FLOW_LOGS)/check_floorplan_$$(basename $$case .tcl).log \
 	        || { echo "floorplan check missed spare_cells on $$case"; exit 1; }; \
 	done
+	@for entry in $(CHECK_FAULTS); do \
+	    case=$${entry%%:*}; check=$${entry##*:}; \
+	    if FLOW_CHECK_EDIT=$$case $(PNR) flow/check_floorplan.tcl \
+	            > $(FLOW_LOGS)/check_floorplan_$$(basename $$case .tcl).log 2>&1; then \
+	        echo "floorplan check passed $$case"; exit 1; \
+	    fi; \
+	    grep -A3 "^FAIL  $$check " $(FLOW_LOGS)/check_floorplan_$$(basename $$case .tcl).log \
+	        || { echo "floorplan check missed $$check on $$case"; exit 1; }; \
+	done
 
 # The spare and revision cells of the final layout against the record
 # of their insertion, with the chains, macros and keep-outs. Routing
 # layers are left to the sign-off command's routing check, which reads
 # every wire far faster.
-FINAL_CHECKS = utilization outline macros halos scan_chains spare_cells revision_cells
+FINAL_CHECKS = utilization outline macros halos scan_chains spare_cells spare_scan unloaded revision_cells
 
 flow-final-check: $(FLOW_BUILD)/final.odb
 	@mkdir -p $(FLOW_LOGS)
@@ -194,13 +215,23 @@ flow-final-check: $(FLOW_BUILD)/final.odb
 	    || { tail -30 $(FLOW_LOGS)/check_floorplan_final.log; exit 1; }
 	@cat $(FLOW_REPORTS)/check_floorplan_final.rpt
 
-# The same check must fail on the final layout with a spare cell moved
+# The same check must fail on the final layout with a spare cell moved,
+# and each case of CHECK_FAULTS in its own check
 flow-final-check-test: $(FLOW_BUILD)/final.odb
 	@mkdir -p $(FLOW_LOGS)
 	@if FLOW_STAGE=final FLOW_CHECK_ONLY="spare_cells" FLOW_CHECK_EDIT=tests/cases/spare_cell_moved.tcl \
 	        $(PNR) flow/check_floorplan.tcl > $(FLOW_LOGS)/check_floorplan_final_faults.log 2>&1; then \
 	    echo "final floorplan check passed a moved spare cell"; exit 1; fi
 	@grep -A2 "^FAIL  spare_cells " $(FLOW_LOGS)/check_floorplan_final_faults.log
+	@for entry in $(CHECK_FAULTS); do \
+	    case=$${entry%%:*}; check=$${entry##*:}; \
+	    if FLOW_STAGE=final FLOW_CHECK_ONLY="$$check" FLOW_CHECK_EDIT=$$case $(PNR) flow/check_floorplan.tcl \
+	            > $(FLOW_LOGS)/check_floorplan_final_$$(basename $$case .tcl).log 2>&1; then \
+	        echo "final floorplan check passed $$case"; exit 1; \
+	    fi; \
+	    grep -A3 "^FAIL  $$check " $(FLOW_LOGS)/check_floorplan_final_$$(basename $$case .tcl).log \
+	        || { echo "final floorplan check missed $$check on $$case"; exit 1; }; \
+	done
 
 flow-clean:
 	rm -rf $(FLOW_BUILD)/*.odb $(FLOW_BUILD)/*.def $(FLOW_BUILD)/*.png $(FLOW_BUILD)/*.spef \

@@ -125,6 +125,11 @@ check_unconstrained
 
 estimate_parasitics -placement
 repair_design
+
+# Repair, here and inside timing-driven placement, can leave a buffer
+# whose net it has rebuilt with nothing on its output (rebuffer5 of
+# release 2.0). It goes before legalization.
+remove_unloaded_cells
 detailed_placement
 check_placement -verbose -report_file_name $report_dir/5_place_check.rpt
 
@@ -136,4 +141,7 @@ if {[llength $faults] > 0} {
     error "illegal macros:\n[join $faults \n]"
 }
 
+# Legalization moves the ties of block pins next to those pins, and
+# may leave the synthesized tie with nothing to feed
+remove_unloaded_cells
 save_stage 5_place

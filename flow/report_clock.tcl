@@ -14,6 +14,10 @@ set insertion_limit [env_or CLOCK_INSERTION_LIMIT 3.5]
 set skew_limit      [env_or CLOCK_SKEW_LIMIT      0.6]
 set wake_limit      [env_or CLOCK_WAKE_LIMIT      1.3]
 set slew_limit      [env_or CLOCK_SLEW_LIMIT      0.150]
+set spare_tolerance [env_or CLOCK_SPARE_TOLERANCE $spare_clock_tolerance]
+
+# A test case edits the layout here, to show that the checks fail
+set edit [env_or FLOW_CLOCK_EDIT ""]
 
 # One corner a session, so that every arrival is that corner's
 define_corners $corner
@@ -21,6 +25,9 @@ foreach file $corner_libs($corner) {
     read_liberty -corner $corner $file
 }
 read_db $build_dir/$stage.odb
+if {$edit ne ""} {
+    source $edit
+}
 source $platform_dir/setRC.tcl
 
 set ::clock_tree_built 1
@@ -53,8 +60,8 @@ proc is_macro {cell} {
 # Register clock pins of one clock, split into macros, wake registers,
 # spare flops and the rest. Clock gates root their subtrees and are
 # clocked early on purpose, so they are left out. The spare flops' gates
-# open in test mode alone, so in functional mode they must have no clock
-# at all, and in shift they count with the other registers.
+# open on test_mode and on the spare clock net, so timing analysis sees
+# them clocked in every mode, and their branch is timed on its own.
 proc clock_sinks {clock} {
     set sinks [dict create registers {} macros {} wake {} spares {}]
     foreach pin [get_pins -of_objects [all_registers -clock [get_clocks $clock]] \
@@ -63,8 +70,7 @@ proc clock_sinks {clock} {
         if {[get_property $cell ref_name] in $::clock_gate_cells} {
             continue
         }
-        if {[string match spare_g* [get_full_name $cell]] && $::mode eq "func"
-            && [get_full_name $cell] ni $::spare_cells_used} {
+        if {[string match spare_g* [get_full_name $cell]]} {
             dict lappend sinks spares $pin
         } elseif {[is_macro $cell]} {
             dict lappend sinks macros $pin
@@ -129,24 +135,7 @@ set slowest_slew 0.0
 set slowest_pin  ""
 foreach clock {clk sck tck} {
     set sinks [clock_sinks $clock]
-    set spares [dict get $sinks spares]
-    if {[llength $spares] > 0} {
-        set clocked [lindex [arrival_figures $spares] 0]
-        verdict [expr {$clocked == 0}] "$clock spare flops" \
-            [format "%d of %d clocked in this mode, planned 0" $clocked [llength $spares]]
-    }
-    if {$mode ne "func"} {
-        set spare_pins {}
-        foreach pin [dict get $sinks registers] {
-            if {[string match spare_g* [get_full_name $pin]]} {
-                lappend spare_pins $pin
-            }
-        }
-        if {[llength $spare_pins] > 0} {
-            lassign [arrival_figures $spare_pins] count first mean last
-            figure "$clock spare insertion" [format "%5d pins  min %.3f  mean %.3f  max %.3f ns" $count $first $mean $last]
-        }
-    }
+    unset -nocomplain register_first register_last
     foreach group {registers wake macros} {
         set pins [dict get $sinks $group]
         if {[llength $pins] == 0} {
@@ -164,6 +153,8 @@ foreach clock {clk sck tck} {
             verdict [expr {$spread <= $skew_limit}] "$clock register skew" \
                 [format "%.3f ns, limit %.2f" $spread $skew_limit]
             set mean_registers $mean
+            set register_first $first
+            set register_last $last
         }
         if {$group eq "wake" && $corner eq "slow"} {
             verdict [expr {$last <= $wake_limit}] "$clock wake branch" \
@@ -173,6 +164,33 @@ foreach clock {clk sck tck} {
             figure "$clock macro lead" [format "%.3f ns ahead of the mean register" [expr {$mean_registers - $mean}]]
         }
         foreach pin $pins {
+            set slew [get_property $pin slew_max]
+            if {[string is double -strict $slew] && $slew > $slowest_slew} {
+                set slowest_slew $slew
+                set slowest_pin [get_full_name $pin]
+            }
+        }
+    }
+
+    # Every spare flop is clocked, in functional use as in shift, and
+    # its delayed branch brings it within the register tree's spread at
+    # the slow corner, give or take the branch's tolerance
+    set spares [dict get $sinks spares]
+    if {[llength $spares] > 0} {
+        lassign [arrival_figures $spares] clocked first mean last
+        verdict [expr {$clocked == [llength $spares]}] "$clock spare flops" \
+            [format "%d of %d clocked in this mode" $clocked [llength $spares]]
+        if {$clocked > 0} {
+            set text [format "%5d pins  min %.3f  mean %.3f  max %.3f ns" $clocked $first $mean $last]
+            if {$corner eq "slow" && [info exists register_first]} {
+                verdict [expr {$first >= $register_first - $spare_tolerance && $last <= $register_last + $spare_tolerance}] \
+                    "$clock spare insertion" [format "%s, registers %.3f to %.3f +- %.2f" \
+                    $text $register_first $register_last $spare_tolerance]
+            } else {
+                figure "$clock spare insertion" $text
+            }
+        }
+        foreach pin $spares {
             set slew [get_property $pin slew_max]
             if {[string is double -strict $slew] && $slew > $slowest_slew} {
                 set slowest_slew $slew
@@ -194,10 +212,13 @@ lappend lines "$passed passed, $failed failed"
 # A run with a tightened limit, the check's own test, keeps its report
 # apart from the real one
 set suffix ""
-foreach name {CLOCK_INSERTION_LIMIT CLOCK_SKEW_LIMIT CLOCK_WAKE_LIMIT CLOCK_SLEW_LIMIT} {
+foreach name {CLOCK_INSERTION_LIMIT CLOCK_SKEW_LIMIT CLOCK_WAKE_LIMIT CLOCK_SLEW_LIMIT CLOCK_SPARE_TOLERANCE} {
     if {[info exists ::env($name)]} {
         set suffix _limits
     }
+}
+if {$edit ne ""} {
+    set suffix _[file rootname [file tail $edit]]
 }
 set report [open $report_dir/clock_${stage}_${mode}_${corner}$suffix.rpt w]
 puts $report [join $lines \n]

@@ -41,6 +41,7 @@ repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_hold_off_wake_paths $hold_margin
 detailed_placement
+remove_unloaded_cells
 global_route -end_incremental -congestion_report_file $congestion_report
 
 estimate_parasitics -global_routing
@@ -53,6 +54,7 @@ write_db $build_dir/7_groute.odb
 
 repair_antennas $antenna_diode -ratio_margin $antenna_margin
 detailed_placement
+remove_unloaded_cells
 check_placement -verbose -report_file_name $report_dir/7_route_check.rpt
 
 # ==================================================================

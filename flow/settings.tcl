@@ -212,14 +212,18 @@ set spare_group_rows     4
 set spare_tie_fanout     8
 set spare_clock_gate     sg13g2_slgcp_1
 
+# Kept net of the RTL, high while the memories are cleared, that opens
+# the spare clock gates at their test enable
+set spare_clock_net      u_core.u_host_regs.spare_clock_run
+
 # Revision cells: a buffer between its tie-high and tie-low cell, and
 # the values of this release that their ties must give. Besides the
 # revision codes, the IDCODE manufacturer field and the read bits of the
 # spare register are set in metal the same way.
 set revision_cells       {sg13g2_tiehi sg13g2_buf_1 sg13g2_tielo}
 set revision_codes {
-    u_core.u_host_regs.u_revision    8  0x03
-    u_core.u_tap.u_version           4  0x3
+    u_core.u_host_regs.u_revision    8  0x05
+    u_core.u_tap.u_version           4  0x5
     u_core.u_tap.u_manufacturer     11  0x000
     u_core.u_host_regs.u_spare_read  8  0x00
 }

@@ -51,24 +51,29 @@ proc row_at {x y width} {
 # Spare clock
 # ==================================================================
 
-# One gate near the clock root feeds the groups' gates. It opens in test
-# mode alone, so in functional use the branch to the 25 groups stays
-# still and draws no clock power. Placement puts it at the middle of the
-# gates it drives, as it does every other clock gate.
+# One gate near the clock root feeds the groups' gates. Each gate opens
+# on test_mode at its enable and on the spare clock net at its test
+# enable, which is high only while the memories are cleared. Timing
+# analysis therefore sees every spare flop clocked in every mode, so a
+# spare flop's scan input always has a clocked driver, while in use the
+# branch to the 25 groups stays still and draws no clock power.
+# Placement puts the root gate at the middle of the gates it drives, as
+# it does every other clock gate.
+set spare_run_net [[ord::get_db_block] findNet $spare_clock_net]
+if {$spare_run_net eq "NULL"} {
+    error "spares: spare clock net $spare_clock_net is not in the netlist"
+}
 set spare_root [odb::dbInst_create $block [$db findMaster $spare_clock_gate] spare_clock_gate]
 set spare_clock [odb::dbNet_create $block spare_clock]
-set root_tie [odb::dbInst_create $block [$db findMaster sg13g2_tielo] spare_clock_tie_low]
-set root_tie_net [odb::dbNet_create $block spare_clock_tied_low]
-[$root_tie findITerm L_LO] connect $root_tie_net
 [$spare_root findITerm CLK] connect $clock_net
 [$spare_root findITerm GATE] connect $test_mode_net
-[$spare_root findITerm SCE] connect $root_tie_net
+[$spare_root findITerm SCE] connect $spare_run_net
 [$spare_root findITerm GCLK] connect $spare_clock
 
 set record [open $build_dir/spare_cells.txt w]
 puts $record "# group instance master x_um y_um orient"
 set spare_count 0
-set support_count 2
+set support_count 1
 
 foreach point [spare_grid] {
     lassign $point index grid_x grid_y
@@ -98,13 +103,14 @@ foreach point [spare_grid] {
     incr support_count
 
     # ---- Ties ---------------------------------------------------------
-    # Logic inputs, flop data and the gate's test enable take tie-low,
-    # the flops' resets tie-high. The scan input is left to the stitch.
+    # Logic inputs and flop data take tie-low, the flops' resets
+    # tie-high. The scan input is left to the stitch, and the gate's test
+    # enable to the spare clock net.
     set low_pins {}
     set high_pins {}
     foreach inst $cells {
         if {$inst eq $gate} {
-            lappend low_pins [$inst findITerm SCE]
+            continue
         } elseif {$inst in $flops} {
             lappend low_pins [$inst findITerm D]
             lappend high_pins [$inst findITerm RESET_B]
@@ -127,14 +133,16 @@ foreach point [spare_grid] {
     }
 
     # ---- Clock and scan -----------------------------------------------
-    # The group's gate opens only in test mode, so the flops shift and
-    # capture with the rest of their chain and draw no clock in use.
-    # test_mode drives the enable, not the test enable, because timing
-    # analysis takes a gate with its enable tied low as closed in every
-    # mode, whatever its test enable does.
+    # The group's gate opens in test mode and during a clear, so the
+    # flops shift and capture with the rest of their chain, are clocked
+    # for timing analysis in every mode and draw no clock in use. Its
+    # test enable is the spare clock net, which thus reaches 26 gates:
+    # the placement's repair buffers it to the Liberty fanout limit, as
+    # it does every other net, and the floorplan check holds the limit.
     set group_clock [odb::dbNet_create $block ${group}_clock]
     [$gate findITerm CLK] connect $spare_clock
     [$gate findITerm GATE] connect $test_mode_net
+    [$gate findITerm SCE] connect $spare_run_net
     [$gate findITerm GCLK] connect $group_clock
     set k 0
     foreach flop $flops {
@@ -212,4 +220,4 @@ foreach inst [$block getInsts] {
     }
 }
 
-puts "spares: [llength [spare_grid]] groups, $spare_count spare cells, $support_count clock gates and ties"
+puts "spares: [llength [spare_grid]] groups, $spare_count spare cells, $support_count clock gates and ties, [llength [$spare_run_net getITerms]] pins on $spare_clock_net"

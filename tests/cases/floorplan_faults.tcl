@@ -12,6 +12,8 @@
 #   pads              the spi_sck pad moved to the south side
 #   scan_chains       one chain cut at a scan flop
 #   spare_cells       the flops of one spare group removed
+#   spare_scan        the spare clock gates on release 2.0's ties
+#   unloaded          a buffer with no load added
 #   revision_cells    a REVISION bit moved to its other tie
 
 set block [ord::get_db_block]
@@ -65,8 +67,17 @@ foreach inst [$block getInsts] {
     }
 }
 
+# Bit 2 moves to the tie it is not on, whatever this release's code
 set buffer [$block findInst {u_core.u_host_regs.u_revision.g_bit\[2\].u_cell}]
-set tie [$block findInst {u_core.u_host_regs.u_revision.g_bit\[2\].u_tie_high}]
+set tie_high [$block findInst {u_core.u_host_regs.u_revision.g_bit\[2\].u_tie_high}]
+set tie_low [$block findInst {u_core.u_host_regs.u_revision.g_bit\[2\].u_tie_low}]
+set high_net [[$tie_high findITerm L_HI] getNet]
 $buffer setDoNotTouch 0
+set other [expr {[[$buffer findITerm A] getNet] eq $high_net ? [[$tie_low findITerm L_LO] getNet] : $high_net}]
 [$buffer findITerm A] disconnect
-[$buffer findITerm A] connect [[$tie findITerm L_HI] getNet]
+[$buffer findITerm A] connect $other
+
+# ---- Spare gating and unloaded cells -----------------------------------
+
+source [file join [file dirname [info script]] spare_gating_2_0.tcl]
+source [file join [file dirname [info script]] unloaded_cell.tcl]
