@@ -32,7 +32,7 @@ RTL_FILES  := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('
 RTL_DEFINES := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$(DESIGN)')).get('defines') or []))")
 
 .PHONY: all model test-model synth equiv early function ci clean scan-shift doc-scan doc-spares doc-pinout doc-picture signoff \
-        signoff-die $(addprefix signoff-,$(DIES)) drc-extra
+        signoff-die $(addprefix signoff-,$(DIES)) drc-extra bench
 
 all: flow
 
@@ -151,17 +151,26 @@ signoff-die:
 # ---- Continuous integration ------------------------------------------
 
 # Every check runs, even after a failure, and the count comes from
-# their exit codes.
-CI_CHECKS := test-model unit unit-test reset-check gate-idle gate-idle-test function flow-check flow-check-test \
-             equiv early
+# their exit codes. The rectangular die differs from the chip only in
+# its part number and its layout, so its function checks are the bench
+# runs alone, which check its codes.
+CI_CHECKS      := test-model unit unit-test reset-check gate-idle gate-idle-test function \
+                  flow-check flow-check-test equiv early
+CI_RECT_CHECKS := bench reset-check flow-check flow-check-test equiv early
+
+# The bench runs of sign-off, on this die's design description
+bench:
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench -j $(THREADS) --out $(BUILD)/signoff/bench
 
 ci:
 	@passed=0; failed=""; \
-	for check in $(CI_CHECKS); do \
-	    if $(MAKE) --no-print-directory $$check; then passed=$$((passed + 1)); \
+	for check in $(addprefix kws_chip:,$(CI_CHECKS)) $(addprefix kws_chip_rect:,$(CI_RECT_CHECKS)); do \
+	    die=$${check%%:*}; target=$${check#*:}; \
+	    echo "ci: make DIE=$$die $$target"; \
+	    if $(MAKE) --no-print-directory DIE=$$die $$target; then passed=$$((passed + 1)); \
 	    else failed="$$failed $$check"; fi; \
 	done; \
-	echo "ci: $$passed of $(words $(CI_CHECKS)) checks passed$${failed:+, failed:$$failed}"; \
+	echo "ci: $$passed of $(words $(CI_CHECKS) $(CI_RECT_CHECKS)) checks passed$${failed:+, failed:$$failed}"; \
 	test -z "$$failed"
 
 clean:

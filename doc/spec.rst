@@ -882,7 +882,7 @@ upright. The first floorplan put the two rows across the middle of the
 core, where every bus between the north and south halves passed through
 two 40 um gaps and global routing overflowed by 7,995 tracks. With the
 rows under the weight row, only the weight buses and the north pads cross
-them: each gap in the upper row (173 um) stands under a channel of the
+them: each gap in the upper row (190 um) stands under a channel of the
 weight row, the rows left in the gaps are removed, and the 173 um channel
 holds three quarters of the engine's and the accumulators' registers.
 Global routing then has no overflow (run record Placement floorplan

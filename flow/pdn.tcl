@@ -216,6 +216,16 @@ set keep(ring2)     [expr {$reach(VDD) + $keep(TopMetal2)}]
 set level_edges [list [list $y0 $keep(TopMetal2) $keep(TopMetal2)] \
                       [list $yn $keep(ring2)     $keep(TopMetal2)] \
                       [list $y1 $keep(TopMetal2) $keep(TopMetal2)]]
+# Pad connections of the west and east sides run level on TopMetal2
+# like the straps, so a strap keeps off their edges too: at 2 um from
+# one, its end over the ring left a spacing fault.
+foreach pad $supply_pads {
+    lassign $pad net side pad_from pad_to
+    if {$side in {west east}} {
+        lappend level_edges [list $pad_from $keep(TopMetal2) $keep(TopMetal2)] \
+                            [list $pad_to   $keep(TopMetal2) $keep(TopMetal2)]
+    }
+}
 set upright_edges [list [list $x0 $keep(TopMetal1) $keep(TopMetal1)] \
                         [list $xn $keep(TopMetal1) $keep(ring1)] \
                         [list $x1 $keep(TopMetal1) $keep(TopMetal1)]]

@@ -102,7 +102,7 @@ set macro_channel        30.0
 # weight buses and the north pads cross it; across the middle of the
 # core it cut the logic in two and overflowed its gaps by 7,995 tracks.
 # Its gaps are not set here: macros.tcl centres them under the channels
-# of the weight row, which makes them 173 um wide.
+# of the weight row, which makes them 190 um wide.
 
 # Two halos and 40 um of rows for the registers at the weight outputs
 set weight_band           80.0

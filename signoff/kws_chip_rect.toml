@@ -80,8 +80,8 @@ from_ns     = "bist_window_start_ns"
 to_ns       = "bist_window_end_ns"
 mode        = "bist"
 corner      = "typ_1p20V_25C"
-sources.VDD = [["TopMetal2", 887.5, 2633.5], ["TopMetal2", 920.5, 2633.5], ["TopMetal2", 2223.5, 2633.5], ["TopMetal2", 2256.5, 2633.5], ["TopMetal2", 318.5, 2499.5], ["TopMetal2", 318.5, 2532.5], ["TopMetal2", 2153.5, 318.5], ["TopMetal2", 2186.5, 318.5], ["TopMetal2", 2993.5, 1320.5], ["TopMetal2", 2993.5, 1353.5], ["TopMetal2", 2993.5, 2060.5], ["TopMetal2", 2993.5, 2093.5]]
-sources.VSS = [["TopMetal1", 1555.5, 2633.5], ["TopMetal1", 1588.5, 2633.5], ["TopMetal1", 2891.5, 2633.5], ["TopMetal1", 2924.5, 2633.5], ["TopMetal1", 318.5, 418.5], ["TopMetal1", 318.5, 451.5], ["TopMetal1", 2243.5, 318.5], ["TopMetal1", 2276.5, 318.5], ["TopMetal1", 2993.5, 1690.5], ["TopMetal1", 2993.5, 1723.5], ["TopMetal1", 2993.5, 2430.5], ["TopMetal1", 2993.5, 2463.5]]
+sources.VDD = [["TopMetal2", 887.5, 2391.5], ["TopMetal2", 920.5, 2391.5], ["TopMetal2", 2223.5, 2391.5], ["TopMetal2", 2256.5, 2391.5], ["TopMetal2", 318.5, 2269.5], ["TopMetal2", 318.5, 2302.5], ["TopMetal2", 2473.5, 318.5], ["TopMetal2", 2506.5, 318.5], ["TopMetal2", 2993.5, 1165.5], ["TopMetal2", 2993.5, 1198.5], ["TopMetal2", 2993.5, 1855.5], ["TopMetal2", 2993.5, 1888.5]]
+sources.VSS = [["TopMetal1", 1555.5, 2391.5], ["TopMetal1", 1588.5, 2391.5], ["TopMetal1", 2891.5, 2391.5], ["TopMetal1", 2924.5, 2391.5], ["TopMetal1", 318.5, 406.5], ["TopMetal1", 318.5, 439.5], ["TopMetal1", 2585.5, 318.5], ["TopMetal1", 2618.5, 318.5], ["TopMetal1", 2993.5, 1510.5], ["TopMetal1", 2993.5, 1543.5], ["TopMetal1", 2993.5, 2200.5], ["TopMetal1", 2993.5, 2233.5]]
 
 # ---- Port registers and pads --------------------------------------
 
