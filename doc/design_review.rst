@@ -33,8 +33,19 @@ clear in one cycle, the gated clock's enable in shift, capture and after
 reset, a used flop's reset and scan, hold on the new paths, the read
 bit's path and the flipped revision bits, against the netlist of release
 2.0 (W1 to W5). It found no fault in the logic. A sixth fault (W6) was
-found after the review by a check of the trial route. Every other fault
-was fixed in the specification. One further point was not adopted, for the
+found after the review by a check of the trial route. The rectangular
+die of release 3.0 was planned in the specification, section 9.5, before
+its first placement, and a seventh review, by a reviewer who had no part
+in the plan, worked it through the wide buses, the wake pins' budget from
+the south-west ``clk`` pad, IR drop at the pads farthest from the load,
+hold at the macro pins with the early macro clock, and congestion at the
+accumulator rows, against the reports of its first four floorplan
+stages (D1 to D3). Those five cases showed no fault: the L0 weight bus
+is about 290 um shorter than on the L, the wake branch about as long
+(1,970 um against 1,965 um), the farthest macro supply pin no farther
+from its nearest pad, the macro clock's spread smaller, and the logic
+area below the accumulator rows 2.20 mm2 against 2.15 mm2. Every other
+fault was fixed in the specification. One further point was not adopted, for the
 reason given in the table.
 
 Severity is high where the design would fail in normal use or at sign-off,
@@ -325,5 +336,24 @@ findings are listed below.
                 unused spare flop of group 9 on chain 3,              groups 12 and 13. The specification names
                 so in ``func`` the first flag's scan input            the six groups whose flops can be taken
                 had no timed start.                                   so (section 13.7).
+
+   D1           The sign-off configuration of the           High      The rectangle's own points, one on each     ``make power-sources``
+                rectangular die gave the IR-drop sources              strip of each of the 12 core supply pad     on both dies, with its
+                at the L's pad positions: 22 of its 24                connections, checked against the power      negative run (the other
+                points lay on no shape of their net in                grid's DEF in CI                            die's points), sign-off
+                the power-grid stage, so the drop would                                                           ``ir`` of ``signoff-11``
+                have been judged from one VSS pad and no
+                VDD pad.
+
+   D2           The specification and a settings comment    Low       The gaps are given as 190 um                Floorplan check
+                gave the accumulator-row gaps as 173 um;              (specification, section 9.3)                ``acc_rows`` (no run
+                the macro report gives 190.45 um on both                                                          needed)
+                dies.
+
+   D3           The comment of the rectangular die's        Low       Not adopted: the comment stands in the      None; the die-area goal
+                locked limits gives 2.69 over 5.08 mm2 and            locked limits, whose goal of 9.0e6 um2 is   is judged by sign-off
+                widths up to 2,630 um; the plan gives                 right. The plan's figures are those of      ``goals``
+                2.683 over 5.064 mm2, and widths up to                section 9.5.
+                about 2,700 um fit the goal.
 
    ===========  ==========================================  ========  ==========================================  =========================
