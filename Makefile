@@ -18,9 +18,11 @@ DIES       := kws_chip kws_chip_rect
 ifeq ($(DIE),kws_chip)
 BUILD      := build
 DESIGN     := design.json
+DOC_SUFFIX :=
 else ifeq ($(DIE),kws_chip_rect)
 BUILD      := build/rect
 DESIGN     := design_rect.json
+DOC_SUFFIX := _rect
 export FLOW_DIE_SETTINGS := flow/settings_rect.tcl
 else
 $(error DIE must be kws_chip or kws_chip_rect, not $(DIE))
@@ -32,7 +34,7 @@ RTL_FILES  := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('
 RTL_DEFINES := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$(DESIGN)')).get('defines') or []))")
 
 .PHONY: all model test-model synth equiv early function ci clean scan-shift doc-scan doc-spares doc-pinout doc-picture signoff \
-        signoff-die $(addprefix signoff-,$(DIES)) drc-extra bench
+        signoff-die $(addprefix signoff-,$(DIES)) drc-extra bench power-sources power-sources-test
 
 all: flow
 
@@ -81,25 +83,48 @@ function:
 early: $(FLOW_BUILD)/5_place.def
 	$(SIGNOFF) run $(CONFIG) --early $(FLOW_BUILD)/5_place.def -j $(THREADS)
 
+# IR-drop sources of the configuration on the supply pads' connections
+power-sources: $(FLOW_BUILD)/4_pdn.odb flow/power_sources.py
+	@mkdir -p $(FLOW_REPORTS)
+	$(PYTHON) flow/power_sources.py --config $(CONFIG) --def $(FLOW_BUILD)/4_pdn.def \
+	    --report $(FLOW_REPORTS)/power_sources.rpt
+
+# The other die's sources lie off this die's grid, so the check must
+# fail on them.
+POWER_SOURCES_OTHER := $(filter-out $(CONFIG),$(DIES:%=signoff/%.toml))
+
+power-sources-test: $(FLOW_BUILD)/4_pdn.odb flow/power_sources.py
+	@mkdir -p $(FLOW_LOGS)
+	@$(PYTHON) flow/power_sources.py --config $(POWER_SOURCES_OTHER) --def $(FLOW_BUILD)/4_pdn.def \
+	    > $(FLOW_LOGS)/power_sources_other.log 2>&1; \
+	status=$$?; \
+	if [ $$status -ne 1 ] || ! grep -q "^FAIL  " $(FLOW_LOGS)/power_sources_other.log \
+	        || ! tail -1 $(FLOW_LOGS)/power_sources_other.log | grep -q "^power sources: FAIL ("; then \
+	    cat $(FLOW_LOGS)/power_sources_other.log; \
+	    echo "power sources check gave $$status on $(POWER_SOURCES_OTHER)"; exit 1; \
+	fi
+	@echo "power sources check fails on $(POWER_SOURCES_OTHER): $$(tail -1 $(FLOW_LOGS)/power_sources_other.log)"
+
 # Shift through every chain of the final netlist (tools/gatesim.mk)
 scan-shift: gatesim-scan
 
 # Chain list for test, from the stitched layout (committed)
 doc-scan: $(FLOW_BUILD)/final.odb
-	$(PYTHON) flow/scan_report.py --chains $(FLOW_BUILD)/scan_chains.txt --output doc/scan_chains.rst
+	$(PYTHON) flow/scan_report.py --chains $(FLOW_BUILD)/scan_chains.txt --output doc/scan_chains$(DOC_SUFFIX).rst \
+	    --title "Scan chains of $(DIE) for test"
 
 # Spare and revision cells for a metal-only change, from the final
 # layout (committed)
 doc-spares: $(FLOW_BUILD)/final.def flow/spare_report.py
-	$(PYTHON) flow/spare_report.py --def $(FLOW_BUILD)/final.def --output doc/spare_cells.rst
+	$(PYTHON) flow/spare_report.py --def $(FLOW_BUILD)/final.def --output doc/spare_cells$(DOC_SUFFIX).rst --release "3.0, $(DIE)"
 
 # Pinout of the integration datasheet, from the final layout (committed)
 doc-pinout: $(FLOW_BUILD)/final.def flow/pinout_report.py
-	$(PYTHON) flow/pinout_report.py --def $(FLOW_BUILD)/final.def --output doc/pinout.rst
+	$(PYTHON) flow/pinout_report.py --def $(FLOW_BUILD)/final.def --output doc/pinout$(DOC_SUFFIX).rst --die $(DIE)
 
 # Placed picture of the README (committed)
 doc-picture: $(FLOW_BUILD)/final.png
-	convert $(FLOW_BUILD)/final.png -resize 900x doc/figures/kws_chip_final.png
+	convert $(FLOW_BUILD)/final.png -resize 900x doc/figures/$(DIE)_final.png
 
 # The kit's extra DRC rules, which the sign-off configuration leaves out
 # as a release of this size does. A run of its own on the final GDS,
@@ -120,7 +145,8 @@ drc-extra: $(FLOW_BUILD)/kws_chip.gds
 # and every check of the sign-off command. Every step runs even after a
 # failure, and a die fails if any of them failed. THREADS is each die's.
 
-SIGNOFF_STEPS := flow flow-check-test flow-final flow-final-check flow-final-check-test \
+SIGNOFF_STEPS := flow flow-check-test power-sources power-sources-test \
+                 flow-final flow-final-check flow-final-check-test \
                  flow-clock-test flow-hold-test \
                  gds check-tm2 check-tm2-test antenna-strict antenna-strict-test \
                  power ir ir-test power-use power-use-test power-targets power-targets-test \
@@ -155,8 +181,9 @@ signoff-die:
 # its part number and its layout, so its function checks are the bench
 # runs alone, which check its codes.
 CI_CHECKS      := test-model unit unit-test reset-check gate-idle gate-idle-test function \
-                  flow-check flow-check-test equiv early
-CI_RECT_CHECKS := bench reset-check flow-check flow-check-test equiv early
+                  flow-check flow-check-test power-sources power-sources-test equiv early
+CI_RECT_CHECKS := bench reset-check flow-check flow-check-test power-sources power-sources-test \
+                  equiv early
 
 # The bench runs of sign-off, on this die's design description
 bench:

@@ -18,6 +18,7 @@ parser.add_argument("--lef", action="append", type=Path,
                     help="LEF with the pad and bond pad sizes; default: the kit's I/O and bond pad LEFs")
 parser.add_argument("--output", default=ROOT / "build/doc/pinout.rst", type=Path)
 parser.add_argument("--section", default="2", help="number of the section in the datasheet")
+parser.add_argument("--die", default="kws_chip", help="name of the die")
 parser.add_argument("--pad-prefix", default="sg13g2_IOPad", help="masters of the I/O pad cells")
 parser.add_argument("--bond-prefix", default="bondpad", help="masters of the bond pads")
 args = parser.parse_args()
@@ -279,7 +280,7 @@ source = shown(args.def_file)
 
 title = f"{number} Pinout"
 out = [".. ------------------------------------------------------------------",
-       ".. pinout.rst    Pads and bond pads of kws_chip, generated",
+       f".. {args.output.name}    Pads and bond pads of {args.die}, generated",
        ".. ------------------------------------------------------------------",
        "",
        "..",
