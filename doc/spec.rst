@@ -13,9 +13,16 @@ Neman-KWS is a four-stream always-on keyword and event detector in IHP
 SG13G2. A host codec writes 40 log-mel features per stream every 10 ms over
 SPI. A delta temporal-convolution network processes only the features that
 changed, and each stream drives a wake pin when a keyword or event class is
-detected. The chip is one flat level, ``kws_chip``, holding the 56-pad
-ring, the core ``kws_core`` and 11 SRAM macros. ``clk`` runs at 100 MHz at
-the slow corner (1.08 V, 125 C).
+detected. ``clk`` runs at 100 MHz at the slow corner (1.08 V, 125 C).
+
+Release 3.0 is built as two dies from one RTL and one flow: ``kws_chip``,
+whose core is L-shaped, and ``kws_chip_rect``, a derivative with a
+rectangular core. The two differ only in the core outline and in the part
+number of the IDCODE register (interface, section 8.3). They have the
+same function, pads and pad order. Each die is one flat level holding the
+56-pad ring, the core ``kws_core`` and 11 SRAM macros. Where this document
+gives a floorplan figure without naming the die, it is that of
+``kws_chip``, and section 9.5 gives the floorplan of ``kws_chip_rect``.
 
 2 Processing
 ============
@@ -508,6 +515,8 @@ those of the release 1.0 netlist.
                         class hits, and from release   in 1.2)    release 1.2, the start of a clear
                         1.2 the runs and confirm
                         setting
+   Missed wakes         The four ``WAKE_MISSED``       4          A wake decision cycle or a write of            0
+                        flags, from release 3.0                   ``0x0E``
    Memory test          Controller, compare pipeline   197        The start pulse, the test running, a compare   0
                         and results                               still in the pipeline
    ===================  =============================  =========  =============================================  =====
@@ -736,9 +745,10 @@ chains follow these rules:
   other register of the domain does, and in capture its gate follows its
   functional enable, which comes from scan flops. The gates of the spare
   flops are opened by ``test_mode`` and by the spare clock net instead,
-  and the spare flops close the chains (section 13.3). From release 2.1 four of them are the
-  ``WAKE_MISSED`` flags, which reset and capture like other registers
-  (section 13.7).
+  and the spare flops close the chains (section 13.3). In release 2.1
+  four of them held the ``WAKE_MISSED`` flags (section 13.7). From
+  release 3.0 the flags are functional flops behind a gate of section
+  5.1, and every spare flop is free for a change.
 * ``scan_out`` is gated by ``test_mode`` and stays at 0 in functional use.
 
 8.2 Memory test
@@ -787,6 +797,9 @@ of ``DONE`` and ``RUNNING`` and the start request are reset by ``rst_n``
 
 9 Floorplan
 ===========
+
+Sections 9.1 to 9.4 give the floorplan of ``kws_chip``. Section 9.5 gives
+that of ``kws_chip_rect`` and the points where it differs.
 
 9.1 Outline
 -----------
@@ -923,19 +936,19 @@ derivation from the first synthesis of release 3.0 is given below.
 
 .. table:: Outline of the rectangular die
 
-   =====================  =================  ==================================================
-   Item                   Size               Derivation
-   =====================  =================  ==================================================
-   Cells after synthesis  0.629 mm2          First synthesis of the rectangular die, 7,315 flops
-   Scan flops             0.106 mm2          Plain flops to their scan twins
-   Placement growth       0.050 mm2          8% of the cell area, as on the L
-   Macros                 1.897 mm2          Five 1024x64 and six 256x32 macros
-   Placed area            2.683 mm2          Sum of the above
-   Core area              5.064 mm2          Placed area at 53%
-   Core                   2571.4 x 1969.4 um Width of the L, height rounded up to the rows
-   Die                    3312 x 2710 um     Core plus two 370 um margins, rounded up:
-                                             8.976 mm2 against the 9.0 mm2 goal
-   =====================  =================  ==================================================
+   =====================  ==================  ==================================================
+   Item                   Size                Derivation
+   =====================  ==================  ==================================================
+   Cells after synthesis  0.629 mm2           First synthesis of the rectangular die, 7,315 flops
+   Scan flops             0.106 mm2           Plain flops to their scan twins
+   Placement growth       0.050 mm2           8% of the cell area, as on the L
+   Macros                 1.897 mm2           Five 1024x64 and six 256x32 macros
+   Placed area            2.683 mm2           Sum of the above
+   Core area              5.064 mm2           Placed area at 53%
+   Core                   2571.4 x 1969.4 um  Width of the L, height rounded up to the rows
+   Die                    3312 x 2710 um      Core plus two 370 um margins, rounded up:
+                                              8.976 mm2 against the 9.0 mm2 goal
+   =====================  ==================  ==================================================
 
 The north part of the core is the L's north arm unchanged. The weight
 row faces south, and the two accumulator rows hang under it, facing each
@@ -1090,20 +1103,27 @@ Every figure in this section is an estimate until a run replaces it.
 12 Sign-off
 ===========
 
-The chip is signed off as one level, ``kws_chip``, by the project's
-sign-off command with the limits in ``signoff/kws_chip.limits.toml``. The
-command runs the testbench, the equivalence, crossing, timing, layout and
-power checks itself, in every mode of section 7 at the slow and fast
-corners, and takes the sustained column rate of section 4.5 from the
-testbench. The targets that it does not measure are measured by the
-project's own scripts, as listed below.
+The RTL of release 3.0 is frozen at commit ``8222ab7``. A later change
+of the RTL needs a reason from a report, a review or a failing test.
+
+Each die is signed off as one level, ``kws_chip`` or ``kws_chip_rect``,
+by the project's sign-off command with its own sign-off configuration.
+Both configurations hold the same locked limits, those of ``kws_chip``,
+which include a die-area goal of at most 9.78e6 um2. The configuration of
+``kws_chip_rect`` reads these limits unchanged and adds a die-area goal
+of at most 9.0e6 um2 (section 9.5). The command runs the testbench, the
+equivalence, crossing, timing, layout and power checks itself, in every
+mode of section 7 at the slow and fast corners, and takes the sustained
+column rate of section 4.5 from the testbench. The targets that it does
+not measure are measured by the project's own scripts, as listed below.
+Each die is measured against them on its own layout.
 
 .. table:: Targets measured by the project
 
    ====================================  =========================  ==============================
    Target                                Limit or rule              Measured on
    ====================================  =========================  ==============================
-   Utilization over the L-shaped core    53%                        Placed design
+   Utilization over the die's core       53%                        Placed design
    Hold-buffer area                      Under 8% of cell area      Routed design
    Insertion delay from the ``clk`` pad  Under 3.5 ns               Routed design, slow corner
    Register skew                         Under 0.6 ns               Routed design, slow corner
@@ -1119,16 +1139,22 @@ project's own scripts, as listed below.
                                          1.0's                      corner
    Dense-traffic and memory-test power   At most 2% over 1.0's      Routed netlist, typical
                                                                     corner
+   Idle, average, dense-traffic and      Within 2% of release       Routed netlist, typical
+   memory-test power against release     2.1's, either way          corner
+   2.1
    Floorplan and scan                    Sections 8.1 and 9         Placed design, in CI
    ====================================  =========================  ==============================
 
 The floorplan and scan check holds the placed design and the flow settings
 to the utilization, keep-outs, pin sides, macro orientations, chains and
-routing layers of this specification. The insertion script reports the
-wake branch of section 10 on its own. The design is signed off when one
-complete run gives a pass of the sign-off command at ``kws_chip`` and of
-every script above. Until then each miss is listed in ``signoff/pending``
-with its figure.
+routing layers of this specification, each die to its own core and die
+size. The insertion script reports the wake branch of section 10 on its
+own. A die is signed off when one complete run gives a pass of the
+sign-off command at its level and of every script above, and release 3.0
+is signed off when both dies are. ``make signoff`` builds both dies side
+by side from a clean checkout, each in its own build directory, with
+every own step and the sign-off command on each. Until a die is signed
+off, each miss is listed in ``signoff/pending`` with its die and figure.
 
 The floorplan check also holds the spare cells and the revision cells of
 section 13, on the placed design in CI and on the final layout in
@@ -1143,7 +1169,15 @@ Release 1.2 added the wake confirmation as an all-layer ECO on release
 holds the function of release 1.2, and its layout carries a set of spare
 cells and of metal-programmable constants, so that the next functional
 change can be made in the metal layers alone, on the routed database of
-release 2.0.
+release 2.0. Release 2.1 was such a change (section 13.7).
+
+Release 3.0 is the new base for metal-only changes. Its RTL holds the
+function of release 2.1, and both its dies keep the provisions of
+release 2.0: the spare-cell set and the revision cells. The spare
+register is at ``0x0F``, since ``0x0E`` is ``WAKE_MISSED``. Sections
+13.1 to 13.6 describe these provisions as release 3.0 builds them, with
+the spare clock gating of section 13.3. The grid of section 13.2 is that
+of ``kws_chip``, and section 9.5 places the groups of ``kws_chip_rect``.
 
 13.1 Spare-cell set
 -------------------
@@ -1247,8 +1281,9 @@ register tree instead, the branch to them ran in every cycle and took
 idle power from 2.78 to 3.20 mW (run record Release 2.0). In ``shift``
 and ``capture`` mode the gates are open, so the flops shift and capture.
 Their scan enable is ``scan_en`` and their data input is tied low, so a
-capture loads 0. Release 2.1 takes four of them as flags, which capture
-their next state (section 13.7).
+capture loads 0. Release 2.1 took four of them as flags, which captured
+their next state (section 13.7). Release 3.0 holds the flags in its RTL,
+so none of its 100 spare flops is in use.
 
 The spare clock net reaches 26 gates. The placement's repair buffers it
 to the Liberty fanout limit of 8, as it does every other net, and the
@@ -1378,6 +1413,13 @@ with the set in place, so its configuration lists none of these cells.
 13.7 Release 2.1: missed-wake flags
 -----------------------------------
 
+This section describes release 2.1, a change of the metal layers of
+release 2.0 built from commit ``5050596``, and is kept as the record of
+how it was built. Release 3.0 holds the same function in its RTL, with
+the flags as functional flops behind a gate of section 5.1. The spare
+cells, revision cells and nets named below therefore belong to release
+2.1 alone, and release 3.0 keeps its whole spare-cell set.
+
 Release 2.1 adds ``WAKE_MISSED`` at ``0x0E`` (interface, sections 6, 7.3
 and 7.4) and the codes ``0x04`` and IDCODE version 4 as a change of the
 metal layers of release 2.0. Every cell of the change is a spare cell or
@@ -1425,9 +1467,11 @@ group 12, nearer to the logic, follow an unused spare flop of group 9 on
 chain 3, whose clock is off in those modes, so the first of them would
 have a scan input with no timed start. The trial route of the plan found
 this in the check of the hand-off constraints (run record Release 2.1).
-Of the 25 groups, only those whose flops head the spare run of a chain
-(groups 0, 5, 15, 16, 20 and 22) can give a flop to a change without
-such a path. The wake decision reads
+With the gating of release 2.0, only the groups whose flops head the
+spare run of a chain (groups 0, 5, 15, 16, 20 and 22) could give a flop
+to a change without such a path. With the gating of release 3.0 every
+spare flop is clocked in ``func`` and ``bist``, so any of them can
+(section 13.3). The wake decision reads
 ``conf`` on the chip's slowest path into the early-clocked wake
 registers, so ``conf`` gets one new load, an inverter pair, which then
 feeds the four ``a22oi`` cells. The wake registers' outputs get no new
@@ -1506,10 +1550,10 @@ In the same analysis the setup slack into the wake registers falls from
 0.94 ns at the fast corner. The outputs of the wake registers get no
 load, so the slack of the wake pins does not change.
 The enables go to the gates' ``GATE`` pins, and ``test_mode`` moves from
-``GATE`` to the test enable ``SCE``. Timing analysis takes a gate whose
-``GATE`` is held at 0 as closed whatever its ``SCE`` does, so an enable
-on ``SCE`` would leave the flags untimed in ``func`` and ``bist`` mode.
-The other 24 groups' gates are not changed and stay closed in function.
+``GATE`` to the test enable ``SCE``, so that the flags' clock follows
+their enables in ``func`` and ``bist`` mode and ``test_mode`` still opens
+both gates in test. The other 24 groups' gates are not changed and stay
+closed in function, as release 2.0 left them.
 
 In a frame the root gate opens for one decision cycle and for the bus
 requests of the host's writes, about 170 single cycles in 10 ms for four
