@@ -521,6 +521,7 @@ module kws_tb;
 
   initial begin : test_spi
     logic [7:0]  data[$];
+    logic [7:0]  old_bytes[$];
     logic [7:0]  pattern[$];
     logic [7:0]  rx[$];
     logic [7:0]  tx[$];
@@ -569,6 +570,22 @@ module kws_tb;
 
       spi_write_byte(REG_CONTROL, 8'h00);
       expect_byte(REG_CONTROL, 8'h00, 8'hFF, "CONTROL");
+
+      // SPARE reads 0 and a write to it changes no register
+      expect_byte(REG_SPARE, 8'h00, 8'hFF, "SPARE");
+      spi_read(REG_CHIP_ID, 128, old_bytes);
+      spi_write_byte(REG_SPARE, 8'hFF);
+      spi_read(REG_CHIP_ID, 128, data);
+      check_byte("SPARE after a write of 0xFF", data[REG_SPARE[7:0]], 8'h00);
+      check_byte("WAKE_CONFIRM beside SPARE", data[REG_WAKE_CONFIRM[7:0]], 8'(REG_WAKE_CONFIRM * 37 + 5));
+      check_byte("SCALE0 beside SPARE", data[REG_SCALE[7:0]], 8'(REG_SCALE * 37 + 5));
+      for (int offset = 0; offset < 128; offset++)
+        check_byte($sformatf("register 0x%02h after a write of SPARE", offset), data[offset],
+                   old_bytes[offset]);
+
+      // WAKE_MISSED bits 7 to 4 read 0
+      spi_write_byte(REG_WAKE_MISSED, 8'hFF);
+      expect_byte(REG_WAKE_MISSED, 8'h00, 8'hFF, "WAKE_MISSED after a write of 0xFF");
 
       // read-only registers ignore writes
       pattern = {8'h00, 8'hFE};
@@ -803,6 +820,106 @@ module kws_tb;
     spi_read(weight_address(bank, word, 0), count, data);
   endtask
 
+  // ================================================================
+  // First access after rst_n
+  // ================================================================
+
+  localparam int FIRST_REGISTER_BYTES = 128;
+  localparam int FIRST_WEIGHT_WORD    = 200;
+  localparam int FIRST_WEIGHT_BYTES   = 32;
+
+  // Value of a settable register byte that differs from its reset value,
+  // or 0 where the host cannot set the byte
+  function automatic logic [7:0] first_register_value(input int offset, input int round);
+    logic [7:0] value;
+
+    value = 8'(offset * 29 + round * 71 + 17) | 8'h01;
+    if (offset >= REG_THRESHOLD[7:0] && offset <= REG_WAKE_CONFIRM[7:0])
+      return value;
+    if (offset >= REG_SCALE[7:0] && offset < REG_WAKE_HITS[7:0])
+      return value & ~zero_bits(24'(offset));
+    if (offset >= REG_CLASS_THRESHOLD[7:0] && offset < FIRST_REGISTER_BYTES)
+      return value & ~zero_bits(24'(offset));
+    return 8'h00;
+  endfunction
+
+  function automatic logic [7:0] first_weight_value(input int index);
+    return 8'(8'hA1 + 7 * index) | 8'h01;
+  endfunction
+
+  // rst_n at its minimum length with spi_cs_n high, up to the second clk
+  // edge after it rises, where the chip leaves reset and the caller's
+  // access starts
+  task automatic first_access_reset();
+    #(SPI_CS_GAP_NS);
+    rst_n = 1'b0;
+    #(RST_MIN_NS);
+    rst_n = 1'b1;
+    @(posedge clk);
+    @(posedge clk);
+  endtask
+
+  // Registers, the frame flags and weights hold values other than their
+  // reset values before each reset. A first read that returns stale
+  // register bytes, or reset or dropped bytes in place of weights that
+  // rst_n keeps, fails, and so does a first write that is lost.
+  task automatic check_first_access_after_reset();
+    logic [7:0] data[$];
+    logic [7:0] pattern[$];
+    logic [7:0] value;
+
+    // settable registers, PENDING and OVERRUN away from reset
+    pattern = {};
+    for (int offset = 0; offset < FIRST_REGISTER_BYTES; offset++)
+      pattern.push_back(first_register_value(offset, 0));
+    spi_write(REG_THRESHOLD, pattern['h08:'h0D]);
+    spi_write(REG_SCALE, pattern['h10:'h1F]);
+    spi_write(REG_CLASS_THRESHOLD, pattern['h40:FIRST_REGISTER_BYTES - 1]);
+    for (int stream = 0; stream < STREAMS; stream++)
+      write_features(stream, stream + 5);
+    host_write_byte(REG_COMMIT, 8'h0F);
+    host_write_byte(REG_COMMIT, 8'h0F);
+    spi_read(REG_CHIP_ID, FIRST_REGISTER_BYTES, data);
+    check_byte("PENDING before the first read after rst_n", data[REG_PENDING[7:0]], 8'h0F);
+    check_byte("OVERRUN before the first read after rst_n", data[REG_OVERRUN[7:0]], 8'h0F);
+    for (int offset = 0; offset < FIRST_REGISTER_BYTES; offset++)
+      if (pattern[offset] != 8'h00)
+        check_byte($sformatf("register 0x%02h before the first read after rst_n", offset), data[offset],
+                   pattern[offset]);
+
+    // first read of the registers
+    first_access_reset();
+    spi_read(REG_CHIP_ID, FIRST_REGISTER_BYTES, data);
+    for (int offset = 0; offset < FIRST_REGISTER_BYTES; offset++)
+      if (reset_value(8'(offset), value))
+        check_byte($sformatf("first read after rst_n: register 0x%02h", offset), data[offset], value);
+
+    // first read of weights, which rst_n keeps
+    pattern = {};
+    for (int i = 0; i < FIRST_WEIGHT_BYTES; i++)
+      pattern.push_back(first_weight_value(i));
+    host_write(weight_address(0, FIRST_WEIGHT_WORD, 0), pattern);
+    first_access_reset();
+    spi_read(weight_address(0, FIRST_WEIGHT_WORD, 0), FIRST_WEIGHT_BYTES, data);
+    for (int i = 0; i < FIRST_WEIGHT_BYTES; i++)
+      check_byte($sformatf("first read after rst_n: weight bank 0 word %0d byte %0d", FIRST_WEIGHT_WORD + i / 8,
+                           i % 8), data[i], pattern[i]);
+
+    // first write, then its read-back
+    pattern = {};
+    for (int offset = REG_THRESHOLD[7:0]; offset <= REG_WAKE_CONFIRM[7:0]; offset++)
+      pattern.push_back(first_register_value(offset, 1));
+    first_access_reset();
+    spi_write(REG_THRESHOLD, pattern);
+    spi_read(REG_THRESHOLD, pattern.size(), data);
+    foreach (pattern[i])
+      check_byte($sformatf("register 0x%02h written first after rst_n", REG_THRESHOLD[7:0] + i), data[i],
+                 pattern[i]);
+
+    restore_registers();
+    wait_clear_done("first accesses after rst_n");
+  endtask
+
   initial begin : test_resets
     logic [7:0]   data[$];
     logic [7:0]   old_bytes[$];
@@ -844,6 +961,9 @@ module kws_tb;
       wait_clear_done("resets");
       bist_run("resets memory test", bist_cycles);
       wait_clear_done("resets memory test");
+
+      $display("%0.1f us: the first access after rst_n, a read of registers, of weights and a write", $realtime / 1000.0);
+      check_first_access_after_reset();
 
       $display("%0.1f us: jtag_trst_n in the middle of a SETUP scan, beside SPI traffic", $realtime / 1000.0);
       spi_write_byte(REG_THRESHOLD, 8'h5C);

@@ -52,6 +52,20 @@
     expect_byte(REG_WAKE, 8'h00, 8'hFF, "WAKE written with 1");
   endtask
 
+  // The data byte of a one-byte write ends at its 40th rising SCK edge,
+  // which here falls on a clk edge, so the next clk edge is edge 1. The
+  // write takes effect, and the pin falls, on edge 4 or 5.
+  task automatic check_write_latency(input realtime fall_after_write, input string what);
+    realtime byte_end;
+    realtime latency;
+
+    byte_end = SPI_CS_LEAD_NS + real'(5 * 8 - 1) * 2.0 * SCK_HALF_NS;
+    latency = fall_after_write - byte_end;
+    check_true($sformatf("%s: wake[0] fell %0.1f ns after the data byte of a write of WAKE, not on clk edge 4 or 5",
+                         what, latency),
+               latency > 4.0 * period_ns - 0.5 && latency < 5.0 * period_ns + 0.5);
+  endtask
+
   task automatic aligned_commit(output realtime commit_time);
     wait_cycles(20);
     @(posedge clk);
@@ -106,6 +120,7 @@
     join
     $display("sweep: pin rises %0.0f ns after the commit, falls %0.0f ns after the start of a write of WAKE",
              rise_after_commit, fall_after_write);
+    check_write_latency(fall_after_write, "sweep");
 
     kept_steps = 0;
     cleared_steps = 0;

@@ -1,5 +1,5 @@
 // ------------------------------------------------------------------
-// kws_tb_missed.svh    Missed-wake flags and release 2.1 codes
+// kws_tb_missed.svh    Missed-wake flags and revision codes
 // ------------------------------------------------------------------
 
   // ================================================================
@@ -49,6 +49,7 @@
     join
     $display("missed sweeps: pin rises %0.0f ns after the commit, falls %0.0f ns after the start of a write of WAKE",
              rise_after_commit, fall_after_write);
+    check_write_latency(fall_after_write, "missed sweeps");
   endtask
 
   task automatic missed_step_write(input int step, input realtime rise_after_commit, input realtime fall_after_write,
@@ -141,11 +142,14 @@
   // ================================================================
 
   // Every bit of WAKE_MISSED is 1 before each step, and the write of
-  // 0x0F follows the times of the WAKE sweep. A write to 0x0E reaches
-  // clk in the same cycle as one to 0x07 with the same timing, so it
-  // lands in the decision cycle at the step found there. Up to that
-  // step the new missed wake must leave bit 0 at 1, after it the write
-  // clears it. Bits 1 to 3 must be 0 at every step, and WAKE 0x0F.
+  // 0x0F follows the times of the WAKE sweep. Both writes start on a clk
+  // edge, so their data bytes end at the same phase against clk, and
+  // interface section 4 applies register writes of any address that end
+  // at the same phase on the same clk edge, a write of 0x0E in the same
+  // cycle as one of 0x07. The write therefore lands in the decision cycle
+  // at the step found there. Up to that step the new missed wake must
+  // leave bit 0 at 1, after it the write clears it. Bits 1 to 3 must be
+  // 0 at every step, and WAKE 0x0F.
   task automatic sweep_missed_at_second_wake(input realtime rise_after_commit, input realtime fall_after_write,
                                              input int decision_step);
     logic [7:0] data[$];
@@ -175,6 +179,8 @@
     end
     $display("WAKE_MISSED at a second wake: bit 0 set after %0d of %0d steps, decision at step %0d", set_steps,
              SWEEP_STEPS, decision_step);
+    check_true("WAKE_MISSED at a second wake: the sweep did not cross the decision",
+               set_steps > 0 && set_steps < SWEEP_STEPS);
   endtask
 
   // ================================================================
@@ -186,12 +192,30 @@
   // 0x0F.
   task automatic reset_in_missed_traffic();
     logic [7:0] data[$];
+    logic [7:0] old_bytes[$];
     logic [7:0] value;
     longint     start;
     bit         busy_seen;
 
     missed_prepare("frames before rst_n");
     expect_byte(REG_WAKE_MISSED, 8'h0F, 8'hFF, "WAKE_MISSED before rst_n");
+
+    // Ones in the upper bits of WAKE_MISSED and in SPARE clear no flag
+    spi_read(REG_WAKE, 16, old_bytes);
+    spi_write_byte(REG_WAKE_MISSED, 8'hF0);
+    spi_read(REG_WAKE, 16, data);
+    check_byte("WAKE_MISSED after a write of 0xF0", data[REG_WAKE_MISSED - REG_WAKE], 8'h0F);
+    for (int i = 0; i < 16; i++)
+      check_byte($sformatf("register 0x%02h after a write of 0xF0 to WAKE_MISSED", REG_WAKE[7:0] + i), data[i],
+                 old_bytes[i]);
+    spi_write_byte(REG_SPARE, 8'hFF);
+    spi_read(REG_WAKE, 16, data);
+    check_byte("SPARE after a write of 0xFF", data[REG_SPARE - REG_WAKE], 8'h00);
+    for (int i = 0; i < 16; i++)
+      check_byte($sformatf("register 0x%02h after a write of 0xFF to SPARE", REG_WAKE[7:0] + i), data[i],
+                 old_bytes[i]);
+
+    // rst_n while the frames run
     host_write_byte(REG_COMMIT, 8'h0F);
     busy_seen = 1'b0;
     start = cycle_count;

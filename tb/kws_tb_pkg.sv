@@ -24,6 +24,7 @@ package kws_tb_pkg;
   localparam logic [23:0] REG_THRESHOLD       = 24'h000008;
   localparam logic [23:0] REG_WAKE_CONFIRM    = 24'h00000D;
   localparam logic [23:0] REG_WAKE_MISSED     = 24'h00000E;
+  localparam logic [23:0] REG_SPARE           = 24'h00000F;
   localparam logic [23:0] REG_SCALE           = 24'h000010;
   localparam logic [23:0] REG_SHIFT           = 24'h000014;
   localparam logic [23:0] REG_WAKE_MASK       = 24'h000018;
@@ -37,7 +38,7 @@ package kws_tb_pkg;
   localparam logic [23:0] REG_SKIPS           = 24'h000094;
 
   localparam logic [7:0]  CHIP_ID_VALUE       = 8'h4B;
-  localparam logic [7:0]  REVISION_VALUE      = 8'h04;
+  localparam logic [7:0]  REVISION_VALUE      = 8'h05;
 
   localparam logic [7:0]  CONTROL_RUN         = 8'h01;
   localparam logic [7:0]  CONTROL_CLEAR       = 8'h02;
@@ -70,7 +71,13 @@ package kws_tb_pkg;
   localparam logic [3:0]  IR_SETUP            = 4'b1001;
   localparam logic [3:0]  IR_BYPASS           = 4'b1111;
   localparam logic [3:0]  IR_CAPTURE          = 4'b0101;
-  localparam logic [31:0] IDCODE_VALUE        = 32'h44B57001;
+
+  // Part number of the die that the bench is built for
+`ifdef KWS_DIE_RECT
+  localparam logic [31:0] IDCODE_VALUE        = 32'h54B58001;
+`else
+  localparam logic [31:0] IDCODE_VALUE        = 32'h54B57001;
+`endif
 
   localparam int          MACROS              = 11;
   localparam int          BIST_BITS           = 123;
@@ -152,7 +159,7 @@ package kws_tb_pkg;
         return 8'hF0;
       if (offset == REG_WAKE_MISSED[7:0])
         return 8'hF0;
-      if (offset == 8'h0F)
+      if (offset == REG_SPARE[7:0])
         return 8'hFF;
       if (offset >= REG_SHIFT[7:0] && offset <= 8'h17)
         return 8'hE0;

@@ -168,13 +168,17 @@ module host_regs_tb;
     bus_we = 1'b0;
   endtask
 
-  task automatic expect_missed(input logic [7:0] expected, input string what);
+  task automatic expect_register(input logic [7:0] address, input logic [7:0] expected, input string what);
     logic [7:0] value;
 
-    bus_access(1'b0, 24'h00000E, 8'h00, value);
+    bus_access(1'b0, 24'(address), 8'h00, value);
     @(posedge clk);
     #1;
-    check(bus_rdata === expected, $sformatf("WAKE_MISSED %s: %h, expected %h", what, bus_rdata, expected));
+    check(bus_rdata === expected, $sformatf("%s: %h, expected %h", what, bus_rdata, expected));
+  endtask
+
+  task automatic expect_missed(input logic [7:0] expected, input string what);
+    expect_register(8'h0E, expected, {"WAKE_MISSED ", what});
   endtask
 
   initial begin
@@ -225,6 +229,10 @@ module host_regs_tb;
     bus_access(1'b1, 24'h00000D, 8'hFF, value);
     bus_access(1'b1, 24'h00000F, 8'hFF, value);
     expect_missed(8'h0B, "after writes of its neighbours");
+
+    // Revision and spare codes
+    expect_register(8'h01, 8'h05, "REVISION");
+    expect_register(8'h0F, 8'h00, "SPARE after a write of 0xFF");
 
     // The new flag wins over a write of 1 to its bit in the same cycle,
     // and the write clears the other bits
