@@ -208,6 +208,13 @@ defines   = ["KWS_DIE_RECT"]
 plusargs  = ["+sram_fault=u_wgt2 +sram_fault_address=679 +sram_fault_second_address=301 +sram_fault_bit=37 +sram_fault_value=1",
              "+sram_fault=u_acc4 +sram_fault_address=156 +sram_fault_bit=19 +sram_fault_value=0"]
 
+# ---- Faults -------------------------------------------------------
+# The first access after rst_n must be seen to fail on its own
+
+[[fault]]
+patch = "tests/faults/first_access_after_reset.patch"
+fails = "bench:run/test=resets"
+
 # ---- Decks --------------------------------------------------------
 # The extra rules are left out, as a release of over 10,000 cells does.
 
