@@ -950,23 +950,28 @@ derivation from the first synthesis of release 3.0 is given below.
                                               8.976 mm2 against the 9.0 mm2 goal
    =====================  ==================  ==================================================
 
-The north part of the core is the L's north arm unchanged. The weight
-row faces south, and the two accumulator rows hang under it, facing each
-other across the 173 um datapath channel, with their gaps centred under
-the channels of the weight row. This stack is 865.6 um high, so the
-lower accumulator row ends at y = 1,474.2 um.
+The north part of the core is the L's north arm, with one change. The
+weight row faces south, and the two accumulator rows hang under it,
+facing each other across the 173 um datapath channel, with their gaps
+centred under the channels of the weight row. The band between the
+weight row and the upper accumulator row is 101 um, where the L has 82
+um, because the L0 weight bus turns into it from the east gap. With the
+L's band the first global route of the rectangle overflowed there by 80
+tracks, and with 101 um by one (run record Floorplan of the rectangular
+die). The stack is 884.5 um high, so the lower accumulator row ends at
+y = 1,455.3 um.
 
 The history and L0 weight memories face north from the south edge. On
 the L they filled the west arm. On the rectangle the pair is centred,
 with a 145.8 um channel between them, so that each memory stands under a
 gap of the accumulator rows. The L0 weight bus (64 data bits) then rises
-straight through the east gap into the datapath channel, 900 um, where
+straight through the east gap into the datapath channel, 885 um, where
 on the L it ran 1,150 um from the west arm. The history memory stands
 under the west gap, with the delta encoder that reads and writes it in
 the band above. Each end of the south edge keeps 428 um free of macros:
 the south-west end takes the ``clk`` and reset entry and the TAP beside
 the west pads, and the south-east end takes logic. Between the south
-macros and the lower accumulator row a logic band 727 um high runs over
+macros and the lower accumulator row a logic band 708 um high runs over
 the whole width. It holds the encoder, queues, sequencer, activation,
 host interface and memory test.
 
@@ -980,9 +985,9 @@ host interface and memory test.
    ``u_wgt1`` to ``u_wgt3``  x = 370.1, 1,263.4, 2,156.6;    R0           South
                              y = 1,999.6
    ``u_acc0`` to ``u_acc2``  x = 410.9, 1,304.2, 2,197.4;    R0           South, into the
-                             y = 1,784.2                                  channel
+                             y = 1,765.3                                  channel
    ``u_acc3`` to ``u_acc5``  x = 410.9, 1,304.2, 2,197.4;    MX           North, into the
-                             y = 1,474.2                                  channel
+                             y = 1,455.3                                  channel
    ========================  ==============================  ===========  ==================
 
 The pads keep their sides and order (section 9.2). Each side's pads are

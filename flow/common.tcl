@@ -226,11 +226,52 @@ proc wake_pad_nets {} {
     return $names
 }
 
+# Setup repair can hang inner loads of a wake register, such as the
+# next flop's scan input, on a repeater of the way to the pad. Each gets
+# a buffer of its own, so that hold repair can delay it without touching
+# the pad's way: with a 100 um weight band the scan input of a weight
+# register behind wake[0] missed hold by 0.45 ns at the fast corner.
+proc split_wake_inner_loads {} {
+    set block [ord::get_db_block]
+    set names [wake_pad_nets]
+    set count 0
+    for {set index 0} {$index < [llength $names]} {incr index} {
+        set net [$block findNet [lindex $names $index]]
+        set way_load ""
+        if {$index > 0} {
+            set previous [$block findNet [lindex $names [expr {$index - 1}]]]
+            foreach iterm [$previous getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    set way_load [[$iterm getInst] getName]
+                }
+            }
+        }
+        set inner {}
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {[$inst getName] eq $way_load || [[$inst getMaster] isPad]} {
+                continue
+            }
+            lappend inner [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+        }
+        if {[llength $inner] > 0} {
+            insert_buffer -buffer_cell $::wake_split_buffer -load_pins $inner \
+                -buffer_name wake_inner -net_name wake_inner
+            incr count [llength $inner]
+        }
+    }
+    puts "wake inner loads split off the pad's way: $count"
+}
+
 # Hold repair that leaves the wake pad paths alone. The wake registers
 # are clocked early, so their inner loads need hold delay, which repair
 # would otherwise put on the shared start of the way to the pad, the
 # tightest port budget.
 proc repair_hold_off_wake_paths {margin} {
+    split_wake_inner_loads
     set nets [get_nets [wake_pad_nets]]
     set_dont_touch $nets
     repair_timing -hold -hold_margin $margin

@@ -23,3 +23,12 @@ set core_height          1969.38
 # Channel between the history and L0 weight memories, as on the L:
 # two halos and a pocket of rows that takes its own strap pair
 set south_pair_channel   145.92
+
+# The south pair from west to east
+set south_pair           {u_hist u_wgt0}
+
+# The L0 weight bus rises through the east gap into the band under the
+# weight row, which on the L's 80 um band overflowed global routing by
+# 80 tracks there. 100 um left one track over (run record Floorplan of
+# the rectangular die).
+set weight_band          100.0
