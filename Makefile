@@ -19,6 +19,7 @@ ifeq ($(DIE),kws_chip)
 BUILD      := build
 DESIGN     := design.json
 DOC_SUFFIX :=
+export FLOW_DIE_SETTINGS :=
 else ifeq ($(DIE),kws_chip_rect)
 BUILD      := build/rect
 DESIGN     := design_rect.json
@@ -26,6 +27,15 @@ DOC_SUFFIX := _rect
 export FLOW_DIE_SETTINGS := flow/settings_rect.tcl
 else
 $(error DIE must be kws_chip or kws_chip_rect, not $(DIE))
+endif
+
+# The layout stages export their paths, so a make for the other die,
+# started from this one, must not take them from the environment.
+ifneq ($(origin FLOW_BUILD),command line)
+FLOW_BUILD   := $(BUILD)/flow
+endif
+ifneq ($(origin FLOW_NETLIST),command line)
+FLOW_NETLIST := $(BUILD)/synth/kws_chip.v
 endif
 
 CONFIG     := signoff/$(DIE).toml

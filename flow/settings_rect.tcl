@@ -32,3 +32,13 @@ set south_pair           {u_hist u_wgt0}
 # 80 tracks there. 100 um left one track over (run record Floorplan of
 # the rectangular die).
 set weight_band          100.0
+
+# ==================================================================
+# Spare cells
+# ==================================================================
+
+# The wider band lowers the accumulator rows by 19 um, and with them the
+# groups in the datapath channel, so the top of the weight row's east
+# channel lies 762 um from the nearest group, against 743 um on the L.
+# The channel carries the north pads' wires and holds few cells.
+set spare_reach_limit    765.0
