@@ -323,10 +323,11 @@ module host_regs (
 
   // Enable of the spare cells' clock gates. They open only while the
   // memories are cleared, so timing analysis sees every spare flop
-  // clocked in every mode while the flops stay idle in use.
+  // clocked in every mode while the flops stay idle in use. A clear
+  // stays pending through a memory test, which the gates sit out.
   (* keep *) logic spare_clock_run;
 
-  assign spare_clock_run = clearing;
+  assign spare_clock_run = clearing && !bist_active;
 
   kws_clock_gate u_missed_gate (
     .clk         (clk),
