@@ -22,6 +22,9 @@ parser.add_argument("--within", type=float,
                     help="judge idle, average, dense and memory-test power within this share of the "
                          "baseline either way, in place of --idle-share and --growth")
 parser.add_argument("--report", type=Path, help="text report to write as well")
+parser.add_argument("--explained", type=Path,
+                    help="with --within: figures of a die allowed outside it, each with its bounds and reason")
+parser.add_argument("--die", default="kws_chip", help="die whose explained differences apply")
 args = parser.parse_args()
 
 lines = []
@@ -88,12 +91,38 @@ if args.within is None:
         lines.append(f"      {'average at use rate':<20} {average:>9.3f} mW {args.base_average:>7.3f} mW "
                      f"{average / args.base_average:>7.3f}      --")
 else:
+    # A difference that the layout explains stands in the file as
+    # DIE FIGURE LOW HIGH REASON, FIGURE one of idle, average, dense, bist
+    explained = {}
+    if args.explained:
+        try:
+            text = args.explained.read_text()
+        except OSError as error:
+            sys.exit(f"power-targets: cannot read {args.explained}: {error}")
+        for number, line in enumerate(text.splitlines(), 1):
+            if not line.strip() or line.startswith("#"):
+                continue
+            fields = line.split(None, 4)
+            try:
+                die, figure, low, high, reason = fields
+                low, high = float(low), float(high)
+            except ValueError:
+                sys.exit(f"power-targets: {args.explained}:{number}: not DIE FIGURE LOW HIGH REASON")
+            if figure not in ("idle", "average", "dense", "bist") or not low < high:
+                sys.exit(f"power-targets: {args.explained}:{number}: bad figure or bounds")
+            if die == args.die:
+                explained[figure] = (low, high, reason)
     kind = f"within {args.within:.1%} of the baseline either way"
-    for name, value, base in (("idle", idle, args.base_idle),
-                              ("dense traffic", dense, args.base_dense),
-                              ("memory test", bist, args.base_bist),
-                              ("average at use rate", average, args.base_average)):
-        judge(name, value, base, 1.0 + args.within, kind, low=1.0 - args.within)
+    for key, name, value, base in (("idle", "idle", idle, args.base_idle),
+                                   ("dense", "dense traffic", dense, args.base_dense),
+                                   ("bist", "memory test", bist, args.base_bist),
+                                   ("average", "average at use rate", average, args.base_average)):
+        if key in explained:
+            low, high, reason = explained[key]
+            judge(name, value, base, high, f"explained: {reason}", low=low)
+            lines.append(f"      {name} explained: {reason}")
+        else:
+            judge(name, value, base, 1.0 + args.within, kind, low=1.0 - args.within)
 
 for item in failed:
     lines.append(f"FAIL {item}")
