@@ -51,6 +51,14 @@ set_output_delay -clock tck -clock_fall -min  0.0 [get_ports jtag_tdo]
 set_output_delay -clock clk -max 4.0 [get_ports {wake[*]}]
 set_output_delay -clock clk -min 0.0 [get_ports {wake[*]}]
 
+# The fill adds about 15% to a long net's capacitance after the flow's
+# own extraction, and took 0.13 ns from the wake outputs of release 2.0.
+# The flow times them that much tighter, so that repair leaves the
+# margin for the fill.
+if {$::timing_mode eq "flow"} {
+    set_output_delay -clock clk -max 4.15 [get_ports {wake[*]}]
+}
+
 # ---- Scan -----------------------------------------------------------
 # The flow times scan at the functional period. The inputs keep their
 # share of the 40 ns tester cycle, and scan_out gets the whole cycle,
