@@ -143,10 +143,10 @@ DRC_EXTRA_DIR ?= $(BUILD)/drc_extra
 
 drc-extra: $(FLOW_BUILD)/kws_chip.gds
 	@mkdir -p $(DRC_EXTRA_DIR)
-	sed 's/^extra_rules = false$$/extra_rules = true/' $(CONFIG) > $(DRC_EXTRA_DIR)/kws_chip.toml
-	@grep -q '^extra_rules = true$$' $(DRC_EXTRA_DIR)/kws_chip.toml \
+	sed 's/^extra_rules = false$$/extra_rules = true/' $(CONFIG) > $(DRC_EXTRA_DIR)/$(DIE).toml
+	@grep -q '^extra_rules = true$$' $(DRC_EXTRA_DIR)/$(DIE).toml \
 	    || { echo "drc-extra: $(CONFIG) has no extra_rules line to turn on"; exit 1; }
-	$(SIGNOFF) run $(DRC_EXTRA_DIR)/kws_chip.toml --only drc -j $(THREADS) -D flow_dir=$(FLOW_BUILD) \
+	$(SIGNOFF) run $(DRC_EXTRA_DIR)/$(DIE).toml --only drc -j $(THREADS) -D flow_dir=$(FLOW_BUILD) \
 	    --out $(DRC_EXTRA_DIR)/out
 
 # ---- Sign-off --------------------------------------------------------

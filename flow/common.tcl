@@ -202,77 +202,106 @@ proc find_signal_pad {port} {
     error "port $port has no pad"
 }
 
-# Nets from each wake register to its pad, through the buffers and
-# inverters that repair put on the way
-proc wake_pad_nets {} {
+# Nets of a way from its last net back to where it starts, through the
+# buffers, inverters and delay cells that repair put on it. The way ends
+# at a register, a pad or any other cell without an input A.
+proc way_nets {net} {
     set names {}
-    foreach index {0 1 2 3} {
-        set net [[[find_signal_pad wake\[$index\]] findITerm c2p] getNet]
-        while {$net ne "NULL"} {
-            lappend names [$net getName]
-            set driver NULL
-            foreach iterm [$net getITerms] {
-                if {[$iterm isOutputSignal]} {
-                    set driver [$iterm getInst]
-                }
+    while {$net ne "NULL"} {
+        lappend names [$net getName]
+        set driver NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
             }
-            if {$driver eq "NULL" || [$driver findITerm CLK] ne "NULL"} {
-                break
-            }
-            set input [$driver findITerm A]
-            set net [expr {$input eq "NULL" ? "NULL" : [$input getNet]}]
         }
+        if {$driver eq "NULL" || [$driver findITerm CLK] ne "NULL"} {
+            break
+        }
+        set input [$driver findITerm A]
+        set net [expr {$input eq "NULL" ? "NULL" : [$input getNet]}]
     }
     return $names
 }
 
-# Setup repair can hang inner loads of a wake register, such as the
-# next flop's scan input, on a repeater of the way to the pad. Each gets
-# a buffer of its own, so that hold repair can delay it without touching
-# the pad's way: with a 100 um weight band the scan input of a weight
-# register behind wake[0] missed hold by 0.45 ns at the fast corner.
-proc split_wake_inner_loads {} {
-    set block [ord::get_db_block]
-    set names [wake_pad_nets]
-    set count 0
-    for {set index 0} {$index < [llength $names]} {incr index} {
-        set net [$block findNet [lindex $names $index]]
-        set way_load ""
-        if {$index > 0} {
-            set previous [$block findNet [lindex $names [expr {$index - 1}]]]
-            foreach iterm [$previous getITerms] {
-                if {[$iterm isOutputSignal]} {
-                    set way_load [[$iterm getInst] getName]
-                }
-            }
-        }
-        set inner {}
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} {
-                continue
-            }
-            set inst [$iterm getInst]
-            if {[$inst getName] eq $way_load || [[$inst getMaster] isPad]} {
-                continue
-            }
-            lappend inner [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
-        }
-        if {[llength $inner] > 0} {
-            insert_buffer -buffer_cell $::wake_split_buffer -load_pins $inner \
-                -buffer_name wake_inner -net_name wake_inner
-            incr count [llength $inner]
-        }
+# Ways from each wake register to its pad
+proc wake_pad_ways {} {
+    set ways {}
+    foreach index {0 1 2 3} {
+        lappend ways [way_nets [[[find_signal_pad wake\[$index\]] findITerm c2p] getNet]]
     }
-    puts "wake inner loads split off the pad's way: $count"
+    return $ways
 }
 
-# Hold repair that leaves the wake pad paths alone. The wake registers
-# are clocked early, so their inner loads need hold delay, which repair
-# would otherwise put on the shared start of the way to the pad, the
-# tightest port budget.
+proc wake_pad_nets {} {
+    return [concat {*}[wake_pad_ways]]
+}
+
+# Way from the scan_en pad to the branch of the falling-edge flops. In
+# capture their edge comes 20 ns after the clk edge that launches
+# scan_en, and hold delay for the rising-edge flops put on this way
+# (2.4 ns in a trial of release 3.0) missed that budget by 0.34 ns.
+proc scan_en_fall_ways {} {
+    set buffer [[ord::get_db_block] findInst scan_en_fall_buffer]
+    if {$buffer eq "NULL"} {
+        return {}
+    }
+    return [list [way_nets [[$buffer findITerm A] getNet]]]
+}
+
+# Setup repair can hang other loads on a repeater of such a way, such as
+# the next flop's scan input behind a wake register. Each gets a buffer
+# of its own, so that hold repair can delay it without touching the way:
+# with a 100 um weight band the scan input of a weight register behind
+# wake[0] missed hold by 0.45 ns at the fast corner.
+proc split_way_loads {ways} {
+    set block [ord::get_db_block]
+    set count 0
+    foreach names $ways {
+        for {set index 0} {$index < [llength $names]} {incr index} {
+            set net [$block findNet [lindex $names $index]]
+            set way_load ""
+            if {$index > 0} {
+                set previous [$block findNet [lindex $names [expr {$index - 1}]]]
+                foreach iterm [$previous getITerms] {
+                    if {[$iterm isOutputSignal]} {
+                        set way_load [[$iterm getInst] getName]
+                    }
+                }
+            }
+            set loads {}
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} {
+                    continue
+                }
+                # Buffers that already carry loads off the way stay as
+                # they are
+                set inst [$iterm getInst]
+                if {[$inst getName] eq $way_load || [[$inst getMaster] isPad]
+                        || [regexp {^(way_load|wake_inner_buffer_)} [$inst getName]]
+                        || ($index == 0 && [$inst getName] eq "scan_en_fall_buffer")} {
+                    continue
+                }
+                lappend loads [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+            }
+            if {[llength $loads] > 0} {
+                insert_buffer -buffer_cell $::wake_split_buffer -load_pins $loads \
+                    -buffer_name way_load -net_name way_load
+                incr count [llength $loads]
+            }
+        }
+    }
+    puts "loads split off the protected ways: $count"
+}
+
+# Hold repair that leaves the wake pad paths and the scan enable's way
+# to the falling-edge flops alone. The wake registers are clocked early,
+# so their other loads need hold delay, which repair would otherwise put
+# on the shared start of the way to the pad, the tightest port budget.
 proc repair_hold_off_wake_paths {margin} {
-    split_wake_inner_loads
-    set nets [get_nets [wake_pad_nets]]
+    set ways [concat [wake_pad_ways] [scan_en_fall_ways]]
+    split_way_loads $ways
+    set nets [get_nets [concat {*}[concat [wake_pad_ways] [scan_en_fall_ways]]]]
     set_dont_touch $nets
     repair_timing -hold -hold_margin $margin
     unset_dont_touch $nets

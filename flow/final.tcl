@@ -35,3 +35,8 @@ foreach corner {slow fast} {
 
 save_stage final
 write_sdc $build_dir/final.sdc
+
+# The GDS keeps fill off the wake outputs' wires, as off the clock's
+set wake_file [open $build_dir/wake_nets.txt w]
+puts $wake_file [join [wake_pad_nets] \n]
+close $wake_file

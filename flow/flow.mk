@@ -109,6 +109,7 @@ $(FLOW_BUILD)/final.def: $(FLOW_BUILD)/8_eco.odb flow/final.tcl $(FLOW_LATE)
 	cp $(FLOW_BUILD)/8_eco.spef $(FLOW_BUILD)/final.spef
 
 $(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/final.def ;
+$(FLOW_BUILD)/wake_nets.txt: $(FLOW_BUILD)/final.def ;
 
 $(FLOW_BUILD)/final.png: $(FLOW_BUILD)/final.def flow/picture.tcl
 	@mkdir -p $(FLOW_LOGS)

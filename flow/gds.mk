@@ -17,13 +17,13 @@ TM2_CASES     = $(GDS_WORK)/tests
 
 gds: $(GDS_FILE)
 
-$(GDS_FILE): $(GDS_DEF) flow/gds.py
+$(GDS_FILE): $(GDS_DEF) $(dir $(GDS_DEF))wake_nets.txt flow/gds.py
 	@mkdir -p $(GDS_LOGS)
 	@start=$$(date +%s); \
 	KLAYOUT=$(KLAYOUT) $(PYTHON) flow/gds.py --def $(GDS_DEF) --output $@ --work $(GDS_WORK) \
 	    > $(GDS_LOGS)/gds.log 2>&1 || { tail -30 $(GDS_LOGS)/gds.log; exit 1; }; \
 	echo "gds $$(( $$(date +%s) - start )) s" | tee -a $(GDS_LOGS)/times.txt
-	@grep -E "streamed|seal ring|clock nets|density" $(GDS_LOGS)/gds.log
+	@grep -E "streamed|seal ring|clock nets|wake nets|density" $(GDS_LOGS)/gds.log
 
 # ---- Checks ----------------------------------------------------------
 

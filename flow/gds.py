@@ -325,7 +325,9 @@ SEAL_MARGIN = 3.0
 
 # Clock keep-out: no fill within 2.0 um of a clock net's wire on the same
 # metal, nor within 0.5 um of its outline on the metals directly above and
-# below. The extraction rules take a neighbour into account up to 2.52 um,
+# below. The wires from the wake registers to their pads, listed by the
+# final stage in wake_nets.txt beside the DEF, are kept free the same
+# way, since the fill took 0.2 ns of the chip's tightest port budget. The extraction rules take a neighbour into account up to 2.52 um,
 # but at 2.0 um they give a side at most 7% above that of a lone wire,
 # and they take a plate above or below only where it overlaps the wire.
 # The full 2.6 um on all three metals left 800 um windows in the middle
@@ -352,7 +354,15 @@ def clock_nets(def_file):
                 name = fields[1].replace("\\", "")
             if "+ USE CLOCK" in line and name is not None:
                 names.add(name)
-    return names
+    wake_file = Path(def_file).parent / "wake_nets.txt"
+    try:
+        wake = {line.strip().replace("\\", "") for line in wake_file.read_text().splitlines() if line.strip()}
+    except OSError as error:
+        sys.exit(f"gds: cannot read the wake nets: {error}")
+    if len(wake) < 4:
+        sys.exit(f"gds: {len(wake)} wake nets in {wake_file}, at least one for each of the 4 pads expected")
+    log(f"wake nets kept free of fill: {len(wake)}")
+    return names | wake
 
 
 def clock_keepouts(layout, top, def_file):
