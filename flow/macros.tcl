@@ -66,9 +66,12 @@ if {$notch_fraction > 0.0} {
     # straight through the east gap into the datapath channel. The ends
     # of the edge stay free for the clock entry at the south-west and
     # for logic at the south-east.
-    set pair_width [expr {[macro_width u_hist] + $south_pair_channel + [macro_width u_wgt0]}]
-    set hist_x [expr {($x0 + $x1 - $pair_width) / 2.0}]
-    set wgt0_x [expr {$hist_x + [macro_width u_hist] + $south_pair_channel}]
+    lassign $south_pair west east
+    set pair_width [expr {[macro_width $west] + $south_pair_channel + [macro_width $east]}]
+    set pair_x($west) [expr {($x0 + $x1 - $pair_width) / 2.0}]
+    set pair_x($east) [expr {$pair_x($west) + [macro_width $west] + $south_pair_channel}]
+    set hist_x $pair_x(u_hist)
+    set wgt0_x $pair_x(u_wgt0)
 }
 
 put_macro u_hist $hist_x $y0 $plan_orient(u_hist)
