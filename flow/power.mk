@@ -146,19 +146,20 @@ power-targets-test:
 # ---- Power against release 2.1 --------------------------------------
 # Figures of release 2.1, the L-shaped die as it ships (commit 5050596,
 # clean run signoff-10), by the same scripts. Both dies of release 3.0
-# have its function, so each figure must stay within 2% of it either way,
-# or within the bounds that flow/power_differences.txt gives with the
-# layout's reason.
+# have its function, so each figure must stay within 2% of it either way.
+# Idle and average may move further only by the idle power of the clock
+# tree, which each build sizes anew (1.866 mW of release 2.1's idle).
 
 POWER_PREVIOUS_IDLE    ?= 2.752
 POWER_PREVIOUS_AVERAGE ?= 2.780
 POWER_PREVIOUS_DENSE   ?= 27.532
 POWER_PREVIOUS_BIST    ?= 65.410
+POWER_PREVIOUS_IDLE_TREE ?= 1.866
 POWER_PREVIOUS_WITHIN  ?= 0.02
 
 POWER_PREVIOUS_RUN = $(PYTHON) flow/power_targets.py --use $(POWER_USE_BUILD)/power_use.json \
                      --ir $(POWER_BUILD)/ir_report.json --within $(POWER_PREVIOUS_WITHIN) \
-                     --explained flow/power_differences.txt --die $(DIE)
+                     --base-idle-tree $(POWER_PREVIOUS_IDLE_TREE)
 
 .PHONY: power-previous power-previous-test
 

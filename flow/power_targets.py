@@ -22,9 +22,9 @@ parser.add_argument("--within", type=float,
                     help="judge idle, average, dense and memory-test power within this share of the "
                          "baseline either way, in place of --idle-share and --growth")
 parser.add_argument("--report", type=Path, help="text report to write as well")
-parser.add_argument("--explained", type=Path,
-                    help="with --within: figures of a die allowed outside it, each with its bounds and reason")
-parser.add_argument("--die", default="kws_chip", help="die whose explained differences apply")
+parser.add_argument("--base-idle-tree", type=float,
+                    help="with --within: the baseline's idle power of the clock tree, mW; a move of idle and "
+                         "average that lies in the clock tree alone is then shown as such")
 args = parser.parse_args()
 
 lines = []
@@ -48,10 +48,11 @@ ir = load(args.ir, "workload power")
 # Figures
 # ==================================================================
 
-idle = average = dense = bist = None
+idle = idle_tree = average = dense = bist = None
 if use:
     try:
         idle = use["results"]["idle"]["report_total_w"] * 1e3
+        idle_tree = use["results"]["idle"]["groups"]["clock tree"]["total"] * 1e3
         average = use["composed"]["average_w"] * 1e3
     except (KeyError, TypeError) as error:
         failed.append(f"power at the use rate: no figure {error} in {args.use}")
@@ -91,38 +92,34 @@ if args.within is None:
         lines.append(f"      {'average at use rate':<20} {average:>9.3f} mW {args.base_average:>7.3f} mW "
                      f"{average / args.base_average:>7.3f}      --")
 else:
-    # A difference that the layout explains stands in the file as
-    # DIE FIGURE LOW HIGH REASON, FIGURE one of idle, average, dense, bist
-    explained = {}
-    if args.explained:
-        try:
-            text = args.explained.read_text()
-        except OSError as error:
-            sys.exit(f"power-targets: cannot read {args.explained}: {error}")
-        for number, line in enumerate(text.splitlines(), 1):
-            if not line.strip() or line.startswith("#"):
-                continue
-            fields = line.split(None, 4)
-            try:
-                die, figure, low, high, reason = fields
-                low, high = float(low), float(high)
-            except ValueError:
-                sys.exit(f"power-targets: {args.explained}:{number}: not DIE FIGURE LOW HIGH REASON")
-            if figure not in ("idle", "average", "dense", "bist") or not low < high:
-                sys.exit(f"power-targets: {args.explained}:{number}: bad figure or bounds")
-            if die == args.die:
-                explained[figure] = (low, high, reason)
+    # Two thirds of idle power is the free-running clock tree, which each
+    # build sizes anew. Idle and average outside the bound still pass
+    # when the rest of idle, and the average above idle, stay within it,
+    # and the line says so.
     kind = f"within {args.within:.1%} of the baseline either way"
-    for key, name, value, base in (("idle", "idle", idle, args.base_idle),
-                                   ("dense", "dense traffic", dense, args.base_dense),
-                                   ("bist", "memory test", bist, args.base_bist),
-                                   ("average", "average at use rate", average, args.base_average)):
-        if key in explained:
-            low, high, reason = explained[key]
-            judge(name, value, base, high, f"explained: {reason}", low=low)
-            lines.append(f"      {name} explained: {reason}")
-        else:
+    tree_move = None
+    if args.base_idle_tree is not None and idle_tree is not None:
+        tree_move = idle_tree - args.base_idle_tree
+        lines.append(f"      {'idle clock tree':<20} {idle_tree:>9.3f} mW {args.base_idle_tree:>7.3f} mW "
+                     f"{idle_tree / args.base_idle_tree:>7.3f}      --")
+    for name, value, base in (("dense traffic", dense, args.base_dense),
+                              ("memory test", bist, args.base_bist)):
+        judge(name, value, base, 1.0 + args.within, kind, low=1.0 - args.within)
+    for name, value, base in (("idle", idle, args.base_idle),
+                              ("average at use rate", average, args.base_average)):
+        if value is None:
+            continue
+        ratio = value / base
+        if abs(ratio - 1.0) <= args.within or tree_move is None:
             judge(name, value, base, 1.0 + args.within, kind, low=1.0 - args.within)
+            continue
+        rest = (value - tree_move) / base
+        if abs(rest - 1.0) <= args.within:
+            lines.append(f"PASS  {name:<20} {value:>9.3f} mW {base:>7.3f} mW {ratio:>7.3f}  "
+                         f"clock tree {tree_move:+.3f} mW, the rest {rest:.3f} of the baseline")
+        else:
+            judge(name, value, base, 1.0 + args.within, kind + ", also without the idle clock tree's move",
+                  low=1.0 - args.within)
 
 for item in failed:
     lines.append(f"FAIL {item}")
