@@ -170,7 +170,9 @@ power-previous:
 	    --base-dense $(POWER_PREVIOUS_DENSE) --base-bist $(POWER_PREVIOUS_BIST) \
 	    --report $(POWER_USE_BUILD)/power_previous.txt
 
-# The judgement must fail against figures 5% above release 2.1's
+# The judgement must fail against figures 5% above release 2.1's, and
+# against idle and average 10% above them, which the clock tree's move
+# does not explain
 power-previous-test:
 	@test -f $(POWER_USE_BUILD)/power_use.json || $(MAKE) --no-print-directory power-use
 	@test -f $(POWER_BUILD)/ir_report.json || $(MAKE) --no-print-directory power
@@ -182,3 +184,13 @@ power-previous-test:
 	    cat $(POWER_USE_BUILD)/power_previous_fault.log; echo "power-previous passed against figures 5% higher"; exit 1; \
 	fi
 	@grep "^FAIL  " $(POWER_USE_BUILD)/power_previous_fault.log
+	@if $(POWER_PREVIOUS_RUN) --base-idle $$(awk "BEGIN { print $(POWER_PREVIOUS_IDLE) * 1.10 }") \
+	        --base-average $$(awk "BEGIN { print $(POWER_PREVIOUS_AVERAGE) * 1.10 }") \
+	        --base-dense $(POWER_PREVIOUS_DENSE) --base-bist $(POWER_PREVIOUS_BIST) \
+	        > $(POWER_USE_BUILD)/power_previous_tree_fault.log 2>&1; then \
+	    cat $(POWER_USE_BUILD)/power_previous_tree_fault.log; \
+	    echo "power-previous took a 10% idle move for the clock tree's"; exit 1; \
+	fi
+	@grep -q "^FAIL idle .*also without the idle clock tree's move" $(POWER_USE_BUILD)/power_previous_tree_fault.log \
+	    || { cat $(POWER_USE_BUILD)/power_previous_tree_fault.log; echo "power-previous missed the idle move outside the clock tree"; exit 1; }
+	@grep "^FAIL  idle " $(POWER_USE_BUILD)/power_previous_tree_fault.log
