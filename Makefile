@@ -154,6 +154,8 @@ drc-extra: $(FLOW_BUILD)/kws_chip.gds
 # project's own measurements and their negative runs, the hand-off views
 # and every check of the sign-off command. Every step runs even after a
 # failure, and a die fails if any of them failed. THREADS is each die's.
+# The sign-off runs of the two dies take turns: side by side they took
+# over 42 of the machine's 48 GB.
 
 SIGNOFF_STEPS := flow flow-check-test power-sources power-sources-test \
                  flow-final flow-final-check flow-final-check-test \
@@ -180,7 +182,7 @@ signoff-die:
 	    else failed="$$failed $$step"; fi; \
 	done; \
 	echo "signoff $(DIE): $$passed of $(words $(SIGNOFF_STEPS)) own steps passed$${failed:+, failed:$$failed}"; \
-	$(SIGNOFF) run $(CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS); status=$$?; \
+	mkdir -p build; flock build/signoff.lock $(SIGNOFF) run $(CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS); status=$$?; \
 	echo "signoff $(DIE): own steps $$passed of $(words $(SIGNOFF_STEPS)), sign-off command exit $$status"; \
 	test -z "$$failed" && test $$status -eq 0
 
