@@ -120,7 +120,7 @@ def main():
            "",
            "The groups and the lower-left corners of their four rows are listed",
            "below. ``spare_clock`` is the root gate of the groups' clock branch,",
-           "beside the ``clk`` pad, with its tie and its delay cells.",
+           "beside the ``clk`` pad, with its delay cells.",
            "",
            ".. table:: Spare groups",
            ""]

@@ -3,20 +3,20 @@ kws_chip,bench_bist_cycles,10285
 kws_chip,bench_bist_window_end_ns,140400
 kws_chip,bench_bist_window_start_ns,38360
 kws_chip,bench_column_cycles,6
-kws_chip,cell_area_um2,845322
+kws_chip,cell_area_um2,840328
 kws_chip,core_area_um2,5.68605e+06
 kws_chip,die_area_um2,9.77702e+06
-kws_chip,excepted_endpoints,29452
+kws_chip,excepted_endpoints,29476
 kws_chip,exceptions,23
-kws_chip,hold_slack_ns,0.114179
+kws_chip,hold_slack_ns,0.114948
 kws_chip,max_delays_ns,10
 kws_chip,multicycles,3
 kws_chip,period_ns,10
-kws_chip,power_mw,65.9368
-kws_chip,setup_slack_ns,0.167009
-kws_chip,synth_cells,37165
-kws_chip,timed_endpoints,100312
-kws_chip,wire_length_um,3.57453e+06
+kws_chip,power_mw,65.6561
+kws_chip,setup_slack_ns,0.181791
+kws_chip,synth_cells,36972
+kws_chip,timed_endpoints,100427
+kws_chip,wire_length_um,3.5278e+06
 kws_chip_eco2,bench_bist_cycles,10285
 kws_chip_eco2,bench_bist_window_end_ns,140400
 kws_chip_eco2,bench_bist_window_start_ns,38360
@@ -35,3 +35,21 @@ kws_chip_eco2,setup_slack_ns,0.166984
 kws_chip_eco2,synth_cells,36950
 kws_chip_eco2,timed_endpoints,100360
 kws_chip_eco2,wire_length_um,3.58581e+06
+kws_chip_rect,bench_bist_cycles,10285
+kws_chip_rect,bench_bist_window_end_ns,140400
+kws_chip_rect,bench_bist_window_start_ns,38360
+kws_chip_rect,bench_column_cycles,6
+kws_chip_rect,cell_area_um2,843041
+kws_chip_rect,core_area_um2,5.06398e+06
+kws_chip_rect,die_area_um2,8.97552e+06
+kws_chip_rect,excepted_endpoints,29472
+kws_chip_rect,exceptions,23
+kws_chip_rect,hold_slack_ns,0.11727
+kws_chip_rect,max_delays_ns,10
+kws_chip_rect,multicycles,3
+kws_chip_rect,period_ns,10
+kws_chip_rect,power_mw,66.1188
+kws_chip_rect,setup_slack_ns,0.400201
+kws_chip_rect,synth_cells,36949
+kws_chip_rect,timed_endpoints,100425
+kws_chip_rect,wire_length_um,3.37964e+06
