@@ -67,6 +67,14 @@ lies beside this table.
    ``drc-extra-5``  1143145    GDS         --         --         --          --           0      845,322       Extra DRC rules on the 2.1 GDS: clean
    ``release-5``    5050596    release     +0.167     0          +0.114      --           0      845,322       2.1 release bars: FAIL on electrical alone
    ``ci-23``        9c1391a    CI          --         --         --          --           --     --            12 of 12, 8 min 55 s
+   ``rect-1``       cd73b32    final       +0.21      0          +0.11       80           1      836,645       Rectangle, first route: TM2 spacing at a pad
+   ``rect-2``       e15c3a3    final       +0.16      0          +0.11       80           0      836,422       Straps off the side pad connections
+   ``rect-B2``      eef7bcb    final       +0.33      0          +0.12       1            0      --            100 um weight band, loads split off ways
+   ``ci-24``        eef7bcb    CI          --         --         --          --           --     --            17 of 21: rectangle checked the L's layout
+   ``ci-25``        f980ede    CI          --         --         --          --           --     --            21 of 21, 7 min 44 s, both dies
+   ``fill-3``       1bbed18    fill        +0.062     --         +0.115      --           --     --            L with the fill, wake wires kept free
+   ``signoff-11``   1bbed18    sign-off    +0.182     0          +0.115      1            0      840,328       3.0 ``kws_chip``: OPEN, 29 passed, 33 of 33
+   ``signoff-11``   1bbed18    sign-off    +0.400     0          +0.117      none         0      843,041       3.0 ``kws_chip_rect``: OPEN, 29 passed
    ===============  =========  ==========  =========  =========  ==========  ===========  =====  ============  =============================================
 
 Notes on the rows:
@@ -193,3 +201,19 @@ Notes on the rows:
 - ``ci-22``, ``ci-23``: ``.ci/run`` on clean clones of commits ``9ff38a0``
   and ``9c1391a`` with an empty HOME, the function group of release 2.1
   included.
+- ``rect-1`` to ``rect-B2``: the rectangular die in working builds,
+  the flow's own slack at the slow corner and the overflow of its global
+  route. See the record Floorplan of the rectangular die.
+- ``ci-24``, ``ci-25``: ``.ci/run`` on clean clones with an empty HOME,
+  both dies. See the record Release 3.0, section 2.8.
+- ``fill-3``: ``make fill-timing`` of the L-shaped die in the working
+  build after the wake wires were kept free of fill; worst setup with
+  the fill over every mode at both corners. The record Release 3.0,
+  section 2.5.
+- ``signoff-11``: ``make signoff`` of both dies from a clean clone, 69
+  minutes at ``THREADS=6`` for each; slack as sign-off reads it, overflow
+  that of the flow's global route. The rectangle's own steps passed 32
+  of 33, ``power-previous`` failing on a fixed bound, which the
+  judgement of ``fed7f9e`` passes on the same build. See the record
+  Release 3.0.
+
