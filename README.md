@@ -5,201 +5,164 @@ SG13G2. A host codec writes 40 log-mel features per stream every 10 ms over
 SPI; a delta temporal-convolution network (four causal layers of 48 channels
 and a 16-class output layer) processes only the features that moved past a
 threshold, and each stream drives a wake pin. The chip is one flat level,
-`kws_chip`: a 56-pad ring, the core `kws_core`, eleven SRAM macros, an
-L-shaped core with the south-east corner left free, memory BIST through an
-IEEE 1149.1 TAP, and eight scan chains. It runs at 100 MHz at the slow corner.
+`kws_chip`: a 56-pad ring, the core `kws_core`, eleven SRAM macros, memory
+BIST through an IEEE 1149.1 TAP, and eight scan chains. It runs at 100 MHz
+at the slow corner.
 
-![Routed kws_chip](doc/figures/kws_chip_final.png)
+From release 3.0 one RTL and one flow build two dies: `kws_chip`, whose
+L-shaped core keeps its south-east corner free for a variant with a
+microphone ADC, and `kws_chip_rect`, a rectangular derivative die with the
+same function, pads and pad order, 8% smaller. They differ only in the
+outline and the IDCODE part number (`make DIE=kws_chip_rect ...`).
 
-The picture shows the routed chip of release 2.0: weight macros along the
-north edge, the two facing accumulator rows under them with the
+![Routed kws_chip, release 3.0](doc/figures/kws_chip_final.png)
+
+The picture shows the routed L-shaped die of release 3.0: weight macros
+along the north edge, the two facing accumulator rows under them with the
 accumulate datapath between, the history and layer-0 weight macros at the
-south edge of the west arm, and the empty notch at the south-east. The 25
-spare-cell groups, 33 by 15 um each, stand in five columns over the L
-(specification, section 13.2). Release 2.1 has the same cells in the same
-places and differs in 93 routed nets (map in the run record Release 2.1).
+south edge of the west arm, and the empty notch. The rectangular die is
+in `doc/figures/kws_chip_rect_final.png`.
 
 ## State
 
-Release 2.1 adds `WAKE_MISSED` at 0x0E, a flag per stream that a wake
-came before the host had serviced the last one, and the codes 0x04 and
-IDCODE 0x44B57001, as a change of the metal layers of release 2.0 on its
-routed database (specification, section 13.7; interface, sections 6 and
-7.3). It rewires 30 of the 550 spare cells, the clock gates of group 16
-and of the spare branch and 10 revision buffers, and adds, removes and
-moves no cell. `rtl/`, `tb/`, `model/` and `tests/cases/` stay as release
-2.0 froze them: the RTL, model and bench changes are patches in `eco/`
-that make applies to copies. Release 2.1 is built from commit `5050596`,
-whose `make signoff` rebuilds release 2.0, shows its final DEF equal to
-`eco/base.sha256` and then runs the change. Later commits change only
-documents and records.
+Neither die is **signed off**. `signoff-11` is a whole `make signoff`
+from a clean clone of commit `1bbed18`, both dies side by side, 69
+minutes at `THREADS=6` each. Both sign-off runs end `SIGNOFF OPEN` with
+29 checks passed, open on `electrical` alone: the MISO pad load, which
+no tri-state pad of the kit can carry (see Open), listed in
+`signoff/pending` for each die. `kws_chip` passed all 33 own steps;
+`kws_chip_rect` passed 32, `power-previous` failing on a fixed bound
+that the judgement of commit `fed7f9e` replaced, and that judgement
+passes on the same build (run record Release 3.0). Both die-area goals
+pass: 9,777,024 um2 against 9.78e6 and 8,975,520 um2 against 9.0e6.
+Later commits change only documents and records.
 
-Release 2.0 is the base. Its RTL holds the function of release 1.2 (the
-wake confirmation of ECO 1), and its layout, built from RTL, carries 550
-spare cells in 25 groups and 31 metal-programmable constant bits
-(specification, section 13; run record Release 2.0). Its RTL was frozen at
-commit `318b41d`, with one later commit, `b91edcc`, that makes the
-constants' tie nets vectors and changes no function. Release 2.0 is built
-from commit `da76aea`, and rebuilt by every later `make signoff`. Each
-earlier release is rebuilt from its own commit with `make signoff`:
-release 1.2 from `4ed252d` (release 1.1 rebuilt, then ECO 1 on it),
-release 1.1 from `da8480e` and release 1.0 from `21a93b5`.
+Release 3.0 merges release 2.1's function, which was a metal-only change
+of release 2.0, into the RTL (commit `9e1d167`, its trees equal to the
+patched copies), with the codes 0x05 and version 5, a spare register at
+0x0F and a base for the next metal-only change in which every spare flop
+can take a function. The RTL was frozen at commit `8222ab7`; one later
+change (`6af4f6d`) followed a power report. Each release is built by
+`make signoff` at its own commit:
 
-No release is **signed off**. `signoff-10` is a whole `make signoff` from
-a clean checkout of commit `5050596` (126 minutes at `THREADS=8`).
-Release 2.0 came out with
-the same final DEF as in `signoff-9`, all 31 own steps passed and the
-sign-off command ended `SIGNOFF OPEN` with 28 checks passed, open on
-`electrical` alone, the MISO pad load that the kit's tri-state pads
-cannot meet (see Open), listed in `signoff/pending`. The change's 34 own
-steps passed, among them the final floorplan check of the spare set with
-its two negative runs, the report of cells and nets with its negative
-run, power within 2% of release 2.0 and the gate-level runs on the
-patched bench. Its configuration ended `SIGNOFF OPEN` with 29 checks
-passed, `frozen` and `goals` among them, open on `electrical` alone, the
-same MISO pad load. `signoff run --release` on the change's build
-(`release-5`, 23 minutes) passes 30 checks, the record of figures (20 of
-20) among them, and fails on `electrical` alone, as the release bars must
-with a pending row. The kit's extra DRC rules found 0 markers on the
-change's GDS (`drc-extra-5`).
-
-The targets are listed below for releases 2.0 and 2.1. Each figure comes
-from the run named in its column unless the last column names another.
-
-| Target | Specification | Release 2.0, `signoff-9` | Release 2.1, `signoff-10` | Measured by |
+| Release | Part | Built from | Clean run | Verdict |
 |---|---|---|---|---|
-| Sustained column rate | at most 6.0 cycles | 6.000 | 6.000 | bench `workload`, sign-off figure `bench_column_cycles` |
-| Delta to first rewritten row | 5 cycles (limit 7) | 5 in every layer | 5 in every layer | `make unit`, `make eco-unit` |
-| CLK at the slow corner, every mode | 10 ns, 0.3 ns setup and 0.05 ns hold uncertainty, 5% derate | +0.167 ns setup, +0.114 ns hold | +0.167 ns setup, +0.114 ns hold | sign-off `slack`, extracted, slow and fast corners |
-| Same, with the metal fill | positive slack | +0.034 ns setup, +0.115 ns hold | +0.034 ns setup, +0.115 ns hold | `make fill-timing`, `make eco-fill-timing`, grounded fill |
-| Wake outputs with the fill | kept in a metal-only change | +0.034 ns | +0.034 ns, no new load on the wake registers | same |
-| CLK insertion from the pad | under 3.5 ns | 2.778 ns mean, 2.890 ns max | 2.778 ns mean, 2.891 ns max | `make flow-clock`, slow |
-| Register skew | 0.6 ns | 0.228 ns | 0.228 ns | `make flow-clock`, slow |
-| Wake registers' branch | about 1.3 ns | 0.943 ns | 0.943 ns | `make flow-clock`, slow |
-| Hold buffers | under 8% of cell area | 1.46% | 1.46%, no hold cell added | `make flow-hold` |
-| Utilization over the L core | 53% | 53.24% placed (53.00% without the spare set), 54.26% final (54.02%) | 54.26% final, no cell added | `make flow`, `make flow-final-check` |
-| Die area | at most 9.78 mm2 | 9.777 mm2 | 9.777 mm2 | sign-off `goals` |
-| Idle power | at most half of release 1.0's; 2.0 within 2% of 1.2, 2.1 within 2% of 2.0 | 2.752 mW (+1.4% on 1.2) | 2.752 mW (1.000 of 2.0), spare cells in use 0.0015 mW | `make power-use`, `power-previous`, `eco-power-targets` |
-| Average at 400 frames/s, events | within 2% | 2.779 mW | 2.780 mW | same |
-| Dense traffic and memory test | within 2% of release 1.0's; within 2% of the release before | 27.34 and 65.41 mW | 27.53 and 65.41 mW (+0.7%, 0.0%) | `make power`, `eco-power-targets` |
-| Static IR drop at 1.25 x heaviest workload | 2% per rail | 0.647% (VDD, memory test) | 0.647% (VDD, memory test) | `make ir` |
-| Static IR drop, sign-off, memory test only | 1.6% | 0.512% (VDD, 65.94 mW) | 0.512% (VDD, 65.94 mW) | sign-off `ir` |
-| TopMetal2 spacing (TM2.bR) | 5 um beside wide lines | closest pair 5.000 um | closest pair 5.000 um | `make check-tm2` |
-| Memory BIST | under 12,000 cycles | 10,285 | 10,285 | `make gatesim` on the routed netlist |
-| Signals on Metal1 to Metal5 | yes | yes | yes, the change on Metal2 to Metal5 with 2 metal jumpers | sign-off `routing` |
-| Scan chains | 8, balanced within one flop | 906 flops each (100 spare flops closing the chains), one lockup latch | the same places, flush and random patterns pass; 4 spare flops in use | `make gatesim` |
-| Metal-only change | no cell added, removed or moved | -- | 0 added, 0 removed, 0 moved, 0 resized; 93 nets rerouted (bound 170) | sign-off `frozen`, `goals`; `make eco-report` |
-| Spare set | 550 cells in 25 groups, farthest site on the grid | 25 groups of 22 cells, fixed and tied, farthest site 743 um | 520 cells as in 2.0, 30 in use, held by the final check | `make flow-final-check`, `make eco-final-check` |
-| Revision cells | every bit of `REVISION` and the IDCODE version in metal | 31 bits, tied to 0x03 and 3 | 0x04 and 4, 4 read bits fed by the flags | same |
-| Instances | about 30,000 (estimate) | 37,165 after synthesis, 49,125 standard cells final | 36,950 after synthesis of the patched RTL, 49,125 standard cells final | sign-off figures `synth_cells`, `placed_cells` |
-| DRC, LVS | clean | pass (main and density rules) | pass (main and density rules) | sign-off |
-| Extra DRC rules of the kit | clean | 0 markers (`drc-extra-4`) | 0 markers (`drc-extra-5`) | `make drc-extra`, `make eco-drc-extra` |
-| Antennas | clean | pass, stricter deck 0 violations | pass, stricter deck 0 violations | sign-off `antenna`, `make antenna-strict` |
-| Equivalence to the RTL | proved | pass | pass against the patched RTL's synthesis | sign-off `equiv`, `rtl` |
-| Crossings, gate-level benches, coverage | pass | pass | pass | sign-off |
-| Mutants | 85% of 30, 70% of 20 in control | 27 of 30, 20 of 20 (coverage 99.07% and 95.23%) | 27 of 30, 20 of 20 (coverage 99.08% and 95.27%) | sign-off `mutants` |
-| MISO load | 10 pF | 10.25 pF on the pad pin, **open** | 10.25 pF on the pad pin, **open** | sign-off `electrical` |
-| CI | within 20 minutes | 4 min 36 s (`ci-21`) | 8 min 55 s, 12 of 12 checks with the function group of 2.1 (`ci-23`, clean clone of `9c1391a`) | `.ci/run`, fresh clone, empty HOME |
+| 3.0 | `kws_chip`, L-shaped | `1bbed18` | `signoff-11` | OPEN, `electrical` |
+| 3.0 | `kws_chip_rect`, rectangular | `1bbed18` | `signoff-11` | OPEN, `electrical` |
+| 2.1 | `kws_chip`, as it ships | `5050596` (2.0 rebuilt, then the change) | `signoff-10` | OPEN, `electrical` |
+| 2.0 | `kws_chip` | `da76aea` | `signoff-9` | OPEN, `electrical` |
+| 1.2, 1.1, 1.0 | `kws_chip` | `4ed252d`, `da8480e`, `21a93b5` | `signoff-8`, `-6`, `-4` | OPEN, `electrical` |
+
+The targets are listed below for release 2.1 and the two dies of 3.0.
+Each figure comes from the run named in its column unless the row names
+another.
+
+| Target | Specification | 2.1, `signoff-10` | 3.0 `kws_chip`, `signoff-11` | 3.0 `kws_chip_rect`, `signoff-11` | Measured by |
+|---|---|---|---|---|---|
+| Sustained column rate | at most 6.0 cycles | 6.000 | 6.000 | 6.000 | bench `workload`, figure `bench_column_cycles` |
+| CLK at the slow corner, every mode | 10 ns, 0.3/0.05 ns uncertainty, 5% derate | +0.167 setup, +0.114 hold | +0.182 setup, +0.115 hold | +0.400 setup, +0.117 hold | sign-off `slack`, extracted, slow and fast |
+| Same, with the metal fill | positive slack | +0.034 ns | +0.115 ns | +0.189 ns | `make fill-timing`, grounded fill |
+| CLK insertion from the pad | under 3.5 ns | 2.778 mean, 2.891 max | 2.710 mean, 2.808 max | 2.782 mean, 2.896 max | `make flow-clock`, slow |
+| Register skew | 0.6 ns | 0.228 ns | 0.207 ns | 0.228 ns | `make flow-clock`, slow |
+| Wake registers' branch | about 1.3 ns | 0.943 ns | 0.938 ns | 0.907 ns | `make flow-clock`, slow |
+| Hold buffers | under 8% of cell area | 1.46% | 1.14% | 1.37% | `make flow-hold` |
+| Utilization at placement | 53% | 53.24% | 53.20% | 53.09% | `make flow`, floorplan check |
+| Die area | 9.78 mm2; 9.0 mm2 for the rectangle | 9.777 mm2 | 9.777 mm2 | 8.976 mm2 | sign-off `goals` |
+| Idle, average at 400 frames/s | within 2% of 2.1, or explained | 2.752, 2.780 mW | 2.662, 2.688 mW | 2.912, 2.939 mW | `make power-use`, `power-previous`; the moves are the idle clock tree's (1.776 and 2.024 mW against 1.866), the rest within 0.1% |
+| Dense traffic, memory test | within 2% of 2.1 | 27.53, 65.41 mW | 27.16, 65.13 mW | 27.50, 65.60 mW | `make power`, `power-previous` |
+| Static IR drop, 1.25 x heaviest workload | 2% per rail | 0.647% | 0.614% | 0.592% | `make ir` (memory test) |
+| Static IR drop, sign-off | 1.6% | 0.512% | 0.486% | 0.468% | sign-off `ir`, sources checked by `make power-sources` |
+| TopMetal2 spacing (TM2.bR) | 5 um beside wide lines | 5.000 um | 5.000 um | 5.000 um | `make check-tm2` |
+| Memory BIST on the final netlist | under 12,000 cycles | 10,285 | 10,285 | 10,285 | `make gatesim` |
+| Scan chains | 8, balanced within one flop | 8 of 906 | 4 of 907, 4 of 906, flush and random pass | the same | `make gatesim` |
+| Spare flops that can take a function | -- | 24 of 100 | 100 of 100 | 100 of 100 | floorplan check `spare_scan` |
+| Cells without a load | none | 1 (`rebuffer5`) | 0 | 0 | floorplan check `unloaded` |
+| Signals on Metal1 to Metal5 | yes | yes | yes | yes | sign-off `routing` |
+| Instances | about 30,000 (estimate) | 36,950 synthesized, 49,125 final | 36,972, 48,712 | 36,949, 48,757 | sign-off figures |
+| DRC, LVS, antennas | clean | pass | pass, stricter antenna deck 0 | pass, stricter antenna deck 0 | sign-off, `make antenna-strict` |
+| Equivalence, crossings, gate-level benches | pass | pass | pass | pass | sign-off |
+| Coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | 99.08/95.27%, 27/30, 20/20 | 99.08/95.28%, 27/30, 20/20 | the same | sign-off `coverage`, `mutants` |
+| MISO load | 10 pF | **open** | **open**, 10.25 pF on the pad pin | **open**, the same | sign-off `electrical` |
+| CI | within 20 minutes | 8 min 55 s | 7 min 44 s, both dies (`ci-25`) | | `.ci/run`, clean clone, empty HOME |
 
 ## Use
 
 The flow needs the EDA tools of the machine image (see `tools/README.rst`
 for the tools, their versions and which one runs each step), the IHP SG13G2
 PDK in `$PDK_ROOT`, and the `signoff` command, which is the project's
-sign-off.
+sign-off. Every target below builds `kws_chip` in `build/`; with
+`DIE=kws_chip_rect` it builds the rectangular die in `build/rect/`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: model checks, unit benches and their negative run, the four-state reset check, the idle gating bench and its mutant runs, the sign-off function group (lock, design, bench, coverage, mutants) of release 2.0 and of release 2.1 on the patched copy, the flow through placement with its floorplan check (spare and revision cells included) and the check's negative tests, equivalence of the placed netlist to the RTL, and the early sign-off of the placed design |
+| `make ci` | The test command: for `kws_chip` the model checks, unit benches and their negative run, the four-state reset check, the idle gating bench and its mutant runs, the sign-off function group (lock, design, bench, coverage, mutants); for both dies the flow through placement with the floorplan check and its negative runs, the check of the IR sources, equivalence of the placed netlist to the RTL and the early sign-off; for `kws_chip_rect` its bench runs, which check its codes, and its reset check |
 | `make model` | Regenerates the bench scenarios in `tests/cases/` from the reference model |
-| `make synth` | Synthesis into `build/synth/` |
-| `make flow` | Floorplan, pads, power grid, spare cells, scan, placement, revision cells, report, picture and floorplan check in `build/flow/` |
+| `make synth` | Synthesis with the die's defines |
+| `make flow` | Floorplan, pads, power grid, spare cells, scan, placement, revision cells, report, picture and floorplan check |
 | `make flow-final` | Clock trees, routing, ECO and the final views, with the clock and hold checks |
-| `make flow-final-check` | The spare and revision cells, chains and keep-outs of the final layout against their insertion |
-| `make gds` | GDS with bond pads, seal ring and fill kept off the clock wires |
-| `make power`, `make ir` | Activity of the three workloads on the routed netlist, and the IR-drop check |
-| `make power-use`, `make power-targets`, `make power-previous` | Idle power, frame energy and the average at the use rate, by group and unit with the share of the spare set, judged against release 1.0 and within 2% of release 1.2 |
-| `make gate-idle` | The idle gating bench on the RTL: every clock gate closed and every macro idle between host actions |
+| `make flow-final-check` | The outline, chains, spare set, spare gating, revision cells and cells without a load on the final layout |
+| `make gds`, `make check-tm2`, `make antenna-strict` | GDS with seal ring and fill kept off the clock and wake wires, and its own checks |
+| `make power`, `make ir`, `make power-use`, `make power-previous` | Workload power and IR drop, idle and average at the use rate, judged against release 2.1 |
 | `make fill-timing` | Timing with the GDS fill drawn into a copy of the routed database |
-| `make antenna-strict` | The kit's antenna deck, made stricter, on the GDS |
-| `make drc-extra` | The kit's extra DRC rules on the GDS, a run of its own of about an hour |
 | `make gatesim` | Memory test, fault bench and scan shift (flush and random) on the routed netlist |
-| `make views` | Hand-off views in `build/views/`: GDS, LEF, Liberty (slow, typical, fast), netlists with and without supplies, SPEF and the SDC of each mode, each read back against its source |
-| `make doc-scan`, `make doc-spares` | The chain list and the spare and revision cell list, generated from the final layout into `doc/` |
-| `make eco-rtl`, `make eco-function` | Release 2.1's RTL, model and bench: the patches in `eco/` applied to copies in `build/eco2/`, the case files regenerated by the patched model, and the sign-off function group on them |
-| `make eco-steps` | Release 2.1 on release 2.0's layout: the check of its final DEF against `eco/base.sha256`, the metal-only change (`flow/eco2.tcl`, settings `flow/settings_eco2.tcl`), and the release steps above on the result (`flow/eco2.mk`) |
-| `make eco-doc`, `make eco-drc-extra` | Release 2.1's chain list, spare and revision cell list (cells in use marked) and wiring map, and the kit's extra DRC rules on its GDS |
-| `make eco-report`, `make eco-frozen` | For any ECO: its cells and rerouted nets against its bounds, and the except list of its frozen table (`flow/eco.mk`, with `flow/eco_route.tcl` for its incremental route) |
+| `make views` | Hand-off views: GDS, LEF, Liberty (slow, typical, fast), netlists with and without supplies, SPEF and the SDC of each mode, each read back against its source |
+| `make doc-scan`, `make doc-spares`, `make doc-pinout`, `make doc-picture` | The chain list, spare and revision cell list, pinout and picture of the die, generated from its layout into `doc/` |
+| `make drc-extra` | The kit's extra DRC rules on the die's GDS, a run of its own of about an hour |
+| `make eco-report`, `make eco-frozen` | For a metal-only change: its cells and rerouted nets against its bounds, and its frozen table (`flow/eco.mk`, `flow/eco_route.tcl`) |
 | `make proofs` | The proofs that three surviving mutants change no port (outside `make signoff`) |
-| `make signoff` | Everything above but the extra DRC rules and `proofs` from a clean checkout, with the negative run of each own check: release 2.0 and its sign-off run, then release 2.1 on its layout and the sign-off run of `signoff/kws_chip_eco2.toml` |
+| `make signoff` | Both dies from a clean checkout, side by side: everything above but `drc-extra` and `proofs`, with the negative run of each own check, and the sign-off run of each die's configuration (`signoff/kws_chip.toml`, `signoff/kws_chip_rect.toml`) |
 
-`build/` is a link to a folder outside the checkout and is never committed.
+Release 2.1 and 2.0 are rebuilt by `git checkout 5050596` or `da76aea`
+and `make signoff` there. `build/` is a link to a folder outside the
+checkout and is never committed.
 
 ## Documents
 
-The specification (`doc/spec.rst`, with the spare cells and revision
-cells in section 13), the interface with pins, protocol, registers, the
-TAP instructions and the test procedures (`doc/interface.rst`), the
-integration datasheet with the pinout, supplies, board loads, power and
-hand-off views (`doc/integration.rst`), the design review table
-(`doc/design_review.rst`), the scan chain list (`doc/scan_chains.rst`)
-and the spare and revision cell list (`doc/spare_cells.rst`), both
-generated from the final layout of release 2.0, and those of release 2.1
-(`doc/scan_chains_eco2.rst`, `doc/spare_cells_eco2.rst`), describe the
-design.
-`runs/` keeps the table of runs and a record of each run that decided
-something. `signoff/pending` lists what is not met.
+The specification (`doc/spec.rst`, with the rectangular die in section
+9.5 and the spare and revision cells in section 13), the interface with
+pins, protocol, registers, the TAP instructions and the test procedures
+(`doc/interface.rst`), the integration datasheet of both dies with their
+pinouts, supplies, board loads, power and hand-off views
+(`doc/integration.rst`, `doc/pinout.rst`, `doc/pinout_rect.rst`), the
+design review table (`doc/design_review.rst`), and each die's chain list
+(`doc/scan_chains.rst`, `doc/scan_chains_rect.rst`) and spare and
+revision cell list (`doc/spare_cells.rst`, `doc/spare_cells_rect.rst`),
+generated from the layouts of `signoff-11`, describe the design. `runs/`
+keeps the table of runs and a record of each run that decided something.
+`signoff/pending` lists what is not met.
 
 ## Open
 
-- `electrical`: the MISO pad carries the specification's 10 pF board load
-  plus its own 0.25 pF, while every tri-state and bidirectional pad of the
-  kit has delay tables only up to 10 pF. MISO is still valid 8.5 ns after
-  SCK falls, 6.2 ns inside its 15 ns budget. Listed in `signoff/pending`;
-  a board load of at most 9.74 pF stays inside the tables (run record
-  Electrical check on the MISO pad).
-- Fill is timed as grounded metal, the conservative case for setup; it
-  takes 0.13 ns of setup slack in releases 2.0 and 2.1 against 0.12 ns
-  in 1.2.
+- `electrical`, both dies: the MISO pad carries the specification's 10 pF
+  board load plus its own 0.25 pF, while every tri-state and bidirectional
+  pad of the kit has delay tables only up to 10 pF. MISO is still valid
+  8.5 ns after SCK falls, 6.2 ns inside its 15 ns budget. Listed in
+  `signoff/pending`; a board load of at most 9.74 pF stays inside the
+  tables (run record Electrical check on the MISO pad).
+- The rectangle's `power-previous` step failed in `signoff-11` on the
+  bound of its commit and passed on the same build with the judgement of
+  `fed7f9e`; no whole clean run was made at a later commit.
+- Idle power moved between 2.65 and 2.91 mW over seven builds of
+  release 3.0, all of it in the free-running clock tree, since synthesis
+  and the tree builder give different results for the same sources
+  (synthesis gave 37,094 cells in a working build and 37,006 in
+  `signoff-11`), so a rebuild does not repeat the figures of a run.
+- Fill is timed as grounded metal, the conservative case for setup.
   Floating fill and crosstalk are not analysed.
-- Three mutants still survive the chip bench of releases 2.0 and 2.1: the held access flag of
+- Three mutants still survive the chip bench: the held access flag of
   `u_acc3`, the `near_write` term of the engine's gate enable and the
   `!sum_we` term. `make proofs` proves by miter that none changes a port
   or a register readable over SPI (the last under the interface's spacing
-  of host requests, which is assumed, not proved on the SPI target).
-  All three proofs and their three negative cases end as expected on
-  release 2.0's RTL (`proofs-2`, 49 minutes), whose modules in question
-  the patch of release 2.1 leaves unchanged. The sign-off command does not
-  read these proofs and counts the three as survivors.
-- Release 2.1's dense-traffic power is 0.7% above release 2.0's
-  (27.53 against 27.34 mW), within its 2% bound. The root gate of the
-  spare branch opens for every SPI bus request, a superset of the write
-  strobe that the strobe's late decode forced (specification, section
-  13.7), and the host writes the next features during the dense frames.
-- Of the 25 spare groups only six (0, 5, 15, 16, 20 and 22) can give a
-  flop to a metal-only change without a scan input that no clocked
-  register drives in function, because the spare flops close the chains
-  in placement order. The next change that needs flops takes one of
-  these.
-- The bench's sweeps of the same-cycle cases of `WAKE_MISSED` take a
-  write of 0x0E to reach `clk` in the same cycle as one of `WAKE`, which
-  the RTL gives but the interface does not state, and the read in the
-  first access after `rst_n` was not seen to fail on its own (the broken
-  reset value is caught earlier by the reset-value reads).
-- Release 2.1 changes what the four used spare flops capture, so scan
-  patterns must be generated again for it; the project generates none.
-- The bound of 170 nets rerouted is twice the nets whose pins the change
-  alters, a rule of thumb for wires that the router pushes aside, not a
-  derived limit.
-- The wake outputs keep +0.034 ns of setup with the grounded fill, the
-  thinnest margin of the chip (+0.128 ns in release 1.2), in release 2.0
-  and in 2.1; the fill takes 0.133 ns from them.
-- The final netlist holds one repair buffer without loads
-  (`rebuffer5`), which no check of the flow or of the sign-off command
-  flags.
+  of host requests, which is assumed); the proofs ran on release 2.0's
+  RTL (`proofs-2`), whose modules in question are unchanged. The
+  sign-off command counts the three as survivors.
+- The bench's SCK edges fall on `clk` edges, so only one outcome of the
+  SPI synchronizer (the write on `clk` edge 4 of interface section 4) is
+  exercised, and the phase is not swept.
+- No scan patterns are generated for either die.
 - The frame-end against memory-test-start window is documented as
   order-free rather than fixed.
 - The activation's scaled value is compared on random cycles, not
   proved, in sign-off's `rtl` check.
-- Cell count is 37,165 after synthesis against the estimate of about
+- Cell count is 36,972 after synthesis against the estimate of about
   30,000. LANES stays at 8, as recorded at the first synthesis.
