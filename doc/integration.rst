@@ -16,62 +16,126 @@ supplies, clocks and resets, pin timing with the loads that it assumed,
 power, the hand-off views, and the misses and open checks. The protocol
 and the registers are given in Neman-KWS interface.
 
-This datasheet describes release 2.0, built from commit ``da76aea``.
-Release 2.0 is a new layout from RTL with the function of release 1.2,
-which added the wake confirmation (interface, section 7.3). Its layout
-also carries a set of spare cells and metal-programmable constants, so
-that a later functional change can be made in the metal layers alone
-(section 11). Its pins, pads, supplies, board loads and outline are
-those of releases 1.1 and 1.2. Section 10 lists every release and gives
-what release 2.0 changes against release 1.2.
+This datasheet describes release 3.0, built from commit ``1bbed18``.
+Release 3.0 is built as two dies from one RTL and one flow:
+``kws_chip``, the L-shaped die of every earlier release, and
+``kws_chip_rect``, a rectangular derivative die (specification, section
+9.5). Both dies have the same function, the same pads and the same pad
+order on the same sides. They differ in their outline, in the
+coordinates of their bond pads and in the part number of the IDCODE.
+Release 3.0 holds the function of release 2.1 in its RTL, with the
+missed-wake flags as functional flops (interface, sections 6.1 and
+8.2). Both
+dies keep the spare cells and metal-programmable constants of release
+2.0, so that a later functional change can be made in the metal layers
+alone (section 11). The pins, supplies and board loads of both dies are
+those of releases 1.1 to 2.1, and so are the outline and the bond pads
+of ``kws_chip``. Section 10 lists every release and gives what release
+3.0 changes against release 2.1.
 
 The chip is **not signed off**. The last whole sign-off run is
-``signoff-9`` (run record Release 2.0). It rebuilt the chip from a clean
-checkout of commit ``da76aea`` with ``make signoff``. All 31 own steps
-passed, and the sign-off command passed 28 checks and left
-``electrical`` open on the MISO pad load (section 9.1). Every figure of
-this datasheet comes from that run unless the text names another. The
-main figures are listed below.
+``signoff-11``. It built both dies from a clean checkout of commit
+``1bbed18`` with ``make signoff``, each against its own sign-off
+configuration. On both dies the ``electrical`` check stays open on the
+MISO pad load (section 9.1). The figures of release 3.0 in this
+datasheet come from that run. Where a figure was not taken again for
+release 3.0, the text gives the figure of release 2.0 and names its run,
+``signoff-9``. The main figures of both dies are listed below.
 
 .. table:: Device summary
 
-   ======================  ===============================================  ================================
-   Item                    Value                                            Source
-   ======================  ===============================================  ================================
-   Top cell                ``kws_chip``, one flat level                     Layout of ``signoff-9``
-   Die                     3312 x 2952 um (9.777 mm2), seal ring included   ``signoff-9`` figure
-                                                                            ``die_area_um2``
-   Instances               200,667: 49,125 standard cells (845,322 um2),    Netlist read-back of
-                           11 SRAM macros (1,897,330 um2), and the fill     ``make views`` and the
-                           cells of the core and the pad ring               flow's final report, both
-                                                                            in ``signoff-9``
-   Spare and revision      25 spare groups with their clock branch (757     Power groups of
-   cells                   cells), 31 revision bits (93 cells)              ``make power-use``
-   Codes                   ``REVISION`` ``0x03``, IDCODE ``0x34B57001``     Interface, section 6.1, and the
-                                                                            floorplan check of the final
-                                                                            layout
-   Pads                    56: 33 signal, 23 supply, 70 x 70 um bond pads   Section 2, generated
-   Core supply             1.2 V, timed from 1.08 to 1.32 V                 Corners of
-                                                                            ``signoff/kws_chip.toml``
-   I/O supply              3.3 V, timed from 3.0 to 3.6 V                   I/O Liberty files of those
-                                                                            corners
-   Temperature             -40 to 125 C                                     Same corners
-   Core clock              100 MHz (``clk``, 10 ns)                         Specification, section 5
-   Core power              2.75 mW idle, 2.78 mW at 400 frames a second,    Section 6, ``make power``
-                           up to 65.4 mW in the memory test                 and ``make power-use`` of
-                                                                            ``signoff-9``
-   ======================  ===============================================  ================================
+   ====================  ==============================  ==============================  ==============================
+   Item                  ``kws_chip``                    ``kws_chip_rect``               Source
+   ====================  ==============================  ==============================  ==============================
+   Shape                 L-shaped core, as in every      Rectangular core, derivative    Specification, sections 9.1
+                         earlier release                 die of release 3.0              and 9.5
+   Die                   3312 x 2952 um (9.777 mm2),     3312 x 2710 um (8.976 mm2),     ``signoff-11`` figure
+                         seal ring included              seal ring included              ``die_area_um2``
+   Core                  2571.36 x 2211.30 um bounding   2571.36 x 1969.38 um            Flow settings of each die
+                         box. The 856.8 x 737.1 um       rectangle
+                         south-east notch stays free
+                         for the ADC variant
+   Cells                 840,328 um2 of standard cells   843,041 um2 of standard cells   ``signoff-11`` figure
+                         and 11 SRAM macros (1,897,330   and the same 11 SRAM macros     ``cell_area_um2``, macros as
+                         um2)                                                            in release 2.0
+   Spare and revision    25 spare groups with their      25 spare groups with their      Spare and revision cell lists
+   cells                 clock branch (755 cells), 31    clock branch (756 cells), 31    of each die, generated from
+                         revision bits (93 cells)        revision bits (93 cells)        its final layout
+   Codes                 ``REVISION`` ``0x05``, IDCODE   ``REVISION`` ``0x05``, IDCODE   Interface, sections 6.1 and
+                         ``0x54B57001``                  ``0x54B58001``                  8.3
+   Pads                  56: 33 signal, 23 supply,       The same pads in the same       Section 2, generated
+                         70 x 70 um bond pads            order on the same sides
+   Core supply           1.2 V, timed from 1.08 to       The same                        Corners of each die's
+                         1.32 V                                                          sign-off configuration
+   I/O supply            3.3 V, timed from 3.0 to        The same                        I/O Liberty files of those
+                         3.6 V                                                           corners
+   Temperature           -40 to 125 C                    The same                        Same corners
+   Core clock            100 MHz (``clk``, 10 ns)        The same                        Specification, section 5
+   Sign-off slack        Setup +0.182 ns, hold           Setup +0.400 ns, hold           Section 4.1, ``signoff-11``
+                         +0.115 ns                       +0.117 ns
+   Core power            2.662 mW idle, 2.688 mW at      2.912 mW idle, 2.939 mW at      Section 6, ``make power``
+                         400 frames a second, up to      400 frames a second, up to      and ``make power-use`` of
+                         65.128 mW in the memory test    65.597 mW in the memory test    ``signoff-11``
+   ====================  ==============================  ==============================  ==============================
 
 .. include:: pinout.rst
+
+2.3 Pads of kws_chip_rect
+-------------------------
+
+The pads of ``kws_chip_rect`` are generated by the same script, with
+the same checks, from the routed layout of that die (``make
+DIE=kws_chip_rect doc-pinout``). Its die measures 3312.0 x 2710.0 um.
+Pad numbers, pins, directions, pad cells, instances and sides are those
+of ``kws_chip`` in section 2.1, and so are the bond pads of 70 x 70 um,
+which stand 70 um inside the die edge. The coordinates differ. The
+rectangular die is 242 um lower, so its north pads keep their x and
+stand 242 um lower, and its pads are spread evenly along each side, so
+the pads of the west, south and east sides take new places along their
+side. A few pads of both dies are listed below, from the two generated
+tables.
+
+.. table:: Bond-pad centres that differ between the dies
+
+   ===  ===============  =====  ======================  ======================
+   Pad  Pin              Side   ``kws_chip`` X, Y (um)  ``kws_chip_rect`` X, Y
+                                                        (um)
+   ===  ===============  =====  ======================  ======================
+     1  ``VDD``          West   105.0, 2516.0           105.0, 2286.0
+    10  ``VSS``          West   105.0, 435.0            105.0, 423.0
+    11  ``clk``          South  366.0, 105.0            375.0, 105.0
+    21  ``test_mode``    South  1295.0, 105.0           1489.0, 105.0
+    34  ``IOVDD``        South  2878.0, 105.0           2936.0, 105.0
+    35  ``IOVDD``        East   3207.0, 505.0           3207.0, 492.0
+    40  ``VSS``          East   3207.0, 2447.0          3207.0, 2217.0
+    48  ``wake[0]``      North  1739.0, 2847.0          1739.0, 2605.0
+    50  ``spi_miso``     North  1405.0, 2847.0          1405.0, 2605.0
+   ===  ===============  =====  ======================  ======================
+
+Every pad of the ring of ``kws_chip_rect`` is listed below in ring order.
+
+.. include:: pinout_rect.rst
+   :start-after: Every pad of the ring is listed below in ring order.
+   :end-before: 2.2 Pads by side
+
+The pads of each side of ``kws_chip_rect`` are counted below, with the
+smallest distance between the centres of two neighbouring bond pads on
+that side and the distance from the die edge to the outer edge of its
+bond pads. The south side's least pitch is 111 um, where ``kws_chip``
+has 90 um, and the north side keeps the 167 um of ``kws_chip``.
+
+.. include:: pinout_rect.rst
+   :start-after: the distance from the die edge to the outer edge of its bond pads.
 
 3 Supplies
 ==========
 
-The chip has two supply pairs. The core pair feeds the logic and the
+Both dies have two supply pairs. The core pair feeds the logic and the
 SRAM macros through a ring on TopMetal1 and TopMetal2 around the core.
 The I/O pair feeds the output drivers and input receivers of the pad
 ring. The pads of each net are joined by the pad ring's own rails, which
-the pad cells form by abutment. The supply pads are listed below.
+the pad cells form by abutment. The supply pads, which are the same on
+both dies, are listed below.
 
 .. table:: Supply pads
 
@@ -89,13 +153,12 @@ the pad cells form by abutment. The supply pads are listed below.
    =========  ========================  =====  =====================  ==========================
 
 Bond every supply pad. The IR-drop analysis (section 6) takes all six
-``VDD`` and all six ``VSS`` pads as ideal sources at the points where
-each pad meets its connection to the core ring. A package that leaves
-one out lies outside that analysis.
+``VDD`` and all six ``VSS`` pads of the die as ideal sources at the
+points where each pad meets its connection to the core ring. A package
+that leaves one out lies outside that analysis.
 
-Signal pins swing between ``IOVSS`` and ``IOVDD``. The timing of
-``signoff-9`` read the kit's I/O Liberty at 3.0 V (slow), 3.3 V
-(typical) and 3.6 V (fast).
+Signal pins swing between ``IOVSS`` and ``IOVDD``. Sign-off timing reads
+the kit's I/O Liberty at 3.0 V (slow), 3.3 V (typical) and 3.6 V (fast).
 
 4 Clocks and resets
 ===================
@@ -122,14 +185,48 @@ Their periods are those of the specification, section 5, and of
 
 Timing assumed a 50% duty cycle on every clock, and 0.3 ns of setup and
 0.05 ns of hold uncertainty. Board clock jitter has to fit inside that
-uncertainty. ``clk`` enters at the south-west corner (pad 11), and its
-tree reaches the registers 2.778 ns after the pad on average at the slow
-corner, with 0.228 ns of skew (clock-tree check of the flow in
-``signoff-9``). The 100 spare flops take ``clk`` through a branch of
-their own, behind a root gate beside the pad that ``test_mode`` opens
-(specification, section 13.3). In scan shift they are clocked 2.689 ns
-after the pad on average at the slow corner. In functional use and in
-the memory test no spare flop is clocked.
+uncertainty. On both dies ``clk`` enters at the south-west corner (pad
+11). The four wake registers take it on an early branch of their own
+(specification, section 10). The clock tree of each die at the slow
+corner in ``func`` is listed below, from ``signoff-11``.
+
+.. table:: Clock tree of release 3.0, slow corner
+
+   ==========================================  ============  =================
+   Item                                        ``kws_chip``  ``kws_chip_rect``
+   ==========================================  ============  =================
+   ``clk`` insertion to the registers, mean    2.710 ns      2.782 ns
+   ``clk`` insertion to the registers, max     2.808 ns      2.896 ns
+   Skew between registers                      0.207 ns      0.228 ns
+   Wake registers' branch                      0.938 ns      0.907 ns
+   ==========================================  ============  =================
+
+The 100 spare flops take ``clk`` through a branch of their own, behind a
+root gate beside the pad, and the flops of each spare group behind a
+gate of the group (specification, section 13.3). These gates open on
+``test_mode``, and through their test enable on the spare clock net
+``spare_clock_run``, which is high while the memories are cleared after
+reset or on request, outside a memory test. Delay cells behind the root
+gate bring the spare flops' clock to within 0.1 ns of the registers'
+mean insertion. In use the branch stands still and only the root gate's
+clock pin toggles. Since neither enable is held low in ``func`` or
+``bist``, timing analysis sees every spare flop clocked in every mode.
+In release 2.0 no spare flop was clocked in functional use or in the
+memory test.
+
+The sign-off slack of each die in ``signoff-11`` is listed below. It is
+the worst over every mode at the slow and fast corners, on the extracted
+layout with 5% of on-chip variation, without the metal fill. Section 9.2
+gives the worst setup slack with the fill.
+
+.. table:: Sign-off slack of release 3.0
+
+   ==================  ============  =================
+   Slack               ``kws_chip``  ``kws_chip_rect``
+   ==================  ============  =================
+   Worst setup         +0.182 ns     +0.400 ns
+   Worst hold          +0.115 ns     +0.117 ns
+   ==================  ============  =================
 
 4.2 SPI chip select
 -------------------
@@ -187,17 +284,20 @@ functional and memory-test modes are timed with both at 0, and
 ============================
 
 The budgets of the interface, section 2, were timed with the board
-drivers and loads below (``constraints/ports.tcl`` and
-``signoff/kws_chip.limits.toml``). Every input was driven by the kit's
+drivers and loads below (``constraints/ports.tcl`` and the limits of
+each die's sign-off configuration). Every input was driven by the kit's
 ``sg13g2_buf_4`` cell, which gives edges of about 0.3 ns at the pad
 (0.31 to 0.32 ns on ``spi_sck`` in the slow timing reports of
-``signoff-9``). Slack is the worst over the four modes at the slow
-corner (1.08 V, 125 C) in the sessions without fill of ``make
-fill-timing`` in ``signoff-9``, which time the extracted layout with
-sign-off's constraints, propagated clocks and on-chip variation. The
-scan pins are taken in shift and capture, where their budget applies.
+``signoff-9``). Both dies of release 3.0 keep these budgets, drivers and
+loads. The slack in the table is that of release 2.0: the worst over the
+four modes at the slow corner (1.08 V, 125 C) in the sessions without
+fill of ``make fill-timing`` in ``signoff-9``, which time the extracted
+layout with sign-off's constraints, propagated clocks and on-chip
+variation. The scan pins are taken in shift and capture, where their
+budget applies. The worst slack of each die of release 3.0 over every
+path is given in section 4.1.
 
-.. table:: Pin budgets, loads and slack
+.. table:: Pin budgets, loads and slack of release 2.0
 
    ==========================  ============  ==============================  ==========  =========
    Pins                        Pad cell      Budget                          Board load  Slack
@@ -231,124 +331,139 @@ slow corner), so sign-off holds them to the range of the pads' delay
 tables instead. A board load above the figure in the table is outside
 the timing.
 
-The wake pins have the least margin of the chip, and with the metal
-fill counted as grounded wires their slack falls to 0.034 ns (section
-9.2). The two falling-edge flops of the MISO output take ``scan_en`` on
-a branch of their own, which gives the capture path 3.67 ns where
-release 1.0 had 0.15 ns.
+In release 2.0 the wake pins had the least margin of the chip, and with
+the metal fill counted as grounded wires their slack fell to 0.034 ns.
+In release 3.0 the flow times the wake outputs 0.15 ns tighter than the
+interface, so that repair leaves a margin for the fill, and the fill
+keeps off the wires from the wake registers to their pads as it keeps
+off the clock wires (section 9.2). The two falling-edge flops of the
+MISO output take ``scan_en`` on a branch of their own, which gave the
+capture path 3.67 ns in release 2.0 where release 1.0 had 0.15 ns. In
+release 3.0 hold repair leaves the way from the ``scan_en`` pad to that
+branch alone, and every other load on it gets a buffer of its own.
 
 6 Power
 =======
 
 The chip spends nearly all of its time waiting for the next frame, so
-its power in use is set by its idle power. Idle power and the energy of
-one frame come from ``make power-use`` of ``signoff-9``, and the power of
-the three workloads of the IR-drop check from its ``make power``, on the
-routed database that sign-off checked. Each workload is simulated on the
-routed netlist without cell delays, so glitch power is left out, and its
-power is taken at the typical corner (1.2 V, 25 C). The figures are
-those of the core supply ``VDD``. The current that the pads draw from
-``IOVDD`` to switch the board loads is not included. The methods are
-those of the run records Power at the use rate, release 1.0, and Power
-of release 1.1.
+its power in use is set by its idle power. Idle power and the average
+in use come from ``make power-use`` of each die in ``signoff-11``,
+and the power of the workloads of the IR-drop check from its ``make
+power``, on the routed database that sign-off checked. Each workload is
+simulated on the routed netlist without cell delays, so glitch power is
+left out, and its power is taken at the typical corner (1.2 V, 25 C).
+The figures are those of the core supply ``VDD``. The current that the
+pads draw from ``IOVDD`` to switch the board loads is not included. The
+methods are those of the run records Power at the use rate, release
+1.0, and Power of release 1.1.
 
-Power in use is listed below.
+The power of both dies of release 3.0 is listed below with that of
+release 2.1, from ``signoff-10``.
 
-.. table:: Core power at idle and in use
+.. table:: Core power of release 3.0 and release 2.1
 
-   =======================  ===============================================  =========  ===========
-   Figure                   Conditions                                       Power      Energy
-   =======================  ===============================================  =========  ===========
-   Idle                     Set-up done, ``RUN`` = 1, no frame pending,      2.75 mW    --
-                            ``spi_cs_n`` high, 20 us
-   One frame of each of     Events scenario, from the commit to the end of   17.52 mW   319.3 nJ
-   the four streams         the wake decision with its SPI polls, 18.22 us
-   Same                     Dense scenario, from the first staging write,    20.44 mW   4,369.9 nJ
-                            213.74 us
-   Average in use           Four streams at 100 frames a second of the       2.78 mW    --
-                            events scenario: idle power plus 100 times a
-                            second the first window's energy above idle
-   =======================  ===============================================  =========  ===========
+   =====================  ===========================================  ============  =================  ===========
+   Figure                 Conditions                                   ``kws_chip``  ``kws_chip_rect``  Release 2.1
+   =====================  ===========================================  ============  =================  ===========
+   Idle                   Set-up done, ``RUN`` = 1, no frame pending,  2.662 mW      2.912 mW           2.752 mW
+                          ``spi_cs_n`` high, 20 us
+   Clock tree at idle     Share of the idle power above                1.776 mW      2.024 mW           1.866 mW
+   Average in use         Four streams at 100 frames a second of the   2.688 mW      2.939 mW           2.780 mW
+                          events scenario: idle power plus 100 times
+                          a second the first window's energy above
+                          idle
+   Dense traffic          Four streams, 20 us after the fourth         27.162 mW     27.496 mW          27.532 mW
+                          commit, ``clk`` at 10 ns
+   Memory test            All 11 macros, 20 us from 40 us after its    65.128 mW     65.597 mW          65.410 mW
+                          start, ``clk`` at 10 ns
+   =====================  ===========================================  ============  =================  ===========
 
 Idle power was 32.69 mW in release 1.0, and the average 32.71 mW (run
 record Power at the use rate, release 1.0, and the baseline of ``make
-power-targets``). At idle the clock tree takes
-1.87 mW: the trunk from the ``clk`` pad to the 34 clock gates, the
-branches of the free-running registers and the SRAM clock pins. The
-registers take 0.82 mW. The spare set, 757 cells, takes 0.0016 mW, most
-of it at the clock pin of the spare branch's root gate, which stays
-closed in functional use. The 93 revision cells take 0.00001 mW.
+power-targets``). At idle the clock tree takes the trunk from the
+``clk`` pad to the clock gates, the branches of the free-running
+registers and the SRAM clock pins. Idle and average move with this
+free-running tree, which each build sizes anew, where release 2.1 kept
+the tree of release 2.0. The rest of idle stays within 0.1% of release
+2.1's idle power on both dies. Dense traffic and the memory test stay
+within 2% of release 2.1's. ``make power-previous`` holds each figure
+within 2% of release 2.1's, and lets idle and average move further only
+by the idle power of the clock tree, while the rest of idle and the
+average above idle stay within 2%. In release 2.0 the spare set took
+0.0016 mW at idle, most of it at the clock pin of the spare branch's
+root gate, which stays closed in use, and the revision cells 0.00001 mW
+(``signoff-9``).
 
-The power of the three workloads of the IR-drop check is listed below.
+The memory test is the heaviest workload of the IR-drop check on both
+dies. Its power and static IR drop are listed below.
 
-.. table:: Core power and static IR drop by workload
+.. table:: Memory-test power and static IR drop of release 3.0
 
-   =======================  =================================  =========  ========  ===========  ===============
-   Workload                 Activity window                    ``clk``    Power     VDD current  Drop VDD / VSS
-                                                                                    at 1.2 V     at 1.25 x
-   =======================  =================================  =========  ========  ===========  ===============
-   Dense traffic, four      20 us after the fourth commit      10 ns      27.3 mW   22.8 mA      0.316 / 0.359 %
-   streams
-   Memory test, all 11      20 us from 40 us after its start   10 ns      65.4 mW   54.5 mA      0.647 / 0.590 %
-   macros
-   Scan shift, 8 chains     200 shift cycles                   40 ns      14.6 mW   12.1 mA      0.198 / 0.177 %
-   =======================  =================================  =========  ========  ===========  ===============
+   =================  =========  ===========  =================
+   Die                Power      VDD current  Drop VDD / VSS
+                                 at 1.2 V     at 1.25 x
+   =================  =========  ===========  =================
+   ``kws_chip``       65.128 mW  54.3 mA      0.614 / 0.579 %
+   ``kws_chip_rect``  65.597 mW  54.7 mA      0.592 / 0.513 %
+   =================  =========  ===========  =================
 
 The current is the power divided by 1.2 V. The drop is the static drop
 at 1.25 times the workload's current, with the six ``VDD`` and six
-``VSS`` pads as ideal sources, against a limit of 2% of 1.2 V on each
-rail. The memory test is the heaviest workload. In scan shift
-``scan_en`` opens every functional clock gate and ``test_mode`` the
-spare gates, so every flop shifts.
+``VSS`` pads of the die as ideal sources, against a limit of 2% of 1.2 V
+on each rail. The other two workloads draw less. In release 2.0 dense
+traffic dropped 0.316 / 0.359 % at 1.25 times its current, and the scan
+shift, 200 shift cycles at 40 ns with 14.6 mW, dropped 0.198 / 0.177 %
+(``signoff-9``). In scan shift ``scan_en`` opens every functional clock
+gate and ``test_mode`` the spare gates, so every flop shifts.
 
 Sign-off measures the memory-test run of its own bench over the test
-itself, from 38,360 to 140,400 ns of the bench run. In ``signoff-9`` it
-gives 65.94 mW at the typical corner, and a static drop of 0.512%
-(6.15 mV) on ``VDD`` and 0.474% (5.68 mV) on ``VSS`` at that current,
-against its limit of 1.6% (2% at 1.25 times the current). The leakage of
-the chip is 0.015 mW in the same run.
+itself, from 38,360 to 140,400 ns of the bench run. In ``signoff-11`` it
+gives 65.66 mW on ``kws_chip`` and 66.12 mW on ``kws_chip_rect`` at the
+typical corner, and a static drop of 0.486% and 0.468% at that current,
+against its limit of 1.6% (2% at 1.25 times the current).
 
 7 Hand-off views
 ================
 
-``make views`` builds the hand-off views into ``build/views`` from the
-final database of ``make flow-final`` and the GDS of ``make gds``. It
-reads each view back once, in a fresh session of the tool that would
-use it, and fails if any read-back fails. The files and their read-back
-in ``signoff-9`` are listed below. Paths are relative to
-``build/views``.
+``make views`` builds the hand-off views of ``kws_chip`` into
+``build/views``, and ``make DIE=kws_chip_rect views`` those of
+``kws_chip_rect`` into ``build/rect/views``. Each die's views come from
+its final database of ``make flow-final`` and its GDS of ``make gds``,
+and their files have the same names on both dies. The target reads each
+view back once against its source, in a fresh session of the tool that
+would use it, and fails if any read-back fails. In ``signoff-11`` every
+read-back passed on both dies. The files and their read-back are listed
+below. Paths are relative to the views folder of the die.
 
 .. table:: Hand-off views of make views
 
    ===============================  ==========================================  ==============================================
-   File                             Content                                     Read-back in ``signoff-9`` (all passed)
+   File                             Content                                     Read-back
    ===============================  ==========================================  ==============================================
-   ``kws_chip.gds``                 The whole chip as ``make gds`` streams it,  KLayout: one top cell ``kws_chip``, box (0, 0)
-                                    with the kit's cells merged, the seal       to (3312, 2952) um as in the LEF, 405 cells,
-                                    ring and the metal fill                     57 layers, 24 seal-ring shapes, fill on every
-                                                                                metal
-   ``kws_chip.lef``                 Abstract of the chip: outline, 37 pins      Read with each Liberty model below. Its pins
+   ``kws_chip.gds``                 The whole die as ``make gds`` streams it,   KLayout: one top cell, box from (0, 0) to the
+                                    with the kit's cells merged, the seal       die size of section 1 as in the LEF, the
+                                    ring and the metal fill                     seal-ring shapes, fill on every metal
+   ``kws_chip.lef``                 Abstract of the die: outline, 37 pins       Read with each Liberty model below. Its pins
                                     (33 signal and the four supplies) and       and the model's ports must be equal
                                     blockages
-   ``lib/kws_chip_slow.lib``        Timing at the pins at 1.08 V, 125 C, in     Timed as a macro under a wrapper top.
-                                    the functional mode                         ``clk`` to ``wake[0]`` at 5 pF 5.070 ns
-                                                                                (flat 5.065), least ``clk`` period 9.22 ns
-   ``lib/kws_chip_typ.lib``         The same at 1.2 V, 25 C                     3.130 ns (flat 3.127), least period 5.74 ns
-   ``lib/kws_chip_fast.lib``        The same at 1.32 V, -40 C                   2.211 ns (flat 2.210), least period 3.76 ns
-   ``kws_chip.v``                   Final netlist without supply connections,   Linked on the kit's LEF and slow Liberty:
-                                    every instance included                     200,667 instances as in the DEF, 49,431 nets,
-                                                                                33 ports. The 314 without Liberty are pad
-                                                                                fillers, corners and bond pads
-   ``kws_chip.pg.v``                The same netlist with the supply            Linked on the kit's LEF: 200,667 instances,
-                                    connections of every instance, for LVS      37 ports, all 401,861 supply pins on
-                                    and power-aware use                         ``VDD``, ``VSS``, ``IOVDD`` or ``IOVSS``
-   ``spef/kws_chip.nom.spef``       Extracted wires of the final layout with    Read onto ``kws_chip.v`` without a warning:
-                                    the kit's one rule set (nominal)            49,171 nets, 709 drivers without wires, 451
-                                                                                of them outputs without a net
-   ``sdc/kws_chip.func.sdc``,       Constraints of each mode after the clock    Read on ``kws_chip.v``, every name found and
-   ``bist``, ``shift``,             tree, with propagated clocks and the        every clock propagated. ``clk`` is 10 ns in
-   ``capture`` (same pattern)       board drivers and loads of section 5        ``func`` and ``bist``, 40 ns in ``shift`` and
-                                                                                ``capture``
+   ``lib/kws_chip_slow.lib``        Timing at the pins at 1.08 V, 125 C, in     Timed as a macro under a wrapper top. The
+                                    the functional mode                         arrival at ``wake[0]`` at 5 pF and the least
+                                                                                period of each clock must match the flat
+                                                                                design
+   ``lib/kws_chip_typ.lib``         The same at 1.2 V, 25 C                     The same
+   ``lib/kws_chip_fast.lib``        The same at 1.32 V, -40 C                   The same
+   ``kws_chip.v``                   Final netlist without supply connections,   Linked on the kit's LEF and slow Liberty,
+                                    every instance included                     with the instances of the DEF
+   ``kws_chip.pg.v``                The same netlist with the supply            Linked on the kit's LEF, every supply pin on
+                                    connections of every instance, for LVS      ``VDD``, ``VSS``, ``IOVDD`` or ``IOVSS``
+                                    and power-aware use
+   ``spef/kws_chip.nom.spef``       Extracted wires of the final layout with    Read onto ``kws_chip.v`` without a warning
+                                    the kit's one rule set (nominal)
+   ``sdc/kws_chip.MODE.sdc``        Constraints of each mode (``func``,         Read on ``kws_chip.v``, every name found and
+                                    ``bist``, ``shift``, ``capture``) after     every clock propagated. ``clk`` is 10 ns in
+                                    the clock tree, with propagated clocks      ``func`` and ``bist``, 40 ns in ``shift`` and
+                                    and the board drivers and loads of          ``capture``
+                                    section 5
    ===============================  ==========================================  ==============================================
 
 Each Liberty model is written in a session that loads only its own
@@ -356,14 +471,16 @@ corner, from the functional constraints and the SPEF with its
 capacitance spread by 1.12, 1.00 and 0.88. The read-back times it with
 propagated clocks and the constraints' 5% derates, and the arrival at
 ``wake[0]`` and the least period of each clock must match the flat
-design within 0.5% or 10 ps. Of the 709 drivers without wires, 451 are
-outputs without a net: the 450 outputs of the spare logic and one
-repair buffer without loads (``rebuffer5``). The other 258 drive nets
-that have no routed wire: unused outputs, most of them on the second
-port of the dual-port SRAMs, the unused tie of each revision cell, and
-the pads, whose nets to their abutting bond pads have no wire. ``make
-views-test`` showed in ``signoff-9`` that the read-back fails on each of
-eleven bad views, and names the reason.
+design within 0.5% or 10 ps. The read-back of the SPEF counts the
+drivers without wires. Among them are the 450 outputs of the spare
+logic, which have no net, and the drivers of nets that have no routed
+wire: unused outputs, most of them on the second port of the dual-port
+SRAMs, the unused tie of each revision cell, and the pads, whose nets
+to their abutting bond pads have no wire. Release 2.0 also
+had a repair buffer without loads (``rebuffer5``), which the flow of
+release 3.0 no longer leaves. ``make views-test`` showed in
+``signoff-9`` that the read-back fails on each of eleven bad views, and
+names the reason.
 
 The read-back of each SDC also reads the mode's own constraints on the
 same netlist, and the two must give the same clocks,
@@ -372,13 +489,15 @@ lists and the same worst slack and TNS. The timer counts the inputs that a
 ``set_max_delay`` bounds in place of an input delay as missing one, and
 the endpoints timed by that bound alone as unconstrained. The read-back
 accepts these only where the bound is found, and names them in its
-result. Ports held by case analysis need no input delay, and the data
-pins of the spare flops, which have no clock in ``func`` and ``bist``,
-are accepted as unconstrained as well. The run record Hand-off SDC
-read-back gives the cause. In ``signoff-9`` the written SDC of every
-mode matched its source and named the ports and endpoints below.
+result. Ports held by case analysis need no input delay. The read-back
+would also accept the data pins of a spare flop without a clock in the
+mode, as it did in ``func`` and ``bist`` in release 2.0. In release 3.0
+every spare flop is clocked in every mode (section 4.1). The run record
+Hand-off SDC read-back gives the cause. In ``signoff-11`` the written
+SDC of every mode matched its source on both dies. The ports and
+endpoints that the read-back named in ``signoff-9`` are listed below.
 
-.. table:: Inputs and endpoints timed by a bound
+.. table:: Inputs and endpoints timed by a bound in signoff-9
 
    ========================  ==============================================  =========================================
    Modes                     Inputs without input delay                      Endpoints timed by the bound alone
@@ -388,9 +507,9 @@ mode matched its source and named the ports and endpoints below.
    ========================  ==============================================  =========================================
 
 An integrator must take the following into account. The run record
-First hand-off views, section 4, gives the detail, and the models of
-``signoff-9`` still carry the ``voltage_map`` and the ``spi_cs_n`` arcs
-described below.
+First hand-off views, section 4, gives the detail. The model writer of
+release 3.0 is that of release 2.0, whose models in ``signoff-9`` still
+carried the ``voltage_map`` and the ``spi_cs_n`` arcs described below.
 
 * The timing models lose the false path from ``spi_cs_n`` through the
   MISO pad's enable to ``spi_miso`` of ``constraints/ports.tcl``,
@@ -415,16 +534,22 @@ described below.
   constants. ``kws_chip.pg.v`` places them on their supply nets.
 * The netlists hold the spare cells and the revision cells. A tool that
   reports outputs without a net will name the 450 spare logic outputs.
+* The views of both dies have the same file names. Keep them apart by
+  their folders.
 * The fill is in the GDS only. Its coupling to the signal wires is in
   neither the SPEF nor the timing models (section 9.2).
 
 8 Package and board
 ===================
 
-The package bonds 56 pads at the bond-pad centres of section 2. By the
-generated table of section 2.2, the smallest bond-pad pitch is 90 um, on
-the south side, and every bond pad stands 70 um inside the die edge,
-where the seal ring lies. Pad 1 is the northmost pad of the west side.
+The package bonds 56 pads at the bond-pad centres of section 2: those
+of section 2.1 for ``kws_chip`` and those of section 2.3 for
+``kws_chip_rect``. The two dies have the same pad order on the same
+sides, but their coordinates differ, so each die needs a bond diagram of
+its own. The smallest bond-pad pitch is on the south side, 90 um on
+``kws_chip`` and 111 um on ``kws_chip_rect``. On both dies every bond
+pad stands 70 um inside the die edge, where the seal ring lies, and pad
+1 is the northmost pad of the west side.
 
 On the board, keep each output within the load of section 5. Inputs
 were timed with edges of about 0.3 ns at the pad, and slower edges add
@@ -438,10 +563,12 @@ MISO line with other SPI targets.
 9.1 MISO pad load
 -----------------
 
-The ``electrical`` check of ``signoff-9`` fails on ``u_pad_spi_miso/pad``
-in every mode and corner, and the miss is listed in ``signoff/pending``.
-The run record Electrical check on the MISO pad gives the detail, and
-its figures are listed below.
+The ``electrical`` check fails on ``u_pad_spi_miso/pad`` of both dies
+in ``signoff-11``, as it failed on release 2.0 in every mode and corner
+of ``signoff-9``. The miss is listed for each die in
+``signoff/pending``. The pad and its board load are the same on both
+dies. The run record Electrical check on the MISO pad gives the detail,
+and its figures are listed below.
 
 .. table:: MISO pad load
 
@@ -454,7 +581,8 @@ its figures are listed below.
    Part above the board load            The pad pin's own 0.24 to 0.25 pF
                                         (``sg13g2_IOPadTriOut16mA`` Liberty)
    MISO valid at 10 pF, slow corner     8.53 ns after SCK falls, against 15 ns (slack
-                                        6.17 ns), in the timing of section 5
+                                        6.17 ns), in the timing of release 2.0 of
+                                        section 5
    Cost of the 0.25 pF above the        0.045 ns of pad delay (timing run of the record,
    tables                               on the layout of ``signoff-4``)
    ===================================  ====================================================
@@ -467,23 +595,38 @@ line, which the interface requires.
 For the board, the effect is the following. With a MISO load of at most
 9.74 pF, board trace, package and host input together, the pad stays
 inside its characterised range at every corner. At the specification's
-10 pF the chip still meets the 15 ns budget by 6.2 ns, but the delay of
-its pad is extended 0.25 pF beyond the kit's tables.
+10 pF the chip met the 15 ns budget by 6.2 ns in release 2.0, but the
+delay of its pad is extended 0.25 pF beyond the kit's tables.
 
 9.2 Metal fill and antenna
 --------------------------
 
-``make signoff`` times the layout with its metal fill and runs the kit's
-antenna deck in its stricter form on the final GDS. The fill keeps 2 um
-from every clock wire on its metal and 0.5 um from its outline on the
-metals above and below. It is read back from the GDS and added as
-grounded wires, which gives each net the most capacitance the fill can
-add. Every mode is timed at the slow and fast corners, with and without
-fill. The methods are those of the run records Fill in timing and strict
-antenna deck, and Fill kept off the clock nets, and the results of
-``signoff-9`` are listed below.
+``make signoff`` times the layout of each die with its metal fill and
+runs the kit's antenna deck in its stricter form on the final GDS. The
+fill keeps 2 um from every clock wire on its metal and 0.5 um from its
+outline on the metals above and below. From release 3.0 it keeps off
+the wires from the wake registers to their pads in the same way, from a
+list that the final stage of the flow writes. The fill is read back from
+the GDS and added as grounded wires, which gives each net the most
+capacitance the fill can add. Every mode is timed at the slow and fast
+corners, with and without fill. The methods are those of the run
+records Fill in timing and strict antenna deck, and Fill kept off the
+clock nets. The worst setup slack of release 3.0 with and without the
+fill is listed below, from ``signoff-11``.
 
-.. table:: Fill timing and antenna deck in signoff-9
+.. table:: Worst setup slack with the fill in signoff-11
+
+   ======================================  ============  =================
+   Item                                    ``kws_chip``  ``kws_chip_rect``
+   ======================================  ============  =================
+   Worst setup without fill (section 4.1)  +0.182 ns     +0.400 ns
+   Worst setup with the grounded fill      +0.115 ns     +0.189 ns
+   ======================================  ============  =================
+
+The worst setup slack with the fill stays positive on both dies. The
+results of release 2.0 in ``signoff-9`` are kept below for comparison.
+
+.. table:: Fill timing and antenna deck of release 2.0 in signoff-9
 
    ======================================  ==================================================
    Item                                    Result
@@ -500,14 +643,14 @@ antenna deck, and Fill kept off the clock nets, and the results of
    Strict antenna deck                     0 violations
    ======================================  ==================================================
 
-Every slack with fill is positive, so the check passes. The wake
-outputs keep the least margin with fill and lose 0.133 ns to it. Their
-margin with fill is the smallest of any release so far: release 1.1 kept
+In release 2.0 every slack with fill was positive, and the wake outputs
+kept the least margin with fill and lost 0.133 ns to it. Their margin
+with fill was the smallest of any release up to then: release 1.1 kept
 0.129 ns (``signoff-6``) and release 1.2 0.128 ns (``signoff-7``). The
-clock nets that gain the most are leaves of the spare branch, by up to
-39 fF. In release 1.0, whose fill came up to the clock wires, the clock
-nets gained 21.5% of capacitance from the fill and the wake outputs kept
-0.039 ns (run record Fill kept off the clock nets).
+clock nets that gained the most were leaves of the spare branch, by up
+to 39 fF. In release 1.0, whose fill came up to the clock wires, the
+clock nets gained 21.5% of capacitance from the fill and the wake
+outputs kept 0.039 ns (run record Fill kept off the clock nets).
 
 9.3 Not yet checked
 -------------------
@@ -521,46 +664,92 @@ pinout or the board loads.
 * The power figures of section 6 leave out the current of the I/O
   supply and glitch power, and the drop is static only.
 * The timing models cover the functional mode only.
-* No metal-only change has been made on the layout of release 2.0, so
-  the way of section 11 is untried on it.
+* No metal-only change has been made on the layouts of release 3.0. The
+  way of section 11 has been taken once, by release 2.1 on the layout of
+  release 2.0.
 
 10 Releases
 ===========
 
-Every release of the chip is listed below with the codes that tell it
-apart (interface, section 6.1), the commit it is built from and its
-chain list for test. A tester reads the IDCODE first and loads the
-chain list of that release. The chain lists of the earlier releases
-stand in their own commits.
+Every release of the chip is listed below with its die, the codes that
+tell it apart (interface, section 6.1), the commit it is built from and
+its chain list for test. A tester reads the IDCODE first and loads the
+chain list of that die and release (interface, section 8.2). The chain
+lists of the earlier releases stand in the commits that hold them.
 
 .. table:: Releases
 
-   =======  ==============  ==============  ===========  ============================  ======================================
-   Release  ``REVISION``    IDCODE          Built from   Chain list                    Change
-   =======  ==============  ==============  ===========  ============================  ======================================
-   1.0      ``0x01``        ``0x14B57001``  ``21a93b5``  In commit ``21a93b5``         First release
-   1.1      ``0x01``        ``0x14B57001``  ``da8480e``  In commit ``da8480e``         Clock gates, idle power from 32.7 to
-                                                                                       2.7 mW
-   1.2      ``0x02``        ``0x24B57001``  ``4ed252d``  In commit ``4ed252d``         Wake confirmation (``WAKE_CONFIRM``),
-                                                                                       an all-layer ECO on the layout of 1.1
-   2.0      ``0x03``        ``0x34B57001``  ``da76aea``  ``doc/scan_chains.rst``       New layout from RTL with the function
-                                                                                       of 1.2, spare cells and
-                                                                                       metal-programmable constants
-   2.1      ``0x04``        ``0x44B57001``  ``5050596``  ``doc/scan_chains_eco2.rst``  Missed-wake flags (``WAKE_MISSED``),
-                                                                                       a metal-only change of 2.0
-   =======  ==============  ==============  ===========  ============================  ======================================
+   =======  =================  ============  ==============  ===========  ============================  ======================================
+   Release  Die                ``REVISION``  IDCODE          Built from   Chain list                    Change
+   =======  =================  ============  ==============  ===========  ============================  ======================================
+   1.0      ``kws_chip``       ``0x01``      ``0x14B57001``  ``21a93b5``  In commit ``21a93b5``         First release
+   1.1      ``kws_chip``       ``0x01``      ``0x14B57001``  ``da8480e``  In commit ``da8480e``         Clock gates, idle power from 32.7 to
+                                                                                                        2.7 mW
+   1.2      ``kws_chip``       ``0x02``      ``0x24B57001``  ``4ed252d``  In commit ``4ed252d``         Wake confirmation (``WAKE_CONFIRM``),
+                                                                                                        an all-layer ECO on the layout of 1.1
+   2.0      ``kws_chip``       ``0x03``      ``0x34B57001``  ``da76aea``  In commit ``9e1d167``         New layout from RTL with the function
+                                                                                                        of 1.2, spare cells and
+                                                                                                        metal-programmable constants
+   2.1      ``kws_chip``       ``0x04``      ``0x44B57001``  ``5050596``  In commit ``9e1d167``         Missed-wake flags (``WAKE_MISSED``),
+                                                                                                        a metal-only change of 2.0
+   3.0      ``kws_chip``       ``0x05``      ``0x54B57001``  ``1bbed18``  ``doc/scan_chains.rst``       New layout from RTL with the function
+                                                                                                        of 2.1, ``SPARE`` at ``0x0F``, spare
+                                                                                                        gates open during a clear
+   3.0      ``kws_chip_rect``  ``0x05``      ``0x54B58001``  ``1bbed18``  ``doc/scan_chains_rect.rst``  Rectangular derivative die of 3.0,
+                                                                                                        part number ``0x4B58``
+   =======  =================  ============  ==============  ===========  ============================  ======================================
 
 Releases 1.0 and 1.1 read the same codes and differ only in their clock
 gates and power. From release 2.0 on every bit of ``REVISION``, of the
-IDCODE version and manufacturer field and of ``SPARE`` at ``0x0E`` comes
+IDCODE version and manufacturer field and of the spare read bits comes
 from a revision cell, so a metal-only release reads new codes as well.
-``SPARE`` reads 0 and ignores writes in release 2.0. Release 2.1 is
-built by ``make signoff`` of its commit, which rebuilds release 2.0,
-checks its final DEF against ``eco/base.sha256`` and runs the change on
-it, so its base layers are those of release 2.0 and a wafer of 2.0 base
-layers takes the 2.1 metal masks. Its chain positions are those of
-release 2.0, so the chain lists differ only in the four flops of
-``WAKE_MISSED``, which reset to 0 and capture their next state.
+The spare read bits are those of ``SPARE`` at ``0x0E`` in release 2.0,
+bits 7 to 4 of ``WAKE_MISSED`` in release 2.1, and ``SPARE`` at ``0x0F``
+from release 3.0 (interface, section 6). ``SPARE`` reads 0 and ignores
+writes in releases 2.0 and 3.0. The part number of the IDCODE is set
+when the die is synthesized, and it tells the two dies of release 3.0
+apart (interface, section 8.3).
+
+Release 3.0 of both dies is built from commit ``1bbed18`` in the clean
+run ``signoff-11``, where ``make signoff`` builds both dies, each with
+its own sign-off configuration. Releases 2.1 and 2.0 are built from
+commits ``5050596`` and ``da76aea`` with ``make signoff`` there. ``make
+signoff`` of commit ``5050596`` rebuilds release 2.0, checks its final
+DEF against ``eco/base.sha256`` and runs the change on it, so the base
+layers of release 2.1 are those of release 2.0 and a wafer of 2.0 base
+layers takes the 2.1 metal masks. The chain positions of release 2.1
+are those of release 2.0, so the chain lists differ only in the four
+flops of ``WAKE_MISSED``, which reset to 0 and capture their next state.
+Release 3.0 is a new layout, and its chains are stitched again on each
+die: 7,252 scan flops in four chains of 907 and four of 906.
+
+The figures of both dies of release 3.0 that can differ from those of
+release 2.1 are listed below. Those of release 2.1 are its figures in
+``signoff-10``.
+
+.. table:: Release 3.0 against release 2.1
+
+   ==============================  ==============================  ==============================  ======================
+   Item                            Release 2.1 (``signoff-10``)    ``kws_chip`` (``signoff-11``)   ``kws_chip_rect``
+                                                                                                   (``signoff-11``)
+   ==============================  ==============================  ==============================  ======================
+   Die                             3312 x 2952 um                  3312 x 2952 um                  3312 x 2710 um
+   Standard-cell area              845,322 um2                     840,328 um2                     843,041 um2
+   Scan flops                      7,248 in eight chains of        7,252 in four chains of         7,252 in four chains of
+                                   906                             907 and four of 906             907 and four of 906
+   Spare cells in use              30 of the 550 and 2 clock       None                            None
+                                   gates, and 10 revision
+                                   buffers
+   Core power, idle                2.752 mW                        2.662 mW                        2.912 mW
+   Clock tree at idle              1.866 mW                        1.776 mW                        2.024 mW
+   Core power, average             2.780 mW                        2.688 mW                        2.939 mW
+   Dense traffic                   27.532 mW                       27.162 mW                       27.496 mW
+   Memory test                     65.410 mW                       65.128 mW                       65.597 mW
+   IR drop, memory test at 1.25 x  0.647% ``VDD``                  0.614% ``VDD``                  0.592% ``VDD``
+   ``clk`` insertion, skew         2.778 ns, 0.228 ns              2.710 ns, 0.207 ns              2.782 ns, 0.228 ns
+   Worst setup, hold               +0.167 ns, +0.114 ns            +0.182 ns, +0.115 ns            +0.400 ns, +0.117 ns
+   Worst setup with fill           +0.034 ns                       +0.115 ns                       +0.189 ns
+   ==============================  ==============================  ==============================  ======================
 
 The figures of release 2.0 that differ from those of release 1.2 are
 listed below. Those of release 1.2 are its figures in ``signoff-8``,
@@ -596,7 +785,7 @@ which gave the figures of ``signoff-7`` (run record ECO 1 of release
    Worst setup with fill           +0.128 ns                        +0.034 ns
    ==============================  ===============================  ==========================================
 
-``make power-previous`` of ``signoff-9`` holds the four power figures
+The power judgement of ``signoff-9`` held the four power figures
 within 2% of release 1.2's, and they came out 1.4% (idle), 1.3%
 (average), 0.4% (dense traffic) and 0.8% (memory test) higher. The
 clock tree of release 2.0 moves the delay cells that the builder puts in
@@ -631,72 +820,99 @@ DEF as in ``signoff-9``.
    ==============================  ===============================  ==========================================
 
 The dense-traffic figure rose 0.7%, within the 2% that
-``make eco-power-targets`` holds against release 2.0. The root gate of
-the spare clock branch opens for every SPI bus request, and the host
-writes the features of the next frames during the dense scenario, so
-the branch's buffers switch in those cycles (run record Release 2.1).
+``make eco-power-targets`` of commit ``5050596`` held against release
+2.0. In release 2.1 the root gate of the spare clock branch opened for
+every SPI bus request, and the host writes the features of the next
+frames during the dense scenario, so the branch's buffers switched in
+those cycles (run record Release 2.1).
 
 11 Metal-only changes
 =====================
 
-Release 2.0 is the base for a functional change made in the metal
-layers alone, on its routed database. Release 2.1 is the first such
-change (specification, section 13.7). The specification, section 13,
-gives the spare-cell set, its grid, the wiring that such a change
-alters and its checks. The change uses the spare cells nearest to the
-logic it changes, touches Metal1 to Metal5 and the vias between them,
-and repairs antennas with metal jumpers. A used spare flop keeps its
-place on its chain, so the chain list stays valid, but test patterns
-must be generated again. A spare flop in functional use needs the root
-gate of the spare branch open, which costs about 0.4 mW at the use rate
-(specification, section 13.4). The files and settings for such a change
-are listed below.
+Both dies of release 3.0 are bases for a functional change made in the
+metal layers alone, on the routed database of the die. Release 2.1 was
+the first such change, on release 2.0 (specification, section 13.7).
+The specification, section 13, gives the spare-cell set, its grid, the
+wiring that such a change alters and its checks, and its section 9.5
+places the groups of ``kws_chip_rect``. The change uses the spare cells
+nearest to the logic it changes, touches Metal1 to Metal5 and the vias
+between them, and repairs antennas with metal jumpers.
+
+A new register bit takes the spare register ``SPARE`` at ``0x0F``. Its
+8 read bits come from revision cells, and a change feeds a bit from its
+new logic instead of its tie. Its write strobe ``spare_write`` is kept
+for such a change and feeds the gates of a new flop's data. Every spare flop of
+every group can take a function. The spare gates open while the
+memories are cleared (``spare_clock_run``), so every spare flop is
+clocked in ``func`` for timing analysis, and the scan input of each
+spare flop comes from a flop that is clocked there. A used spare flop
+keeps its place on its chain, so the chain list stays valid, but test
+patterns must be generated again. A spare flop in functional use needs
+the root gate of the spare branch open, which costs about 0.4 mW at the
+use rate (specification, section 13.4).
+
+The spare and revision cells of each die are listed, with master, group,
+place, orientation and the net on each input pin, in its own list
+Neman-KWS spare and revision cells, generated from its final layout.
+The files and settings for such a change are listed below.
 
 .. table:: Files and settings for a metal-only change
 
-   ===========================  =================================================================
-   File or setting              Use
-   ===========================  =================================================================
-   ``doc/spare_cells.rst``      Every spare cell and revision cell of the final layout, with
-                                master, group, place, orientation and the net on each input
-                                pin. ``make doc-spares`` generates it from the final DEF
-   ``spare_cells_used``         Setting of ``flow/settings.tcl``: the spare cells that the
-                                change takes into use. The floorplan check still holds their
-                                place and master but leaves their wiring to the change, and the
-                                clock report counts such flops with the registers
-   ``revision_codes``           Setting of ``flow/settings.tcl``: instance, width and value of
-                                each code (``REVISION`` ``0x03``, IDCODE version ``0x3``,
-                                manufacturer field ``0x000``, ``SPARE`` read bits ``0x00``).
-                                The change enters its new values, and the floorplan check holds
-                                every revision cell to them
-   ``flow/eco_route.tcl``       Procedures for a script on the routed database. ``eco_begin``
-                                records every net's pins and every cell and starts the
-                                incremental global route. ``eco_route`` takes the wires off the
-                                nets whose pins changed and routes them again on Metal1 to
-                                Metal5, with antennas repaired by jumpers when no diode is
-                                given. ``eco_write_record`` writes the cells added, removed and
-                                rewired and the changed nets
-   ``flow/eco_report.py``       Compares the start and final DEFs: cells added, removed, moved
-                                and resized, nets rerouted as the sign-off command counts them,
-                                and the clock nets rerouted. It fails on a moved start cell and
-                                on any figure above its bound
-   ``flow/eco_frozen.py``       Writes the except list of the ``frozen`` table of the change's
-                                sign-off configuration from the record, or checks it
-   ``flow/eco.mk``              ``make eco-report``, ``eco-report-test``, ``eco-frozen`` and
-                                ``eco-frozen-check`` on the DEFs, record, bounds and
-                                configuration given in ``ECO_START_DEF``, ``ECO_FINAL_DEF``,
-                                ``ECO_RECORD``, ``ECO_BOUNDS``, ``ECO_CONFIG`` and ``ECO_FROZEN``
-   ===========================  =================================================================
+   ================================  =================================================================
+   File or setting                   Use
+   ================================  =================================================================
+   ``doc/spare_cells.rst``           Every spare cell and revision cell of the final layout of
+                                     ``kws_chip``, with master, group, place, orientation and the
+                                     net on each input pin. ``make doc-spares`` generates it from
+                                     the final DEF
+   ``doc/spare_cells_rect.rst``      The same for ``kws_chip_rect``, generated by ``make
+                                     DIE=kws_chip_rect doc-spares``
+   ``spare_cells_used``              Setting of ``flow/settings.tcl``: the spare cells that the
+                                     change takes into use. The floorplan check still holds their
+                                     place and master but leaves their wiring to the change, and the
+                                     clock report counts such flops with the registers
+   ``revision_bits_used``            Setting of ``flow/settings.tcl``: the revision-cell buffers
+                                     that the change feeds from its own logic instead of their ties,
+                                     such as a read bit of ``SPARE``
+   ``spare_nets``                    Setting of ``flow/settings.tcl``: the nets kept for a change,
+                                     the spare register's write strobe
+                                     ``u_core.u_host_regs.spare_write``
+   ``revision_codes``                Setting of ``flow/settings.tcl``: instance, width and value of
+                                     each code (``REVISION`` ``0x05``, IDCODE version ``0x5``,
+                                     manufacturer field ``0x000``, ``SPARE`` read bits ``0x00``).
+                                     The change enters its new values, and the floorplan check holds
+                                     every revision cell to them
+   ``flow/settings_rect.tcl``        Settings of ``kws_chip_rect``, read over those of
+                                     ``flow/settings.tcl``
+   ``flow/eco_route.tcl``            Procedures for a script on the routed database. ``eco_begin``
+                                     records every net's pins and every cell and starts the
+                                     incremental global route. ``eco_route`` takes the wires off the
+                                     nets whose pins changed and routes them again on Metal1 to
+                                     Metal5, with antennas repaired by jumpers when no diode is
+                                     given. ``eco_write_record`` writes the cells added, removed and
+                                     rewired and the changed nets
+   ``flow/eco_report.py``            Compares the start and final DEFs: cells added, removed, moved
+                                     and resized, nets rerouted as the sign-off command counts them,
+                                     and the clock nets rerouted. It fails on a moved start cell and
+                                     on any figure above its bound
+   ``flow/eco_frozen.py``            Writes the except list of the ``frozen`` table of the change's
+                                     sign-off configuration from the record, or checks it
+   ``flow/eco.mk``                   ``make eco-report``, ``eco-report-test``, ``eco-frozen`` and
+                                     ``eco-frozen-check`` on the DEFs, record, bounds and
+                                     configuration given in ``ECO_START_DEF``, ``ECO_FINAL_DEF``,
+                                     ``ECO_RECORD``, ``ECO_BOUNDS``, ``ECO_CONFIG`` and ``ECO_FROZEN``
+   ================================  =================================================================
 
 A metal-only change gives ``--max-added 0`` in ``ECO_BOUNDS``, since
 every cell it uses already stands in the base layers. ``make
 eco-report-test`` shows that the report fails once its bounds stand
 one below its own figures. The change needs a sign-off configuration
-of its own with a ``frozen`` table, which ``signoff/kws_chip.toml`` of
-release 2.0 does not have. Release 2.1 uses them all, with its stage
+of its own with a ``frozen`` table, which the sign-off configurations of
+release 3.0 do not have. Release 2.1 used them all, with its stage
 ``flow/eco2.tcl``, its settings ``flow/settings_eco2.tcl`` (which the
-flow reads over its own where ``FLOW_ECO_SETTINGS`` names them), its make
+flow read over its own where ``FLOW_ECO_SETTINGS`` named them), its make
 include ``flow/eco2.mk``, its configuration ``signoff/kws_chip_eco2.toml``
-and the patches of its RTL, model and bench in ``eco/``. Its spare and
-revision cells are listed in ``doc/spare_cells_eco2.rst``, the cells in
-use marked, and its chain list in ``doc/scan_chains_eco2.rst``.
+and the patches of its RTL, model and bench in ``eco/``. These stand in
+commit ``5050596`` and no longer in the sources of release 3.0. The
+list of its spare and revision cells, with the cells in use marked, and
+its chain list stand in commit ``9e1d167``.
