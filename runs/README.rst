@@ -75,6 +75,9 @@ lies beside this table.
    ``fill-3``       1bbed18    fill        +0.062     --         +0.115      --           --     --            L with the fill, wake wires kept free
    ``signoff-11``   1bbed18    sign-off    +0.182     0          +0.115      1            0      840,328       3.0 ``kws_chip``: OPEN, 29 passed, 33 of 33
    ``signoff-11``   1bbed18    sign-off    +0.400     0          +0.117      none         0      843,041       3.0 ``kws_chip_rect``: OPEN, 29 passed
+   ``release-6``    1bbed18    release     +0.182     0          +0.115      --           0      840,328       3.0 ``kws_chip``: FAIL on electrical alone
+   ``release-7``    1bbed18    release     +0.400     0          +0.117      --           0      843,041       3.0 ``kws_chip_rect``: FAIL on electrical alone
+   ``ci-26``        1d2adec    CI          --         --         --          --           --     --            21 of 21, 8 min 52 s, both dies
    ===============  =========  ==========  =========  =========  ==========  ===========  =====  ============  =============================================
 
 Notes on the rows:
@@ -216,4 +219,9 @@ Notes on the rows:
   of 33, ``power-previous`` failing on a fixed bound, which the
   judgement of ``fed7f9e`` passes on the same build. See the record
   Release 3.0.
+- ``release-6``, ``release-7``: ``signoff run --release`` on each die's
+  build of ``signoff-11``, 29 and 30 minutes one after the other; 30
+  checks pass on each, ``record`` (20 of 20) and ``goals`` among them,
+  and ``electrical`` fails, as the release bars must with a pending row.
+- ``ci-26``: ``.ci/run`` on a clean clone with an empty HOME, both dies.
 

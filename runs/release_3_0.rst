@@ -238,9 +238,27 @@ L (+0.115 ns) and the data input of a wake register on the rectangle
 (+0.189 ns). The rectangle's idle power is higher by its clock tree
 alone (section 2.7).
 
-5 What was not run
+5 Release bars
+==============
+
+``signoff run --release`` ran on each die's build of ``signoff-11``
+(``release-6`` and ``release-7``), one after the other. Both end as the
+release bars must with an open pending row:
+
+.. code-block:: text
+
+   SIGNOFF FAIL kws_chip (not signed off): 30 passed; failed: electrical; not applicable: frozen, rebuilt, levels
+   SIGNOFF FAIL kws_chip_rect (not signed off): 30 passed; failed: electrical; not applicable: frozen, rebuilt, levels
+
+The record of figures passes on both (20 of 20 within 2% of
+``runs/signoff.csv``), and so do ``goals`` and ``faults``. CI on a clean
+clone of commit ``1d2adec`` (``ci-26``) passed 21 of 21 checks of both
+dies in 8 min 52 s.
+
+6 What was not run
 ==================
 
-Scan patterns are not generated for either die. The extra DRC rules and
-the release bars are recorded in the table of runs. Floating fill and
-crosstalk are not analysed.
+Scan patterns are not generated for either die. No whole clean run was
+made after commit ``fed7f9e``, whose power judgement was run on the
+build of ``signoff-11`` alone. Floating fill and crosstalk are not
+analysed.
