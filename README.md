@@ -35,6 +35,9 @@ no tri-state pad of the kit can carry (see Open), listed in
 that the judgement of commit `fed7f9e` replaced, and that judgement
 passes on the same build (run record Release 3.0). Both die-area goals
 pass: 9,777,024 um2 against 9.78e6 and 8,975,520 um2 against 9.0e6.
+`signoff run --release` on each die's build (`release-6`, `release-7`)
+passes 30 checks, the record of figures (20 of 20) among them, and fails
+on `electrical` alone, as the release bars must with a pending row.
 Later commits change only documents and records.
 
 Release 3.0 merges release 2.1's function, which was a metal-only change
@@ -83,7 +86,7 @@ another.
 | Equivalence, crossings, gate-level benches | pass | pass | pass | pass | sign-off |
 | Coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | 99.08/95.27%, 27/30, 20/20 | 99.08/95.28%, 27/30, 20/20 | the same | sign-off `coverage`, `mutants` |
 | MISO load | 10 pF | **open** | **open**, 10.25 pF on the pad pin | **open**, the same | sign-off `electrical` |
-| CI | within 20 minutes | 8 min 55 s | 7 min 44 s, both dies (`ci-25`) | | `.ci/run`, clean clone, empty HOME |
+| CI | within 20 minutes | 8 min 55 s | 8 min 52 s, 21 checks of both dies (`ci-26`) | | `.ci/run`, clean clone, empty HOME |
 
 ## Use
 
