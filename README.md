@@ -38,7 +38,10 @@ pass: 9,777,024 um2 against 9.78e6 and 8,975,520 um2 against 9.0e6.
 `signoff run --release` on each die's build (`release-6`, `release-7`)
 passes 30 checks, the record of figures (20 of 20) among them, and fails
 on `electrical` alone, as the release bars must with a pending row.
-Later commits change only documents and records.
+Later commits change the power judgement against release 2.1, let the
+two dies' sign-off runs take turns, and give the rectangle's south pair
+its order from the settings (the same macro places); the rest are
+documents and records.
 
 Release 3.0 merges release 2.1's function, which was a metal-only change
 of release 2.0, into the RTL (commit `9e1d167`, its trees equal to the
