@@ -1145,8 +1145,10 @@ Each die is measured against them on its own layout.
    Dense-traffic and memory-test power   At most 2% over 1.0's      Routed netlist, typical
                                                                     corner
    Idle, average, dense-traffic and      Within 2% of release       Routed netlist, typical
-   memory-test power against release     2.1's, either way          corner
-   2.1
+   memory-test power against release     2.1's, either way. Idle    corner
+   2.1                                   and average further only
+                                         by the idle clock tree,
+                                         the rest within 2%
    Floorplan and scan                    Sections 8.1 and 9         Placed design, in CI
    ====================================  =========================  ==============================
 
