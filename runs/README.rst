@@ -78,6 +78,8 @@ lies beside this table.
    ``release-6``    1bbed18    release     +0.182     0          +0.115      --           0      840,328       3.0 ``kws_chip``: FAIL on electrical alone
    ``release-7``    1bbed18    release     +0.400     0          +0.117      --           0      843,041       3.0 ``kws_chip_rect``: FAIL on electrical alone
    ``ci-26``        1d2adec    CI          --         --         --          --           --     --            21 of 21, 8 min 52 s, both dies
+   ``drc-extra-6``  1bbed18    GDS         --         --         --          --           0      840,328       Extra DRC rules, 3.0 ``kws_chip``: clean
+   ``drc-extra-7``  1bbed18    GDS         --         --         --          --           0      843,041       Extra DRC rules, 3.0 ``kws_chip_rect``: clean
    ===============  =========  ==========  =========  =========  ==========  ===========  =====  ============  =============================================
 
 Notes on the rows:
@@ -224,4 +226,8 @@ Notes on the rows:
   checks pass on each, ``record`` (20 of 20) and ``goals`` among them,
   and ``electrical`` fails, as the release bars must with a pending row.
 - ``ci-26``: ``.ci/run`` on a clean clone with an empty HOME, both dies.
+- ``drc-extra-6``, ``drc-extra-7``: ``make drc-extra`` on each die's GDS
+  of ``signoff-11``, side by side, 116 and 118 minutes (the first half
+  hour beside the release runs); 0 violations, the 762 markers where a
+  bond pad meets its I/O cell lying inside the kit's cells, as before.
 

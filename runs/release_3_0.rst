@@ -255,6 +255,9 @@ The record of figures passes on both (20 of 20 within 2% of
 clone of commit ``1d2adec`` (``ci-26``) passed 21 of 21 checks of both
 dies in 8 min 52 s.
 
+The kit's extra DRC rules ran once on each die's GDS of ``signoff-11``
+(``drc-extra-6`` and ``drc-extra-7``) and found no violation.
+
 6 What was not run
 ==================
 

@@ -86,6 +86,7 @@ another.
 | Signals on Metal1 to Metal5 | yes | yes | yes | yes | sign-off `routing` |
 | Instances | about 30,000 (estimate) | 36,950 synthesized, 49,125 final | 36,972, 48,712 | 36,949, 48,757 | sign-off figures |
 | DRC, LVS, antennas | clean | pass | pass, stricter antenna deck 0 | pass, stricter antenna deck 0 | sign-off, `make antenna-strict` |
+| Extra DRC rules of the kit | clean | 0 (`drc-extra-5`) | 0 (`drc-extra-6`) | 0 (`drc-extra-7`) | `make drc-extra` on the GDS of `signoff-11` |
 | Equivalence, crossings, gate-level benches | pass | pass | pass | pass | sign-off |
 | Coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | 99.08/95.27%, 27/30, 20/20 | 99.08/95.28%, 27/30, 20/20 | the same | sign-off `coverage`, `mutants` |
 | MISO load | 10 pF | **open** | **open**, 10.25 pF on the pad pin | **open**, the same | sign-off `electrical` |
