@@ -5,7 +5,7 @@
 include tools/tools.mk
 
 PYTHON     ?= python3
-SIGNOFF    ?= signoff
+SIGNOFF    ?= env -u CLK_PERIOD signoff
 
 # ---- Die ------------------------------------------------------------
 # One RTL and one flow build both dies. DIE=kws_chip_rect builds the
@@ -19,15 +19,29 @@ ifeq ($(DIE),kws_chip)
 BUILD      := build
 DESIGN     := design.json
 DOC_SUFFIX :=
+CLK_PERIOD := 9.09
+CONFIGS    := signoff/kws_chip.toml signoff/kws_chip_110.toml
+# The wake outputs miss their budget at 9.09 ns (specification 14.2,
+# signoff/pending), so the fill timing of the grade judges their setup
+# apart, and fill-timing-100 judges them at 10 ns.
+FILL_OPEN_ENDPOINTS := wake[[]*]
 export FLOW_DIE_SETTINGS :=
 else ifeq ($(DIE),kws_chip_rect)
 BUILD      := build/rect
 DESIGN     := design_rect.json
 DOC_SUFFIX := _rect
+CLK_PERIOD := 10.0
+CONFIGS    := signoff/kws_chip_rect.toml
 export FLOW_DIE_SETTINGS := flow/settings_rect.tcl
 else
 $(error DIE must be kws_chip or kws_chip_rect, not $(DIE))
 endif
+
+# The die's grade: the CLK period that synthesis and the layout close
+# at (constraints/clocks.tcl). The L-shaped die is laid out for 110 MHz
+# and signed off at both clocks. The sign-off command takes the period
+# of each configuration's modes alone.
+export CLK_PERIOD
 
 # The layout stages export their paths, so a make for the other die,
 # started from this one, must not take them from the environment.
@@ -38,12 +52,13 @@ ifneq ($(origin FLOW_NETLIST),command line)
 FLOW_NETLIST := $(BUILD)/synth/kws_chip.v
 endif
 
-CONFIG     := signoff/$(DIE).toml
+CONFIG     ?= signoff/$(DIE).toml
+CONFIG_NAME = $(basename $(notdir $(CONFIG)))
 
 RTL_FILES  := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$(DESIGN)'))['files']))")
 RTL_DEFINES := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$(DESIGN)')).get('defines') or []))")
 
-.PHONY: all model test-model synth equiv early function ci clean scan-shift doc-scan doc-spares doc-pinout doc-picture signoff \
+.PHONY: all model test-model synth equiv early function ci clean design-grade design-grade-test scan-shift doc-scan doc-spares doc-pinout doc-picture signoff \
         signoff-die $(addprefix signoff-,$(DIES)) drc-extra bench power-sources power-sources-test
 
 all: flow
@@ -63,7 +78,17 @@ SYNTH_SDC  := constraints/flow.sdc
 
 synth: $(SYNTH_DIR)/kws_chip.v
 
-$(SYNTH_DIR)/kws_chip.v: $(RTL_FILES) $(SYNTH_SDC) tools/synth.tcl $(DESIGN)
+# Synthesis reads every constraint file that the SDC sources, and the
+# grade's period, which is kept in the build so that a build for another
+# grade starts again from synthesis.
+SYNTH_CONSTRAINTS := $(SYNTH_SDC) $(wildcard constraints/*.tcl)
+
+.PHONY: synth-grade
+$(SYNTH_DIR)/grade.txt: synth-grade
+	@mkdir -p $(SYNTH_DIR)
+	@echo "CLK_PERIOD $(CLK_PERIOD)" | cmp -s - $@ || echo "CLK_PERIOD $(CLK_PERIOD)" > $@
+
+$(SYNTH_DIR)/kws_chip.v: $(RTL_FILES) $(SYNTH_CONSTRAINTS) $(SYNTH_DIR)/grade.txt tools/synth.tcl $(DESIGN)
 	mkdir -p $(SYNTH_DIR)
 	$(SYNTH_RUN) $(SYNTH_DIR) $(SYNTH_SDC) $(THREADS) $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 || (tail -30 $(SYNTH_DIR)/synth.log; exit 1)
 	grep -E "^(cells|registers|area|worst slack)" $(SYNTH_DIR)/synth.log
@@ -87,11 +112,13 @@ $(SYNTH_DIR)/kws_chip.v: $(RTL_FILES) $(SYNTH_SDC) tools/synth.tcl $(DESIGN)
 
 # Function group of sign-off: lock, design, bench, coverage and mutants
 function:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/function
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) \
+	    --out $(BUILD)/signoff/function/$(CONFIG_NAME)
 
 # Constraints and exceptions on the placed design, every mode and corner
 early: $(FLOW_BUILD)/5_place.def
-	$(SIGNOFF) run $(CONFIG) --early $(FLOW_BUILD)/5_place.def -j $(THREADS)
+	$(SIGNOFF) run $(CONFIG) --early $(FLOW_BUILD)/5_place.def -j $(THREADS) \
+	    --out $(BUILD)/signoff/early/$(CONFIG_NAME)
 
 # IR-drop sources of the configuration on the supply pads' connections
 power-sources: $(FLOW_BUILD)/4_pdn.odb flow/power_sources.py
@@ -101,7 +128,7 @@ power-sources: $(FLOW_BUILD)/4_pdn.odb flow/power_sources.py
 
 # The other die's sources lie off this die's grid, so the check must
 # fail on them.
-POWER_SOURCES_OTHER := $(filter-out $(CONFIG),$(DIES:%=signoff/%.toml))
+POWER_SOURCES_OTHER := $(filter-out signoff/$(DIE).toml,$(DIES:%=signoff/%.toml))
 
 power-sources-test: $(FLOW_BUILD)/4_pdn.odb flow/power_sources.py
 	@mkdir -p $(FLOW_LOGS)
@@ -167,6 +194,12 @@ SIGNOFF_STEPS := flow flow-check-test power-sources power-sources-test \
                  unit unit-test reset-check gate-idle gate-idle-test
 SIGNOFF_FLAGS ?=
 
+# Steps of the L-shaped die's 100 MHz grade, on the layout of its 110 MHz
+# grade
+SIGNOFF_STEPS_kws_chip      := fill-timing-100 views-100
+SIGNOFF_STEPS_kws_chip_rect :=
+DIE_STEPS := $(SIGNOFF_STEPS) $(SIGNOFF_STEPS_$(DIE))
+
 signoff:
 	@$(MAKE) --no-print-directory --output-sync=recurse -j $(words $(DIES)) \
 	    $(addprefix signoff-,$(DIES))
@@ -176,14 +209,19 @@ $(addprefix signoff-,$(DIES)): signoff-%:
 
 signoff-die:
 	@passed=0; failed=""; \
-	for step in $(SIGNOFF_STEPS); do \
+	for step in $(DIE_STEPS); do \
 	    echo "signoff $(DIE): make $$step"; \
 	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
 	    else failed="$$failed $$step"; fi; \
 	done; \
-	echo "signoff $(DIE): $$passed of $(words $(SIGNOFF_STEPS)) own steps passed$${failed:+, failed:$$failed}"; \
-	mkdir -p build; flock build/signoff.lock $(SIGNOFF) run $(CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS); status=$$?; \
-	echo "signoff $(DIE): own steps $$passed of $(words $(SIGNOFF_STEPS)), sign-off command exit $$status"; \
+	echo "signoff $(DIE): $$passed of $(words $(DIE_STEPS)) own steps passed$${failed:+, failed:$$failed}"; \
+	mkdir -p build; status=0; \
+	for config in $(CONFIGS); do \
+	    flock build/signoff.lock $(SIGNOFF) run $$config -j $(THREADS) $(SIGNOFF_FLAGS); code=$$?; \
+	    echo "signoff $(DIE): $$config exit $$code"; \
+	    test $$code -eq 0 || status=1; \
+	done; \
+	echo "signoff $(DIE): own steps $$passed of $(words $(DIE_STEPS)), sign-off command exit $$status"; \
 	test -z "$$failed" && test $$status -eq 0
 
 # ---- Continuous integration ------------------------------------------
@@ -196,20 +234,40 @@ CI_CHECKS      := test-model unit unit-test reset-check gate-idle gate-idle-test
                   flow-check flow-check-test power-sources power-sources-test equiv early
 CI_RECT_CHECKS := bench reset-check flow-check flow-check-test power-sources power-sources-test \
                   equiv early
+CI_110_CHECKS  := design-grade design-grade-test function early
+
+# The 110 MHz grade's design description is the chip's with the grade's
+# clk period, and the check must fail on the rectangular die's, which
+# differs in its define and its bench
+design-grade:
+	$(PYTHON) tests/grade/design_grade.py design.json design_110.json --period 9.09
+
+design-grade-test:
+	@if $(PYTHON) tests/grade/design_grade.py design.json design_rect.json --period 10.0 \
+	        > $(BUILD)/design_grade_test.log 2>&1; then \
+	    cat $(BUILD)/design_grade_test.log; echo "design-grade passed on design_rect.json"; exit 1; fi
+	@grep -q "^FAIL  design_rect.json: defines differs" $(BUILD)/design_grade_test.log \
+	    || { cat $(BUILD)/design_grade_test.log; echo "design-grade failed, but not on the define"; exit 1; }
+	@echo "design-grade fails on design_rect.json:"; grep "^FAIL" $(BUILD)/design_grade_test.log
 
 # The bench runs of sign-off, on this die's design description
 bench:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench -j $(THREADS) --out $(BUILD)/signoff/bench
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench -j $(THREADS) --out $(BUILD)/signoff/bench/$(CONFIG_NAME)
 
 ci:
 	@passed=0; failed=""; \
-	for check in $(addprefix kws_chip:,$(CI_CHECKS)) $(addprefix kws_chip_rect:,$(CI_RECT_CHECKS)); do \
-	    die=$${check%%:*}; target=$${check#*:}; \
-	    echo "ci: make DIE=$$die $$target"; \
-	    if $(MAKE) --no-print-directory DIE=$$die $$target; then passed=$$((passed + 1)); \
+	for check in $(addprefix kws_chip:,$(CI_CHECKS)) $(addprefix kws_chip_rect:,$(CI_RECT_CHECKS)) \
+	             $(addprefix kws_chip_110:,$(CI_110_CHECKS)); do \
+	    name=$${check%%:*}; target=$${check#*:}; \
+	    case $$name in \
+	        kws_chip_110) options="DIE=kws_chip CONFIG=signoff/kws_chip_110.toml" ;; \
+	        *) options="DIE=$$name" ;; \
+	    esac; \
+	    echo "ci: make $$options $$target"; \
+	    if $(MAKE) --no-print-directory $$options $$target; then passed=$$((passed + 1)); \
 	    else failed="$$failed $$check"; fi; \
 	done; \
-	echo "ci: $$passed of $(words $(CI_CHECKS) $(CI_RECT_CHECKS)) checks passed$${failed:+, failed:$$failed}"; \
+	echo "ci: $$passed of $(words $(CI_CHECKS) $(CI_RECT_CHECKS) $(CI_110_CHECKS)) checks passed$${failed:+, failed:$$failed}"; \
 	test -z "$$failed"
 
 clean:

@@ -12,8 +12,8 @@
 # The tester pulses both clocks in phase in shift and capture, where
 # they are timed together.
 if {$::timing_mode in {func bist flow}} {
-    set_max_delay 10.0 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks sck]
-    set_max_delay 10.0 -ignore_clock_latency -from [get_clocks sck] -to [get_clocks clk]
+    set_max_delay $::clk_func_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks sck]
+    set_max_delay $::clk_func_period -ignore_clock_latency -from [get_clocks sck] -to [get_clocks clk]
 }
 
 # The flow keeps hold between the two clocks, so that its repair also
@@ -28,8 +28,8 @@ if {$::timing_mode in {func bist}} {
 # TCK is asynchronous in every mode. The memory test request and its
 # mask cross behind a synchronized toggle, and the test result behind
 # a synchronized DONE, so these paths are bounded like those above.
-set_max_delay 10.0 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks tck]
-set_max_delay 10.0 -ignore_clock_latency -from [get_clocks tck] -to [get_clocks clk]
+set_max_delay $::clk_func_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks tck]
+set_max_delay $::clk_func_period -ignore_clock_latency -from [get_clocks tck] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks tck]
 set_false_path -hold -from [get_clocks tck] -to [get_clocks clk]
 
@@ -39,7 +39,7 @@ set_false_path -hold -from [get_clocks tck] -to [get_clocks clk]
 # synchronizer in the CLK domain and directly elsewhere, jtag_trst_n
 # directly, each where a release cannot upset a register. Both are
 # bounded like the crossings, with removal left out.
-set_max_delay 10.0 -ignore_clock_latency -from [get_ports {rst_n jtag_trst_n}]
+set_max_delay $::clk_func_period -ignore_clock_latency -from [get_ports {rst_n jtag_trst_n}]
 set_false_path -hold -from [get_ports {rst_n jtag_trst_n}]
 
 # ---- Test mode ------------------------------------------------------
@@ -50,6 +50,6 @@ set_false_path -hold -from [get_ports {rst_n jtag_trst_n}]
 # and a gating check needs a clocked start, so the strap gets one.
 if {$::timing_mode eq "flow"} {
     set_input_delay 0.0 -clock clk [get_ports test_mode]
-    set_max_delay 10.0 -ignore_clock_latency -from [get_ports test_mode]
+    set_max_delay $::clk_func_period -ignore_clock_latency -from [get_ports test_mode]
     set_false_path -hold -from [get_ports test_mode]
 }

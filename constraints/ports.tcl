@@ -55,8 +55,14 @@ set_output_delay -clock clk -min 0.0 [get_ports {wake[*]}]
 # own extraction, and took 0.13 ns from the wake outputs of release 2.0.
 # The flow times them that much tighter, so that repair leaves the
 # margin for the fill.
+# At a period under 10 ns the wake outputs cannot meet their budget: the
+# pad and the way from the CLK pad to the north pads take more than the
+# period leaves. Repair against it left them worse at both clocks, so
+# the flow keeps their 100 MHz budget there, and sign-off times them at
+# the grade's period.
 if {$::timing_mode eq "flow"} {
-    set_output_delay -clock clk -max 4.15 [get_ports {wake[*]}]
+    set wake_flow_delay [expr {4.15 - max(0.0, 10.0 - $::clk_func_period)}]
+    set_output_delay -clock clk -max $wake_flow_delay [get_ports {wake[*]}]
 }
 
 # ---- Scan -----------------------------------------------------------
@@ -77,14 +83,14 @@ if {$::timing_mode in {shift capture}} {
 
     # scan_en reaches the falling-edge flops of sck (MISO and its enable)
     # only in capture, where sck falls 20 ns after the clk edge that
-    # launches it. The 10 ns clk of the flow puts a clk edge on that
-    # fall, and the hold check it makes would only add delay to a path
-    # whose capture setup budget is 4 ns.
+    # launches it. The functional clk of the flow puts a clk edge on or
+    # near that fall, and the hold check it makes would only add delay to
+    # a path whose capture setup budget is 4 ns.
     set_false_path -hold -from [get_ports scan_en] -fall_to [get_clocks sck]
 } else {
     # In functional use the chain heads still have a path from scan_in,
     # which scan_en at 0 leaves idle, and the pins are static. They are
     # bounded like the resets, with hold left out.
-    set_max_delay 10.0 -ignore_clock_latency -from [get_ports {scan_in[*]}]
+    set_max_delay $::clk_func_period -ignore_clock_latency -from [get_ports {scan_in[*]}]
     set_false_path -hold -from [get_ports {scan_in[*]}]
 }
