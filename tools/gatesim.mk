@@ -12,6 +12,9 @@ GATESIM_PYTHON  ?= $(or $(PYTHON),python3)
 GATESIM_CONFIG  ?= $(CONFIG)
 GATESIM_TB_DIR  ?= tb
 
+# The die's grade: the memory test runs at its clk period
+GATESIM_PERIOD  ?= $(or $(CLK_PERIOD),10.0)
+
 # The SRAM models include tb/kws_tb_pkg.sv behind an include guard. A
 # patched bench names its own copy here, so that it is read first and
 # the guard keeps the unpatched one out.
@@ -40,7 +43,7 @@ GATESIM_SIM    = $(SIM_RUN) -I. -I$(GATESIM_TB_DIR) --timescale 1ns/1ps -nospeci
 # $(1) name, $(2) bench top and files, $(3) plusargs, $(4) options of the verdict
 define gatesim_run
 	@start=$$(date +%s); \
-	timeout $(GATESIM_TIMEOUT) $(GATESIM_SIM) $(GATESIM_MODELS) $(GATESIM_NETLIST_LOGIC) $(2) $(3) +period_ns=10 \
+	timeout $(GATESIM_TIMEOUT) $(GATESIM_SIM) $(GATESIM_MODELS) $(GATESIM_NETLIST_LOGIC) $(2) $(3) +period_ns=$(GATESIM_PERIOD) \
 	    > $(GATESIM_DIR)/$(1).log 2>&1; status=$$?; \
 	echo "wall $$(( $$(date +%s) - start )) s" >> $(GATESIM_DIR)/$(1).log; \
 	$(GATESIM_PYTHON) tests/scan/gate_verdict.py $(GATESIM_DIR)/$(1).log --status $$status --name $(1) $(4) \
