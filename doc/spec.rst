@@ -1593,3 +1593,189 @@ route found antenna violations on two of the long nets to group 16,
 which the antenna repair mended with two metal jumpers. The sign-off
 command counts 93 nets rerouted against release 2.0, the 85 and 8 nets
 beside the new wires, and no cell added, removed, moved or resized.
+
+14 The 110 MHz grade
+====================
+
+Release 3.1 gives the L-shaped die a second grade. One layout of
+``kws_chip`` is closed with ``clk`` at 9.09 ns (110 MHz) in ``func`` and
+``bist`` at the slow corner and is signed off at both clocks, by the
+configurations ``kws_chip`` (10 ns) and ``kws_chip_110`` (9.09 ns). The
+rectangular die stays a 100 MHz part. Scan shift and capture keep ``clk``
+at 40 ns, and ``sck`` and ``tck`` keep their periods and port budgets.
+The function, the cycle counts at the ports and the codes are those of
+release 3.0, so the engine's column takes 6 cycles and its throughput
+follows the clock.
+
+The grade is a setting of the die. The make variable ``CLK_PERIOD``
+(9.09 for ``kws_chip``, 10.0 for ``kws_chip_rect``) reaches synthesis and
+the flow, and the constraints take the ``clk`` period of ``func`` and
+``bist`` and the bound of every crossing and asynchronous input from it.
+The sign-off configurations set it for each mode, so one set of
+constraint files serves both clocks.
+
+14.1 Paths at 9.09 ns
+---------------------
+
+The routed layout of release 3.0 (clean run ``signoff-11``) was timed at
+both periods in ``func`` at the slow corner, with extracted wires, 5%
+on-chip variation, the scan flops and the clock gates in place. The
+worst setup slack of each class of paths is listed below. ``bist`` gave
+the same figures, because the memory test's own paths are not among
+the worst.
+
+.. table:: Worst setup slack by class, release 3.0 layout, slow corner
+
+   =====================================  ========  ========  ==============================
+   Class                                  10 ns     9.09 ns   Worst path at 9.09 ns
+   =====================================  ========  ========  ==============================
+   Wake outputs                           +0.182    -0.728    Wake register to ``wake[1]``
+   Into the wake registers                +0.627    -0.283    ``sum_index`` to ``wake[2]``
+   Multipliers                            +0.660    -0.250    ``s3_delta`` to ``s4_product``
+   Delta encoder and queues               +0.890    -0.020    Encoder pass to ``tap0_sent``
+   Accumulator loop (row read, forward    +1.026    +0.116    ``s4_pick_far`` to ``sum_data``
+   select, 24-bit add, port B write)
+   Resets (recovery)                      +1.036    +0.126    Reset synchronizer to a wake
+                                                              register
+   Activation                             +1.144    +0.234    Row scale to ``scaled``
+   Host registers                         +1.164    +0.254    Counters
+   Weight macro read into its register    +1.716    +0.806    ``u_wgt3`` data out to
+                                                              ``dout_q``
+   Memory test                            +2.956    +2.046    Expected-data pipe to mismatch
+   Macro inputs, early macro clock        +3.344    +2.433    Memory test data to ``u_wgt3``
+   Sequencer                              +3.837    +2.927
+   Crossings (bound 10 or 9.09 ns)        +4.506    +3.596    SPI byte to the bus address
+   =====================================  ========  ========  ==============================
+
+Every class moves by the 0.91 ns of the period, since its paths start
+and end in the ``clk`` domain or, for the crossings, are bounded by the
+period.
+
+14.2 What limits the clock
+--------------------------
+
+The read of a 1024x64 macro takes 7.3 ns at the slow corner, 7.67 ns
+with the 5% derate. Its clock pin is tapped about 0.8 ns ahead of the
+registers (section 10), which gives the read that much more of the
+cycle, and its data are registered at the pins with no logic between.
+At 9.09 ns the read keeps 0.81 ns, so the macro alone would allow a
+period of about 8.3 ns. The macro clock therefore stays where it is, and
+the hold of the macro inputs at the fast corner does not change.
+
+The accumulator loop is the tightest path of the logic. Its 24-bit add
+and the forward select of section 4.2 fit one cycle with 0.12 ns to
+spare on the layout of release 3.0. The multipliers and the encoder miss
+by 0.25 and 0.02 ns there only because that layout was repaired for
+10 ns. Synthesis and repair at 9.09 ns size these paths for the shorter
+period, so they need no change of RTL.
+
+The wake outputs cannot meet their budget at 9.09 ns. They must be
+valid 4 ns before the next edge, which leaves 9.09 - 4 - 0.3 = 4.79 ns
+from the edge at the ``clk`` pin. The 16 mA pad takes 3.57 ns into 5 pF,
+derated, and the ``clk`` input (the board's driver into the pad, and the
+pad) 0.52 ns. That leaves 0.70 ns for the clock-to-output of the
+register and for the way from the ``clk`` pad at the south-west corner
+to the wake pads on the north side, 3.6 to 4.4 mm along x and y. The
+early branch of section 10 crosses the core at about 0.21 ns a mm, and
+repaired data at 0.29 to 0.37 ns a mm, so the way alone takes at least
+0.76 ns for ``wake[0]`` and 0.93 ns for ``wake[3]``, and the register
+0.36 ns more. The 30 mA pad is slower into 5 pF (3.54 ns against 3.40 ns
+before derating, from the kit's slow tables), so no pad of the kit helps. An
+RTL change cannot help either: a register that launches the pins
+earlier would move them a cycle earlier at the board's sampling edge,
+which changes the cycle counts at the ports. The miss is therefore
+listed in ``signoff/pending`` of ``kws_chip_110`` with its best figure,
+and the 100 MHz budget of the same pins is met.
+
+14.3 Fixes and attempts
+-----------------------
+
+Synthesis and the layout take the 9.09 ns period. The fixes are listed
+below with the layout that showed them (run record Release 3.1).
+
+.. table:: Closure at 9.09 ns
+
+   ==============================  =================================================================
+   Class                           Fix
+   ==============================  =================================================================
+   Multipliers, encoder, loop,     Synthesis and repair at 9.09 ns
+   activation, host registers
+   Into the wake registers         Repair at 9.09 ns; the registers keep their place on the early
+                                   branch
+   Wake outputs                    None possible (section 14.2). The flow keeps their 100 MHz budget
+   ==============================  =================================================================
+
+Three layouts tried to bring the wake outputs closer at 9.09 ns. The
+first kept the flow's wake budget at the grade's period, and repair
+against a path it could not close left it at -0.93 ns, and at -0.02 ns
+at 10 ns, which fails the 100 MHz grade. The second placed each wake
+register on the way to its own pad, 2000 um from the ``clk`` pad
+(-0.99 ns, and -0.08 ns at 10 ns). The third placed each register at
+its pad, so that the early branch carries the whole way (-0.97 ns, and
+-0.06 ns at 10 ns): the branch then took 1.47 ns. The layout that is
+kept times the wake outputs in the flow at their 100 MHz budget, with
+the fill margin of section 12, and places the registers together as in
+release 3.0. It gives -0.74 ns at 9.09 ns and +0.17 ns at 10 ns.
+
+14.4 Margins
+------------
+
+The flow repairs setup to 0.05 ns and hold to 0.10 ns beyond the
+constraints, which already hold the 0.3 ns setup uncertainty and the 5%
+derates of sign-off. The fill adds about 15% to the capacitance of long
+nets after the flow's own extraction, which the wake outputs' 0.15 ns
+margin covers at 10 ns. Inside the chip no class is closer than 0.12 ns
+at 9.09 ns on the kept layout. Hold does not depend on the period, and
+the macro clock lead and the hold margin are those of release 3.0, so
+the hold-cell share stays near its 1.1 to 1.7% and far from the 8% cap.
+
+The memory test takes the same 10,285 cycles at 110 MHz, 93.5 us. The
+crossings keep their two-flop synchronizers and are bounded to one
+period, 9.09 ns, so held data still settles before the qualifying
+toggle is seen. Static IR drop scales with the current, so the 110 MHz
+workloads draw about 10% more than those at 100 MHz, and the drop of
+release 3.0 (0.61% by the project's solver, 0.49% by sign-off, against
+1.6%) leaves room for it.
+
+14.5 Power at both clocks
+-------------------------
+
+Power of the 110 MHz grade is judged against release 3.0's L-shaped die
+(clean run ``signoff-11``: idle 2.662 mW, average at the use rate
+2.688 mW, dense traffic 27.16 mW, memory test 65.13 mW, typical
+corner), by the rule below. The rule was fixed before the runs that it
+judges.
+
+.. table:: Power rule of the 110 MHz grade
+
+   ===========================  =======================================================
+   Figure                       Bound
+   ===========================  =======================================================
+   Each figure at 100 MHz       Within 5% of release 3.0's L-shaped die, either way
+   Each figure at 110 MHz       At least the same layout's figure at 100 MHz, and at
+                                most 1.122 times it
+   ===========================  =======================================================
+
+At 100 MHz the grade's layout holds the same function, so its power
+moves only by the cells that the shorter period adds or enlarges and by
+the clock tree, which each build sizes anew. The 5% bound covers the
+1.1% of cell area that the grade adds and a move of the idle tree of the
+size seen between builds of release 3.0. At 110 MHz every cycle switches the same
+capacitance, so the switching power rises by 10% at most, and leakage
+and the macros' standby current do not rise at all. The upper bound is
+1.1 times the 100 MHz figure with 2% for the different activity of the
+workloads' host transfers, whose SCK timing does not scale. A move of
+more than 2% of any figure at 100 MHz is explained in the run record by
+the power of each group of cells.
+
+14.6 Builds that repeat
+-----------------------
+
+Synthesis gives the same netlist, byte for byte, from the same inputs at
+any thread count, and the layout gives the same DEF at each stage from
+the same netlist at 4 and 6 threads, alone or beside the other die's
+build. The 37,094 and 37,006 cells of two builds of release 3.0 came
+from two inputs: the flow constraints of commit ``524c73f`` time the
+wake outputs 0.15 ns tighter, and synthesis reads them. The build now
+starts again from synthesis when any constraint file or the grade
+changes, since make tracked only the top constraint file before.
