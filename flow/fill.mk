@@ -22,16 +22,27 @@ FILL_CORNERS     ?= slow fast
 FILL_SETUP_LIMIT ?= 0.0
 FILL_HOLD_LIMIT  ?= 0.0
 
-FILL_RUN = $(PYTHON) flow/fill_run.py --gds $(FILL_GDS) --def $(FILL_DEF) --work $(FILL_WORK) \
-           --modes "$(FILL_MODES)" --corners "$(FILL_CORNERS)" --threads $(THREADS)
+# Setup endpoints judged apart, as an item of signoff/pending: set by
+# the die for its grade
+FILL_OPEN_ENDPOINTS ?=
 
-.PHONY: fill-timing fill-timing-test
+FILL_RUN = $(PYTHON) flow/fill_run.py --gds $(FILL_GDS) --def $(FILL_DEF) --work $(FILL_WORK) \
+           --modes "$(FILL_MODES)" --corners "$(FILL_CORNERS)" --threads $(THREADS) \
+           --open-endpoints "$(FILL_OPEN_ENDPOINTS)"
+
+.PHONY: fill-timing fill-timing-100 fill-timing-test
 
 fill-timing:
 	@mkdir -p $(FILL_WORK)
 	@start=$$(date +%s); \
 	$(FILL_RUN) --setup-limit $(FILL_SETUP_LIMIT) --hold-limit $(FILL_HOLD_LIMIT); status=$$?; \
 	echo "fill-timing $$(( $$(date +%s) - start )) s"; exit $$status
+
+# The 100 MHz grade of a die laid out for a shorter period: functional
+# use and memory test at 10 ns, every endpoint judged
+fill-timing-100:
+	@$(MAKE) --no-print-directory fill-timing CLK_PERIOD=10.0 FILL_WORK=$(BUILD)/fill_timing_100 \
+	    FILL_MODES="func bist" FILL_OPEN_ENDPOINTS=
 
 # The judgement must fail once its limits are tightened above the
 # layout's own slack with fill (setup 1.0 ns, hold 0.5 ns here). It

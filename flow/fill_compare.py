@@ -4,6 +4,7 @@
 # ------------------------------------------------------------------
 
 import argparse
+import fnmatch
 import sys
 from pathlib import Path
 
@@ -17,6 +18,8 @@ parser.add_argument("--report", type=Path, default=None)
 parser.add_argument("--def", dest="def_file", type=Path, default=None,
                     help="final DEF, whose nets of use CLOCK are summed apart")
 parser.add_argument("--moved", type=int, default=8, help="endpoints listed that the fill moved most")
+parser.add_argument("--open-endpoints", default="",
+                    help="setup endpoints (fnmatch patterns) judged apart as an open item of signoff/pending")
 args = parser.parse_args()
 
 STATES = ("nofill", "fill")
@@ -81,6 +84,8 @@ def clock_nets(path):
 
 lines = []
 faults = []
+open_items = []
+open_patterns = args.open_endpoints.split()
 
 
 def out(text=""):
@@ -162,9 +167,25 @@ for mode in modes:
 
             limit = args.setup_limit if side == "max" else args.hold_limit
             judged = [after[0]] if side == "max" else [after[0], before[0]]
+            judged_path = after
+            if side == "max" and open_patterns:
+                ends_after = tables["fill", mode, corner][0][side]
+                kept = [(figure[0], end, figure[1]) for end, figure in ends_after.items()
+                        if not any(fnmatch.fnmatchcase(end, pattern) for pattern in open_patterns)]
+                opened = [(figure[0], end, figure[1]) for end, figure in ends_after.items()
+                          if any(fnmatch.fnmatchcase(end, pattern) for pattern in open_patterns)]
+                if not kept:
+                    faults.append(f"no {name} paths for {mode} {corner} outside {args.open_endpoints}")
+                    continue
+                judged = [min(kept)[0]]
+                judged_path = (min(kept)[0], min(kept)[1], min(kept)[2])
+                if opened:
+                    worst_open = min(opened)
+                    open_items.append(f"{name} {mode} {corner}: {worst_open[0]:.3f} ns with fill at "
+                                      f"{worst_open[2]} -> {worst_open[1]}, judged apart")
             if min(judged) < limit:
                 faults.append(f"{name} {mode} {corner}: {min(judged):.3f} ns below {limit:.3f} ns "
-                              f"({after[2]} -> {after[1]})")
+                              f"({judged_path[2]} -> {judged_path[1]})")
 
 out()
 for name in SIDES.values():
@@ -197,11 +218,14 @@ for side, name in SIDES.items():
         out(f"    {change:+.3f} ns  {before:7.3f} -> {after:7.3f}  {mode:8s} {corner:5s} {end}")
 
 out()
+for item in open_items:
+    out(f"OPEN  {item}")
 for fault in faults:
     out(f"FAIL  {fault}")
 if not faults:
+    apart = f", setup of {args.open_endpoints} apart" if open_patterns else ""
     out(f"PASS  setup with fill >= {args.setup_limit:.3f} ns and hold >= {args.hold_limit:.3f} ns "
-        f"with and without fill, {len(modes)} modes at {len(corners)} corners")
+        f"with and without fill, {len(modes)} modes at {len(corners)} corners{apart}")
 
 text = "\n".join(lines)
 print(text)

@@ -27,6 +27,7 @@ parser.add_argument("--hold-limit", type=float, default=0.0)
 parser.add_argument("--grow", type=float, default=0.0, help="grow each fill box (um); negative test only")
 parser.add_argument("--report-name", default="fill_timing.rpt")
 parser.add_argument("--reuse", action="store_true", help="keep results newer than their inputs")
+parser.add_argument("--open-endpoints", default="", help="setup endpoints judged apart (fill_compare.py)")
 args = parser.parse_args()
 
 started = time.time()
@@ -118,5 +119,6 @@ run_all(jobs)
 command = [sys.executable, str(FLOW / "fill_compare.py"), "--work", str(args.work), "--def", str(args.def_file),
            "--modes", args.modes, "--corners", args.corners,
            "--setup-limit", str(args.setup_limit), "--hold-limit", str(args.hold_limit),
+           "--open-endpoints", args.open_endpoints,
            "--report", str(args.work / args.report_name)]
 sys.exit(subprocess.run(command, cwd=ROOT).returncode)

@@ -35,7 +35,7 @@ VIEWS_OK    = $(VIEWS_CHECKS)/gds.ok $(VIEWS_CHECKS)/netlist.ok $(VIEWS_CHECKS)/
               $(VIEWS_CORNERS:%=$(VIEWS_CHECKS)/model_%.ok) \
               $(VIEWS_MODES:%=$(VIEWS_CHECKS)/sdc_%.ok)
 
-.PHONY: views views-test views-clean
+.PHONY: views views-100 views-test views-clean
 
 # Files of pattern rules are kept, not removed as intermediates
 .SECONDARY: $(VIEWS_FILES) $(VIEWS_CORNERS:%=$(VIEWS_WORK)/kws_chip_%.flat) \
@@ -43,6 +43,13 @@ VIEWS_OK    = $(VIEWS_CHECKS)/gds.ok $(VIEWS_CHECKS)/netlist.ok $(VIEWS_CHECKS)/
 
 views: $(VIEWS_DIR)/views.rpt
 	@cat $<
+
+# The views of the 100 MHz grade of a die laid out for a shorter period:
+# the same layout, with the timing model and the constraints of every
+# mode at 10 ns
+views-100:
+	@$(MAKE) --no-print-directory views CLK_PERIOD=10.0 VIEWS_DIR=$(BUILD)/views_100 \
+	    VIEWS_TEST=$(BUILD)/views_100_test
 
 # Wall time of a step in tenths of a second
 views_clock = $$(date +%s%N)
