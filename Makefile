@@ -108,6 +108,7 @@ $(SYNTH_DIR)/kws_chip.v: $(RTL_FILES) $(SYNTH_CONSTRAINTS) $(SYNTH_DIR)/grade.tx
 -include tools/unit.mk
 -include tools/gatesim.mk
 -include tools/gating.mk
+-include tools/write_edges.mk
 -include tests/proofs/proofs.mk
 
 # Function group of sign-off: lock, design, bench, coverage and mutants
@@ -196,7 +197,7 @@ SIGNOFF_FLAGS ?=
 
 # Steps of the L-shaped die's 100 MHz grade, on the layout of its 110 MHz
 # grade
-SIGNOFF_STEPS_kws_chip      := fill-timing-100 views-100
+SIGNOFF_STEPS_kws_chip      := fill-timing-100 views-100 write-edges write-edges-test
 SIGNOFF_STEPS_kws_chip_rect :=
 DIE_STEPS := $(SIGNOFF_STEPS) $(SIGNOFF_STEPS_$(DIE))
 
@@ -231,6 +232,7 @@ signoff-die:
 # its part number and its layout, so its function checks are the bench
 # runs alone, which check its codes.
 CI_CHECKS      := test-model unit unit-test reset-check gate-idle gate-idle-test function \
+                  write-edges write-edges-test \
                   flow-check flow-check-test power-sources power-sources-test equiv early
 CI_RECT_CHECKS := bench reset-check flow-check flow-check-test power-sources power-sources-test \
                   equiv early
