@@ -48,6 +48,22 @@ area below the accumulator rows 2.20 mm2 against 2.15 mm2. Every other
 fault was fixed in the specification. One further point was not adopted, for the
 reason given in the table.
 
+The 110 MHz grade of release 3.1 was planned in the specification,
+section 14, and an eighth review, by a reviewer who had no part in the
+plan, worked it through hold at the macro pins at the fast corner if the
+macro clock moved earlier, the forward window if a stage moved, the
+wake outputs' 4 ns, the memory test at 110 MHz, the crossing bound and
+its synchronizers, IR drop at the 110 MHz workloads, the hold-cell share
+after harder setup repair and the power rule (H1 to H8). The review came
+after the four trial layouts of section 14.3 and before the release
+build. Six of its cases held: the macro clock need not move (the read
+keeps 0.81 ns at 9.09 ns, and an earlier macro clock would improve hold
+at the inputs), the forward window does not depend on the period, no
+pad or reading of the clock input meets the wake budget, the crossings'
+held data settle within 9.09 ns before their toggle leaves the second
+stage, 0.61% of drop scales to 0.67% against 1.6%, and the hold share
+stays far from the cap.
+
 Severity is high where the design would fail in normal use or at sign-off,
 and medium where it would miss a target. The last column names the
 testbench run or the flow run that covers the case. Its result is recorded
@@ -355,5 +371,49 @@ findings are listed below.
                 widths up to 2,630 um; the plan gives                 right. The plan's figures are those of      ``goals``
                 2.683 over 5.064 mm2, and widths up to                section 9.5.
                 about 2,700 um fit the goal.
+
+   H1           The specification said the grade is         High      Section 14 states that the grade keeps      ``signoff run`` of
+                signed off at both clocks, but the wake               one open miss, the wake outputs at          ``kws_chip_110``, with
+                outputs cannot meet 4 ns at 9.09 ns: at               -0.74 ns, listed in ``signoff/pending``     the pending rows'
+                best 0.52 + 0.76 + 0.36 + 3.57 = 5.21 ns              with their figure, and that only the        figures
+                against 4.79 ns.                                      100 MHz configuration can sign the layout
+                                                                      off. No exception is added.
+
+   H2           The layouts of 3.0 and 3.1 read the same    High      The codes stay, as the function does.       Chain list of
+                codes, but their chains are stitched in               Release 3.1 replaces the L-shaped layout    ``kws_chip`` generated
+                placement order, so a tester that picks               of 3.0, the interface's chain list is       from the 3.1 layout,
+                the chain list by IDCODE would shift a                3.1's, and a 3.0 die must be tested with    scan shift on its final
+                3.1 die with 3.0's list.                              its own build's list (specification,        netlist
+                                                                      section 14.7).
+
+   H3           The interface and sections 1, 5, 7 and 8.2  Medium    Both periods named in those sections and    Bench at 9.09 ns
+                of the specification described a 100 MHz              in the interface's clock table.             (``kws_chip_110``
+                part only.                                                                                        ``bench``, ``gatesim``)
+
+   H4           The memory test was said to take the same   Low       The test takes 10,244 cycles; the bench     ``kws_chip_110``
+                10,285 cycles at 9.09 ns, but the request             counts 10,314 from the request at 9.09 ns   ``bench`` run
+                crosses from ``tck``, whose periods are               and 10,285 at 10 ns (section 14.4).         ``test=bist``
+                more ``clk`` cycles at 9.09 ns.
+
+   H5           The 110 MHz power bound (1.0 to 1.122       Medium    Bound from P + 0.1001 (P - L) - 1% to       ``make power-grade`` and
+                times the 100 MHz figure) passed a run                1.1001 P + 1%, with the leakage L of the    its negative runs
+                left at 10 ns, and its 2% stood on the                same analysis, and the period of each run
+                wrong side, since ``sck`` activity only               checked (section 14.5).
+                lowers the ratio.
+
+   H6           The 5% bound against release 3.0 at         Medium    The rule at 100 MHz is that of section 12   ``make power-grade``,
+                100 MHz was looser than section 12's 2%               against 2.1, with 3.0 as the base, and      ``power-previous`` and
+                rows, so a figure could pass one and fail             section 12's rows apply at 100 MHz only.    ``power-targets`` on the
+                the other, and it was not derived.                                                                100 MHz figures
+
+   H7           Section 14.4 claimed a margin for every     Low       The gating checks are a class of section    ``flow/path_classes.py``
+                class, but the clock-gating checks had no             14.1 (+1.45 ns on 3.0's layout at           and sign-off ``slack``
+                figure, and their 7.9 ns enable budget of             9.09 ns), and section 5.1 gives the
+                section 5.1 is 6.99 ns at 9.09 ns.                    budget at both periods.
+
+   H8           Section 14.6 claimed the same netlist at    Low       The thread counts compared are named (4     Run record Release 3.1,
+                any thread count, and put the two cell                and 6), and the run that rebuilt the        section 3
+                counts of 3.0 down to a commit with no                37,094-cell netlist from the older
+                run that showed it.                                   constraints is given.
 
    ===========  ==========================================  ========  ==========================================  =========================

@@ -14,6 +14,8 @@ SG13G2. A host codec writes 40 log-mel features per stream every 10 ms over
 SPI. A delta temporal-convolution network processes only the features that
 changed, and each stream drives a wake pin when a keyword or event class is
 detected. ``clk`` runs at 100 MHz at the slow corner (1.08 V, 125 C).
+From release 3.1 the L-shaped die is laid out for 110 MHz as well and
+timed at both clocks, with one open miss at 110 MHz (section 14).
 
 Release 3.0 is built as two dies from one RTL and one flow: ``kws_chip``,
 whose core is L-shaped, and ``kws_chip_rect``, a derivative with a
@@ -407,7 +409,9 @@ periods in each mode of section 7 are listed below.
    =======  ============  =========================  =============================================
    Clock    Pin           Period                     Domain
    =======  ============  =========================  =============================================
-   ``clk``  ``clk``       10 ns, 40 ns in shift and  Everything except the SPI shifter and the TAP
+   ``clk``  ``clk``       10 ns (9.09 ns in the      Everything except the SPI shifter and the TAP
+                          grade of section 14),
+                          40 ns in shift and
                           capture
    ``sck``  ``spi_sck``   40 ns                      SPI bit and byte counters, shift registers,
                                                      framing flag, received bytes and MISO
@@ -424,8 +428,8 @@ taken by the receiver only after a toggle has passed the synchronizer.
 This applies to the SPI bytes in both directions, to the start request and
 macro mask of the memory test, and to its result, which the TAP captures
 only when the synchronized ``DONE`` is 1. Every crossing and every
-asynchronous input is bounded by a maximum delay of at most 10 ns, with
-hold not checked. The held data therefore settles within one period of
+asynchronous input is bounded by a maximum delay of one ``clk`` period
+(10 ns, or 9.09 ns in the grade of section 14), with hold not checked. The held data therefore settles within one period of
 the fastest receiving clock, before the toggle that qualifies it has
 passed the synchronizer. No path runs from the ``spi_cs_n`` pin into the
 ``clk`` domain, because the budget of that pin counts from ``spi_sck``.
@@ -563,9 +567,11 @@ earlier than its registers by the gate and the subtree below it, about
 1.0 to 1.5 ns at the slow corner. An enable launched by a register at the
 mean insertion therefore has about 10 - 0.3 - 0.3 - 1.5 = 7.9 ns, where
 0.3 ns is the uncertainty and 0.3 ns the gate's setup, against about
-9.4 ns for a path between registers. The enables are ORs of registered
-flags and of the stage 0 choice of the engine, which fit that budget.
-Sign-off times every gate's enable as a clock-gating check in each mode.
+9.4 ns for a path between registers, or 6.99 ns against 8.49 ns at the
+9.09 ns of section 14. The enables are ORs of registered flags and of
+the stage 0 choice of the engine, which fit that budget, with at least
+1.4 ns to spare at 9.09 ns (section 14.1). Sign-off times every gate's
+enable as a clock-gating check in each mode.
 
 6 Resets
 ========
@@ -717,6 +723,10 @@ listed below.
    ``capture``  1              timed input  40 ns    40 ns    100 ns   Scan capture
    ===========  =============  ===========  =======  =======  =======  ===================================
 
+In the 110 MHz grade of the L-shaped die (section 14), ``clk`` is 9.09 ns
+in ``func`` and ``bist``, and every crossing is bounded to 9.09 ns in
+every mode.
+
 8 Test
 ======
 
@@ -755,7 +765,7 @@ chains follow these rules:
 ---------------
 
 The memory test runs March C- on all 11 macros at once through their BIST
-ports at 100 MHz. The elements and the register that starts the test and
+ports at 100 MHz, and at 110 MHz in the grade of section 14. The elements and the register that starts the test and
 returns the result are given in the interface, section 8. Each element
 takes one or two operations a word, ten a word in all. One address
 counter drives every macro. The two-port macros follow it and sit out
@@ -1607,6 +1617,12 @@ The function, the cycle counts at the ports and the codes are those of
 release 3.0, so the engine's column takes 6 cycles and its throughput
 follows the clock.
 
+The wake outputs cannot meet their 4 ns budget at 9.09 ns (section
+14.2), so the 110 MHz grade keeps one open miss, listed in
+``signoff/pending`` with its figure, and only the 100 MHz configuration
+can sign the layout off. A board that samples the wake pins at 110 MHz
+sees them valid about 3.3 ns before its edge instead of 4 ns.
+
 The grade is a setting of the die. The make variable ``CLK_PERIOD``
 (9.09 for ``kws_chip``, 10.0 for ``kws_chip_rect``) reaches synthesis and
 the flow, and the constraints take the ``clk`` period of ``func`` and
@@ -1624,32 +1640,35 @@ worst setup slack of each class of paths is listed below. ``bist`` gave
 the same figures, because the memory test's own paths are not among
 the worst.
 
-.. table:: Worst setup slack by class, release 3.0 layout, slow corner
+.. table:: Worst setup slack by class, slow corner
 
-   =====================================  ========  ========  ==============================
-   Class                                  10 ns     9.09 ns   Worst path at 9.09 ns
-   =====================================  ========  ========  ==============================
-   Wake outputs                           +0.182    -0.728    Wake register to ``wake[1]``
-   Into the wake registers                +0.627    -0.283    ``sum_index`` to ``wake[2]``
-   Multipliers                            +0.660    -0.250    ``s3_delta`` to ``s4_product``
-   Delta encoder and queues               +0.890    -0.020    Encoder pass to ``tap0_sent``
-   Accumulator loop (row read, forward    +1.026    +0.116    ``s4_pick_far`` to ``sum_data``
+   =====================================  ========  ========  ========  ==============================
+   Class                                  3.0,      3.0,      3.1,      Worst path of 3.0 at 9.09 ns
+                                          10 ns     9.09 ns   9.09 ns
+   =====================================  ========  ========  ========  ==============================
+   Wake outputs                           +0.182    -0.728    -0.739    Wake register to ``wake[1]``
+   Into the wake registers                +0.627    -0.283    +0.120    ``sum_index`` to ``wake[2]``
+   Multipliers                            +0.660    -0.250    +0.517    ``s3_delta`` to ``s4_product``
+   Delta encoder and queues               +0.890    -0.020    +0.730    Encoder pass to ``tap0_sent``
+   Accumulator loop (row read, forward    +1.026    +0.116    +0.791    ``s4_pick_far`` to ``sum_data``
    select, 24-bit add, port B write)
-   Resets (recovery)                      +1.036    +0.126    Reset synchronizer to a wake
-                                                              register
-   Activation                             +1.144    +0.234    Row scale to ``scaled``
-   Host registers                         +1.164    +0.254    Counters
-   Weight macro read into its register    +1.716    +0.806    ``u_wgt3`` data out to
-                                                              ``dout_q``
-   Memory test                            +2.956    +2.046    Expected-data pipe to mismatch
-   Macro inputs, early macro clock        +3.344    +2.433    Memory test data to ``u_wgt3``
-   Sequencer                              +3.837    +2.927
-   Crossings (bound 10 or 9.09 ns)        +4.506    +3.596    SPI byte to the bus address
-   =====================================  ========  ========  ==============================
+   Resets (recovery)                      +1.036    +0.126    +2.561    Reset synchronizer to a wake
+                                                                        register
+   Activation                             +1.144    +0.234    +0.738    Row scale to ``scaled``
+   Host registers                         +1.164    +0.254    +0.803    Counters
+   Weight macro read into its register    +1.716    +0.806    +1.069    ``u_wgt3`` data out to
+                                                                        ``dout_q``
+   Clock gate enables                     +2.357    +1.447    +3.321
+   Memory test                            +2.956    +2.046    +3.051    Expected-data pipe to mismatch
+   Macro inputs, early macro clock        +3.344    +2.433    +3.162    Memory test data to ``u_wgt3``
+   Sequencer                              +3.837    +2.927    +2.244
+   Crossings (bound 10 or 9.09 ns)        +4.506    +3.596    +1.746    SPI byte to the bus address
+   =====================================  ========  ========  ========  ==============================
 
-Every class moves by the 0.91 ns of the period, since its paths start
-and end in the ``clk`` domain or, for the crossings, are bounded by the
-period.
+The column 3.1 is the layout kept for release 3.1 (section 14.3), timed
+the same way. On the layout of release 3.0 every class moves by the 0.91 ns of the
+period, since its paths start and end in the ``clk`` domain or, for the
+crossings, are bounded by the period.
 
 14.2 What limits the clock
 --------------------------
@@ -1729,7 +1748,11 @@ at 9.09 ns on the kept layout. Hold does not depend on the period, and
 the macro clock lead and the hold margin are those of release 3.0, so
 the hold-cell share stays near its 1.1 to 1.7% and far from the 8% cap.
 
-The memory test takes the same 10,285 cycles at 110 MHz, 93.5 us. The
+The memory test itself takes 10,244 cycles at either clock. Measured
+from the TAP's request, the testbench counts 10,285 cycles at 10 ns and
+10,314 at 9.09 ns, because the request crosses from ``tck`` and is
+polled in ``tck`` periods, which are more ``clk`` cycles at 9.09 ns.
+Both stay under the 12,000 of the requirement. The
 crossings keep their two-flop synchronizers and are bounded to one
 period, 9.09 ns, so held data still settles before the qualifying
 toggle is seen. Static IR drop scales with the current, so the 110 MHz
@@ -1740,42 +1763,64 @@ release 3.0 (0.61% by the project's solver, 0.49% by sign-off, against
 14.5 Power at both clocks
 -------------------------
 
-Power of the 110 MHz grade is judged against release 3.0's L-shaped die
-(clean run ``signoff-11``: idle 2.662 mW, average at the use rate
-2.688 mW, dense traffic 27.16 mW, memory test 65.13 mW, typical
-corner), by the rule below. The rule was fixed before the runs that it
-judges.
+Power of the 110 MHz grade is judged at both clocks on the same layout,
+at the typical corner, by the rule below. The rule was fixed before the
+power of the grade's layout was measured.
 
 .. table:: Power rule of the 110 MHz grade
 
    ===========================  =======================================================
    Figure                       Bound
    ===========================  =======================================================
-   Each figure at 100 MHz       Within 5% of release 3.0's L-shaped die, either way
-   Each figure at 110 MHz       At least the same layout's figure at 100 MHz, and at
-                                most 1.122 times it
+   Each figure at 100 MHz       Within 2% of release 3.0's L-shaped die, either way.
+                                Idle and average further only by the move of the idle
+                                clock tree, with the rest within 2%. The rows of
+                                section 12 against releases 1.0 and 2.1 apply too
+   Each figure at 110 MHz       Between P + 0.1001 (P - L) - 0.01 P and 1.1001 P +
+                                0.01 P, where P is the same layout's figure at 100 MHz
+                                and L the leakage within it
    ===========================  =======================================================
 
-At 100 MHz the grade's layout holds the same function, so its power
-moves only by the cells that the shorter period adds or enlarges and by
-the clock tree, which each build sizes anew. The 5% bound covers the
-1.1% of cell area that the grade adds and a move of the idle tree of the
-size seen between builds of release 3.0. At 110 MHz every cycle switches the same
-capacitance, so the switching power rises by 10% at most, and leakage
-and the macros' standby current do not rise at all. The upper bound is
-1.1 times the 100 MHz figure with 2% for the different activity of the
-workloads' host transfers, whose SCK timing does not scale. A move of
-more than 2% of any figure at 100 MHz is explained in the run record by
-the power of each group of cells.
+Release 3.0's L-shaped die drew 2.662 mW idle, 2.688 mW on average at
+the use rate, 27.16 mW in dense traffic and 65.13 mW in the memory test
+(clean run ``signoff-11``). At 100 MHz the grade's layout holds the same
+function, so only the cells that the shorter period adds or enlarges
+and the clock tree, which each build sizes anew, can move its power.
+The rule is that of section 12 against release 2.1, with release 3.0's
+L-shaped die as the base. At 110 MHz every cycle switches the same
+capacitance, so the dynamic power rises by 10/9.09 = 1.1001 and the
+leakage does not rise. Host transfers are timed by ``sck``, whose
+activity does not scale, so the ratio can only fall below 1.1001. The
+1% on either side covers that share and the different windows of the
+workloads. The judgement also checks that each run was made at the
+period that it is judged at. Section 12's rows against releases 1.0 and
+2.1 compare 100 MHz parts and are not applied at 110 MHz.
 
 14.6 Builds that repeat
 -----------------------
 
-Synthesis gives the same netlist, byte for byte, from the same inputs at
-any thread count, and the layout gives the same DEF at each stage from
-the same netlist at 4 and 6 threads, alone or beside the other die's
-build. The 37,094 and 37,006 cells of two builds of release 3.0 came
-from two inputs: the flow constraints of commit ``524c73f`` time the
-wake outputs 0.15 ns tighter, and synthesis reads them. The build now
-starts again from synthesis when any constraint file or the grade
-changes, since make tracked only the top constraint file before.
+Synthesis gave the same netlist, byte for byte, from the same inputs at
+4 and 6 threads, and the layout gave the same DEF at every stage from
+the same netlist at 4 and 6 threads, side by side with another build.
+The 37,094 and 37,006 cells of two builds of release 3.0 came from two
+inputs: the flow constraints of commit ``524c73f`` time the wake outputs
+0.15 ns tighter, and synthesis reads them. Synthesis of the commit
+before it gives the 37,094-cell netlist again, byte for byte, and that
+of commit ``1bbed18`` the 37,006-cell netlist of ``signoff-11`` (run
+record Release 3.1). The build now starts again from synthesis when any
+constraint file or the grade changes, since make tracked only the top
+constraint file before, and a working build could keep a netlist of
+older constraints.
+
+14.7 Codes and chain lists
+--------------------------
+
+The layouts of releases 3.0 and 3.1 of the L-shaped die read the same
+codes, ``REVISION`` ``0x05`` and IDCODE ``0x54B57001``, because the
+function is the same. Their scan chains are stitched in placement
+order, so the order of the flops within the chains differs between the
+two layouts, and a tester cannot tell them apart by their codes.
+Release 3.1 replaces the L-shaped layout of release 3.0, and the chain
+list of ``kws_chip`` in the interface is that of release 3.1. A die of
+release 3.0's L-shaped layout must be tested with the chain list of
+its own build (commit ``1bbed18``).

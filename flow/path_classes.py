@@ -24,6 +24,7 @@ CLASSES = [
     ("resets",                       r"/(RESET_B|SET_B)$",                        None),
     ("resets",                       None,                                        r"^(rst_n|jtag_trst_n)$"),
     ("crossings",                    "CROSSING",                                  None),
+    ("clock gate enables",           r"/(GATE|SCE)$",                             None),
     ("wake registers",               r"^u_core\.u_wake\.wake\[\d+\]",             None),
     ("wake logic",                   r"^u_core\.u_wake\.",                      None),
     ("weight and history read",      None,                                        r"^u_core\.u_(wgt\d|hist)\.u_mem/"),
