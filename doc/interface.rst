@@ -39,7 +39,8 @@ The chip has 56 pads. The 33 signal pads are listed below. Inputs use
    ``jtag_tdi``        in    W      ``sg13g2_IOPadIn``             Test data in
    ``jtag_tdo``        out   W      ``sg13g2_IOPadTriOut4mA``      Test data out, high impedance outside shifts
    ``rst_n``           in    W      ``sg13g2_IOPadIn``             Chip reset, active low, asynchronous
-   ``clk``             in    S      ``sg13g2_IOPadIn``             Core clock, 100 MHz
+   ``clk``             in    S      ``sg13g2_IOPadIn``             Core clock, 100 MHz (110 MHz grade of
+                                                                      ``kws_chip``, section 2)
    ``scan_in[7:0]``    in    S      ``sg13g2_IOPadIn``             Scan chain inputs
    ``scan_en``         in    S      ``sg13g2_IOPadIn``             Scan shift enable
    ``test_mode``       in    S      ``sg13g2_IOPadIn``             Test mode, 0 in functional use
@@ -74,6 +75,25 @@ of ``clk``.
 ``spi_cs_n`` must fall at least one SCK period before the first rising edge
 of ``spi_sck`` and rise at least one SCK period after the last falling edge.
 Between two transactions it must stay high for at least 100 ns.
+
+From release 3.1 the L-shaped die ``kws_chip`` is laid out for a ``clk``
+of 9.09 ns (110 MHz) as well as 10 ns, on one layout. The budgets above
+are the same at both clocks, and ``spi_sck`` and ``jtag_tck`` keep their
+limits. At 9.09 ns the wake pins miss their budget: they are valid 3.26
+ns before the next ``clk`` edge, not 4 ns (specification, section 14.2).
+A board that needs the full 4 ns runs ``clk`` at 100 MHz. The rectangular
+die ``kws_chip_rect`` runs at
+100 MHz at most. The ``clk`` range of each die is listed below.
+
+.. table:: ``clk`` range
+
+   =================  ===========  ========================================
+   Die                ``clk``      Pin budgets
+   =================  ===========  ========================================
+   ``kws_chip``       10 ns        All met
+   ``kws_chip``       9.09 ns      All met but ``wake[3:0]`` (3.26 ns)
+   ``kws_chip_rect``  10 ns        All met
+   =================  ===========  ========================================
 
 3 Resets
 ========
@@ -302,6 +322,10 @@ Release 3.0 has the function of release 2.1 in its RTL and is built as
 two dies. Both read the same ``REVISION`` and IDCODE version. The part
 number is the only difference between their codes (section 8.3).
 
+Release 3.1 is a new layout of the L-shaped die with the function of
+release 3.0, and reads the codes of release 3.0. Its layout replaces
+release 3.0's, whose chain order differs (section 8.2).
+
 .. table:: Revision codes
 
    =======  =================  ============  ==============  ==============  ==================================
@@ -320,6 +344,8 @@ number is the only difference between their codes (section 8.3).
                                                                              L-shaped die
    3.0      ``kws_chip_rect``  ``0x05``      ``0x54B58001``  ``0x5``         Rectangular die, part number
                                                                              ``0x4B58``
+   3.1      ``kws_chip``       ``0x05``      ``0x54B57001``  ``0x5``         Layout for 100 and 110 MHz,
+                                                                             function of 3.0
    =======  =================  ============  ==============  ==============  ==================================
 
 7 Operation
@@ -489,8 +515,9 @@ they run. In functional use ``test_mode`` and ``scan_en`` are 0.
    =================  ====================================  ============================================
    ``test_mode``      1                                     0
    ``scan_en``        1 to shift, 0 for a capture cycle     0
-   ``clk``            40 ns (25 MHz), the same waveform     10 ns (100 MHz), running from the start of
-                      as ``spi_sck``                        the test until the result is read
+   ``clk``            40 ns (25 MHz), the same waveform     10 ns (100 MHz), or 9.09 ns (110 MHz) on
+                      as ``spi_sck``                        ``kws_chip``, running from the start of
+                                                            the test until the result is read
    ``spi_sck``        40 ns, in phase with ``clk``          0 (or any SPI traffic)
    ``rst_n``          Low at least 50 ns with the clocks    1 for the whole test. Low stops it and
                       stopped, then 1 for shift and         clears the result (section 7.4)
@@ -523,15 +550,18 @@ Every flop outside the TAP is a scan flop (``sg13g2_sdfrbpq_1`` or
 
 The chains are stitched in placement order, so their order, and with it
 their lengths, may differ between the two dies and between releases.
-Each die of release 3.0 has its own chain list, generated from its
-layout. The tester tells
+Each die has its own chain list, generated from its layout. The
+L-shaped layouts of releases 3.0 and 3.1 read the same codes but have
+different chain orders, so the list of ``kws_chip`` below is release
+3.1's, which replaces release 3.0's L-shaped layout. The tester tells
 the dies apart by the part number of the IDCODE register, ``0x4B57`` for
 ``kws_chip`` and ``0x4B58`` for ``kws_chip_rect``, and the release by its
 version (sections 6.1 and 8.3), and then uses the chain list of that die
-and release. The lists of release 3.0 are generated from the final
-layout of each die into the files below.
+and release. The lists are generated from the final layout of each die
+into the files below: release 3.1 for ``kws_chip`` and release 3.0 for
+``kws_chip_rect``.
 
-.. table:: Chain lists of release 3.0
+.. table:: Chain lists
 
    =================  ==================  ============================  ==================================
    Die                IDCODE part number  Chain list                    Generated by
@@ -544,7 +574,8 @@ Each list gives, for every chain, its flops in shift order with their
 clock, edge, reset state and place, its lockup latches, its shift cycles
 and its head and tail flops. The lists of earlier releases stand in the
 commits that hold them: those of releases 1.1 and 1.2 in ``da8480e`` and
-``4ed252d``, and those of releases 2.0 and 2.1 in ``9e1d167``.
+``4ed252d``, those of releases 2.0 and 2.1 in ``9e1d167``, and that of
+release 3.0's L-shaped die in ``598e847``.
 
 The chains hold the spare flops of the spare-cell groups (specification,
 section 13). The spare flops close the chains: each chain ends with the
@@ -728,7 +759,7 @@ address counter drives every macro, and the two-port macros sit out
 addresses 256 to 1023. The test leaves every tested word at 0, and the
 clear of section 7.1 follows it. ``STATUS.BIST`` (``0x03``, bit 2) reads 1
 over SPI while it runs. The tester runs it as follows, with ``clk``
-running at 10 ns and every TAP sequence starting and ending in
+running at 10 ns (or 9.09 ns) and every TAP sequence starting and ending in
 Run-Test/Idle. A TMS sequence is given in the order of the ``jtag_tck``
 cycles.
 
@@ -770,16 +801,17 @@ bits read are the captured ``0101``, bit 0 first.
    Operations: ten a word over 1024 addresses          10,240 ``clk``
    Test, from its start in the ``clk`` domain to       10,244 ``clk``
    ``DONE``
-   Update-DR to a capture of ``DONE`` at 1, at most:   10,284 ``clk``
-   the test, 3.5 ``jtag_tck`` periods and 5 ``clk``
+   Update-DR to a capture of ``DONE`` at 1, at most:   10,284 ``clk`` at 10 ns, 10,288 at
+   the test, 3.5 ``jtag_tck`` periods and 5 ``clk``    9.09 ns
    cycles of synchronizers and start
-   Same, measured on the routed netlist by the bench   10,285 ``clk`` (poll resolution of
+   Same, measured by the bench                         10,285 ``clk`` at 10 ns, 10,314 at
+                                                       9.09 ns (poll resolution of
                                                        7 ``jtag_tck`` periods)
    Limit of the specification                          12,000 ``clk``
    ==================================================  ====================================
 
 At 10 ns and 100 ns the test takes 102.4 us, or 1,025 ``jtag_tck``
-periods. A tester that waits 1,100 ``jtag_tck`` cycles in Run-Test/Idle
+periods, and at 9.09 ns 93.1 us. A tester that waits 1,100 ``jtag_tck`` cycles in Run-Test/Idle
 after the Update-DR of step 5 finds ``DONE`` at 1 in its first read. A
 test is ignored while one runs, ``DONE`` stays 1 until the next start or
 ``rst_n``, and a ``jtag_trst_n`` during a test lets it finish with its
