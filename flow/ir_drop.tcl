@@ -57,6 +57,9 @@ if {$spef_file ne "none"} {
 }
 read_sdc $sdc_file
 
+# The scripts compare this with the period that they ask for
+puts [format "clock clk period %.6f ns" [get_property [get_clocks clk] period]]
+
 # ==================================================================
 # Parasitics
 # ==================================================================

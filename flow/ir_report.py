@@ -13,13 +13,6 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parents[1]
 
-# Constraints and activity window of each workload
-WORKLOADS = {
-    "dense": {"sdc": "constraints/func.sdc", "what": "dense traffic, 20 us after the fourth commit"},
-    "bist":  {"sdc": "constraints/bist.sdc", "what": "memory test of all 11 macros, 20 us from 40 us after its start"},
-    "shift": {"sdc": "constraints/shift.sdc", "what": "scan shift on 8 chains, 200 cycles at 25 MHz"},
-}
-
 parser = argparse.ArgumentParser(description="Power and static IR drop of each workload, scaled to the margin.")
 parser.add_argument("--def", dest="def_file", required=True, type=Path)
 parser.add_argument("--netlist", required=True, type=Path)
@@ -34,9 +27,26 @@ parser.add_argument("--report-name", default="ir_report", help="name of the repo
 parser.add_argument("--skip-sim", action="store_true", help="take the activity of the last run")
 parser.add_argument("--judge-only", action="store_true", help="judge the results of the last run again")
 parser.add_argument("--report-only", action="store_true", help="report without the limit")
+parser.add_argument("--clk-period", default=float(os.environ.get("CLK_PERIOD") or 10.0), type=float,
+                    help="clk period in ns of func and bist, in the simulation and the grid solve; "
+                         "default env CLK_PERIOD, else 10.0")
 parser.add_argument("--threads", default=4, type=int)
 parser.add_argument("--simulator", help="command of the activity simulation (see tests/power/activity.py)")
 args = parser.parse_args()
+
+# Constraints, clk period and activity window of each workload. The
+# bench counts the windows of dense traffic and the memory test in clk
+# cycles.
+cycle_us = args.clk_period / 1e3
+WORKLOADS = {
+    "dense": {"sdc": "constraints/func.sdc", "period": args.clk_period,
+              "what": f"dense traffic, {2000 * cycle_us:g} us after the fourth commit"},
+    "bist":  {"sdc": "constraints/bist.sdc", "period": args.clk_period,
+              "what": f"memory test of all 11 macros, {2000 * cycle_us:g} us from {4000 * cycle_us:g} us "
+                      "after its start"},
+    "shift": {"sdc": "constraints/shift.sdc", "period": 40.0,
+              "what": "scan shift on 8 chains, 200 cycles at 25 MHz"},
+}
 
 args.work.mkdir(parents=True, exist_ok=True)
 args.out = args.out or args.work
@@ -95,7 +105,8 @@ def run_workload(name):
         simulation = subprocess.run([sys.executable, str(ROOT / "tests/power/activity.py"),
                                      "--netlist", str(args.netlist), "--mode", name, "--vcd", str(vcd),
                                      "--work", str(args.work / "sim"), "--threads", str(args.threads)]
-                                    + (["--simulator", args.simulator] if args.simulator else []),
+                                    + (["--simulator", args.simulator] if args.simulator else [])
+                                    + [f"+clk_period_ns={args.clk_period}"],
                                     cwd=ROOT, capture_output=True, text=True)
         print(simulation.stdout, end="")
         if simulation.returncode != 0:
@@ -109,7 +120,7 @@ def run_workload(name):
                            POWER_ACTIVITY="none" if estimate else str(vcd), POWER_ESTIMATE=estimate or "",
                            POWER_SCOPE="power_tb/dut", POWER_OUT=str(out), POWER_WORKLOAD=name,
                            POWER_SPEF=str(args.spef) if args.spef else "",
-                           POWER_STRIP_LAYER=args.strip_layer or "")
+                           POWER_STRIP_LAYER=args.strip_layer or "", CLK_PERIOD=str(args.clk_period))
         with open(out / "ir_drop.log", "w") as log:
             solve = subprocess.run(openroad + [str(ROOT / "flow/ir_drop.tcl")], cwd=ROOT, env=environment,
                                    stdout=log, stderr=subprocess.STDOUT)
@@ -128,10 +139,35 @@ def run_workload(name):
             figures[fields[0]] = {"drop_mv": float(fields[2]), "drop_pct": float(fields[4])}
         elif fields[0] == "power_mw":
             figures["power_mw"] = float(fields[1])
+
+    # leakage within the total
+    power_report = out / f"{name}.power.rpt"
+    total = re.search(r"^Total\s+\S+\s+\S+\s+(\S+)\s+\S+", power_report.read_text(), re.M) \
+        if power_report.exists() else None
+    if total:
+        figures["leakage_mw"] = float(total.group(1)) * 1e3
+
     figures["density"] = current_density(out, name)
     log_text = (out / "ir_drop.log").read_text()
     annotated = re.search(r"Annotated (\d+) pin activities", log_text)
     figures["annotated_pins"] = int(annotated.group(1)) if annotated else 0
+
+    # Periods of the grid solve and of the simulation against the ones
+    # asked for; results of another period are no results.
+    solved = re.search(r"^clock clk period ([0-9.]+) ns", log_text, re.M)
+    figures["periods"] = {"solve": float(solved.group(1)) if solved else None}
+    if not figures["estimate"]:
+        simulation_log = vcd.with_suffix(".log")
+        simulated = re.search(r"^clk period ([0-9.]+) ns", simulation_log.read_text(), re.M) \
+            if simulation_log.exists() else None
+        figures["periods"]["simulation"] = float(simulated.group(1)) if simulated else None
+    expected = {"solve": WORKLOADS[name]["period"], "simulation": args.clk_period}
+    for step, period in figures["periods"].items():
+        if period is None or abs(period - expected[step]) > 1e-5:
+            reasons[name] = (f"clk period of the {step} {'not found' if period is None else f'{period:g} ns'}, "
+                             f"expected {expected[step]:g} ns")
+            print(f"ir_report: {name}: {reasons[name]}")
+            return None
     return figures
 
 
@@ -140,6 +176,7 @@ def run_workload(name):
 # ==================================================================
 
 names = args.workloads.split(",")
+reasons = {}
 results = [run_workload(name) for name in names]
 failed = [name for name, result in zip(names, results) if result is None or "VDD" not in result or "VSS" not in result]
 
@@ -153,6 +190,7 @@ failed = [name for name, result in zip(names, results) if result is None or "VDD
 lines = [f"IR drop at {args.factor} times each workload's current, limit {args.limit:.2f} % of 1.2 V per rail",
          f"layout {args.def_file}, netlist {args.netlist}"
          + (f", straps on {args.strip_layer} removed" if args.strip_layer else ""),
+         f"clk {args.clk_period:g} ns in func and bist, 40 ns in shift",
          "",
          f"{'workload':<8} {'power mW':>9} {'VDD %':>7} {'VSS %':>7} {'VDD x%.2f' % args.factor:>10} "
          f"{'VSS x%.2f' % args.factor:>10}  activity"]
@@ -186,7 +224,7 @@ if good:
     heaviest = max(good, key=lambda result: max(result["VDD"]["drop_pct"], result["VSS"]["drop_pct"]))
     lines.append(f"heaviest workload: {heaviest['workload']} ({WORKLOADS[heaviest['workload']]['what']})")
 for name in failed:
-    lines.append(f"FAIL {name}: no result")
+    lines.append(f"FAIL {name}: no result" + (f" ({reasons[name]})" if name in reasons else ""))
 # An estimated activity lets the grid be solved, but judges no workload
 for result in good:
     if result["estimate"]:
@@ -198,7 +236,9 @@ lines.append(f"ir: {'PASS' if passed else 'FAIL'}")
 
 report = "\n".join(lines) + "\n"
 (args.out / f"{args.report_name}.txt").write_text(report)
-(args.out / f"{args.report_name}.json").write_text(json.dumps({"limit_pct": args.limit, "factor": args.factor,
+layout = {"def": str(args.def_file), "spef": str(args.spef) if args.spef else None, "netlist": str(args.netlist)}
+(args.out / f"{args.report_name}.json").write_text(json.dumps({"layout": layout, "clk_period_ns": args.clk_period,
+                                                      "limit_pct": args.limit, "factor": args.factor,
                                                       "results": good, "failed": failed, "over": over,
                                                       "passed": passed}, indent=2))
 print(report, end="")

@@ -24,8 +24,10 @@ parser.add_argument("--work", default=ROOT / "build/power_use", type=Path)
 parser.add_argument("--workloads", default="idle,events,dense")
 parser.add_argument("--events-frame", default=22, type=int)
 parser.add_argument("--dense-frame", default=4, type=int)
-parser.add_argument("--idle-ns", default=20000.0, type=float)
 parser.add_argument("--rate", default=100.0, type=float, help="frames a second of every stream")
+parser.add_argument("--clk-period", default=float(os.environ.get("CLK_PERIOD") or 10.0), type=float,
+                    help="clk period in ns of the simulation and the power analysis; default env CLK_PERIOD, "
+                         "else 10.0")
 parser.add_argument("--tolerance", default=0.5, type=float, help="percent between the groups and the total")
 parser.add_argument("--threads", default=4, type=int)
 parser.add_argument("--simulator", help="command of the activity simulation (see tests/power/activity.py)")
@@ -50,10 +52,10 @@ args.work.mkdir(parents=True, exist_ok=True)
 # ==================================================================
 
 # events drives stream 0 alone, so the bench mirrors it on all four
-# streams; dense marks every stream's frame, four marks a frame.
+# streams; dense marks every stream's frame, four marks a frame. The
+# bench's idle window is 2000 clk cycles.
 WORKLOADS = {
-    "idle": {"mode": "idle", "plusargs": ["+scenario=tests/cases/events.hex", "+mirror",
-                                          f"+window_ns={args.idle_ns}"],
+    "idle": {"mode": "idle", "plusargs": ["+scenario=tests/cases/events.hex", "+mirror"],
              "what": "set-up of the events scenario on four streams, RUN = 1, no frame pending"},
     "events": {"mode": "frame", "plusargs": ["+scenario=tests/cases/events.hex", "+mirror",
                                              f"+frame={args.events_frame}", "+frame_marks=1"],
@@ -77,11 +79,21 @@ def simulate(name, vcd):
                "--mode", workload["mode"], "--vcd", str(vcd), "--work", str(args.work / "sim"),
                "--threads", str(args.threads)]
     command += ["--simulator", args.simulator] if args.simulator else []
-    command += workload["plusargs"] + ["+limit_ns=2e7"]
+    command += workload["plusargs"] + [f"+clk_period_ns={args.clk_period}", "+limit_ns=2e7"]
     result = subprocess.run(command, cwd=ROOT, capture_output=True, text=True)
     print(result.stdout, end="")
     if result.returncode != 0:
         sys.exit(f"power_use: {name}: simulation failed: {result.stderr.strip()}")
+
+
+# Period that a log states, against the one asked for
+def period_failure(name, log, pattern, what):
+    found = re.search(pattern, log.read_text(), re.M) if log.exists() else None
+    if not found:
+        return f"{name}: no clk period in {log}"
+    if abs(float(found.group(1)) - args.clk_period) > 1e-5:
+        return f"{name}: {what} at clk {float(found.group(1)):g} ns, not {args.clk_period:g} ns"
+    return None
 
 
 def window_ns(log):
@@ -94,7 +106,7 @@ def window_ns(log):
 def analyse(name, vcd, out):
     environment = dict(os.environ, POWER_DEF=str(args.def_file), POWER_SPEF=str(args.spef),
                        POWER_ACTIVITY=str(vcd), POWER_SDC="constraints/func.sdc", POWER_SCOPE="power_tb/dut",
-                       POWER_OUT=str(out), POWER_WORKLOAD=name)
+                       POWER_OUT=str(out), POWER_WORKLOAD=name, CLK_PERIOD=str(args.clk_period))
     log = out / "power_use.log"
     with open(log, "w") as handle:
         result = subprocess.run(openroad + [str(ROOT / "flow/power_use.tcl")], cwd=ROOT, env=environment,
@@ -310,6 +322,10 @@ for name in names:
         analyse(name, vcd, out)
     result = group_power(name, out, failures)
     result["window_ns"] = window_ns(vcd.with_suffix(".log"))
+    for failure in (period_failure(name, vcd.with_suffix(".log"), r"^clk period ([0-9.]+) ns", "simulated"),
+                    period_failure(name, out / "power_use.log", r"^clock clk period ([0-9.]+) ns", "analysed")):
+        if failure:
+            failures.append(failure)
     result["seconds"] = {"simulation": round(simulated - started), "power": round(time.time() - simulated)}
     results[name] = result
     print(f"power_use: {name}: {result['report_total_w'] * 1e3:.4f} mW over {result['window_ns'] / 1e3:.3f} us, "
@@ -334,8 +350,10 @@ if "idle" in results and "events" in results:
         idle_group = results["idle"]["groups"].get(group, {}).get("total", 0.0)
         frame_group = results["events"]["groups"].get(group, {}).get("total", 0.0) * window_s
         by_group[group] = idle_group + args.rate * (frame_group - idle_group * window_s)
+    idle_leakage_w = results["idle"]["report_total"]["leakage"]
+    leakage_w = idle_leakage_w + args.rate * (results["events"]["report_total"]["leakage"] - idle_leakage_w) * window_s
     composed = {"idle_w": idle_w, "rate_per_s": args.rate, "window_s": window_s, "energy_j": energy_j,
-                "average_w": average_w, "by_group_w": by_group}
+                "average_w": average_w, "leakage_w": leakage_w, "by_group_w": by_group}
 
 # ==================================================================
 # Report
@@ -376,7 +394,7 @@ def table(result):
     return lines
 
 
-lines = [f"Power at the use rate, typical corner (1.2 V, 25 C), func constraints",
+lines = [f"Power at the use rate, typical corner (1.2 V, 25 C), func constraints, clk {args.clk_period:g} ns",
          f"layout {args.def_file}, {args.spef}, netlist {args.netlist}",
          "pads: Liberty not loaded, given as 0 (its tables mix the core and I/O supplies)",
          ""]
@@ -420,6 +438,6 @@ text = "\n".join(lines) + "\n"
 (args.work / f"{args.report_name}.txt").write_text(text)
 (args.work / f"{args.report_name}.json").write_text(json.dumps(
     {"layout": {"def": str(args.def_file), "spef": str(args.spef), "netlist": str(args.netlist)},
-     "results": results, "composed": composed, "failures": failures}, indent=2))
+     "clk_period_ns": args.clk_period, "results": results, "composed": composed, "failures": failures}, indent=2))
 print(text, end="")
 sys.exit(1 if failures else 0)

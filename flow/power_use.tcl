@@ -48,6 +48,10 @@ set block [ord::get_db_block]
 
 set ::clock_tree_built 1
 read_sdc $sdc_file
+
+# The scripts compare this with the period that they ask for
+puts [format "clock clk period %.6f ns" [get_property [get_clocks clk] period]]
+
 read_spef $spef_file
 
 # ==================================================================

@@ -125,7 +125,7 @@ text = log_path.read_text()
 if result.returncode != 0 or "POWER DONE" not in text or "POWER FAIL" in text or not args.vcd.exists():
     sys.exit(f"activity: {args.mode} failed, see {log_path}")
 for line in text.splitlines():
-    if line.startswith(("window", "memory test", "frames done", "out of reset", "frame", "idle")):
+    if line.startswith(("clk period", "window", "memory test", "frames done", "out of reset", "frame", "idle")):
         print(f"activity: {args.mode}: {line}")
 
 

@@ -28,7 +28,6 @@ module power_host (
 );
   /* verilator no_inline_module */
 
-  localparam real CLK_HALF_NS   = 5.0;
   localparam real SHIFT_HALF_NS = 20.0;
   localparam real SCK_HALF_NS   = 20.0;
   localparam real TCK_HALF_NS   = 50.0;
@@ -64,6 +63,7 @@ module power_host (
 
   string  mode;
   string  activity_file;
+  real    clk_period_ns;
   real    window_ns;
   int     window_commit;
   real    bist_offset_ns;
@@ -75,17 +75,33 @@ module power_host (
   realtime window_start = 0.0;
   bit     shifting = 1'b0;
 
+  // Time of work that the chip does in clk cycles
+  function automatic real cycles_ns(input real cycles);
+    return cycles * clk_period_ns;
+  endfunction
+
+  // Windows and bounds on the chip's work are counted in clk cycles and
+  // follow the period, while SCK, TCK and the shift clock keep theirs.
+  // The dense window is counted in cycles too, although the host paces
+  // that traffic. The timing tool weighs the macros' clock energy by
+  // their enable duties as if these were independent, so in a window of
+  // fixed length their figure would fall with the period at equal
+  // accesses.
   initial begin
     if (!$value$plusargs("mode=%s", mode))
       mode = "dense";
     if (!$value$plusargs("activity=%s", activity_file))
       activity_file = "activity.saif";
+    if (!$value$plusargs("clk_period_ns=%f", clk_period_ns))
+      clk_period_ns = 10.0;
+    if (clk_period_ns <= 0.0)
+      $fatal(1, "clk period %0.6f ns", clk_period_ns);
     if (!$value$plusargs("window_ns=%f", window_ns))
-      window_ns = 20000.0;
+      window_ns = cycles_ns(2000.0);
     if (!$value$plusargs("window_commit=%d", window_commit))
       window_commit = 4;
     if (!$value$plusargs("bist_offset_ns=%f", bist_offset_ns))
-      bist_offset_ns = 40000.0;
+      bist_offset_ns = cycles_ns(4000.0);
     if (!$value$plusargs("shift_cycles=%d", shift_cycles))
       shift_cycles = 200;
     if (!$value$plusargs("limit_ns=%f", limit_ns))
@@ -95,6 +111,7 @@ module power_host (
     if (!$value$plusargs("frame_marks=%d", frame_marks))
       frame_marks = 4;
     mirror = $test$plusargs("mirror");
+    $display("clk period %0.6f ns, shift %0.1f ns", clk_period_ns, 2.0 * SHIFT_HALF_NS);
   end
 
   // ================================================================
@@ -112,7 +129,7 @@ module power_host (
         spi_sck = 1'b0;
       end
       else begin
-        #(CLK_HALF_NS) clk = ~clk;
+        #(clk_period_ns / 2.0) clk = ~clk;
       end
     end
   end
@@ -258,7 +275,7 @@ module power_host (
     #200;
     @(negedge clk) rst_n = 1'b1;
     #1000;
-    spi_poll(REG_STATUS, 8'h01, 8'h00, 100000.0);
+    spi_poll(REG_STATUS, 8'h01, 8'h00, cycles_ns(10000.0));
     $display("out of reset and clear at %0.1f ns", $realtime);
   endtask
 
@@ -320,16 +337,16 @@ module power_host (
           end
         end
         OP_POLL: begin
-          spi_poll(address, argument[15:8], argument[7:0], real'(argument[31:16]) * 1000.0 * 2.0 * CLK_HALF_NS);
+          spi_poll(address, argument[15:8], argument[7:0], cycles_ns(real'(argument[31:16]) * 1000.0));
           if (address == REG_PENDING)
             $display("frames done at %0.1f ns", $realtime);
           pc++;
         end
         OP_BIST: begin
           bist_start();
-          spi_poll(REG_STATUS, STATUS_BIST, STATUS_BIST, 10000.0);
-          spi_poll(REG_STATUS, STATUS_BIST, 8'h00, 200000.0);
-          spi_poll(REG_STATUS, 8'h01, 8'h00, 100000.0);
+          spi_poll(REG_STATUS, STATUS_BIST, STATUS_BIST, cycles_ns(1000.0));
+          spi_poll(REG_STATUS, STATUS_BIST, 8'h00, cycles_ns(20000.0));
+          spi_poll(REG_STATUS, 8'h01, 8'h00, cycles_ns(10000.0));
           $display("memory test done at %0.1f ns", $realtime);
           pc++;
         end
@@ -480,8 +497,8 @@ module power_host (
   endtask
 
   task automatic wait_idle();
-    spi_poll(REG_PENDING, 8'h0F, 8'h00, 1.0e6);
-    spi_poll(REG_STATUS, STATUS_BUSY | 8'h01, 8'h00, 1.0e6);
+    spi_poll(REG_PENDING, 8'h0F, 8'h00, cycles_ns(100000.0));
+    spi_poll(REG_STATUS, STATUS_BUSY | 8'h01, 8'h00, cycles_ns(100000.0));
   endtask
 
   // Replays the scenario up to its first mark (idle) or through one frame
@@ -616,16 +633,16 @@ module power_host (
         OP_POLL: begin
           if (mirror && address == REG_PENDING)
             spi_poll(address, all_streams(argument[15:8]), all_streams(argument[7:0]),
-                     real'(argument[31:16]) * 1000.0 * 2.0 * CLK_HALF_NS);
+                     cycles_ns(real'(argument[31:16]) * 1000.0));
           else
-            spi_poll(address, argument[15:8], argument[7:0], real'(argument[31:16]) * 1000.0 * 2.0 * CLK_HALF_NS);
+            spi_poll(address, argument[15:8], argument[7:0], cycles_ns(real'(argument[31:16]) * 1000.0));
           pc++;
         end
         OP_BIST: begin
           bist_start();
-          spi_poll(REG_STATUS, STATUS_BIST, STATUS_BIST, 10000.0);
-          spi_poll(REG_STATUS, STATUS_BIST, 8'h00, 200000.0);
-          spi_poll(REG_STATUS, 8'h01, 8'h00, 100000.0);
+          spi_poll(REG_STATUS, STATUS_BIST, STATUS_BIST, cycles_ns(1000.0));
+          spi_poll(REG_STATUS, STATUS_BIST, 8'h00, cycles_ns(20000.0));
+          spi_poll(REG_STATUS, 8'h01, 8'h00, cycles_ns(10000.0));
           $display("memory test done at %0.1f ns", $realtime);
           pc++;
         end
