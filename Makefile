@@ -195,9 +195,11 @@ SIGNOFF_STEPS := flow flow-check-test power-sources power-sources-test \
                  unit unit-test reset-check gate-idle gate-idle-test
 SIGNOFF_FLAGS ?=
 
-# Steps of the L-shaped die's 100 MHz grade, on the layout of its 110 MHz
-# grade
-SIGNOFF_STEPS_kws_chip      := fill-timing-100 views-100 write-edges write-edges-test
+# Steps of the L-shaped die's two grades on its one layout: power at both
+# clocks, fill timing and views at 100 MHz, and the write timing at both
+# periods. power-targets makes the 100 MHz workloads that it judges.
+SIGNOFF_STEPS_kws_chip      := power-grade power-grade-test fill-timing-100 views-100 \
+                               write-edges write-edges-test
 SIGNOFF_STEPS_kws_chip_rect :=
 DIE_STEPS := $(SIGNOFF_STEPS) $(SIGNOFF_STEPS_$(DIE))
 
