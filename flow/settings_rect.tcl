@@ -42,3 +42,7 @@ set weight_band          100.0
 # channel lies 762 um from the nearest group, against 743 um on the L.
 # The channel carries the north pads' wires and holds few cells.
 set spare_reach_limit    765.0
+
+# The rectangle keeps the register tree of release 3.0, so that its
+# layout repeats that of signoff-11
+set clock_load_ratio     ""
