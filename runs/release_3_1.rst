@@ -1,0 +1,140 @@
+.. ------------------------------------------------------------------
+.. release_3_1.rst    Release 3.1, the 110 MHz grade of kws_chip
+.. ------------------------------------------------------------------
+
+==========================================
+Release 3.1
+==========================================
+
+Release 3.1 lays the L-shaped die out once for a ``clk`` of 9.09 ns
+(110 MHz) and signs the layout off at 10 ns (``kws_chip``) and at 9.09 ns
+(``kws_chip_110``). The rectangular die stays a 100 MHz part and is
+rebuilt from the same commit. No RTL changed: the RTL is that of release
+3.0 (last change ``6af4f6d``), and the codes stay ``0x05`` and
+``0x54B57001`` (specification, section 14).
+
+1 Paths at 9.09 ns
+==================
+
+The routed layout of release 3.0 (``signoff-11``) was timed at both
+periods in ``func`` and ``bist`` at the slow corner, first by the
+sign-off command (``--only slack`` with the grade's configuration) and
+then by class with ``flow/path_classes.py``, which times the extracted
+layout as the fill timing does and sorts the worst endpoint of each
+path group into classes. Both gave -0.728 ns on the wake outputs. The
+sign-off command reported::
+
+   fail setup/func/slow_1p08V_125C: -0.28275 ns, u_core.u_engine.sum_index[0]$_DFF_PN0_/Q to
+        u_core.u_wake.wake[2]$_DFFE_PN0P_/D; 11 of 16425 endpoints miss, by 2.105 ns in all
+   fail output_setup/func/slow_1p08V_125C: -0.72821 ns, u_core.u_wake.wake[1]$_DFFE_PN0P_/Q to wake[1];
+        4 of 6 endpoints miss, by 2.632 ns in all
+
+The classes at both periods stand in the specification, section 14.1.
+Every class moved by the 0.91 ns of the period. Four missed at 9.09 ns:
+the wake outputs (-0.728 ns), the paths into the early-clocked wake
+registers (-0.283 ns), the multipliers (-0.250 ns) and the encoder
+(-0.020 ns). The weight read kept +0.806 ns, so the macro clock lead
+stays as it is.
+
+2 Closure at 9.09 ns
+====================
+
+The flow takes the period from ``CLK_PERIOD`` (9.09 for ``kws_chip``),
+and synthesis starts again when it changes. Four layouts were built from
+the same 9.09 ns netlist (37,586 cells; synthesis left the effort-2
+build, 0.5% better by its estimate than the effort-3 one). They differ
+only in the wake outputs' handling. The figures are from
+``flow/path_classes.py`` on each final layout, ``func`` at the slow
+corner.
+
+.. table:: Layouts at 9.09 ns
+
+   ======  ==============================================  =========  =========  ===========  ==========
+   Layout  Wake handling                                   Wake,      Wake,      Worst other  Cell area
+                                                           9.09 ns    10 ns      at 9.09 ns   (um2)
+   ======  ==============================================  =========  =========  ===========  ==========
+   ``a1``  Flow budget at 9.09 ns, registers together      -0.929     -0.019     +0.117       851,725
+           2000 um from the ``clk`` pad (as in 3.0)                              (resets)
+   ``a2``  Each register 2000 um along its own way         -0.986     -0.076     -0.122       --
+                                                                                 (resets)
+   ``a3``  Each register at its pad, branch 1.47 ns        -0.970     -0.060     -0.105       --
+                                                                                 (resets)
+   ``a4``  Flow keeps the 100 MHz wake budget,             -0.739     +0.171     +0.120       849,560
+           registers as in 3.0 (kept)                                            (wake D)
+   ======  ==============================================  =========  =========  ===========  ==========
+
+Layouts ``a2`` and ``a3`` moved the wake registers, which then also
+missed recovery from the reset synchronizer at 9.09 ns, and their wake
+outputs came out no better: the early branch crosses the core at about
+0.21 ns a mm, and a register placed at its pad only moves the way from
+the data to the clock. Repair against a wake budget that no layout can
+meet (``a1``) left the wake outputs 0.19 ns worse at both periods than
+on release 3.0's layout, since the register was upsized (clock-to-output
+0.384 ns against 0.356) and the last inverter before the pad stood 420 um
+from it. Layout ``a4`` times the wake outputs in the flow at their 100
+MHz budget (``constraints/ports.tcl``), and everything else at 9.09 ns.
+It gives the best figure at both clocks, and release 3.1 keeps it. The
+cause of the miss is worked out in the specification, section 14.2.
+
+On ``a4``, ``signoff run --only slack,clocks`` passed 78 of 78 items with
+``kws_chip`` (10 ns) and 76 of 78 with ``kws_chip_110``, whose two
+failures are the wake outputs in ``func`` and ``bist``::
+
+   fail output_setup/func/slow_1p08V_125C: -0.73876 ns (at least 0),
+        u_core.u_wake.wake[0]$_DFFE_PN0P_/Q to wake[0]; 4 of 6 endpoints miss, by 2.854 ns in all
+
+3 Builds that repeat
+====================
+
+Two builds of release 3.0 had given 37,094 and 37,006 cells. The runs
+below found the cause, and showed that synthesis and the layout repeat
+for the same inputs.
+
+.. table:: Repeat runs
+
+   =====================================================  ========  ==============  ====================
+   Run                                                    Threads   Netlist MD5     Result
+   =====================================================  ========  ==============  ====================
+   Synthesis of ``1bbed18``, clean worktree               6         ``f5456e5a``    Equal to
+                                                                                    ``signoff-11``'s
+   Synthesis of ``6020b14``, before ``524c73f``           4         ``7092d6f4``    Equal to the working
+                                                                                    build's 37,094 cells
+   Synthesis for ``a1`` at 9.09 ns, twice, side by side   4 and 6   ``125a7a1a``    Equal
+   Synthesis of the rectangle at the head                 4         ``a3fc35a0``    Equal to
+                                                                                    ``signoff-11``'s
+   =====================================================  ========  ==============  ====================
+
+Commit ``524c73f`` made the flow constraints time the wake outputs 0.15
+ns tighter, and synthesis reads them, so the 37,094-cell build was one
+of older constraints. Make tracked only ``constraints/flow.sdc`` for
+synthesis, and a working build kept its netlist when a sourced file
+changed. Synthesis now depends on every constraint file and on the
+grade's period, kept in ``build/synth/grade.txt``.
+
+Three layouts of ``a1`` from its netlist (two at 4 threads side by side,
+one at 6 threads) gave the same DEF at every stage, ``final.def``
+``42b169e4`` and ``final.v`` ``fa1eaf59``. The rectangle's layout at the
+head equals that of ``signoff-11`` at every stage (``final.def``
+``d744b78d``, ``final.v`` ``5e47feae``), so its figures of release 3.0
+hold. The hashes of the release build, beside the other die, and of a
+build alone from another clean clone are given in section 6.
+
+4 Review
+========
+
+A fresh reviewer worked the plan of section 14 through the cases of the
+release (design review, rows H1 to H8). The review came after the four
+layouts above and before the release build. Its two high findings were
+the open miss of the grade, which the specification had called signed
+off, and the chain lists of two layouts with the same codes.
+
+5 Write timing at both clocks
+=============================
+
+``make write-edges`` counts the ``clk`` edge of each wake fall after a
+one-byte write of ``WAKE`` in every bench run (run record Write latency
+of WAKE in clk edges). At both periods 58 falls landed on edge 4 and
+none on edge 5. At 9.09 ns the byte ends drift against ``clk`` (edge 1
+came 0.145 to 8.930 ns after them), but the synchronizer's late outcome
+cannot occur in a simulation without delays, so edge 5 stays an open
+weakness. A write path one cycle late would pass the bench.
