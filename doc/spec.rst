@@ -1646,23 +1646,23 @@ the worst.
    Class                                  3.0,      3.0,      3.1,      Worst path of 3.0 at 9.09 ns
                                           10 ns     9.09 ns   9.09 ns
    =====================================  ========  ========  ========  ==============================
-   Wake outputs                           +0.182    -0.728    -0.739    Wake register to ``wake[1]``
-   Into the wake registers                +0.627    -0.283    +0.120    ``sum_index`` to ``wake[2]``
-   Multipliers                            +0.660    -0.250    +0.517    ``s3_delta`` to ``s4_product``
-   Delta encoder and queues               +0.890    -0.020    +0.730    Encoder pass to ``tap0_sent``
-   Accumulator loop (row read, forward    +1.026    +0.116    +0.791    ``s4_pick_far`` to ``sum_data``
+   Wake outputs                           +0.182    -0.728    -0.787    Wake register to ``wake[1]``
+   Into the wake registers                +0.627    -0.283    +0.122    ``sum_index`` to ``wake[2]``
+   Multipliers                            +0.660    -0.250    +0.345    ``s3_delta`` to ``s4_product``
+   Delta encoder and queues               +0.890    -0.020    +1.150    Encoder pass to ``tap0_sent``
+   Accumulator loop (row read, forward    +1.026    +0.116    +0.840    ``s4_pick_far`` to ``sum_data``
    select, 24-bit add, port B write)
-   Resets (recovery)                      +1.036    +0.126    +2.561    Reset synchronizer to a wake
+   Resets (recovery)                      +1.036    +0.126    +2.734    Reset synchronizer to a wake
                                                                         register
-   Activation                             +1.144    +0.234    +0.738    Row scale to ``scaled``
-   Host registers                         +1.164    +0.254    +0.803    Counters
-   Weight macro read into its register    +1.716    +0.806    +1.069    ``u_wgt3`` data out to
+   Activation                             +1.144    +0.234    +1.126    Row scale to ``scaled``
+   Host registers                         +1.164    +0.254    +0.684    Counters
+   Weight macro read into its register    +1.716    +0.806    +1.025    ``u_wgt3`` data out to
                                                                         ``dout_q``
-   Clock gate enables                     +2.357    +1.447    +3.321
-   Memory test                            +2.956    +2.046    +3.051    Expected-data pipe to mismatch
-   Macro inputs, early macro clock        +3.344    +2.433    +3.162    Memory test data to ``u_wgt3``
-   Sequencer                              +3.837    +2.927    +2.244
-   Crossings (bound 10 or 9.09 ns)        +4.506    +3.596    +1.746    SPI byte to the bus address
+   Clock gate enables                     +2.357    +1.447    +2.921
+   Memory test                            +2.956    +2.046    +2.917    Expected-data pipe to mismatch
+   Macro inputs, early macro clock        +3.344    +2.433    +2.238    Memory test data to ``u_wgt3``
+   Sequencer                              +3.837    +2.927    +2.404
+   Crossings (bound 10 or 9.09 ns)        +4.506    +3.596    +3.039    SPI byte to the bus address
    =====================================  ========  ========  ========  ==============================
 
 The column 3.1 is the layout kept for release 3.1 (section 14.3), timed
@@ -1722,6 +1722,8 @@ below with the layout that showed them (run record Release 3.1).
    Into the wake registers         Repair at 9.09 ns; the registers keep their place on the early
                                    branch
    Wake outputs                    None possible (section 14.2). The flow keeps their 100 MHz budget
+   Clock tree (power, section      Leaves of the register tree aimed at 111 ps of slew instead of
+   14.5)                           84 ps, under the 150 ps limit at the typical corner
    ==============================  =================================================================
 
 Three layouts tried to bring the wake outputs closer at 9.09 ns. The
@@ -1734,7 +1736,21 @@ its pad, so that the early branch carries the whole way (-0.97 ns, and
 -0.06 ns at 10 ns): the branch then took 1.47 ns. The layout that is
 kept times the wake outputs in the flow at their 100 MHz budget, with
 the fill margin of section 12, and places the registers together as in
-release 3.0. It gives -0.74 ns at 9.09 ns and +0.17 ns at 10 ns.
+release 3.0. It gave -0.74 ns at 9.09 ns and +0.17 ns at 10 ns.
+
+That layout's register tree took 14 levels and 1,278 buffers, against
+12 and 1,161 on release 3.0's layout, and 2.27 mW of idle clock tree
+at 100 MHz against 1.78 mW, which failed the power rule of section 14.5
+in dense traffic (+2.7%, all of it in the tree). The tree builder had
+spent no skew on purpose: a build without it gave the same tree, and a
+skew bound and a wider cluster gave larger ones. Its leaves aimed at
+84 ps of slew, the libraries' pace, and the registers of the grade's
+placement lie farther apart, so the clusters of eight filled less and
+the tree grew deeper. With the leaves aimed at 111 ps the tree took 11
+levels and 1,327 buffers at 2.42 to 2.57 ns of latency, and the idle
+tree drew 1.94 mW. The kept layout has this tree, with -0.79 ns on the
+wake outputs at 9.09 ns and +0.12 ns at 10 ns. The rectangular die keeps
+the tree of release 3.0.
 
 14.4 Margins
 ------------

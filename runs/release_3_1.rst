@@ -83,6 +83,48 @@ failures are the wake outputs in ``func`` and ``bist``::
    fail output_setup/func/slow_1p08V_125C: -0.73876 ns (at least 0),
         u_core.u_wake.wake[0]$_DFFE_PN0P_/Q to wake[0]; 4 of 6 endpoints miss, by 2.854 ns in all
 
+2.1 The register tree and the power rule
+----------------------------------------
+
+``make power-grade`` on ``a4`` failed the rule of specification 14.5 at
+100 MHz in dense traffic::
+
+   FAIL  dense traffic           27.902 mW  27.162 mW   1.027 0.980-1.020
+   PASS  idle                     3.152 mW   2.662 mW   1.184  clock tree +0.489 mW, the rest 1.001 of the baseline
+
+The 0.74 mW of dense traffic lay in the combinational group, and the
+dense frame of ``make power-use`` put 0.65 mW of it in the clock tree.
+The register tree of ``a4`` had 14 levels and 1,278 buffers (release
+3.0: 12 and 1,161), with 536 full clusters of eight sinks against 824.
+Four builds of the tree on the same placement tested why. The idle
+figures are those of ``flow/power_use.py --workloads idle`` at 10 ns.
+
+.. table:: Register tree trials on the placement of a4
+
+   =======  ==========================================  ========  ===========  ============  ==========
+   Trial    Tree builder option                         Buffers   Latency      Idle tree     Idle total
+                                                                  (ns)         (mW)          (mW)
+   =======  ==========================================  ========  ===========  ============  ==========
+   ``a4``   none                                        1,278     2.86-2.97    2.265         3.152
+   ``t1``   no skew on purpose (``-may_skew 0``,        1,278     2.86-2.97    as ``a4``     as ``a4``
+            ``-useful_skew 0``)
+   ``t2``   skew bound of 0.12 ns                       1,292     2.81-2.88    2.508         3.399
+   ``t3``   leaves aimed at 111 ps (``-load_ratio``     1,327     2.42-2.57    1.937         2.820
+            0.8)
+   ``t4``   clusters up to 150 um across                1,386     2.54-2.64    2.185         3.073
+   =======  ==========================================  ========  ===========  ============  ==========
+
+The builder spent no skew on purpose, since ``t1`` gave the same tree.
+The leaves had aimed at 84 ps, the libraries' pace, and at that slew the
+more spread registers of the grade's placement filled fewer clusters. A
+slew aim of 111 ps, under the sign-off limit of 150 ps at the typical
+corner, gave a tree of 11 levels that draws 0.33 mW less at idle. The
+flow takes it for the L-shaped die (``clock_load_ratio``), and the
+rectangle keeps the tree of release 3.0. The kept layout, ``a5``, has
+the wake handling of ``a4`` and this tree. On it the wake outputs give
+-0.787 ns at 9.09 ns and +0.123 ns at 10 ns, and the worst other path
++0.122 ns at 9.09 ns (into the wake registers).
+
 3 Builds that repeat
 ====================
 
