@@ -20,6 +20,7 @@ BUILD      := build
 DESIGN     := design.json
 DOC_SUFFIX :=
 CLK_PERIOD := 9.09
+RELEASE    := 3.1
 CONFIGS    := signoff/kws_chip.toml signoff/kws_chip_110.toml
 # The wake outputs miss their budget at 9.09 ns (specification 14.2,
 # signoff/pending), so the fill timing of the grade judges their setup
@@ -31,6 +32,7 @@ BUILD      := build/rect
 DESIGN     := design_rect.json
 DOC_SUFFIX := _rect
 CLK_PERIOD := 10.0
+RELEASE    := 3.0
 CONFIGS    := signoff/kws_chip_rect.toml
 export FLOW_DIE_SETTINGS := flow/settings_rect.tcl
 else
@@ -154,7 +156,7 @@ doc-scan: $(FLOW_BUILD)/final.odb
 # Spare and revision cells for a metal-only change, from the final
 # layout (committed)
 doc-spares: $(FLOW_BUILD)/final.def flow/spare_report.py
-	$(PYTHON) flow/spare_report.py --def $(FLOW_BUILD)/final.def --output doc/spare_cells$(DOC_SUFFIX).rst --release "3.0, $(DIE)"
+	$(PYTHON) flow/spare_report.py --def $(FLOW_BUILD)/final.def --output doc/spare_cells$(DOC_SUFFIX).rst --release "$(RELEASE), $(DIE)"
 
 # Pinout of the integration datasheet, from the final layout (committed)
 doc-pinout: $(FLOW_BUILD)/final.def flow/pinout_report.py
