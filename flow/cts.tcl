@@ -104,13 +104,11 @@ if {$spare_root eq "NULL"} {
 
 # One call builds every clock from its pad: CLK with its clock gates
 # balanced against the free registers, SCK and TCK.
-set tree_options {}
-if {$clock_load_ratio ne ""} {
-    lappend tree_options -load_ratio $clock_load_ratio
-}
+source tools/tree_options.tcl
 clock_tree_synthesis -root_buf $clock_root_buffer \
                      -buf_list $clock_buffers \
-                     -sink_clustering_size $clock_cluster_size {*}$tree_options
+                     -sink_clustering_size $clock_cluster_size \
+                     {*}[tree_slew_options $clock_leaf_slew_ratio]
 
 # ==================================================================
 # Early branches

@@ -10,7 +10,8 @@ FLOW_REPORTS  = $(FLOW_BUILD)/reports
 
 export FLOW_BUILD FLOW_NETLIST FLOW_SDC
 
-FLOW_COMMON   = flow/common.tcl flow/settings.tcl $(FLOW_DIE_SETTINGS) tools/route_messages.tcl
+FLOW_COMMON   = flow/common.tcl flow/settings.tcl $(FLOW_DIE_SETTINGS) tools/route_messages.tcl \
+                tools/tree_options.tcl
 FLOW_CONSTRAINTS = $(FLOW_SDC) $(wildcard constraints/*.tcl)
 FLOW_CHECKS   = utilization outline macros macro_pins acc_rows halos pads routing_layers scan_chains \
                 spare_cells spare_scan unloaded revision_cells

@@ -255,12 +255,12 @@ set clock_root_buffer    sg13g2_buf_16
 set clock_cluster_size   8
 set clock_gate_cells     {sg13g2_slgcp_1}
 
-# Slew aim of the register tree's leaves against the libraries' pace
-# (0.6 keeps it). At 0.6 the leaves of the 110 MHz layout aimed at 84 ps
-# and its tree took 14 levels and 1,278 buffers, with 2.27 mW of idle
-# clock tree at 100 MHz. At 0.8 they aim at 111 ps, under the 150 ps limit
-# at the typical corner, and the idle tree drew 1.94 mW.
-set clock_load_ratio     0.8
+# Slew aim of the register tree's leaves as a ratio to the libraries'
+# pace, where 0.6 keeps the pace. At 0.6 the leaves of the 110 MHz layout
+# aimed at 84 ps and its tree took 14 levels and 1,278 buffers, with
+# 2.27 mW of idle clock tree at 100 MHz. At 0.8 they aim at 111 ps, under
+# the 150 ps limit at the typical corner, and the idle tree drew 1.94 mW.
+set clock_leaf_slew_ratio 0.8
 
 # Buffer between a wake register and its inner loads
 set wake_split_buffer    sg13g2_buf_1

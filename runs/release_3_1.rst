@@ -97,7 +97,7 @@ dense frame of ``make power-use`` put 0.65 mW of it in the clock tree.
 The register tree of ``a4`` had 14 levels and 1,278 buffers (release
 3.0: 12 and 1,161), with 536 full clusters of eight sinks against 824.
 Four builds of the tree on the same placement tested why. The idle
-figures are those of ``flow/power_use.py --workloads idle`` at 10 ns.
+figures are those of ``flow/power_use.py`` on the idle workload at 10 ns.
 
 .. table:: Register tree trials on the placement of a4
 
@@ -106,11 +106,10 @@ figures are those of ``flow/power_use.py --workloads idle`` at 10 ns.
                                                                   (ns)         (mW)          (mW)
    =======  ==========================================  ========  ===========  ============  ==========
    ``a4``   none                                        1,278     2.86-2.97    2.265         3.152
-   ``t1``   no skew on purpose (``-may_skew 0``,        1,278     2.86-2.97    as ``a4``     as ``a4``
-            ``-useful_skew 0``)
+   ``t1``   no skew on purpose                          1,278     2.86-2.97    as ``a4``     as ``a4``
    ``t2``   skew bound of 0.12 ns                       1,292     2.81-2.88    2.508         3.399
-   ``t3``   leaves aimed at 111 ps (``-load_ratio``     1,327     2.42-2.57    1.937         2.820
-            0.8)
+   ``t3``   leaves aimed at 111 ps, a ratio of 0.8 to   1,327     2.42-2.57    1.937         2.820
+            the libraries' pace
    ``t4``   clusters up to 150 um across                1,386     2.54-2.64    2.185         3.073
    =======  ==========================================  ========  ===========  ============  ==========
 
@@ -119,7 +118,7 @@ The leaves had aimed at 84 ps, the libraries' pace, and at that slew the
 more spread registers of the grade's placement filled fewer clusters. A
 slew aim of 111 ps, under the sign-off limit of 150 ps at the typical
 corner, gave a tree of 11 levels that draws 0.33 mW less at idle. The
-flow takes it for the L-shaped die (``clock_load_ratio``), and the
+flow takes it for the L-shaped die (``clock_leaf_slew_ratio``), and the
 rectangle keeps the tree of release 3.0. The kept layout, ``a5``, has
 the wake handling of ``a4`` and this tree. On it the wake outputs give
 -0.787 ns at 9.09 ns and +0.123 ns at 10 ns, and the worst other path
