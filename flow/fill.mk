@@ -26,7 +26,10 @@ FILL_HOLD_LIMIT  ?= 0.0
 # the die for its grade
 FILL_OPEN_ENDPOINTS ?=
 
-FILL_RUN = $(PYTHON) flow/fill_run.py --gds $(FILL_GDS) --def $(FILL_DEF) --work $(FILL_WORK) \
+# The clk period of the timing; the layout stays the die's own
+FILL_CLK_PERIOD ?= $(CLK_PERIOD)
+
+FILL_RUN = CLK_PERIOD=$(FILL_CLK_PERIOD) $(PYTHON) flow/fill_run.py --gds $(FILL_GDS) --def $(FILL_DEF) --work $(FILL_WORK) \
            --modes "$(FILL_MODES)" --corners "$(FILL_CORNERS)" --threads $(THREADS) \
            --open-endpoints "$(FILL_OPEN_ENDPOINTS)"
 
@@ -41,7 +44,7 @@ fill-timing:
 # The 100 MHz grade of a die laid out for a shorter period: functional
 # use and memory test at 10 ns, every endpoint judged
 fill-timing-100:
-	@$(MAKE) --no-print-directory fill-timing CLK_PERIOD=10.0 FILL_WORK=$(BUILD)/fill_timing_100 \
+	@$(MAKE) --no-print-directory fill-timing FILL_CLK_PERIOD=10.0 FILL_WORK=$(BUILD)/fill_timing_100 \
 	    FILL_MODES="func bist" FILL_OPEN_ENDPOINTS=
 
 # The judgement must fail once its limits are tightened above the

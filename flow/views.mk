@@ -11,6 +11,10 @@ GDS_FILE      ?= $(FLOW_BUILD)/kws_chip.gds
 export FLOW_BUILD
 
 VIEWS_DIR     ?= $(BUILD)/views
+
+# The clk period that the views' constraints and timing models take; the
+# layout stays the die's own
+VIEWS_CLK_PERIOD ?= $(CLK_PERIOD)
 VIEWS_TEST    ?= $(BUILD)/views_test
 VIEWS_LOGS     = $(VIEWS_DIR)/logs
 VIEWS_WORK     = $(VIEWS_DIR)/work
@@ -46,9 +50,10 @@ views: $(VIEWS_DIR)/views.rpt
 
 # The views of the 100 MHz grade of a die laid out for a shorter period:
 # the same layout, with the timing model and the constraints of every
-# mode at 10 ns
+# mode at 10 ns. The die's own CLK_PERIOD stays, since the layout would
+# otherwise be built again for the other grade.
 views-100:
-	@$(MAKE) --no-print-directory views CLK_PERIOD=10.0 VIEWS_DIR=$(BUILD)/views_100 \
+	@$(MAKE) --no-print-directory views VIEWS_CLK_PERIOD=10.0 VIEWS_DIR=$(BUILD)/views_100 \
 	    VIEWS_TEST=$(BUILD)/views_100_test
 
 # Wall time of a step in tenths of a second
@@ -63,7 +68,7 @@ endef
 define views_run
 	@mkdir -p $(VIEWS_LOGS)
 	@start=$(views_clock); \
-	$(2) > $(VIEWS_LOGS)/$(1).log 2>&1 || { tail -20 $(VIEWS_LOGS)/$(1).log; exit 1; }; \
+	CLK_PERIOD=$(VIEWS_CLK_PERIOD) $(2) > $(VIEWS_LOGS)/$(1).log 2>&1 || { tail -20 $(VIEWS_LOGS)/$(1).log; exit 1; }; \
 	$(call views_time,$(1)); \
 	echo "views: $(1) done ($$(tail -1 $(VIEWS_LOGS)/times.txt | cut -d' ' -f2-))"
 endef
@@ -74,7 +79,7 @@ define views_check
 	@mkdir -p $(VIEWS_LOGS) $(VIEWS_CHECKS)
 	@rm -f $@
 	@start=$(views_clock); \
-	$(2) > $(VIEWS_LOGS)/$(1).log 2>&1; status=$$?; \
+	CLK_PERIOD=$(VIEWS_CLK_PERIOD) $(2) > $(VIEWS_LOGS)/$(1).log 2>&1; status=$$?; \
 	result=$$(grep -E '^(PASS|FAIL)  ' $(VIEWS_LOGS)/$(1).log | tail -1); \
 	$(call views_time,$(1)); \
 	case "$$status:$$result" in \
