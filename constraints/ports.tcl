@@ -68,7 +68,9 @@ if {$::timing_mode eq "flow"} {
 # ---- Scan -----------------------------------------------------------
 # The flow times scan at the functional period. The inputs keep their
 # share of the 40 ns tester cycle, and scan_out gets the whole cycle,
-# since its 4 mA pad alone takes over half of it.
+# since its 4 mA pad alone takes over half of it. Below 10 ns scan_out
+# keeps the 10 ns cycle: at 9.09 ns it missed by 0.42 ns, and repair
+# spent every stage on a path that shifts at 40 ns.
 
 if {$::timing_mode in {shift capture}} {
     set_input_delay  -clock clk -max 16.0 [get_ports {scan_in[*] scan_en}]
@@ -78,7 +80,7 @@ if {$::timing_mode in {shift capture}} {
 } elseif {$::timing_mode eq "flow"} {
     set_input_delay  -clock clk -max  4.0 [get_ports {scan_in[*] scan_en}]
     set_input_delay  -clock clk -min  0.0 [get_ports {scan_in[*] scan_en}]
-    set_output_delay -clock clk -max  0.0 [get_ports {scan_out[*]}]
+    set_output_delay -clock clk -max [expr {0.0 - max(0.0, 10.0 - $::clk_func_period)}] [get_ports {scan_out[*]}]
     set_output_delay -clock clk -min  0.0 [get_ports {scan_out[*]}]
 
     # scan_en reaches the falling-edge flops of sck (MISO and its enable)

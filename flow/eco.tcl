@@ -21,6 +21,21 @@ file mkdir $eco_dir
 
 read_stage_parasitics 7_route $eco_dir
 
+# The fill adds capacitance that the flow's extraction does not see, and
+# at 9.09 ns it took 0.26 ns from the paths into the early-clocked wake
+# registers. Their clock pins get that much more setup uncertainty here,
+# and the registers keep their size and place, so that the repair works
+# on the paths into them and leaves their way to the pads as it stands.
+set wake_registers {}
+if {$wake_fill_margin > 0.0} {
+    set wake_registers [get_cells -filter "is_sequential==1" \
+                            [get_fanin -to [get_ports {wake[*]}] -startpoints_only -only_cells]]
+    set_clock_uncertainty -setup [expr {0.30 + $wake_fill_margin}] \
+        [get_pins -of_objects $wake_registers -filter "is_register_clock==1"]
+    set_dont_touch $wake_registers
+    puts "wake registers: [llength $wake_registers], $wake_fill_margin ns more setup uncertainty"
+}
+
 # The ECO repairs what falls short of the flow's own margins: setup
 # below zero, hold below the hold margin, or a limit broken.
 set setup_slacks [list [corner_slack slow max] [corner_slack fast max]]

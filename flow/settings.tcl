@@ -299,6 +299,9 @@ set spare_clock_tolerance 0.10
 # cells; 0.20 ns took 7.9 %, next to the 8 % cap.
 set hold_margin          0.10
 set setup_margin         0.05
+# Setup margin of the paths into the wake registers in the ECO stage, for
+# the fill that the flow's extraction leaves out
+set wake_fill_margin     0.30
 
 # Slew limit of the flow's own repairs, below Liberty's 2.5 ns. The
 # metal fill adds about 15% to a long net's capacitance after the

@@ -46,3 +46,4 @@ set spare_reach_limit    765.0
 # The rectangle keeps the register tree of release 3.0, so that its
 # layout repeats that of signoff-11
 set clock_leaf_slew_ratio ""
+set wake_fill_margin     0.0
