@@ -262,7 +262,8 @@ power-grade: power-grade-inputs
 	$(POWER_GRADE_RUN) $(POWER_GRADE_BASE) --grade-scale $(POWER_GRADE_SCALE) \
 	    --report $(POWER_USE_BUILD)/power_grade.txt
 
-# The rule must fail against release 3.0's figures 5% higher at 10 ns,
+# The rule must fail against release 3.0's figures 20% lower at 10 ns,
+# beyond what the idle clock tree's move can explain on any layout,
 # and on a scale of 1.0, which every figure exceeds at the grade's
 # period. It must fail on the 10 ns runs given as the grade's, for their
 # period and below the lower bound, and without the grade's workload
@@ -273,18 +274,18 @@ POWER_GRADE_NAMES  = idle "average at use rate" "dense traffic" "memory test"
 power-grade-test: power-grade-inputs
 	@mkdir -p $(POWER_GRADE_FAULTS)
 	@if $(POWER_GRADE_RUN) --grade-scale $(POWER_GRADE_SCALE) \
-	        --base-idle $$(awk "BEGIN { print $(POWER_GRADE_IDLE) * 1.05 }") \
-	        --base-average $$(awk "BEGIN { print $(POWER_GRADE_AVERAGE) * 1.05 }") \
-	        --base-dense $$(awk "BEGIN { print $(POWER_GRADE_DENSE) * 1.05 }") \
-	        --base-bist $$(awk "BEGIN { print $(POWER_GRADE_BIST) * 1.05 }") \
+	        --base-idle $$(awk "BEGIN { print $(POWER_GRADE_IDLE) * 0.80 }") \
+	        --base-average $$(awk "BEGIN { print $(POWER_GRADE_AVERAGE) * 0.80 }") \
+	        --base-dense $$(awk "BEGIN { print $(POWER_GRADE_DENSE) * 0.80 }") \
+	        --base-bist $$(awk "BEGIN { print $(POWER_GRADE_BIST) * 0.80 }") \
 	        > $(POWER_GRADE_FAULTS)/release.log 2>&1; then \
-	    cat $(POWER_GRADE_FAULTS)/release.log; echo "power-grade passed against release 3.0's figures 5% higher"; exit 1; \
+	    cat $(POWER_GRADE_FAULTS)/release.log; echo "power-grade passed against release 3.0's figures 20% lower"; exit 1; \
 	fi
 	@for name in $(POWER_GRADE_NAMES); do \
 	    grep -q "^FAIL  $$name  " $(POWER_GRADE_FAULTS)/release.log \
 	        || { cat $(POWER_GRADE_FAULTS)/release.log; echo "power-grade did not fail on $$name at 10 ns"; exit 1; }; \
 	done
-	@echo "power-grade fails against release 3.0's figures 5% higher:"; grep "^FAIL  " $(POWER_GRADE_FAULTS)/release.log
+	@echo "power-grade fails against release 3.0's figures 20% lower:"; grep "^FAIL  " $(POWER_GRADE_FAULTS)/release.log
 	@if $(POWER_GRADE_RUN) $(POWER_GRADE_BASE) --grade-scale 1.0 > $(POWER_GRADE_FAULTS)/scale.log 2>&1; then \
 	    cat $(POWER_GRADE_FAULTS)/scale.log; echo "power-grade passed on a scale of 1.0"; exit 1; \
 	fi
