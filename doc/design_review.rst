@@ -374,7 +374,7 @@ findings are listed below.
 
    H1           The specification said the grade is         High      Section 14 states that the grade keeps      ``signoff run`` of
                 signed off at both clocks, but the wake               one open miss, the wake outputs at          ``kws_chip_110``, with
-                outputs cannot meet 4 ns at 9.09 ns: at               -0.74 ns, listed in ``signoff/pending``     the pending rows'
+                outputs cannot meet 4 ns at 9.09 ns: at               -0.68 ns, listed in ``signoff/pending``     the pending rows'
                 best 0.52 + 0.76 + 0.36 + 3.57 = 5.21 ns              with their figure, and that only the        figures
                 against 4.79 ns.                                      100 MHz configuration can sign the layout
                                                                       off. No exception is added.

@@ -16,7 +16,15 @@ supplies, clocks and resets, pin timing with the loads that it assumed,
 power, the hand-off views, and the misses and open checks. The protocol
 and the registers are given in Neman-KWS interface.
 
-This datasheet describes release 3.0, built from commit ``1bbed18``.
+This datasheet describes release 3.1 of the L-shaped die and release
+3.0 of the rectangular die, both built from commit ``f65a7d7`` in the
+clean run ``signoff-13``. Release 3.1 lays the L-shaped die out once for
+a ``clk`` of 9.09 ns (110 MHz) and times the same layout at 10 ns and at
+9.09 ns, so ``kws_chip`` comes in two grades, 100 MHz and 110 MHz. Its
+function, pins and codes are those of release 3.0, and the layouts of
+3.0 and 3.1 read the same codes (section 10). The rectangular die stays a
+100 MHz part, and its layout of ``signoff-13`` equals that of release 3.0
+in ``signoff-11`` (run record Release 3.1, section 3).
 Release 3.0 is built as two dies from one RTL and one flow:
 ``kws_chip``, the L-shaped die of every earlier release, and
 ``kws_chip_rect``, a rectangular derivative die (specification, section
@@ -34,49 +42,60 @@ of ``kws_chip``. Section 10 lists every release and gives what release
 3.0 changes against release 2.1.
 
 The chip is **not signed off**. The last whole sign-off run is
-``signoff-11``. It built both dies from a clean checkout of commit
-``1bbed18`` with ``make signoff``, each against its own sign-off
-configuration. On both dies the ``electrical`` check stays open on the
-MISO pad load (section 9.1). The figures of release 3.0 in this
-datasheet come from that run. Where a figure was not taken again for
-release 3.0, the text gives the figure of release 2.0 and names its run,
-``signoff-9``. The main figures of both dies are listed below.
+``signoff-13``. It built both dies from a clean checkout of commit
+``f65a7d7`` with ``make signoff`` and ran the sign-off command on three
+configurations: ``kws_chip`` (the L-shaped layout at 10 ns),
+``kws_chip_110`` (the same layout at 9.09 ns) and ``kws_chip_rect``. On
+every configuration the ``electrical`` check stays open on the MISO pad
+load (section 9.1), and at 9.09 ns the wake outputs miss their budget by
+0.683 ns (section 9.4). The figures of this datasheet come from that run
+unless a figure names another. Where a figure was not taken again, the
+text gives the figure of an earlier release and names its run. The
+main figures of both dies are listed below, with the L-shaped die of
+release 3.0 (``signoff-11``) beside them.
 
 .. table:: Device summary
 
-   ====================  ==============================  ==============================  ==============================
-   Item                  ``kws_chip``                    ``kws_chip_rect``               Source
-   ====================  ==============================  ==============================  ==============================
-   Shape                 L-shaped core, as in every      Rectangular core, derivative    Specification, sections 9.1
-                         earlier release                 die of release 3.0              and 9.5
-   Die                   3312 x 2952 um (9.777 mm2),     3312 x 2710 um (8.976 mm2),     ``signoff-11`` figure
-                         seal ring included              seal ring included              ``die_area_um2``
-   Core                  2571.36 x 2211.30 um bounding   2571.36 x 1969.38 um            Flow settings of each die
-                         box. The 856.8 x 737.1 um       rectangle
+   ====================  =====================================================  ==============================  ==============================
+   Item                  ``kws_chip``, release 3.1                              ``kws_chip_rect``               Source
+   ====================  =====================================================  ==============================  ==============================
+   Shape                 L-shaped core, as in every                             Rectangular core, derivative    Specification, sections 9.1
+                         earlier release                                        die of release 3.0              and 9.5
+   Die                   3312 x 2952 um (9.777 mm2),                            3312 x 2710 um (8.976 mm2),     ``signoff-13`` figure
+                         seal ring included                                     seal ring included              ``die_area_um2``
+   Core                  2571.36 x 2211.30 um bounding                          2571.36 x 1969.38 um            Flow settings of each die
+                         box. The 856.8 x 737.1 um                              rectangle
                          south-east notch stays free
                          for the ADC variant
-   Cells                 840,328 um2 of standard cells   843,041 um2 of standard cells   ``signoff-11`` figure
-                         and 11 SRAM macros (1,897,330   and the same 11 SRAM macros     ``cell_area_um2``, macros as
-                         um2)                                                            in release 2.0
-   Spare and revision    25 spare groups with their      25 spare groups with their      Spare and revision cell lists
-   cells                 clock branch (755 cells), 31    clock branch (756 cells), 31    of each die, generated from
-                         revision bits (93 cells)        revision bits (93 cells)        its final layout
-   Codes                 ``REVISION`` ``0x05``, IDCODE   ``REVISION`` ``0x05``, IDCODE   Interface, sections 6.1 and
-                         ``0x54B57001``                  ``0x54B58001``                  8.3
-   Pads                  56: 33 signal, 23 supply,       The same pads in the same       Section 2, generated
-                         70 x 70 um bond pads            order on the same sides
-   Core supply           1.2 V, timed from 1.08 to       The same                        Corners of each die's
-                         1.32 V                                                          sign-off configuration
-   I/O supply            3.3 V, timed from 3.0 to        The same                        I/O Liberty files of those
-                         3.6 V                                                           corners
-   Temperature           -40 to 125 C                    The same                        Same corners
-   Core clock            100 MHz (``clk``, 10 ns)        The same                        Specification, section 5
-   Sign-off slack        Setup +0.182 ns, hold           Setup +0.400 ns, hold           Section 4.1, ``signoff-11``
-                         +0.115 ns                       +0.117 ns
-   Core power            2.662 mW idle, 2.688 mW at      2.912 mW idle, 2.939 mW at      Section 6, ``make power``
-                         400 frames a second, up to      400 frames a second, up to      and ``make power-use`` of
-                         65.128 mW in the memory test    65.597 mW in the memory test    ``signoff-11``
-   ====================  ==============================  ==============================  ==============================
+   Cells                 848,072 um2 of standard 843,041 um2 of standard cells  ``signoff-13`` figure
+                         cells (840,328 in 3.0) and 11                          and the same 11 SRAM macros     ``cell_area_um2``, macros as
+                         SRAM macros (1,897,330 um2)                                                            in release 2.0
+   Spare and revision    25 spare groups with their                             25 spare groups with their      Spare and revision cell lists
+   cells                 clock branch (754 cells), 31                           clock branch (756 cells), 31    of each die, generated from
+                         revision bits (93 cells)                               revision bits (93 cells)        its final layout
+   Codes                 ``REVISION`` ``0x05``, IDCODE                          ``REVISION`` ``0x05``, IDCODE   Interface, sections 6.1 and
+                         ``0x54B57001``, as release 3.0                         ``0x54B58001``                  8.3
+   Pads                  56: 33 signal, 23 supply,                              The same pads in the same       Section 2, generated
+                         70 x 70 um bond pads                                   order on the same sides
+   Core supply           1.2 V, timed from 1.08 to                              The same                        Corners of each die's
+                         1.32 V                                                                                 sign-off configuration
+   I/O supply            3.3 V, timed from 3.0 to                               The same                        I/O Liberty files of those
+                         3.6 V                                                                                  corners
+   Temperature           -40 to 125 C                                           The same                        Same corners
+   Core clock            100 MHz (``clk``, 10 ns) and                           100 MHz (``clk``, 10 ns)        Specification, sections 5
+                         110 MHz (9.09 ns), one layout                                                          and 14
+   Sign-off slack        10 ns: setup +0.227 ns, hold                           Setup +0.400 ns, hold           Section 4.1, ``signoff-13``
+                         +0.115 ns. 9.09 ns: wake                               +0.117 ns
+                         outputs -0.683 ns (open), every
+                         other path +0.307 ns, hold
+                         +0.115 ns
+   Core power            2.822 mW idle, 2.849 mW at 400                         2.912 mW idle, 2.939 mW at      Section 6, ``make power``
+                         frames a second, up to 64.852                          400 frames a second, up to      and ``make power-use`` of
+                         mW in the memory test at 100                           65.597 mW in the memory test    ``signoff-13``; the
+                         MHz; 3.104, 3.131 and 71.369                                                           rectangle's of
+                         mW at 110 MHz                                                                          ``signoff-11``, whose layout
+                                                                                                                it has
+   ====================  =====================================================  ==============================  ==============================
 
 .. include:: pinout.rst
 
@@ -101,15 +120,15 @@ tables.
    Pad  Pin              Side   ``kws_chip`` X, Y (um)  ``kws_chip_rect`` X, Y
                                                         (um)
    ===  ===============  =====  ======================  ======================
-     1  ``VDD``          West   105.0, 2516.0           105.0, 2286.0
-    10  ``VSS``          West   105.0, 435.0            105.0, 423.0
-    11  ``clk``          South  366.0, 105.0            375.0, 105.0
-    21  ``test_mode``    South  1295.0, 105.0           1489.0, 105.0
-    34  ``IOVDD``        South  2878.0, 105.0           2936.0, 105.0
-    35  ``IOVDD``        East   3207.0, 505.0           3207.0, 492.0
-    40  ``VSS``          East   3207.0, 2447.0          3207.0, 2217.0
-    48  ``wake[0]``      North  1739.0, 2847.0          1739.0, 2605.0
-    50  ``spi_miso``     North  1405.0, 2847.0          1405.0, 2605.0
+   1    ``VDD``          West   105.0, 2516.0           105.0, 2286.0
+   10   ``VSS``          West   105.0, 435.0            105.0, 423.0
+   11   ``clk``          South  366.0, 105.0            375.0, 105.0
+   21   ``test_mode``    South  1295.0, 105.0           1489.0, 105.0
+   34   ``IOVDD``        South  2878.0, 105.0           2936.0, 105.0
+   35   ``IOVDD``        East   3207.0, 505.0           3207.0, 492.0
+   40   ``VSS``          East   3207.0, 2447.0          3207.0, 2217.0
+   48   ``wake[0]``      North  1739.0, 2847.0          1739.0, 2605.0
+   50   ``spi_miso``     North  1405.0, 2847.0          1405.0, 2605.0
    ===  ===============  =====  ======================  ======================
 
 Every pad of the ring of ``kws_chip_rect`` is listed below in ring order.
@@ -175,8 +194,10 @@ Their periods are those of the specification, section 5, and of
    ============  =========================  ======================================================
    Pin           Period                     Requirement
    ============  =========================  ======================================================
-   ``clk``       10 ns (100 MHz); 40 ns in  Runs in functional use and in the memory test. The
-                 scan shift and capture     tester runs it at 25 MHz for scan
+   ``clk``       10 ns (100 MHz), or 9.09   Runs in functional use and in the memory test. The
+                 ns (110 MHz) on            tester runs it at 25 MHz for scan
+                 ``kws_chip``; 40 ns in
+                 scan shift and capture
    ``spi_sck``   40 ns at least (25 MHz)    SPI mode 0: idles low, data change on the falling
                                             edge. Runs only while ``spi_cs_n`` is low. In scan
                                             shift and capture it runs in phase with ``clk``
@@ -188,18 +209,22 @@ Timing assumed a 50% duty cycle on every clock, and 0.3 ns of setup and
 uncertainty. On both dies ``clk`` enters at the south-west corner (pad
 11). The four wake registers take it on an early branch of their own
 (specification, section 10). The clock tree of each die at the slow
-corner in ``func`` is listed below, from ``signoff-11``.
+corner in ``func`` is listed below, from ``signoff-13``. The tree does
+not depend on the grade. The L-shaped die of release 3.1 aims the leaves
+of its register tree at a slower edge than release 3.0 (specification,
+section 14.3).
 
-.. table:: Clock tree of release 3.0, slow corner
+.. table:: Clock tree, slow corner
 
-   ==========================================  ============  =================
-   Item                                        ``kws_chip``  ``kws_chip_rect``
-   ==========================================  ============  =================
-   ``clk`` insertion to the registers, mean    2.710 ns      2.782 ns
-   ``clk`` insertion to the registers, max     2.808 ns      2.896 ns
-   Skew between registers                      0.207 ns      0.228 ns
-   Wake registers' branch                      0.938 ns      0.907 ns
-   ==========================================  ============  =================
+   ==========================================  ============  ============  =================
+   Item                                        ``kws_chip``  ``kws_chip``  ``kws_chip_rect``
+                                               3.1           3.0
+   ==========================================  ============  ============  =================
+   ``clk`` insertion to the registers, mean    2.659 ns      2.710 ns      2.782 ns
+   ``clk`` insertion to the registers, max     2.780 ns      2.808 ns      2.896 ns
+   Skew between registers                      0.247 ns      0.207 ns      0.228 ns
+   Wake registers' branch                      0.920 ns      0.938 ns      0.907 ns
+   ==========================================  ============  ============  =================
 
 The 100 spare flops take ``clk`` through a branch of their own, behind a
 root gate beside the pad, and the flops of each spare group behind a
@@ -214,19 +239,28 @@ clock pin toggles. Since neither enable is held low in ``func`` or
 In release 2.0 no spare flop was clocked in functional use or in the
 memory test.
 
-The sign-off slack of each die in ``signoff-11`` is listed below. It is
-the worst over every mode at the slow and fast corners, on the extracted
-layout with 5% of on-chip variation, without the metal fill. Section 9.2
-gives the worst setup slack with the fill.
+The sign-off slack of each configuration in ``signoff-13`` is listed
+below. It is the worst over every mode at the slow and fast corners, on
+the extracted layout with 5% of on-chip variation, without the metal
+fill. Section 9.2 gives the worst setup slack with the fill.
 
-.. table:: Sign-off slack of release 3.0
+.. table:: Sign-off slack
 
-   ==================  ============  =================
-   Slack               ``kws_chip``  ``kws_chip_rect``
-   ==================  ============  =================
-   Worst setup         +0.182 ns     +0.400 ns
-   Worst hold          +0.115 ns     +0.117 ns
-   ==================  ============  =================
+   ==================  ==================  =====================  =================
+   Slack               ``kws_chip``,       ``kws_chip``, 9.09 ns  ``kws_chip_rect``
+                       10 ns               (``kws_chip_110``)
+   ==================  ==================  =====================  =================
+   Worst setup         +0.227 ns           -0.683 ns, wake        +0.400 ns
+                                           outputs (open)
+   Worst setup of the  +0.227 ns           +0.307 ns              +0.400 ns
+   other paths
+   Worst hold          +0.115 ns           +0.115 ns              +0.117 ns
+   ==================  ==================  =====================  =================
+
+The 110 MHz grade rests on the sign-off timing of the whole layout at
+9.09 ns and on the memory test at 9.09 ns, in the testbench and on the
+final netlist. Scan capture stays at 25 MHz, so no logic is tested at
+speed on the tester.
 
 4.2 SPI chip select
 -------------------
@@ -331,6 +365,11 @@ slow corner), so sign-off holds them to the range of the pads' delay
 tables instead. A board load above the figure in the table is outside
 the timing.
 
+The budgets are the same at both grades of ``kws_chip``. At 9.09 ns the
+wake pins are valid 3.32 ns before the next ``clk`` edge instead of 4 ns
+(section 9.4), and every other pin keeps its budget, since the SPI,
+JTAG and scan budgets count from their own clocks.
+
 In release 2.0 the wake pins had the least margin of the chip, and with
 the metal fill counted as grounded wires their slack fell to 0.034 ns.
 In release 3.0 the flow times the wake outputs 0.15 ns tighter than the
@@ -357,26 +396,40 @@ pads draw from ``IOVDD`` to switch the board loads is not included. The
 methods are those of the run records Power at the use rate, release
 1.0, and Power of release 1.1.
 
-The power of both dies of release 3.0 is listed below with that of
-release 2.1, from ``signoff-10``.
+The power of the L-shaped die of release 3.1 at both clocks is listed
+below with that of release 3.0's L-shaped die (``signoff-11``) and of the
+rectangular die, whose layout is that of release 3.0.
 
-.. table:: Core power of release 3.0 and release 2.1
+.. table:: Core power
 
-   =====================  ===========================================  ============  =================  ===========
-   Figure                 Conditions                                   ``kws_chip``  ``kws_chip_rect``  Release 2.1
-   =====================  ===========================================  ============  =================  ===========
-   Idle                   Set-up done, ``RUN`` = 1, no frame pending,  2.662 mW      2.912 mW           2.752 mW
-                          ``spi_cs_n`` high, 20 us
-   Clock tree at idle     Share of the idle power above                1.776 mW      2.024 mW           1.866 mW
-   Average in use         Four streams at 100 frames a second of the   2.688 mW      2.939 mW           2.780 mW
-                          events scenario: idle power plus 100 times
-                          a second the first window's energy above
-                          idle
-   Dense traffic          Four streams, 20 us after the fourth         27.162 mW     27.496 mW          27.532 mW
-                          commit, ``clk`` at 10 ns
-   Memory test            All 11 macros, 20 us from 40 us after its    65.128 mW     65.597 mW          65.410 mW
-                          start, ``clk`` at 10 ns
-   =====================  ===========================================  ============  =================  ===========
+   =====================  ==========================================  =========  =========  =========  ==========
+   Figure                 Conditions                                  3.1,       3.1,       3.0,       Rectangle,
+                                                                      100 MHz    110 MHz    100 MHz    100 MHz
+   =====================  ==========================================  =========  =========  =========  ==========
+   Idle                   Set-up done, ``RUN`` = 1, no frame          2.822 mW   3.104 mW   2.662 mW   2.912 mW
+                          pending, ``spi_cs_n`` high, 2,000 cycles
+   Clock tree at idle     Share of the idle power above               1.939 mW   2.133 mW   1.776 mW   2.024 mW
+   Average in use         Four streams at 100 frames a second of      2.849 mW   3.131 mW   2.688 mW   2.939 mW
+                          the events scenario: idle power plus 100
+                          times a second the first window's energy
+                          above idle
+   Dense traffic          Four streams, 2,000 cycles after the        27.261 mW  29.974 mW  27.162 mW  27.496 mW
+                          fourth commit
+   Memory test            All 11 macros, 2,000 cycles from 4,000      64.852 mW  71.369 mW  65.128 mW  65.597 mW
+                          cycles after its start
+   =====================  ==========================================  =========  =========  =========  ==========
+
+The windows are counted in ``clk`` cycles, so that each holds the same
+work at both clocks. At 110 MHz each figure is 1.0990 to 1.1005 times
+its 100 MHz figure, close to the ratio of the clocks (1.1001), since
+leakage and the host transfers timed by ``spi_sck`` do not scale. At 100 MHz dense
+traffic and the memory test stay within 0.4% of release 3.0's. Idle and
+average rose by 0.16 mW, all of it in the free-running clock tree, which
+the grade's layout builds with more buffers (specification, section
+14.3). The rest of idle stays within 0.1% of release 3.0's.
+``make power-grade`` holds the figures to the rule of the specification,
+section 14.5, and ``make power-previous`` and ``make power-targets``
+hold the 100 MHz figures to releases 2.1 and 1.0.
 
 Idle power was 32.69 mW in release 1.0, and the average 32.71 mW (run
 record Power at the use rate, release 1.0, and the baseline of ``make
@@ -394,45 +447,51 @@ average above idle stay within 2%. In release 2.0 the spare set took
 root gate, which stays closed in use, and the revision cells 0.00001 mW
 (``signoff-9``).
 
-The memory test is the heaviest workload of the IR-drop check on both
-dies. Its power and static IR drop are listed below.
+The memory test is the heaviest workload of the IR-drop check on every
+configuration. Its power and static IR drop are listed below.
 
-.. table:: Memory-test power and static IR drop of release 3.0
+.. table:: Memory-test power and static IR drop
 
-   =================  =========  ===========  =================
-   Die                Power      VDD current  Drop VDD / VSS
-                                 at 1.2 V     at 1.25 x
-   =================  =========  ===========  =================
-   ``kws_chip``       65.128 mW  54.3 mA      0.614 / 0.579 %
-   ``kws_chip_rect``  65.597 mW  54.7 mA      0.592 / 0.513 %
-   =================  =========  ===========  =================
+   =========================  =========  ===========  =================
+   Configuration              Power      VDD current  Drop VDD / VSS
+                                         at 1.2 V     at 1.25 x
+   =========================  =========  ===========  =================
+   ``kws_chip``, 100 MHz      64.852 mW  54.0 mA      0.608 / 0.579 %
+   ``kws_chip``, 110 MHz      71.369 mW  59.5 mA      0.670 / 0.637 %
+   ``kws_chip_rect``          65.597 mW  54.7 mA      0.592 / 0.513 %
+   =========================  =========  ===========  =================
 
 The current is the power divided by 1.2 V. The drop is the static drop
 at 1.25 times the workload's current, with the six ``VDD`` and six
 ``VSS`` pads of the die as ideal sources, against a limit of 2% of 1.2 V
-on each rail. The other two workloads draw less. In release 2.0 dense
-traffic dropped 0.316 / 0.359 % at 1.25 times its current, and the scan
-shift, 200 shift cycles at 40 ns with 14.6 mW, dropped 0.198 / 0.177 %
-(``signoff-9``). In scan shift ``scan_en`` opens every functional clock
-gate and ``test_mode`` the spare gates, so every flop shifts.
+on each rail. The other two workloads draw less: at 110 MHz dense
+traffic dropped 0.340 / 0.368 % at 1.25 times its current, and the scan
+shift, 200 shift cycles at 40 ns with 14.0 mW, 0.189 / 0.186 %. In scan
+shift ``scan_en`` opens every functional clock gate and ``test_mode``
+the spare gates, so every flop shifts.
 
 Sign-off measures the memory-test run of its own bench over the test
-itself, from 38,360 to 140,400 ns of the bench run. In ``signoff-11`` it
-gives 65.66 mW on ``kws_chip`` and 66.12 mW on ``kws_chip_rect`` at the
-typical corner, and a static drop of 0.486% and 0.468% at that current,
-against its limit of 1.6% (2% at 1.25 times the current).
+itself. In ``signoff-13`` it gives 65.35 mW on ``kws_chip`` at 10 ns,
+71.87 mW at 9.09 ns and 66.12 mW on ``kws_chip_rect`` at the typical
+corner, and a static drop of 0.480%, 0.528% and 0.468% at that
+current, against its limit of 1.6% (2% at 1.25 times the current).
 
 7 Hand-off views
 ================
 
 ``make views`` builds the hand-off views of ``kws_chip`` into
 ``build/views``, and ``make DIE=kws_chip_rect views`` those of
-``kws_chip_rect`` into ``build/rect/views``. Each die's views come from
-its final database of ``make flow-final`` and its GDS of ``make gds``,
-and their files have the same names on both dies. The target reads each
-view back once against its source, in a fresh session of the tool that
-would use it, and fails if any read-back fails. In ``signoff-11`` every
-read-back passed on both dies. The files and their read-back are listed
+``kws_chip_rect`` into ``build/rect/views``. The views of ``kws_chip``
+in ``build/views`` are those of its 110 MHz grade, and ``make views-100``
+builds those of its 100 MHz grade from the same layout into
+``build/views_100``: the Liberty models and the SDC of each mode then
+take ``clk`` at 10 ns, and the GDS, LEF, netlists and SPEF are the same.
+Each die's views come from its final database of ``make flow-final`` and
+its GDS of ``make gds``, and their files have the same names on both
+dies. The target reads each view back once against its source, in a
+fresh session of the tool that would use it, and fails if any read-back
+fails. In ``signoff-13`` every read-back passed on both dies and at both
+grades. The files and their read-back are listed
 below. Paths are relative to the views folder of the die.
 
 .. table:: Hand-off views of make views
@@ -460,10 +519,10 @@ below. Paths are relative to the views folder of the die.
    ``spef/kws_chip.nom.spef``       Extracted wires of the final layout with    Read onto ``kws_chip.v`` without a warning
                                     the kit's one rule set (nominal)
    ``sdc/kws_chip.MODE.sdc``        Constraints of each mode (``func``,         Read on ``kws_chip.v``, every name found and
-                                    ``bist``, ``shift``, ``capture``) after     every clock propagated. ``clk`` is 10 ns in
-                                    the clock tree, with propagated clocks      ``func`` and ``bist``, 40 ns in ``shift`` and
-                                    and the board drivers and loads of          ``capture``
-                                    section 5
+                                    ``bist``, ``shift``, ``capture``) after     every clock propagated. ``clk`` is the
+                                    the clock tree, with propagated clocks      grade's period in ``func`` and ``bist`` (10
+                                    and the board drivers and loads of          or 9.09 ns), 40 ns in ``shift`` and
+                                    section 5                                   ``capture``
    ===============================  ==========================================  ==============================================
 
 Each Liberty model is written in a session that loads only its own
@@ -611,19 +670,31 @@ the GDS and added as grounded wires, which gives each net the most
 capacitance the fill can add. Every mode is timed at the slow and fast
 corners, with and without fill. The methods are those of the run
 records Fill in timing and strict antenna deck, and Fill kept off the
-clock nets. The worst setup slack of release 3.0 with and without the
-fill is listed below, from ``signoff-11``.
+clock nets. The worst setup slack with and without the fill is listed
+below, from ``signoff-13``. The L-shaped die is timed at 9.09 ns in
+every mode, with the wake outputs judged apart as the open miss of
+section 9.4, and again at 10 ns in ``func`` and ``bist`` with every
+path judged.
 
-.. table:: Worst setup slack with the fill in signoff-11
+.. table:: Worst setup slack with the fill in signoff-13
 
-   ======================================  ============  =================
-   Item                                    ``kws_chip``  ``kws_chip_rect``
-   ======================================  ============  =================
-   Worst setup without fill (section 4.1)  +0.182 ns     +0.400 ns
-   Worst setup with the grounded fill      +0.115 ns     +0.189 ns
-   ======================================  ============  =================
+   ======================================  =================  ===============  =================
+   Item                                    ``kws_chip``,      ``kws_chip``,    ``kws_chip_rect``
+                                           10 ns              9.09 ns
+   ======================================  =================  ===============  =================
+   Worst setup without fill                +0.227 ns          -0.683 ns,       +0.400 ns
+                                                              wake outputs
+   Worst setup with the grounded fill      +0.167 ns          -0.743 ns,       +0.189 ns
+                                                              wake outputs;
+                                                              every other
+                                                              path positive
+   ======================================  =================  ===============  =================
 
-The worst setup slack with the fill stays positive on both dies. The
+The worst setup slack with the fill stays positive on every
+configuration but on the wake outputs at 9.09 ns. Release 3.1's flow
+repairs the paths into the wake registers with 0.3 ns of margin for the
+fill, which had taken 0.26 ns from them in a first build (run record
+Release 3.1, section 2.2). The
 results of release 2.0 in ``signoff-9`` are kept below for comparison.
 
 .. table:: Fill timing and antenna deck of release 2.0 in signoff-9
@@ -664,9 +735,31 @@ pinout or the board loads.
 * The power figures of section 6 leave out the current of the I/O
   supply and glitch power, and the drop is static only.
 * The timing models cover the functional mode only.
-* No metal-only change has been made on the layouts of release 3.0. The
-  way of section 11 has been taken once, by release 2.1 on the layout of
-  release 2.0.
+* No metal-only change has been made on the layouts of releases 3.0 and
+  3.1. The way of section 11 has been taken once, by release 2.1 on the
+  layout of release 2.0.
+* The kit's extra DRC rules ran on the GDS of the L-shaped layout of
+  release 3.1 (0 (``drc-extra-8``)), and on the rectangle's GDS of release 3.0
+  (``drc-extra-7``, 0 violations), whose geometry ``signoff-13`` repeats.
+* In the testbench every write of ``WAKE`` took effect on ``clk`` edge 4
+  at both clocks. Edge 5, which the interface allows when the
+  synchronizer resolves late, was never seen, since a simulation without
+  delays cannot show it (run record Write latency of WAKE in clk edges).
+
+9.4 Wake outputs at 110 MHz
+---------------------------
+
+At 9.09 ns the wake pins of ``kws_chip`` miss their budget of 4 ns before
+the next ``clk`` edge by 0.683 ns at the slow corner (0.743 ns with the
+grounded fill). The budget leaves 9.09 - 4 - 0.3 = 4.79 ns from the
+``clk`` pin, the 16 mA pad takes 3.57 ns into 5 pF and the ``clk`` input
+0.52 ns, and the rest cannot cover the way from the south-west ``clk``
+pad to the north wake pads (specification, section 14.2). No pad of the
+kit is faster into 5 pF. The miss is listed in ``signoff/pending`` for
+``kws_chip_110``. At 110 MHz the wake pins are therefore valid about
+3.32 ns before the next edge. A board that needs the full 4 ns runs
+``clk`` at 100 MHz, where the same pins keep +0.227 ns (+0.167 ns with
+the fill).
 
 10 Releases
 ===========
@@ -692,15 +785,21 @@ lists of the earlier releases stand in the commits that hold them.
                                                                                                         metal-programmable constants
    2.1      ``kws_chip``       ``0x04``      ``0x44B57001``  ``5050596``  In commit ``9e1d167``         Missed-wake flags (``WAKE_MISSED``),
                                                                                                         a metal-only change of 2.0
-   3.0      ``kws_chip``       ``0x05``      ``0x54B57001``  ``1bbed18``  ``doc/scan_chains.rst``       New layout from RTL with the function
+   3.0      ``kws_chip``       ``0x05``      ``0x54B57001``  ``1bbed18``  In commit ``598e847``         New layout from RTL with the function
                                                                                                         of 2.1, ``SPARE`` at ``0x0F``, spare
                                                                                                         gates open during a clear
    3.0      ``kws_chip_rect``  ``0x05``      ``0x54B58001``  ``1bbed18``  ``doc/scan_chains_rect.rst``  Rectangular derivative die of 3.0,
                                                                                                         part number ``0x4B58``
+   3.1      ``kws_chip``       ``0x05``      ``0x54B57001``  ``f65a7d7``  ``doc/scan_chains.rst``       New layout of 3.0's function for
+                                                                                                        100 and 110 MHz, the same codes
    =======  =================  ============  ==============  ===========  ============================  ======================================
 
 Releases 1.0 and 1.1 read the same codes and differ only in their clock
-gates and power. From release 2.0 on every bit of ``REVISION``, of the
+gates and power. The L-shaped layouts of releases 3.0 and 3.1 read the
+same codes too, because their function is the same, but their chains
+differ in order. Release 3.1 replaces the L-shaped layout of release
+3.0, and a die of that layout must be tested with the chain list of its
+own commit. From release 2.0 on every bit of ``REVISION``, of the
 IDCODE version and manufacturer field and of the spare read bits comes
 from a revision cell, so a metal-only release reads new codes as well.
 The spare read bits are those of ``SPARE`` at ``0x0E`` in release 2.0,
@@ -729,10 +828,10 @@ release 2.1 are listed below. Those of release 2.1 are its figures in
 
 .. table:: Release 3.0 against release 2.1
 
-   ==============================  ==============================  ==============================  ======================
+   ==============================  ==============================  ==============================  =======================
    Item                            Release 2.1 (``signoff-10``)    ``kws_chip`` (``signoff-11``)   ``kws_chip_rect``
                                                                                                    (``signoff-11``)
-   ==============================  ==============================  ==============================  ======================
+   ==============================  ==============================  ==============================  =======================
    Die                             3312 x 2952 um                  3312 x 2952 um                  3312 x 2710 um
    Standard-cell area              845,322 um2                     840,328 um2                     843,041 um2
    Scan flops                      7,248 in eight chains of        7,252 in four chains of         7,252 in four chains of
@@ -749,7 +848,7 @@ release 2.1 are listed below. Those of release 2.1 are its figures in
    ``clk`` insertion, skew         2.778 ns, 0.228 ns              2.710 ns, 0.207 ns              2.782 ns, 0.228 ns
    Worst setup, hold               +0.167 ns, +0.114 ns            +0.182 ns, +0.115 ns            +0.400 ns, +0.117 ns
    Worst setup with fill           +0.034 ns                       +0.115 ns                       +0.189 ns
-   ==============================  ==============================  ==============================  ======================
+   ==============================  ==============================  ==============================  =======================
 
 The figures of release 2.0 that differ from those of release 1.2 are
 listed below. Those of release 1.2 are its figures in ``signoff-8``,

@@ -79,11 +79,10 @@ Between two transactions it must stay high for at least 100 ns.
 From release 3.1 the L-shaped die ``kws_chip`` is laid out for a ``clk``
 of 9.09 ns (110 MHz) as well as 10 ns, on one layout. The budgets above
 are the same at both clocks, and ``spi_sck`` and ``jtag_tck`` keep their
-limits. At 9.09 ns the wake pins miss their budget: they are valid 3.26
+limits. At 9.09 ns the wake pins miss their budget: they are valid 3.32
 ns before the next ``clk`` edge, not 4 ns (specification, section 14.2).
 A board that needs the full 4 ns runs ``clk`` at 100 MHz. The rectangular
-die ``kws_chip_rect`` runs at
-100 MHz at most. The ``clk`` range of each die is listed below.
+die ``kws_chip_rect`` runs at 100 MHz at most. The ``clk`` range of each die is listed below.
 
 .. table:: ``clk`` range
 
@@ -91,7 +90,7 @@ die ``kws_chip_rect`` runs at
    Die                ``clk``      Pin budgets
    =================  ===========  ========================================
    ``kws_chip``       10 ns        All met
-   ``kws_chip``       9.09 ns      All met but ``wake[3:0]`` (3.26 ns)
+   ``kws_chip``       9.09 ns      All met but ``wake[3:0]`` (3.32 ns)
    ``kws_chip_rect``  10 ns        All met
    =================  ===========  ========================================
 

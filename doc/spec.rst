@@ -1120,13 +1120,20 @@ Every figure in this section is an estimate until a run replaces it.
 
 The RTL of release 3.0 is frozen at commit ``8222ab7``. A later change
 of the RTL needs a reason from a report, a review or a failing test.
+Release 3.1 changes no RTL: the report of section 14.1 showed no path
+that the layout could not close, but for the wake outputs, which no RTL
+change can help without moving the pins a cycle. The RTL freeze of
+release 3.1 is therefore that of release 3.0, with its one later change
+(``6af4f6d``).
 
 Each die is signed off as one level, ``kws_chip`` or ``kws_chip_rect``,
 by the project's sign-off command with its own sign-off configuration.
 Both configurations hold the same locked limits, those of ``kws_chip``,
 which include a die-area goal of at most 9.78e6 um2. The configuration of
 ``kws_chip_rect`` reads these limits unchanged and adds a die-area goal
-of at most 9.0e6 um2 (section 9.5). The command runs the testbench, the
+of at most 9.0e6 um2 (section 9.5). The 110 MHz grade of ``kws_chip``
+has a configuration of its own, ``kws_chip_110``, with its own locked
+limits (section 14), on the same layout. The command runs the testbench, the
 equivalence, crossing, timing, layout and power checks itself, in every
 mode of section 7 at the slow and fast corners, and takes the sustained
 column rate of section 4.5 from the testbench. The targets that it does
@@ -1646,23 +1653,23 @@ the worst.
    Class                                  3.0,      3.0,      3.1,      Worst path of 3.0 at 9.09 ns
                                           10 ns     9.09 ns   9.09 ns
    =====================================  ========  ========  ========  ==============================
-   Wake outputs                           +0.182    -0.728    -0.787    Wake register to ``wake[1]``
-   Into the wake registers                +0.627    -0.283    +0.122    ``sum_index`` to ``wake[2]``
-   Multipliers                            +0.660    -0.250    +0.345    ``s3_delta`` to ``s4_product``
-   Delta encoder and queues               +0.890    -0.020    +1.150    Encoder pass to ``tap0_sent``
-   Accumulator loop (row read, forward    +1.026    +0.116    +0.840    ``s4_pick_far`` to ``sum_data``
+   Wake outputs                           +0.182    -0.728    -0.683    Wake register to ``wake[1]``
+   Into the wake registers                +0.627    -0.283    +0.307    ``sum_index`` to ``wake[2]``
+   Multipliers                            +0.660    -0.250    +0.737    ``s3_delta`` to ``s4_product``
+   Delta encoder and queues               +0.890    -0.020    +0.988    Encoder pass to ``tap0_sent``
+   Accumulator loop (row read, forward    +1.026    +0.116    +1.018    ``s4_pick_far`` to ``sum_data``
    select, 24-bit add, port B write)
-   Resets (recovery)                      +1.036    +0.126    +2.734    Reset synchronizer to a wake
+   Resets (recovery)                      +1.036    +0.126    +2.439    Reset synchronizer to a wake
                                                                         register
-   Activation                             +1.144    +0.234    +1.126    Row scale to ``scaled``
-   Host registers                         +1.164    +0.254    +0.684    Counters
-   Weight macro read into its register    +1.716    +0.806    +1.025    ``u_wgt3`` data out to
+   Activation                             +1.144    +0.234    +0.996    Row scale to ``scaled``
+   Host registers                         +1.164    +0.254    +0.981    Counters
+   Weight macro read into its register    +1.716    +0.806    +0.958    ``u_wgt3`` data out to
                                                                         ``dout_q``
-   Clock gate enables                     +2.357    +1.447    +2.921
-   Memory test                            +2.956    +2.046    +2.917    Expected-data pipe to mismatch
-   Macro inputs, early macro clock        +3.344    +2.433    +2.238    Memory test data to ``u_wgt3``
-   Sequencer                              +3.837    +2.927    +2.404
-   Crossings (bound 10 or 9.09 ns)        +4.506    +3.596    +3.039    SPI byte to the bus address
+   Clock gate enables                     +2.357    +1.447    +3.008
+   Memory test                            +2.956    +2.046    +2.995    Expected-data pipe to mismatch
+   Macro inputs, early macro clock        +3.344    +2.433    +3.390    Memory test data to ``u_wgt3``
+   Sequencer                              +3.837    +2.927    +2.510
+   Crossings (bound 10 or 9.09 ns)        +4.506    +3.596    +1.410    SPI byte to the bus address
    =====================================  ========  ========  ========  ==============================
 
 The column 3.1 is the layout kept for release 3.1 (section 14.3), timed
@@ -1719,8 +1726,9 @@ below with the layout that showed them (run record Release 3.1).
    ==============================  =================================================================
    Multipliers, encoder, loop,     Synthesis and repair at 9.09 ns
    activation, host registers
-   Into the wake registers         Repair at 9.09 ns; the registers keep their place on the early
-                                   branch
+   Into the wake registers         Repair at 9.09 ns, and in the ECO stage with 0.3 ns more margin
+                                   for the fill; the registers keep their place on the early branch
+   ``scan_out`` in the flow        Its 10 ns budget below 10 ns, since it shifts at 40 ns
    Wake outputs                    None possible (section 14.2). The flow keeps their 100 MHz budget
    Clock tree (power, section      Leaves of the register tree aimed at 111 ps of slew instead of
    14.5)                           84 ps, under the 150 ps limit at the typical corner
@@ -1748,9 +1756,23 @@ skew bound and a wider cluster gave larger ones. Its leaves aimed at
 placement lie farther apart, so the clusters of eight filled less and
 the tree grew deeper. With the leaves aimed at 111 ps the tree took 11
 levels and 1,327 buffers at 2.42 to 2.57 ns of latency, and the idle
-tree drew 1.94 mW. The kept layout has this tree, with -0.79 ns on the
-wake outputs at 9.09 ns and +0.12 ns at 10 ns. The rectangular die keeps
-the tree of release 3.0.
+tree drew 1.94 mW. The rectangular die keeps the tree of release 3.0.
+
+With this tree the fill timing of section 12 failed at 9.09 ns on the
+paths into the wake registers, which kept 0.12 ns without the fill and
+lost 0.26 ns to it. The launch clock behind the engine's gate, a chain
+of about 45 gates of the wake decision and the wire to the early-clocked
+registers all gain capacitance from the fill. Two fixes followed. In
+the flow, ``scan_out`` keeps its 10 ns budget below 10 ns, because at
+9.09 ns it missed by 0.42 ns and every repair stopped on it, though it
+shifts at 40 ns. The ECO stage then repairs the paths into the wake
+registers with 0.3 ns more setup margin, for the fill, and keeps the
+registers' size and place so that their way to the pads stands. A
+first trial gave the margin from the start of the flow, and the moved
+wake registers then took a hold buffer on their way to the pads, which
+left -0.06 ns at 10 ns. The kept layout has +0.31 ns into the wake
+registers at 9.09 ns, -0.68 ns on the wake outputs at 9.09 ns and
++0.23 ns at 10 ns (+0.17 ns with the fill).
 
 14.4 Margins
 ------------

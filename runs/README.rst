@@ -80,6 +80,23 @@ lies beside this table.
    ``ci-26``        1d2adec    CI          --         --         --          --           --     --            21 of 21, 8 min 52 s, both dies
    ``drc-extra-6``  1bbed18    GDS         --         --         --          --           0      840,328       Extra DRC rules, 3.0 ``kws_chip``: clean
    ``drc-extra-7``  1bbed18    GDS         --         --         --          --           0      843,041       Extra DRC rules, 3.0 ``kws_chip_rect``: clean
+   ``ci-27``        f8e2f80    CI          --         --         --          --           --     --            27 of 27, 13 min 54 s, three configurations
+   ``a1``           (work)     final       -0.929     --         +0.34       none         0      851,725       9.09 ns: wake budget at 9.09 ns in the flow
+   ``a2``           (work)     final       -0.986     --         +0.34       none         0      --            Wake registers on their own ways
+   ``a3``           (work)     final       -0.970     --         +0.34       none         0      --            Wake registers at their pads
+   ``a4``           (work)     final       -0.739     --         +0.34       none         0      849,560       Flow keeps the wake outputs' 100 MHz budget
+   ``t1``-``t4``    (work)     clock tree  --         --         --          --           --     --            Tree trials on a4's placement (record 3.1)
+   ``signoff-12``   e78b1f4    sign-off    +0.400     0          +0.117      none         0      843,041       Rectangle OPEN, 33 of 33; L rebuilt at 10 ns
+   ``ci-28``        e78b1f4    CI          --         --         --          --           --     --            27 of 27, 11 min 52 s
+   ``a9``           (work)     final       -0.683     --         +0.35       none         0      848,072       scan_out budget, ECO wake margin: fill passes
+   ``signoff-13``   f65a7d7    sign-off    +0.227     0          +0.115      none         0      848,072       3.1 ``kws_chip``: OPEN, 29 passed, 38 of 39
+   ``signoff-13``   f65a7d7    sign-off    -0.683     -2.365   +0.115      none         0      848,072       3.1 ``kws_chip_110``: OPEN, 28 passed (slack, electrical)
+   ``signoff-13``   f65a7d7    sign-off    +0.400     0          +0.117      none         0      843,041       ``kws_chip_rect``: OPEN, 29 passed, 33 of 33
+   ``ci-29``        f65a7d7    CI          --         --         --          --           --     --            27 of 27, 12 min 8 s
+   ``release-8``    f65a7d7    release     +0.400     0          +0.117      --           0      843,041       ``kws_chip_rect``: @REL_R@
+   ``release-9``    f65a7d7    release     +0.227     0          +0.115      --           0      848,072       ``kws_chip``: @REL_L100@
+   ``release-10``   f65a7d7    release     -0.683     -2.365   +0.115      --           0      848,072       ``kws_chip_110``: @REL_L110@
+   ``drc-extra-8``  f65a7d7    GDS         --         --         --          --           0  848,072       Extra DRC rules on the 3.1 L GDS
    ===============  =========  ==========  =========  =========  ==========  ===========  =====  ============  =============================================
 
 Notes on the rows:
@@ -230,4 +247,18 @@ Notes on the rows:
   of ``signoff-11``, side by side, 116 and 118 minutes (the first half
   hour beside the release runs); 0 violations, the 762 markers where a
   bond pad meets its I/O cell lying inside the kit's cells, as before.
+- ``a1`` to ``a4``, ``a9``: the L-shaped die laid out at 9.09 ns in the
+  working build; WNS is the worst setup slack of ``flow/path_classes.py``
+  in ``func`` at 9.09 ns (the wake outputs), hold the flow's own. See
+  the record Release 3.1, sections 2 to 2.2.
+- ``signoff-12``: ``make signoff`` of ``e78b1f4``; the L-shaped die was
+  built again at 10 ns by ``views-100`` inside the run, so its sign-off
+  runs timed the wrong layout and the run was stopped. The rectangle's
+  steps and sign-off stand (record Release 3.1, section 2.2).
+- ``signoff-13``: ``make signoff`` of ``f65a7d7`` from a clean clone, the
+  three configurations with ``--record``; ``release-8`` to ``release-10``
+  are ``signoff run --release`` on its builds, two at a time, and
+  ``drc-extra-8`` the extra rules on the L-shaped GDS of the working
+  build, whose DEF equals that of ``signoff-13`` (``8d341869``).
+- ``ci-27`` to ``ci-29``: ``.ci/run`` on clean clones with an empty HOME.
 

@@ -124,6 +124,55 @@ the wake handling of ``a4`` and this tree. On it the wake outputs give
 -0.787 ns at 9.09 ns and +0.123 ns at 10 ns, and the worst other path
 +0.122 ns at 9.09 ns (into the wake registers).
 
+2.2 Fill timing and the kept layout
+-----------------------------------
+
+The first clean run, ``signoff-12`` (commit ``e78b1f4``), failed
+``make fill-timing`` of the L-shaped die at 9.09 ns on the paths into
+the wake registers::
+
+   FAIL  setup func slow: -0.141 ns below 0.000 ns
+         (u_core.u_engine.sum_index[0]$_DFF_PN0_/Q -> u_core.u_wake.wake[1]$_DFFE_PN0P_/D)
+
+Without the fill the path kept +0.122 ns. The fill added 0.074 ns to
+its launch clock behind the engine's gate, 0.217 ns to its 45 gates and
+wires and 0.033 ns to the capture clock, and the slower edge at the
+register's input raised its setup time. At 10 ns the same layout passed
+with the fill, by 0.025 ns on the wake outputs.
+
+Two things stood in the way of a repair. The flow timed ``scan_out``
+at the functional period with no output delay, which at 9.09 ns left it
+0.42 ns short, and every setup repair of the flow, the ECO stage's too,
+ended on that path (``RSZ-0062``) before it reached the wake registers.
+``scan_out`` shifts at 40 ns, so the flow now keeps its 10 ns budget
+below 10 ns. A trial that gave the wake registers' clock pins 0.3 ns
+more setup uncertainty from synthesis on (``a7``) moved the registers,
+and hold repair then put a delay cell on a wake register's way to its
+pad, which left -0.063 ns at 10 ns. The kept fix gives that margin in
+the ECO stage alone, with the registers fixed in size and place
+(``a9``).
+
+.. table:: Fill timing of the L-shaped die, worst setup, slow corner
+
+   ======  ====================  ===================  =================  ==================
+   Layout  Into wake registers,  Same with fill       Wake outputs,      Same with fill
+           9.09 ns                                    10 ns
+   ======  ====================  ===================  =================  ==================
+   ``a5``  +0.122                -0.141 (fails)       +0.123             +0.025
+   ``a9``  +0.307                passes               +0.227             +0.167
+   ======  ====================  ===================  =================  ==================
+
+``signoff-12`` also showed a fault of the make steps: ``views-100`` had
+run its sub-make with ``CLK_PERIOD=10.0``, so the synthesis stamp of the
+grade changed and the L-shaped die was built again at 10 ns inside the
+run. Its two sign-off runs then timed that layout (final DEF
+``78f0659d``, 37,006 cells, the netlist of release 3.0) in place of the
+110 MHz one, so ``signoff-12`` was stopped during the run of
+``kws_chip_110`` and stands for the rectangle alone, whose 33 own steps
+passed and whose sign-off ended ``SIGNOFF OPEN`` on ``electrical``. The
+views and the fill timing at 10 ns now pass the period to their own
+analysis only (commit ``542d0d2``).
+
 3 Builds that repeat
 ====================
 
@@ -158,7 +207,27 @@ one at 6 threads) gave the same DEF at every stage, ``final.def``
 head equals that of ``signoff-11`` at every stage (``final.def``
 ``d744b78d``, ``final.v`` ``5e47feae``), so its figures of release 3.0
 hold. The hashes of the release build, beside the other die, and of a
-build alone from another clean clone are given in section 6.
+build alone from another clean clone are listed below, for the release
+commits of ``signoff-12`` (``e78b1f4``) and ``signoff-13``
+(``f65a7d7``). Each alone build ran one die after the other from a
+fresh clone, at 6 threads, while no other layout was being built.
+
+.. table:: Release builds beside the other die and alone
+
+   ===========  =================  ==============  ==============  ==============  ==============
+   Commit       Die                Netlist         ``final.v``     ``final.def``   Stages
+                                   (synthesis)
+   ===========  =================  ==============  ==============  ==============  ==============
+   ``e78b1f4``  ``kws_chip``       ``513dac58``    ``4acd8feb``    ``57321821``    5 to 8 equal
+   ``e78b1f4``  ``kws_chip_rect``  ``a3fc35a0``    ``5e47feae``    ``d744b78d``    5 to 7 equal
+   ``f65a7d7``  ``kws_chip``       ``513dac58``    ``ad8a67a3``    ``8d341869``    5 to 8 equal
+   ``f65a7d7``  ``kws_chip_rect``  ``a3fc35a0``    ``5e47feae``    ``d744b78d``    5 to 7 equal
+   ===========  =================  ==============  ==============  ==============  ==============
+
+The hashes are the first eight hex digits of the MD5 of each file. The
+rectangle's netlist and final files equal those of ``signoff-11``, and
+its GDS of ``signoff-12`` equals that of ``signoff-11`` record by record
+but for the date records of the stream.
 
 4 Review
 ========
@@ -179,3 +248,86 @@ none on edge 5. At 9.09 ns the byte ends drift against ``clk`` (edge 1
 came 0.145 to 8.930 ns after them), but the synchronizer's late outcome
 cannot occur in a simulation without delays, so edge 5 stays an open
 weakness. A write path one cycle late would pass the bench.
+
+6 Release run
+=============
+
+``signoff-13`` is ``make signoff`` from a clean clone of commit
+``f65a7d7``, both dies side by side at ``THREADS=6``, in 117 minutes.
+The three sign-off runs took turns, each with ``--record``. The L-shaped
+die's layout equals that of the working build ``a9`` (final DEF
+``8d341869``), and the rectangle's that of ``signoff-11``.
+
+.. table:: signoff-13
+
+   ==================  ===================  =============================================
+   Configuration       Own steps            Sign-off
+   ==================  ===================  =============================================
+   ``kws_chip``        38 of 39             OPEN: 29 passed, ``electrical`` open
+   ``kws_chip_110``    (the same steps)     OPEN: 28 passed, ``slack`` and ``electrical``
+                                            open
+   ``kws_chip_rect``   33 of 33             OPEN: 29 passed, ``electrical`` open
+   ==================  ===================  =============================================
+
+The step that failed is ``power-grade-test``, the negative run of the
+power rule. ``power-grade`` itself passed::
+
+   PASS  dense traffic           27.261 mW  27.162 mW   1.004 0.980-1.020
+   PASS  memory test             64.852 mW  65.128 mW   0.996 0.980-1.020
+   PASS  idle                     2.822 mW   2.662 mW   1.060  clock tree +0.162 mW, the rest 0.999 of the baseline
+   PASS  memory test at 110 MHz           71.369 mW  64.852 mW  0.0154 mW  1.1005  1.0901 to 1.1101
+
+Its first bad input, release 3.0's figures 5% higher, was made on
+release 3.0's own layout. Release 3.1's idle and average lie 6% above
+3.0's, by the clock tree, so with the baseline 5% higher they fell
+inside the bound::
+
+   PASS  idle                     2.822 mW   2.795 mW   1.010 0.980-1.020
+   power-grade did not fail on idle at 10 ns
+
+Commit ``64fbe0f`` takes release 3.0's figures 20% lower instead, which
+no move of the idle clock tree can explain, and the test then fails on
+every bad input on ``signoff-13``'s build (``make power-grade-test
+BUILD=...``, run by hand on that build). No whole clean run was made
+after that commit.
+
+The figures of ``signoff-13`` against release 3.0 are listed below.
+
+.. table:: Release 3.1 against release 3.0, L-shaped die
+
+   ====================================  ==================================================  ===============  ===============
+   Figure                                3.0, 10 ns                                          3.1, 10 ns       3.1, 9.09 ns
+                                         (``signoff-11``) (``signoff-13``) (``signoff-13``)
+   ====================================  ==================================================  ===============  ===============
+   Worst setup, sign-off                 +0.182                                              +0.227           -0.683 (wake
+                                                                                                              outputs)
+   Worst setup of the other paths        +0.182                                              +0.227           +0.307
+   Worst hold                            +0.115                                              +0.115           +0.115
+   Worst setup with the grounded fill    +0.115                                              +0.167           -0.743 (wake
+                                                                                                              outputs)
+   Cells after synthesis                 36,972                                              36,920           36,920
+   Standard cells, final                 48,712                                              49,647           49,647
+   Standard-cell area (um2)              840,328                                             848,072          848,072
+   Hold cells, share of cell area        1.14%                                               2.07%            2.07%
+   ``clk`` insertion, mean / skew (ns)   2.710 / 0.207                                       2.659 / 0.247    the same
+   Idle / average (mW)                   2.662 / 2.688                                       2.822 / 2.849    3.104 / 3.131
+   Idle clock tree (mW)                  1.776                                               1.939            2.133
+   Dense traffic / memory test (mW)      27.16 / 65.13                                       27.26 / 64.85    29.97 / 71.37
+   IR drop at 1.25 x, own / sign-off     0.614 / 0.486%                                      0.608 / 0.480%   0.670 / 0.528%
+   Memory test cycles (bench)            10,285                                              10,285           10,314
+   ====================================  ==================================================  ===============  ===============
+
+The grade cost 0.9% of standard-cell area (7,744 um2) and 935 cells.
+The hold cells grew by about as much (2.07% of the area against 1.14%,
+1.65% on the first layout ``a1``), and the clock tree by 179
+buffers. The cause of the larger hold repair was not analysed. At 100 MHz it draws
+0.16 mW more at idle, all in the clock tree, and within 0.4% the same in
+dense traffic and the memory test. At 110 MHz every figure rises by the
+ratio of the clocks.
+
+``make drc-extra`` on the L-shaped GDS of the working build, whose DEF
+equals ``signoff-13``'s, found no violation in 112 minutes
+(``drc-extra-8``). The rectangle's GDS of ``signoff-12`` equals that of
+``signoff-11`` but for its date records, so ``drc-extra-7`` stands for
+it. CI on a clean clone of ``f65a7d7`` with an empty HOME passed 27 of
+27 checks in 12 minutes 8 seconds (``ci-29``).

@@ -3,20 +3,38 @@ kws_chip,bench_bist_cycles,10285
 kws_chip,bench_bist_window_end_ns,140400
 kws_chip,bench_bist_window_start_ns,38360
 kws_chip,bench_column_cycles,6
-kws_chip,cell_area_um2,840328
+kws_chip,cell_area_um2,848072
 kws_chip,core_area_um2,5.68605e+06
 kws_chip,die_area_um2,9.77702e+06
-kws_chip,excepted_endpoints,29476
+kws_chip,excepted_endpoints,29484
 kws_chip,exceptions,23
-kws_chip,hold_slack_ns,0.114948
+kws_chip,hold_slack_ns,0.115217
 kws_chip,max_delays_ns,10
 kws_chip,multicycles,3
 kws_chip,period_ns,10
-kws_chip,power_mw,65.6561
-kws_chip,setup_slack_ns,0.181791
-kws_chip,synth_cells,36972
-kws_chip,timed_endpoints,100427
-kws_chip,wire_length_um,3.5278e+06
+kws_chip,power_mw,65.3534
+kws_chip,setup_slack_ns,0.226682
+kws_chip,synth_cells,36920
+kws_chip,timed_endpoints,100431
+kws_chip,wire_length_um,3.60762e+06
+kws_chip_110,bench_bist_cycles,10314
+kws_chip_110,bench_bist_window_end_ns,128996
+kws_chip_110,bench_bist_window_start_ns,36278.1
+kws_chip_110,bench_column_cycles,6
+kws_chip_110,cell_area_um2,848072
+kws_chip_110,core_area_um2,5.68605e+06
+kws_chip_110,die_area_um2,9.77702e+06
+kws_chip_110,excepted_endpoints,29484
+kws_chip_110,exceptions,23
+kws_chip_110,hold_slack_ns,0.115217
+kws_chip_110,max_delays_ns,9.09
+kws_chip_110,multicycles,3
+kws_chip_110,period_ns,9.09
+kws_chip_110,power_mw,71.8664
+kws_chip_110,setup_slack_ns,-0.683318
+kws_chip_110,synth_cells,36920
+kws_chip_110,timed_endpoints,100431
+kws_chip_110,wire_length_um,3.60762e+06
 kws_chip_eco2,bench_bist_cycles,10285
 kws_chip_eco2,bench_bist_window_end_ns,140400
 kws_chip_eco2,bench_bist_window_start_ns,38360
