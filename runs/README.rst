@@ -90,13 +90,13 @@ lies beside this table.
    ``ci-28``        e78b1f4    CI          --         --         --          --           --     --            27 of 27, 11 min 52 s
    ``a9``           (work)     final       -0.683     --         +0.35       none         0      848,072       scan_out budget, ECO wake margin: fill passes
    ``signoff-13``   f65a7d7    sign-off    +0.227     0          +0.115      none         0      848,072       3.1 ``kws_chip``: OPEN, 29 passed, 38 of 39
-   ``signoff-13``   f65a7d7    sign-off    -0.683     -2.365   +0.115      none         0      848,072       3.1 ``kws_chip_110``: OPEN, 28 passed (slack, electrical)
+   ``signoff-13``   f65a7d7    sign-off    -0.683     -2.365     +0.115      none         0      848,072       3.1 ``kws_chip_110``: OPEN, 28 passed (slack, electrical)
    ``signoff-13``   f65a7d7    sign-off    +0.400     0          +0.117      none         0      843,041       ``kws_chip_rect``: OPEN, 29 passed, 33 of 33
    ``ci-29``        f65a7d7    CI          --         --         --          --           --     --            27 of 27, 12 min 8 s
-   ``release-8``    f65a7d7    release     +0.400     0          +0.117      --           0      843,041       ``kws_chip_rect``: @REL_R@
-   ``release-9``    f65a7d7    release     +0.227     0          +0.115      --           0      848,072       ``kws_chip``: @REL_L100@
-   ``release-10``   f65a7d7    release     -0.683     -2.365   +0.115      --           0      848,072       ``kws_chip_110``: @REL_L110@
-   ``drc-extra-8``  f65a7d7    GDS         --         --         --          --           0  848,072       Extra DRC rules on the 3.1 L GDS
+   ``release-8``    f65a7d7    release     +0.400     0          +0.117      --           0      843,041       Rectangle: FAIL on electrical alone, 30 passed
+   ``release-9``    f65a7d7    release     +0.227     0          +0.115      --           0      848,072       L, 10 ns: FAIL on electrical alone, 30 passed
+   ``release-10``   f65a7d7    release     -0.683     -2.365     +0.115      --           0      848,072       L, 9.09 ns: FAIL on slack, electrical; 29 passed
+   ``drc-extra-8``  f65a7d7    GDS         --         --         --          --           0      848,072       Extra DRC rules on the 3.1 L GDS
    ===============  =========  ==========  =========  =========  ==========  ===========  =====  ============  =============================================
 
 Notes on the rows:

@@ -325,6 +325,13 @@ buffers. The cause of the larger hold repair was not analysed. At 100 MHz it dra
 dense traffic and the memory test. At 110 MHz every figure rises by the
 ratio of the clocks.
 
+``signoff run --release`` on the builds of ``signoff-13``, two and then
+three at a time: ``release-8`` (rectangle) and ``release-9``
+(``kws_chip``) fail on ``electrical`` alone with 30 checks passed, and
+``release-10`` (``kws_chip_110``) on ``slack`` and ``electrical``, its
+two pending items, with 29 passed. The record (20 of 20), the goals and
+the faults pass on each.
+
 ``make drc-extra`` on the L-shaped GDS of the working build, whose DEF
 equals ``signoff-13``'s, found no violation in 112 minutes
 (``drc-extra-8``). The rectangle's GDS of ``signoff-12`` equals that of
