@@ -222,8 +222,8 @@ set spare_clock_net      u_core.u_host_regs.spare_clock_run
 # spare register are set in metal the same way.
 set revision_cells       {sg13g2_tiehi sg13g2_buf_1 sg13g2_tielo}
 set revision_codes {
-    u_core.u_host_regs.u_revision    8  0x05
-    u_core.u_tap.u_version           4  0x5
+    u_core.u_host_regs.u_revision    8  0x06
+    u_core.u_tap.u_version           4  0x6
     u_core.u_tap.u_manufacturer     11  0x000
     u_core.u_host_regs.u_spare_read  8  0x00
 }

@@ -342,9 +342,9 @@ def test_weight_placement():
 def test_registers():
     chip = Chip()
     assert chip.read(km.CHIP_ID) == 0x4B
-    assert chip.read(km.REVISION) == 0x05
-    assert km.IDCODE_VALUE == 0x54B57001
-    assert km.IDCODE_RECT_VALUE == 0x54B58001
+    assert chip.read(km.REVISION) == 0x06
+    assert km.IDCODE_VALUE == 0x64B57001
+    assert km.IDCODE_RECT_VALUE == 0x64B58001
     for address in (km.CONTROL, km.STATUS, km.COMMIT, km.PENDING, km.OVERRUN, km.WAKE):
         assert chip.read(address) == 0
 

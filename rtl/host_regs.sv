@@ -362,7 +362,7 @@ module host_regs (
 
   kws_metal_code #(
     .WIDTH (8),
-    .VALUE (8'h05)
+    .VALUE (8'h06)
   ) u_revision (
     .code (revision)
   );

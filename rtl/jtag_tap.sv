@@ -153,7 +153,7 @@ module jtag_tap (
 
   kws_metal_code #(
     .WIDTH (4),
-    .VALUE (4'h5)
+    .VALUE (4'h6)
   ) u_version (
     .code (idcode_version)
   );

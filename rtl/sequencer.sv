@@ -118,9 +118,11 @@ module sequencer
     end
   end
 
+  // A clear request reaches clear_pending one edge after its pulse, so
+  // the pulse itself holds off a frame start that would pass the clear.
   assign frame_ready = run && (pending != 4'd0);
   assign clear_begin = (state == IDLE) && !bist_active && clear_pending;
-  assign frame_start = (state == IDLE) && !bist_active && !clear_pending && frame_ready;
+  assign frame_start = (state == IDLE) && !bist_active && !clear_pending && !clear_request && frame_ready;
   assign clear_end   = (state == CLEAR_RUN) && !bist_active && !encoder_clearing;
 
   // ----------------------------------------------------------------

@@ -38,7 +38,7 @@ package kws_tb_pkg;
   localparam logic [23:0] REG_SKIPS           = 24'h000094;
 
   localparam logic [7:0]  CHIP_ID_VALUE       = 8'h4B;
-  localparam logic [7:0]  REVISION_VALUE      = 8'h05;
+  localparam logic [7:0]  REVISION_VALUE      = 8'h06;
 
   localparam logic [7:0]  CONTROL_RUN         = 8'h01;
   localparam logic [7:0]  CONTROL_CLEAR       = 8'h02;
@@ -74,9 +74,9 @@ package kws_tb_pkg;
 
   // Part number of the die that the bench is built for
 `ifdef KWS_DIE_RECT
-  localparam logic [31:0] IDCODE_VALUE        = 32'h54B58001;
+  localparam logic [31:0] IDCODE_VALUE        = 32'h64B58001;
 `else
-  localparam logic [31:0] IDCODE_VALUE        = 32'h54B57001;
+  localparam logic [31:0] IDCODE_VALUE        = 32'h64B57001;
 `endif
 
   localparam int          MACROS              = 11;

@@ -231,7 +231,7 @@ module host_regs_tb;
     expect_missed(8'h0B, "after writes of its neighbours");
 
     // Revision and spare codes
-    expect_register(8'h01, 8'h05, "REVISION");
+    expect_register(8'h01, 8'h06, "REVISION");
     expect_register(8'h0F, 8'h00, "SPARE after a write of 0xFF");
 
     // The new flag wins over a write of 1 to its bit in the same cycle,
