@@ -149,7 +149,7 @@ most significant bit first. A transaction starts when ``spi_cs_n`` falls.
    ==========  ==========================================================
 
 Each data byte goes to, or comes from, the current address, and the
-address then increases by one. A transaction may stop after any whole
+address then increases by one and wraps from 0xFFFFFF to 0x000000. A transaction may stop after any whole
 byte. A byte that is cut short by ``spi_cs_n`` rising is dropped. Any
 other command makes the target ignore the transaction until ``spi_cs_n``
 rises.
@@ -245,13 +245,13 @@ Reserved bits read 0.
                                                        writing 1 starts a clear (section 7), reads 0
    ``0x03``    ``STATUS``             RO     ``0x01``  Bit 0 ``CLEARING`` (section 7.1), bit 1 ``BUSY`` (a frame
                                                        is being processed), bit 2 ``BIST`` (memory test running)
-   ``0x04``    ``COMMIT``             WO     ``0x00``  Writing 1 to bit s commits the staged frame of stream s
+   ``0x04``    ``COMMIT``             WO     ``0x00``  Writing 1 to bit s commits the staged frame of stream s. Reads 0.
    ``0x05``    ``PENDING``            RO     ``0x00``  Bit s: stream s has a committed frame whose features are
                                                        not yet taken
    ``0x06``    ``OVERRUN``            W1C    ``0x00``  Bit s: a commit or a feature write of stream s was refused
                                                        because its frame was pending
    ``0x07``    ``WAKE``               W1C    ``0x00``  Bit s is the state of pin ``wake[s]``
-   ``0x08``    ``THRESHOLD0``         RW     ``0x00``  Delta threshold of layer 0 (and so on to ``0x0C``, layer 4)
+   ``0x08``    ``THRESHOLD0``         RW     ``0x00``  Unsigned delta threshold of layer 0 (and so on to ``0x0C``, layer 4)
    ``0x0D``    ``WAKE_CONFIRM``       RW     ``0x00``  Bits 2s+1 to 2s: ``CONFIRM`` of stream s. The wake pin of
                                                        stream s rises after a run of ``CONFIRM`` + 1 frames with a
                                                        hit (section 7.3). From revision ``0x02``
@@ -369,7 +369,8 @@ again after a clear.
 ``STATUS.CLEARING`` is 1 from any clear request until the clear ends. This
 includes the reset value, the wait for a frame in progress, and the whole
 memory test with the clear that follows it. A committed frame waits
-behind a requested clear.
+behind a requested clear. A clear requested while a clear runs is run
+again after it.
 
 7.2 Frames
 ----------
@@ -381,12 +382,13 @@ pass, which follows the layer-0 replays, and the bit is cleared when the
 history word of the last layer-0 group arrives. In the RTL simulation of
 the dense scenario this was up to about 590 cycles after the frame
 started. Streams with pending frames are served in turn, starting after
-the stream served last, and with stream 0 after ``rst_n``. A frame passes
+the stream served last, and with stream 0 after ``rst_n``. A frame
+dropped by a memory test does not count as served. A frame passes
 through layers 0 to 4 and then the wake decision.
 
 A write to the staging area of a pending stream, and a commit of a stream
-that is already pending, is refused and sets that stream's bit in
-``OVERRUN``. Staging bytes of other streams, and of the same stream once
+that is already pending, is refused, including one in the cycle in which
+its ``PENDING`` bit clears, and sets that stream's bit in ``OVERRUN``. Staging bytes of other streams, and of the same stream once
 its bit in ``PENDING`` is 0, can be written at any time.
 
 7.3 Wake decision
@@ -474,7 +476,7 @@ write of ``WAKE_CONFIRM`` or ``WAKE`` that ends while ``STATUS.BUSY`` is
    * - Frames of two streams interleaved
      - Each stream counts only its own frames, and a frame of one stream neither extends nor ends the run of another.
    * - Memory test started during traffic
-     - The frame in progress and all pending frames are dropped without a wake decision, ``PENDING`` is cleared, and the engine is held idle until the test ends. The clear that follows the test sets every run to 0. ``WAKE``, the wake pins, ``WAKE_HITS`` and ``WAKE_CONFIRM`` keep their values. Commits are ignored during the test, so ``PENDING`` stays 0 and no ``OVERRUN`` bit is set. Host memory accesses are acknowledged, do nothing and read 0, and so does a read that is in flight when the test starts. A clear follows the test, and the host must reload every memory.
+     - The frame in progress and all pending frames are dropped without a wake decision, ``PENDING`` is cleared, and the engine is held idle until the test ends. The clear that follows the test sets every run to 0. ``WAKE``, the wake pins, ``WAKE_HITS`` and ``WAKE_CONFIRM`` keep their values, and so do the counters. Commits are ignored during the test, so ``PENDING`` stays 0 and no ``OVERRUN`` bit is set. Host memory accesses are acknowledged, do nothing and read 0, and so does a read that is in flight when the test starts. A clear follows the test, and the host must reload every memory.
    * - Memory test whose start reaches the chip in the last cycles of a frame, within about 100 ns before its wake decision
      - The order is free. The frame is dropped without a decision, or its decision is made and sets the pin, while ``FRAMES`` does not count it. The tester starts the test between frames, or while ``STATUS.BUSY`` is 0.
    * - ``rst_n`` during an SPI transaction
