@@ -20,7 +20,7 @@ BUILD      := build
 DESIGN     := design.json
 DOC_SUFFIX :=
 CLK_PERIOD := 9.09
-RELEASE    := 3.1
+RELEASE    := 3.2
 CONFIGS    := signoff/kws_chip.toml signoff/kws_chip_110.toml
 # The wake outputs miss their budget at 9.09 ns (specification 14.2,
 # signoff/pending), so the fill timing of the grade judges their setup
@@ -32,7 +32,7 @@ BUILD      := build/rect
 DESIGN     := design_rect.json
 DOC_SUFFIX := _rect
 CLK_PERIOD := 10.0
-RELEASE    := 3.0
+RELEASE    := 3.2
 CONFIGS    := signoff/kws_chip_rect.toml
 export FLOW_DIE_SETTINGS := flow/settings_rect.tcl
 else

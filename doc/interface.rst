@@ -12,8 +12,8 @@ everything that can be observed at these pins, to the level needed to
 verify the chip from outside. The processing itself is described in the
 specification, section 2.
 
-Release 3.0 is built from one RTL as two dies, ``kws_chip`` (L-shaped)
-and ``kws_chip_rect`` (rectangular). They have the same function, pads
+From release 3.0 the chip is built from one RTL as two dies, ``kws_chip``
+(L-shaped) and ``kws_chip_rect`` (rectangular). They have the same function, pads
 and pad order, and their IDCODE values differ in the part number
 (section 8.3).
 
@@ -240,7 +240,7 @@ Reserved bits read 0.
    Address     Name                   Type   Reset     Description
    ==========  =====================  =====  ========  ================================================================
    ``0x00``    ``CHIP_ID``            RO     ``0x4B``  Identifies the part
-   ``0x01``    ``REVISION``           RO     ``0x05``  Design revision (section 6.1)
+   ``0x01``    ``REVISION``           RO     ``0x06``  Design revision (section 6.1)
    ``0x02``    ``CONTROL``            RW     ``0x00``  Bit 0 ``RUN``: process committed frames. Bit 1 ``CLEAR``:
                                                        writing 1 starts a clear (section 7), reads 0
    ``0x03``    ``STATUS``             RO     ``0x01``  Bit 0 ``CLEARING`` (section 7.1), bit 1 ``BUSY`` (a frame
@@ -279,7 +279,7 @@ Reserved bits read 0.
    ==========  =====================  =====  ========  ================================================================
 
 ``SPARE`` takes its eight read bits from metal-programmable revision
-cells, which read ``0x00`` in release 3.0. Its write strobe is decoded
+cells, which read ``0x00`` from release 3.0. Its write strobe is decoded
 and kept, but nothing uses it yet.
 
 Earlier releases differ at ``0x0D`` to ``0x0F``. ``0x0D`` is unmapped in
@@ -314,8 +314,8 @@ release are given below. Releases 1.0 and 1.1 differ only in their clock
 gates and power, and read the same values. Release 2.0 has the function
 of release 1.2. From release 2.0 on, every bit of both values comes from
 a cell that a change of the metal layers alone can set to 0 or 1, so a
-metal-only release reads new values too. In release 3.0 this holds on
-both dies.
+metal-only release reads new values too. From release 3.0 this holds
+on both dies.
 
 Release 3.0 has the function of release 2.1 in its RTL and is built as
 two dies. Both read the same ``REVISION`` and IDCODE version. The part
@@ -324,6 +324,13 @@ number is the only difference between their codes (section 8.3).
 Release 3.1 is a new layout of the L-shaped die with the function of
 release 3.0, and reads the codes of release 3.0. Its layout replaces
 release 3.0's, whose chain order differs (section 8.2).
+
+Release 3.2 changes the function on both dies. A frame that waits when
+a ``CONTROL.CLEAR`` request is registered now always runs after the
+clear (section 7.1). In earlier releases a frame could start in the
+cycle after the request and run ahead of the clear, so a host on those
+releases must not set ``CLEAR`` while frames are pending. Both dies of
+release 3.2 have new layouts.
 
 .. table:: Revision codes
 
@@ -345,6 +352,9 @@ release 3.0's, whose chain order differs (section 8.2).
                                                                              ``0x4B58``
    3.1      ``kws_chip``       ``0x05``      ``0x54B57001``  ``0x5``         Layout for 100 and 110 MHz,
                                                                              function of 3.0
+   3.2      ``kws_chip``       ``0x06``      ``0x64B57001``  ``0x6``         A waiting frame runs after a
+                                                                             requested clear
+   3.2      ``kws_chip_rect``  ``0x06``      ``0x64B58001``  ``0x6``         As ``kws_chip``
    =======  =================  ============  ==============  ==============  ==================================
 
 7 Operation
@@ -553,14 +563,12 @@ The chains are stitched in placement order, so their order, and with it
 their lengths, may differ between the two dies and between releases.
 Each die has its own chain list, generated from its layout. The
 L-shaped layouts of releases 3.0 and 3.1 read the same codes but have
-different chain orders, so the list of ``kws_chip`` below is release
-3.1's, which replaces release 3.0's L-shaped layout. The tester tells
+different chain orders. The tester tells
 the dies apart by the part number of the IDCODE register, ``0x4B57`` for
 ``kws_chip`` and ``0x4B58`` for ``kws_chip_rect``, and the release by its
 version (sections 6.1 and 8.3), and then uses the chain list of that die
 and release. The lists are generated from the final layout of each die
-into the files below: release 3.1 for ``kws_chip`` and release 3.0 for
-``kws_chip_rect``.
+into the files below, of release 3.2 for both dies.
 
 .. table:: Chain lists
 
@@ -575,15 +583,16 @@ Each list gives, for every chain, its flops in shift order with their
 clock, edge, reset state and place, its lockup latches, its shift cycles
 and its head and tail flops. The lists of earlier releases stand in the
 commits that hold them: those of releases 1.1 and 1.2 in ``da8480e`` and
-``4ed252d``, those of releases 2.0 and 2.1 in ``9e1d167``, and that of
-release 3.0's L-shaped die in ``598e847``.
+``4ed252d``, those of releases 2.0 and 2.1 in ``9e1d167``, that of
+release 3.0's L-shaped die in ``598e847``, that of release 3.0's
+rectangular die in ``a53bc60``, and that of release 3.1 in ``11910de``.
 
 The chains hold the spare flops of the spare-cell groups (specification,
 section 13). The spare flops close the chains: each chain ends with the
 spare flops of its part of the die, so that a change of the metal layers
 that takes a spare flop into use leaves every position of the chains as
 it is. The four ``WAKE_MISSED`` flags (``wake_missed`` in
-``u_host_regs``) are ordinary functional flops in release 3.0 and stand
+``u_host_regs``) are ordinary functional flops from release 3.0 and stand
 among the other functional flops. In release 2.1 they were four of the
 spare flops.
 
@@ -664,7 +673,7 @@ the rising edge of ``jtag_tck`` that leaves Update-IR or Update-DR.
 Codes are written with bit 3 on the left, so BIST is shifted in as 0, 0,
 0, 1. Every other code selects the bypass register. ``jtag_trst_n`` and
 the Test-Logic-Reset state select IDCODE. The IDCODE register captures
-the fields below, which are those of release 3.0. The two dies differ
+the fields below, which are those of release 3.2. The two dies differ
 only in the part number, which is set when the die is synthesized. On
 both dies the version comes from metal-programmable revision cells, like
 ``REVISION``, and so does the manufacturer identity. Its value of 0 is
@@ -672,16 +681,16 @@ the integrator's to replace, and from release 2.0 on it can be set in
 the metal layers alone. Earlier releases read the versions of section
 6.1.
 
-.. table:: IDCODE register of release 3.0
+.. table:: IDCODE register of release 3.2
 
    ========  =====================  ==================  ===================
    Bits      Field                  ``kws_chip``        ``kws_chip_rect``
    ========  =====================  ==================  ===================
-   31 to 28  Version                ``0x5``             ``0x5``
+   31 to 28  Version                ``0x6``             ``0x6``
    27 to 12  Part number            ``0x4B57``          ``0x4B58``
    11 to 1   Manufacturer identity  ``0x000``           ``0x000``
    0         Fixed 1                1                   1
-   31 to 0   Captured value         ``0x54B57001``      ``0x54B58001``
+   31 to 0   Captured value         ``0x64B57001``      ``0x64B58001``
    ========  =====================  ==================  ===================
 
 8.4 BIST register

@@ -655,8 +655,13 @@ memory test and when ``CONTROL.CLEAR`` is written. The clear writes 0 to
 all 1024 history words, one word a cycle, empties the activity records,
 sets every frame count to 0 and marks every layer of every stream for a
 full compare. Frames can be committed during the clear but are not
-processed. A host access to the history takes priority, and the clear
-then waits one cycle. With every x̂ at 0, each accumulator must hold only
+processed. A clear request is a one-cycle pulse after the edge of the
+write, and no frame starts in the cycle of the pulse, so a frame that
+waits when the request is registered runs after the clear. This holds
+for a write of ``CONTROL`` that sets ``CLEAR`` and ``RUN`` together, for
+a request in the idle cycle between two frames and for one on the edge
+that ends a clear. A host access to the history takes priority, and the
+clear then waits one cycle. With every x̂ at 0, each accumulator must hold only
 its bias, so the host writes the biases again after every clear (the
 interface, section 7.1).
 
@@ -1124,7 +1129,9 @@ Release 3.1 changes no RTL: the report of section 14.1 showed no path
 that the layout could not close, but for the wake outputs, which no RTL
 change can help without moving the pins a cycle. The RTL freeze of
 release 3.1 is therefore that of release 3.0, with its one later change
-(``6af4f6d``).
+(``6af4f6d``). Release 3.2 changes the sequencer's frame start (section
+6.3) on a failing test, and the codes (section 14.7), at commit
+``3879e50``, and both dies are laid out again from it.
 
 Each die is signed off as one level, ``kws_chip`` or ``kws_chip_rect``,
 by the project's sign-off command with its own sign-off configuration.
@@ -1174,7 +1181,7 @@ to the utilization, keep-outs, pin sides, macro orientations, chains and
 routing layers of this specification, each die to its own core and die
 size. The insertion script reports the wake branch of section 10 on its
 own. A die is signed off when one complete run gives a pass of the
-sign-off command at its level and of every script above, and release 3.0
+sign-off command at its level and of every script above, and a release
 is signed off when both dies are. ``make signoff`` builds both dies side
 by side from a clean checkout, each in its own build directory, with
 every own step and the sign-off command on each. Until a die is signed
@@ -1620,9 +1627,9 @@ Release 3.1 gives the L-shaped die a second grade. One layout of
 configurations ``kws_chip`` (10 ns) and ``kws_chip_110`` (9.09 ns). The
 rectangular die stays a 100 MHz part. Scan shift and capture keep ``clk``
 at 40 ns, and ``sck`` and ``tck`` keep their periods and port budgets.
-The function, the cycle counts at the ports and the codes are those of
-release 3.0, so the engine's column takes 6 cycles and its throughput
-follows the clock.
+The grade changes neither the function nor the cycle counts at the
+ports nor the codes, so the engine's column takes 6 cycles and its
+throughput follows the clock.
 
 The wake outputs cannot meet their 4 ns budget at 9.09 ns (section
 14.2), so the 110 MHz grade keeps one open miss, listed in
@@ -1862,3 +1869,10 @@ Release 3.1 replaces the L-shaped layout of release 3.0, and the chain
 list of ``kws_chip`` in the interface is that of release 3.1. A die of
 release 3.0's L-shaped layout must be tested with the chain list of
 its own build (commit ``1bbed18``).
+
+Release 3.2 changes the function of both dies (section 6.3) and reads
+``REVISION`` ``0x06`` and IDCODE ``0x64B57001`` on the L-shaped die and
+``0x64B58001`` on the rectangular die. Both dies are laid out again, the
+L-shaped one at 9.09 ns as in release 3.1, and the chain lists in the
+interface are those of release 3.2. The list of release 3.1 stands in
+commit ``11910de``.
