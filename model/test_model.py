@@ -28,6 +28,21 @@ class DroppedReplayChip(Chip):
         return []
 
 
+class FrameBeforeClearChip(Chip):
+    """Serves one held frame before a clear written together with RUN."""
+
+    def _write_register(self, address, value):
+        if address == km.CONTROL and value & km.CONTROL_CLEAR and value & km.CONTROL_RUN:
+            self.run = True
+            if any(self.pending):
+                stream = next(s for step in range(1, STREAMS + 1)
+                              for s in [(self.last_served + step) % STREAMS] if self.pending[s])
+                self.pending[stream] = False
+                self.last_served = stream
+                self.process_frame(stream)
+        super()._write_register(address, value)
+
+
 class SkipWholeLayerChip(Chip):
     """Skips the replays of a layer together with its compare pass."""
 
@@ -863,6 +878,34 @@ def test_clear_keeps_accumulators():
             history[stream][layer].append(host_read_ring_row(chip, stream, layer, frame))
         mismatches = convolution_mismatches(chip, network, stream, history[stream], biases)
         assert not mismatches, mismatches[:5]
+
+
+def held_frames_after_clear(chip_class, control):
+    """History, frame counts and accumulators after three frames held with
+    RUN at 0 and a write of CONTROL."""
+    network = Network(808)
+    chip = new_chip(chip_class, network)
+    chip.write(km.CONTROL, 0)
+    features = [values for _, values in network.traffic(3)]
+    for stream, values in zip((1, 2, 3), features):
+        run_frame(chip, stream, values)
+    for value in control:
+        chip.write(km.CONTROL, value)
+    return bytes(chip.history), list(chip.frame_count), list(chip.acc)
+
+
+def test_held_frames_run_after_clear_and_run():
+    together = held_frames_after_clear(Chip, [km.CONTROL_RUN | km.CONTROL_CLEAR])
+    clear_first = held_frames_after_clear(Chip, [km.CONTROL_CLEAR, km.CONTROL_RUN])
+    assert together == clear_first
+    assert together[1] == [0, 1, 1, 1]
+    assert any(together[0])
+
+
+def test_check_fails_when_a_frame_passes_the_clear():
+    together = held_frames_after_clear(FrameBeforeClearChip, [km.CONTROL_RUN | km.CONTROL_CLEAR])
+    clear_first = held_frames_after_clear(Chip, [km.CONTROL_CLEAR, km.CONTROL_RUN])
+    assert together != clear_first
 
 
 def test_history_writes_feed_the_encoder():
