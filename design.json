@@ -71,7 +71,8 @@
       "+test=bist",
       "+test=rings",
       "+test=confirm",
-      "+test=missed"
+      "+test=missed",
+      "+test=clears"
     ]
   },
   "spec": "doc/spec.rst",

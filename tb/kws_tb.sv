@@ -1567,6 +1567,7 @@ module kws_tb;
 
   `include "kws_tb_confirm.svh"
   `include "kws_tb_missed.svh"
+  `include "kws_tb_clear.svh"
 
   // ================================================================
   // Run selection
@@ -1579,7 +1580,7 @@ module kws_tb;
     $display("test %s", test_name);
     case (test_name)
       "workload", "events", "multi", "hostmem", "spi", "resets", "tap", "bist": ;
-      "rings", "confirm", "missed": ;
+      "rings", "confirm", "missed", "clears": ;
       default: begin
         fail($sformatf("unknown test %s", test_name));
         finish_run();
