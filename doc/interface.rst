@@ -380,7 +380,10 @@ again after a clear.
 includes the reset value, the wait for a frame in progress, and the whole
 memory test with the clear that follows it. A committed frame waits
 behind a requested clear. A clear requested while a clear runs is run
-again after it.
+again after it. A request registered before the edge on which a waiting
+frame starts (section 7.2) runs ahead of that frame, also when the same
+write sets ``RUN``, and one registered on that edge or later waits for
+the frame to end.
 
 7.2 Frames
 ----------
@@ -394,7 +397,10 @@ the dense scenario this was up to about 590 cycles after the frame
 started. Streams with pending frames are served in turn, starting after
 the stream served last, and with stream 0 after ``rst_n``. A frame
 dropped by a memory test does not count as served. A frame passes
-through layers 0 to 4 and then the wake decision.
+through layers 0 to 4 and then the wake decision. A waiting frame starts
+on the edge after the one on which ``STATUS.BUSY`` falls at the end of
+the previous frame, or on which ``STATUS.CLEARING`` falls at the end of
+a clear, so ``STATUS.BUSY`` reads 0 for one cycle between two frames.
 
 A write to the staging area of a pending stream, and a commit of a stream
 that is already pending, is refused, including one in the cycle in which
