@@ -1656,33 +1656,34 @@ the worst.
 
 .. table:: Worst setup slack by class, slow corner
 
-   =====================================  ========  ========  ========  ==============================
-   Class                                  3.0,      3.0,      3.1,      Worst path of 3.0 at 9.09 ns
-                                          10 ns     9.09 ns   9.09 ns
-   =====================================  ========  ========  ========  ==============================
-   Wake outputs                           +0.182    -0.728    -0.683    Wake register to ``wake[1]``
-   Into the wake registers                +0.627    -0.283    +0.307    ``sum_index`` to ``wake[2]``
-   Multipliers                            +0.660    -0.250    +0.737    ``s3_delta`` to ``s4_product``
-   Delta encoder and queues               +0.890    -0.020    +0.988    Encoder pass to ``tap0_sent``
-   Accumulator loop (row read, forward    +1.026    +0.116    +1.018    ``s4_pick_far`` to ``sum_data``
+   =====================================  ========  ========  ========  ========  ==============================
+   Class                                  3.0,      3.0,      3.1,      3.2,      Worst path of 3.0 at 9.09 ns
+                                          10 ns     9.09 ns   9.09 ns   9.09 ns
+   =====================================  ========  ========  ========  ========  ==============================
+   Wake outputs                           +0.182    -0.728    -0.683    -0.541    Wake register to ``wake[1]``
+   Into the wake registers                +0.627    -0.283    +0.307    +0.291    ``sum_index`` to ``wake[2]``
+   Multipliers                            +0.660    -0.250    +0.737    +0.801    ``s3_delta`` to ``s4_product``
+   Delta encoder and queues               +0.890    -0.020    +0.988    +0.650    Encoder pass to ``tap0_sent``
+   Accumulator loop (row read, forward    +1.026    +0.116    +1.018    +0.711    ``s4_pick_far`` to ``sum_data``
    select, 24-bit add, port B write)
-   Resets (recovery)                      +1.036    +0.126    +2.439    Reset synchronizer to a wake
-                                                                        register
-   Activation                             +1.144    +0.234    +0.996    Row scale to ``scaled``
-   Host registers                         +1.164    +0.254    +0.981    Counters
-   Weight macro read into its register    +1.716    +0.806    +0.958    ``u_wgt3`` data out to
-                                                                        ``dout_q``
-   Clock gate enables                     +2.357    +1.447    +3.008
-   Memory test                            +2.956    +2.046    +2.995    Expected-data pipe to mismatch
-   Macro inputs, early macro clock        +3.344    +2.433    +3.390    Memory test data to ``u_wgt3``
-   Sequencer                              +3.837    +2.927    +2.510
-   Crossings (bound 10 or 9.09 ns)        +4.506    +3.596    +1.410    SPI byte to the bus address
-   =====================================  ========  ========  ========  ==============================
+   Resets (recovery)                      +1.036    +0.126    +2.439    +2.202    Reset synchronizer to a wake
+                                                                                  register
+   Activation                             +1.144    +0.234    +0.996    +0.476    Row scale to ``scaled``
+   Host registers                         +1.164    +0.254    +0.981    +1.031    Counters
+   Weight macro read into its register    +1.716    +0.806    +0.958    +0.993    ``u_wgt3`` data out to
+                                                                                  ``dout_q``
+   Clock gate enables                     +2.357    +1.447    +3.008    +2.569
+   Memory test                            +2.956    +2.046    +2.995    +2.404    Expected-data pipe to mismatch
+   Macro inputs, early macro clock        +3.344    +2.433    +3.390    +2.666    Memory test data to ``u_wgt3``
+   Sequencer                              +3.837    +2.927    +2.510    +2.931
+   Crossings (bound 10 or 9.09 ns)        +4.506    +3.596    +1.410    +3.567    SPI byte to the bus address
+   =====================================  ========  ========  ========  ========  ==============================
 
-The column 3.1 is the layout kept for release 3.1 (section 14.3), timed
-the same way. On the layout of release 3.0 every class moves by the 0.91 ns of the
-period, since its paths start and end in the ``clk`` domain or, for the
-crossings, are bounded by the period.
+The columns 3.1 and 3.2 are the layouts of releases 3.1 (section 14.3)
+and 3.2, timed the same way (``flow/path_classes.py``). On the layout of
+release 3.0 every class moves by the 0.91 ns of the period, since its
+paths start and end in the ``clk`` domain or, for the crossings, are
+bounded by the period.
 
 14.2 What limits the clock
 --------------------------
