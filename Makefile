@@ -188,7 +188,7 @@ drc-extra: $(FLOW_BUILD)/kws_chip.gds
 # over 42 of the machine's 48 GB.
 
 SIGNOFF_STEPS := flow flow-check-test power-sources power-sources-test \
-                 flow-final flow-final-check flow-final-check-test \
+                 flow-final flow-final-check flow-final-check-test split-nets-test \
                  flow-clock-test flow-hold-test \
                  gds check-tm2 check-tm2-test antenna-strict antenna-strict-test \
                  power ir ir-test power-use power-use-test power-targets power-targets-test \
@@ -236,7 +236,7 @@ signoff-die:
 # its part number and its layout, so its function checks are the bench
 # runs alone, which check its codes.
 CI_CHECKS      := test-model unit unit-test reset-check gate-idle gate-idle-test function \
-                  write-edges write-edges-test \
+                  write-edges write-edges-test split-nets-test \
                   flow-check flow-check-test power-sources power-sources-test equiv early
 CI_RECT_CHECKS := bench reset-check flow-check flow-check-test power-sources power-sources-test \
                   equiv early

@@ -33,7 +33,7 @@ endef
 .PHONY: flow flow-floorplan flow-pads flow-macros flow-pdn flow-place \
         flow-report flow-picture flow-check flow-check-test flow-clean \
         flow-cts flow-route flow-eco flow-final flow-clock flow-hold \
-        flow-clock-test flow-hold-test flow-final-check flow-final-check-test
+        flow-clock-test flow-hold-test flow-final-check flow-final-check-test split-nets-test
 
 flow: flow-report flow-picture flow-check
 
@@ -101,9 +101,25 @@ $(FLOW_BUILD)/7_route.odb: $(FLOW_BUILD)/6_cts.odb flow/route.tcl flow/extract.t
 	$(call flow_run,7_route,flow/route.tcl)
 	$(call flow_extract,7_route)
 
-$(FLOW_BUILD)/8_eco.odb: $(FLOW_BUILD)/7_route.odb flow/eco.tcl $(FLOW_LATE)
+# A net that extracts in two parts, although its wires join every pin,
+# is routed again, and the stage fails if one stays split.
+define flow_reroute
+	@$(PYTHON) flow/split_nets.py --spef $(FLOW_BUILD)/$(1).spef --output $(FLOW_REPORTS)/$(1)_split.txt
+	@if [ -s $(FLOW_REPORTS)/$(1)_split.txt ]; then \
+	    FLOW_STAGE=$(1) $(PNR) flow/reroute.tcl > $(FLOW_LOGS)/$(1)_reroute.log 2>&1 \
+	        || { tail -20 $(FLOW_LOGS)/$(1)_reroute.log; exit 1; }; \
+	    grep "^reroute: .* nets," $(FLOW_LOGS)/$(1)_reroute.log; \
+	    FLOW_STAGE=$(1) $(OPENROAD) flow/extract.tcl > $(FLOW_LOGS)/$(1)_extract.log 2>&1 \
+	        || { tail -20 $(FLOW_LOGS)/$(1)_extract.log; exit 1; }; \
+	    $(PYTHON) flow/split_nets.py --spef $(FLOW_BUILD)/$(1).spef --output $(FLOW_REPORTS)/$(1)_split_after.txt; \
+	    test ! -s $(FLOW_REPORTS)/$(1)_split_after.txt || { echo "$(1): nets still split after the reroute"; exit 1; }; \
+	fi
+endef
+
+$(FLOW_BUILD)/8_eco.odb: $(FLOW_BUILD)/7_route.odb flow/eco.tcl flow/reroute.tcl flow/split_nets.py $(FLOW_LATE)
 	$(call flow_run,8_eco,flow/eco.tcl)
 	$(call flow_extract,8_eco)
+	$(call flow_reroute,8_eco)
 
 $(FLOW_BUILD)/final.def: $(FLOW_BUILD)/8_eco.odb flow/final.tcl $(FLOW_LATE)
 	$(call flow_run,final,flow/final.tcl)
@@ -238,3 +254,11 @@ flow-final-check-test: $(FLOW_BUILD)/final.odb
 flow-clean:
 	rm -rf $(FLOW_BUILD)/*.odb $(FLOW_BUILD)/*.def $(FLOW_BUILD)/*.png $(FLOW_BUILD)/*.spef \
 	       $(FLOW_BUILD)/*.sdc $(FLOW_LOGS) $(FLOW_REPORTS)
+
+# The split-net check must find the net of the case file that its
+# resistors leave in two parts, and only that one
+split-nets-test: flow/split_nets.py tests/cases/split_net.spef
+	@mkdir -p $(FLOW_REPORTS)
+	$(PYTHON) flow/split_nets.py --spef tests/cases/split_net.spef --output $(FLOW_REPORTS)/split_nets_test.txt
+	@test "$$(cat $(FLOW_REPORTS)/split_nets_test.txt)" = "split" \
+	    || { echo "split-nets-test: expected the net split alone, found: $$(cat $(FLOW_REPORTS)/split_nets_test.txt)"; exit 1; }
