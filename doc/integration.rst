@@ -16,86 +16,102 @@ supplies, clocks and resets, pin timing with the loads that it assumed,
 power, the hand-off views, and the misses and open checks. The protocol
 and the registers are given in Neman-KWS interface.
 
-This datasheet describes release 3.1 of the L-shaped die and release
-3.0 of the rectangular die, both built from commit ``f65a7d7`` in the
-clean run ``signoff-13``. Release 3.1 lays the L-shaped die out once for
-a ``clk`` of 9.09 ns (110 MHz) and times the same layout at 10 ns and at
-9.09 ns, so ``kws_chip`` comes in two grades, 100 MHz and 110 MHz. Its
-function, pins and codes are those of release 3.0, and the layouts of
-3.0 and 3.1 read the same codes (section 10). The rectangular die stays a
-100 MHz part, and its layout of ``signoff-13`` equals that of release 3.0
-in ``signoff-11`` (run record Release 3.1, section 3).
-Release 3.0 is built as two dies from one RTL and one flow:
-``kws_chip``, the L-shaped die of every earlier release, and
+This datasheet describes release 3.2 of both dies. Release 3.2 changes
+the function of both dies in one point: a frame that waits when a
+``CONTROL.CLEAR`` request is registered now always runs after the clear
+(specification, section 6.3, and interface, sections 7.1 and 7.2). Both
+dies read new codes and are laid out again from the changed RTL. As in
+release 3.1, the L-shaped die is laid out once for a ``clk`` of 9.09 ns
+(110 MHz) and the same layout is timed at 10 ns and at 9.09 ns, so
+``kws_chip`` comes in two grades, 100 MHz and 110 MHz. The rectangular
+die stays a 100 MHz part.
+
+Since release 3.0 the chip is built as two dies from one RTL and one
+flow: ``kws_chip``, the L-shaped die of every earlier release, and
 ``kws_chip_rect``, a rectangular derivative die (specification, section
 9.5). Both dies have the same function, the same pads and the same pad
 order on the same sides. They differ in their outline, in the
 coordinates of their bond pads and in the part number of the IDCODE.
-Release 3.0 holds the function of release 2.1 in its RTL, with the
+Release 3.0 took the function of release 2.1 into its RTL, with the
 missed-wake flags as functional flops (interface, sections 6.1 and
-8.2). Both
-dies keep the spare cells and metal-programmable constants of release
-2.0, so that a later functional change can be made in the metal layers
-alone (section 11). The pins, supplies and board loads of both dies are
-those of releases 1.1 to 2.1, and so are the outline and the bond pads
-of ``kws_chip``. Section 10 lists every release and gives what release
-3.0 changes against release 2.1.
+8.2). Both dies keep the spare cells and metal-programmable constants
+of release 2.0, so that a later functional change can be made in the
+metal layers alone (section 11). The pins, supplies and board loads of
+both dies are those of every release since 1.1, and so are the outline
+and the bond pads of ``kws_chip``. Section 10 lists every release and
+gives what release 3.0 changes against release 2.1.
 
-The chip is **not signed off**. The last whole sign-off run is
-``signoff-13``. It built both dies from a clean checkout of commit
-``f65a7d7`` with ``make signoff`` and ran the sign-off command on three
-configurations: ``kws_chip`` (the L-shaped layout at 10 ns),
-``kws_chip_110`` (the same layout at 9.09 ns) and ``kws_chip_rect``. On
-every configuration the ``electrical`` check stays open on the MISO pad
-load (section 9.1), and at 9.09 ns the wake outputs miss their budget by
-0.683 ns (section 9.4). The figures of this datasheet come from that run
-unless a figure names another. Where a figure was not taken again, the
-text gives the figure of an earlier release and names its run. The
-main figures of both dies are listed below, with the L-shaped die of
-release 3.0 (``signoff-11``) beside them.
+The chip is **not signed off**. Release 3.2 rests on two runs. The clean
+run ``signoff-14`` built both dies from a clean clone of commit
+``0e7a30f`` with ``make signoff``. The rectangular die passed its 33 own
+steps, and its configuration ``kws_chip_rect`` came out OPEN with 29
+checks passed and ``electrical`` open on the MISO pad load (section
+9.1). The L-shaped die passed its 39 own steps, but its configuration
+``kws_chip`` (10 ns) failed on ``parasitics``: the extractor had dropped
+one wire piece of ``net7416``, so that the net's extracted wires left a
+pin unjoined although its routed wires join every pin. Every other check
+came out as in ``signoff-13``, and the run was stopped during the
+configuration ``kws_chip_110`` (9.09 ns). Commit ``3cf9419`` therefore
+extracts the routed layout in the ECO stage of the flow and routes again
+every net whose extracted wires leave a pin unjoined. On the L-shaped
+die this reroutes ``net7416`` alone. The rectangle's routed layout of
+``signoff-14`` has no such net, so the commit leaves that layout as it
+is. The run ``signoff-15`` then built the L-shaped die alone from a
+clean clone of commit ``3cf9419`` with ``make signoff-kws_chip``, which
+runs its own steps and both of its configurations with the figures
+recorded. It passed its 40 own steps, and ``kws_chip`` came out OPEN
+with 29 checks passed, ``parasitics`` among them, and ``electrical``
+open. ``kws_chip_110`` came out OPEN with 28 checks passed, ``slack``
+open on the wake outputs alone (section 9.4) and ``electrical`` open.
+
+The figures of ``kws_chip`` come from ``signoff-15`` and those of
+``kws_chip_rect`` from ``signoff-14``, unless a figure names another
+run. The main figures of both dies are listed below, with those of
+release 3.1 of ``kws_chip`` (``signoff-13``) where they differ.
 
 .. table:: Device summary
 
-   ====================  =====================================================  ==============================  ==============================
-   Item                  ``kws_chip``, release 3.1                              ``kws_chip_rect``               Source
-   ====================  =====================================================  ==============================  ==============================
-   Shape                 L-shaped core, as in every                             Rectangular core, derivative    Specification, sections 9.1
-                         earlier release                                        die of release 3.0              and 9.5
-   Die                   3312 x 2952 um (9.777 mm2),                            3312 x 2710 um (8.976 mm2),     ``signoff-13`` figure
-                         seal ring included                                     seal ring included              ``die_area_um2``
-   Core                  2571.36 x 2211.30 um bounding                          2571.36 x 1969.38 um            Flow settings of each die
-                         box. The 856.8 x 737.1 um                              rectangle
+   ====================  ================================  ================================  ==============================
+   Item                  ``kws_chip``, release 3.2         ``kws_chip_rect``, release 3.2    Source
+   ====================  ================================  ================================  ==============================
+   Shape                 L-shaped core, as in every        Rectangular core, derivative      Specification, sections 9.1
+                         earlier release                   die since release 3.0             and 9.5
+   Die                   3312 x 2952 um (9.777 mm2),       3312 x 2710 um (8.976 mm2),       Figure ``die_area_um2`` of
+                         seal ring included                seal ring included                ``signoff-15`` and
+                                                                                             ``signoff-14``
+   Core                  2571.36 x 2211.30 um bounding     2571.36 x 1969.38 um              Flow settings of each die
+                         box. The 856.8 x 737.1 um         rectangle
                          south-east notch stays free
                          for the ADC variant
-   Cells                 848,072 um2 of standard 843,041 um2 of standard cells  ``signoff-13`` figure
-                         cells (840,328 in 3.0) and 11                          and the same 11 SRAM macros     ``cell_area_um2``, macros as
-                         SRAM macros (1,897,330 um2)                                                            in release 2.0
-   Spare and revision    25 spare groups with their                             25 spare groups with their      Spare and revision cell lists
-   cells                 clock branch (754 cells), 31                           clock branch (756 cells), 31    of each die, generated from
-                         revision bits (93 cells)                               revision bits (93 cells)        its final layout
-   Codes                 ``REVISION`` ``0x05``, IDCODE                          ``REVISION`` ``0x05``, IDCODE   Interface, sections 6.1 and
-                         ``0x54B57001``, as release 3.0                         ``0x54B58001``                  8.3
-   Pads                  56: 33 signal, 23 supply,                              The same pads in the same       Section 2, generated
-                         70 x 70 um bond pads                                   order on the same sides
-   Core supply           1.2 V, timed from 1.08 to                              The same                        Corners of each die's
-                         1.32 V                                                                                 sign-off configuration
-   I/O supply            3.3 V, timed from 3.0 to                               The same                        I/O Liberty files of those
-                         3.6 V                                                                                  corners
-   Temperature           -40 to 125 C                                           The same                        Same corners
-   Core clock            100 MHz (``clk``, 10 ns) and                           100 MHz (``clk``, 10 ns)        Specification, sections 5
-                         110 MHz (9.09 ns), one layout                                                          and 14
-   Sign-off slack        10 ns: setup +0.227 ns, hold                           Setup +0.400 ns, hold           Section 4.1, ``signoff-13``
-                         +0.115 ns. 9.09 ns: wake                               +0.117 ns
-                         outputs -0.683 ns (open), every
-                         other path +0.307 ns, hold
-                         +0.115 ns
-   Core power            2.822 mW idle, 2.849 mW at 400                         2.912 mW idle, 2.939 mW at      Section 6, ``make power``
-                         frames a second, up to 64.852                          400 frames a second, up to      and ``make power-use`` of
-                         mW in the memory test at 100                           65.597 mW in the memory test    ``signoff-13``; the
-                         MHz; 3.104, 3.131 and 71.369                                                           rectangle's of
-                         mW at 110 MHz                                                                          ``signoff-11``, whose layout
-                                                                                                                it has
-   ====================  =====================================================  ==============================  ==============================
+   Cells                 846,764 um2 of standard cells     842,161 um2 of standard cells     Figure ``cell_area_um2`` of
+                         (848,072 in 3.1) and 11 SRAM      and the same 11 SRAM macros       ``signoff-15`` and
+                         macros (1,897,330 um2)                                              ``signoff-14``, macros as in
+                                                                                             release 2.0
+   Spare and revision    25 spare groups with their        25 spare groups with their        Spare and revision cell lists
+   cells                 clock branch (753 cells), 31      clock branch (756 cells), 31      of each die, generated from
+                         revision bits (93 cells)          revision bits (93 cells)          its final layout
+   Codes                 ``REVISION`` ``0x06``, IDCODE     ``REVISION`` ``0x06``, IDCODE     Interface, sections 6.1 and
+                         ``0x64B57001``                    ``0x64B58001``                    8.3
+   Pads                  56: 33 signal, 23 supply,         The same pads in the same         Section 2, generated
+                         70 x 70 um bond pads              order on the same sides
+   Core supply           1.2 V, timed from 1.08 to         The same                          Corners of each die's
+                         1.32 V                                                              sign-off configuration
+   I/O supply            3.3 V, timed from 3.0 to          The same                          I/O Liberty files of those
+                         3.6 V                                                               corners
+   Temperature           -40 to 125 C                      The same                          Same corners
+   Core clock            100 MHz (``clk``, 10 ns) and      100 MHz (``clk``, 10 ns)          Specification, sections 5
+                         110 MHz (9.09 ns), one layout                                       and 14
+   Sign-off slack        10 ns: setup +0.369 ns, hold      Setup +0.244 ns, hold             Section 4.1, ``signoff-15``
+                         +0.117 ns. 9.09 ns: wake          +0.125 ns                         and ``signoff-14``
+                         outputs -0.541 ns (open), every
+                         other path +0.291 ns, hold
+                         +0.117 ns
+   Core power            2.713 mW idle, 2.740 mW at        2.787 mW idle, 2.814 mW at 400    Section 6, ``make power`` and
+                         400 frames a second, up to        frames a second, up to 65.446     ``make power-use`` of
+                         64.831 mW in the memory test at   mW in the memory test             ``signoff-15`` and
+                         100 MHz. 2.984, 3.011 and                                           ``signoff-14``
+                         71.345 mW at 110 MHz
+   ====================  ================================  ================================  ==============================
 
 .. include:: pinout.rst
 
@@ -209,21 +225,23 @@ Timing assumed a 50% duty cycle on every clock, and 0.3 ns of setup and
 uncertainty. On both dies ``clk`` enters at the south-west corner (pad
 11). The four wake registers take it on an early branch of their own
 (specification, section 10). The clock tree of each die at the slow
-corner in ``func`` is listed below, from ``signoff-13``. The tree does
-not depend on the grade. The L-shaped die of release 3.1 aims the leaves
-of its register tree at a slower edge than release 3.0 (specification,
-section 14.3).
+corner in ``func`` is listed below, from the flow's final clock report
+in ``signoff-15`` and ``signoff-14``, with release 3.1 of ``kws_chip``
+from ``signoff-13``. The tree does not depend on the grade. As in release
+3.1, the L-shaped die aims the leaves of its register tree at a slower
+edge than the rectangle, which keeps the tree settings of release 3.0
+(specification, section 14.3).
 
 .. table:: Clock tree, slow corner
 
    ==========================================  ============  ============  =================
    Item                                        ``kws_chip``  ``kws_chip``  ``kws_chip_rect``
-                                               3.1           3.0
+                                               3.2           3.1           3.2
    ==========================================  ============  ============  =================
-   ``clk`` insertion to the registers, mean    2.659 ns      2.710 ns      2.782 ns
-   ``clk`` insertion to the registers, max     2.780 ns      2.808 ns      2.896 ns
-   Skew between registers                      0.247 ns      0.207 ns      0.228 ns
-   Wake registers' branch                      0.920 ns      0.938 ns      0.907 ns
+   ``clk`` insertion to the registers, mean    2.610 ns      2.659 ns      2.824 ns
+   ``clk`` insertion to the registers, max     2.702 ns      2.780 ns      2.901 ns
+   Skew between registers                      0.203 ns      0.247 ns      0.210 ns
+   Wake registers' branch                      0.928 ns      0.920 ns      0.897 ns
    ==========================================  ============  ============  =================
 
 The 100 spare flops take ``clk`` through a branch of their own, behind a
@@ -239,10 +257,12 @@ clock pin toggles. Since neither enable is held low in ``func`` or
 In release 2.0 no spare flop was clocked in functional use or in the
 memory test.
 
-The sign-off slack of each configuration in ``signoff-13`` is listed
-below. It is the worst over every mode at the slow and fast corners, on
-the extracted layout with 5% of on-chip variation, without the metal
-fill. Section 9.2 gives the worst setup slack with the fill.
+The sign-off slack of each configuration is listed below, from
+``signoff-15`` for ``kws_chip`` and ``signoff-14`` for
+``kws_chip_rect``. It is the worst over every mode at the slow and fast
+corners, on the extracted layout with 5% of on-chip variation, without
+the metal fill. Section 9.2 gives the worst setup slack with the
+fill.
 
 .. table:: Sign-off slack
 
@@ -250,11 +270,11 @@ fill. Section 9.2 gives the worst setup slack with the fill.
    Slack               ``kws_chip``,       ``kws_chip``, 9.09 ns  ``kws_chip_rect``
                        10 ns               (``kws_chip_110``)
    ==================  ==================  =====================  =================
-   Worst setup         +0.227 ns           -0.683 ns, wake        +0.400 ns
+   Worst setup         +0.369 ns           -0.541 ns, wake        +0.244 ns
                                            outputs (open)
-   Worst setup of the  +0.227 ns           +0.307 ns              +0.400 ns
+   Worst setup of the  +0.369 ns           +0.291 ns              +0.244 ns
    other paths
-   Worst hold          +0.115 ns           +0.115 ns              +0.117 ns
+   Worst hold          +0.117 ns           +0.117 ns              +0.125 ns
    ==================  ==================  =====================  =================
 
 The 110 MHz grade rests on the sign-off timing of the whole layout at
@@ -322,14 +342,14 @@ drivers and loads below (``constraints/ports.tcl`` and the limits of
 each die's sign-off configuration). Every input was driven by the kit's
 ``sg13g2_buf_4`` cell, which gives edges of about 0.3 ns at the pad
 (0.31 to 0.32 ns on ``spi_sck`` in the slow timing reports of
-``signoff-9``). Both dies of release 3.0 keep these budgets, drivers and
-loads. The slack in the table is that of release 2.0: the worst over the
-four modes at the slow corner (1.08 V, 125 C) in the sessions without
-fill of ``make fill-timing`` in ``signoff-9``, which time the extracted
-layout with sign-off's constraints, propagated clocks and on-chip
-variation. The scan pins are taken in shift and capture, where their
-budget applies. The worst slack of each die of release 3.0 over every
-path is given in section 4.1.
+``signoff-9``). Both dies of every release since 3.0 keep these
+budgets, drivers and loads. The slack in the table is that of release
+2.0: the worst over the four modes at the slow corner (1.08 V, 125 C)
+in the sessions without fill of ``make fill-timing`` in ``signoff-9``,
+which time the extracted layout with sign-off's constraints, propagated
+clocks and on-chip variation. The scan pins are taken in shift and
+capture, where their budget applies. The worst slack of each die of
+release 3.2 over every path is given in section 4.1.
 
 .. table:: Pin budgets, loads and slack of release 2.0
 
@@ -366,7 +386,7 @@ tables instead. A board load above the figure in the table is outside
 the timing.
 
 The budgets are the same at both grades of ``kws_chip``. At 9.09 ns the
-wake pins are valid 3.32 ns before the next ``clk`` edge instead of 4 ns
+wake pins are valid 3.46 ns before the next ``clk`` edge instead of 4 ns
 (section 9.4), and every other pin keeps its budget, since the SPI,
 JTAG and scan budgets count from their own clocks.
 
@@ -386,50 +406,51 @@ branch alone, and every other load on it gets a buffer of its own.
 
 The chip spends nearly all of its time waiting for the next frame, so
 its power in use is set by its idle power. Idle power and the average
-in use come from ``make power-use`` of each die in ``signoff-11``,
-and the power of the workloads of the IR-drop check from its ``make
-power``, on the routed database that sign-off checked. Each workload is
-simulated on the routed netlist without cell delays, so glitch power is
-left out, and its power is taken at the typical corner (1.2 V, 25 C).
-The figures are those of the core supply ``VDD``. The current that the
-pads draw from ``IOVDD`` to switch the board loads is not included. The
-methods are those of the run records Power at the use rate, release
-1.0, and Power of release 1.1.
+in use come from ``make power-use`` of each die, and the power of the
+workloads of the IR-drop check from its ``make power``, in
+``signoff-15`` for ``kws_chip`` and ``signoff-14`` for
+``kws_chip_rect``, on the routed database that sign-off checked. Each
+workload is simulated on the routed netlist without cell delays, so
+glitch power is left out, and its power is taken at the typical corner
+(1.2 V, 25 C). The figures are those of the core supply ``VDD``. The
+current that the pads draw from ``IOVDD`` to switch the board loads is
+not included. The methods are those of the run records Power at the use
+rate, release 1.0, and Power of release 1.1.
 
-The power of the L-shaped die of release 3.1 at both clocks is listed
-below with that of release 3.0's L-shaped die (``signoff-11``) and of the
-rectangular die, whose layout is that of release 3.0.
+The power of the L-shaped die of release 3.2 at both clocks is listed
+below with that of release 3.1's L-shaped die at 100 MHz
+(``signoff-13``) and of the rectangular die of release 3.2.
 
 .. table:: Core power
 
    =====================  ==========================================  =========  =========  =========  ==========
-   Figure                 Conditions                                  3.1,       3.1,       3.0,       Rectangle,
+   Figure                 Conditions                                  3.2,       3.2,       3.1,       Rectangle,
                                                                       100 MHz    110 MHz    100 MHz    100 MHz
    =====================  ==========================================  =========  =========  =========  ==========
-   Idle                   Set-up done, ``RUN`` = 1, no frame          2.822 mW   3.104 mW   2.662 mW   2.912 mW
+   Idle                   Set-up done, ``RUN`` = 1, no frame          2.713 mW   2.984 mW   2.822 mW   2.787 mW
                           pending, ``spi_cs_n`` high, 2,000 cycles
-   Clock tree at idle     Share of the idle power above               1.939 mW   2.133 mW   1.776 mW   2.024 mW
-   Average in use         Four streams at 100 frames a second of      2.849 mW   3.131 mW   2.688 mW   2.939 mW
+   Clock tree at idle     Share of the idle power above               1.828 mW   2.012 mW   1.939 mW   1.899 mW
+   Average in use         Four streams at 100 frames a second of      2.740 mW   3.011 mW   2.849 mW   2.814 mW
                           the events scenario: idle power plus 100
                           times a second the first window's energy
                           above idle
-   Dense traffic          Four streams, 2,000 cycles after the        27.261 mW  29.974 mW  27.162 mW  27.496 mW
+   Dense traffic          Four streams, 2,000 cycles after the        27.209 mW  29.918 mW  27.261 mW  27.338 mW
                           fourth commit
-   Memory test            All 11 macros, 2,000 cycles from 4,000      64.852 mW  71.369 mW  65.128 mW  65.597 mW
+   Memory test            All 11 macros, 2,000 cycles from 4,000      64.831 mW  71.345 mW  64.852 mW  65.446 mW
                           cycles after its start
    =====================  ==========================================  =========  =========  =========  ==========
 
 The windows are counted in ``clk`` cycles, so that each holds the same
-work at both clocks. At 110 MHz each figure is 1.0990 to 1.1005 times
+work at both clocks. At 110 MHz each figure is 1.0989 to 1.1005 times
 its 100 MHz figure, close to the ratio of the clocks (1.1001), since
-leakage and the host transfers timed by ``spi_sck`` do not scale. At 100 MHz dense
-traffic and the memory test stay within 0.4% of release 3.0's. Idle and
-average rose by 0.16 mW, all of it in the free-running clock tree, which
-the grade's layout builds with more buffers (specification, section
-14.3). The rest of idle stays within 0.1% of release 3.0's.
-``make power-grade`` holds the figures to the rule of the specification,
-section 14.5, and ``make power-previous`` and ``make power-targets``
-hold the 100 MHz figures to releases 2.1 and 1.0.
+leakage and the host transfers timed by ``spi_sck`` do not scale. At
+100 MHz idle and average are 0.109 mW below release 3.1's, and the
+free-running clock tree alone draws 0.111 mW less (1.828 against
+1.939 mW). The rest of idle stays within 0.1% of release 3.1's idle
+power, and dense traffic and the memory test within 0.2% of release
+3.1's. ``make power-grade`` holds the figures to the rule of the
+specification, section 14.5, and ``make power-previous`` and ``make
+power-targets`` hold the 100 MHz figures to releases 2.1 and 1.0.
 
 Idle power was 32.69 mW in release 1.0, and the average 32.71 mW (run
 record Power at the use rate, release 1.0, and the baseline of ``make
@@ -456,25 +477,26 @@ configuration. Its power and static IR drop are listed below.
    Configuration              Power      VDD current  Drop VDD / VSS
                                          at 1.2 V     at 1.25 x
    =========================  =========  ===========  =================
-   ``kws_chip``, 100 MHz      64.852 mW  54.0 mA      0.608 / 0.579 %
-   ``kws_chip``, 110 MHz      71.369 mW  59.5 mA      0.670 / 0.637 %
-   ``kws_chip_rect``          65.597 mW  54.7 mA      0.592 / 0.513 %
+   ``kws_chip``, 100 MHz      64.831 mW  54.0 mA      0.620 / 0.619 %
+   ``kws_chip``, 110 MHz      71.345 mW  59.5 mA      0.681 / 0.680 %
+   ``kws_chip_rect``          65.446 mW  54.5 mA      0.536 / 0.488 %
    =========================  =========  ===========  =================
 
 The current is the power divided by 1.2 V. The drop is the static drop
 at 1.25 times the workload's current, with the six ``VDD`` and six
 ``VSS`` pads of the die as ideal sources, against a limit of 2% of 1.2 V
 on each rail. The other two workloads draw less: at 110 MHz dense
-traffic dropped 0.340 / 0.368 % at 1.25 times its current, and the scan
-shift, 200 shift cycles at 40 ns with 14.0 mW, 0.189 / 0.186 %. In scan
+traffic dropped 0.354 / 0.380 % at 1.25 times its current, and the scan
+shift, 200 shift cycles at 40 ns with 13.5 mW, 0.178 / 0.192 %. In scan
 shift ``scan_en`` opens every functional clock gate and ``test_mode``
 the spare gates, so every flop shifts.
 
 Sign-off measures the memory-test run of its own bench over the test
-itself. In ``signoff-13`` it gives 65.35 mW on ``kws_chip`` at 10 ns,
-71.87 mW at 9.09 ns and 66.12 mW on ``kws_chip_rect`` at the typical
-corner, and a static drop of 0.480%, 0.528% and 0.468% at that
-current, against its limit of 1.6% (2% at 1.25 times the current).
+itself. It gives 65.33 mW on ``kws_chip`` at 10 ns and 71.84 mW at 9.09 ns in
+``signoff-15``, and 65.98 mW on ``kws_chip_rect`` in ``signoff-14``, at
+the typical corner, and a static drop of 0.496%, 0.546% and 0.423% at
+that current, against its limit of 1.6% (2% at 1.25 times the
+current).
 
 7 Hand-off views
 ================
@@ -482,17 +504,18 @@ current, against its limit of 1.6% (2% at 1.25 times the current).
 ``make views`` builds the hand-off views of ``kws_chip`` into
 ``build/views``, and ``make DIE=kws_chip_rect views`` those of
 ``kws_chip_rect`` into ``build/rect/views``. The views of ``kws_chip``
-in ``build/views`` are those of its 110 MHz grade, and ``make views-100``
-builds those of its 100 MHz grade from the same layout into
+in ``build/views`` are those of its 110 MHz grade, and ``make
+views-100`` builds those of its 100 MHz grade from the same layout into
 ``build/views_100``: the Liberty models and the SDC of each mode then
 take ``clk`` at 10 ns, and the GDS, LEF, netlists and SPEF are the same.
 Each die's views come from its final database of ``make flow-final`` and
 its GDS of ``make gds``, and their files have the same names on both
 dies. The target reads each view back once against its source, in a
 fresh session of the tool that would use it, and fails if any read-back
-fails. In ``signoff-13`` every read-back passed on both dies and at both
-grades. The files and their read-back are listed
-below. Paths are relative to the views folder of the die.
+fails. Every read-back passed on ``kws_chip`` at both grades in
+``signoff-15`` and on ``kws_chip_rect`` in ``signoff-14``. The files and
+their read-back are listed below. Paths are relative to the views folder
+of the die.
 
 .. table:: Hand-off views of make views
 
@@ -542,9 +565,9 @@ release 3.0 no longer leaves. ``make views-test`` showed in
 names the reason.
 
 The read-back of each SDC also reads the mode's own constraints on the
-same netlist, and the two must give the same clocks,
-the same ports and macro pins under case analysis, the same check_setup
-lists and the same worst slack and TNS. The timer counts the inputs that a
+same netlist, and the two must give the same clocks, the same ports and
+macro pins under case analysis, the same check_setup lists and the same
+worst slack and TNS. The timer counts the inputs that a
 ``set_max_delay`` bounds in place of an input delay as missing one, and
 the endpoints timed by that bound alone as unconstrained. The read-back
 accepts these only where the bound is found, and names them in its
@@ -552,9 +575,10 @@ result. Ports held by case analysis need no input delay. The read-back
 would also accept the data pins of a spare flop without a clock in the
 mode, as it did in ``func`` and ``bist`` in release 2.0. In release 3.0
 every spare flop is clocked in every mode (section 4.1). The run record
-Hand-off SDC read-back gives the cause. In ``signoff-11`` the written
-SDC of every mode matched its source on both dies. The ports and
-endpoints that the read-back named in ``signoff-9`` are listed below.
+Hand-off SDC read-back gives the cause. In ``signoff-15`` and
+``signoff-14`` the written SDC of every mode matched its source on both
+dies. The ports and endpoints that the read-back named in ``signoff-9``
+are listed below.
 
 .. table:: Inputs and endpoints timed by a bound in signoff-9
 
@@ -623,11 +647,11 @@ MISO line with other SPI targets.
 -----------------
 
 The ``electrical`` check fails on ``u_pad_spi_miso/pad`` of both dies
-in ``signoff-11``, as it failed on release 2.0 in every mode and corner
-of ``signoff-9``. The miss is listed for each die in
-``signoff/pending``. The pad and its board load are the same on both
-dies. The run record Electrical check on the MISO pad gives the detail,
-and its figures are listed below.
+of release 3.2, in ``signoff-14`` and ``signoff-15``, as it failed on
+release 2.0 in every mode and corner of ``signoff-9``. The miss is
+listed for each die in ``signoff/pending``. The pad and its board load
+are the same on both dies. The run record Electrical check on the MISO
+pad gives the detail, and its figures are listed below.
 
 .. table:: MISO pad load
 
@@ -671,31 +695,34 @@ capacitance the fill can add. Every mode is timed at the slow and fast
 corners, with and without fill. The methods are those of the run
 records Fill in timing and strict antenna deck, and Fill kept off the
 clock nets. The worst setup slack with and without the fill is listed
-below, from ``signoff-13``. The L-shaped die is timed at 9.09 ns in
-every mode, with the wake outputs judged apart as the open miss of
-section 9.4, and again at 10 ns in ``func`` and ``bist`` with every
-path judged.
+below, from ``make fill-timing`` of ``signoff-15`` for ``kws_chip`` and
+of ``signoff-14`` for ``kws_chip_rect``. The L-shaped die is timed at
+9.09 ns in every mode, with the wake outputs judged apart as the open
+miss of section 9.4, and again at 10 ns in ``func`` and ``bist`` with
+every path judged.
 
-.. table:: Worst setup slack with the fill in signoff-13
+.. table:: Worst setup slack with the fill of release 3.2
 
    ======================================  =================  ===============  =================
    Item                                    ``kws_chip``,      ``kws_chip``,    ``kws_chip_rect``
                                            10 ns              9.09 ns
    ======================================  =================  ===============  =================
-   Worst setup without fill                +0.227 ns          -0.683 ns,       +0.400 ns
+   Worst setup without fill                +0.368 ns          -0.541 ns,       +0.244 ns
                                                               wake outputs
-   Worst setup with the grounded fill      +0.167 ns          -0.743 ns,       +0.189 ns
-                                                              wake outputs;
-                                                              every other
-                                                              path positive
+   Worst setup with the grounded fill      +0.301 ns          -0.609 ns,       +0.194 ns
+                                                              wake outputs
+   Worst setup of the other paths with     +0.301 ns          +0.110 ns        +0.194 ns
+   the grounded fill
    ======================================  =================  ===============  =================
 
 The worst setup slack with the fill stays positive on every
-configuration but on the wake outputs at 9.09 ns. Release 3.1's flow
-repairs the paths into the wake registers with 0.3 ns of margin for the
-fill, which had taken 0.26 ns from them in a first build (run record
-Release 3.1, section 2.2). The
-results of release 2.0 in ``signoff-9`` are kept below for comparison.
+configuration but on the wake outputs at 9.09 ns. At 9.09 ns the worst
+of the other paths with the fill ends at a wake register. Since release
+3.1 the flow repairs the paths into the wake registers with 0.3 ns of
+margin for the fill, which had taken 0.26 ns from them in a first build
+(run record Release 3.1, section 2.2). The strict antenna
+deck found no violation on the final GDS of either die. The results of
+release 2.0 in ``signoff-9`` are kept below for comparison.
 
 .. table:: Fill timing and antenna deck of release 2.0 in signoff-9
 
@@ -735,12 +762,15 @@ pinout or the board loads.
 * The power figures of section 6 leave out the current of the I/O
   supply and glitch power, and the drop is static only.
 * The timing models cover the functional mode only.
-* No metal-only change has been made on the layouts of releases 3.0 and
-  3.1. The way of section 11 has been taken once, by release 2.1 on the
+* No metal-only change has been made on the layouts of releases 3.0 to
+  3.2. The way of section 11 has been taken once, by release 2.1 on the
   layout of release 2.0.
-* The kit's extra DRC rules ran on the GDS of the L-shaped layout of
-  release 3.1 (0 (``drc-extra-8``)), and on the rectangle's GDS of release 3.0
-  (``drc-extra-7``, 0 violations), whose geometry ``signoff-13`` repeats.
+* The kit's extra DRC rules found 0 violations on the rectangle's GDS of
+  ``signoff-14`` (``drc-extra-10``, 9,632 s) and on the L-shaped GDS of
+  ``signoff-14``, before ``net7416`` was routed again (``drc-extra-9``,
+  9,469 s). The run on the final L-shaped GDS of ``signoff-15``, with
+  ``net7416`` routed again, had not finished when this datasheet was
+  written.
 * In the testbench every write of ``WAKE`` took effect on ``clk`` edge 4
   at both clocks. Edge 5, which the interface allows when the
   synchronizer resolves late, was never seen, since a simulation without
@@ -749,17 +779,19 @@ pinout or the board loads.
 9.4 Wake outputs at 110 MHz
 ---------------------------
 
-At 9.09 ns the wake pins of ``kws_chip`` miss their budget of 4 ns before
-the next ``clk`` edge by 0.683 ns at the slow corner (0.743 ns with the
-grounded fill). The budget leaves 9.09 - 4 - 0.3 = 4.79 ns from the
-``clk`` pin, the 16 mA pad takes 3.57 ns into 5 pF and the ``clk`` input
-0.52 ns, and the rest cannot cover the way from the south-west ``clk``
-pad to the north wake pads (specification, section 14.2). No pad of the
-kit is faster into 5 pF. The miss is listed in ``signoff/pending`` for
-``kws_chip_110``. At 110 MHz the wake pins are therefore valid about
-3.32 ns before the next edge. A board that needs the full 4 ns runs
-``clk`` at 100 MHz, where the same pins keep +0.227 ns (+0.167 ns with
-the fill).
+At 9.09 ns the wake pins of ``kws_chip`` miss their budget of 4 ns
+before the next ``clk`` edge by 0.541 ns at the slow corner (0.609 ns
+with the grounded fill) in ``signoff-15``. The layout before the reroute
+of ``net7416`` gave the same figure in the fill timing of ``signoff-14``
+and in the class report of the specification, section 14.1. The budget
+leaves 9.09 - 4 - 0.3 = 4.79 ns from the ``clk`` pin, the 16 mA pad
+takes 3.57 ns into 5 pF and the ``clk`` input 0.52 ns, and the rest
+cannot cover the way from the south-west ``clk`` pad to the north wake
+pads (specification, section 14.2). No pad of the kit is faster into
+5 pF. The miss is listed in ``signoff/pending`` for ``kws_chip_110``. At
+110 MHz the wake pins are therefore valid about 3.46 ns before the next
+edge. A board that needs the full 4 ns runs ``clk`` at 100 MHz, where
+the same pins keep +0.369 ns (+0.301 ns with the fill).
 
 10 Releases
 ===========
@@ -788,10 +820,15 @@ lists of the earlier releases stand in the commits that hold them.
    3.0      ``kws_chip``       ``0x05``      ``0x54B57001``  ``1bbed18``  In commit ``598e847``         New layout from RTL with the function
                                                                                                         of 2.1, ``SPARE`` at ``0x0F``, spare
                                                                                                         gates open during a clear
-   3.0      ``kws_chip_rect``  ``0x05``      ``0x54B58001``  ``1bbed18``  ``doc/scan_chains_rect.rst``  Rectangular derivative die of 3.0,
+   3.0      ``kws_chip_rect``  ``0x05``      ``0x54B58001``  ``1bbed18``  In commit ``a53bc60``         Rectangular derivative die of 3.0,
                                                                                                         part number ``0x4B58``
-   3.1      ``kws_chip``       ``0x05``      ``0x54B57001``  ``f65a7d7``  ``doc/scan_chains.rst``       New layout of 3.0's function for
+   3.1      ``kws_chip``       ``0x05``      ``0x54B57001``  ``f65a7d7``  In commit ``11910de``         New layout of 3.0's function for
                                                                                                         100 and 110 MHz, the same codes
+   3.2      ``kws_chip``       ``0x06``      ``0x64B57001``  ``3cf9419``  ``doc/scan_chains.rst``       A waiting frame runs after a
+                                                                                                        requested clear. New layout for 100
+                                                                                                        and 110 MHz
+   3.2      ``kws_chip_rect``  ``0x06``      ``0x64B58001``  ``0e7a30f``  ``doc/scan_chains_rect.rst``  The function of ``kws_chip`` 3.2,
+                                                                                                        new layout
    =======  =================  ============  ==============  ===========  ============================  ======================================
 
 Releases 1.0 and 1.1 read the same codes and differ only in their clock
@@ -799,26 +836,46 @@ gates and power. The L-shaped layouts of releases 3.0 and 3.1 read the
 same codes too, because their function is the same, but their chains
 differ in order. Release 3.1 replaces the L-shaped layout of release
 3.0, and a die of that layout must be tested with the chain list of its
-own commit. From release 2.0 on every bit of ``REVISION``, of the
-IDCODE version and manufacturer field and of the spare read bits comes
-from a revision cell, so a metal-only release reads new codes as well.
+own commit.
+
+Release 3.2 changes the function of both dies. A frame that waits when a
+``CONTROL.CLEAR`` request is registered now always runs after the clear.
+In earlier releases such a frame could start in the cycle after the
+request and run ahead of the clear, so a host must not set ``CLEAR`` on
+those releases while frames are pending (interface, section 6.1). Both
+dies of release 3.2 are new layouts, with chain orders of their own, and
+read ``REVISION`` ``0x06`` and IDCODE version ``0x6``, so software and
+the tester can tell them from every earlier release. The chain list of
+``kws_chip`` was generated from the layout of ``signoff-14``. The
+reroute of ``net7416`` changes no cell, and the flow of ``signoff-15``
+wrote the same chains, flops and places.
+
+From release 2.0 on every bit of ``REVISION``, of the IDCODE version
+and manufacturer field and of the spare read bits comes from a revision
+cell, so a metal-only release reads new codes as well.
 The spare read bits are those of ``SPARE`` at ``0x0E`` in release 2.0,
 bits 7 to 4 of ``WAKE_MISSED`` in release 2.1, and ``SPARE`` at ``0x0F``
 from release 3.0 (interface, section 6). ``SPARE`` reads 0 and ignores
-writes in releases 2.0 and 3.0. The part number of the IDCODE is set
-when the die is synthesized, and it tells the two dies of release 3.0
-apart (interface, section 8.3).
+writes in release 2.0 and from release 3.0. The part number of the
+IDCODE is set when the die is synthesized, and it tells the two dies of
+a release apart (interface, section 8.3).
 
-Release 3.0 of both dies is built from commit ``1bbed18`` in the clean
-run ``signoff-11``, where ``make signoff`` builds both dies, each with
-its own sign-off configuration. Releases 2.1 and 2.0 are built from
-commits ``5050596`` and ``da76aea`` with ``make signoff`` there. ``make
+Release 3.2 of ``kws_chip`` is built from commit ``3cf9419`` in
+``signoff-15``, and that of ``kws_chip_rect`` from commit ``0e7a30f`` in
+the clean run ``signoff-14`` (section 1). Between the two commits only
+the documents and the flow step that routes a split net again changed,
+and that step leaves the rectangle's layout as it is. Release 3.1 is
+built from commit ``f65a7d7`` in the clean run ``signoff-13``. Release
+3.0 of both dies is built from commit ``1bbed18`` in the clean run
+``signoff-11``, where ``make signoff`` builds both dies, each with its
+own sign-off configuration. Releases 2.1 and 2.0 are built from commits
+``5050596`` and ``da76aea`` with ``make signoff`` there. ``make
 signoff`` of commit ``5050596`` rebuilds release 2.0, checks its final
 DEF against ``eco/base.sha256`` and runs the change on it, so the base
 layers of release 2.1 are those of release 2.0 and a wafer of 2.0 base
-layers takes the 2.1 metal masks. The chain positions of release 2.1
-are those of release 2.0, so the chain lists differ only in the four
-flops of ``WAKE_MISSED``, which reset to 0 and capture their next state.
+layers takes the 2.1 metal masks. The chain positions of release 2.1 are
+those of release 2.0, so the chain lists differ only in the four flops
+of ``WAKE_MISSED``, which reset to 0 and capture their next state.
 Release 3.0 is a new layout, and its chains are stitched again on each
 die: 7,252 scan flops in four chains of 907 and four of 906.
 
@@ -928,14 +985,15 @@ those cycles (run record Release 2.1).
 11 Metal-only changes
 =====================
 
-Both dies of release 3.0 are bases for a functional change made in the
-metal layers alone, on the routed database of the die. Release 2.1 was
-the first such change, on release 2.0 (specification, section 13.7).
-The specification, section 13, gives the spare-cell set, its grid, the
-wiring that such a change alters and its checks, and its section 9.5
-places the groups of ``kws_chip_rect``. The change uses the spare cells
-nearest to the logic it changes, touches Metal1 to Metal5 and the vias
-between them, and repairs antennas with metal jumpers.
+Both dies of release 3.2, as those of releases 3.0 and 3.1, are bases
+for a functional change made in the metal layers alone, on the routed
+database of the die. Release 2.1 was the first such change, on release
+2.0 (specification, section 13.7). The specification, section 13, gives
+the spare-cell set, its grid, the wiring that such a change alters and
+its checks, and its section 9.5 places the groups of ``kws_chip_rect``.
+The change uses the spare cells nearest to the logic it changes, touches
+Metal1 to Metal5 and the vias between them, and repairs antennas with
+metal jumpers.
 
 A new register bit takes the spare register ``SPARE`` at ``0x0F``. Its
 8 read bits come from revision cells, and a change feeds a bit from its
@@ -977,7 +1035,7 @@ The files and settings for such a change are listed below.
                                      the spare register's write strobe
                                      ``u_core.u_host_regs.spare_write``
    ``revision_codes``                Setting of ``flow/settings.tcl``: instance, width and value of
-                                     each code (``REVISION`` ``0x05``, IDCODE version ``0x5``,
+                                     each code (``REVISION`` ``0x06``, IDCODE version ``0x6``,
                                      manufacturer field ``0x000``, ``SPARE`` read bits ``0x00``).
                                      The change enters its new values, and the floorplan check holds
                                      every revision cell to them
@@ -1007,11 +1065,11 @@ every cell it uses already stands in the base layers. ``make
 eco-report-test`` shows that the report fails once its bounds stand
 one below its own figures. The change needs a sign-off configuration
 of its own with a ``frozen`` table, which the sign-off configurations of
-release 3.0 do not have. Release 2.1 used them all, with its stage
+release 3.2 do not have. Release 2.1 used them all, with its stage
 ``flow/eco2.tcl``, its settings ``flow/settings_eco2.tcl`` (which the
 flow read over its own where ``FLOW_ECO_SETTINGS`` named them), its make
 include ``flow/eco2.mk``, its configuration ``signoff/kws_chip_eco2.toml``
 and the patches of its RTL, model and bench in ``eco/``. These stand in
-commit ``5050596`` and no longer in the sources of release 3.0. The
+commit ``5050596`` and have not been in the sources since release 3.0. The
 list of its spare and revision cells, with the cells in use marked, and
 its chain list stand in commit ``9e1d167``.
