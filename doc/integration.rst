@@ -768,9 +768,9 @@ pinout or the board loads.
 * The kit's extra DRC rules found 0 violations on the rectangle's GDS of
   ``signoff-14`` (``drc-extra-10``, 9,632 s) and on the L-shaped GDS of
   ``signoff-14``, before ``net7416`` was routed again (``drc-extra-9``,
-  9,469 s). The run on the final L-shaped GDS of ``signoff-15``, with
-  ``net7416`` routed again, had not finished when this datasheet was
-  written.
+  9,469 s), and on the final L-shaped GDS, with ``net7416`` routed again
+  (``drc-extra-11``, 0 violations, 10,327 s), whose DEF equals that of
+  ``signoff-15``.
 * In the testbench every write of ``WAKE`` took effect on ``clk`` edge 4
   at both clocks. Edge 5, which the interface allows when the
   synchronizer resolves late, was never seen, since a simulation without
